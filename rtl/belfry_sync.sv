@@ -1,0 +1,29 @@
+// Two-flop synchronizer, one chain per bit
+//
+// clear is synchronous to clk and empties both stages. It is tied low everywhere except on
+// the register-port acknowledge, which must stay clear while either reset is active.
+module belfry_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             clear,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] first_stage;
+  logic [WIDTH-1:0] second_stage;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      first_stage <= '0;
+      second_stage <= '0;
+    end else begin
+      first_stage <= d;
+      second_stage <= first_stage;
+    end
+  end
+
+  assign q = second_stage;
+
+endmodule
