@@ -111,7 +111,8 @@ cycles. The hit queue and the lane's request queue ahead of the cache each have 
 place beyond what full rate needs, so a backlog left behind by earlier stalls adds at most two
 cycles. The latency is therefore at most 18 cycles for every hit while no miss, replay, fill
 or bank conflict happens in the block, whatever happened before, provided that the sender
-spends credits as above.
+spends credits as above. Hits that wait behind a draining register access or a tag clear
+(see Register port and Resets) are outside this bound.
 
 Each lane takes one hit per cycle. Bank conflicts between the lanes (see Where requests meet)
 and fills take cycles away from the lanes.
@@ -235,15 +236,15 @@ high.
 
 Registers are 64 bits wide:
 
-=========  =====  ==============================================================
-address    kind   content
-=========  =====  ==============================================================
-0 to 127   RW     descriptor ``geom_id``
-128        RW     frame seed in bits 31:0; bits 63:32 read 0
-129        RO     status: bit 0 sticky protocol error, bits 15:8 parked hits
-130        WO     cache invalidate: a write of any value; reads return 0
-131 to 255 \-     reads return 0, writes are ignored
-=========  =====  ==============================================================
+==========  =====  ==============================================================
+address     kind   content
+==========  =====  ==============================================================
+0 to 127    RW     descriptor ``geom_id``
+128         RW     frame seed in bits 31:0, bits 63:32 read 0
+129         RO     status: bit 0 sticky protocol error, bits 15:8 parked hits
+130         WO     cache invalidate: a write of any value, reads return 0
+131 to 255  \-     reads return 0, writes are ignored
+==========  =====  ==============================================================
 
 The protocol error bit is set by a hit sent without a credit or a fill with no outstanding
 request, and is cleared only by ``rst_n``. The parked count is the number of hits waiting in
@@ -324,8 +325,9 @@ Minimum reset lengths, with both clocks running:
 reset        minimum low time       what it covers
 ===========  =====================  ==========================================================
 rst_n        32 ``clk`` cycles      synchronizer (3), hold before clearing (24), clear (1),
-                                    and the ``cfg_clk`` synchronizer that blocks ``reg_ack``
-                                    (3 ``cfg_clk`` cycles, 12 ns)
+                                    and 4 cycles of margin. The ``cfg_clk`` synchronizer that
+                                    blocks ``reg_ack`` (3 ``cfg_clk`` cycles, 12 ns) acts
+                                    within the hold.
 cfg_rst_n    4 ``cfg_clk`` cycles   synchronizer (3) and the core seeing ``reg_req`` fall
                                     (3 ``clk`` cycles)
 ===========  =====================  ==========================================================
