@@ -126,6 +126,7 @@ A descriptor is a 64-bit register:
 field      bits    meaning
 =========  ======  =========================================================
 base       22:0    line address of the texture's first line
+\-         23      stored and read back, not used
 log2_w     27:24   log2 of the width in texels, used as clamped to 3 to 12
 log2_h     31:28   log2 of the height in texels, used as clamped to 2 to 12
 wrap_u     32      1: wrap in x, 0: clamp in x
@@ -144,7 +145,10 @@ Lines are stored row-major from ``base``. Texel ``(x, y)``, with ``0 <= x < W`` 
 
 In a fill, the block word of bank ``b`` is ``fill_data[64b+63:64b]``.
 
-Any 2 x 2 footprint touches at most one block in each bank, and at most four lines.
+Any 2 x 2 footprint touches at most one block in each bank, and at most four lines. The
+cache holds 256 sets of two lines, and a line's set is bits 7:0 of its address, so lines
+whose addresses differ by a multiple of 256 compete for one set. This affects only how
+often hits miss.
 
 Verdict computation
 -------------------
@@ -275,10 +279,11 @@ Where requests meet
 -------------------
 
 Two lanes on one bank
-  Each lane needs one to four banks for a footprint. If the lanes need different words in a
+  Each lane needs one to four banks for a footprint. If the lanes need different sets in a
   bank, only one of them is served in that cycle. The lane that loses waits and is served in
-  a later cycle; priority rotates on each conflict, so neither lane waits twice in a row for
-  the other. If the lanes need the same word of a bank, both are served in one cycle.
+  a later cycle. Priority rotates on each conflict, so neither lane waits twice in a row for
+  the other. If the lanes need the same set of a bank, both are served in one cycle, because
+  one read returns both ways and the tag word, and each lane compares its own tag.
 Fill and lookups
   A fill takes all four banks for two cycles, which the lanes lose. A lookup that reads a set
   before a fill writes it sees the old contents. In every case a verdict is computed from the

@@ -1,0 +1,1076 @@
+// Top-level testbench of the any-hit filter
+module belfry_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import belfry_model::*;
+
+  // Clocks and resets
+  real period_ns = 0.69;
+  real cfg_period_ns = 4.0;
+  int unsigned seed_value = 1;
+  string test_name = "workload";
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+
+  initial begin
+    real phase;
+
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed_value));
+    phase = 0.37 + 0.13 * (seed_value % 23);
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(phase);
+        forever #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
+      end
+    join
+  end
+
+  // Block ports
+  logic [1:0]   hit_valid;
+  logic [639:0] hit_data;
+  logic [1:0]   hit_credit;
+  logic [1:0]   verdict_valid;
+  logic [127:0] verdict_data;
+  logic         miss_valid;
+  logic         miss_ready;
+  logic [22:0]  miss_line;
+  logic [3:0]   miss_id;
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [3:0]   fill_id;
+  logic [255:0] fill_data;
+  logic         reg_req;
+  logic         reg_ack;
+  logic         reg_we;
+  logic [7:0]   reg_addr;
+  logic [63:0]  reg_wdata;
+  logic [63:0]  reg_rdata;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = 16'h0;
+  logic [15:0]  scan_out;
+  logic [1:0]   hit_uncredited;
+
+  belfry_ahf dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cfg_clk       (cfg_clk),
+    .cfg_rst_n     (cfg_rst_n),
+    .hit_valid     (hit_valid),
+    .hit_data      (hit_data),
+    .hit_credit    (hit_credit),
+    .verdict_valid (verdict_valid),
+    .verdict_data  (verdict_data),
+    .miss_valid    (miss_valid),
+    .miss_ready    (miss_ready),
+    .miss_line     (miss_line),
+    .miss_id       (miss_id),
+    .fill_valid    (fill_valid),
+    .fill_ready    (fill_ready),
+    .fill_id       (fill_id),
+    .fill_data     (fill_data),
+    .reg_req       (reg_req),
+    .reg_ack       (reg_ack),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_rdata     (reg_rdata),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Bench parts
+  belfry_hit_sender #(.LANE(0)) u_send0 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .credit     (hit_credit[0]),
+    .valid      (hit_valid[0]),
+    .data       (hit_data[319:0]),
+    .uncredited (hit_uncredited[0])
+  );
+
+  belfry_hit_sender #(.LANE(1)) u_send1 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .credit     (hit_credit[1]),
+    .valid      (hit_valid[1]),
+    .data       (hit_data[639:320]),
+    .uncredited (hit_uncredited[1])
+  );
+
+  belfry_l1 u_l1 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .miss_valid (miss_valid),
+    .miss_ready (miss_ready),
+    .miss_line  (miss_line),
+    .miss_id    (miss_id),
+    .fill_valid (fill_valid),
+    .fill_ready (fill_ready),
+    .fill_id    (fill_id),
+    .fill_data  (fill_data)
+  );
+
+  belfry_reg_driver u_reg (
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .reg_req   (reg_req),
+    .reg_ack   (reg_ack),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_rdata (reg_rdata)
+  );
+
+  belfry_verdict_checker u_check (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cfg_clk        (cfg_clk),
+    .cfg_rst_n      (cfg_rst_n),
+    .hit_valid      (hit_valid),
+    .hit_data       (hit_data),
+    .hit_uncredited (hit_uncredited),
+    .hit_credit     (hit_credit),
+    .verdict_valid  (verdict_valid),
+    .verdict_data   (verdict_data),
+    .miss_valid     (miss_valid),
+    .miss_line      (miss_line),
+    .miss_id        (miss_id),
+    .fill_ready     (fill_ready),
+    .reg_req        (reg_req),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata)
+  );
+
+  // Bench state
+  logic [63:0] random_state = 64'h1;
+  int unsigned ray_count = 0;
+  logic [63:0] texture [128];
+  bit texture_known [128];
+  logic [31:0] frame_seed = '0;
+  bit error_expected = 0;
+  bit passed = 0;
+  int accesses = 0;
+
+  // Traffic profile
+  int geoms [$];
+  int share_percent = 0;
+  int special_percent = 0;
+  int outside_percent = 0;
+  int wide_percent = 10;
+  int last_geom = 0;
+  longint last_u = 0;
+  longint last_v = 0;
+  bit traffic_on = 0;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0];
+  endfunction
+
+  function automatic int below(int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return below(100) < percent;
+  endfunction
+
+  function automatic longint spread(longint limit);
+    if (limit <= 0)
+      return 0;
+    return longint'({next_random(), next_random()} % (2 * limit + 1)) - limit;
+  endfunction
+
+  // Descriptors
+  function automatic logic [63:0] make_descriptor(logic [22:0] base, int log2_w, int log2_h,
+                                                  bit wrap_u, bit wrap_v);
+    logic [29:0] spare;
+    spare = 30'(next_random());
+    return {spare, wrap_v, wrap_u, 4'(log2_h), 4'(log2_w), 1'b0, base};
+  endfunction
+
+  // One texel in U or V units of 2^-20, for a texture of 2^log2_size
+  function automatic longint texel_units(int log2_size);
+    return longint'(1) <<< (20 - log2_size);
+  endfunction
+
+  // Hit words
+  function automatic logic [31:0] coordinate(longint value);
+    return fp32((value <<< 4) + longint'(below(16)), 24);
+  endfunction
+
+  function automatic logic [31:0] special();
+    logic [31:0] values [24];
+    values = '{32'h7FC00000, 32'hFFC00001, 32'h7F800000, 32'hFF800000, 32'h00000000, 32'h80000000,
+               32'h00000001, 32'h807FFFFF, 32'h00800000, 32'h7149F2CA, 32'hF149F2CA, 32'h41000000,
+               32'hC1000000, 32'h40FFFFFF, 32'h3F800000, 32'h3F7FFFFF, 32'h35800000, 32'h35000000,
+               32'hB5800000, 32'hB4800000, 32'h40000000, 32'hC0000000, 32'hBF800000, 32'h3BA3D70A};
+    return values[below(24)];
+  endfunction
+
+  function automatic hit_t make_hit(int geom, longint centre_u, longint centre_v, longint reach_u,
+                                    longint reach_v, bit outside);
+    hit_t hit;
+    longint b1;
+    longint b2;
+
+    ray_count++;
+    hit.ray_id = 24'(ray_count * 32'h009E3779);
+    hit.prim_id = next_random();
+    hit.front_face = next_random() & 1;
+    hit.geom_id = 7'(geom);
+    hit.u0 = coordinate(centre_u + spread(reach_u));
+    hit.v0 = coordinate(centre_v + spread(reach_v));
+    hit.u1 = coordinate(centre_u + spread(reach_u));
+    hit.v1 = coordinate(centre_v + spread(reach_v));
+    hit.u2 = coordinate(centre_u + spread(reach_u));
+    hit.v2 = coordinate(centre_v + spread(reach_v));
+    if (outside) begin
+      b1 = spread(longint'(5) <<< 15);
+      b2 = spread(longint'(5) <<< 15);
+    end else begin
+      b1 = longint'(below(65537));
+      b2 = longint'(below(65537 - int'(b1)));
+    end
+    hit.b1 = fp32((b1 <<< 4) + longint'(below(16)), 20);
+    hit.b2 = fp32((b2 <<< 4) + longint'(below(16)), 20);
+    return hit;
+  endfunction
+
+  // Hit near texel position (x, y), given in 1/256 texel
+  function automatic hit_t hit_near(int geom, longint x, longint y, longint reach_x, longint reach_y,
+                                    bit outside);
+    int log2_w;
+    int log2_h;
+
+    log2_w = log2_width(texture[geom]);
+    log2_h = log2_height(texture[geom]);
+    return make_hit(geom, x <<< (12 - log2_w), y <<< (12 - log2_h), reach_x <<< (12 - log2_w),
+                    reach_y <<< (12 - log2_h), outside);
+  endfunction
+
+  function automatic hit_t with_specials(hit_t hit);
+    if (chance(40)) hit.u0 = special();
+    if (chance(25)) hit.v1 = special();
+    if (chance(20)) hit.u2 = special();
+    if (chance(30)) hit.b1 = special();
+    if (chance(30)) hit.b2 = special();
+    return hit;
+  endfunction
+
+  // Random traffic after the profile
+  function automatic hit_t random_hit(int lane);
+    hit_t hit;
+    int geom;
+    int size_w;
+    int size_h;
+    longint reach;
+
+    if (lane == 1 && chance(share_percent)) begin
+      hit = make_hit(last_geom, last_u, last_v, texel_units(12), texel_units(12), 0);
+    end else begin
+      geom = geoms[below(geoms.size())];
+      size_w = 1 << log2_width(texture[geom]);
+      size_h = 1 << log2_height(texture[geom]);
+      last_geom = geom;
+      last_u = longint'(below(1 << 20) + below(1 << 18)) - (longint'(1) <<< 17);
+      last_v = longint'(below(1 << 20) + below(1 << 18)) - (longint'(1) <<< 17);
+      if (chance(wide_percent))
+        reach = longint'(below(1 << 19));
+      else if (chance(30))
+        reach = longint'(below(32)) * texel_units(log2_width(texture[geom]));
+      else
+        reach = longint'(below(512)) * texel_units(log2_width(texture[geom])) / 256;
+      hit = make_hit(geom, last_u, last_v, reach, reach, chance(outside_percent));
+    end
+    if (chance(special_percent))
+      hit = with_specials(hit);
+    return hit;
+  endfunction
+
+  // Steady-state hits: lane 0 only in bank 0, lane 1 only in bank 3
+  function automatic hit_t workload_hit(int lane);
+    hit_t hit;
+    footprint_t where;
+    longint x;
+    longint y;
+
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      x = 256 * (8 * below(8) + (lane == 0 ? 2 : 6));
+      y = 256 * (4 * below(16) + (lane == 0 ? 1 : 3));
+      hit = hit_near(0, x, y, 300, 100, 0);
+      where = footprint(hit, texture[0]);
+      if (where.bank_mask == (lane == 0 ? 4'b0001 : 4'b1000))
+        return hit;
+    end
+    $fatal(1, "bench: no conflict-free footprint found for lane %0d", lane);
+    return hit;
+  endfunction
+
+  // Lane access
+  task automatic feed(int lane, hit_t hit);
+    if (lane == 0) begin
+      while (u_send0.depth() >= 4)
+        @(posedge clk);
+      u_send0.push(hit);
+    end else begin
+      while (u_send1.depth() >= 4)
+        @(posedge clk);
+      u_send1.push(hit);
+    end
+  endtask
+
+  task automatic set_offer(int percent);
+    u_send0.offer_percent = percent;
+    u_send1.offer_percent = percent;
+  endtask
+
+  task automatic random_traffic(int lane, int count);
+    for (int i = 0; i < count; i++)
+      feed(lane, random_hit(lane));
+  endtask
+
+  task automatic wait_idle(int limit);
+    int waited;
+
+    waited = 0;
+    while (u_send0.depth() > 0 || u_send1.depth() > 0 || hit_valid != 2'b00 ||
+           u_check.pending_count() > 0 || u_l1.outstanding > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        bench_error($sformatf("no progress: %0d verdicts missing and %0d fills outstanding after %0d cycles",
+               u_check.pending_count(), u_l1.outstanding, limit));
+        u_check.report_missing(8);
+        $finish;
+      end
+    end
+    repeat (8)
+      @(posedge clk);
+  endtask
+
+  task automatic check_credits();
+    if (u_send0.credits != 4 || u_send1.credits != 4)
+      bench_error($sformatf("credits held when idle: lane 0 %0d, lane 1 %0d, expected four each",
+             u_send0.credits, u_send1.credits));
+  endtask
+
+  // Register accesses
+  task automatic port_access(bit immediate, bit write, logic [7:0] address, logic [63:0] value,
+                             output logic [63:0] read_data, output bit lost);
+    if (!immediate)
+      @(negedge cfg_clk);
+    u_reg.access(write, address, value, read_data, lost);
+    accesses++;
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [63:0] value);
+    logic [63:0] ignored;
+    bit lost;
+
+    if (address <= 8'd128)
+      u_check.stage(address, value);
+    port_access(0, 1, address, value, ignored, lost);
+    if (lost)
+      bench_error($sformatf("register write to %0d abandoned without a port reset", address));
+    if (address < 8'd128) begin
+      texture[address] = value;
+      texture_known[address] = 1;
+    end
+    if (address == 8'd128)
+      frame_seed = value[31:0];
+  endtask
+
+  function automatic logic [63:0] expected_read(logic [7:0] address);
+    if (address < 8'd128)
+      return texture[address];
+    if (address == 8'd128)
+      return {32'd0, frame_seed};
+    return 64'd0;
+  endfunction
+
+  task automatic check_read(logic [7:0] address, logic [63:0] value);
+    int parked;
+
+    if (address == 8'd129) begin
+      parked = int'(value[15:8]);
+      if (value[0] != error_expected)
+        bench_error($sformatf("status: protocol error bit %b, expected %b", value[0], error_expected));
+      if (parked > 128 || parked > u_check.mark_pending)
+        bench_error($sformatf("status: %0d parked hits, while at most %0d hits waited for verdicts during the access",
+               parked, u_check.mark_pending));
+    end else if (address < 8'd128 && !texture_known[address]) begin
+      return;
+    end else if (value !== expected_read(address)) begin
+      bench_error($sformatf("register %0d read %h, expected %h", address, value, expected_read(address)));
+    end
+  endtask
+
+  task automatic read_register(logic [7:0] address, output logic [63:0] value);
+    bit lost;
+
+    u_check.mark();
+    port_access(0, 0, address, 64'd0, value, lost);
+    if (lost)
+      bench_error($sformatf("register read of %0d abandoned without a port reset", address));
+    check_read(address, value);
+  endtask
+
+  task automatic read_check(logic [7:0] address);
+    logic [63:0] value;
+    read_register(address, value);
+  endtask
+
+  task automatic write_texture(int geom, logic [63:0] value);
+    write_register(8'(geom), value);
+  endtask
+
+  task automatic write_seed();
+    write_register(8'd128, {next_random(), next_random()});
+  endtask
+
+  // Both resets together at their minimum lengths, then a status read in
+  // the first register-port cycle after cfg_rst_n rises
+  task automatic bring_up();
+    logic [63:0] value;
+    bit lost;
+
+    fork
+      begin
+        rst_n <= 1'b0;
+        repeat (32)
+          @(posedge clk);
+        rst_n <= 1'b1;
+      end
+      begin
+        cfg_rst_n <= 1'b0;
+        repeat (4)
+          @(negedge cfg_clk);
+        cfg_rst_n <= 1'b1;
+        u_check.mark();
+        u_reg.access(0, 8'd129, 64'd0, value, lost);
+        if (lost)
+          bench_error($sformatf("status read after reset lost"));
+        check_read(8'd129, value);
+      end
+    join
+    frame_seed = '0;
+  endtask
+
+  task automatic core_reset();
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (32)
+      @(posedge clk);
+    rst_n <= 1'b1;
+    frame_seed = '0;
+    error_expected = 0;
+  endtask
+
+  // Textures
+  task automatic standard_textures();
+    write_texture(0, make_descriptor(23'h000100, 6, 6, 0, 0));
+    write_texture(1, make_descriptor(23'h010000, 8, 7, 1, 1));
+    write_texture(2, make_descriptor(23'h7FFFF8, 5, 4, 1, 0));
+    write_texture(5, make_descriptor(23'h700000, 7, 5, 1, 1));
+    write_texture(6, make_descriptor(23'h680000, 7, 5, 0, 1));
+    write_texture(7, make_descriptor(23'h030000, 0, 1, 1, 1));
+    write_texture(127, make_descriptor(23'h050000, 10, 10, 0, 1));
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    longint first;
+    int rate;
+    int requests;
+
+    bring_up();
+    write_texture(0, make_descriptor(23'h000100, 6, 6, 0, 0));
+    write_seed();
+    u_l1.configure(100, 100, 8, 24, 0);
+
+    // Warm every line of the texture
+    for (int row = 0; row < 16; row++)
+      for (int column = 0; column < 8; column++)
+        feed((row + column) & 1, hit_near(0, 256 * (8 * column + 3) + 192, 256 * (4 * row + 1) + 192, 0, 0, 0));
+    wait_idle(20000);
+    check_credits();
+
+    // Steady window
+    requests = u_l1.requests;
+    u_send0.starved = 0;
+    u_send1.starved = 0;
+    set_offer(100);
+    first = u_check.cycle + 100;
+    u_check.start_window(first, first + 5000);
+    fork
+      for (int i = 0; i < 5300; i++)
+        feed(0, workload_hit(0));
+      for (int i = 0; i < 5300; i++)
+        feed(1, workload_hit(1));
+    join
+    wait_idle(2000);
+    u_check.stop_window();
+    if (u_l1.requests != requests)
+      bench_error($sformatf("workload: %0d miss requests in the steady window on warm lines", u_l1.requests - requests));
+    if (u_send0.starved + u_send1.starved > 0)
+      $display("workload: lanes lacked a credit %0d and %0d times after the warm-up", u_send0.starved, u_send1.starved);
+    rate = u_check.window_verdicts / 5;
+    $display("FIGURE hits_per_kcycle %0d", rate);
+    $display("FIGURE latency_cycles %0d", u_check.measured_worst);
+    if (rate < 1990)
+      bench_error($sformatf("workload: %0d verdicts per 1,000 cycles, fewer than one hit per lane per cycle allows", rate));
+    check_credits();
+    read_check(8'd129);
+  endtask
+
+  task automatic run_random(int variant);
+    bring_up();
+    standard_textures();
+    write_seed();
+    geoms = '{0, 0, 1, 1, 1, 2, 5, 6, 7, 127};
+    if (variant == 1) begin
+      u_l1.configure(80, 90, 4, 120, 0);
+      share_percent = 25;
+      special_percent = 0;
+      outside_percent = 5;
+      set_offer(100);
+      fork
+        random_traffic(0, 2500);
+        random_traffic(1, 2500);
+      join
+    end else begin
+      u_l1.configure(40, 60, 1, 300, 0);
+      share_percent = 40;
+      special_percent = 4;
+      outside_percent = 15;
+      wide_percent = 25;
+      for (int phase = 0; phase < 4; phase++) begin
+        set_offer(25 + 25 * phase);
+        fork
+          random_traffic(0, 500);
+          random_traffic(1, 500);
+        join
+      end
+    end
+    wait_idle(40000);
+    check_credits();
+    read_check(8'd129);
+  endtask
+
+  // Every hit on a line not seen before, both lanes at full rate from a cold cache
+  task automatic run_cold();
+    bring_up();
+    write_texture(4, make_descriptor(23'h100000, 12, 12, 1, 1));
+    write_seed();
+    u_l1.configure(75, 100, 30, 200, 0);
+    set_offer(100);
+    fork
+      for (int i = 0; i < 500; i++)
+        feed(0, hit_near(4, 256 * (8 * ((2 * i) % 512) + 3) + 192, 256 * (4 * (100 + 2 * i / 512) + 1) + 192,
+                         40, 40, 0));
+      for (int i = 0; i < 500; i++)
+        if (i % 8 == 7)
+          feed(1, hit_near(4, 256 * (8 * ((2 * i) % 512) + 3) + 192, 256 * (4 * (100 + 2 * i / 512) + 1) + 192,
+                           40, 40, 0));
+        else
+          feed(1, hit_near(4, 256 * (8 * ((2 * i + 1) % 512) + 3) + 192, 256 * (4 * (100 + 2 * i / 512) + 1) + 192,
+                           40, 40, 0));
+      begin
+        repeat (300)
+          @(posedge clk);
+        repeat (6)
+          read_check(8'd129);
+      end
+    join
+    wait_idle(40000);
+    check_credits();
+    read_check(8'd129);
+  endtask
+
+  // Width 2048: lines four rows apart share a set
+  task automatic run_sets();
+    bring_up();
+    write_texture(3, make_descriptor(23'h020000, 11, 6, 0, 0));
+    write_seed();
+    u_l1.configure(90, 100, 20, 100, 0);
+    set_offer(100);
+
+    // Vertical neighbours
+    fork
+      for (int i = 0; i < 300; i++)
+        feed(0, hit_near(3, 256 * (8 * below(4) + 3) + 192, 256 * (4 * below(15) + 4), 30, 60, 0));
+      for (int i = 0; i < 300; i++)
+        feed(1, hit_near(3, 256 * (8 * below(4) + 3) + 192, 256 * (4 * below(15) + 4), 30, 60, 0));
+    join
+    wait_idle(40000);
+
+    // Three and more lines of one set
+    fork
+      for (int i = 0; i < 400; i++)
+        feed(0, hit_near(3, 256 * (8 * (i % 3) + 3) + 192, 256 * (4 * below(16) + 1) + 192, 30, 30, 0));
+      for (int i = 0; i < 400; i++)
+        feed(1, hit_near(3, 256 * (8 * (i % 3) + 3) + 192, 256 * (4 * below(16) + 1) + 192, 30, 30, 0));
+    join
+    wait_idle(40000);
+    check_credits();
+    read_check(8'd129);
+  endtask
+
+  task automatic random_register_access();
+    int geom;
+    int choice;
+    logic [7:0] address;
+
+    choice = below(11);
+    case (choice)
+      0, 1: begin
+        geom = below(3);
+        write_texture(geom, make_descriptor(23'(next_random()) & 23'h3FFFFF, 5 + below(5), 4 + below(5),
+                                            chance(50), chance(50)));
+      end
+      2: write_seed();
+      3: read_check(8'(below(3)));
+      4: read_check(8'd128);
+      5: read_check(8'd129);
+      6: write_register(8'd130, 64'(next_random()));
+      7: begin
+        address = 8'(130 + below(126));
+        read_check(address);
+      end
+      8: begin
+        address = 8'(131 + below(125));
+        write_register(address, {next_random(), next_random()});
+        read_check(address);
+      end
+      9: begin
+        write_register(8'd129, {next_random(), next_random()});
+        read_check(8'd129);
+      end
+      default: write_texture(100, make_descriptor(23'(next_random()), below(16), below(16), chance(50),
+                                                  chance(50)));
+    endcase
+  endtask
+
+  task automatic run_registers();
+    logic [63:0] value;
+
+    bring_up();
+    write_texture(0, make_descriptor(23'h000100, 6, 6, 0, 0));
+    write_texture(1, make_descriptor(23'h010000, 8, 7, 1, 1));
+    write_texture(2, make_descriptor(23'h7FFFF8, 5, 4, 1, 0));
+    write_texture(100, make_descriptor(23'h060000, 6, 6, 1, 1));
+    write_seed();
+    u_l1.configure(85, 90, 4, 60, 0);
+    geoms = '{0, 0, 1, 2};
+    share_percent = 20;
+    set_offer(80);
+
+    // Accesses during traffic
+    traffic_on = 1;
+    fork
+      random_traffic(0, 1500);
+      random_traffic(1, 1500);
+      while (traffic_on) begin
+        repeat (below(40))
+          @(negedge cfg_clk);
+        random_register_access();
+      end
+      begin
+        while (u_send0.sent < 1400 || u_send1.sent < 1400)
+          @(posedge clk);
+        traffic_on = 0;
+      end
+    join
+    wait_idle(40000);
+    check_credits();
+
+    // New memory image behind an invalidate, lanes idle from request to acknowledge
+    u_l1.generation = 1;
+    u_check.stage_generation(1);
+    write_register(8'd130, 64'd0);
+    fork
+      random_traffic(0, 300);
+      random_traffic(1, 300);
+    join
+    wait_idle(40000);
+
+    // A hit without a credit while the lanes are held for an invalidate
+    fork
+      write_register(8'd130, 64'd0);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (40)
+          @(posedge clk);
+        set_offer(100);
+        for (int i = 0; i < 5; i++)
+          u_send0.push(random_hit(0));
+        for (int waited = 0; u_send0.credits != 0 || u_send0.depth() != 1; waited++) begin
+          if (waited > 100)
+            bench_error($sformatf("lane 0 got credits back while an invalidate held its hit queue"));
+          @(posedge clk);
+        end
+        u_send0.send_without_credit();
+        @(posedge clk);
+        @(posedge clk);
+      end
+    join
+    wait_idle(40000);
+    error_expected = 1;
+    read_check(8'd129);
+    check_credits();
+
+    // rst_n clears the error bit and the seed, descriptors stay
+    core_reset();
+    read_check(8'd129);
+    read_check(8'd128);
+    read_check(8'd0);
+    read_check(8'd1);
+    read_check(8'd100);
+
+    // A fill that answers nothing
+    u_l1.send_bogus_fill();
+    repeat (40)
+      @(posedge clk);
+    error_expected = 1;
+    read_check(8'd129);
+    fork
+      random_traffic(0, 200);
+      random_traffic(1, 200);
+    join
+    wait_idle(40000);
+    check_credits();
+  endtask
+
+  task automatic edge_cases(int count);
+    logic [63:0] word;
+    hit_t hit;
+    int geom;
+    int kind;
+
+    for (int i = 0; i < count; i++) begin
+      kind = below(8);
+      geom = 8 + below(2);
+      case (kind)
+        0: begin
+          hit = hit_near(geom, 0, 256 * below(64), 0, 2000, 0);
+          hit.u0 = 32'h3BA3D70A;
+          hit.u1 = 32'h3BA3D70A;
+          hit.u2 = 32'h3BA3D70A;
+        end
+        1: begin
+          hit = hit_near(geom, 0, 256 * below(64), 0, 2000, 0);
+          hit.u0 = chance(50) ? 32'h3F7EB852 : 32'h3F7FF972;
+          hit.u1 = chance(50) ? 32'h3F800000 : 32'h3F800054;
+          hit.u2 = chance(50) ? 32'h3F7FFFFF : 32'h00000000;
+        end
+        2: begin
+          hit = hit_near(geom, 256 * below(64), 0, 2000, 0, 0);
+          hit.v0 = chance(50) ? 32'hBB23D70A : 32'h3C23D70A;
+          hit.v1 = chance(50) ? 32'h3F7EB852 : 32'h80000000;
+          hit.v2 = 32'h3F800000;
+        end
+        3: hit = with_specials(hit_near(geom, 256 * below(64), 256 * below(64), 4000, 4000, 0));
+        4: hit = hit_near(geom, 256 * below(64), 256 * below(64), 3000, 3000, 1);
+        5: begin
+          geom = 5 + below(2);
+          hit = hit_near(geom, 256 * below(128), 256 * below(32), 2000, 2000, 0);
+          while (threshold(hit, frame_seed) != (geom == 5 ? 8'd255 : 8'd0))
+            hit.prim_id = next_random();
+          word = verdict(hit, texture[geom], frame_seed, 0);
+          if (word[63] != (geom == 5))
+            $fatal(1, "bench: model gives accept %b on descriptor %0d", word[63], geom);
+        end
+        6: begin
+          geom = 5 + below(2);
+          hit = hit_near(geom, 256 * below(128), 256 * below(32), 2000, 2000, 0);
+          while (threshold(hit, frame_seed) != (geom == 5 ? 8'd0 : 8'd255))
+            hit.prim_id = next_random();
+        end
+        default: begin
+          geom = 10 + below(2);
+          hit = hit_near(geom, longint'(below(1 << 20)), longint'(below(1 << 12)), 1 << 16, 1 << 10, chance(30));
+        end
+      endcase
+      feed(i & 1, hit);
+    end
+  endtask
+
+  task automatic run_edges();
+    logic [63:0] state;
+
+    bring_up();
+    write_texture(5, make_descriptor(23'h700000, 7, 5, 1, 1));
+    write_texture(6, make_descriptor(23'h680000, 7, 5, 0, 1));
+    write_texture(8, make_descriptor(23'h000200, 6, 6, 0, 0));
+    write_texture(9, make_descriptor(23'h000400, 6, 6, 1, 1));
+    write_texture(10, make_descriptor(23'h200000, 15, 0, 0, 1));
+    write_texture(11, make_descriptor(23'h300000, 1, 14, 1, 0));
+    write_seed();
+    read_check(8'd10);
+    read_check(8'd11);
+    u_l1.configure(90, 100, 10, 80, 0);
+    set_offer(100);
+
+    // The same cases cold, with replays, then warm
+    state = random_state;
+    edge_cases(800);
+    wait_idle(40000);
+    random_state = state;
+    edge_cases(800);
+    wait_idle(40000);
+    check_credits();
+    read_check(8'd129);
+  endtask
+
+  // Back-to-back fills under full traffic
+  task automatic run_fills();
+    bring_up();
+    write_texture(1, make_descriptor(23'h010000, 8, 7, 1, 1));
+    write_texture(4, make_descriptor(23'h100000, 12, 12, 1, 1));
+    write_seed();
+    u_l1.configure(100, 100, 20, 40, 8);
+    geoms = '{1, 1, 1, 4};
+    share_percent = 10;
+    wide_percent = 5;
+    set_offer(100);
+    fork
+      random_traffic(0, 2000);
+      random_traffic(1, 2000);
+    join
+    wait_idle(40000);
+    check_credits();
+    read_check(8'd129);
+  endtask
+
+  // Resets
+  task automatic resolve_abandoned(logic [7:0] address, logic [63:0] old_value, logic [63:0] new_value,
+                                   bit immediate);
+    logic [63:0] value;
+    bit lost;
+
+    u_check.mark();
+    port_access(immediate, 0, address, 64'd0, value, lost);
+    if (lost)
+      bench_error($sformatf("read after a port reset lost"));
+    if (u_check.uncertain) begin
+      if (value !== old_value && value !== new_value)
+        bench_error($sformatf("register %0d read %h after an abandoned write, neither the old %h nor the written %h",
+               address, value, old_value, new_value));
+      u_check.resolve(value === new_value);
+      texture[address] = value;
+    end else begin
+      check_read(address, value);
+    end
+  endtask
+
+  task automatic run_resets();
+    logic [63:0] value;
+    logic [63:0] old_value;
+    logic [63:0] new_value;
+    bit lost;
+    int length;
+    realtime start;
+
+    bring_up();
+    write_texture(0, make_descriptor(23'h000100, 6, 6, 0, 0));
+    write_texture(1, make_descriptor(23'h010000, 8, 7, 1, 1));
+    write_texture(100, make_descriptor(23'h060000, 6, 6, 1, 1));
+    write_texture(101, make_descriptor(23'h070000, 6, 6, 1, 1));
+    write_seed();
+    u_l1.configure(90, 100, 4, 24, 0);
+    geoms = '{0, 1};
+    share_percent = 20;
+    set_offer(90);
+    traffic_on = 1;
+
+    fork
+      while (traffic_on) begin
+        feed(0, random_hit(0));
+      end
+      while (traffic_on) begin
+        feed(1, random_hit(1));
+      end
+      begin
+        repeat (500)
+          @(posedge clk);
+
+        // rst_n alone, then a read in the first cfg_clk cycle after it rises
+        core_reset();
+        @(negedge cfg_clk);
+        u_check.mark();
+        u_reg.access(0, 8'd128, 64'd0, value, lost);
+        check_read(8'd128, value);
+        repeat (400)
+          @(posedge clk);
+
+        // cfg_rst_n alone, then a read in the first cycle after it rises
+        @(negedge cfg_clk);
+        cfg_rst_n <= 1'b0;
+        repeat (4)
+          @(negedge cfg_clk);
+        cfg_rst_n <= 1'b1;
+        resolve_abandoned(8'd0, texture[0], texture[0], 1);
+        repeat (200)
+          @(posedge clk);
+
+        // Lighter traffic on a warm texture keeps the drains, and so the sweeps, short
+        geoms = '{0};
+        set_offer(30);
+        repeat (300)
+          @(posedge clk);
+
+        // An undisturbed write sets the sweep's length
+        @(negedge cfg_clk);
+        start = $realtime;
+        write_texture(100, make_descriptor(23'(next_random()), 6, 6, 1, 1));
+        length = int'(($realtime - start) / cfg_period_ns) + 3;
+        $display("resets: a descriptor write took %0d cfg_clk cycles", length - 3);
+
+        // cfg_rst_n in each cycle of a write
+        for (int offset = 0; offset < length; offset++) begin
+          old_value = texture[100];
+          new_value = make_descriptor(23'(next_random()), below(16), below(16), chance(50), chance(50));
+          u_check.stage(8'd100, new_value);
+          fork
+            begin
+              port_access(0, 1, 8'd100, new_value, value, lost);
+              if (!lost) begin
+                texture[100] = new_value;
+              end
+            end
+            begin
+              wait (reg_req === 1'b1);
+              repeat (offset)
+                @(negedge cfg_clk);
+              cfg_rst_n <= 1'b0;
+              repeat (4)
+                @(negedge cfg_clk);
+              cfg_rst_n <= 1'b1;
+            end
+          join
+          resolve_abandoned(8'd100, old_value, new_value, 1);
+          read_check(8'd100);
+        end
+
+        // rst_n in each cycle of a write, which is served after the clear
+        for (int offset = 0; offset < length; offset++) begin
+          new_value = make_descriptor(23'(next_random()), below(16), below(16), chance(50), chance(50));
+          fork
+            write_texture(101, new_value);
+            begin
+              wait (reg_req === 1'b1);
+              repeat (offset)
+                @(negedge cfg_clk);
+              core_reset();
+            end
+          join
+          read_check(8'd101);
+        end
+
+        // Both resets together during a write
+        old_value = texture[100];
+        new_value = make_descriptor(23'(next_random()), 6, 6, 0, 0);
+        u_check.stage(8'd100, new_value);
+        fork
+          begin
+            port_access(0, 1, 8'd100, new_value, value, lost);
+            if (!lost)
+              texture[100] = new_value;
+          end
+          begin
+            wait (reg_req === 1'b1);
+            repeat (2)
+              @(negedge cfg_clk);
+            fork
+              core_reset();
+              begin
+                cfg_rst_n <= 1'b0;
+                repeat (4)
+                  @(negedge cfg_clk);
+                cfg_rst_n <= 1'b1;
+              end
+            join
+          end
+        join
+        resolve_abandoned(8'd100, old_value, new_value, 0);
+        read_check(8'd100);
+        read_check(8'd128);
+        traffic_on = 0;
+      end
+    join
+    wait_idle(40000);
+    check_credits();
+    read_check(8'd129);
+  endtask
+
+  // Watchdog
+  initial begin
+    real limit_us;
+
+    limit_us = 400.0;
+    void'($value$plusargs("timeout_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    bench_error($sformatf("watchdog: the run did not finish within %0.0f us", limit_us));
+    $finish;
+  end
+
+  // Main
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    random_state = mix({32'h7b6c_0000, seed_value});
+    u_l1.reseed(seed_value);
+    u_send0.reseed(seed_value);
+    u_send1.reseed(seed_value);
+    u_check.clk_period = period_ns;
+    u_check.cfg_period = cfg_period_ns;
+    scan_in = 16'(next_random());
+    for (int g = 0; g < 128; g++) begin
+      texture[g] = '0;
+      texture_known[g] = 0;
+    end
+    $display("bench: test %s, seed %0d, clk period %0.3f ns", test_name, seed_value, period_ns);
+
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random(seed_value % 2 == 1 ? 1 : 2);
+      "cold": run_cold();
+      "sets": run_sets();
+      "registers": run_registers();
+      "edges": run_edges();
+      "resets": run_resets();
+      "fills": run_fills();
+      default: $fatal(1, "bench: unknown test %s", test_name);
+    endcase
+
+    $display("bench: %0d hits, %0d verdicts (%0d accepted, %0d with either outcome allowed), %0d dropped by resets",
+             u_check.hits, u_check.verdicts, u_check.accepted, u_check.ambiguous, u_check.flushed);
+    $display("bench: %0d miss requests, %0d fills (at most %0d with fill_valid held between them), %0d register accesses, longest latency %0d cycles",
+             u_l1.requests, u_l1.fills, u_l1.longest_fill_run, accesses, u_check.worst_latency);
+    $display("bench: the longest wait was ray_id %h on lane %0d, on the pins in cycle %0d",
+             u_check.worst_ray, u_check.worst_lane, u_check.worst_cycle);
+    $display("FIGURE cycles %0d", u_check.cycle);
+    if (u_check.pending_count() != 0)
+      bench_error($sformatf("%0d hits never got a verdict", u_check.pending_count()));
+    if (belfry_model::error_count == 0) begin
+      passed = 1;
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", belfry_model::error_count);
+    end
+    $finish;
+  end
+
+  final
+    if (!passed && belfry_model::error_count == 0)
+      $display("BENCH FAIL: the run ended before its checks finished");
+
+endmodule
