@@ -1,0 +1,3 @@
+# Build of belfry_ahf
+
+include flow/flow.mk

@@ -1,0 +1,68 @@
+# Layout of belfry_ahf on ASAP7 with OpenROAD-flow-scripts
+
+FLOW_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(FLOW_DIR)/../tools/tools.mk
+
+export DESIGN_NAME     = belfry_ahf
+export DESIGN_NICKNAME = belfry_ahf
+export PLATFORM        = asap7
+
+export OPENROAD_EXE = $(PNR_OPENROAD)
+export NUM_CORES   ?= $(THREADS)
+
+# Synthesis is run ahead of the flow
+export SYNTH_BUILD        ?= $(FLOW_DIR)/../build/synth
+export SYNTH_NETLIST_FILES = $(SYNTH_BUILD)/belfry_ahf.v
+export SDC_FILE            = $(FLOW_DIR)/constraints/func.sdc
+export FLOW_SDC            = $(SDC_FILE)
+export FLOW_SCAN_FREE      = 1
+
+# Libraries: LVT first, so flops, tree and fill take it, then SLVT
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+MACRO_MASTERS       = fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64
+MACRO_LIBS          = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS += $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# Floorplan
+export FLOW_UTILIZATION  = 0.62
+export FLOW_ASPECT       = 0.5
+export FLOW_CELL_GROWTH  = 0.12
+export FLOW_CORE_MARGIN  = 2.16
+export FLOW_CHANNEL      = 18.0
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACE_HALO  = 2 2
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# Clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL  = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export FLOW_MACRO_CLOCK_TAP_UP = 1
+
+# Repair
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

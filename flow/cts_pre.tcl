@@ -1,0 +1,19 @@
+# Before the clock tree
+#
+# The tree builder would put the macros on a tree of their own, clocked well before the
+# flops. Their clock pins are taken off here and put on the register tree afterwards.
+
+set_wire_rc -clock -layer M5
+
+set ::flow_macro_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![regexp {clk$} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend ::flow_macro_clocks [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "Clock tree: [llength $::flow_macro_clocks] macro clock pins held back"

@@ -1,0 +1,86 @@
+# Flow targets: synthesis, layout stages and the early sign-off run
+
+FLOW_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(FLOW_ROOT)/tools/tools.mk
+
+BUILD       ?= $(FLOW_ROOT)/build
+DESIGN_JSON ?= $(FLOW_ROOT)/design.json
+TOP         := belfry_ahf
+SYNTH_OUT    = $(BUILD)/synth
+FLOW_WORK    = $(BUILD)/flow
+RESULTS      = $(FLOW_WORK)/results/asap7/$(TOP)/base
+REPORTS      = $(FLOW_WORK)/reports/asap7/$(TOP)/base
+FLOW_SDC     = $(FLOW_ROOT)/flow/constraints/func.sdc
+
+RTL_FILES = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(DESIGN_JSON))
+RTL_PATHS = $(foreach file,$(RTL_FILES),$(if $(filter /%,$(file)),$(file),$(FLOW_ROOT)/$(file)))
+
+# The platform's own list replaces one given in the design's configuration, so this one goes on make's command line
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* \
+                DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+       SYNTH_BUILD=$(SYNTH_OUT) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+       -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place cts route final views signoff-early
+
+# Synthesis
+synth: $(SYNTH_OUT)/$(TOP).v
+
+$(SYNTH_OUT)/$(TOP).v: $(RTL_PATHS) $(SYNTH_SCRIPT) $(FLOW_SDC) $(DESIGN_JSON)
+	rm -rf $(SYNTH_OUT)
+	mkdir -p $(SYNTH_OUT)
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_PATHS)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(SYNTH_OUT) \
+	SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	$(SYNTH_CMD) > $(SYNTH_OUT)/synth.log 2>&1 || (tail -20 $(SYNTH_OUT)/synth.log; exit 1)
+
+# Hand-over to the layout flow
+# A new netlist removes the layout's first database, so every stage after it is made again.
+$(RESULTS)/1_2_yosys.v: $(SYNTH_OUT)/$(TOP).v
+	mkdir -p $(RESULTS)
+	cp -p $< $@
+	cp -p $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	rm -f $(RESULTS)/1_synth.odb
+
+# A changed hook removes the database of its stage, so the flow restarts there
+define stage_scripts
+$(RESULTS)/.$(1).scripts: $(2)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/$(3)
+	touch $$@
+endef
+$(eval $(call stage_scripts,floorplan,$(addprefix $(FLOW_ROOT)/flow/,config.mk layer_rc.tcl outline.tcl floorplan.tcl scan_swap.tcl pdn.tcl constraints/func.sdc),2_1_floorplan.odb))
+$(eval $(call stage_scripts,place,$(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pins.tcl),3_1_place_gp_skip_io.odb))
+$(eval $(call stage_scripts,cts,$(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl),4_1_cts.odb))
+
+FLOW_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/.floorplan.scripts
+
+floorplan: $(FLOW_INPUTS)
+	$(ORFS) floorplan
+
+place: $(FLOW_INPUTS) $(RESULTS)/.place.scripts
+	$(ORFS) place
+	FLOW_DB=$(RESULTS)/3_place.odb FLOW_DEF=$(RESULTS)/3_place.def \
+	  $(PNR_EXE) -exit -no_init $(FLOW_ROOT)/flow/write_def.tcl > $(FLOW_WORK)/write_place_def.log 2>&1
+
+cts: $(FLOW_INPUTS) $(RESULTS)/.place.scripts $(RESULTS)/.cts.scripts
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+	FLOW_DB=$(RESULTS)/6_final.odb FLOW_DEF=$(RESULTS)/6_final.def \
+	  $(PNR_EXE) -exit -no_init $(FLOW_ROOT)/flow/write_def.tcl > $(FLOW_WORK)/write_final_def.log 2>&1
+
+# Timing views are written one corner a session, so that the fast view gets its own clock to output
+views: final
+	$(ORFS) do-generate_abstract CORNERS=fast
+	$(ORFS) do-generate_abstract CORNERS=slow
+
+# Constraints and taps of the placed design
+signoff-early: place
+	cd $(FLOW_ROOT) && signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def
