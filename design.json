@@ -21,6 +21,7 @@
     "rtl/belfry_lane_neighbors.sv",
     "rtl/belfry_lane_product.sv",
     "rtl/belfry_lane_queue.sv",
+    "rtl/belfry_lane_request_queue.sv",
     "rtl/belfry_lane_register.sv",
     "rtl/belfry_miss.sv",
     "rtl/belfry_miss_alloc.sv",

@@ -11,7 +11,8 @@ module belfry_bank
   input  logic request,
   input  logic lookup,
   input  logic from_lane0,
-  input  logic [1:0][LINE_BITS-1:0] lane_line,
+  input  logic [1:0][SET_BITS-1:0] lane_set,
+  input  logic [1:0][TAG_BITS-1:0] lane_tag,
   input  logic phase_busy,
   input  logic [SET_BITS-1:0] phase_set,
   input  logic fill_read,
@@ -92,12 +93,11 @@ module belfry_bank
     if (phase_busy) begin
       a9_set <= phase_set;
     end else if (from_lane0) begin
-      a9_set <= lane_line[0][SET_BITS-1:0];
+      a9_set <= lane_set[0];
     end else begin
-      a9_set <= lane_line[1][SET_BITS-1:0];
+      a9_set <= lane_set[1];
     end
-    a9_lane_tag[0] <= lane_line[0][LINE_BITS-1:SET_BITS];
-    a9_lane_tag[1] <= lane_line[1][LINE_BITS-1:SET_BITS];
+    a9_lane_tag <= lane_tag;
     a9_tag_wdata <= clear_write ? '0 : fill_tag_word;
   end
 
@@ -201,7 +201,7 @@ module belfry_bank
 
   // A set never holds one line in both ways.
   for (genvar lane = 0; lane < 2; lane++) begin : g_check
-    assert property (@(posedge clk) disable iff (core_rst) !((match[lane][0] & match[lane][1]) === 1'b1));
+    assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !((match[lane][0] & match[lane][1]) === 1'b1));
   end
 
 endmodule

@@ -1,8 +1,9 @@
 // Cycle-9 arbitration of the four banks. The tag clear comes first, then a fill, which
 // reads its set's tag word (F1), leaves the next cycle to the lanes and writes tag and data
-// in the cycle after (F2). Two lanes share the banks when every bank that both need holds
-// the same line for both. Otherwise the lane holding priority is served and priority
-// passes to the other lane.
+// in the cycle after (F2). Two lanes share the banks when every bank that both need is
+// read at the same set for both, since one read returns the tag word and both ways and
+// each lane compares its own tag. Otherwise the lane holding priority is served and
+// priority passes to the other lane.
 module belfry_bank_arbiter
   import belfry_pkg::*;
 (
@@ -12,7 +13,7 @@ module belfry_bank_arbiter
   input  logic fl_req,
   input  logic [1:0] rq_valid,
   input  logic [1:0][BANKS-1:0] rq_mask,
-  input  logic [1:0][BANKS-1:0][LINE_BITS-1:0] rq_line,
+  input  logic [1:0][BANKS-1:0][SET_BITS-1:0] rq_set,
   output logic [1:0] rq_grant,
   output logic [BANKS-1:0] bank_request,
   output logic [BANKS-1:0] bank_lookup,
@@ -26,7 +27,7 @@ module belfry_bank_arbiter
   logic fill_gap;
   logic priority_lane1;
   logic [1:0][BANKS-1:0] need;
-  logic [BANKS-1:0] same_line;
+  logic [BANKS-1:0] same_set;
   logic conflict;
 
   // Fill phases
@@ -45,13 +46,14 @@ module belfry_bank_arbiter
   end
 
   // Lane conflicts
+  // The lanes clear their masks when they have no request, so the masks alone say what
+  // they need.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      need[0][bank] = rq_valid[0] & rq_mask[0][bank];
-      need[1][bank] = rq_valid[1] & rq_mask[1][bank];
-      same_line[bank] = rq_line[0][bank] == rq_line[1][bank];
+      same_set[bank] = rq_set[0][bank] == rq_set[1][bank];
     end
-    conflict = |(need[0] & need[1] & ~same_line);
+    need = rq_mask;
+    conflict = |(need[0] & need[1] & ~same_set);
   end
 
   // Grants
@@ -72,5 +74,9 @@ module belfry_bank_arbiter
   assign bank_request = need[0] | need[1];
   assign bank_lookup = {BANKS{~phase_busy}} & bank_request;
   assign bank_from_lane0 = need[0] & ~(need[1] & {BANKS{priority_lane1}});
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_check
+    assert property (@(posedge clk) disable iff (core_rst !== 1'b0) rq_valid[lane] | ~|rq_mask[lane]);
+  end
 
 endmodule

@@ -34,6 +34,18 @@ module belfry_cache
   logic [BANKS-1:0][1:0][63:0] bank_word;
   logic [BANKS-1:0][1:0] bank_hit;
   logic [BANKS-1:0][1:0] bank_way;
+  logic [1:0][BANKS-1:0][SET_BITS-1:0] rq_set;
+  logic [1:0][BANKS-1:0][TAG_BITS-1:0] rq_tag;
+
+  // Set and tag of each lane's line in each bank
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        rq_set[lane][bank] = rq_line[lane][bank][SET_BITS-1:0];
+        rq_tag[lane][bank] = rq_line[lane][bank][LINE_BITS-1:SET_BITS];
+      end
+    end
+  end
 
   // Tag clear
   belfry_tag_clear u_clear (
@@ -52,7 +64,7 @@ module belfry_cache
     .fl_req(fl_req),
     .rq_valid(rq_valid),
     .rq_mask(rq_mask),
-    .rq_line(rq_line),
+    .rq_set(rq_set),
     .rq_grant(rq_grant),
     .bank_request(bank_request),
     .bank_lookup(bank_lookup),
@@ -74,7 +86,8 @@ module belfry_cache
     .request(bank_request[0]),
     .lookup(bank_lookup[0]),
     .from_lane0(bank_from_lane0[0]),
-    .lane_line({rq_line[1][0], rq_line[0][0]}),
+    .lane_set({rq_set[1][0], rq_set[0][0]}),
+    .lane_tag({rq_tag[1][0], rq_tag[0][0]}),
     .phase_busy(phase_busy),
     .phase_set(phase_set),
     .fill_read(fill_read),
@@ -95,7 +108,8 @@ module belfry_cache
     .request(bank_request[1]),
     .lookup(bank_lookup[1]),
     .from_lane0(bank_from_lane0[1]),
-    .lane_line({rq_line[1][1], rq_line[0][1]}),
+    .lane_set({rq_set[1][1], rq_set[0][1]}),
+    .lane_tag({rq_tag[1][1], rq_tag[0][1]}),
     .phase_busy(phase_busy),
     .phase_set(phase_set),
     .fill_read(fill_read),
@@ -116,7 +130,8 @@ module belfry_cache
     .request(bank_request[2]),
     .lookup(bank_lookup[2]),
     .from_lane0(bank_from_lane0[2]),
-    .lane_line({rq_line[1][2], rq_line[0][2]}),
+    .lane_set({rq_set[1][2], rq_set[0][2]}),
+    .lane_tag({rq_tag[1][2], rq_tag[0][2]}),
     .phase_busy(phase_busy),
     .phase_set(phase_set),
     .fill_read(fill_read),
@@ -137,7 +152,8 @@ module belfry_cache
     .request(bank_request[3]),
     .lookup(bank_lookup[3]),
     .from_lane0(bank_from_lane0[3]),
-    .lane_line({rq_line[1][3], rq_line[0][3]}),
+    .lane_set({rq_set[1][3], rq_set[0][3]}),
+    .lane_tag({rq_tag[1][3], rq_tag[0][3]}),
     .phase_busy(phase_busy),
     .phase_set(phase_set),
     .fill_read(fill_read),
@@ -163,6 +179,6 @@ module belfry_cache
   end
 
   // Invalidates come only after a drain, so never during a fill.
-  assert property (@(posedge clk) disable iff (core_rst) !(clear_start & ~cache_idle));
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !(clear_start & ~cache_idle));
 
 endmodule

@@ -64,7 +64,8 @@ module belfry_lane
   output park_payload_t                   a13_payload
 );
 
-  localparam int REQUEST_BITS = BANKS + BANKS * LINE_BITS + 4 * $bits(texel_select_t)
+  localparam int TAG_OF_LINE = LINE_BITS - SET_BITS;
+  localparam int REQUEST_BITS = BANKS * TAG_OF_LINE + 4 * $bits(texel_select_t)
                                 + $bits(park_payload_t) + SLOT_BITS + 1;
 
   logic [HIT_BITS-1:0] head_data;
@@ -88,8 +89,12 @@ module belfry_lane
   logic [SLOT_BITS-1:0] a8_slot;
   logic a8_holds;
 
+  logic [BANKS-1:0][SET_BITS-1:0] a8_set;
+  logic [BANKS-1:0][TAG_OF_LINE-1:0] a8_tag;
   logic [REQUEST_BITS-1:0] a8_request;
   logic [REQUEST_BITS-1:0] head_request;
+  logic [BANKS-1:0][SET_BITS-1:0] head_set;
+  logic [BANKS-1:0][TAG_OF_LINE-1:0] head_tag;
   logic [3:0] request_count;
   texel_select_t [3:0] head_texel;
   park_payload_t head_payload;
@@ -159,12 +164,17 @@ module belfry_lane
   // Descriptor macro, shared with the register port while the core is drained
   assign desc_port_access = desc_we | desc_re;
 
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      desc_port_read <= 1'b0;
-    end else begin
-      desc_port_read <= desc_re;
+  // Only lane 0 serves register reads
+  if (LANE == 0) begin : g_port_read
+    always_ff @(posedge clk) begin
+      if (core_rst) begin
+        desc_port_read <= 1'b0;
+      end else begin
+        desc_port_read <= desc_re;
+      end
     end
+  end else begin : g_no_port_read
+    assign desc_port_read = 1'b0;
   end
 
   belfry_sram_128x64 u_desc (
@@ -176,10 +186,16 @@ module belfry_lane
     .rdata(desc_word)
   );
 
-  // Request queue
-  assign a8_request = {a8_mask, a8_line, a8_texel, a8_payload, a8_slot, a8_holds};
+  // Request queue, with each bank's set apart for arbitration
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_split
+    assign a8_set[bank] = a8_line[bank][SET_BITS-1:0];
+    assign a8_tag[bank] = a8_line[bank][LINE_BITS-1:SET_BITS];
+    assign rq_line[bank] = {head_tag[bank], head_set[bank]};
+  end
 
-  belfry_lane_queue #(
+  assign a8_request = {a8_tag, a8_texel, a8_payload, a8_slot, a8_holds};
+
+  belfry_lane_request_queue #(
     .WIDTH(REQUEST_BITS),
     .DEPTH(REQUEST_QUEUE_DEPTH)
   ) u_request_queue (
@@ -187,14 +203,18 @@ module belfry_lane
     .core_rst (core_rst),
     .scan_en  (scan_en),
     .in_valid (a8_valid),
+    .in_mask  (a8_mask),
+    .in_set   (a8_set),
     .in_data  (a8_request),
     .take     (rq_grant),
     .out_valid(rq_valid),
+    .out_mask (rq_mask),
+    .out_set  (head_set),
     .out_data (head_request),
     .count    (request_count)
   );
 
-  assign {rq_mask, rq_line, head_texel, head_payload, head_slot, head_holds} = head_request;
+  assign {head_tag, head_texel, head_payload, head_slot, head_holds} = head_request;
 
   // A9 to A12
   belfry_lane_lookup u_lookup (

@@ -33,15 +33,32 @@ module belfry_lane_filter
     logic [7:0]  threshold;
   } verdict_id_t;
 
+  // The reduction of a term leaves some edge bits of its rows at zero, and
+  // only the others are kept. T00 has the one weight that reaches 2^16, and the
+  // rows of the other three terms are one bit shorter at the top.
   typedef struct packed {
-    verdict_id_t           id;
-    logic [3:0][2:0][24:0] term;
-  } a13_t;
+    logic [24:6] third;
+    logic [22:1] second;
+    logic [23:0] first;
+  } wide_term_t;
 
   typedef struct packed {
+    logic [23:6] third;
+    logic [21:1] second;
+    logic [22:0] first;
+  } narrow_term_t;
+
+  typedef struct packed {
+    verdict_id_t         id;
+    narrow_term_t [3:1]  narrow;
+    wide_term_t          wide;
+  } a13_t;
+
+  // The final carry row is zero in bits 1 and 0, so neither row keeps them
+  typedef struct packed {
     verdict_id_t id;
-    logic [24:0] sum;
-    logic [24:0] carry;
+    logic [24:2] sum;
+    logic [24:2] carry;
   } a14_t;
 
   logic a13_valid;
@@ -52,6 +69,9 @@ module belfry_lane_filter
   a14_t a14;
   logic [3:0][7:0] alpha;
   logic [3:0][8:0][24:0] term_rows;
+  logic [3:0][2:0][24:0] term_reduced;
+  logic [11:0][24:0] sum_rows;
+  logic [1:0][24:0] sum_reduced;
   logic [63:0] verdict_next;
 
   always_ff @(posedge clk) begin
@@ -106,8 +126,31 @@ module belfry_lane_filter
       .KEEP (3)
     ) u_term (
       .rows        (term_rows[index]),
-      .reduced_rows(a13_next.term[index])
+      .reduced_rows(term_reduced[index])
     );
+
+    if (index == 0) begin : g_wide
+      assign a13_next.wide.first = term_reduced[index][0][23:0];
+      assign a13_next.wide.second = term_reduced[index][1][22:1];
+      assign a13_next.wide.third = term_reduced[index][2][24:6];
+
+      always_comb begin
+        assert (term_reduced[index][0][24] == 1'b0);
+        assert (term_reduced[index][1][24:23] == '0 && term_reduced[index][1][0] == 1'b0);
+        assert (term_reduced[index][2][5:0] == '0);
+      end
+    end else begin : g_narrow
+      assign a13_next.narrow[index].first = term_reduced[index][0][22:0];
+      assign a13_next.narrow[index].second = term_reduced[index][1][21:1];
+      assign a13_next.narrow[index].third = term_reduced[index][2][23:6];
+
+      always_comb begin
+        assert (weight[index][16] == 1'b0);
+        assert (term_reduced[index][0][24:23] == '0);
+        assert (term_reduced[index][1][24:22] == '0 && term_reduced[index][1][0] == 1'b0);
+        assert (term_reduced[index][2][24] == 1'b0 && term_reduced[index][2][5:0] == '0);
+      end
+    end
   end
 
   belfry_lane_register #(
@@ -121,13 +164,30 @@ module belfry_lane_filter
   );
 
   // A14: the four terms to one sum and carry
+  assign sum_rows[0] = {1'b0, a13.wide.first};
+  assign sum_rows[1] = {2'b0, a13.wide.second, 1'b0};
+  assign sum_rows[2] = {a13.wide.third, 6'b0};
+
+  for (genvar index = 1; index < 4; index++) begin : g_rows
+    assign sum_rows[3*index] = {2'b0, a13.narrow[index].first};
+    assign sum_rows[3*index+1] = {3'b0, a13.narrow[index].second, 1'b0};
+    assign sum_rows[3*index+2] = {1'b0, a13.narrow[index].third, 6'b0};
+  end
+
   belfry_lane_csa_tree #(
     .ROWS (12),
     .WIDTH(25)
   ) u_tree (
-    .rows        (a13.term),
-    .reduced_rows({a14_next.carry, a14_next.sum})
+    .rows        (sum_rows),
+    .reduced_rows(sum_reduced)
   );
+
+  assign a14_next.sum = sum_reduced[0][24:2];
+  assign a14_next.carry = sum_reduced[1][24:2];
+
+  always_comb begin
+    assert (sum_reduced[1][1:0] == '0);
+  end
 
   assign a14_next.id = a13.id;
 
@@ -143,7 +203,7 @@ module belfry_lane_filter
 
   // A15: filtered alpha against the threshold
   always_comb begin
-    logic [24:0] total;
+    logic [24:2] total;
     logic accept;
 
     total = a14.sum + a14.carry;

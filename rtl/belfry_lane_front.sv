@@ -102,7 +102,7 @@ module belfry_lane_front
     track_t                track;
     logic signed [23:0]    u0;
     logic signed [23:0]    v0;
-    logic [3:0][1:0][42:0] product;
+    logic [3:0][1:0][42:7] product;
     logic [7:0]            threshold;
     descriptor_t           descriptor;
     carried_t              carried;
@@ -121,14 +121,18 @@ module belfry_lane_front
   } a5_t;
 
   typedef struct packed {
-    track_t             track;
-    logic signed [28:0] u;
-    logic signed [28:0] v;
-    logic [7:0]         threshold;
-    descriptor_t        descriptor;
-    logic [11:0]        width_mask;
-    logic [11:0]        height_mask;
-    carried_t           carried;
+    track_t               track;
+    logic signed [28:0]   u;
+    logic signed [28:0]   v;
+    logic [7:0]           threshold;
+    logic [LINE_BITS-1:0] base;
+    logic [3:0]           x_shift;
+    logic [3:0]           y_shift;
+    logic                 wrap_u;
+    logic                 wrap_v;
+    logic [11:0]          width_mask;
+    logic [11:0]          height_mask;
+    carried_t             carried;
   } a6_t;
 
   typedef struct packed {
@@ -143,7 +147,6 @@ module belfry_lane_front
   } a7_t;
 
   typedef struct packed {
-    logic [BANKS-1:0]                mask;
     logic [BANKS-1:0][LINE_BITS-1:0] line;
     texel_select_t [3:0]             texel;
     park_payload_t                   payload;
@@ -175,6 +178,7 @@ module belfry_lane_front
   a7_t a7;
   a8_t a8_next;
   a8_t a8;
+  logic [BANKS-1:0] mask_next;
 
   // Stage valids
   always_ff @(posedge clk) begin
@@ -366,7 +370,7 @@ module belfry_lane_front
   // A5: products resolved and floored, half a texel off the origin, size masks
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      logic [42:0] full;
+      logic [42:7] full;
       full = a4.product[index][0] + a4.product[index][1];
       a5_next.term[index] = full[42:16];
     end
@@ -396,7 +400,11 @@ module belfry_lane_front
     a6_next.v = 29'(a5.v0) + 29'($signed(a5.term[2])) + 29'($signed(a5.term[3]));
     a6_next.track = a5.track;
     a6_next.threshold = a5.threshold;
-    a6_next.descriptor = a5.descriptor;
+    a6_next.base = a5.descriptor.base;
+    a6_next.x_shift = 4'd12 - a5.descriptor.log2_w;
+    a6_next.y_shift = 4'd12 - a5.descriptor.log2_h;
+    a6_next.wrap_u = a5.descriptor.wrap_u;
+    a6_next.wrap_v = a5.descriptor.wrap_v;
     a6_next.width_mask = a5.width_mask;
     a6_next.height_mask = a5.height_mask;
     a6_next.carried = a5.carried;
@@ -412,30 +420,11 @@ module belfry_lane_front
     .q      (a6)
   );
 
-  // A7: texel origin and fraction, or the replay's own, and the neighbours
+  // A7: texel origin, fraction and neighbours, or the replay's own
   logic signed [12:0] x_origin;
   logic signed [12:0] y_origin;
   logic [7:0] x_fraction;
   logic [7:0] y_fraction;
-
-  belfry_lane_coords u_coords_x (
-    .position (a6.u),
-    .log2_size(a6.descriptor.log2_w),
-    .size_mask(a6.width_mask),
-    .wrap     (a6.descriptor.wrap_u),
-    .origin   (x_origin),
-    .fraction (x_fraction)
-  );
-
-  belfry_lane_coords u_coords_y (
-    .position (a6.v),
-    .log2_size(a6.descriptor.log2_h),
-    .size_mask(a6.height_mask),
-    .wrap     (a6.descriptor.wrap_v),
-    .origin   (y_origin),
-    .fraction (y_fraction)
-  );
-
   logic [11:0] x_first;
   logic [11:0] x_second;
   logic [11:0] y_first;
@@ -445,18 +434,24 @@ module belfry_lane_front
   logic [11:0] y_first_carried;
   logic [11:0] y_second_carried;
 
-  belfry_lane_neighbors u_neighbors_x (
-    .origin   (x_origin),
+  belfry_lane_coords u_coords_x (
+    .position (a6.u),
+    .shift    (a6.x_shift),
     .size_mask(a6.width_mask),
-    .wrap     (a6.descriptor.wrap_u),
+    .wrap     (a6.wrap_u),
+    .origin   (x_origin),
+    .fraction (x_fraction),
     .first    (x_first),
     .second   (x_second)
   );
 
-  belfry_lane_neighbors u_neighbors_y (
-    .origin   (y_origin),
+  belfry_lane_coords u_coords_y (
+    .position (a6.v),
+    .shift    (a6.y_shift),
     .size_mask(a6.height_mask),
-    .wrap     (a6.descriptor.wrap_v),
+    .wrap     (a6.wrap_v),
+    .origin   (y_origin),
+    .fraction (y_fraction),
     .first    (y_first),
     .second   (y_second)
   );
@@ -465,7 +460,7 @@ module belfry_lane_front
   belfry_lane_neighbors u_neighbors_x_carried (
     .origin   (a6.carried.x0),
     .size_mask(a6.width_mask),
-    .wrap     (a6.descriptor.wrap_u),
+    .wrap     (a6.wrap_u),
     .first    (x_first_carried),
     .second   (x_second_carried)
   );
@@ -473,15 +468,15 @@ module belfry_lane_front
   belfry_lane_neighbors u_neighbors_y_carried (
     .origin   (a6.carried.y0),
     .size_mask(a6.height_mask),
-    .wrap     (a6.descriptor.wrap_v),
+    .wrap     (a6.wrap_v),
     .first    (y_first_carried),
     .second   (y_second_carried)
   );
 
   always_comb begin
     a7_next.track = a6.track;
-    a7_next.base = a6.descriptor.base;
-    a7_next.row_shift = 10'd1 << (a6.descriptor.log2_w - 4'd3);
+    a7_next.base = a6.base;
+    a7_next.row_shift = 10'd1 << (4'd9 - a6.x_shift);
     a7_next.carried.threshold = a6.threshold;
     if (a6.track.replay) begin
       a7_next.carried.x0 = a6.carried.x0;
@@ -522,7 +517,7 @@ module belfry_lane_front
     .x_second (a7.x_second),
     .y_first  (a7.y_first),
     .y_second (a7.y_second),
-    .mask     (a8_next.mask),
+    .mask     (mask_next),
     .line     (a8_next.line),
     .texel    (a8_next.texel)
   );
@@ -550,7 +545,15 @@ module belfry_lane_front
     .q      (a8)
   );
 
-  assign a8_mask = a8.mask;
+  // The mask is kept apart and cleared without a request, for the arbitration
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      a8_mask <= '0;
+    end else begin
+      a8_mask <= a7_valid ? mask_next : '0;
+    end
+  end
+
   assign a8_line = a8.line;
   assign a8_texel = a8.texel;
   assign a8_payload = a8.payload;

@@ -56,16 +56,19 @@ module belfry_lane_lookup
     logic [15:0] product;
   } a10_t;
 
+  // Only the weight of T00 reaches 2^16, the other three fit 16 bits
   typedef struct packed {
     request_t         request;
-    logic [3:0][16:0] weight;
+    logic [16:0]      first_weight;
+    logic [3:1][15:0] weight;
   } a11_t;
 
   typedef struct packed {
     request_t               request;
     logic [3:0][3:0]        bank_pick;
     logic [3:0][7:0]        byte_pick;
-    logic [3:0][16:0]       weight;
+    logic [16:0]            first_weight;
+    logic [3:1][15:0]       weight;
     logic [BANKS-1:0][63:0] word;
     logic [BANKS-1:0]       hit;
     logic [BANKS-1:0]       way;
@@ -143,10 +146,10 @@ module belfry_lane_lookup
     y_part = {1'b0, a10.request.payload.fy, 8'd0};
     product = {1'b0, a10.product};
     a11_next.request = a10.request;
-    a11_next.weight[0] = 17'h10000 - x_part - y_part + product;
-    a11_next.weight[1] = x_part - product;
-    a11_next.weight[2] = y_part - product;
-    a11_next.weight[3] = product;
+    a11_next.first_weight = 17'h10000 - x_part - y_part + product;
+    a11_next.weight[1] = 16'(x_part - product);
+    a11_next.weight[2] = 16'(y_part - product);
+    a11_next.weight[3] = a10.product;
   end
 
   belfry_lane_register #(
@@ -166,6 +169,7 @@ module belfry_lane_lookup
       a12_next.bank_pick[index] = 4'd1 << a11.request.texel[index].bank;
       a12_next.byte_pick[index] = 8'd1 << a11.request.texel[index].byte_index;
     end
+    a12_next.first_weight = a11.first_weight;
     a12_next.weight = a11.weight;
     a12_next.word = ret_word;
     a12_next.hit = ret_hit;
@@ -203,6 +207,6 @@ module belfry_lane_lookup
   assign a13_word = a12.word;
   assign a13_bank_pick = a12.bank_pick;
   assign a13_byte_pick = a12.byte_pick;
-  assign a13_weight = a12.weight;
+  assign a13_weight = {17'(a12.weight[3]), 17'(a12.weight[2]), 17'(a12.weight[1]), a12.first_weight};
 
 endmodule

@@ -5,8 +5,8 @@
 module belfry_lane_product (
   input  logic signed [17:0] weight,
   input  logic signed [24:0] difference,
-  output logic [42:0]        sum,
-  output logic [42:0]        carry
+  output logic [42:7]        sum,
+  output logic [42:7]        carry
 );
 
   localparam int ROWS = 19;
@@ -46,7 +46,13 @@ module belfry_lane_product (
     .reduced_rows(reduced_rows)
   );
 
-  assign sum = reduced_rows[0];
-  assign carry = reduced_rows[1];
+  // The reduction leaves the carry row zero below bit 7, so the sum row's low
+  // bits can never carry into the upper part and neither row keeps them
+  assign sum = reduced_rows[0][42:7];
+  assign carry = reduced_rows[1][42:7];
+
+  always_comb begin
+    assert (reduced_rows[1][6:0] == '0);
+  end
 
 endmodule
