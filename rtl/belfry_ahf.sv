@@ -74,6 +74,9 @@ module belfry_ahf
   logic cache_idle;
 
   // Lanes to the miss unit
+  logic [LANES-1:0] a12_valid;
+  logic [LANES-1:0][BANKS-1:0] a12_mask;
+  logic [LANES-1:0][BANKS-1:0][LINE_BITS-1:0] a12_line;
   logic [LANES-1:0] a13_valid;
   logic [LANES-1:0] a13_done;
   logic [LANES-1:0] a13_holds;
@@ -184,6 +187,9 @@ module belfry_ahf
     .ret_word      (ret_word[0]),
     .ret_hit       (ret_hit[0]),
     .ret_way       (ret_way[0]),
+    .a12_valid     (a12_valid[0]),
+    .a12_mask      (a12_mask[0]),
+    .a12_line      (a12_line[0]),
     .a13_valid     (a13_valid[0]),
     .a13_done      (a13_done[0]),
     .a13_holds     (a13_holds[0]),
@@ -235,6 +241,9 @@ module belfry_ahf
     .ret_word      (ret_word[1]),
     .ret_hit       (ret_hit[1]),
     .ret_way       (ret_way[1]),
+    .a12_valid     (a12_valid[1]),
+    .a12_mask      (a12_mask[1]),
+    .a12_line      (a12_line[1]),
     .a13_valid     (a13_valid[1]),
     .a13_done      (a13_done[1]),
     .a13_holds     (a13_holds[1]),
@@ -283,6 +292,9 @@ module belfry_ahf
     .a13_hit      (a13_hit),
     .a13_way      (a13_way),
     .a13_payload  (a13_payload),
+    .a12_valid    (a12_valid),
+    .a12_mask     (a12_mask),
+    .a12_line     (a12_line),
     .rp_take      (rp_take),
     .slot_take    (slot_take),
     .miss_ready   (miss_ready),

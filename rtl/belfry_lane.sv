@@ -53,6 +53,9 @@ module belfry_lane
   input  logic [BANKS-1:0]                ret_way,
 
   // Report to the miss unit
+  output logic                            a12_valid,
+  output logic [BANKS-1:0]                a12_mask,
+  output logic [BANKS-1:0][LINE_BITS-1:0] a12_line,
   output logic                            a13_valid,
   output logic                            a13_done,
   output logic                            a13_holds,
@@ -232,6 +235,9 @@ module belfry_lane
     .ret_word       (ret_word),
     .ret_hit        (ret_hit),
     .ret_way        (ret_way),
+    .a12_valid      (a12_valid),
+    .a12_mask       (a12_mask),
+    .a12_line       (a12_line),
     .a13_valid      (a13_valid),
     .a13_done       (a13_done),
     .a13_holds      (a13_holds),

@@ -24,6 +24,11 @@ module belfry_lane_lookup
   input  logic [BANKS-1:0]                     ret_hit,
   input  logic [BANKS-1:0]                     ret_way,
 
+  // Lines a cycle ahead of the report
+  output logic                                 a12_valid,
+  output logic [BANKS-1:0]                     a12_mask,
+  output logic [BANKS-1:0][LINE_BITS-1:0]      a12_line,
+
   // Report in cycle 13
   output logic                                 a13_valid,
   output logic                                 a13_done,
@@ -77,7 +82,6 @@ module belfry_lane_lookup
   logic a9_valid;
   logic a10_valid;
   logic a11_valid;
-  logic a12_valid;
   logic a12_done;
   request_t a9_next;
   request_t a9;
@@ -93,12 +97,12 @@ module belfry_lane_lookup
       a9_valid <= 1'b0;
       a10_valid <= 1'b0;
       a11_valid <= 1'b0;
-      a12_valid <= 1'b0;
+      a13_valid <= 1'b0;
     end else begin
       a9_valid <= granted;
       a10_valid <= a9_valid;
       a11_valid <= a10_valid;
-      a12_valid <= a11_valid;
+      a13_valid <= a11_valid;
     end
   end
 
@@ -195,7 +199,10 @@ module belfry_lane_lookup
     end
   end
 
-  assign a13_valid = a12_valid;
+  assign a12_valid = a11_valid;
+  assign a12_mask = a11.request.mask;
+  assign a12_line = a11.request.line;
+
   assign a13_done = a12_done;
   assign a13_holds = a12.request.holds;
   assign a13_slot = a12.request.slot;

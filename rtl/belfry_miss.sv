@@ -16,6 +16,9 @@ module belfry_miss
   input  logic [LANES-1:0][BANKS-1:0]                a13_hit,
   input  logic [LANES-1:0][BANKS-1:0]                a13_way,
   input  park_payload_t [LANES-1:0]                  a13_payload,
+  input  logic [LANES-1:0]                           a12_valid,
+  input  logic [LANES-1:0][BANKS-1:0]                a12_mask,
+  input  logic [LANES-1:0][BANKS-1:0][LINE_BITS-1:0] a12_line,
   input  logic [LANES-1:0]                           rp_take,
   input  logic [LANES-1:0]                           slot_take,
   input  logic                                       miss_ready,
@@ -56,6 +59,7 @@ module belfry_miss
   logic [ENTRIES-1:0]                create_way;
   logic [ENTRIES-1:0]                create_present;
   logic [ENTRIES-1:0]                joins;
+  logic                              commit;
   logic [LANES-1:0][ENTRIES-1:0]     leaves;
   logic [ENTRIES-1:0]                frees;
   logic                              fill_done;
@@ -71,6 +75,7 @@ module belfry_miss
     .create_way      (create_way),
     .create_present  (create_present),
     .joins           (joins),
+    .commit          (commit),
     .leaves          (leaves),
     .frees           (frees),
     .fill_done       (fill_done),
@@ -87,9 +92,8 @@ module belfry_miss
 
   // Decision in cycle 13
   logic [LANES-1:0]              park;
-  logic [LANES-1:0]              park_holds;
+  logic [LANES-1:0]              park_allocating;
   logic [LANES-1:0][ENTRIES-1:0] park_wait;
-  logic [LANES-1:0]              park_retry;
   logic [LANES-1:0]              park_leader;
   logic                          holder_valid;
   logic [SLOT_BITS-1:0]          holder_slot;
@@ -107,6 +111,10 @@ module belfry_miss
     .a13_line        (a13_line),
     .a13_hit         (a13_hit),
     .a13_way         (a13_way),
+    .a12_valid       (a12_valid),
+    .a12_mask        (a12_mask),
+    .a12_line        (a12_line),
+    .scan_en         (scan_en),
     .entry_valid     (entry_valid),
     .entry_line      (entry_line),
     .entry_way       (entry_way),
@@ -118,10 +126,10 @@ module belfry_miss
     .joins           (joins),
     .leaves          (leaves),
     .frees           (frees),
+    .commit          (commit),
     .park            (park),
-    .park_holds      (park_holds),
+    .park_allocating (park_allocating),
     .park_wait       (park_wait),
-    .park_retry      (park_retry),
     .park_leader     (park_leader),
     .holder_valid    (holder_valid),
     .holder_slot     (holder_slot),
@@ -158,28 +166,28 @@ module belfry_miss
     assign slot_id[lane] = {1'(lane), offer_index};
 
     belfry_park_queue u_park (
-      .clk          (clk),
-      .core_rst     (core_rst),
-      .scan_en      (scan_en),
-      .write        (park[lane]),
-      .write_slot   (a13_slot[lane]),
-      .write_payload(a13_payload[lane]),
-      .write_holds  (park_holds[lane]),
-      .write_wait   (park_wait[lane]),
-      .write_retry  (park_retry[lane]),
-      .write_leader (park_leader[lane]),
-      .wake_release (wake_release),
-      .wake_clear   (wake_clear),
-      .read         (head_read[lane]),
-      .head_valid   (head_valid[lane]),
-      .head_slot    (head_slot[lane]),
-      .head_payload (head_payload[lane]),
-      .head_holds   (head_holds[lane]),
-      .head_wait    (head_wait[lane]),
-      .head_retry   (head_retry[lane]),
-      .head_leader  (head_leader[lane]),
-      .head_woken   (head_woken[lane]),
-      .count        (park_count[lane])
+      .clk             (clk),
+      .core_rst        (core_rst),
+      .scan_en         (scan_en),
+      .write           (park[lane]),
+      .write_slot      (a13_slot[lane]),
+      .write_payload   (a13_payload[lane]),
+      .write_allocating(park_allocating[lane]),
+      .write_wait      (park_wait[lane]),
+      .write_leader    (park_leader[lane]),
+      .write_commit    (commit),
+      .wake_release    (wake_release),
+      .wake_clear      (wake_clear),
+      .read            (head_read[lane]),
+      .head_valid      (head_valid[lane]),
+      .head_slot       (head_slot[lane]),
+      .head_payload    (head_payload[lane]),
+      .head_holds      (head_holds[lane]),
+      .head_wait       (head_wait[lane]),
+      .head_retry      (head_retry[lane]),
+      .head_leader     (head_leader[lane]),
+      .head_woken      (head_woken[lane]),
+      .count           (park_count[lane])
     );
   end
 

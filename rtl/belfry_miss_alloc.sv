@@ -2,7 +2,9 @@
 // A done hit frees its references, and every hit that is not done is parked. At most one
 // lane a cycle tries to take entries for all of its lines, against the table as it stands
 // in this cycle, and either gets them all or none. A hit that fails becomes the priority
-// holder if there is none, and while a holder exists no other hit may allocate.
+// holder if there is none, and while a holder exists no other hit may allocate. The lines
+// are compared with the table a cycle early, in cycle 12, where an entry that is being made
+// in that cycle is matched against the line that it takes.
 module belfry_miss_alloc
   import belfry_pkg::*;
 (
@@ -16,6 +18,10 @@ module belfry_miss_alloc
   input  logic [LANES-1:0][BANKS-1:0][LINE_BITS-1:0] a13_line,
   input  logic [LANES-1:0][BANKS-1:0]                a13_hit,
   input  logic [LANES-1:0][BANKS-1:0]                a13_way,
+  input  logic [LANES-1:0]                           a12_valid,
+  input  logic [LANES-1:0][BANKS-1:0]                a12_mask,
+  input  logic [LANES-1:0][BANKS-1:0][LINE_BITS-1:0] a12_line,
+  input  logic                                       scan_en,
   input  logic [ENTRIES-1:0]                         entry_valid,
   input  logic [ENTRIES-1:0][LINE_BITS-1:0]          entry_line,
   input  logic [ENTRIES-1:0]                         entry_way,
@@ -27,10 +33,10 @@ module belfry_miss_alloc
   output logic [ENTRIES-1:0]                         joins,
   output logic [LANES-1:0][ENTRIES-1:0]              leaves,
   output logic [ENTRIES-1:0]                         frees,
+  output logic                                       commit,
   output logic [LANES-1:0]                           park,
-  output logic [LANES-1:0]                           park_holds,
+  output logic [LANES-1:0]                           park_allocating,
   output logic [LANES-1:0][ENTRIES-1:0]              park_wait,
-  output logic [LANES-1:0]                           park_retry,
   output logic [LANES-1:0]                           park_leader,
   output logic                                       holder_valid,
   output logic [SLOT_BITS-1:0]                       holder_slot,
@@ -38,26 +44,107 @@ module belfry_miss_alloc
   output logic                                       wake_clear
 );
 
+  typedef struct packed {
+    logic [BANKS-1:0][ENTRIES-1:0] line;
+    logic [BANKS-1:0][ENTRIES-1:0] set;
+    logic [BANKS-1:0]              first;
+    logic [BANKS-1:0][BANKS-1:0]   same_set;
+  } early_t;
+
   logic [LANES-1:0][BANKS-1:0][ENTRIES-1:0] set_match;
   logic [LANES-1:0][BANKS-1:0][ENTRIES-1:0] line_match;
-  logic [LANES-1:0][BANKS-1:0][BANKS-1:0]   same_line;
+  logic [LANES-1:0][BANKS-1:0]              first_line;
   logic [LANES-1:0][BANKS-1:0][BANKS-1:0]   same_set;
+  logic [BANKS-1:0][LINE_BITS-1:0]          line;
+  logic [ENTRIES-1:0][BANKS-1:0]            source;
+  logic                                     lane_select;
+  logic [BANKS-1:0]                         fresh;
+  logic [BANKS-1:0][1:0]                    order;
+  logic [ENTRIES-1:0]                       vacant;
+  logic [BANKS-1:0][ENTRIES-1:0]            vacant_rank;
+  logic [ENTRIES-1:0][BANKS-1:0]            vacant_rank_of;
+  logic [2:0]                               vacant_count;
 
-  // Lines against the table and against each other
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_match
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-      for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
-        assign set_match[lane][bank][index] = entry_valid[index]
-            & (entry_line[index][SET_BITS-1:0] == a13_line[lane][bank][SET_BITS-1:0]);
-        assign line_match[lane][bank][index] = set_match[lane][bank][index]
-            & (entry_line[index][LINE_BITS-1:SET_BITS] == a13_line[lane][bank][LINE_BITS-1:SET_BITS]);
-      end
-      for (genvar other = 0; other < BANKS; other++) begin : g_other
-        assign same_line[lane][bank][other] = a13_line[lane][bank] == a13_line[lane][other];
-        assign same_set[lane][bank][other] =
-            a13_line[lane][bank][SET_BITS-1:0] == a13_line[lane][other][SET_BITS-1:0];
+  // Early matches: the lines that reach A13 in the next cycle against the table. A vacant
+  // entry is matched against the line that this cycle's allocating hit gives it by its rank
+  // among the vacant entries; if the attempt fails, the entry stays vacant and the match is
+  // unused. Both lanes' reports are compared, and the allocating lane's results are picked
+  // after the compare.
+  logic [BANKS-1:0][BANKS-1:0] fresh_rank;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int rank = 0; rank < BANKS; rank++) begin
+        fresh_rank[rank][bank] = fresh[bank] & (order[bank] == 2'(rank));
       end
     end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_early
+    early_t early;
+    early_t matched;
+    logic   early_clk;
+
+    always_comb begin
+      logic [LANES-1:0][BANKS-1:0] report_set;
+      logic [LANES-1:0][BANKS-1:0] report_line;
+      logic [BANKS-1:0]            rank_set;
+      logic [BANKS-1:0]            rank_line;
+      logic                        table_set;
+      logic                        table_line;
+
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int other_lane = 0; other_lane < LANES; other_lane++) begin
+          for (int other = 0; other < BANKS; other++) begin
+            report_set[other_lane][other] = a13_line[other_lane][other][SET_BITS-1:0]
+                == a12_line[lane][bank][SET_BITS-1:0];
+            report_line[other_lane][other] = report_set[other_lane][other]
+                & (a13_line[other_lane][other][LINE_BITS-1:SET_BITS]
+                   == a12_line[lane][bank][LINE_BITS-1:SET_BITS]);
+          end
+        end
+        for (int rank = 0; rank < BANKS; rank++) begin
+          rank_set[rank] = |(fresh_rank[rank] & report_set[lane_select]);
+          rank_line[rank] = |(fresh_rank[rank] & report_line[lane_select]);
+        end
+        for (int other = 0; other < BANKS; other++) begin
+          early.same_set[bank][other] =
+              a12_line[lane][bank][SET_BITS-1:0] == a12_line[lane][other][SET_BITS-1:0];
+        end
+        for (int index = 0; index < ENTRIES; index++) begin
+          table_set = entry_line[index][SET_BITS-1:0] == a12_line[lane][bank][SET_BITS-1:0];
+          table_line = table_set
+              & (entry_line[index][LINE_BITS-1:SET_BITS] == a12_line[lane][bank][LINE_BITS-1:SET_BITS]);
+          early.set[bank][index] = vacant[index] ? |(vacant_rank_of[index] & rank_set) : table_set;
+          early.line[bank][index] = vacant[index] ? |(vacant_rank_of[index] & rank_line) : table_line;
+        end
+        early.first[bank] = a12_mask[lane][bank];
+        for (int other = 0; other < bank; other++) begin
+          if (a12_mask[lane][other] && a12_line[lane][other] == a12_line[lane][bank]) begin
+            early.first[bank] = 1'b0;
+          end
+        end
+      end
+    end
+
+    belfry_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (a12_valid[lane]),
+      .test_enable(scan_en),
+      .gated_clk  (early_clk)
+    );
+
+    always_ff @(posedge early_clk) begin
+      matched <= early;
+    end
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      assign line_match[lane][bank] = entry_valid & matched.line[bank];
+      assign set_match[lane][bank] = entry_valid & matched.set[bank];
+    end
+
+    assign first_line[lane] = matched.first;
+    assign same_set[lane] = matched.same_set;
   end
 
   // Done hits give back their references
@@ -80,7 +167,6 @@ module belfry_miss_alloc
   logic [LANES-1:0]     missed;
   logic [LANES-1:0]     is_holder;
   logic                 contest;
-  logic                 lane_select;
   logic [LANES-1:0]     allocating;
   logic                 blocked;
   logic                 attempt;
@@ -97,124 +183,152 @@ module belfry_miss_alloc
   assign blocked = holder_valid & ~is_holder[lane_select];
   assign attempt = (missed[0] | missed[1]) & ~blocked;
 
-  // The allocating hit
-  logic [BANKS-1:0]                 mask;
-  logic [BANKS-1:0][LINE_BITS-1:0]  line;
-  logic [BANKS-1:0]                 hit;
-  logic [BANKS-1:0]                 way;
-  logic [BANKS-1:0][ENTRIES-1:0]    entry_match;
-  logic [BANKS-1:0][ENTRIES-1:0]    entry_set_match;
-  logic [BANKS-1:0][BANKS-1:0]      line_equal;
-  logic [BANKS-1:0][BANKS-1:0]      set_equal;
-
-  assign mask = a13_mask[lane_select];
-  assign line = a13_line[lane_select];
-  assign hit = a13_hit[lane_select];
-  assign way = a13_way[lane_select];
-  assign entry_match = line_match[lane_select];
-  assign entry_set_match = set_match[lane_select];
-  assign line_equal = same_line[lane_select];
-  assign set_equal = same_set[lane_select];
-
-  // Per distinct line: join, present, or missing with a victim way
-  logic [BANKS-1:0] first;
-  logic [BANKS-1:0] exists;
-  logic [BANKS-1:0] reserved0;
-  logic [BANKS-1:0] reserved1;
-  logic [BANKS-1:0] fresh;
-  logic [BANKS-1:0] present;
-  logic [BANKS-1:0] absent;
-  logic [BANKS-1:0] stale;
-  logic [BANKS-1:0] unfit;
-  logic [BANKS-1:0] victim;
-
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      first[bank] = mask[bank];
-      for (int other = 0; other < bank; other++) begin
-        if (mask[other] && line_equal[other][bank]) begin
-          first[bank] = 1'b0;
-        end
-      end
-      exists[bank] = |entry_match[bank];
-      reserved0[bank] = |(entry_set_match[bank] & ~entry_way);
-      reserved1[bank] = |(entry_set_match[bank] & entry_way);
-      fresh[bank] = first[bank] & ~exists[bank];
-      present[bank] = fresh[bank] & hit[bank];
-      absent[bank] = fresh[bank] & ~hit[bank];
-      stale[bank] = present[bank] & (way[bank] ? reserved1[bank] : reserved0[bank]);
-    end
-  end
-
-  // Both missing lines of one set see the same free ways, so the first takes the lower one
-  // and the second the upper one; no footprint has three lines in one set.
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      logic used0;
-      logic used1;
-      logic free0;
-      logic free1;
-      logic [1:0] earlier;
-
-      used0 = 1'b0;
-      used1 = 1'b0;
-      earlier = '0;
-      for (int other = 0; other < BANKS; other++) begin
-        if (other != bank && present[other] && set_equal[bank][other]) begin
-          used0 = used0 | ~way[other];
-          used1 = used1 | way[other];
-        end
-        if (other < bank && absent[other] && set_equal[bank][other]) begin
-          earlier = earlier == 2'd0 ? 2'd1 : 2'd2;
-        end
-      end
-      free0 = ~reserved0[bank] & ~used0;
-      free1 = ~reserved1[bank] & ~used1;
-      victim[bank] = earlier != 2'd0 || !free0;
-      case (earlier)
-        2'd0:    unfit[bank] = absent[bank] & ~(free0 | free1);
-        2'd1:    unfit[bank] = absent[bank] & ~(free0 & free1);
-        default: unfit[bank] = absent[bank];
-      endcase
-    end
-  end
-
   // Free entries, the k-th new line taking the k-th free entry
-  logic [ENTRIES-1:0]              vacant;
-  logic [BANKS-1:0][ENTRIES-1:0]   vacant_rank;
-  logic [2:0]                      vacant_count;
-  logic [2:0]                      fresh_count;
-  logic [BANKS-1:0][1:0]           order;
-  logic [ENTRIES-1:0][BANKS-1:0]   source;
-  logic                            short;
-  logic                            success;
-
   assign vacant = ~entry_valid;
 
+  // Ranks by groups of four entries, so that no chain runs through all sixteen
   always_comb begin
-    logic [2:0] seen;
+    logic [3:0][2:0] group_total;
+    logic [3:0][2:0] group_offset;
+    logic [2:0]      running;
+    logic [3:0]      sum;
+    logic [2:0]      below;
 
-    seen = '0;
-    vacant_rank = '0;
+    running = '0;
+    for (int group = 0; group < 4; group++) begin
+      group_total[group] = 3'(vacant[4*group]) + 3'(vacant[4*group+1])
+                           + 3'(vacant[4*group+2]) + 3'(vacant[4*group+3]);
+      group_offset[group] = running;
+      sum = 4'(running) + 4'(group_total[group]);
+      running = sum > 4'd4 ? 3'd4 : sum[2:0];
+    end
+    vacant_count = running;
+
     for (int index = 0; index < ENTRIES; index++) begin
-      if (vacant[index] && seen < 3'd4) begin
-        vacant_rank[seen[1:0]][index] = 1'b1;
-        seen = seen + 3'd1;
+      below = group_offset[index / 4];
+      for (int lower = 4 * (index / 4); lower < index; lower++) begin
+        below = below + 3'(vacant[lower]);
+      end
+      for (int rank = 0; rank < BANKS; rank++) begin
+        vacant_rank[rank][index] = vacant[index] & (below == 3'(rank));
+        vacant_rank_of[index][rank] = vacant[index] & (below == 3'(rank));
       end
     end
-    vacant_count = seen;
   end
 
-  always_comb begin
-    logic [2:0] count;
+  // Both lanes' hits are looked at side by side, and the allocating lane's results are
+  // picked at the end, which keeps the holder compare off the long paths. Per distinct line
+  // of a hit: join, present, or missing with a victim way.
+  logic [ENTRIES-1:0]               last_reference;
+  logic [LANES-1:0][BANKS-1:0]      lane_fresh;
+  logic [LANES-1:0][BANKS-1:0]      lane_present;
+  logic [LANES-1:0][BANKS-1:0]      lane_absent;
+  logic [LANES-1:0][BANKS-1:0]      lane_stale;
+  logic [LANES-1:0][BANKS-1:0]      lane_unfit;
+  logic [LANES-1:0][BANKS-1:0]      lane_victim;
+  logic [LANES-1:0][BANKS-1:0][1:0] lane_order;
+  logic [LANES-1:0]                 lane_short;
+  logic [LANES-1:0][ENTRIES-1:0]    lane_joined;
+  logic [LANES-1:0]                 lane_fits;
 
-    count = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      order[bank] = count[1:0];
-      count = count + 3'(fresh[bank]);
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_analysis
+    logic [BANKS-1:0] exists;
+    logic [BANKS-1:0] reserved0;
+    logic [BANKS-1:0] reserved1;
+
+    always_comb begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        exists[bank] = |line_match[lane][bank];
+        reserved0[bank] = |(set_match[lane][bank] & ~entry_way);
+        reserved1[bank] = |(set_match[lane][bank] & entry_way);
+        lane_fresh[lane][bank] = first_line[lane][bank] & ~exists[bank];
+        lane_present[lane][bank] = lane_fresh[lane][bank] & a13_hit[lane][bank];
+        lane_absent[lane][bank] = lane_fresh[lane][bank] & ~a13_hit[lane][bank];
+        lane_stale[lane][bank] = lane_present[lane][bank]
+            & (a13_way[lane][bank] ? reserved1[bank] : reserved0[bank]);
+      end
     end
-    fresh_count = count;
+
+    // Both missing lines of one set see the same free ways, so the first takes the lower
+    // one and the second the upper one; no footprint has three lines in one set.
+    always_comb begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        logic used0;
+        logic used1;
+        logic free0;
+        logic free1;
+        logic [1:0] earlier;
+
+        used0 = 1'b0;
+        used1 = 1'b0;
+        earlier = '0;
+        for (int other = 0; other < BANKS; other++) begin
+          if (other != bank && lane_present[lane][other] && same_set[lane][bank][other]) begin
+            used0 = used0 | ~a13_way[lane][other];
+            used1 = used1 | a13_way[lane][other];
+          end
+          if (other < bank && lane_absent[lane][other] && same_set[lane][bank][other]) begin
+            earlier = earlier == 2'd0 ? 2'd1 : 2'd2;
+          end
+        end
+        free0 = ~reserved0[bank] & ~used0;
+        free1 = ~reserved1[bank] & ~used1;
+        lane_victim[lane][bank] = earlier != 2'd0 || !free0;
+        case (earlier)
+          2'd0:    lane_unfit[lane][bank] = lane_absent[lane][bank] & ~(free0 | free1);
+          2'd1:    lane_unfit[lane][bank] = lane_absent[lane][bank] & ~(free0 & free1);
+          default: lane_unfit[lane][bank] = lane_absent[lane][bank];
+        endcase
+      end
+    end
+
+    // New lines in order, and whether the free entries suffice
+    always_comb begin
+      logic [2:0] count;
+
+      count = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        lane_order[lane][bank] = count[1:0];
+        count = count + 3'(lane_fresh[lane][bank]);
+      end
+      lane_short[lane] = 1'b0;
+      for (int rank = 0; rank < BANKS; rank++) begin
+        if (count > 3'(rank) && vacant_count <= 3'(rank)) begin
+          lane_short[lane] = 1'b1;
+        end
+      end
+    end
+
+    // An entry whose last reference leaves now is released even if the hit wants it; the
+    // hit retries instead, so that no release waits for the outcome of the decision.
+    always_comb begin
+      lane_joined[lane] = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (a13_mask[lane][bank]) begin
+          lane_joined[lane] = lane_joined[lane] | line_match[lane][bank];
+        end
+      end
+    end
+
+    assign lane_fits[lane] = ~lane_short[lane] & ~|lane_stale[lane] & ~|lane_unfit[lane]
+        & ~|(lane_joined[lane] & last_reference);
   end
+
+  // The allocating hit
+  logic [BANKS-1:0]            way;
+  logic [BANKS-1:0]            present;
+  logic [BANKS-1:0]            victim;
+  logic [ENTRIES-1:0]          joined;
+  logic                        success;
+
+  assign line = a13_line[lane_select];
+  assign way = a13_way[lane_select];
+  assign fresh = lane_fresh[lane_select];
+  assign present = lane_present[lane_select];
+  assign victim = lane_victim[lane_select];
+  assign order = lane_order[lane_select];
+  assign joined = lane_joined[lane_select];
+  assign success = attempt & lane_fits[lane_select];
 
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
@@ -226,17 +340,13 @@ module belfry_miss_alloc
 
 
   // Table updates
-  logic [ENTRIES-1:0] joined;
-  logic [ENTRIES-1:0] last_reference;
 
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
-      joined[index] = 1'b0;
       create_line[index] = '0;
       create_way[index] = 1'b0;
       create_present[index] = 1'b0;
       for (int bank = 0; bank < BANKS; bank++) begin
-        joined[index] = joined[index] | (mask[bank] & entry_match[bank][index]);
         if (source[index][bank]) begin
           create_line[index] = create_line[index] | line[bank];
           create_way[index] = create_way[index] | (present[bank] ? way[bank] : victim[bank]);
@@ -249,18 +359,16 @@ module belfry_miss_alloc
     end
   end
 
-  // An entry whose last reference leaves now is released even if the hit wants it; the hit
-  // retries instead, so that no release waits for the outcome of the decision.
-  assign short = fresh_count > vacant_count;
-  assign success = attempt & ~short & ~|stale & ~|unfit & ~|(joined & last_reference);
-
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
-      create[index] = success & |source[index];
-      joins[index] = success & joined[index];
+      create[index] = |source[index];
+      joins[index] = joined[index];
     end
   end
 
+  // The table and the park queues take the outcome as a registered commit, so that success
+  // drives few loads late in the cycle
+  assign commit = success;
   assign frees = last_reference;
 
   // Wakes: the holder waits for a release, every other retry for the holder to clear.
@@ -285,10 +393,9 @@ module belfry_miss_alloc
   // Parked hits
   for (genvar lane = 0; lane < LANES; lane++) begin : g_park
     assign park[lane] = missed[lane];
-    assign park_holds[lane] = allocating[lane] & success;
-    assign park_wait[lane] = allocating[lane] & success ? joined | create : '0;
-    assign park_retry[lane] = allocating[lane] & ~success;
-    assign park_leader[lane] = allocating[lane] & ~blocked & ~success;
+    assign park_allocating[lane] = allocating[lane];
+    assign park_wait[lane] = allocating[lane] ? joined | create : '0;
+    assign park_leader[lane] = allocating[lane] & ~blocked;
   end
 
   // Priority holder and lane turn

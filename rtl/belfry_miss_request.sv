@@ -17,7 +17,9 @@ module belfry_miss_request
 );
 
   logic [ENTRIES-1:0]    waiting;
+  logic [ENTRIES-1:0]    lowest;
   logic                  found;
+  logic [LINE_BITS-1:0]  next_line;
   logic [ENTRY_BITS-1:0] next_id;
   logic                  advance;
 
@@ -27,12 +29,18 @@ module belfry_miss_request
     if (miss_valid) begin
       waiting[miss_id] = 1'b0;
     end
-    found = 1'b0;
+    found = |waiting;
+  end
+
+  // One-hot pick of the lowest waiting entry, and its line and number by AND-OR
+  always_comb begin
+    next_line = '0;
     next_id = '0;
-    for (int index = ENTRIES - 1; index >= 0; index--) begin
-      if (waiting[index]) begin
-        found = 1'b1;
-        next_id = ENTRY_BITS'(index);
+    for (int index = 0; index < ENTRIES; index++) begin
+      lowest[index] = waiting[index] & ~|(waiting & ENTRIES'((1 << index) - 1));
+      if (lowest[index]) begin
+        next_line = next_line | entry_line[index];
+        next_id = next_id | ENTRY_BITS'(index);
       end
     end
   end
@@ -51,7 +59,7 @@ module belfry_miss_request
   always_ff @(posedge clk) begin
     if (advance) begin
       miss_id <= next_id;
-      miss_line <= entry_line[next_id];
+      miss_line <= next_line;
     end
   end
 

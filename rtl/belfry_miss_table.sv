@@ -10,6 +10,7 @@ module belfry_miss_table
   input  logic [ENTRIES-1:0]                create_way,
   input  logic [ENTRIES-1:0]                create_present,
   input  logic [ENTRIES-1:0]                joins,
+  input  logic                              commit,
   input  logic [LANES-1:0][ENTRIES-1:0]     leaves,
   input  logic [ENTRIES-1:0]                frees,
   input  logic                              fill_done,
@@ -26,6 +27,10 @@ module belfry_miss_table
 
   // A new entry and a join reach the registers one cycle late, and what the table shows
   // includes them, so the decision in the next cycle sees them without waiting for its own.
+  // They come as candidates beside the decision's commit, which is applied here.
+  logic [3:0]              committed;
+  logic [ENTRIES-1:0]      offered;
+  logic [ENTRIES-1:0]      offered_join;
   logic [ENTRIES-1:0]      created;
   logic [ENTRIES-1:0]      created_present;
   logic [ENTRIES-1:0]      pending_join;
@@ -33,6 +38,16 @@ module belfry_miss_table
   logic [ENTRIES-1:0]      filled;
   logic [ENTRIES-1:0]      requested;
   logic [ENTRIES-1:0][7:0] counted;
+
+  // One copy of the commit for every four entries, as it is read all over the table early
+  // in the cycle
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      committed <= '0;
+    end else begin
+      committed <= {4{commit}};
+    end
+  end
 
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
     logic       gated_clk;
@@ -45,6 +60,8 @@ module belfry_miss_table
     assign filling = fill_done & (fill_entry == ENTRY_BITS'(index));
     assign requesting = request_done & (request_entry == ENTRY_BITS'(index));
 
+    assign created[index] = committed[index / 4] & offered[index];
+    assign pending_join[index] = committed[index / 4] & offered_join[index];
     assign entry_valid[index] = valid[index] | created[index];
     assign entry_filled[index] = created[index] ? created_present[index] : filled[index];
     assign entry_requested[index] = created[index] ? created_present[index] : requested[index];
@@ -53,15 +70,15 @@ module belfry_miss_table
 
     always_ff @(posedge clk) begin
       if (core_rst) begin
-        created[index] <= 1'b0;
+        offered[index] <= 1'b0;
         valid[index] <= 1'b0;
         filled[index] <= 1'b0;
         requested[index] <= 1'b0;
         counted[index] <= '0;
-        pending_join[index] <= 1'b0;
+        offered_join[index] <= 1'b0;
       end else begin
-        created[index] <= create[index];
-        pending_join[index] <= joins[index];
+        offered[index] <= create[index];
+        offered_join[index] <= joins[index];
         valid[index] <= entry_valid[index] & ~frees[index];
         filled[index] <= entry_filled[index] | filling;
         requested[index] <= entry_requested[index] | requesting;
@@ -93,10 +110,11 @@ module belfry_miss_table
     always_ff @(posedge clk) begin
       if (!core_rst) begin
         assert (!(create[index] && entry_valid[index]));
-        assert (!((joins[index] || leaves[0][index] || leaves[1][index]) && !entry_valid[index]));
+        assert (!(commit && joins[index] && !entry_valid[index]));
+        assert (!((leaves[0][index] || leaves[1][index]) && !entry_valid[index]));
         assert (!(entry_valid[index] && entry_references[index] < 8'(leaves[0][index]) + 8'(leaves[1][index])));
         assert (frees[index] == (entry_valid[index] && next_references == '0));
-        assert (!(frees[index] && joins[index]));
+        assert (!(commit && frees[index] && joins[index]));
         assert (!(filling && !(entry_valid[index] && entry_requested[index] && !entry_filled[index])));
         assert (!(requesting && !(entry_valid[index] && !entry_requested[index])));
       end

@@ -8,10 +8,10 @@ module belfry_park_queue
   input  logic                 write,
   input  logic [SLOT_BITS-1:0] write_slot,
   input  park_payload_t        write_payload,
-  input  logic                 write_holds,
+  input  logic                 write_allocating,
   input  logic [ENTRIES-1:0]   write_wait,
-  input  logic                 write_retry,
   input  logic                 write_leader,
+  input  logic                 write_commit,
   input  logic                 wake_release,
   input  logic                 wake_clear,
   input  logic                 read,
@@ -45,11 +45,17 @@ module belfry_park_queue
   logic [3:0]                         read_pointer;
   logic                               pop;
   logic                               staged_valid;
+  logic                               head_hidden;
   logic [3:0]                         staged_index;
+  logic                               staged_allocating;
+  logic [ENTRIES-1:0]                 staged_wait;
+  logic                               staged_leader;
+  logic                               staged_commit;
   decision_t                          staged;
 
   // The outcome of the decision comes late in its cycle, so it reaches its entry a cycle
-  // after the hit, through plain flops, and the entry stays hidden for that cycle.
+  // after the hit, through plain flops, and the entry stays hidden for that cycle. The
+  // commit is applied to the allocating hit's fields only then.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       staged_valid <= 1'b0;
@@ -60,8 +66,18 @@ module belfry_park_queue
 
   always_ff @(posedge clk) begin
     staged_index <= write_pointer;
-    staged <= '{holds: write_holds, wait_mask: write_wait, retry: write_retry, leader: write_leader};
+    staged_allocating <= write_allocating;
+    staged_wait <= write_wait;
+    staged_leader <= write_leader;
+    staged_commit <= write_commit;
   end
+
+  assign staged = '{
+    holds:     staged_allocating & staged_commit,
+    wait_mask: staged_commit ? staged_wait : '0,
+    retry:     staged_allocating & ~staged_commit,
+    leader:    staged_leader & ~staged_commit
+  };
 
   // Entries
   for (genvar index = 0; index < PARK_QUEUE_DEPTH; index++) begin : g_entry
@@ -108,8 +124,9 @@ module belfry_park_queue
     end
   end
 
-  // Head
-  assign head_valid = (count != '0) & ~(staged_valid & (staged_index == read_pointer));
+  // Head, hidden while its outcome settles. Whether it is hidden is registered, from the
+  // pointers as they will be, to keep the compare off the replay buffer's address pins.
+  assign head_valid = (count != '0) & ~head_hidden;
   assign head_slot = entry[read_pointer].slot;
   assign head_payload = entry[read_pointer].payload;
   assign head_holds = outcome[read_pointer].holds;
@@ -126,7 +143,9 @@ module belfry_park_queue
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      head_hidden <= 1'b0;
     end else begin
+      head_hidden <= write & (pop ? write_pointer == read_pointer + 4'd1 : write_pointer == read_pointer);
       write_pointer <= write_pointer + 4'(write);
       read_pointer <= read_pointer + 4'(pop);
       count <= count + 5'(write) - 5'(pop);
@@ -138,6 +157,7 @@ module belfry_park_queue
     if (!core_rst) begin
       assert (!(write && count == 5'(PARK_QUEUE_DEPTH)));
       assert (!(read && !head_valid));
+      assert (head_hidden == (staged_valid && staged_index == read_pointer));
     end
   end
 

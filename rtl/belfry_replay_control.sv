@@ -39,6 +39,35 @@ module belfry_replay_control
 
   localparam int WORD_BITS = $bits(park_payload_t) + 1;
 
+  // Lowest set bit of eight; the top bit is never looked at, as it is the answer when the
+  // seven below are clear
+  function automatic logic [2:0] first_of_eight(input logic [6:0] bits);
+    logic [2:0] half;
+    logic       even;
+    logic [2:0] index;
+
+    index[2] = ~|bits[3:0];
+    half = index[2] ? bits[6:4] : bits[2:0];
+    index[1] = ~|half[1:0];
+    even = index[1] ? half[2] : half[0];
+    index[0] = ~even;
+    return index;
+  endfunction
+
+  // Lowest set bit of 64, by groups of eight to keep the search shallow
+  function automatic logic [6:0] first_of_64(input logic [63:0] bits);
+    logic [7:0]      group_any;
+    logic [7:0][2:0] group_first;
+    logic [2:0]      group;
+
+    for (int index = 0; index < 8; index++) begin
+      group_any[index] = |bits[8*index +: 8];
+      group_first[index] = first_of_eight(bits[8*index +: 7]);
+    end
+    group = first_of_eight(group_any[6:0]);
+    return {|group_any, group, group_first[group]};
+  endfunction
+
   // Buffer write from the park queues, alternating when both wait
   logic                 write_turn;
   logic                 write_lane;
@@ -54,11 +83,35 @@ module belfry_replay_control
   assign write_retry_wait = head_retry[write_lane] & ~head_woken[write_lane] & ~wake_clear
       & ~(head_leader[write_lane] & wake_release);
 
-  assign buffer_we = writing;
-  assign buffer_waddr = write_slot;
-  assign buffer_wdata = {{(128 - WORD_BITS){1'b0}}, head_holds[write_lane], head_payload[write_lane]};
+  // The buffer's pins are driven from registers, a cycle after the head is picked, so that
+  // the head select does not meet the macro's setup. The slot table is written in the same
+  // cycle, and a slot is read out two cycles later at the earliest.
+  logic                 write_clk;
+  logic [WORD_BITS-1:0] write_word;
 
-  // Slot table, written one cycle after the buffer so that its gates enable from registers
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      buffer_we <= 1'b0;
+    end else begin
+      buffer_we <= writing;
+    end
+  end
+
+  belfry_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (writing),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    buffer_waddr <= write_slot;
+    write_word <= {head_holds[write_lane], head_payload[write_lane]};
+  end
+
+  assign buffer_wdata = {{(128 - WORD_BITS){1'b0}}, write_word};
+
+  // Slot table, written one cycle after the head is picked so that its gates enable from registers
   logic                 table_write;
   logic [SLOT_BITS-1:0] table_slot;
   logic [ENTRIES-1:0]   table_wait;
@@ -151,20 +204,8 @@ module belfry_replay_control
         pool[candidate_index[lane]] = 1'b0;
       end
       upper = pool & ({64{1'b1}} << pointer[lane]) & ~({63'b0, 1'b1} << pointer[lane]);
-      found = 1'b0;
-      found_upper = 1'b0;
-      lowest = '0;
-      lowest_upper = '0;
-      for (int index = 63; index >= 0; index--) begin
-        if (pool[index]) begin
-          found = 1'b1;
-          lowest = 6'(index);
-        end
-        if (upper[index]) begin
-          found_upper = 1'b1;
-          lowest_upper = 6'(index);
-        end
-      end
+      {found, lowest} = first_of_64(pool);
+      {found_upper, lowest_upper} = first_of_64(upper);
     end
 
     // A candidate stays ready until it is read, so it is kept until then

@@ -10,6 +10,21 @@ module belfry_slot_pool (
   output logic       idle
 );
 
+  // Lowest set bit of eight; the top bit is never looked at, as it is the answer when the
+  // seven below are clear
+  function automatic logic [2:0] first_of_eight(input logic [6:0] bits);
+    logic [2:0] half;
+    logic       even;
+    logic [2:0] index;
+
+    index[2] = ~|bits[3:0];
+    half = index[2] ? bits[6:4] : bits[2:0];
+    index[1] = ~|half[1:0];
+    even = index[1] ? half[2] : half[0];
+    index[0] = ~even;
+    return index;
+  endfunction
+
   logic [63:0] allocated;
   logic [63:0] taken;
   logic [63:0] freed;
@@ -27,15 +42,19 @@ module belfry_slot_pool (
   // The next offer is searched without the current one, and take only picks between the two
   assign available = ~allocated & ~(offer_valid ? 64'(1) << offer_index : '0);
 
+  // Lowest available slot, searched by groups of eight to keep the search shallow
   always_comb begin
-    next_valid = 1'b0;
-    next_index = '0;
-    for (int index = 63; index >= 0; index--) begin
-      if (available[index]) begin
-        next_valid = 1'b1;
-        next_index = 6'(index);
-      end
+    logic [7:0]      group_any;
+    logic [7:0][2:0] group_first;
+    logic [2:0]      group;
+
+    for (int index = 0; index < 8; index++) begin
+      group_any[index] = |available[8*index +: 8];
+      group_first[index] = first_of_eight(available[8*index +: 7]);
     end
+    group = first_of_eight(group_any[6:0]);
+    next_valid = |group_any;
+    next_index = {group, group_first[group]};
   end
 
   always_ff @(posedge clk) begin
