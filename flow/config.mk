@@ -56,7 +56,6 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL  = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export FLOW_MACRO_CLOCK_TAP_UP = 1
 
 # Repair
 export HOLD_SLACK_MARGIN  = 10
@@ -66,3 +65,4 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl

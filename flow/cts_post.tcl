@@ -1,11 +1,23 @@
 # After the clock tree
 #
-# Each macro clock pin goes back on the register tree, at the leaf buffer nearest to it
-# and then FLOW_MACRO_CLOCK_TAP_UP levels towards the root. The earlier edge there
-# covers the macros' hold time without a chain of buffers at every input.
+# The macros' clock pins come back onto the register tree, one group of pins facing one
+# channel at a time. Each group gets a drive buffer beside its pins, fed by a second
+# buffer that stands at the tree net it taps, so that neither the macros' 25 fF clock
+# pins nor the long wire to them load the rest of the tree. The tapped net is chosen by
+# its arrival, so that the macros run a set lead ahead of the registers and their 50 ps
+# hold is met by the clock edge instead of by a chain of buffers at every input.
 
 set block [ord::get_db_block]
-set levels_up $::env(FLOW_MACRO_CLOCK_TAP_UP)
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set feed_master [$db findMaster BUFx8_ASAP7_75t_L]
+set drive_master [$db findMaster BUFx12_ASAP7_75t_L]
+
+# The lead is set at the slow corner. It scales with the tree to about half at the fast
+# corner, where it must still cover the macros' hold less the flops' clock to output.
+set macro_lead 90.0
+set lead_tolerance 5.0
+set wire_ps_per_um 0.6
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -14,61 +26,215 @@ proc net_driver {net} {
   return ""
 }
 
-proc tree_buffer {inst} {
-  expr {[lsearch -exact $::env(CTS_BUF_LIST) [[$inst getMaster] getName]] >= 0 || [string match clk* [$inst getName]]}
+# Tree cells: buffers, and inverters, which flip the edge
+proc tree_cell {inst} {
+  set name [[$inst getMaster] getName]
+  if {[string match BUF* $name]} { return 0 }
+  if {[string match INV* $name]} { return 1 }
+  return -1
 }
 
+proc late_arrival {pin_name} {
+  get_property [get_pins $pin_name] arrival_max_rise
+}
+
+proc register_mean_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set inst [get_property $pin instance]
+    if {[get_property $inst is_macro] || [get_property $inst is_memory]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 940 "Clock tree: no register clock pin has an arrival."
+  }
+  return [expr {$total / $count}]
+}
+
+# Macro clock pins grouped by the channel they face
+set pins {}
 foreach entry $::flow_macro_clocks {
   lassign $entry inst_name pin_name net_name
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
-  set root [$block findNet $net_name]
-  lassign [$inst getLocation] macro_x macro_y
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    utl::error FLW 941 "Clock tree: $inst_name/$pin_name has no pin shape."
+  }
+  lappend pins [list $inst_name $pin_name $net_name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 
-  # Leaf nets below the original net: nets that reach register clock pins
-  set best ""
-  set best_distance 1e30
-  set queue [list $root]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set register_sinks 0
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} continue
-      set load_inst [$load getInst]
-      if {[tree_buffer $load_inst]} {
-        foreach out [$load_inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
-        }
-      } elseif {[[$load getMTerm] getName] eq "CLK"} {
-        incr register_sinks
-      }
+set reach_x [expr {$::env(FLOW_CHANNEL) + 2.0}]
+set reach_y 10.0
+set group_of {}
+for {set index 0} {$index < [llength $pins]} {incr index} { dict set group_of $index $index }
+proc group_root {index} {
+  upvar group_of group_of
+  while {[dict get $group_of $index] != $index} { set index [dict get $group_of $index] }
+  return $index
+}
+for {set first 0} {$first < [llength $pins]} {incr first} {
+  for {set second [expr {$first + 1}]} {$second < [llength $pins]} {incr second} {
+    lassign [lindex $pins $first] - - - x1 y1
+    lassign [lindex $pins $second] - - - x2 y2
+    if {abs($x1 - $x2) <= $reach_x && abs($y1 - $y2) <= $reach_y} {
+      dict set group_of [group_root $first] [group_root $second]
     }
-    set driver [net_driver $net]
-    if {$register_sinks && $driver ne ""} {
-      lassign [[$driver getInst] getLocation] x y
-      set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+  }
+}
+set groups {}
+for {set index 0} {$index < [llength $pins]} {incr index} {
+  dict lappend groups [group_root $index] [lindex $pins $index]
+}
+
+# Tree nets that the feed buffers may tap: every net of the same edge behind the tree's
+# buffers and inverters, never one behind a clock gate
+set root_name [lindex $::flow_macro_clocks 0 2]
+set candidates {}
+set queue [list [list [$block findNet $root_name] 0]]
+while {[llength $queue]} {
+  lassign [lindex $queue 0] net inverted
+  set queue [lrange $queue 1 end]
+  set driver [net_driver $net]
+  if {$driver ne "" && !$inverted} {
+    lassign [$driver getAvgXY] - x y
+    lappend candidates [list [$net getName] "[[$driver getInst] getName]/[[$driver getMTerm] getName]" \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set load_inst [$load getInst]
+    set flips [tree_cell $load_inst]
+    if {$flips < 0} continue
+    foreach out [$load_inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend queue [list [$out getNet] [expr {$inverted ^ $flips}]]
       }
     }
   }
+}
+puts "Clock tree: [dict size $groups] macro clock groups, [llength $candidates] tree nets to tap"
 
-  # Up the tree from the nearest leaf
-  set tap $root
-  if {$best ne ""} {
-    set tap $best
-    for {set level 0} {$level < $levels_up} {incr level} {
-      set driver [net_driver $tap]
-      if {$driver eq "" || ![tree_buffer [$driver getInst]]} break
-      set input [[$driver getInst] findITerm A]
-      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-      set tap [$input getNet]
-    }
+# Two buffers for each group: the drive buffer at the middle of its pins, the feed
+# buffer moved to each tap in turn
+set group_buffers {}
+set number 0
+dict for {key members} $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    set sum_x [expr {$sum_x + [lindex $member 3]}]
+    set sum_y [expr {$sum_y + [lindex $member 4]}]
   }
-  $iterm connect $tap
-  puts "Clock tree: $inst_name/$pin_name on [$tap getName]"
+  set centre_x [expr {$sum_x / [llength $members]}]
+  set centre_y [expr {$sum_y / [llength $members]}]
+
+  set drive [odb::dbInst_create $block $drive_master "clk_macro_drive_$number"]
+  $drive setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
+  $drive setPlacementStatus PLACED
+  set group_net [odb::dbNet_create $block "clk_macro_$number"]
+  $group_net setSigType CLOCK
+  [$drive findITerm Y] connect $group_net
+  foreach member $members {
+    lassign $member inst_name pin_name
+    [[$block findInst $inst_name] findITerm $pin_name] connect $group_net
+  }
+
+  set feed [odb::dbInst_create $block $feed_master "clk_macro_feed_$number"]
+  $feed setPlacementStatus PLACED
+  set feed_net [odb::dbNet_create $block "clk_macro_feed_$number"]
+  $feed_net setSigType CLOCK
+  [$feed findITerm Y] connect $feed_net
+  [$drive findITerm A] connect $feed_net
+
+  dict set group_buffers $number [list $feed $drive $members $centre_x $centre_y 50.0 ""]
+  incr number
+}
+
+# Tap choice: the candidate whose arrival, plus the two buffers and the wire to the
+# group, comes closest under the target. The buffers' own delay is measured after each
+# round and the choice made again.
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set register_arrival [register_mean_arrival]
+  set target [expr {$register_arrival - $macro_lead}]
+  puts [format "Clock tree: round %d, registers' mean arrival %.1f ps" $round $register_arrival]
+  set arrivals {}
+  set places {}
+  foreach candidate $candidates {
+    lassign $candidate net_name pin_name x y
+    dict set arrivals $net_name [late_arrival $pin_name]
+    dict set places $net_name [list $x $y]
+  }
+
+  set changed 0
+  dict for {number entry} $group_buffers {
+    lassign $entry feed drive members centre_x centre_y own_delay tap
+    if {$tap ne ""} {
+      set measured 0.0
+      foreach member $members {
+        set measured [expr {$measured + [late_arrival [lindex $member 0]/[lindex $member 1]]}]
+      }
+      set measured [expr {$measured / [llength $members]}]
+      lassign [dict get $places $tap] x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      set own_delay [expr {$measured - [dict get $arrivals $tap] - $wire_ps_per_um * $distance}]
+    }
+
+    # Latest tap under the target, else the earliest of all
+    set best ""
+    set best_error 1e30
+    set earliest ""
+    set earliest_arrival 1e30
+    foreach candidate $candidates {
+      lassign $candidate net_name pin_name x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      set predicted [expr {[dict get $arrivals $net_name] + $own_delay + $wire_ps_per_um * $distance}]
+      if {$predicted < $earliest_arrival} {
+        set earliest $net_name
+        set earliest_arrival $predicted
+      }
+      if {$predicted > $target + $lead_tolerance} continue
+      if {$target - $predicted < $best_error} {
+        set best $net_name
+        set best_error [expr {$target - $predicted}]
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 942 [format "Clock tree: no tap brings macro clock group %d under %.1f ps." $number $target]
+      set best $earliest
+    }
+    puts [format "Clock tree: round %d, group %d own delay %.1f ps, tap %s" $round $number $own_delay $best]
+    if {$best ne $tap} {
+      set input [$feed findITerm A]
+      if {$tap ne ""} { $input disconnect }
+      $input connect [$block findNet $best]
+      lassign [dict get $places $best] x y
+      $feed setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      set changed 1
+    }
+    dict set group_buffers $number [list $feed $drive $members $centre_x $centre_y $own_delay $best]
+  }
+  if {!$changed} break
+}
+
+estimate_parasitics -placement
+set register_arrival [register_mean_arrival]
+puts [format "Clock tree: registers' mean arrival %.1f ps, macro target %.1f ps (slow, late)" \
+  $register_arrival [expr {$register_arrival - $macro_lead}]]
+dict for {number entry} $group_buffers {
+  lassign $entry feed drive members centre_x centre_y own_delay tap
+  set names {}
+  set measured {}
+  foreach member $members {
+    lappend names [lindex $member 0]/[lindex $member 1]
+    lappend measured [format %.1f [late_arrival [lindex $member 0]/[lindex $member 1]]]
+  }
+  puts "Clock tree: group $number on $tap drives [join $names {, }] at $measured ps"
+  set_dont_touch [get_cells [list [$feed getName] [$drive getName]]]
 }
 
 # Constraints again, now with port budgets against the built tree
@@ -80,3 +246,10 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Tree after repair
+foreach corner {slow fast} {
+  report_clock_latency -corner $corner -digits 1
+  report_clock_skew -setup -corner $corner -digits 1
+  report_clock_skew -hold -corner $corner -digits 1
+}

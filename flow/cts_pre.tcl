@@ -1,9 +1,10 @@
 # Before the clock tree
 #
-# The tree builder would put the macros on a tree of their own, clocked well before the
-# flops. Their clock pins are taken off here and put on the register tree afterwards.
+# The tree builder would give the macros a tree of their own, clocked well before the
+# flops. Their clock pins are taken off here and hung on the register tree afterwards.
 
-set_wire_rc -clock -layer M5
+# Clock wires are routed on M4 (horizontal) and M5 (vertical)
+set_wire_rc -clock -layers {M4 M5}
 
 set ::flow_macro_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
        SYNTH_BUILD=$(SYNTH_OUT) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final views signoff-early
+.PHONY: synth floorplan place cts grt route final picture views signoff-early
 
 # Synthesis
 synth: $(SYNTH_OUT)/$(TOP).v
@@ -68,6 +68,10 @@ place: $(FLOW_INPUTS) $(RESULTS)/.place.scripts
 cts: $(FLOW_INPUTS) $(RESULTS)/.place.scripts $(RESULTS)/.cts.scripts
 	$(ORFS) cts
 
+# Global routing alone, to judge overflow and timing before detailed routing
+grt: cts
+	$(ORFS) grt
+
 route: cts
 	$(ORFS) route
 
@@ -75,6 +79,18 @@ final: route
 	$(ORFS) finish
 	FLOW_DB=$(RESULTS)/6_final.odb FLOW_DEF=$(RESULTS)/6_final.def \
 	  $(PNR_EXE) -exit -no_init $(FLOW_ROOT)/flow/write_def.tcl > $(FLOW_WORK)/write_final_def.log 2>&1
+
+# Layout picture for the README, drawn by OpenROAD from the final DEF
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64,$(PLATFORM_LEF)/$(macro).lef)
+
+picture: $(BUILD)/layout.png
+
+$(BUILD)/layout.png: $(RESULTS)/6_final.def $(FLOW_ROOT)/flow/picture.tcl
+	FLOW_LEFS="$(PICTURE_LEFS)" FLOW_DEF=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(FLOW_ROOT)/flow/picture.tcl > $(FLOW_WORK)/picture.log 2>&1 || (tail -20 $(FLOW_WORK)/picture.log; exit 1)
 
 # Timing views are written one corner a session, so that the fast view gets its own clock to output
 views: final
