@@ -45,6 +45,11 @@ read_sdc -read_dir /opt/signoff $sdc
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 file mkdir $out/reports
+
+# Aim at 80% of the period
+# The estimate ran about 20% short of the placed timing on the first layout, and at the full
+# period synthesis built ripple adders and linear picks that placement could not recover.
+set_layout_estimate -figures {aim 0.8}
 synthesize -stages $out/stages
 write_hints $out/hints
 write_netlist $out/$top.v
