@@ -1,3 +1,35 @@
 # Build of belfry_ahf
+#
+# make bench      testbench runs on the RTL (sign-off's design and bench checks)
+# make model      the Murphi models of the miss and replay protocol
+# make route      synthesis, floorplan, placement, clock tree and routing
+# make final      the routed layout, GDS and the layout picture
+# make checks     the project's own checks on the last layout
+# make signoff    everything from a clean build, then the sign-off command
+# make ci         what CI runs
 
 include flow/flow.mk
+include flow/checks.mk
+include tools/sim.mk
+
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+
+.PHONY: bench mutants model checks signoff ci
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants,coverage --out $(BUILD)/signoff/mutants
+
+model:
+	$(MAKE) -C model
+
+checks: gate check-floorplan scan-sim reset-sim
+	python3 scripts/check_vt.py $(CHECK_DEF)
+
+signoff: final equiv checks
+	signoff run $(SIGNOFF_CONFIG)
+
+ci:
+	bash .ci/run

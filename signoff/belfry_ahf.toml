@@ -1,10 +1,15 @@
 include = "signoff/belfry_ahf.limits.toml"
+design = "$design"
+
+# A build made elsewhere is judged with -D build=FOLDER
+[vars]
+build = "build"
 design = "design.json"
 
 [files]
-synth = "build/synth/belfry_ahf.v"
-def = "build/flow/results/asap7/belfry_ahf/base/6_final.def"
-gds = "build/flow/results/asap7/belfry_ahf/base/6_final.gds"
+synth = "$build/synth/belfry_ahf.v"
+def = "$build/flow/results/asap7/belfry_ahf/base/6_final.def"
+gds = "$build/flow/results/asap7/belfry_ahf/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -50,21 +55,24 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and pass a two-flop synchronizer in each clock they serve"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizers are scan flops and their data comes from the chain"
-
 # Register port
 [[crossing]]
 scheme = "synchroniser"
 from = ["reg_req"]
+to = ["u_regs.u_access.u_sync_request.first_stage"]
 reason = "the request enters clk through its two-flop synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["reg_req"]
+reason = "the requester drives reg_req from cfg_clk, so the acknowledge and read-data enable in cfg_clk take it directly"
+
+# The acknowledge synchronizer is cleared in cfg_clk while either reset is asserted, from
+# the two reset synchronizers of that clock.
+[[crossing]]
 scheme = "synchroniser"
-from = ["*ack_core*"]
+from = ["u_regs.u_access.ack_core"]
+gated_by = ["u_reset.u_sync_cfg_reset.second_stage", "u_reset.u_sync_core_reset_cfg.second_stage"]
 reason = "the acknowledge enters cfg_clk through its two-flop synchronizer, cleared under either reset"
 
 [[crossing]]
@@ -74,8 +82,18 @@ reason = "the core copies them once the synchronized request is seen, and the re
 
 [[crossing]]
 scheme = "qualified"
-from = ["*core_rdata*"]
+from = ["u_regs.u_access.core_rdata"]
 reason = "read data is held by the core and captured in cfg_clk under the synchronized acknowledge"
+
+# Scan outputs
+# In functional mode a chain's last flop still drives its scan output, and the chain that
+# holds the cfg_clk flops ends on a read-data register. Only the tester reads scan_out, in shift.
+[[crossing]]
+scheme = "other"
+from = ["u_regs.u_port.reg_rdata"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out is read only in shift, where both clocks come from one source in phase"
 
 # Supply
 # Bumps stand on every second M9 strap of each rail, 43.2 um apart and alternating
