@@ -59,23 +59,28 @@ module belfry_miss_alloc
   logic [ENTRIES-1:0][BANKS-1:0]            source;
   logic                                     lane_select;
   logic [BANKS-1:0]                         fresh;
+  logic [LANES-1:0][BANKS-1:0]              lane_fresh;
+  logic [LANES-1:0][BANKS-1:0][1:0]         lane_order;
   logic [BANKS-1:0][1:0]                    order;
   logic [ENTRIES-1:0]                       vacant;
   logic [BANKS-1:0][ENTRIES-1:0]            vacant_rank;
   logic [ENTRIES-1:0][BANKS-1:0]            vacant_rank_of;
-  logic [2:0]                               vacant_count;
+  logic [3:0]                               vacant_count;
 
   // Early matches: the lines that reach A13 in the next cycle against the table. A vacant
   // entry is matched against the line that this cycle's allocating hit gives it by its rank
   // among the vacant entries; if the attempt fails, the entry stays vacant and the match is
   // unused. Both lanes' reports are compared, and the allocating lane's results are picked
   // after the compare.
-  logic [BANKS-1:0][BANKS-1:0] fresh_rank;
+  logic [LANES-1:0][BANKS-1:0][BANKS-1:0] fresh_rank;
 
   always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int rank = 0; rank < BANKS; rank++) begin
-        fresh_rank[rank][bank] = fresh[bank] & (order[bank] == 2'(rank));
+    for (int other_lane = 0; other_lane < LANES; other_lane++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int rank = 0; rank < BANKS; rank++) begin
+          fresh_rank[other_lane][rank][bank] = lane_fresh[other_lane][bank]
+              & (lane_order[other_lane][bank] == 2'(rank));
+        end
       end
     end
   end
@@ -88,6 +93,8 @@ module belfry_miss_alloc
     always_comb begin
       logic [LANES-1:0][BANKS-1:0] report_set;
       logic [LANES-1:0][BANKS-1:0] report_line;
+      logic [LANES-1:0][BANKS-1:0] lane_rank_set;
+      logic [LANES-1:0][BANKS-1:0] lane_rank_line;
       logic [BANKS-1:0]            rank_set;
       logic [BANKS-1:0]            rank_line;
       logic                        table_set;
@@ -103,9 +110,14 @@ module belfry_miss_alloc
                    == a12_line[lane][bank][LINE_BITS-1:SET_BITS]);
           end
         end
+        // Each lane's ranks first, and the allocating lane picked last, as it comes late
         for (int rank = 0; rank < BANKS; rank++) begin
-          rank_set[rank] = |(fresh_rank[rank] & report_set[lane_select]);
-          rank_line[rank] = |(fresh_rank[rank] & report_line[lane_select]);
+          for (int other_lane = 0; other_lane < LANES; other_lane++) begin
+            lane_rank_set[other_lane][rank] = |(fresh_rank[other_lane][rank] & report_set[other_lane]);
+            lane_rank_line[other_lane][rank] = |(fresh_rank[other_lane][rank] & report_line[other_lane]);
+          end
+          rank_set[rank] = lane_rank_set[lane_select][rank];
+          rank_line[rank] = lane_rank_line[lane_select][rank];
         end
         for (int other = 0; other < BANKS; other++) begin
           early.same_set[bank][other] =
@@ -186,32 +198,50 @@ module belfry_miss_alloc
   // Free entries, the k-th new line taking the k-th free entry
   assign vacant = ~entry_valid;
 
-  // Ranks by groups of four entries, so that no chain runs through all sixteen
-  always_comb begin
-    logic [3:0][2:0] group_total;
-    logic [3:0][2:0] group_offset;
-    logic [2:0]      running;
-    logic [3:0]      sum;
-    logic [2:0]      below;
+  // Counts of free entries up to four, kept as thermometers (bit k set: more than k), by groups
+  // of four entries, so that no carry chain runs through all sixteen
+  function automatic logic [3:0] add_counts(input logic [3:0] first, input logic [3:0] second);
+    logic [4:0] first_at;
+    logic [4:0] second_at;
+    logic [3:0] total;
 
-    running = '0;
-    for (int group = 0; group < 4; group++) begin
-      group_total[group] = 3'(vacant[4*group]) + 3'(vacant[4*group+1])
-                           + 3'(vacant[4*group+2]) + 3'(vacant[4*group+3]);
-      group_offset[group] = running;
-      sum = 4'(running) + 4'(group_total[group]);
-      running = sum > 4'd4 ? 3'd4 : sum[2:0];
+    first_at = {first, 1'b1};
+    second_at = {second, 1'b1};
+    for (int count = 1; count <= 4; count++) begin
+      total[count-1] = 1'b0;
+      for (int part = 0; part <= count; part++) begin
+        total[count-1] = total[count-1] | (first_at[part] & second_at[count-part]);
+      end
     end
-    vacant_count = running;
+    return total;
+  endfunction
+
+  always_comb begin
+    logic [3:0][3:0] group_total;
+    logic [3:0][3:0] group_offset;
+    logic [3:0]      below;
+    logic [3:0]      preceding;
+
+    for (int group = 0; group < 4; group++) begin
+      group_total[group] = add_counts(
+          add_counts({3'b0, vacant[4*group]}, {3'b0, vacant[4*group+1]}),
+          add_counts({3'b0, vacant[4*group+2]}, {3'b0, vacant[4*group+3]}));
+    end
+    group_offset[0] = '0;
+    group_offset[1] = group_total[0];
+    group_offset[2] = add_counts(group_total[0], group_total[1]);
+    group_offset[3] = add_counts(group_offset[2], group_total[2]);
+    vacant_count = add_counts(group_offset[2], add_counts(group_total[2], group_total[3]));
 
     for (int index = 0; index < ENTRIES; index++) begin
-      below = group_offset[index / 4];
+      preceding = '0;
       for (int lower = 4 * (index / 4); lower < index; lower++) begin
-        below = below + 3'(vacant[lower]);
+        preceding = add_counts(preceding, {3'b0, vacant[lower]});
       end
+      below = add_counts(group_offset[index / 4], preceding);
       for (int rank = 0; rank < BANKS; rank++) begin
-        vacant_rank[rank][index] = vacant[index] & (below == 3'(rank));
-        vacant_rank_of[index][rank] = vacant[index] & (below == 3'(rank));
+        vacant_rank[rank][index] = vacant[index] & (rank == 0 ? 1'b1 : below[rank-1]) & ~below[rank];
+        vacant_rank_of[index][rank] = vacant_rank[rank][index];
       end
     end
   end
@@ -220,13 +250,11 @@ module belfry_miss_alloc
   // picked at the end, which keeps the holder compare off the long paths. Per distinct line
   // of a hit: join, present, or missing with a victim way.
   logic [ENTRIES-1:0]               last_reference;
-  logic [LANES-1:0][BANKS-1:0]      lane_fresh;
   logic [LANES-1:0][BANKS-1:0]      lane_present;
   logic [LANES-1:0][BANKS-1:0]      lane_absent;
   logic [LANES-1:0][BANKS-1:0]      lane_stale;
   logic [LANES-1:0][BANKS-1:0]      lane_unfit;
   logic [LANES-1:0][BANKS-1:0]      lane_victim;
-  logic [LANES-1:0][BANKS-1:0][1:0] lane_order;
   logic [LANES-1:0]                 lane_short;
   logic [LANES-1:0][ENTRIES-1:0]    lane_joined;
   logic [LANES-1:0]                 lane_fits;
@@ -285,18 +313,16 @@ module belfry_miss_alloc
     // New lines in order, and whether the free entries suffice
     always_comb begin
       logic [2:0] count;
+      logic [3:0] wanted;
 
       count = '0;
+      wanted = '0;
       for (int bank = 0; bank < BANKS; bank++) begin
         lane_order[lane][bank] = count[1:0];
         count = count + 3'(lane_fresh[lane][bank]);
+        wanted = add_counts(wanted, {3'b0, lane_fresh[lane][bank]});
       end
-      lane_short[lane] = 1'b0;
-      for (int rank = 0; rank < BANKS; rank++) begin
-        if (count > 3'(rank) && vacant_count <= 3'(rank)) begin
-          lane_short[lane] = 1'b1;
-        end
-      end
+      lane_short[lane] = |(wanted & ~vacant_count);
     end
 
     // An entry whose last reference leaves now is released even if the hit wants it; the
@@ -415,8 +441,10 @@ module belfry_miss_alloc
     end
   end
 
+  // The slot is loaded in every cycle without a holder, as it is read only with holder_valid;
+  // this keeps the outcome of the decision off its enable
   always_ff @(posedge clk) begin
-    if (attempt && !success && !holder_valid) begin
+    if (!holder_valid) begin
       holder_slot <= a13_slot[lane_select];
     end
   end

@@ -124,31 +124,54 @@ module belfry_park_queue
     end
   end
 
-  // Head, hidden while its outcome settles. Whether it is hidden is registered, from the
-  // pointers as they will be, to keep the compare off the replay buffer's address pins.
-  assign head_valid = (count != '0) & ~head_hidden;
-  assign head_slot = entry[read_pointer].slot;
-  assign head_payload = entry[read_pointer].payload;
-  assign head_holds = outcome[read_pointer].holds;
-  assign head_wait = outcome[read_pointer].wait_mask;
-  assign head_retry = outcome[read_pointer].retry;
-  assign head_leader = outcome[read_pointer].leader;
-  assign head_woken = woken[read_pointer];
+  // Head, hidden while its outcome settles. Whether it is shown is registered, from the
+  // pointers and count as they will be, and the head is read through a one-hot copy of the
+  // read pointer, to keep both off the long way to the replay buffer's pins.
+  logic [PARK_QUEUE_DEPTH-1:0] read_select;
+  logic [4:0]                  next_count;
+  logic                        next_hidden;
+
+  always_comb begin
+    head_slot = '0;
+    head_payload = '0;
+    head_holds = 1'b0;
+    head_wait = '0;
+    head_retry = 1'b0;
+    head_leader = 1'b0;
+    head_woken = 1'b0;
+    for (int index = 0; index < PARK_QUEUE_DEPTH; index++) begin
+      head_slot = head_slot | (entry[index].slot & {SLOT_BITS{read_select[index]}});
+      head_payload = head_payload | (entry[index].payload & {$bits(park_payload_t){read_select[index]}});
+      head_holds = head_holds | (outcome[index].holds & read_select[index]);
+      head_wait = head_wait | (outcome[index].wait_mask & {ENTRIES{read_select[index]}});
+      head_retry = head_retry | (outcome[index].retry & read_select[index]);
+      head_leader = head_leader | (outcome[index].leader & read_select[index]);
+      head_woken = head_woken | (woken[index] & read_select[index]);
+    end
+  end
 
   assign pop = read & head_valid;
+  assign next_count = count + 5'(write) - 5'(pop);
+  assign next_hidden = write & (pop ? write_pointer == read_pointer + 4'd1 : write_pointer == read_pointer);
 
   // Pointers
   always_ff @(posedge clk) begin
     if (core_rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      read_select <= PARK_QUEUE_DEPTH'(1);
       count <= '0;
       head_hidden <= 1'b0;
+      head_valid <= 1'b0;
     end else begin
-      head_hidden <= write & (pop ? write_pointer == read_pointer + 4'd1 : write_pointer == read_pointer);
+      head_hidden <= next_hidden;
+      head_valid <= (next_count != '0) & ~next_hidden;
       write_pointer <= write_pointer + 4'(write);
       read_pointer <= read_pointer + 4'(pop);
-      count <= count + 5'(write) - 5'(pop);
+      if (pop) begin
+        read_select <= {read_select[PARK_QUEUE_DEPTH-2:0], read_select[PARK_QUEUE_DEPTH-1]};
+      end
+      count <= next_count;
     end
   end
 

@@ -111,11 +111,16 @@ module belfry_replay_control
 
   assign buffer_wdata = {{(128 - WORD_BITS){1'b0}}, write_word};
 
-  // Slot table, written one cycle after the head is picked so that its gates enable from registers
-  logic                 table_write;
-  logic [SLOT_BITS-1:0] table_slot;
-  logic [ENTRIES-1:0]   table_wait;
-  logic                 table_retry_wait;
+  // Slot table, written one cycle after the head is picked so that its gates enable from registers.
+  // The slot number is kept decoded in two parts, and the wait mask in one copy for every
+  // quarter of the table, to keep the fan-out to 128 slots short.
+  localparam int QUARTERS = 4;
+
+  logic                                  table_write;
+  logic [7:0]                            table_high;
+  logic [15:0]                           table_low;
+  logic [QUARTERS-1:0][ENTRIES-1:0]      table_wait;
+  logic                                  table_retry_wait;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -126,8 +131,13 @@ module belfry_replay_control
   end
 
   always_ff @(posedge clk) begin
-    table_slot <= write_slot;
-    table_wait <= head_wait[write_lane];
+    for (int high = 0; high < 8; high++) begin
+      table_high[high] <= write_slot[6:4] == 3'(high);
+    end
+    for (int low = 0; low < 16; low++) begin
+      table_low[low] <= write_slot[3:0] == 4'(low);
+    end
+    table_wait <= {QUARTERS{head_wait[write_lane]}};
     table_retry_wait <= write_retry_wait;
   end
 
@@ -140,10 +150,12 @@ module belfry_replay_control
   logic [SLOTS-1:0]              woken;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    localparam int QUARTER = slot / (SLOTS / QUARTERS);
+
     logic               gated_clk;
     logic [ENTRIES-1:0] stored;
 
-    assign written[slot] = table_write & (table_slot == SLOT_BITS'(slot));
+    assign written[slot] = table_write & table_high[slot / 16] & table_low[slot % 16];
     assign woken[slot] = wake_clear | (wake_release & holder_valid & (holder_slot == SLOT_BITS'(slot)));
 
     belfry_clock_gate u_gate (
@@ -154,7 +166,7 @@ module belfry_replay_control
     );
 
     always_ff @(posedge gated_clk) begin
-      stored <= table_wait;
+      stored <= table_wait[QUARTER];
     end
 
     assign wait_mask[slot] = stored;
@@ -178,32 +190,46 @@ module belfry_replay_control
     end
   end
 
-  // Read-out: a candidate goes when its lane's replay register is empty or being taken
-  logic [LANES-1:0]      candidate_valid;
-  logic [LANES-1:0][5:0] candidate_index;
-  logic [LANES-1:0][5:0] pointer;
-  logic [LANES-1:0]      eligible;
-  logic [LANES-1:0]      pick;
-  logic                  read_turn;
-  logic                  read_lane;
-  logic [LANES-1:0]      fresh;
+  // Read-out: a candidate goes when its lane's replay register is empty or being taken.
+  // The candidate is also kept one-hot and the round-robin pointer as the mask of the slots
+  // above it, so the next search starts from registers without a decode.
+  logic [LANES-1:0]       candidate_valid;
+  logic [LANES-1:0][5:0]  candidate_index;
+  logic [LANES-1:0][63:0] candidate_bit;
+  logic [LANES-1:0][63:0] above;
+  logic [LANES-1:0]       eligible;
+  logic [LANES-1:0]       pick;
+  logic                   read_turn;
+  logic                   read_lane;
+  logic [LANES-1:0]       fresh;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_candidate
     logic [63:0] pool;
     logic [63:0] upper;
+    logic [63:0] below_pool;
+    logic [63:0] below_upper;
     logic        found;
     logic        found_upper;
     logic [5:0]  lowest;
     logic [5:0]  lowest_upper;
 
     assign eligible[lane] = candidate_valid[lane] & (~rp_valid[lane] | rp_take[lane]);
+    assign pool = ready[lane*64 +: 64] & ~candidate_bit[lane];
+    assign upper = pool & above[lane];
 
+    // Set bits below each position, six rounds of doubling
     always_comb begin
-      pool = ready[lane*64 +: 64];
-      if (candidate_valid[lane]) begin
-        pool[candidate_index[lane]] = 1'b0;
+      logic [63:0] span_pool;
+      logic [63:0] span_upper;
+
+      span_pool = pool;
+      span_upper = upper;
+      for (int step = 1; step < 64; step = step * 2) begin
+        span_pool = span_pool | (span_pool << step);
+        span_upper = span_upper | (span_upper << step);
       end
-      upper = pool & ({64{1'b1}} << pointer[lane]) & ~({63'b0, 1'b1} << pointer[lane]);
+      below_pool = span_pool << 1;
+      below_upper = span_upper << 1;
       {found, lowest} = first_of_64(pool);
       {found_upper, lowest_upper} = first_of_64(upper);
     end
@@ -212,11 +238,13 @@ module belfry_replay_control
     always_ff @(posedge clk) begin
       if (core_rst) begin
         candidate_valid[lane] <= 1'b0;
-        pointer[lane] <= '0;
+        candidate_bit[lane] <= '0;
+        above[lane] <= ~64'(1);
       end else if (!candidate_valid[lane] || pick[lane]) begin
         candidate_valid[lane] <= found;
+        candidate_bit[lane] <= found_upper ? upper & ~below_upper : pool & ~below_pool;
         if (found) begin
-          pointer[lane] <= found_upper ? lowest_upper : lowest;
+          above[lane] <= found_upper ? below_upper : below_pool;
         end
       end
     end
@@ -234,11 +262,8 @@ module belfry_replay_control
   assign buffer_re = |eligible;
   assign buffer_raddr = {read_lane, candidate_index[read_lane]};
 
-  always_comb begin
-    picked = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      picked[lane*64 + int'(candidate_index[lane])] = pick[lane];
-    end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_picked
+    assign picked[lane*64 +: 64] = candidate_bit[lane] & {64{pick[lane]}};
   end
 
   // Replay registers; the word comes straight from the buffer in its first cycle
@@ -297,8 +322,8 @@ module belfry_replay_control
   // Checks
   always_ff @(posedge clk) begin
     if (!core_rst) begin
-      assert (!(table_write && parked[table_slot]));
-      assert (!(writing && table_write && write_slot == table_slot));
+      assert (!(table_write && |(written & parked)));
+      assert (!(writing && table_write && written[write_slot]));
       for (int lane = 0; lane < LANES; lane++) begin
         assert (!(rp_take[lane] && !rp_valid[lane]));
         assert (!(head_valid[lane] && head_slot[lane][SLOT_BITS-1] != 1'(lane)));
