@@ -43,6 +43,8 @@ module belfry_lane_admission
   logic head_valid;
   logic [2:0] queued;
   logic [3:0] front_count;
+  logic [3:0] front_kept;
+  logic [3:0] front_taken;
   logic [3:0] back_count;
   logic [4:0] park_total;
   logic room;
@@ -106,12 +108,17 @@ module belfry_lane_admission
   assign room = (front_count < 4'(REQUEST_QUEUE_DEPTH)) & ~park_total[4];
   assign open = ~core_close & ~clear_busy;
 
+  // The cache's grant comes late in the cycle, so it only picks one of two
+  // counts prepared without it
+  assign front_kept = front_count + 4'(admit);
+  assign front_taken = front_kept - 4'd1;
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       front_count <= 4'd0;
       back_count <= 4'd0;
     end else begin
-      front_count <= front_count + 4'(admit) - 4'(front_leave);
+      front_count <= front_leave ? front_taken : front_kept;
       back_count <= back_count + 4'(admit) - 4'(done_leave) - 4'(park_leave);
     end
   end

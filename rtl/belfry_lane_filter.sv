@@ -201,13 +201,18 @@ module belfry_lane_filter
     .q      (a14)
   );
 
-  // A15: filtered alpha against the threshold
+  // A15: filtered alpha against the threshold. ALPHA > THRESHOLD is taken as
+  // the sign of ACC - (THRESHOLD + 1) * 2^16 mod 2^25, which lies between
+  // -2^24 and 2^24. The bound needs no adder, because -(THRESHOLD + 1) is the
+  // inverted threshold.
   always_comb begin
-    logic [24:2] total;
+    logic [24:2] bound;
+    logic [24:2] difference;
     logic accept;
 
-    total = a14.sum + a14.carry;
-    accept = total[24:16] > {1'b0, a14.id.threshold};
+    bound = {1'b1, ~a14.id.threshold, 14'd0};
+    difference = a14.sum + a14.carry + bound;
+    accept = ~difference[24];
     verdict_next = {accept, a14.id.geom_id, a14.id.prim_id, a14.id.ray_id};
   end
 

@@ -84,35 +84,49 @@ module belfry_lane_front
     carried_t           carried;
   } a2_t;
 
+  // Radix-4 Booth digits of a barycentric weight
   typedef struct packed {
-    track_t             track;
-    logic signed [23:0] u0;
-    logic signed [23:0] v0;
-    logic signed [24:0] du1;
-    logic signed [24:0] du2;
-    logic signed [24:0] dv1;
-    logic signed [24:0] dv2;
-    logic signed [17:0] b1;
-    logic signed [17:0] b2;
-    logic [31:0]        hash;
-    carried_t           carried;
+    logic [8:0] one;
+    logic [8:0] two;
+    logic [8:0] negative;
+  } digits_t;
+
+  // Each product keeps its own copy of the digits, to limit the fan-out
+  typedef struct packed {
+    track_t                 track;
+    logic signed [23:0]     u0;
+    logic signed [23:0]     v0;
+    logic [3:0][24:0]       difference;
+    digits_t [3:0]          digits;
+    logic [31:0]            hash;
+    carried_t               carried;
   } a3_t;
+
+  typedef struct packed {
+    logic [41:0]  sum;
+    logic [36:5]  carry;
+    logic         carry_low;
+    logic [41:13] third;
+    logic         third_low;
+  } product_rows_t;
 
   typedef struct packed {
     track_t                track;
     logic signed [23:0]    u0;
     logic signed [23:0]    v0;
-    logic [3:0][1:0][42:7] product;
+    logic [3:0]            last_negative;
+    product_rows_t [3:0]   product;
     logic [7:0]            threshold;
     descriptor_t           descriptor;
     carried_t              carried;
   } a4_t;
 
+  // U and V as a sum row, a carry row and a carry in
   typedef struct packed {
     track_t                  track;
-    logic signed [24:0]      u0;
-    logic signed [24:0]      v0;
-    logic [3:0][26:0]        term;
+    logic [1:0][28:0]        sum;
+    logic [1:0][28:0]        carry;
+    logic [1:0]              carry_in;
     logic [7:0]              threshold;
     descriptor_t             descriptor;
     logic [11:0]             width_mask;
@@ -153,6 +167,46 @@ module belfry_lane_front
     logic [SLOT_BITS-1:0]            slot;
     logic                            holds;
   } a8_t;
+
+  // The rows' constant of two products, 2 * -(2^25 + 2^27 + ... + 2^41), above bit 16
+  function automatic logic [28:0] row_constant();
+    logic [28:0] constant;
+    constant = '0;
+    for (int digit = 0; digit < 9; digit++) begin
+      constant = constant - (29'd1 << (10 + 2 * digit));
+    end
+    return constant;
+  endfunction
+
+  localparam logic [28:0] ROW_CONSTANT = row_constant();
+
+  // That constant less half a texel, 2^(19 - log2_size), for each size
+  function automatic logic [28:0] offset_row(logic [3:0] log2_size);
+    logic [28:0] offset;
+    offset = '0;
+    for (int size = 2; size <= 12; size++) begin
+      if (log2_size == 4'(size)) begin
+        offset = ROW_CONSTANT - (29'd1 << (19 - size));
+      end
+    end
+    return offset;
+  endfunction
+
+  // Booth digits of an 18-bit signed weight
+  function automatic digits_t booth_digits(logic [17:0] weight);
+    digits_t digits;
+    logic [18:0] extended;
+    logic [2:0] group;
+
+    extended = {weight, 1'b0};
+    for (int digit = 0; digit < 9; digit++) begin
+      group = extended[2*digit+:3];
+      digits.one[digit] = group[1] ^ group[0];
+      digits.two[digit] = (group == 3'b100) | (group == 3'b011);
+      digits.negative[digit] = group[2] & ~(group[1] & group[0]);
+    end
+    return digits;
+  endfunction
 
   logic a1_valid;
   logic a2_valid;
@@ -287,12 +341,14 @@ module belfry_lane_front
     a3_next.track = a2.track;
     a3_next.u0 = a2.u0;
     a3_next.v0 = a2.v0;
-    a3_next.du1 = 25'(a2.u1) - 25'(a2.u0);
-    a3_next.du2 = 25'(a2.u2) - 25'(a2.u0);
-    a3_next.dv1 = 25'(a2.v1) - 25'(a2.v0);
-    a3_next.dv2 = 25'(a2.v2) - 25'(a2.v0);
-    a3_next.b1 = a2.b1;
-    a3_next.b2 = a2.b2;
+    a3_next.difference[0] = 25'(a2.u1) - 25'(a2.u0);
+    a3_next.difference[1] = 25'(a2.u2) - 25'(a2.u0);
+    a3_next.difference[2] = 25'(a2.v1) - 25'(a2.v0);
+    a3_next.difference[3] = 25'(a2.v2) - 25'(a2.v0);
+    a3_next.digits[0] = booth_digits(a2.b1);
+    a3_next.digits[1] = booth_digits(a2.b2);
+    a3_next.digits[2] = booth_digits(a2.b1);
+    a3_next.digits[3] = booth_digits(a2.b2);
     mixed = a2.hash + {a2.track.prim_id[15:0], a2.track.prim_id[31:16]} + 32'h9e3779b9;
     a3_next.hash = mixed ^ {mixed[24:0], mixed[31:25]} ^ {mixed[12:0], mixed[31:13]};
     a3_next.carried = a2.carried;
@@ -319,11 +375,20 @@ module belfry_lane_front
     .q      (desc_rdata)
   );
 
-  // A4: products, hash round three, descriptor fields as used
-  belfry_lane_product u_product_u1 (.weight(a3.b1), .difference(a3.du1), .sum(a4_next.product[0][0]), .carry(a4_next.product[0][1]));
-  belfry_lane_product u_product_u2 (.weight(a3.b2), .difference(a3.du2), .sum(a4_next.product[1][0]), .carry(a4_next.product[1][1]));
-  belfry_lane_product u_product_v1 (.weight(a3.b1), .difference(a3.dv1), .sum(a4_next.product[2][0]), .carry(a4_next.product[2][1]));
-  belfry_lane_product u_product_v2 (.weight(a3.b2), .difference(a3.dv2), .sum(a4_next.product[3][0]), .carry(a4_next.product[3][1]));
+  // A4: products as three rows each, hash round three, descriptor fields as used
+  for (genvar index = 0; index < 4; index++) begin : g_product
+    belfry_lane_product u_product (
+      .one       (a3.digits[index].one),
+      .two       (a3.digits[index].two),
+      .negative  (a3.digits[index].negative),
+      .difference(a3.difference[index]),
+      .sum       (a4_next.product[index].sum),
+      .carry     (a4_next.product[index].carry),
+      .carry_low (a4_next.product[index].carry_low),
+      .third     (a4_next.product[index].third),
+      .third_low (a4_next.product[index].third_low)
+    );
+  end
 
   always_comb begin
     logic [31:0] mixed;
@@ -351,6 +416,10 @@ module belfry_lane_front
     a4_next.descriptor.wrap_u = desc_rdata[32];
     a4_next.descriptor.wrap_v = desc_rdata[33];
 
+    for (int index = 0; index < 4; index++) begin
+      a4_next.last_negative[index] = a3.digits[index].negative[8];
+    end
+
     a4_next.track = a3.track;
     a4_next.u0 = a3.u0;
     a4_next.v0 = a3.v0;
@@ -367,18 +436,77 @@ module belfry_lane_front
     .q      (a4)
   );
 
-  // A5: products resolved and floored, half a texel off the origin, size masks
+  // A5: each product floored at bit 16 as its high rows and the carry out of
+  // its low bits, then U and V as origin, less half a texel, plus both products
+  logic [3:0][28:0] high_sum;
+  logic [3:0][28:0] high_carry;
+  logic [3:0] low_carry;
+  logic [1:0][5:0][28:0] axis_rows;
+  logic [1:0][1:0][28:0] axis_reduced;
+
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      logic [42:7] full;
-      full = a4.product[index][0] + a4.product[index][1];
-      a5_next.term[index] = full[42:16];
+      logic [44:0] first;
+      logic [44:0] second;
+      logic [44:0] third;
+      logic [44:0] resolved_sum;
+      logic [44:0] resolved_carry;
+      logic [16:0] low;
+
+      first = {3'd0, a4.product[index].sum};
+      second = {8'd0, a4.product[index].carry, 1'b0, a4.product[index].carry_low, 3'd0};
+      third = {3'd0, a4.product[index].third, 1'b0, a4.product[index].third_low, 11'd0};
+      resolved_sum = first ^ second ^ third;
+      resolved_carry = ((first & second) | (first & third) | (second & third)) << 1;
+      low = 17'(resolved_sum[15:0]) + 17'(resolved_carry[15:0]);
+      low_carry[index] = low[16];
+      high_sum[index] = resolved_sum[44:16];
+      high_carry[index] = resolved_carry[44:16];
     end
+
+    // The offset row is zero below bit 7, which leaves room for the sum of
+    // the last digits' +1 of both products
+    axis_rows[0][0] = 29'(a4.u0);
+    axis_rows[0][1] = offset_row(a4.descriptor.log2_w);
+    axis_rows[1][0] = 29'(a4.v0);
+    axis_rows[1][1] = offset_row(a4.descriptor.log2_h);
+    for (int axis = 0; axis < 2; axis++) begin
+      logic first_negative;
+      logic second_negative;
+
+      first_negative = a4.last_negative[2*axis];
+      second_negative = a4.last_negative[2*axis+1];
+      axis_rows[axis][1][1:0] = {first_negative & second_negative, first_negative ^ second_negative};
+      axis_rows[axis][2] = high_sum[2*axis];
+      axis_rows[axis][3] = high_carry[2*axis];
+      axis_rows[axis][4] = high_sum[2*axis+1];
+      axis_rows[axis][5] = high_carry[2*axis+1];
+    end
+  end
+
+  for (genvar axis = 0; axis < 2; axis++) begin : g_axis
+    belfry_lane_csa_tree #(
+      .ROWS (6),
+      .WIDTH(29)
+    ) u_tree (
+      .rows        (axis_rows[axis]),
+      .reduced_rows(axis_reduced[axis])
+    );
+
+    // The carry row's free bit 0 takes the second product's low carry
+    assign a5_next.sum[axis] = axis_reduced[axis][0];
+    assign a5_next.carry[axis] = {axis_reduced[axis][1][28:1], low_carry[2*axis+1]};
+    assign a5_next.carry_in[axis] = low_carry[2*axis];
+
+    always_comb begin
+      assert (axis_reduced[axis][1][0] == 1'b0);
+    end
+  end
+
+  always_comb begin
     a5_next.width_mask = 12'((13'd1 << a4.descriptor.log2_w) - 13'd1);
     a5_next.height_mask = 12'((13'd1 << a4.descriptor.log2_h) - 13'd1);
     a5_next.track = a4.track;
-    a5_next.u0 = 25'(a4.u0) - (25'd1 << (5'd19 - 5'(a4.descriptor.log2_w)));
-    a5_next.v0 = 25'(a4.v0) - (25'd1 << (5'd19 - 5'(a4.descriptor.log2_h)));
     a5_next.threshold = a4.threshold;
     a5_next.descriptor = a4.descriptor;
     a5_next.carried = a4.carried;
@@ -396,8 +524,8 @@ module belfry_lane_front
 
   // A6: interpolated U and V, less half a texel
   always_comb begin
-    a6_next.u = 29'(a5.u0) + 29'($signed(a5.term[0])) + 29'($signed(a5.term[1]));
-    a6_next.v = 29'(a5.v0) + 29'($signed(a5.term[2])) + 29'($signed(a5.term[3]));
+    a6_next.u = a5.sum[0] + a5.carry[0] + 29'(a5.carry_in[0]);
+    a6_next.v = a5.sum[1] + a5.carry[1] + 29'(a5.carry_in[1]);
     a6_next.track = a5.track;
     a6_next.threshold = a5.threshold;
     a6_next.base = a5.descriptor.base;

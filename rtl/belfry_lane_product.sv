@@ -1,58 +1,71 @@
-// Signed 18 x 25 product as a sum and a carry word.
-// The rows are sign extended by the inverted-sign trick: every row's sign bit
-// is inverted and one constant row makes up for it, so no row is wider than
-// its operand. The row of the multiplier's sign bit subtracts the multiplicand.
+// Signed 18 x 25 product from radix-4 Booth digits, reduced to three rows.
+// Each digit row is the multiplicand times 0, 1 or 2, inverted for a negative
+// digit, with its sign bit inverted so that no row needs sign extension. The
+// rows' constant and the +1 of the last negative digit are left out here and
+// added with the stage's other terms, which saves a level of the tree. Only
+// the bits that the reduction can set are kept.
 module belfry_lane_product (
-  input  logic signed [17:0] weight,
+  input  logic [8:0]         one,
+  input  logic [8:0]         two,
+  input  logic [8:0]         negative,
   input  logic signed [24:0] difference,
-  output logic [42:7]        sum,
-  output logic [42:7]        carry
+  output logic [41:0]        sum,
+  output logic [36:5]        carry,
+  output logic               carry_low,
+  output logic [41:13]       third,
+  output logic               third_low
 );
 
-  localparam int ROWS = 19;
+  localparam int DIGITS = 9;
 
-  logic [ROWS-1:0][42:0] rows;
+  logic [25:0] multiplicand;
+  logic [DIGITS-1:0][44:0] rows;
+  logic [2:0][44:0] reduced_rows;
 
+  assign multiplicand = 26'(difference);
+
+  // Digit rows, each holding the previous digit's +1 in a free column
   always_comb begin
     rows = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      logic [25:0] picked;
 
-    // Positive rows
-    for (int bit_index = 0; bit_index < 17; bit_index++) begin
-      for (int column = 0; column < 24; column++) begin
-        rows[bit_index][bit_index+column] = weight[bit_index] & difference[column];
+      picked[0] = one[digit] & multiplicand[0];
+      for (int column = 1; column < 26; column++) begin
+        picked[column] = (one[digit] & multiplicand[column]) | (two[digit] & multiplicand[column-1]);
       end
-      rows[bit_index][bit_index+24] = ~(weight[bit_index] & difference[24]);
-    end
+      picked = picked ^ {26{negative[digit]}};
 
-    // Sign row, which adds the inverted multiplicand and one
-    for (int column = 0; column < 24; column++) begin
-      rows[17][17+column] = weight[17] & ~difference[column];
+      for (int column = 0; column < 25; column++) begin
+        rows[digit][2*digit+column] = picked[column];
+      end
+      rows[digit][2*digit+25] = ~picked[25];
+      if (digit > 0) begin
+        rows[digit][2*digit-2] = negative[digit-1];
+      end
     end
-    rows[17][41] = ~(weight[17] & ~difference[24]);
-
-    // Constant row: -(2^42 - 2^24) mod 2^43 for the inverted signs, and the one
-    rows[18][42] = 1'b1;
-    rows[18][24] = 1'b1;
-    rows[18][17] = weight[17];
   end
 
-  logic [1:0][42:0] reduced_rows;
-
   belfry_lane_csa_tree #(
-    .ROWS (ROWS),
-    .WIDTH(43)
+    .ROWS (DIGITS),
+    .WIDTH(45),
+    .KEEP (3)
   ) u_tree (
     .rows        (rows),
     .reduced_rows(reduced_rows)
   );
 
-  // The reduction leaves the carry row zero below bit 7, so the sum row's low
-  // bits can never carry into the upper part and neither row keeps them
-  assign sum = reduced_rows[0][42:7];
-  assign carry = reduced_rows[1][42:7];
+  // Bit 3 of the carry row and bit 11 of the third row are set alone below their ranges
+  assign sum = reduced_rows[0][41:0];
+  assign carry = reduced_rows[1][36:5];
+  assign carry_low = reduced_rows[1][3];
+  assign third = reduced_rows[2][41:13];
+  assign third_low = reduced_rows[2][11];
 
   always_comb begin
-    assert (reduced_rows[1][6:0] == '0);
+    assert (reduced_rows[0][44:42] == '0);
+    assert (reduced_rows[1][44:37] == '0 && reduced_rows[1][4] == 1'b0 && reduced_rows[1][2:0] == '0);
+    assert (reduced_rows[2][44:42] == '0 && reduced_rows[2][12] == 1'b0 && reduced_rows[2][10:0] == '0);
   end
 
 endmodule
