@@ -237,6 +237,10 @@ dict for {number entry} $group_buffers {
   set_dont_touch [get_cells [list [$feed getName] [$drive getName]]]
 }
 
+# Scan chains again, in the order of the tree's leaves, before hold repair sees them
+set ::flow_scan_order tree
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # Constraints again, now with port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

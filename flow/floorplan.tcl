@@ -100,14 +100,19 @@ put_macro $desc0 $desc_x [expr {$core_uy - ceil([macro_height $desc0] / $row_hei
 put_macro $desc1 $desc_x $core_ly MX
 
 # Replay buffer
-# The two halves stand side by side in the centre band, as a mirrored pair facing one
-# channel on the west edge of the bank rows, where admission and the park queues meet.
+# The two halves stand one above the other just west of the bank rows, both with their
+# pins facing east toward the centre, where admission and the park queues meet. As a
+# mirrored pair across one channel, the east half had its pins where the traffic along
+# the centre band climbs over the pair, and the router could not reach them all.
 set replay0 [find_macro "u_miss${sep}u_replay0${sep}u_macro$"]
 set replay1 [find_macro "u_miss${sep}u_replay1${sep}u_macro$"]
 set replay_width [macro_width $replay0]
-set replay_y [expr {($core_ly + $core_uy - [macro_height $replay0]) / 2.0}]
-put_macro $replay0 [snap_x_down [expr {$row_x0 - $channel / 2.0 - $replay_width}]] $replay_y MY
-put_macro $replay1 [snap_x [expr {$row_x0 + $channel / 2.0}]] $replay_y R0
+set replay_height [macro_height $replay0]
+set replay_gap 1.0
+set replay_x [snap_x_down [expr {$row_x0 - $channel / 2.0 - $replay_width}]]
+set core_centre_y [expr {($core_ly + $core_uy) / 2.0}]
+put_macro $replay0 $replay_x [expr {$core_centre_y - $replay_gap / 2.0 - $replay_height}] MY
+put_macro $replay1 $replay_x [expr {$core_centre_y + $replay_gap / 2.0}] MY
 
 # Every macro must be placed by now
 foreach inst [$block getInsts] {
@@ -121,15 +126,42 @@ foreach inst [$block getInsts] {
 # the M4 pins keep routing room beside the address registers. Each keep-out stops
 # 1 um short of the row ends, where the end caps stand.
 set inset [ord::microns_to_dbu [expr {$::env(MACRO_ROWS_HALO_X) + 1.0}]]
+set channels {}
 foreach {west_bank east_bank} {0 1 2 3} {
-  foreach {left right} [list \
-      [dict get $banks $west_bank data0] [dict get $banks $west_bank data1] \
-      [dict get $banks $west_bank tag] [dict get $banks $east_bank tag] \
-      [dict get $banks $east_bank data0] [dict get $banks $east_bank data1]] {
-    set left_box [$left getBBox]
-    set right_box [$right getBBox]
-    set keepout [odb::dbBlockage_create $block [expr {[$left_box xMax] + $inset}] [$left_box yMin] \
-      [expr {[$right_box xMin] - $inset}] [$left_box yMax]]
-    $keepout setMaxDensity 50
+  lappend channels \
+    [dict get $banks $west_bank data0] [dict get $banks $west_bank data1] \
+    [dict get $banks $west_bank tag] [dict get $banks $east_bank tag] \
+    [dict get $banks $east_bank data0] [dict get $banks $east_bank data1]
+}
+foreach {left right} $channels {
+  set left_box [$left getBBox]
+  set right_box [$right getBBox]
+  set keepout [odb::dbBlockage_create $block [expr {[$left_box xMax] + $inset}] [$left_box yMin] \
+    [expr {[$right_box xMin] - $inset}] [$left_box yMax]]
+  $keepout setMaxDensity 50
+}
+
+# Channel mouths
+# The read data of a bank row leaves its channels at the inner end. Global placement
+# packed logic there and global routing overflowed, so a soft blockage beyond the
+# macro halo keeps the placer out of each mouth, across the channel and a few um
+# under the macros on either side. Repair and legalization may still use it.
+set mouth_depth [ord::microns_to_dbu 6.0]
+set mouth_side [ord::microns_to_dbu 6.0]
+set halo_y [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach {left right} $channels {
+  set left_box [$left getBBox]
+  set right_box [$right getBBox]
+  set x_low [expr {[$left_box xMax] - $mouth_side}]
+  set x_high [expr {[$right_box xMin] + $mouth_side}]
+  if {[$left_box yMin] > $core_middle} {
+    set y_high [expr {[$left_box yMin] - $halo_y}]
+    set y_low [expr {$y_high - $mouth_depth}]
+  } else {
+    set y_low [expr {[$left_box yMax] + $halo_y}]
+    set y_high [expr {$y_low + $mouth_depth}]
   }
+  set mouth [odb::dbBlockage_create $block $x_low $y_low $x_high $y_high]
+  $mouth setSoft
 }

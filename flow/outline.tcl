@@ -68,7 +68,7 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-puts [format "Outline: cells %.1f um2, scan %.1f, growth %.0f%%, taps %.1f, macros %.1f" \
+puts [format "Outline: cells %.1f um2, scan %.1f, growth %.1f%%, taps %.1f, macros %.1f" \
   $cell_area $scan_area [expr {100 * $growth}] $tap_total $macro_area]
 puts [format "Outline: core %.3f x %.3f um at %.0f%%, die %s" \
   $core_width $core_height [expr {100 * $utilization}] $::env(DIE_AREA)]

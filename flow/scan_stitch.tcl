@@ -1,15 +1,19 @@
-# Scan chains of belfry_ahf, stitched by location after the first global placement
+# Scan chains of belfry_ahf
 #
-# The flops of each clock domain are ordered along a serpentine over horizontal bands
-# and cut into 16 chains of equal length. Where a chain passes from one domain to the
-# next it goes through a DLLx1 lockup latch on the launching flop's clock, and no chain
-# ends on the first stage of a synchronizer. SDFH has QN only, so the chains invert.
+# After the first global placement the flops of each domain follow a serpentine over
+# horizontal bands. cts_post.tcl runs this again after the clock tree with
+# ::flow_scan_order set to tree, and the chains then follow the tree depth first, so that
+# neighbours in a chain share a leaf and their SI pins need no hold buffers. Either way
+# 16 equal chains are cut, a DLLx1 lockup latch on the launching flop's clock joins two
+# domains, and no chain ends on a synchronizer's first stage. SDFH has QN only, so the
+# chains invert.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 16
 set band_count 8
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set by_tree [expr {[info exists ::flow_scan_order] && $::flow_scan_order eq "tree"}]
 
 # Clock source of a flop: through buffers, inverters and clock gates back to a port
 proc clock_source {net} {
@@ -63,7 +67,140 @@ proc sync_first_stage {inst} {
   return 1
 }
 
-# Flops by domain, in serpentine order
+# Earlier chains
+# SI pins, lockup latches and scan outputs are freed, and the buffers that repair put
+# on the freed nets alone go with them.
+proc remove_dead_buffers {net_names} {
+  set block [ord::get_db_block]
+  set removed 0
+  set net_names [lsort -unique $net_names]
+  while {[llength $net_names]} {
+    set net [$block findNet [lindex $net_names end]]
+    set net_names [lrange $net_names 0 end-1]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads} continue
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      continue
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} { lappend net_names [$input getName] }
+    incr removed
+  }
+  return $removed
+}
+
+if {$by_tree} {
+  set freed {}
+  set lockups {}
+  foreach inst [$block getInsts] {
+    if {[string match scan_lockup_* [$inst getName]]} {
+      lappend lockups $inst
+      continue
+    }
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+      lappend freed [[$scan_input getNet] getName]
+      $scan_input disconnect
+    }
+  }
+  foreach lockup $lockups {
+    foreach pin {D Q} {
+      set net [[$lockup findITerm $pin] getNet]
+      if {$net ne "NULL"} { lappend freed [$net getName] }
+    }
+    odb::dbInst_destroy $lockup
+  }
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    if {$out_port ne "NULL" && [$out_port getNet] ne "NULL"} {
+      lappend freed [[$out_port getNet] getName]
+      $out_port disconnect
+    }
+  }
+  set removed [remove_dead_buffers $freed]
+  puts "Scan stitch: chains taken apart, [llength $lockups] lockup latches and $removed buffers removed"
+}
+
+# Depth-first walk of a clock tree from its port, nearest branch first. The flops on
+# one net follow each other in nearest-neighbour order.
+proc tree_order {port_name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set box [$port getBBox]
+  set here [list [$box xMin] [$box yMin]]
+  set order {}
+  set seen {}
+  set stack [list [$port getNet]]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+
+    set flops {}
+    set branches {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} { lappend flops $inst }
+        continue
+      }
+      if {![regexp {^(BUF|INV|ICG)} $master]} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend branches [list [$out getNet] {*}[$inst getLocation]]
+        }
+      }
+    }
+
+    while {[llength $flops]} {
+      set best 0
+      set best_distance 1e30
+      for {set index 0} {$index < [llength $flops]} {incr index} {
+        lassign [[lindex $flops $index] getLocation] x y
+        set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      set flop [lindex $flops $best]
+      set flops [lreplace $flops $best $best]
+      lappend order $flop
+      set here [$flop getLocation]
+    }
+
+    # The nearest branch goes on the stack last, so it is walked first
+    set ranked {}
+    foreach branch $branches {
+      lassign $branch branch_net x y
+      lappend ranked [list [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}] $branch_net]
+    }
+    foreach entry [lsort -real -decreasing -index 0 $ranked] {
+      lappend stack [lindex $entry 1]
+    }
+  }
+  return $order
+}
+
+# Flops by domain
 set core [$block getCoreArea]
 set band_height [expr {double([$core dy]) / $band_count}]
 set domains {}
@@ -73,23 +210,33 @@ foreach inst [$block getInsts] {
   if {$source eq ""} {
     utl::error FLW 930 "Scan stitch: no clock source found for [$inst getName]."
   }
-  lassign [$inst getLocation] x y
-  set band [expr {min($band_count - 1, int(($y - [$core yMin]) / $band_height))}]
-  set key [expr {$band % 2 ? -$x : $x}]
-  dict lappend domains $source [list $band $key $inst]
+  dict lappend domains $source $inst
 }
 
+# Largest domain first; within one, the serpentine or the tree's order
+set sizes {}
+dict for {domain flops} $domains { lappend sizes [list [llength $flops] $domain] }
 set ordered {}
-set domain_names [lsort -command {apply {{a b} {
-  upvar domains domains
-  expr {[llength [dict get $domains $b]] - [llength [dict get $domains $a]]}
-}}} [dict keys $domains]]
-foreach domain $domain_names {
-  set flops [lsort -integer -index 1 [dict get $domains $domain]]
-  foreach flop [lsort -integer -index 0 $flops] {
-    lappend ordered [list $domain [lindex $flop 2]]
+foreach entry [lsort -integer -decreasing -index 0 $sizes] {
+  set domain [lindex $entry 1]
+  set flops [dict get $domains $domain]
+  if {$by_tree} {
+    set walked [tree_order $domain]
+    if {[llength $walked] != [llength $flops]} {
+      utl::error FLW 935 "Scan stitch: the tree of $domain reaches [llength $walked] of its [llength $flops] flops."
+    }
+    set flops $walked
+  } else {
+    set placed {}
+    foreach inst $flops {
+      lassign [$inst getLocation] x y
+      set band [expr {min($band_count - 1, int(($y - [$core yMin]) / $band_height))}]
+      lappend placed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    }
+    set flops [lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $placed]] { lindex $flop 2 }]
   }
-  puts "Scan stitch: [llength [dict get $domains $domain]] flops on $domain"
+  foreach inst $flops { lappend ordered [list $domain $inst] }
+  puts "Scan stitch: [llength $flops] flops on $domain"
 }
 
 # Chains of equal length

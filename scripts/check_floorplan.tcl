@@ -189,13 +189,16 @@ verdict [expr {$low eq "M2" && $high eq "M7"}] routing_layers "flow routes signa
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer M7] getRoutingLevel]
 set high_wires 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes 1] {
-    set layer [$shape getTechLayer]
-    if {[$layer getRoutingLevel] > $top_level} { incr high_wires; break }
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      if {[[$decoder getLayer] getRoutingLevel] > $top_level} { incr high_wires; break }
+    }
   }
 }
 verdict [expr {$high_wires == 0}] routing_top "$high_wires signal nets with wires above M7"

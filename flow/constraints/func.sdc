@@ -15,6 +15,15 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # free instead, so that placement and repair also see the shift paths.
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en changes only in shift, whose clocks run at 10 ns, so the flow gives its paths
+  # 14 cycles of clk. Without this the repair judged the functional target out of reach on
+  # the scan_en tree and stopped. Sign-off never sets FLOW_SCAN_FREE, so this never reaches it.
+  set_multicycle_path -setup 14 -from [get_ports scan_en]
+  set_multicycle_path -hold 13 -from [get_ports scan_en]
+  # Its paths into cfg_clk registers fall under the clk to cfg_clk bound below, so they get
+  # the same 14 cycles as a bound of their own.
+  set_max_delay [expr {14 * $clk_period}] -from [get_ports scan_en] -to [get_clocks cfg_clk]
 }
 
 # Derates
