@@ -334,7 +334,7 @@ rst_n        32 ``clk`` cycles      synchronizer (3), hold before clearing (24),
                                     blocks ``reg_ack`` (3 ``cfg_clk`` cycles, 12 ns) acts
                                     within the hold.
 cfg_rst_n    4 ``cfg_clk`` cycles   synchronizer (3) and the core seeing ``reg_req`` fall
-                                    (3 ``clk`` cycles)
+                                    (one ``cfg_clk`` and 3 ``clk`` cycles)
 ===========  =====================  ==========================================================
 
 A hit may be sent from the cycle after the first credit pulse, and a register access may

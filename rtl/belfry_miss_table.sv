@@ -107,9 +107,11 @@ module belfry_miss_table
     assign entry_way[index] = stored_way;
 
     // Checks
+    // A create counts only with the commit. Without one, a lane whose A13 stage holds no hit
+    // can give unknown creates in four-state simulation, from its stale line matches.
     always_ff @(posedge clk) begin
       if (!core_rst) begin
-        assert (!(create[index] && entry_valid[index]));
+        assert (!(commit && create[index] && entry_valid[index]));
         assert (!(commit && joins[index] && !entry_valid[index]));
         assert (!((leaves[0][index] || leaves[1][index]) && !entry_valid[index]));
         assert (!(entry_valid[index] && entry_references[index] < 8'(leaves[0][index]) + 8'(leaves[1][index])));

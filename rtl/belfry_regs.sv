@@ -29,6 +29,10 @@ module belfry_regs (
   output logic        clear_start
 );
 
+  logic held_request;
+  logic held_we;
+  logic [7:0] held_addr;
+  logic [63:0] held_wdata;
   logic ack_core;
   logic [63:0] core_rdata;
 
@@ -38,8 +42,15 @@ module belfry_regs (
     .core_rst_cfg (core_rst_cfg),
     .scan_en      (scan_en),
     .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
     .ack_core     (ack_core),
     .core_rdata   (core_rdata),
+    .held_request (held_request),
+    .held_we      (held_we),
+    .held_addr    (held_addr),
+    .held_wdata   (held_wdata),
     .reg_ack      (reg_ack),
     .reg_rdata    (reg_rdata)
   );
@@ -48,10 +59,10 @@ module belfry_regs (
     .clk          (clk),
     .core_rst     (core_rst),
     .scan_en      (scan_en),
-    .reg_req      (reg_req),
-    .reg_we       (reg_we),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
+    .held_request (held_request),
+    .held_we      (held_we),
+    .held_addr    (held_addr),
+    .held_wdata   (held_wdata),
     .lane_idle    (lane_idle),
     .miss_idle    (miss_idle),
     .cache_idle   (cache_idle),

@@ -1,21 +1,20 @@
 // Core side of the register port
 //
-// The synchronized request starts an access, and the core copies reg_we, reg_addr and
-// reg_wdata at once, so that nothing applied later depends on pins that a requester in
-// reset may have let go. Descriptor, seed and invalidate accesses first drain the core, and
-// every access is then applied and its read data registered before ack_core rises. A
-// request that falls before the apply abandons the access, and one that falls during the
-// apply lets it finish without an acknowledge.
+// The synchronized request starts an access, and the core copies the access that the port
+// holds for it. Descriptor, seed and invalidate accesses first drain the core, and every
+// access is then applied and its read data registered before ack_core rises. A request
+// that falls before the apply abandons the access, and one that falls during the apply lets
+// it finish without an acknowledge.
 module belfry_regs_access
   import belfry_pkg::*;
 (
   input  logic        clk,
   input  logic        core_rst,
   input  logic        scan_en,
-  input  logic        reg_req,
-  input  logic        reg_we,
-  input  logic [7:0]  reg_addr,
-  input  logic [63:0] reg_wdata,
+  input  logic        held_request,
+  input  logic        held_we,
+  input  logic [7:0]  held_addr,
+  input  logic [63:0] held_wdata,
   input  logic [1:0]  lane_idle,
   input  logic        miss_idle,
   input  logic        cache_idle,
@@ -75,11 +74,13 @@ module belfry_regs_access
   belfry_sync u_sync_request (
     .clk   (clk),
     .clear (1'b0),
-    .d     (reg_req),
+    .d     (held_request),
     .q     (request)
   );
 
   // Copy of the access, taken when the core first sees it
+  // The port changes its copy only in the cycle its request rises, and the synchronized
+  // request follows at least two cycles later, so the copy is settled whenever it is high.
   assign capture = (state == IDLE) & request & ~core_rst & ~clear_busy;
 
   belfry_clock_gate u_gate_access (
@@ -90,9 +91,9 @@ module belfry_regs_access
   );
 
   always_ff @(posedge capture_clk) begin
-    access_we <= reg_we;
-    access_addr <= reg_addr;
-    access_wdata <= reg_wdata;
+    access_we <= held_we;
+    access_addr <= held_addr;
+    access_wdata <= held_wdata;
   end
 
   // Register decode

@@ -55,17 +55,23 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and pass a two-flop synchronizer in each clock they serve"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in shift the resets still pass the same synchronizers, and shifting resets no domain"
+
 # Register port
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req"]
+from = ["u_regs.u_port.held_request"]
 to = ["u_regs.u_access.u_sync_request.first_stage"]
-reason = "the request enters clk through its two-flop synchronizer"
+reason = "the request enters clk from its cfg_clk register through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["reg_req"]
-reason = "the requester drives reg_req from cfg_clk, so the acknowledge and read-data enable in cfg_clk take it directly"
+from = ["reg_req", "reg_we", "reg_addr", "reg_wdata"]
+reason = "the requester drives the port from cfg_clk, so the held access, the acknowledge and the read-data enable in cfg_clk take it directly"
 
 # The acknowledge synchronizer is cleared in cfg_clk while either reset is asserted, from
 # the two reset synchronizers of that clock.
@@ -77,8 +83,8 @@ reason = "the acknowledge enters cfg_clk through its two-flop synchronizer, clea
 
 [[crossing]]
 scheme = "qualified"
-from = ["reg_we", "reg_addr", "reg_wdata"]
-reason = "the core copies them once the synchronized request is seen, and the requester holds them until the acknowledge"
+from = ["u_regs.u_port.held_we", "u_regs.u_port.held_addr", "u_regs.u_port.held_wdata"]
+reason = "the held access is loaded with the rise of the request register and kept through cfg_rst, and the core copies it once the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"

@@ -91,13 +91,6 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay [expr {$cfg_half + $cfg_period}] -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
-# Register port into the core
-# reg_req reaches clk through its synchronizer, and reg_we, reg_addr and reg_wdata are
-# copied only after the synchronized request is seen, so each keeps a bound of its
-# port budget plus one clk period and no hold check.
-set_max_delay [expr {$cfg_half + $clk_period}] -ignore_clock_latency -from $reg_inputs -to [get_clocks clk]
-set_false_path -hold -from $reg_inputs -to [get_clocks clk]
-
 # Core into the register port
 # The acknowledge enters cfg_clk through its synchronizer, and the read data is
 # captured under the synchronized acknowledge, so these paths keep one clk period
@@ -105,7 +98,10 @@ set_false_path -hold -from $reg_inputs -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
-# Any other path from cfg_clk registers into clk registers crosses under a synchronizer
-# in the same way and keeps the same bound.
+# Register port into the core
+# The port holds the access in cfg_clk registers from the rise of reg_req, the request
+# register reaches clk through its synchronizer, and the core copies the held access only
+# after the synchronized request is seen. These paths keep one clk period as their bound
+# and no hold check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
