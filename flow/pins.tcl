@@ -10,6 +10,11 @@ set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
 set middle_y [expr {$die_height / 2.0}]
 
+# Each lane's half stops 0.5 um short of the middle, so that no pin of one lane can sit on
+# the boundary and be read as the other's.
+set upper_y [expr {$middle_y + 0.5}]
+set lower_y [expr {$middle_y - 0.5}]
+
 # Bank rows span the middle of the north edge
 set bank_lx $die_width
 set bank_ux 0.0
@@ -37,12 +42,12 @@ proc pin_region {side low high pins} {
 # Hits, west
 set lane0_hits [concat {hit_valid[0]} {hit_credit[0]} [bus hit_data 0 319]]
 set lane1_hits [concat {hit_valid[1]} {hit_credit[1]} [bus hit_data 320 639]]
-pin_region left $middle_y $die_height $lane0_hits
-pin_region left 0 $middle_y $lane1_hits
+pin_region left $upper_y $die_height $lane0_hits
+pin_region left 0 $lower_y $lane1_hits
 
 # Verdicts, east
-pin_region right $middle_y $die_height [concat {verdict_valid[0]} [bus verdict_data 0 63]]
-pin_region right 0 $middle_y [concat {verdict_valid[1]} [bus verdict_data 64 127]]
+pin_region right $upper_y $die_height [concat {verdict_valid[0]} [bus verdict_data 0 63]]
+pin_region right 0 $lower_y [concat {verdict_valid[1]} [bus verdict_data 64 127]]
 
 # Misses and fills, north over the banks
 set north [concat miss_valid miss_ready [bus miss_line 0 22] [bus miss_id 0 3] \
