@@ -4,12 +4,13 @@ BELFRY-AHF design review
 The plan was reviewed before any design work, against the requirements alone, by reviewers who
 had no part in it. Each of them worked concrete cases through the plan and reported only faults
 that they could show. Findings 1 to 16 come from that review. A second review of the
-microarchitecture as decided gave cases R1 to R5. Every fix below is in the plan and the
-interface specification.
+microarchitecture as decided gave cases R1 to R5. Every fix below is in the plan, the interface
+specification and the RTL.
 
-A cover names a testbench run (see the verification plan), a model, or a layout check. None of
-the covers is in place yet. The testbench, the models and the layout checks are all still to
-be written, and no synthesis or placement has been run.
+A cover names a testbench run (see the verification plan), a protocol model, a project check
+or a layout figure. Every run named below passes on the RTL of commit 322474e, and all but
+``drain`` and ``precision`` also ran in CI on commit c1011eb. Sign-off's timing check has not
+been run, so the timing covers rest on the flow's own report of the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -26,63 +27,61 @@ be written, and no synthesis or placement has been run.
      - serious
      - A park queue per lane, in flops, feeds the single write port one hit a cycle and is
        counted by admission. One ready hit a cycle is read out.
-     - ``cold_misses`` (both lanes miss every cycle from a cold cache, each verdict checked
-       exactly once), park-queue overflow assertion
+     - ``cold`` (both lanes miss every cycle from a cold cache, each verdict checked exactly
+       once), park-queue overflow assertion
    * - 2
      - The first hit after reset reads a tag word that was never written, and a random valid
        bit with a matching tag returns wrong texels.
      - serious
      - After every core reset the tag clear writes all 256 sets of the four tag macros before
        the first credit is returned.
-     - four-state reset simulation, ``random`` from a random start state
+     - four-state reset simulation (no control output unknown after both resets), ``resets``
    * - 3
      - A hit decides to retry because both ways of its set are held, and the last entry of
        that set is released in the same cycle, before the hit is parked. Nothing wakes it and
        a later drain hangs. Later hits can also take every freed way first.
      - serious
-     - Each lookup carries the wake count, a retry whose count has moved is ready at once,
-       and the oldest failing hit becomes the priority holder.
-     - pipeline model (release in the cycle of a retry decision), ``set_conflicts`` (three
-       lines of one set)
+     - Each park-queue entry keeps a sticky woken bit, and a wake in the cycle of the
+       slot-table write counts too. The oldest failing hit becomes the priority holder.
+     - pipeline model (``WAKE_BEATS_WRITE``), ``sets`` (three lines of one set)
    * - 4
      - With a texture 2048 texels wide, vertical neighbours share a set. One hit chooses the
        way of line B as victim for line A, a second hit then finds B present and holds it,
        and A's fill evicts B, so the second hit misses on every replay.
      - serious
      - A victim way stays reserved by its entry, a present line in a reserved way counts as
-       missing, and both lanes' allocations in one cycle are decided together.
-     - pipeline model (every held line is cached), ``set_conflicts`` (vertical neighbours in
-       one set)
+       missing, and at most one lane allocates in a cycle, so the lanes never pick one victim.
+     - pipeline model (every held line is cached), ``sets`` (vertical neighbours in one set)
    * - 5
      - The core acknowledges a status read, a core reset then clears the read data, and
        ``reg_ack`` still rises with zero data. A register-port reset during a drain lets the
        core apply an address that the requester no longer holds.
      - serious
-     - ``reg_ack`` and its synchronizer are held clear under either reset. The core copies
-       address and data when it first sees the request, and abandons an access whose request
-       falls before it is applied.
-     - ``resets`` (each reset in each cycle of the handshake, an access in the first cycle
-       after each reset)
+     - ``reg_ack`` and its synchronizer are held clear under either reset. The port holds the
+       access in ``cfg_clk`` registers from the rise of ``reg_req``, and the core abandons an
+       access whose request falls before it is applied.
+     - ``resets`` (each reset in each cycle of a write, a read in the first cycle after each
+       reset), messages model (``ACCESS_HELD_THROUGH_RESET``)
    * - 6
      - With a request queue of 8, a ninth hit is admitted while eight are in A1 to A8, and a
        run of back-to-back fills holding the banks overwrites a queued request.
      - serious
-     - A hit enters A1 only while the free places of the request queue outnumber the hits in
-       A1 to A8.
+     - A hit enters A1 only while fewer than 10 hits are between A1 and the exit of the
+       request queue, which has 10 places.
      - ``fills`` (back-to-back fills under full traffic), request-queue overflow assertion
    * - 7
      - Credits are returned when a hit-queue entry is freed, but a hit that bypasses the empty
        queue frees none, so the sender runs out of credits after four hits.
      - serious
      - One credit for every hit that leaves the queue or its bypass for A1.
-     - ``workload`` (``hits_per_kcycle``), credit-count assertion
+     - ``workload`` (``hits_per_kcycle`` 2,000), credit check at the end of each run
    * - 8
      - A filter-weight stage with a subtract, an 8 x 8 product and an add needs about 650 ps
        of LVT logic, well over the 540 ps or so that a stage leaves at SS, and SLVT is capped.
      - serious
      - The four weights are computed from ``FX, FY`` during the cache access, and the filter
-       is a four-term product sum over A14 (carry-save) and A15.
-     - placed timing at SS of the first netlist
+       is a four-term product sum over A13 and A14 in carry-save form, with the compare in A15.
+     - setup at SS on the routed layout (+25.1 ps in the flow's report), SLVT share 6.2%
    * - 9
      - The kit's only resettable flop has no scan version, so asynchronously cleared valid
        bits, credit counters and table state can be neither scanned nor reset.
@@ -97,20 +96,21 @@ be written, and no synthesis or placement has been run.
      - serious
      - Mirrored macro pairs facing pin channels, queue heads and arbiter in the centre, and
        granted addresses registered beside each bank (A10).
-     - floorplan check in CI, A9 and A10 paths in the placed timing report
+     - floorplan check in CI, A9 and A10 paths within the routed setup slack
    * - 11
      - A verdict launched by the register at edge 18 is on the pins in cycle 19, so the
        latency rule was off by one.
      - minor
      - Latency counts from the pin cycle of the hit to the pin cycle of the verdict, 16 in the
        pipeline and 2 for the queues.
-     - ``workload`` (``latency_cycles``, measured at the pins)
+     - ``workload`` (``latency_cycles`` 16, measured at the pins)
    * - 12
      - 15,000 to 20,000 scan flops at 0.36 um2 and the growth through repair do not fit the
        first outline of 250 x 125 um, which comes out at 65 to 70% utilization.
      - minor
-     - First outline about 262 x 131 um, then set from the first synthesis.
-     - utilization check at the first placement
+     - The outline is sized from the synthesized netlist with the measured growth. It is now
+       295.5 x 148.0 um.
+     - floorplan check (utilization 62% on the routed layout)
    * - 13
      - Four opaque texels filter to 255, and ``255 > 255`` is false, so an opaque hit is
        rejected at threshold 255.
@@ -121,14 +121,14 @@ be written, and no synthesis or placement has been run.
      - With width 64, clamp and u = 0.005 the floor is -1, and a replay that kept the clamped
        ``X0`` = 0 gives texel 1 the wrong weight.
      - minor
-     - ``X0, Y0`` are kept as 13-bit signed values, and both texels are clamped at A8.
+     - ``X0, Y0`` are kept as 13-bit signed values, and both texels are clamped at A7.
      - ``edges`` (clamp near u = 0, on a first pass and on a replay)
    * - 15
      - If the L1 were not reset with the block, a fill for a request made before the reset
        would write the wrong line under a reused ``miss_id``.
      - minor
      - ``rst_n`` is shared with the channel partners.
-     - ``resets`` (the core reset also resets the bench's L1 and hit sender)
+     - ``resets`` (the core reset also resets the bench's L1 and hit senders)
    * - 16
      - A reset synchronizer in a scan chain could reset its domain during shift.
      - minor
@@ -141,8 +141,8 @@ be written, and no synthesis or placement has been run.
      - When the core first sees the request, each lane marks its queue. Only hits ahead of
        the mark are admitted with the old state, and later ones wait until the access, clear
        included, has finished.
-     - ``register_traffic`` (descriptor writes and invalidates under full traffic), message
-       model (register drains)
+     - ``registers`` (descriptor writes and invalidates under full traffic), ``drain``,
+       messages model (register drains)
    * - R2
      - After a few stalls, a backlog in the queues never drains at one hit in and one out per
        cycle, so full-rate traffic exceeds 18 cycles for good.
@@ -150,16 +150,18 @@ be written, and no synthesis or placement has been run.
      - At most two spare places in total, one in the hit queue (4 against a round trip of 3)
        and one in the request queue (10 against 9 needed), so a backlog adds at most two
        cycles.
-     - ``workload`` (stalls before the measured window)
+     - ``drain`` (a backlog of two after a fill, each hit within 18 cycles), ``workload``
+       (16 cycles at full rate)
    * - R3
      - The core is reset while an acknowledge is crossing, and because the acknowledge
        synchronizer ran ahead of the reset's own synchronizer in ``cfg_clk``, a read is
        acknowledged after the core has been reset.
      - serious
      - Channels close within three cycles, and the core's state is cleared 24 ``clk`` cycles
-       later, after the ``cfg_clk`` side has blocked ``reg_ack``. The minimum ``rst_n`` length
-       includes the hold.
-     - ``resets`` (``rst_n`` in each cycle of a read, at the minimum length)
+       later by a 24-flop chain, after the ``cfg_clk`` side has blocked ``reg_ack``. The
+       minimum ``rst_n`` length includes the hold.
+     - ``resets`` (``rst_n`` in each cycle of a write, at the minimum length), four-state
+       reset simulation
    * - R4
      - A register-port reset during an invalidate, then a new write. The core finishes the
        clear, sees the request high, takes it for the old one and acknowledges it, and the
@@ -167,10 +169,18 @@ be written, and no synthesis or placement has been run.
      - serious
      - A request fall during an access is recorded, the access finishes without an
        acknowledge, and any request high afterwards is a new access, copied afresh.
-     - ``resets`` (``cfg_rst_n`` during an invalidate, then a write in the first cycle after)
+     - ``resets`` (``cfg_rst_n`` in each cycle of a write), ``drain`` (a port reset during
+       the clear of an invalidate)
    * - R5
      - A retrying hit starves while other hits keep joining the entries that hold its set.
      - serious
      - The priority holder. While the oldest failing hit lacks an entry or a way, no other
-       hit joins or allocates, so the current holders finish and free what it needs.
-     - ``set_conflicts`` (a retry against a stream of hits to its set), pipeline model
+       hit joins or allocates, so the current holders finish and free what it needs. The
+       holder is also cleared when its own replay is done.
+     - pipeline model (``HOLDER_CLEARED_BY_VERDICT``, and a bound on how often a blocked
+       hit is passed), ``sets`` (a retry against a stream of hits to its set)
+
+The pipeline model checks that a hit blocked by the priority holder is passed at most once by
+each other slot, at the smallest size at which requests collide. It runs with the holder
+handed on in slot order, which the RTL does not do. In the RTL the next hit to fail takes the
+priority, and the protocol models' own notes say what this leaves unchecked.

@@ -100,11 +100,14 @@ south       ``clk``, ``rst_n``, ``cfg_clk`` and ``cfg_rst_n`` within 5 um of the
             ``reg_*`` west of them, ``scan_*`` east of them
 ==========  ============================================================================
 
-Pins on the west and east edges are on M4, and pins on the north and south edges on M5. The
+Pins on the west and east edges are on M4 and M6, and pins on the north and south edges on M5
+and M7. Each lane's half of the west and east edges stops 0.5 um short of the middle. The
 exact position of every pin is in the pin-order view below. The neighbours should order their
 own pins to match, because the 640 hit bits in particular leave no tracks for crossing wires.
 The block's outline and pins are fixed at the frozen database, and the ECO for the late kit
-update does not move them.
+update does not move them. The outline is sized from the synthesized netlist, so it is not
+final until the RTL is frozen. The latest routed layout (the CI run of commit c1011eb) has a
+die of 299.9 x 152.3 um around a core of 295.5 x 148.0 um.
 
 Clocks
 ------
@@ -114,25 +117,31 @@ asynchronous to each other, and every crossing between them is inside the block.
 builds its own ``clk`` tree from the south-centre pin, and the port budgets above are relative
 to the mean arrival of ``clk`` at its port registers. The block's insertion delay is given in
 its Liberty view, and the unit's tree balances the block's ``clk`` pin against the neighbours'
-registers with it. It has not been measured yet. In scan shift both clocks run at 100 MHz with
-``scan_en`` at 1.
+registers with it. It has not been measured on the routed layout yet. In scan shift both
+clocks run at 100 MHz with ``scan_en`` at 1.
 
 Power and scan
 --------------
 
-The block takes its supplies from pins on an M8 and M9 mesh. It keeps its own static drop
-within 2% per rail, measured from those pins, so the drop in the unit's grid above them comes
-on top and must be budgeted at the unit's level. Signals inside the block use M2 to M7 only.
+The block takes its supplies from its M9 straps. Those of each rail repeat every 21.6 um, and
+the block's sign-off assumes that the unit's grid feeds every second strap of each rail, 43.2
+um apart. The block keeps its own static drop within 2% per rail, measured from those pins,
+so the drop in the unit's grid above them comes on top and must be budgeted at the unit's
+level. The block's drop has not been measured yet. Signals inside the block use M2 to
+M7 only.
 
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Their lengths and order are
-in the layout's scan report, which comes with the hand-off. In functional mode ``scan_en`` must
-be 0.
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,767 or 1,768 flops
+on the latest routed layout. Fifteen of them invert the shifted data and one does not. Their
+lengths and order are in the layout's scan report, which comes with the hand-off. In
+functional mode ``scan_en`` must be 0.
 
 Hand-off views
 --------------
 
-The Makefile will build the views below from the ECO database on the updated kit. Neither those
-targets nor the views exist yet.
+The views below are to be built from the ECO database on the updated kit. The ECO does not
+exist yet. The layout flow already writes the GDS, the netlist, the SPEF and the scan report
+of the routed layout, and ``make views`` is meant to write the abstract and the timing views
+from it, but has not been run yet. The pin-order view has no target yet.
 
 =============  ==================================================================
 view           content
@@ -154,5 +163,4 @@ Estimates
 The kit's SRAM macros have a typical Liberty view only, which sign-off derates by 10%. Every
 timing figure that depends on a macro, the block's own Liberty view included, is therefore an
 estimate. The macro powers used for the IR-drop check (3 mW per data macro, 1.5 mW per other
-macro) are assumptions of the requirements, not measurements. The outline in the plan is an
-estimate until the first synthesis.
+macro) are assumptions of the requirements, not measurements.

@@ -19,10 +19,13 @@ module           content
 ===============  ==============================================================
 belfry_ahf       top level, ports and the unit instances
 belfry_reset     reset synchronizers and the hold before the core is cleared
-belfry_regs      register port, the crossing into ``clk``, access sequencer and drain
-belfry_lane      hit channel, A0 to A8 with admission, request queue, lane side of A9 to A15
+belfry_regs      register port with its held access in ``cfg_clk``, the crossings, the
+                 access sequencer and the drain
+belfry_lane      intake and admission, the front end A1 to A8, the request queue, the
+                 lookup stages A9 to A12 and the filter A13 to A15
 belfry_cache     bank arbitration, the four banks, fill sequencing and the tag clear
-belfry_miss      miss table, park queues, replay buffer and slot table, miss and fill ports
+belfry_miss      miss table and allocation, park queues, replay buffer and slot table,
+                 miss requests and fill intake
 ===============  ==============================================================
 
 Clocks and resets
@@ -30,9 +33,22 @@ Clocks and resets
 
 The core runs on ``clk`` (690 ps). The register port runs on ``cfg_clk`` (4 ns), which is
 asynchronous to ``clk``. Only the register port's own registers and their synchronizers are on
-``cfg_clk``. The request crosses into ``clk`` through a two-flop synchronizer, and the
-acknowledge crosses back the same way. Address, write data and read data
-are held stable across the crossing by the handshake, so they are taken without synchronizers.
+``cfg_clk``.
+
+When ``reg_req`` rises, the port copies ``reg_we``, ``reg_addr`` and ``reg_wdata`` into
+registers of its own in ``cfg_clk``, and the request that crosses into ``clk`` is a register
+loaded in the same cycle. The core copies the held access once the synchronized request is
+high, which is at least two cycles after the copy settled. ``cfg_rst`` clears only the request
+register and leaves the held access alone, because a requester in reset lets go of its lines
+while the core may still see the request. Without the held access the core could copy a mixed
+access, or turn a read into a write. The messages model found this case
+(``ACCESS_HELD_THROUGH_RESET``).
+
+The acknowledge crosses back through a two-flop synchronizer whose synchronous clear is held
+while either reset is asserted. ``reg_ack`` rises only while ``reg_req`` is high, so an
+acknowledge still on its way when the requester abandons the access never appears at the
+pins. ``reg_rdata`` is loaded from the core's held read data in the cycle in which ``reg_ack``
+rises.
 
 No flop in the design has an asynchronous reset, because the kit's resettable flop has no
 scan version. Each reset pin passes a two-flop synchronizer in its own clock, and the
@@ -59,6 +75,11 @@ cycles of 4 ns are 16 ns, which is 23.2 ``clk`` cycles, so the hold is 24 cycles
 minimum reset lengths that follow from this are in the interface specification, section
 Resets.
 
+The hold is a chain of 24 flops that fills with ones while ``core_close`` is high, and
+``core_rst`` is its last stage. We use a chain instead of a counter because a counter starts
+unknown at power-up and never resolves in four-state simulation, and in silicon it could start
+past the hold and wrap.
+
 After ``core_rst`` falls, the cache writes zero tag words into every set (the tag clear below).
 Credits and ``fill_ready`` wait until the clear has finished, because the tag macros hold no
 reset value.
@@ -76,31 +97,49 @@ the hit queue behind A0 and the request queue between A8 and A9.
 stage      work
 =========  ==================================================================================
 A0         input register at the port, credit check, hit queue write (bypassed when empty)
-A1         admission, a ready replay first. Descriptor address. FP32 unpack. Hash round 1.
-A2         conversion to fixed point ends. Descriptor macro read. Hash round 2.
-A3         descriptor registered. UV edge differences. Hash ends with the 8-bit threshold.
-A4, A5     the four products ``B1*DU1, B2*DU2, B1*DV1, B2*DV2`` (18 x 25 bits)
-A6         ``U`` and ``V``
-A7         scale by the texture size, half-texel offset, floor, wrap or clamp to ``X0, Y0``,
-           fractions ``FX, FY``
-A8         ``XA, XB, YA, YB``, and for each bank its line (or not needed) and the texel selects
+A1         admission, a ready replay first. FP32 unpack. The descriptor address is taken
+           from the A1 register.
+A2         conversion to fixed point. Descriptor macro read. Hash round 1.
+A3         descriptor registered. UV edge differences. Radix-4 Booth digits of ``B1, B2``.
+           Hash round 2.
+A4         each of the four products ``B1*DU1, B2*DU2, B1*DV1, B2*DV2`` reduced from nine
+           digit rows to three. Hash round 3 gives the 8-bit threshold. Size fields clamped.
+A5         per axis, both products, ``U0`` (or ``V0``) and the half-texel offset folded into
+           one sum row and one carry row
+A6         ``U`` and ``V`` less half a texel, one 29-bit add each
+A7         ``X0, Y0``, fractions ``FX, FY``, and the neighbour texels ``XA, XB, YA, YB`` with
+           wrap or clamp, the clamp limits formed in parallel with the floor
+A8         for each bank its line (or not needed) and the texel selects
 A9         bank arbitration between the lanes, a fill and the tag clear, in the centre. Granted
            set addresses are registered beside each bank's address pins.
-A10        address into the macros (short wire from the A9 registers)
-A11        macro read (tag word and both ways' data), output registered at the macro
+A10        address into the macros (short wire from the A9 registers). ``FX*FY``.
+A11        macro read (tag word and both ways' data), output registered at the macro. The
+           four bilinear weights.
 A12        tag compare, way select and return to the lane. Outcome is done or not done.
-A13        texel select from the returned blocks. A hit that is not done goes to the miss unit.
-A14        four texel-weight products in carry-save form
-A15        sum, ``ALPHA > THRESHOLD``, verdict register driving the port
+A13        texel select, and each weight times its widened texel as three carry-save rows.
+           A hit that is not done is decided by the miss unit in this cycle.
+A14        the twelve rows reduced to a sum and a carry
+A15        ``ALPHA > THRESHOLD`` as a sign, verdict register driving the port
 =========  ==================================================================================
 
-The four bilinear weights ``GX*GY, FX*GY, GX*FY, FX*FY`` are computed from ``FX, FY`` during
-A9 to A12, while the cache is read. Doing them in the filter stages would put a subtract, an
+The products use radix-4 Booth digits because an 18 x 25 array product does not fit one stage
+at SS. Recoding in A3 and reducing over A4 and A5 leaves A6 with one carry-propagate add. The
+rows' sign constant and the last digit's +1 are not added in the product itself but go into
+A5's offset row with the half-texel constant.
+
+The weights ``GX*GY, FX*GY, GX*FY, FX*FY`` are formed during the cache access, ``FX*FY`` at A10
+and the four weights from it at A11. Doing them in the filter stages would put a subtract, an
 8 x 8 product and an add into one cycle, which does not fit at SS under the SLVT cap.
 
+The verdict compare needs no carry-propagate add of the filtered alpha. With ``ACC`` held as a
+sum and a carry from A14, A15 adds the bound ``{1, ~THRESHOLD}`` above bit 16 and takes the
+sign of the result, which is the sign of ``ACC - (THRESHOLD + 1) * 2^16``. The inverted
+threshold is exactly ``-(THRESHOLD + 1)``, so the bound itself needs no adder.
+
 A replay enters A1 with what its hit kept and skips the hash and the coordinate datapath. It
-reads the descriptor again at A2, and its ``X0, Y0, FX, FY`` and threshold ride along to A8,
-where it computes its lines as a new hit does.
+reads the descriptor again at A2. Its threshold rejoins at A4 and its ``X0, Y0, FX, FY`` at A7,
+where its neighbours are formed from the kept ``X0, Y0``, and it computes its lines at A8 as a
+new hit does.
 
 The descriptor macro of each lane is single ported. The lane reads it at A2, and the register
 port writes both lanes' macros together, or reads lane 0's, only while the core is drained.
@@ -123,10 +162,17 @@ copies             all four tag macros hold the same words, so that each bank ca
                    up a different lane's line in the same cycle
 =================  ===================================================================
 
-Arbitration at A9 serves, in order, the tag clear, a fill phase and the lanes. When both lanes
-request, both are granted if every bank that both need holds the same line for both. Otherwise
-the priority lane is granted and priority passes to the other lane. A lane is granted all the
-banks it needs or none. The losing request stays at the head of its request queue.
+Arbitration at A9 serves, in order, the tag clear, a fill phase and the lanes. Two lanes share
+the banks when every bank that both need is read at the same set for both, because one read
+returns the tag word and both ways, and each lane compares its own tag. The compare is on the
+8-bit set, not on the whole line, so two lanes on different lines of one set are both served.
+Otherwise the priority lane is granted and priority passes to the other lane. A lane is
+granted all the banks it needs or none. The losing request stays at the head of its request
+queue.
+
+The request queue writes every input at its tail, taken or not, and keeps the head's bank mask
+and sets in a register of their own. The grant, which comes late in cycle 9, then only moves
+the pointers and picks the next head's key.
 
 A fill needs two phases, because the tag macro has no write mask and the new way's tag must be
 merged into the word that holds the other way's tag:
@@ -151,7 +197,8 @@ Misses and replay
 
 Misses and replays are the block's protocol, and the plan keeps them free of stalls inside
 the pipeline. A hit that is not done at A12 leaves its lane at A13 and is handled by the miss
-unit. Its lane keeps going.
+unit. Its lane keeps going. The rules below are the ones that the RTL implements. Where they
+differ from the first proposal, the reason is given.
 
 Miss table
 ~~~~~~~~~~
@@ -171,21 +218,21 @@ filled      the line is in the cache
 refcount    8-bit count of parked or replaying hits that hold the entry
 ==========  ===============================================================
 
-Allocation
-~~~~~~~~~~
+Decision in cycle 13
+~~~~~~~~~~~~~~~~~~~~
 
-Each cycle the miss unit takes both lanes' A13 reports and applies these rules, in order:
+Each cycle the miss unit takes both lanes' A13 reports and applies these rules:
 
 1. A hit that is done frees its replay slot. If it held entries, each of its distinct lines
-   loses one reference, and an entry that reaches zero is released and advances the wake
-   count.
+   loses one reference, and an entry that reaches zero is released, which is a release wake.
+   If the done hit is the priority holder, the holder is cleared, which is a holder wake.
 2. A hit that is not done while holding entries is impossible, because its lines are held and
    filled. An assertion checks it.
 3. At most one lane allocates per cycle. If both lanes have a hit that is not done, the one
    that is the priority holder goes first, else the lanes alternate. The other hit is parked
-   as a retry that is ready at once.
+   holding nothing, and replays at once.
 4. While a priority holder exists, any other allocating hit is parked as a retry that waits
-   for a wake. Otherwise, for each distinct line of the hit:
+   for the holder wake. Otherwise, for each distinct line of the hit:
 
    - If an entry for the line exists, the hit joins it, and waits on it unless it is filled.
    - If the lookup saw the line in a way that no valid entry reserves, a new entry is made
@@ -196,16 +243,34 @@ Each cycle the miss unit takes both lanes' A13 reports and applies these rules, 
      has not given to another of its new entries (the lower way if both are free), and the
      hit waits on it. With no such way the attempt fails.
 
-   The attempt also fails if there are not enough free entries. It is all or nothing. On
-   success the table is updated and the hit is parked holding its entries, with a wait mask
-   of those not yet filled, and if it was the priority holder the holder is cleared and the
-   wake count advances. On failure nothing changes, the hit is parked as a retry waiting for a
+   The attempt also fails if there are not enough free entries, or if an entry that the hit
+   would join loses its last reference in the same cycle. It is all or nothing. On success
+   the table is updated and the hit is parked holding its entries, with a wait mask of those
+   not yet filled, and if it was the priority holder the holder is cleared, which is a holder
+   wake. On failure nothing changes, the hit is parked as a retry that waits for a release
    wake, and it becomes the priority holder if there is none.
 
-The decision acts on the table as it stands in cycle 13, including entries made, filled or
-released in cycle 12. Rule 4 gives two guarantees. A hit never waits while holding entries
-that another hit needs, so holding cannot deadlock. A hit never holds a line that a fill is
-about to evict, so its replay finds every line.
+Rule 4 gives two guarantees. A hit never waits while holding entries that another hit needs,
+so holding cannot deadlock. A hit never holds a line that a fill is about to evict, so its
+replay finds every line.
+
+A join into an entry whose last reference leaves in the same cycle fails because the release
+is decided from the references alone, without waiting for the outcome of the decision. The
+entry is released, the hit retries as the holder, and the release wake that the same cycle
+produces wakes it. The pipeline model showed that the rule as first written let such an entry
+go while the joining hit still counted on it (``JOIN_KEEPS_ENTRY``).
+
+The holder is also cleared when its own replay is done. The pipeline model found a holder that
+was woken by another hit's release, found both of its lines on replay and left without ever
+allocating, so the holder register named a free slot and every later retry waited behind it
+for good (``HOLDER_CLEARED_BY_VERDICT``).
+
+The decision is timed as follows. The lines that will reach A13 are matched against the table
+in cycle 12, from the lane's A11-stage lines, and the matches are corrected in cycle 13 for the
+entries that cycle 12's decision is making. Both lanes' decisions are formed in parallel, and
+the allocating lane's results are picked at the end. The decision drives registers, so the
+table and the park queues apply it as a registered commit one cycle later, and what the table
+shows to the next decision already includes it.
 
 Miss requests leave from a one-entry output register, which takes the lowest entry that is
 valid, not filled and not requested. A fill enters a one-entry buffer and is written by F1 and
@@ -217,80 +282,97 @@ Park queues, replay buffer and slot table
 
 Each lane has a park queue of 16 entries in flops. Both lanes can park a hit in the same cycle,
 but the replay buffer has one write port, so the queues are written into it one entry a cycle,
-alternating when both have one. The replay buffer is two 128 x 64 register-file macros side by
-side, 128 words of 128 bits, and a parked hit keeps 113 of them: its IDs, threshold,
-``X0, Y0`` (13-bit signed, so a clamp at the low edge is rebuilt exactly) and ``FX, FY``.
+alternating when both have one. An entry's outcome reaches it one cycle after the hit, and the
+entry is not offered to the buffer in that cycle.
+
+The replay buffer is two 128 x 64 register-file macros, 128 words of 128 bits. A word holds the
+113 bits that a parked hit keeps (its IDs, threshold, ``X0, Y0`` as 13-bit signed values and
+``FX, FY``) and, in bit 113, whether the hit holds entries. ``X0, Y0`` are kept signed so that
+a clamp at the low edge is rebuilt exactly. The buffer's address, data and write enable come
+from flops, loaded in the cycle after the park queue's head is picked, so the head select does
+not meet the macro's setup. The slot table is written in the same cycle as the buffer.
 
 The buffer address is the hit's replay slot. A new hit takes a free slot of its lane at
 admission and keeps it until it is done at A13. Lane 0 owns slots 0 to 63 and lane 1 owns 64 to
-127. The slot table keeps, for each slot, whether it is allocated and parked, whether it holds
-entries, its wait mask over the 16 entries and whether it waits for a wake.
+127. The slot table keeps, for each slot, whether it is parked, its wait mask over the 16
+entries and whether it waits for a wake.
 
 A parked slot is ready when it does not wait for a wake and every entry of its wait mask is
-filled. One ready slot a cycle is read out, chosen round-robin among those whose lane can take
-a replay, and the next cycle it sits in that lane's replay register until admission takes it.
+filled. Each lane keeps one ready slot as its candidate, chosen round-robin, and one candidate
+a cycle is read out into its lane's replay register, two cycles after the slot was written at
+the earliest. Admission takes it from there.
 
-Priority holder and wake count
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Priority holder and wakes
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A retry waits for a wake, which is either a release or the clearing of the priority holder,
-and every wake makes every waiting retry ready. Two hazards shape this. The first is a release
-in the same cycle as a retry decision, before the hit is parked. To catch it, the park queue
-entry keeps the wake count seen at the decision, and a retry whose count has moved by the time
-it is written to the slot table is ready at once. The second is starvation. The oldest failing
-hit becomes the priority holder, and while it exists no other hit may join or allocate, so the
-hits that already hold entries finish and release what it needs.
+There are two kinds of retry and two kinds of wake. The holder is the one retry whose own
+attempt failed, and it waits for a release. Every other retry was blocked by the holder, and
+it waits for the holder to be cleared. A release wake readies the holder's slot, and a holder
+wake readies every waiting retry.
+
+Two hazards shape the wakes. The first is a wake in the cycles between the decision and the
+slot-table write, while the hit sits in its park queue. Each park queue entry has a sticky
+woken bit, set by a holder wake and, for the holder's entry, by a release wake. A retry whose
+bit is set, or that is woken in the cycle of its slot-table write, is written as ready. The
+first proposal used a wake count carried with each lookup. The sticky bit needs no compare and
+cannot wrap, and the pipeline model's ``WAKE_BEATS_WRITE`` case shows why the write cycle
+itself must count. The wakes are registered and reach the park queues a cycle after the
+decision, which still covers every hit decided in that cycle, because such a hit is in its
+park queue from the next cycle on.
+
+The second hazard is starvation. The oldest failing hit becomes the priority holder, and while
+it exists no other hit may join or allocate, so the hits that already hold entries finish and
+release what it needs. When the holder is cleared, the next hit to fail takes the priority.
 
 Worked example
 ~~~~~~~~~~~~~~
 
 Hit H on lane 0 needs two lines, P, which is cached in way 1 of its set, and M, which is not.
-The table is empty and there is no priority holder. The cycle numbers below count from H on
-the pins in cycle 0, and the fill's arrival in cycle 60 is chosen for the example.
+The table is empty and there is no priority holder. The cycle numbers count from H on the pins
+in cycle 0 and hold for the pipeline stages. After the decision the steps are given in order,
+since their cycles depend on the other lane's parking and on the L1. The last two rows
+count from the cycle in which admission takes the replay.
 
 =====  ==================================================================================
 cycle  event
 =====  ==================================================================================
 8      A8 computes H's banks and lines. The request queue is empty, so H goes straight on.
 9      H is granted all its banks, and the set addresses are registered beside them.
-12     The tag compare finds P in way 1 and M in neither way. H is not done.
-13     The miss unit makes entry 0 for P (way 1, filled, requested) and entry 1 for M
-       (way 0, the lower free way, neither filled nor requested). H holds both, waits on
-       entry 1 and enters lane 0's park queue. Entry 0 now keeps way 1 from being chosen as
-       a victim while H is parked.
-14     H is written into the replay buffer at its slot and marked parked.
-15     ``miss_valid`` is on the pins with ``miss_line`` = M and ``miss_id`` = 1. The L1 takes
-       it in this cycle.
-60     The fill with ``fill_id`` = 1 is taken.
-61     F1 reads M's tag word.
-63     F2 writes M's tag into way 0 and its four blocks into way 0's data macros. Entry 1
-       is filled.
-64     H's slot is ready and is read out.
-65     H is in lane 0's replay register, and admission takes it ahead of the hit queue.
-77     The replay's lookup finds both lines. H is done, frees its slot, and both entries
-       reach zero references and are released. The wake count advances by two.
-80     H's verdict is on lane 0's pins.
+12     The tag compare finds P in way 1 and M in neither way. H's lines are matched
+       against the empty table.
+13     The decision makes entry 0 for P (way 1, filled, requested) and entry 1 for M
+       (way 0, the lower free way, neither filled nor requested). H holds both and waits
+       on entry 1 and enters lane 0's park queue. The decision is registered, and the
+       table shows both entries from cycle 14 on. Entry 0 keeps way 1 from being chosen
+       as a victim while H is parked.
+later  H is written into the replay buffer at its slot and marked parked. ``miss_valid``
+       is on the pins with ``miss_line`` = M and ``miss_id`` = 1, and the L1 takes it.
+later  The fill with ``fill_id`` = 1 is taken. F1 reads M's tag word, and two cycles
+       later F2 writes M's tag into way 0 and its four blocks into way 0's data macros.
+       Entry 1 is filled.
+later  H's slot is ready, is read out into lane 0's replay register, and admission takes
+       it ahead of the hit queue.
++12    The replay's lookup finds both lines. H is done and frees its slot, and both entries
+       reach zero references and are released.
++15    H's verdict is on lane 0's pins.
 =====  ==================================================================================
 
 Register port and drain
 -----------------------
 
-The ``cfg_clk`` side holds ``reg_ack`` and ``reg_rdata``. ``reg_ack`` is the synchronized
-core acknowledge, forced low while either reset is active, and ``reg_rdata`` is loaded from
-the core's read-data register in the cycle in which the synchronized acknowledge rises.
-
 On the ``clk`` side a sequencer sees the synchronized request. When it first sees it high,
-outside core reset and the tag clear, it copies ``reg_we``, ``reg_addr`` and ``reg_wdata``
-into its own registers, and decides whether the access drains the core (interface
-specification, section Register port). An access that does not drain is answered at once.
-A draining access proceeds as follows:
+outside core reset and the tag clear, it copies the held access into its own registers and
+decides whether the access drains the core (interface specification, section Register port).
+An access that does not drain is answered at once. A draining access proceeds as follows:
 
 1. ``drain`` rises to both lanes. In that cycle each lane copies the number of hits in A0 and
    its hit queue into a mark counter.
 2. A lane admits new hits only while its mark is nonzero, and counts it down by one for each.
    Hits that arrive later wait in the hit queue. Replays are admitted as usual.
 3. The drain ends when both lanes, the miss unit and the cache are idle, so every hit ahead of
-   the mark, parked hits included, has its verdict.
+   the mark, parked hits included, has its verdict. The idle flags are registered and the
+   drain is held for two cycles before they are read, because the lanes take their marks in
+   the cycle after ``drain`` rises.
 4. The access is applied. A descriptor write goes to both lanes' descriptor macros in one
    cycle, a descriptor read takes lane 0's word two cycles later, a seed write loads the seed
    register, and an invalidate starts the tag clear and waits for it to end.
@@ -320,26 +402,32 @@ compare and return logic and the miss unit.
 ::
 
                   north: miss_* and fill_* over the bank rows
-    +------------------------------------------------------------------------+
-    | lane 0  [desc 0][b0 D0 | b0 D1][b0 T | b1 T][b1 D0 | b1 D1] | lane 0     |
-  w | front                                                       | filter     | e
-  e |           request queues, arbiter, compare, return          | texel      | a
-  s |- - - - -[replay 0 | replay 1]   miss table, park queues      | select,    | s
-  t | lane 1                                                      | weights,   | t
-    | front   [desc 1][b2 D0 | b2 D1][b2 T | b3 T][b3 D0 | b3 D1] | verdict    |
-    +------------------------------------------------------------------------+
+    +--------------------------------------------------------------------------+
+    | lane 0   [desc 0][b0 D0 | b0 D1][b0 T | b1 T][b1 D0 | b1 D1] | lane 0     |
+  w | front                                                         | filter     | e
+  e |        [replay 1]   request queues, arbiter, compare, return  | texel      | a
+  s |        [replay 0]   miss table, park queues                   | select,    | s
+  t | lane 1                                                        | weights,   | t
+    | front   [desc 1][b2 D0 | b2 D1][b2 T | b3 T][b3 D0 | b3 D1]  | verdict    |
+    +--------------------------------------------------------------------------+
                   south: reg_*, clocks and resets (centre), scan
 
-Every macro has its pins on one vertical edge on M4, read data at one end and address and
-clock at the other. The macros therefore go in mirrored pairs (R0 beside MY) that face a shared
-vertical pin channel, marked ``|`` in the drawing. Each bank row holds three pairs, way 0 with
-way 1 of the outer bank, then the two tag macros, then way 0 with way 1 of the other bank. The
-south row is flipped (MX and R180), so that read data faces the centre band in both rows. Each
-bank's A9 address registers are placed in its pin channel beside the address pins, and the pin
-channels are held at half density so that the pin escapes keep their tracks. Each descriptor
-macro stands at the west end of its lane's bank row, and the two replay-buffer macros stand as
-a mirrored pair in the centre band at the west end of the rows, where admission and the park
-queues meet.
+Every macro has its pins on its west edge on M4, read data at one end and address and clock
+at the other. The bank macros therefore go in mirrored pairs (R0 beside MY) that face a shared
+vertical pin channel of 18 um, marked ``|`` in the drawing. Each bank row holds three pairs,
+way 0 with way 1 of the outer bank, then the two tag macros, then way 0 with way 1 of the other
+bank. The south row is flipped (MX and R180), so that read data faces the centre band in both
+rows. Each bank's A9 address registers are placed in its pin channel beside the address pins,
+and the pin channels are held at half density so that the pin escapes keep their tracks. A
+soft blockage keeps global placement out of the inner mouth of each channel, where the read
+data leaves.
+
+Each descriptor macro stands back to back with the west data macro of its lane's bank row,
+pins toward the lane's front end. The two replay-buffer halves stand one above the other just
+west of the bank rows, between the descriptors, both with their pins facing east toward
+admission and the park queues. We first placed them as a mirrored pair in the centre band, and
+every detailed route then left hundreds of violations at the second half's pin edge, where the
+traffic along the band climbs over the pair (see the record of the first routed run).
 
 The layout scripts find macros and ports by query and derive every position from the macro and
 core sizes. The pin sides are:
@@ -350,30 +438,41 @@ edge   pins
 west   lane 0 hit channel in the north half, lane 1 in the south half
 east   lane 0 verdicts in the north half, lane 1 in the south half
 north  miss requests and fills, over the span of the bank rows
-south  ``clk``, ``rst_n``, ``cfg_clk`` and ``cfg_rst_n`` at the centre, the register port
-       west of them, scan east of them
+south  ``clk``, ``rst_n``, ``cfg_clk`` and ``cfg_rst_n`` within 5 um of the centre, the
+       register port west of them, scan east of them
 =====  ===========================================================================
+
+Each lane's half of the west and east edges stops 0.5 um short of the middle, so that no pin
+of one lane sits on the boundary and is read as the other's.
 
 Clock tree, power grid and scan
 -------------------------------
 
-The ``clk`` tree is built from the south-centre pin. The macros' clock pins are tapped earlier
-than the registers around them, so that the macros' 50 ps hold is met without delay buffers on
-every address and data input. A10 pays for this tap out of its setup slack. Registers are
-clock gated by stage valid through the clock-gate wrapper, whose test enable is ``scan_en``.
-Flops and clock buffers are LVT. SLVT goes only where the interpolation, filter and compare
-paths need it, within the requirements' cap of 32% of cells.
+The ``clk`` tree is built from the south-centre pin for the registers alone. The macros' clock
+pins are then hung back onto it, one group for the pins that face one channel. Each group has a
+drive buffer beside its pins, fed by a buffer at the tree net whose arrival puts the macros
+90 ps ahead of the registers at SS. This advance lets the macros meet their 50 ps hold without
+delay buffers at every address and data input, and A10 pays for it out of its setup slack.
+Registers are clock gated by stage valid through the clock-gate wrapper, whose test enable is
+``scan_en``. Flops and clock buffers are LVT. SLVT goes only where the interpolation, filter
+and compare paths need it, within the requirements' cap of 32% of cells.
 
-Signals route on M2 to M7. The supplies run as M1 rails, M5 and M6 straps with grids over the
-macros, and an M8 and M9 mesh whose pins feed the block.
+Signals route on M2 to M7, and clock wires on M4 and M5. The supplies run as M1 and M2 rails,
+M5 and M6 straps at a 5.4 um pitch over the core with grids over the macros, and an M7 to M9
+mesh at a 21.6 um pitch whose M9 straps are the block's supply pins. M7 carries supply only
+under the M9 straps, to leave the signal layer its tracks.
 
 The flops are replaced by scan flops after the floorplan, and 16 chains are stitched by
-location after a first global placement. The chains are balanced to within 10%, and each stays
-in one clock domain or joins another through a lockup latch. ``scan_en`` gets its own buffer
-tree. Because resets act through the D inputs, shifting never resets a domain.
+location after a first global placement. After the clock tree the chains are stitched again by
+a depth-first walk of the tree's leaves, so that neighbours in a chain share a leaf and their
+scan inputs need no hold buffers. The chains are balanced to within 10%, and each stays in one
+clock domain or joins another through a lockup latch. ``scan_en`` gets its own buffer tree, and
+its paths have 14 cycles in functional mode, which is what shift at 10 ns allows. Because
+resets act through the D inputs, shifting never resets a domain.
 
 The late kit update is taken as an ECO on the frozen routed database, so the frozen design
-keeps setup margin for 10% more wire capacitance and room for cell swaps.
+keeps setup margin for 10% more wire capacitance and room for cell swaps. The ECO has not
+been written yet.
 
 Sizes and margins
 -----------------
@@ -399,11 +498,11 @@ so that an admission stall of one cycle does not cost the sender a cycle.
 Request queue
 ~~~~~~~~~~~~~
 
-Admission lets a hit into A1 only while the free places of the request queue outnumber the
-hits in A1 to A8. In the worst case the queue does not move for eight cycles, and then every
-hit in A1 to A8 and the one being admitted must find a place. At full rate there are eight hits
-in A1 to A8, so full rate needs 9 places, and the queue has 10. The tenth absorbs a single
-bank conflict without an admission bubble, and is the second spare place of the latency count.
+Admission lets a hit into A1 only while fewer than 10 hits are between A1 and the exit of the
+request queue. In the worst case the queue does not move for eight cycles, and then every hit
+in A1 to A8 and the one being admitted must find a place. At full rate there are eight hits in
+A1 to A8, so full rate needs 9 places, and the queue has 10. The tenth absorbs a single bank
+conflict without an admission bubble, and is the second spare place of the latency count.
 
 Park queue
 ~~~~~~~~~~
@@ -425,49 +524,66 @@ at full rate, which leaves at least 50 slots per lane for parked hits.
 Outline
 ~~~~~~~
 
-This is an estimate until the first synthesis.
+The floorplan script sizes the core from the synthesized netlist. It takes the cell area, adds
+what the scan swap will add, grows the sum by the growth measured from synthesis to the routed
+layout, adds taps and macros and divides by 62%. The figures below are those of the CI run of
+commit c1011eb.
 
-======================================  =========================================
-item                                    estimate
-======================================  =========================================
-data macros, 8 x 16.72 x 42.0 um        5,618 um2
-tag macros, 4 x 8.36 x 42.0 um          1,404 um2
-descriptor macros, 2 x 16.72 x 21.6 um  722 um2
-replay macros, 2 x 8.36 x 33.6 um       562 um2
-macros                                  8,306 um2
-scan flops, 15,000 to 20,000 x 0.36     5,500 to 7,300 um2
-other logic                             about 4,500 um2
-growth through repair and the tree      8 to 24%
-standard cells with taps                about 13,000 um2
-core at 62% utilization                 34,400 um2, about 262 x 131 um
-======================================  =========================================
+==============================================  =================
+item                                            value
+==============================================  =================
+synthesized standard cells                      14,673 um2
+scan flops over plain flops                     2,061 um2
+growth through repair and the tree (measured)   10.8%
+cells after growth                              18,541 um2
+taps                                            223 um2
+macros (16)                                     8,306 um2
+core at 62% utilization                         43,663 um2
+core snapped to sites and an even row count     295.5 x 148.0 um
+==============================================  =================
 
-The 131 um height holds the two 42 um bank rows and leaves 47 um between them for the centre
-band and the 33.6 um replay macros. With 18 um pin channels the bank rows span about 138 um,
-so about 62 um remain at each end of a row, less the descriptor macro at the west end, for the
-lanes' front ends and filters.
+Before the first synthesis we estimated 262 x 131 um from about 13,000 um2 of cells. The
+synthesized design is larger, mostly because of the miss unit, so the core grew by about 27%.
 
-The pins fit the edges comfortably. Each half of the west edge takes 322 pins over about 65 um,
-one pin in four M4 tracks, and the north edge takes 291 pins over the 138 um of the bank rows.
+The 148 um height holds the two 42 um bank rows and leaves 64 um between them for the centre
+band and for the stacked replay halves (67.2 um, which reach a little into the rows' height
+west of the banks). The bank rows span 138 um with their 18 um channels, so about 79 um remain
+at the west end, less the descriptor and replay macros, for the lanes' front ends, and about
+78 um at the east end for the filters.
+
+The pins fit the edges comfortably. Each half of the west edge takes 322 pins over about 75 um,
+and the north edge takes 291 pins over the 138 um of the bank rows. Pins on the west and east
+edges use M4 and M6, and pins on the north and south edges M5 and M7.
 
 First synthesis and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. note::
+The first synthesis and placement set the outline, and the later columns show where the design
+stands, and each has its own run record. The CI run of commit c1011eb is the latest layout.
+The register-port change of commit 85c1e78 came after it and has not been through the layout.
 
-   Not yet run. The figures of the first synthesis and placement go here, and replace the
-   outline estimate above.
+==================================  =================  ===============  ===============
+figure                              first synthesis    first routed     CI run,
+                                    and placement      layout           commit c1011eb
+                                    (3cc6207)          (40a8716)
+==================================  =================  ===============  ===============
+synthesized cells                   91,048             \-               88,629
+registers                           27,321             \-               28,273
+cell and macro area at synthesis    22,546 um2         \-               22,791 um2
+cells in the routed layout          \-                 106,527          104,903 (no taps)
+core                                43,449 um2         \-               295.5 x 148.0 um
+utilization                         59.5% placed       62.1% routed     62% routed
+SLVT share of cells                 not measured       14.6%            6.2%
+scan chains                         16 of 1,707 to     16               16 of 1,767 to
+                                    1,708 flops                         1,768 flops
+==================================  =================  ===============  ===============
 
-=====================================  ===========
-figure                                 value
-=====================================  ===========
-synthesized cells                      not yet run
-flops                                  not yet run
-standard-cell area                     not yet run
-SLVT share                             not yet run
-core outline                           not yet run
-utilization at placement               not yet run
-=====================================  ===========
+The first synthesis aimed at the full period and its estimate missed it by 41 ps. Synthesis now
+aims at 80% of the period, because the estimate ran about 20% short of placed timing and
+at the full period it built ripple adders and linear priority chains that placement could not
+recover. The cell count fell from 91,048 to about 88,600 through the restructured lane and
+miss RTL, in spite of the 1.6% that the tighter aim costs. That is about 8% over the
+requirements' estimate of 82,000, and two lanes remain the nearest lane count.
 
 Timing budget per stage
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -484,24 +600,32 @@ path                             fixed items                               left 
 ===============================  ========================================  ===============
 register to register             (690 - 20 - 25) / 1.05 - 75               about 540 ps
 A9 register to macro (A10)       (690 - 20 - 55) / 1.05 - 75, less the     about 510 ps,
-                                 early macro clock tap                     less the tap
+                                 macro clock advance                       less the advance
 macro to A11 register            (690 - 20 - 25 - 240) / 1.05, plus the    about 385 ps,
-                                 early macro clock tap                     plus the tap
+                                 macro clock advance                       plus the advance
 hit pins to A0                   (690 - 275 - 20 - 25) / 1.05              about 350 ps
 fill pins to the fill buffer     (690 - 380 - 20 - 25) / 1.05              about 250 ps
 A15 to verdict pins              (690 - 310 - 20) / 1.05 - 75              about 270 ps
 miss register to miss pins       (690 - 345 - 20) / 1.05 - 75              about 235 ps
 ===============================  ========================================  ===============
 
-The early tap is set by hold at FF, where the scan flop's clock to output is about 36 ps
-against the macros' 55 ps hold and 8 ps uncertainty, so it is about 30 ps. It is an estimate
-until the tree is built.
+We first estimated the advance at about 30 ps, from hold at FF, where the scan flop's clock to
+output is about 36 ps against the macros' 55 ps hold and 8 ps uncertainty. The tree sets it at
+90 ps at SS instead, because it shrinks to about half at FF with the rest of the tree. After
+the tree the macros are clocked 80 to 107 ps ahead of the registers at SS, and no hold buffer
+sits at a macro input. With 90 ps, A10 keeps about 420 ps for logic and wire, and the macro
+read about 475 ps.
+
+On the routed layout of the CI run of commit c1011eb, the flow's own report gives a worst
+setup slack of +25.1 ps at SS and a worst hold slack of +2.4 ps at FF, with no negative total.
+These are the flow's figures, not sign-off's, and the sign-off timing check has not been run.
 
 IR drop
 ~~~~~~~
 
 The block is one level, so the requirements' 2% per rail is its own. At 0.63 V that is
-12.6 mV on VDD and on VSS, measured from the M8 and M9 mesh pins. The macros draw 36 mW
+12.6 mV on VDD and on VSS, measured from the M9 supply pins. The macros draw 36 mW
 (8 data macros at 3 mW and 8 others at 1.5 mW), 57 mA, and each bank row draws 15 mW of it
 over about 138 um. The standard-cell power is not yet known. It will come from the workload
-run's activity on the routed netlist, and the strap pitch over the bank rows is set from it.
+run's activity on the routed netlist. The static drop has not been measured yet, so the strap
+pitches above are not yet confirmed by it.

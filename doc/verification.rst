@@ -2,22 +2,22 @@ BELFRY-AHF verification plan
 ============================
 
 We verify BELFRY-AHF against the interface specification with a bit-exact reference model and
-a self-checking top-level testbench, check its miss and replay protocol with two Murphi
-models, and prove every netlist equal to the RTL. The layout is held to the plan's floorplan
-and scan rules by checks of our own, and the whole design is signed off with the ``signoff``
-command. Each item below is marked planned (not yet written),
-in progress (written, but not yet run because the RTL is not complete) or in place (running).
-No item is in place yet.
+a self-checking top-level testbench, check its miss and replay protocol and its register port
+with two Murphi models, and prove the synthesized and layout netlists equal to the RTL. The
+layout is held to the plan's floorplan and scan rules by checks of our own, and the whole
+design is signed off with the ``signoff`` command. Each item below is marked in place (written
+and running), in place but not run on the latest layout, or planned (not yet written). Whole
+sign-off has not been run.
 
 Reference model
 ---------------
 
-The reference model follows the interface specification bit for bit (in progress). For each
-hit it computes the verdict from the hit word, the descriptor and seed that were in force when
-the hit was sent, and the texture memory of the bench's L1. It covers conversion,
-interpolation, texel addressing with wrap and clamp, the filter on the 0 to 256 scale and the
-threshold hash. The model knows nothing of the cache, the queues or the timing, so it checks
-what a hit's verdict is and not when it comes.
+The reference model follows the interface specification bit for bit (in place). For each hit
+it computes the verdict from the hit word, the descriptor and seed that were in force when the
+hit was sent, and the texture memory of the bench's L1. It covers conversion, interpolation,
+texel addressing with wrap and clamp, the filter on the 0 to 256 scale and the threshold hash.
+The model knows nothing of the cache, the queues or the timing, so it checks what a hit's
+verdict is and not when it comes.
 
 For a hit sent while a draining register access is in progress, the interface specification
 allows either the old or the new state, and the scoreboard accepts either.
@@ -26,7 +26,7 @@ Testbench
 ---------
 
 The testbench drives the block from its ports alone and is written from the interface
-specification by someone other than the RTL's author (in progress). It contains:
+specification by someone other than the RTL's author (in place). It contains:
 
 ==================  ============================================================================
 part                behaviour
@@ -34,141 +34,179 @@ part                behaviour
 hit sender          one per lane, spends credits as the specification allows, and keeps the IDs
                     of hits in flight unique so that verdicts can be matched
 verdict checker     matches each verdict to its hit by ID, checks the lane and the accept bit
-                    against the model, and fails on a missing, extra or repeated verdict
+                    against the model, fails on a missing, extra or repeated verdict, and
+                    watches the channels and ``reg_ack`` around each reset
 L1                  holds the texture lines, takes requests with random ``miss_ready``, answers
-                    them in random order after random delays, and checks that no line is
-                    requested twice while outstanding
+                    them in random order after random delays, checks that no line is
+                    requested twice while outstanding, and is reset by ``rst_n``
 register driver     four-phase requester in ``cfg_clk``, with its own reset
 ==================  ============================================================================
 
-The bench runs in the simulator and in Verilator, because sign-off runs it there. It also runs
-on the synthesized and the final netlist. Each run ends with a failure on any mismatch, any
-assertion, a verdict that is still missing at the end, or a time-out.
+Sign-off runs the bench in Verilator, and the simulator runs it too. Each run ends with a
+failure on any mismatch, any assertion, a verdict that is still missing at the end, or a
+time-out. The bench has not yet been run on the synthesized or the layout netlist.
 
-The RTL and the bench carry these assertions (planned):
+The checks below are in place, as assertions in the RTL or checks in the bench:
 
-- No hit queue, request queue or park queue overflows.
-- The credit count of each lane stays between 0 and 4.
-- No lookup finds both ways of a set matching its tag.
-- No hit that holds entries comes back from a lookup not done.
-- No channel output and no ``reg_ack`` is high while its reset is active.
+- No hit queue, request queue or park queue overflows (RTL).
+- Each lane holds exactly four credits when idle, at the end of every run (bench).
+- No lookup finds both ways of a set matching its tag (RTL).
+- No hit that holds entries comes back from a lookup not done (RTL).
+- The miss table's joins, releases, fills and requests touch only entries in the right state
+  (RTL).
+- No channel output is high during ``rst_n`` or before the tag clear can have finished, and
+  ``reg_ack`` is never high while either reset holds it, nor rises while ``reg_req`` is low
+  (bench).
 
 Runs
 ~~~~
 
-====================  ================================================================  ============
-run                   what it does and covers                                           status
-====================  ================================================================  ============
-``workload``          A hit on every lane every cycle with warm, conflict-free          in progress
-                      footprints, after a phase of bank conflicts and fills that
-                      leaves a backlog. Prints ``FIGURE hits_per_kcycle N`` over
-                      at least 4,000 steady cycles and ``FIGURE latency_cycles N``,
-                      the longest latency at the pins of a hit that met no miss,
-                      replay, fill or conflict. Gives the activity for power.
-``random``            Random hits, descriptors, seeds, textures and register            in progress
-                      accesses, from a random start state, for many seeds.
-``cold_misses``       Both lanes miss in every cycle from a cold cache, after           in progress
-                      reset and after an invalidate, until the park queues and
-                      the replay buffer are full.
-``set_conflicts``     Three lines of one set, vertical neighbours in one set            in progress
-                      (width 2048), a release in the cycle of a retry decision,
-                      and a retry against a stream of hits to its set.
-``register_traffic``  Descriptor and seed writes, descriptor and status reads,          in progress
-                      and invalidates under full traffic on both lanes, with
-                      checks of the hits on either side of each access.
-``edges``             Number edges of the specification (zeros, subnormals, NaN         in progress
-                      and infinities, saturation, size fields outside 3 to 12
-                      and 2 to 12, wrap and clamp at every edge), clamp near
-                      u = 0 on a first pass and on a replay, opaque texels at
-                      threshold 255 and clear texels at threshold 0.
-``resets``            Each reset alone in mid-traffic and both together, at the         in progress
-                      minimum lengths and longer, from a random start state, in
-                      each cycle of a register handshake and of a drain, during
-                      an invalidate, and with an access in the first cycle after
-                      each reset. The core reset also resets the bench's hit
-                      senders and L1.
-``fills``             Back-to-back fills under full traffic, fills in any order,        in progress
-                      a fill with an unknown ``fill_id``, and ``miss_ready`` held
-                      low for long stretches.
-====================  ================================================================  ============
+The runs are the ones that sign-off's bench check starts, in this order. Every run but
+``drain`` and ``precision`` ran in CI on commit c1011eb and passed. With those two added, all
+eleven runs pass sign-off's bench check on the RTL of commit 322474e.
 
-Every counterexample from the Murphi models becomes a case in ``tests/cases`` that one of these
-runs replays.
+=============  ===================================================================
+run            what it does and covers
+=============  ===================================================================
+``workload``   A hit on every lane every cycle on a warm texture, after a warm-up.
+               Prints ``FIGURE hits_per_kcycle N`` over 5,000 steady cycles and
+               ``FIGURE latency_cycles N``, the longest latency at the pins of a
+               hit that met no miss, replay, fill or conflict. Fails on a miss
+               request in the window or under 1,990 verdicts per 1,000 cycles.
+               Gives the activity for power. Measured 2,000 and 16.
+``random``     Random hits, descriptors, seeds, textures and register accesses,
+               with two seeds (``+seed=1`` and ``+seed=2``) that differ in L1
+               delays and in the share of shared, special and outside values.
+``cold``       Every hit on a line not seen before, both lanes at full rate from
+               a cold cache, until the park queues and the replay buffer fill.
+``sets``       A texture 2048 texels wide, so that lines four rows apart share a
+               set. Vertical neighbours in one set, three and more lines of one
+               set, and both lanes in bank 0 on different sets in every cycle,
+               where each lane must get at least 800 verdicts in 2,000 cycles.
+``registers``  Descriptor and seed writes, descriptor and status reads, and
+               invalidates under full traffic on both lanes, with checks of the
+               hits on either side of each access.
+``edges``      Number edges of the specification (zeros, subnormals, NaN and
+               infinities, saturation, size fields outside their ranges, wrap and
+               clamp at every edge), clamp near u = 0 on a first pass and on a
+               replay, opaque texels at threshold 255 and clear texels at 0.
+``resets``     Each reset alone in mid-traffic, then an access in the first
+               cycle after it. ``cfg_rst_n`` and ``rst_n`` in each cycle of a
+               write, and both together during a write, at the minimum lengths
+               (32 ``clk`` and 4 ``cfg_clk`` cycles). The core reset also resets
+               the bench's hit senders and L1.
+``fills``      Back-to-back fills under full traffic, fills in any order, a fill
+               with an unknown ``fill_id``, and ``miss_ready`` held low.
+``drain``      Hits held back behind a drain, a seed change that a queued hit
+               must not see, more hits than replay slots, a second fill for an
+               answered request, a port reset during the clear of an invalidate,
+               a status read across the clear after ``rst_n``, and the 18-cycle
+               bound for hits queued when a drain starts.
+``precision``  Hits whose verdict turns on the last bit of one interpolation
+               product, at a texture size of 4096.
+=============  ===================================================================
+
+The resets are not yet tested from a random start state. The four-state reset simulation
+below starts from unknown values, and the bench starts from the simulator's initial values.
 
 Murphi models
 -------------
 
-The miss and replay protocol is checked with two Murphi models (planned). ``make model`` runs
-both outside CI. Each model is cut down until it finishes within five minutes, and what it
-leaves out is written here when it is.
+The miss and replay protocol and the register port are checked with two Murphi models
+(in place). ``make model`` runs five checks outside CI, each with a limit of five minutes.
+The models' own notes give their sizes, what each leaves out, their results and the
+counterexamples, each of which led to a rule of the plan.
 
 =================  ========================================================================
 model              content
 =================  ========================================================================
-messages           Hits, line requests, fills, replays and register drains as messages
-                   between lanes, miss unit, cache and L1. A message that a state does not
-                   expect is an error. Checks that every hit gets exactly one verdict from
-                   the texels that the L1 filled, and that nothing deadlocks.
-pipeline           A9 to A13 cycle by cycle, with the tag words, the miss table, the slot
-                   table, the park queues, the wake count and the priority holder, and only
-                   the stalls that the plan states. Checks that no two ways of a set hold
-                   one line, that every held line is cached, that no retry misses its wake,
-                   that a retry waits only a bounded number of wakes, and that nothing
-                   deadlocks.
+messages           Hits, line requests, fills, replays and register accesses as messages
+                   between the sender, the lanes, the miss unit, the L1 and the register
+                   port. A message that a state does not expect is an error. Checks that
+                   every hit gets exactly one verdict from the texels that the L1 filled,
+                   that hits outside an access never see a mix of old and new state, that
+                   ``reg_ack`` answers only the access that the requester holds, and that
+                   nothing deadlocks.
+pipeline           A9 to A13 cycle by cycle, with the tag word, the miss table, the park
+                   queues, the slot table and the replay registers, and only the stalls
+                   that the plan states. Checks that no two ways of the set hold one line,
+                   that every held line is cached, that reference counts match, that a
+                   waiting retry always has a wake coming, that a hit blocked by the holder
+                   is passed at most once by each other slot, and that nothing deadlocks.
 =================  ========================================================================
 
-Both run at the smallest size at which requests collide: two lanes, one set with two ways,
-three lines, two or three miss-table entries and a few slots per lane.
+Both run at the smallest size at which requests collide: one set with two ways, three lines,
+two miss-table entries and two or three slots. The models follow the plan's rules, and two of
+them differ from the RTL. The pipeline model keeps an entry that is joined in the cycle of its
+last release, where the RTL releases it and makes the joining hit retry. Both models hand the
+priority on to the next blocked slot when the holder is cleared, where in the RTL the next hit
+to fail takes it. The bound on passing is therefore checked for the handed-on rule only.
 
 Project checks
 --------------
 
 These are scripts of our own for what sign-off does not measure. Each fails when it cannot run
-or cannot read its input, and each is shown to fail once on a bad input before it is relied
-on.
+or cannot read its input.
 
-============================  ===========================================================  ========
-check                         what it measures                                             status
-============================  ===========================================================  ========
-scan shift simulation         a pattern shifted through each of the 16 chains of the       planned
-                              final netlist arrives intact at ``scan_out``
-four-state reset simulation   from an unknown state, no control output is unknown after    planned
-                              both resets
-utilization                   placed standard cells and macros against the core, at 62%    planned
-SLVT share                    SLVT cells at most 32% of cells                              planned
-chain balance                 chain lengths within 10% of each other, each chain in one    planned
-                              clock domain or joined by a lockup latch
-skew and insertion delay      of the ``clk`` and ``cfg_clk`` trees, at each corner and     planned
-                              mode
-clock-pin slew                the slew at every pin of the clock trees, at each corner     planned
-                              and mode, against the constraints' limit
-floorplan check (CI)          pin sides, macro orientation and pairs, keep-outs, routing   planned
-                              layers and chain count, on the placed design and the flow's
-                              settings
-============================  ===========================================================  ========
+============================  =====================================================  ================
+check                         what it measures                                       status
+============================  =====================================================  ================
+scan shift simulation         a marked pattern shifted through each of the 16        in place, passed
+                              chains of the layout netlist arrives intact at         on c1011eb
+                              ``scan_out`` (``make scan-sim``)
+four-state reset simulation   from an unknown state, every control output is         in place, passed
+                              known after both resets at their minimum length,       on c1011eb
+                              and each lane returns four credits
+                              (``make reset-sim``)
+flow gate (CI)                unconstrained endpoints, unmatched constraints,        in place, see
+                              illegal macros, unconnected supplies, unrouted         below
+                              nets, router DRC and negative slack that the
+                              pending list does not hold (``make gate``)
+floorplan check (CI)          utilization, 2:1 outline, macro orientation, pairs     in place, see
+                              and channels, keep-outs, pin sides, routing layers,    below
+                              chain count and balance on a placed or routed DEF
+                              (``make check-floorplan``)
+SLVT share                    SLVT cells at most 32% of cells, flops, latches,       in place, passed
+                              clock gates and clock buffers LVT                      on c1011eb
+skew and insertion delay      of the ``clk`` and ``cfg_clk`` trees at each corner    written, not in
+                                                                                     make or CI
+clock-pin slew                the slew at every pin of the clock trees against       planned
+                              a clock-path limit, should the constraints set one
+============================  =====================================================  ================
+
+The flow gate has 19 hand-made cases, each of which must give its expected verdict
+(``make gate-cases``), and a bad input for the SLVT check is kept in ``tests/cases``. On the CI run of
+commit c1011eb the gate passed every item but one, a stale pending row for setup slack that was
+removed in the next commit. The floorplan check failed one rule there, ``hit_credit[1]`` placed
+on the boundary between the lane halves, and the pin script was changed to keep the halves
+apart. Neither has been run again since.
 
 Equivalence check
 -----------------
 
-In CI the last netlist of the flow is proved equal to the RTL, with the macros compared at their
-pins (planned). ``scan_en`` is held at 0 and the scan outputs are left out, because the chains
-exist only in the netlist. With two clocks the check does not cover glitches or clock-domain
-crossings, which sign-off's crossing check covers instead.
+The last netlist of the flow is proved equal to the RTL, with the macros compared at their
+pins (in place, ``make equiv``). ``scan_en`` is held at 0 and the scan outputs are left out,
+because the chains exist only in the netlist. With two clocks the check does not cover
+glitches or clock-domain crossings, which sign-off's crossing check covers instead. It passed
+on the routed netlist of the CI run of commit c1011eb.
 
 Mutants and coverage
 --------------------
 
-Sign-off plants mutants in the RTL and requires the bench to catch them. Mutants run in CI from
-the first landing whose bench passes, and every surviving mutant gets a better test. Coverage
-runs from RTL freeze on. Both are planned.
+Sign-off plants mutants in the RTL and requires the bench to catch 85% of them. Mutants run in
+CI, and the CI run of commit c1011eb caught 22 of 30 (73%). The pending list holds the miss
+with a best figure of 24 of 30 (80%). The survivors sit in the replay candidate search,
+admission after a drain, a product tree row, the fill intake's expected flag, the neighbour
+wrap mask and the core reset hold, and each needs a test. Coverage runs from RTL
+freeze on and has not been run.
 
 Sign-off
 --------
 
-The design is signed off by ``signoff run signoff/belfry_ahf.toml``. CI runs
-``signoff run --only lock,design,bench`` on every landing, then the flow at full size through
-detailed routing, the equivalence check, ``signoff run --early`` on the placed design and the
-floorplan check. ``make signoff`` rebuilds the block from a clean checkout to GDS, the ECO
-included, and runs the whole command and the project checks. The ECO database has its own
-configuration with the same limits. What is not met yet is listed in ``signoff/pending``
-with its figure. None of this has been run yet.
+The design is signed off by ``signoff run signoff/belfry_ahf.toml``. CI runs sign-off's lock,
+design, bench and mutant checks, the flow at full size through detailed routing, the flow
+gate, the equivalence check, the floorplan and SLVT checks, the scan shift and reset
+simulations, and ``signoff run --early`` on the placed design. ``make signoff`` rebuilds the
+block from a clean checkout to GDS and runs the whole command and the project checks. It has
+not been run, and neither the ECO nor its sign-off configuration exists yet. What is not met
+stands in ``signoff/pending`` with its figure.
