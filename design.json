@@ -84,11 +84,13 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=cold",
-      "+test=sets",
+      "+test=sets +seed=2",
       "+test=registers",
       "+test=edges",
       "+test=resets",
-      "+test=fills"
+      "+test=fills",
+      "+test=drain",
+      "+test=precision"
     ]
   },
   "spec": "doc/interface.rst",

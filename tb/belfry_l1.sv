@@ -24,6 +24,9 @@ module belfry_l1 (
   int burst = 0;
   int unsigned generation = 0;
   bit bogus_pending = 0;
+  bit repeat_next = 0;
+  bit bogus_forced = 0;
+  logic [3:0] bogus_id;
   logic [63:0] random_state = 64'h1;
 
   // Request state, cleared by rst_n like the block's own
@@ -86,6 +89,11 @@ module belfry_l1 (
     bogus_pending = 1;
   endtask
 
+  // The next real fill that is taken is sent a second time at once, with other data
+  task automatic repeat_next_fill();
+    repeat_next = 1;
+  endtask
+
   // Next fill: any due request, or an id with nothing outstanding when asked
   function automatic int pick_fill();
     int candidates [$];
@@ -109,6 +117,7 @@ module belfry_l1 (
 
   always @(posedge clk) begin
     int chosen;
+    bit ready_draw;
 
     cycle++;
     if (rst_n !== 1'b1) begin
@@ -144,7 +153,7 @@ module belfry_l1 (
         held_line = miss_line;
         held_id = miss_id;
       end
-      miss_ready <= chance(ready_percent);
+      ready_draw = chance(ready_percent);
 
       // Fill channel
       if (filling && fill_ready === 1'b1) begin
@@ -157,6 +166,12 @@ module belfry_l1 (
           busy[fill_id] = 0;
           outstanding--;
           fills++;
+          if (repeat_next) begin
+            repeat_next = 0;
+            bogus_pending = 1;
+            bogus_forced = 1;
+            bogus_id = fill_id;
+          end
         end
         filling = 0;
         filling_bogus = 0;
@@ -166,11 +181,14 @@ module belfry_l1 (
       if (!filling) begin
         chosen = -1;
         if (bogus_pending) begin
+          if (bogus_forced)
+            chosen = busy[bogus_id] ? -1 : int'(bogus_id);
           for (int i = 0; i < 16; i++)
             if (!busy[i] && chosen < 0)
               chosen = i;
           if (chosen >= 0) begin
             bogus_pending = 0;
+            bogus_forced = 0;
             filling_bogus = 1;
             filling = 1;
             fill_id <= 4'(chosen);
@@ -188,6 +206,9 @@ module belfry_l1 (
       fill_valid <= filling;
       if (!filling)
         fill_data <= {8{next_random()}};
+
+      // No request is taken while a fill that answers nothing waits, so that its id stays free
+      miss_ready <= ready_draw && !filling_bogus;
     end
   end
 

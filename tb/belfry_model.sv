@@ -227,14 +227,20 @@ package belfry_model;
   endfunction
 
   function automatic int alpha(hit_t hit, logic [63:0] descriptor, int unsigned generation);
+    return alpha_at(interpolate(hit.u0, hit.u1, hit.u2, hit.b1, hit.b2),
+                    interpolate(hit.v0, hit.v1, hit.v2, hit.b1, hit.b2), descriptor, generation);
+  endfunction
+
+  // Filtered alpha at interpolated U and V, 20 fraction bits
+  function automatic int alpha_at(longint u, longint v, logic [63:0] descriptor, int unsigned generation);
     axis_t ax;
     axis_t ay;
     longint sum;
     int gx;
     int gy;
 
-    ax = axis_x(hit, descriptor);
-    ay = axis_y(hit, descriptor);
+    ax = axis(u, log2_width(descriptor), descriptor[32]);
+    ay = axis(v, log2_height(descriptor), descriptor[33]);
     gx = 256 - ax.fraction;
     gy = 256 - ay.fraction;
     sum = longint'(gx * gy * widen(texel(descriptor, ax.near, ay.near, generation)))

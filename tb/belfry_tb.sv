@@ -154,6 +154,7 @@ module belfry_tb;
   bit texture_known [128];
   logic [31:0] frame_seed = '0;
   bit error_expected = 0;
+  int parked_expected = -1;
   bit passed = 0;
   int accesses = 0;
 
@@ -317,15 +318,23 @@ module belfry_tb;
 
   // Lane access
   task automatic feed(int lane, hit_t hit);
-    if (lane == 0) begin
-      while (u_send0.depth() >= 4)
-        @(posedge clk);
-      u_send0.push(hit);
-    end else begin
-      while (u_send1.depth() >= 4)
-        @(posedge clk);
-      u_send1.push(hit);
+    int waited;
+
+    waited = 0;
+    while ((lane == 0 ? u_send0.depth() : u_send1.depth()) >= 4) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 40000) begin
+        bench_error($sformatf("lane %0d: no credit for %0d cycles, %0d verdicts missing", lane, waited,
+               u_check.pending_count()));
+        u_check.report_missing(8);
+        $finish;
+      end
     end
+    if (lane == 0)
+      u_send0.push(hit);
+    else
+      u_send1.push(hit);
   endtask
 
   task automatic set_offer(int percent);
@@ -381,6 +390,9 @@ module belfry_tb;
     port_access(0, 1, address, value, ignored, lost);
     if (lost)
       bench_error($sformatf("register write to %0d abandoned without a port reset", address));
+    if (address == 8'd130 && !lost && u_check.ack_rise - u_check.request_rise < 256 * period_ns)
+      bench_error($sformatf("invalidate acknowledged %0.1f ns after reg_req rose at %0t, before a 256-cycle tag clear can have run",
+             u_check.ack_rise - u_check.request_rise, u_check.request_rise));
     if (address < 8'd128) begin
       texture[address] = value;
       texture_known[address] = 1;
@@ -407,6 +419,10 @@ module belfry_tb;
       if (parked > 128 || parked > u_check.mark_pending)
         bench_error($sformatf("status: %0d parked hits, while at most %0d hits waited for verdicts during the access",
                parked, u_check.mark_pending));
+      if (parked_expected >= 0 && parked != parked_expected)
+        bench_error($sformatf("status: %0d parked hits, expected %0d with the fills held back", parked,
+               parked_expected));
+      parked_expected = -1;
     end else if (address < 8'd128 && !texture_known[address]) begin
       return;
     end else if (value !== expected_read(address)) begin
@@ -598,6 +614,8 @@ module belfry_tb;
 
   // Width 2048: lines four rows apart share a set
   task automatic run_sets();
+    longint first;
+
     bring_up();
     write_texture(3, make_descriptor(23'h020000, 11, 6, 0, 0));
     write_seed();
@@ -621,6 +639,27 @@ module belfry_tb;
         feed(1, hit_near(3, 256 * (8 * (i % 3) + 3) + 192, 256 * (4 * below(16) + 1) + 192, 30, 30, 0));
     join
     wait_idle(40000);
+
+    // Both lanes in bank 0 on lines of different sets, so that they meet in every cycle
+    for (int column = 0; column < 32; column++)
+      feed(column / 16, hit_near(3, 256 * (8 * column + 1) + 192, 256 * 40 + 192, 0, 0, 0));
+    wait_idle(20000);
+    first = u_check.cycle + 200;
+    u_check.start_window(first, first + 2000, 0);
+    fork
+      for (int i = 0; i < 2400; i++)
+        feed(0, hit_near(3, 256 * (8 * below(16) + 1) + 192, 256 * 40 + 192, 30, 30, 0));
+      for (int i = 0; i < 2400; i++)
+        feed(1, hit_near(3, 256 * (8 * (16 + below(16)) + 1) + 192, 256 * 40 + 192, 30, 30, 0));
+    join
+    wait_idle(20000);
+    u_check.stop_window();
+    $display("sets: %0d and %0d verdicts in 2000 cycles with the lanes meeting in one bank",
+             u_check.lane_window_verdicts[0], u_check.lane_window_verdicts[1]);
+    for (int lane = 0; lane < 2; lane++)
+      if (u_check.lane_window_verdicts[lane] < 800)
+        bench_error($sformatf("sets: lane %0d had %0d verdicts in 2000 cycles of bank conflicts, fewer than a turn on every other conflict gives",
+               lane, u_check.lane_window_verdicts[lane]));
     check_credits();
     read_check(8'd129);
   endtask
@@ -851,6 +890,296 @@ module belfry_tb;
     read_check(8'd129);
   endtask
 
+  // Held-back hits and drains
+  task automatic settle(int cycles);
+    while (u_send0.depth() > 0 || u_send1.depth() > 0 || hit_valid != 2'b00)
+      @(posedge clk);
+    repeat (cycles)
+      @(posedge clk);
+  endtask
+
+  function automatic int lane_backlog(int lane, int sent_mark, int pulse_mark);
+    if (lane == 0)
+      return (u_send0.sent - sent_mark) - (u_send0.credit_pulses - pulse_mark);
+    return (u_send1.sent - sent_mark) - (u_send1.credit_pulses - pulse_mark);
+  endfunction
+
+  // A hit whose verdict differs between the current seed and another
+  function automatic hit_t seed_sensitive_hit(int geom, longint x, longint y, logic [31:0] other_seed);
+    hit_t hit;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+
+    hit = hit_near(geom, x, y, 30, 30, 0);
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      old_word = verdict(hit, texture[geom], frame_seed, u_l1.generation);
+      new_word = verdict(hit, texture[geom], other_seed, u_l1.generation);
+      if (old_word[63] != new_word[63])
+        break;
+      hit.prim_id = next_random();
+    end
+    return hit;
+  endfunction
+
+  task automatic run_drain();
+    hit_t cold;
+    int requests;
+    logic [31:0] next_seed;
+    logic [63:0] value;
+    bit lost;
+    int sent_mark [2];
+    int pulse_mark [2];
+
+    bring_up();
+    write_texture(4, make_descriptor(23'h100000, 12, 12, 1, 1));
+    write_seed();
+    set_offer(100);
+    next_seed = next_random();
+
+    // Every hit parks while the fills are held back
+    u_l1.configure(100, 0, 4, 40, 0);
+    for (int i = 0; i < 40; i++) begin
+      feed(0, seed_sensitive_hit(4, 256 * (8 * (i % 6) + 3) + 192, 256 * (4 * 200 + 1) + 192, next_seed));
+      feed(1, seed_sensitive_hit(4, 256 * (8 * (8 + i % 6) + 3) + 192, 256 * (4 * 200 + 1) + 192, next_seed));
+    end
+    settle(300);
+    parked_expected = u_check.pending_count();
+    read_check(8'd129);
+
+    // More hits than replay slots, so that the last ones wait in the hit queues
+    sent_mark[0] = u_send0.sent;
+    sent_mark[1] = u_send1.sent;
+    pulse_mark[0] = u_send0.credit_pulses;
+    pulse_mark[1] = u_send1.credit_pulses;
+    for (int i = 0; i < 30; i++) begin
+      feed(0, seed_sensitive_hit(4, 256 * (8 * (i % 6) + 3) + 192, 256 * (4 * 200 + 1) + 192, next_seed));
+      feed(1, seed_sensitive_hit(4, 256 * (8 * (8 + i % 6) + 3) + 192, 256 * (4 * 200 + 1) + 192, next_seed));
+    end
+    repeat (300)
+      @(posedge clk);
+    $display("drain: %0d and %0d hits wait in the hit queues, %0d without verdicts",
+             lane_backlog(0, sent_mark[0], pulse_mark[0]), lane_backlog(1, sent_mark[1], pulse_mark[1]),
+             u_check.pending_count());
+    if (lane_backlog(0, sent_mark[0], pulse_mark[0]) == 0 || lane_backlog(1, sent_mark[1], pulse_mark[1]) == 0)
+      bench_error($sformatf("drain: the hit queues should hold hits while every replay slot is taken"));
+    parked_expected = u_check.pending_count() - lane_backlog(0, sent_mark[0], pulse_mark[0])
+                      - lane_backlog(1, sent_mark[1], pulse_mark[1]);
+    read_check(8'd129);
+
+    // The queued hits were on the pins before reg_req rose, so they must see the old seed
+    fork
+      write_register(8'd128, {32'(next_random()), next_seed});
+      begin
+        wait (reg_req === 1'b1);
+        repeat (20)
+          @(posedge clk);
+        u_l1.fill_percent = 100;
+      end
+    join
+    wait_idle(40000);
+    check_credits();
+    read_check(8'd129);
+
+    // A second fill for a request that its first fill answered, while the hits on it replay
+    core_reset();
+    u_l1.configure(100, 0, 4, 40, 0);
+    for (int i = 0; i < 20; i++) begin
+      feed(0, hit_near(4, 256 * (8 * 20 + 3) + 192, 256 * (4 * 210 + 1) + 192, 30, 30, 0));
+      feed(1, hit_near(4, 256 * (8 * 20 + 3) + 192, 256 * (4 * 210 + 1) + 192, 30, 30, 0));
+    end
+    settle(200);
+    read_check(8'd129);
+    u_l1.repeat_next_fill();
+    u_l1.fill_percent = 100;
+    wait_idle(40000);
+    error_expected = 1;
+    read_check(8'd129);
+
+    // A port reset during the tag clear of an invalidate: the clear still runs to its end
+    u_l1.generation = 1;
+    u_check.stage_generation(1);
+    fork
+      port_access(0, 1, 8'd130, 64'd0, value, lost);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (20)
+          @(negedge cfg_clk);
+        cfg_rst_n <= 1'b0;
+        repeat (4)
+          @(negedge cfg_clk);
+        cfg_rst_n <= 1'b1;
+      end
+    join
+    if (u_check.uncertain)
+      u_check.resolve(1);
+    read_check(8'd129);
+    fork
+      for (int i = 0; i < 100; i++)
+        feed(0, hit_near(4, 256 * (8 * (i % 6) + 3) + 192, 256 * (4 * 200 + 1) + 192, 30, 30, 0));
+      for (int i = 0; i < 100; i++)
+        feed(1, hit_near(4, 256 * (8 * 20 + 3) + 192, 256 * (4 * 210 + 1) + 192, 30, 30, 0));
+    join
+    wait_idle(40000);
+
+    // A status read waiting out the tag clear after rst_n, its port reset around the clear's end
+    for (int offset = 0; offset < 60; offset++) begin
+      core_reset();
+      fork
+        begin
+          @(negedge cfg_clk);
+          u_check.mark();
+          u_reg.access(0, 8'd129, 64'd0, value, lost);
+          if (!lost)
+            check_read(8'd129, value);
+        end
+        begin
+          repeat (230 + offset)
+            @(posedge clk);
+          cfg_rst_n <= 1'b0;
+          repeat (4)
+            @(negedge cfg_clk);
+          cfg_rst_n <= 1'b1;
+        end
+      join
+    end
+    geoms = '{4};
+    fork
+      random_traffic(0, 100);
+      random_traffic(1, 100);
+    join
+    wait_idle(40000);
+
+    // After one fill the lanes keep a backlog of two at full rate, and hits already queued
+    // when a drain starts still make the 18-cycle bound
+    write_texture(0, make_descriptor(23'h000100, 6, 6, 0, 0));
+    u_l1.configure(100, 100, 8, 24, 0);
+    for (int row = 0; row < 16; row++)
+      for (int column = 0; column < 8; column++)
+        feed((row + column) & 1, hit_near(0, 256 * (8 * column + 3) + 192, 256 * (4 * row + 1) + 192, 0, 0, 0));
+    wait_idle(20000);
+    cold = hit_near(4, 256 * (8 * 200 + 3) + 192, 256 * (4 * 300 + 1) + 192, 0, 0, 0);
+    fork
+      for (int i = 0; i < 1500; i++)
+        feed(0, i == 100 ? cold : workload_hit(0));
+      for (int i = 0; i < 1500; i++)
+        feed(1, workload_hit(1));
+      begin
+        wait (u_check.pending.exists(int'(cold.ray_id)));
+        wait (!u_check.pending.exists(int'(cold.ray_id)));
+        repeat (40)
+          @(posedge clk);
+        requests = u_l1.requests;
+        u_check.start_window(u_check.cycle, u_check.cycle + 100000);
+        fork
+          write_texture(100, make_descriptor(23'h060000, 6, 6, 1, 1));
+          begin
+            wait (reg_req === 1'b1);
+            u_check.window_bounded = 0;
+          end
+        join
+        u_check.stop_window();
+        if (u_l1.requests != requests)
+          bench_error($sformatf("drain: %0d miss requests while the latency bound was checked", u_l1.requests - requests));
+        $display("drain: longest bounded latency %0d cycles", u_check.measured_worst);
+      end
+    join
+    wait_idle(40000);
+    check_credits();
+    read_check(8'd129);
+  endtask
+
+  // A hit whose verdict turns on the last bit of one of its four products. The product's low
+  // 16 bits are 1 or all ones, so any error in it moves U or V by one step, and at a size of
+  // 4096 one step of U or V is one step of the filter fraction. The threshold lies between
+  // the two outcomes.
+  function automatic hit_t product_hit(int geom, int product);
+    hit_t hit;
+    longint weight;
+    longint inverse;
+    longint low;
+    longint difference;
+    longint start;
+    longint level;
+    longint other;
+    longint u;
+    longint v;
+    int step;
+    int near_alpha;
+    int far_alpha;
+    int target;
+    logic [31:0] first;
+    logic [31:0] moved;
+    logic [31:0] fixed;
+
+    hit = make_hit(geom, 0, 0, 0, 0, 0);
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      weight = 2 * longint'(below(32768)) + 1;
+      inverse = weight;
+      repeat (4)
+        inverse = (inverse * (2 - weight * inverse)) & 64'hFFFF;
+      step = chance(50) ? -1 : 1;
+      low = ((step < 0 ? 1 : 65535) * inverse) & 64'hFFFF;
+      difference = (longint'(below(121)) - 60) * 65536 + low;
+      start = longint'(below(1 << 22)) - (longint'(1) <<< 21);
+      level = start + ((weight * difference) >>> 16);
+      other = longint'(below(1 << 22)) - (longint'(1) <<< 21);
+      u = product < 2 ? level : other;
+      v = product < 2 ? other : level;
+      near_alpha = alpha_at(u, v, texture[geom], u_l1.generation);
+      if (product < 2)
+        far_alpha = alpha_at(u + step, v, texture[geom], u_l1.generation);
+      else
+        far_alpha = alpha_at(u, v + step, texture[geom], u_l1.generation);
+      if (near_alpha == far_alpha)
+        continue;
+      target = near_alpha < far_alpha ? near_alpha : far_alpha;
+
+      first = fp32(start, 20);
+      moved = fp32(start + difference, 20);
+      fixed = fp32(other, 20);
+      hit.b1 = product % 2 == 0 ? fp32(weight, 16) : 32'd0;
+      hit.b2 = product % 2 == 1 ? fp32(weight, 16) : 32'd0;
+      if (product < 2) begin
+        hit.u0 = first;
+        hit.u1 = product == 0 ? moved : first;
+        hit.u2 = product == 1 ? moved : first;
+        {hit.v0, hit.v1, hit.v2} = {3{fixed}};
+      end else begin
+        hit.v0 = first;
+        hit.v1 = product == 2 ? moved : first;
+        hit.v2 = product == 3 ? moved : first;
+        {hit.u0, hit.u1, hit.u2} = {3{fixed}};
+      end
+      if (interpolate(hit.u0, hit.u1, hit.u2, hit.b1, hit.b2) != u ||
+          interpolate(hit.v0, hit.v1, hit.v2, hit.b1, hit.b2) != v)
+        $fatal(1, "bench: product hit interpolates to another point");
+      for (int search = 0; search < 4096; search++) begin
+        if (int'(threshold(hit, frame_seed)) == target)
+          return hit;
+        hit.prim_id = next_random();
+      end
+    end
+    $fatal(1, "bench: no product hit found");
+    return hit;
+  endfunction
+
+  task automatic run_precision();
+    bring_up();
+    write_texture(4, make_descriptor(23'h100000, 12, 12, 1, 1));
+    write_seed();
+    u_l1.configure(90, 100, 4, 40, 0);
+    set_offer(100);
+    fork
+      for (int i = 0; i < 300; i++)
+        feed(0, product_hit(4, i % 4));
+      for (int i = 0; i < 300; i++)
+        feed(1, product_hit(4, (i + 2) % 4));
+    join
+    wait_idle(40000);
+    check_credits();
+    read_check(8'd129);
+  endtask
+
   // Resets
   task automatic resolve_abandoned(logic [7:0] address, logic [63:0] old_value, logic [63:0] new_value,
                                    bit immediate);
@@ -1048,6 +1377,8 @@ module belfry_tb;
       "edges": run_edges();
       "resets": run_resets();
       "fills": run_fills();
+      "drain": run_drain();
+      "precision": run_precision();
       default: $fatal(1, "bench: unknown test %s", test_name);
     endcase
 

@@ -78,6 +78,8 @@ module belfry_verdict_checker (
   longint window_start = 0;
   longint window_end = 0;
   int window_verdicts = 0;
+  int lane_window_verdicts [2];
+  bit window_bounded = 1;
   int measured_worst = 0;
   int worst_latency = 0;
   int worst_ray = 0;
@@ -98,6 +100,8 @@ module belfry_verdict_checker (
     end
     credit_seen[0] = 0;
     credit_seen[1] = 0;
+    lane_window_verdicts[0] = 0;
+    lane_window_verdicts[1] = 0;
   end
 
   // State changes from the register port
@@ -169,10 +173,14 @@ module belfry_verdict_checker (
     mark_pending = pending.size();
   endtask
 
-  task automatic start_window(longint first, longint last);
+  // Without the bound, the window only counts verdicts, as where the lanes meet in a bank
+  task automatic start_window(longint first, longint last, bit bounded = 1);
     window_start = first;
     window_end = last;
     window_verdicts = 0;
+    lane_window_verdicts[0] = 0;
+    lane_window_verdicts[1] = 0;
+    window_bounded = bounded;
     measured_worst = 0;
     measuring = 1;
   endtask
@@ -352,8 +360,10 @@ module belfry_verdict_checker (
               bench_error($sformatf("lane %0d: ray_id %h took %0d cycles with no miss, replay, fill or conflict, more than %0d",
                      lane, ray, latency, LATENCY_BOUND));
           end
-          if (measuring && cycle - 1 >= window_start && cycle - 1 < window_end)
+          if (measuring && cycle - 1 >= window_start && cycle - 1 < window_end) begin
             window_verdicts++;
+            lane_window_verdicts[lane]++;
+          end
           accepted += seen[63];
           verdicts++;
           pending.delete(ray);
@@ -382,7 +392,7 @@ module belfry_verdict_checker (
         end else begin
           entry.lane = lane;
           entry.cycle = cycle - 1;
-          entry.measured = measuring && cycle - 1 >= window_start && cycle - 1 < window_end;
+          entry.measured = measuring && window_bounded && cycle - 1 >= window_start && cycle - 1 < window_end;
           if ((open || uncertain) && staged && request_rise < $realtime) begin
             entry.first = predict(hit, 0, 8'd0, 64'd0, 0);
             entry.second = predict(hit, 1, staged_address, staged_value, staged_generation);
