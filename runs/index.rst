@@ -1,0 +1,24 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at the slow corner (SS, 0.63 V,
+100 C, 5% OCV, 20 ps uncertainty) unless the row says otherwise, and hold is at the fast
+corner. "Estimate" marks a figure from synthesis or placement parasitics, not from
+extraction. The macro timing is from typical-only Liberty with a 10% derate, so every
+figure that involves a macro is an estimate.
+
+===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
+run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflow  DRC  area (um2)   record
+===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
+1    3cc6207     synthesis   91,048        -41 est.    \-         \-     \-        \-   22,546       `r01`_
+2    3cc6207     placement   \-            -163 est.   -91.8      \-     \-        \-   core 43,449  `r02`_
+3    40a8716     routed      106,527       +2.6        0          +2.1   12        0    62.1% util.  `r03`_
+4    c1011eb     routed      104,903       +25.1       0          +2.4   20        0    61.5% util.  `r04`_
+5    509ae46     routed      104,249       +11.1       0          +4.0   7         0    61.4% util.  `r05`_
+===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
+
+.. _r01: r01_first_synthesis.rst
+.. _r02: r02_first_placement.rst
+.. _r03: r03_first_route.rst
+.. _r04: r04_ci_route.rst
+.. _r05: r05_ci_pass.rst
