@@ -145,7 +145,7 @@ dict for {key members} $groups {
 
   set feed [odb::dbInst_create $block $feed_master "clk_macro_feed_$number"]
   $feed setPlacementStatus PLACED
-  set feed_net [odb::dbNet_create $block "clk_macro_feed_$number"]
+  set feed_net [odb::dbNet_create $block "clk_macro_feed_net_$number"]
   $feed_net setSigType CLOCK
   [$feed findITerm Y] connect $feed_net
   [$drive findITerm A] connect $feed_net
