@@ -25,7 +25,7 @@ mutants:
 model:
 	$(MAKE) -C model
 
-checks: gate check-floorplan scan-sim reset-sim
+checks: gate check-floorplan scan-sim reset-sim clock-report clock-slew
 	python3 scripts/check_vt.py $(CHECK_DEF)
 
 signoff: final equiv checks

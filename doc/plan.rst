@@ -454,7 +454,10 @@ drive buffer beside its pins, fed by a buffer at the tree net whose arrival puts
 90 ps ahead of the registers at SS. This advance lets the macros meet their 50 ps hold without
 delay buffers at every address and data input, and A10 pays for it out of its setup slack.
 Registers are clock gated by stage valid through the clock-gate wrapper, whose test enable is
-``scan_en``. Flops and clock buffers are LVT. SLVT goes only where the interpolation, filter
+``scan_en``. The clock pins of registers, latches and macros must see a slew of 60 ps or
+less at SS and at FF, in both modes. Sign-off holds that bar at the typical corner, and the
+project's own check (``make clock-slew``) holds it at the two corners where the tree is built
+and judged. Pins inside the tree are reported by that check but not bounded. Flops and clock buffers are LVT. SLVT goes only where the interpolation, filter
 and compare paths need it, within the requirements' cap of 32% of cells.
 
 Signals route on M2 to M7, and clock wires on M4 and M5. The supplies run as M1 and M2 rails,

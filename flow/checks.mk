@@ -8,7 +8,14 @@ GATE_CASES  = $(FLOW_ROOT)/tests/cases/flow_gate
 EARLY_DEF  ?= $(RESULTS)/3_place.def
 CHECK_DEF  ?= $(lastword $(wildcard $(RESULTS)/3_place.def $(RESULTS)/6_final.def))
 
-.PHONY: gate gate-cases check-floorplan early
+.PHONY: gate gate-cases check-floorplan early clock-report clock-slew
+
+FINAL_DEF  ?= $(RESULTS)/6_final.def
+FINAL_SPEF ?= $(RESULTS)/6_final.spef
+CHECK_LOGS  = $(BUILD)/checks
+
+# Clock-pin slew limit at every corner (ps), sign-off's typical-corner bar for ASAP7, also held at SS
+CLOCK_SLEW_LIMIT_PS ?= 60
 
 # Logs, metrics and one session a mode on the last database of GATE_STAGE
 gate:
@@ -28,3 +35,22 @@ check-floorplan:
 early:
 	test -f $(EARLY_DEF) || (echo "early: $(EARLY_DEF) is missing"; exit 1)
 	cd $(FLOW_ROOT) && signoff run signoff/$(TOP).toml --early $(EARLY_DEF) --out $(BUILD)/signoff/$(TOP).early
+
+# Skew and insertion delay at the registers and macros, both corners
+clock-report:
+	mkdir -p $(CHECK_LOGS)
+	cd $(FLOW_ROOT) && CHECK_DEF=$(FINAL_DEF) CHECK_SPEF_slow=$(FINAL_SPEF) CHECK_SPEF_fast=$(FINAL_SPEF) \
+	  openroad -exit -no_init scripts/clock_report.tcl > $(CHECK_LOGS)/clock_report.log 2>&1; status=$$?; \
+	  grep -v '^\[INFO' $(CHECK_LOGS)/clock_report.log | tail -40; exit $$status
+
+# Slew at every clock pin, one corner and one mode a session, four sessions side by side
+clock-slew:
+	mkdir -p $(CHECK_LOGS)
+	cd $(FLOW_ROOT) && pids=""; \
+	for corner in slow fast; do for mode in func shift; do \
+	  CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	    CHECK_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) openroad -exit -no_init scripts/clock_slew.tcl \
+	    > $(CHECK_LOGS)/clock_slew.$$corner.$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; done; status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h 'clock slew\|FAIL\|^over\|Error' $(CHECK_LOGS)/clock_slew.*.log; exit $$status
