@@ -55,12 +55,6 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and pass a two-flop synchronizer in each clock they serve"
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in shift the resets still pass the same synchronizers, and shifting resets no domain"
-
 # Register port
 [[crossing]]
 scheme = "synchroniser"
@@ -92,11 +86,12 @@ from = ["u_regs.u_access.core_rdata"]
 reason = "read data is held by the core and captured in cfg_clk under the synchronized acknowledge"
 
 # Scan outputs
-# In functional mode a chain's last flop still drives its scan output, and the chain that
-# holds the cfg_clk flops ends on a read-data register. Only the tester reads scan_out, in shift.
+# In functional mode a chain's last flop still drives its scan output. The chain that holds
+# the cfg_clk flops ends on whichever of them the stitch by location puts last, so the entry
+# names every register. Only the tester reads scan_out, in shift.
 [[crossing]]
 scheme = "other"
-from = ["u_regs.u_port.reg_rdata"]
+from = ["*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out is read only in shift, where both clocks come from one source in phase"
