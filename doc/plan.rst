@@ -225,14 +225,15 @@ Each cycle the miss unit takes both lanes' A13 reports and applies these rules:
 
 1. A hit that is done frees its replay slot. If it held entries, each of its distinct lines
    loses one reference, and an entry that reaches zero is released, which is a release wake.
-   If the done hit is the priority holder, the holder is cleared, which is a holder wake.
+   If the done hit is the priority holder, the holder is cleared and the priority is handed on.
 2. A hit that is not done while holding entries is impossible, because its lines are held and
    filled. An assertion checks it.
 3. At most one lane allocates per cycle. If both lanes have a hit that is not done, the one
    that is the priority holder goes first, else the lanes alternate. The other hit is parked
    holding nothing, and replays at once.
-4. While a priority holder exists, any other allocating hit is parked as a retry that waits
-   for the holder wake. Otherwise, for each distinct line of the hit:
+4. While a priority holder exists or the priority is being handed on, any other allocating hit
+   is parked as a retry that waits for the holder wake, and its slot becomes a candidate for
+   the priority. Otherwise, for each distinct line of the hit:
 
    - If an entry for the line exists, the hit joins it, and waits on it unless it is filled.
    - If the lookup saw the line in a way that no valid entry reserves, a new entry is made
@@ -246,8 +247,8 @@ Each cycle the miss unit takes both lanes' A13 reports and applies these rules:
    The attempt also fails if there are not enough free entries, or if an entry that the hit
    would join loses its last reference in the same cycle. It is all or nothing. On success
    the table is updated and the hit is parked holding its entries, with a wait mask of those
-   not yet filled, and if it was the priority holder the holder is cleared, which is a holder
-   wake. On failure nothing changes, the hit is parked as a retry that waits for a release
+   not yet filled, and if it was the priority holder the holder is cleared and the priority is
+   handed on. On failure nothing changes, the hit is parked as a retry that waits for a release
    wake, and it becomes the priority holder if there is none.
 
 Rule 4 gives two guarantees. A hit never waits while holding entries that another hit needs,
@@ -305,24 +306,50 @@ the earliest. Admission takes it from there.
 Priority holder and wakes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-There are two kinds of retry and two kinds of wake. The holder is the one retry whose own
-attempt failed, and it waits for a release. Every other retry was blocked by the holder, and
-it waits for the holder to be cleared. A release wake readies the holder's slot, and a holder
-wake readies every waiting retry.
+There are two kinds of retry and two kinds of wake. The priority holder is the retry that may
+allocate, and once its own attempt has failed it waits for a release. Every other retry was
+blocked by the priority, and it waits for the priority to be handed on. A release wake readies
+the holder's slot, and a holder wake readies every waiting retry.
 
-Two hazards shape the wakes. The first is a wake in the cycles between the decision and the
-slot-table write, while the hit sits in its park queue. Each park queue entry has a sticky
-woken bit, set by a holder wake and, for the holder's entry, by a release wake. A retry whose
-bit is set, or that is woken in the cycle of its slot-table write, is written as ready. The
-first proposal used a wake count carried with each lookup. The sticky bit needs no compare and
-cannot wrap, and the pipeline model's ``WAKE_BEATS_WRITE`` case shows why the write cycle
-itself must count. The wakes are registered and reach the park queues a cycle after the
-decision, which still covers every hit decided in that cycle, because such a hit is in its
-park queue from the next cycle on.
+The oldest failing hit becomes the priority holder, and while it exists no other hit may join
+or allocate, so the hits that already hold entries finish and release what it needs. A hit
+that is parked because another slot holds the priority marks its slot as a candidate. When the
+holder is cleared, the priority is handed to the next candidate in slot order after the slot
+that last received it, and the hand-off sends a holder wake. For example, if slot 5 last
+received the priority and slots 2, 9 and 70 are candidates, slot 9 is next, then 70, then 2. A
+slot stops being a candidate when it is handed the priority, when its hit allocates and when
+its hit is done, which is also when the slot is freed. Only while there is no candidate does
+the next hit to fail take the priority. So each other slot can pass a blocked hit at most once.
+The pipeline model found that without the hand-off a retry can be overtaken without bound
+(``HOLDER_HANDED_ON``). The retries blocked by a holder must replay before they can try again,
+so a newer hit of another slot that fails first takes the priority, and the same can happen at
+every clear.
 
-The second hazard is starvation. The oldest failing hit becomes the priority holder, and while
-it exists no other hit may join or allocate, so the hits that already hold entries finish and
-release what it needs. When the holder is cleared, the next hit to fail takes the priority.
+The hand-off is pipelined, because a search over 128 slots does not fit in the decision's
+cycle. The A13 outcomes reach the candidate bits through a register, so the decision drives a
+few flops instead of 128. Every cycle the candidates are searched for the next one, by groups
+of eight slots, and the result is registered. In the cycle after the clear, the registered slot
+takes the priority unless it is at A13 in that cycle, where its own outcome is being decided,
+or stopped being a candidate at A13 in one of the two cycles before, which the search has not
+yet seen. Otherwise the hand-off waits a cycle for a fresh search. While it is pending and a
+candidate is left, including a mark still in that register, no hit may allocate, so no hit can
+slip in between the clear and the hand-off. The holder wake reaches every waiting retry and not
+only the new holder. The others replay, are blocked by the new holder and are parked again as
+candidates. If no candidate is left, the wake goes out anyway and the priority lapses.
+
+Note that under a steady stream of misses the priority seldom lapses, so allocation goes one
+holder at a time, and every hand-off replays all the waiting retries.
+
+Wakes can arrive in the cycles between the decision and the slot-table write, while the hit
+sits in its park queue. Each park queue entry has a sticky woken bit, set by a holder wake and,
+for the holder's entry, by a release wake. A retry whose bit is set, or that is woken in the
+cycle of its slot-table write, is written as ready. The first proposal used a wake count
+carried with each lookup. The sticky bit needs no compare and cannot wrap, and the pipeline
+model's ``WAKE_BEATS_WRITE`` case shows why the write cycle itself must count. The wakes are
+registered and reach the park queues a cycle after the decision or hand-off that makes them.
+This still covers every hit decided in that cycle, because such a hit is in its park queue from
+the next cycle on, and a hit blocked while a hand-off is pending is covered by the wake of that
+hand-off.
 
 Worked example
 ~~~~~~~~~~~~~~

@@ -99,6 +99,7 @@ module belfry_miss
   logic [SLOT_BITS-1:0]          holder_slot;
   logic                          wake_release;
   logic                          wake_clear;
+  logic [SLOTS-1:0]              slot_allocated;
 
   belfry_miss_alloc u_alloc (
     .clk             (clk),
@@ -119,6 +120,7 @@ module belfry_miss
     .entry_line      (entry_line),
     .entry_way       (entry_way),
     .entry_references(entry_references),
+    .slot_allocated  (slot_allocated),
     .create          (create),
     .create_line     (create_line),
     .create_way      (create_way),
@@ -160,6 +162,7 @@ module belfry_miss
       .free_index (a13_slot[lane][5:0]),
       .offer_valid(slot_valid[lane]),
       .offer_index(offer_index),
+      .allocated  (slot_allocated[lane*SLOTS_PER_LANE +: SLOTS_PER_LANE]),
       .idle       (slots_idle[lane])
     );
 

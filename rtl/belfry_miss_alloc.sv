@@ -1,10 +1,9 @@
 // Miss decision for the hits that leave the lanes in cycle 13.
-// A done hit frees its references, and every hit that is not done is parked. At most one
-// lane a cycle tries to take entries for all of its lines, against the table as it stands
-// in this cycle, and either gets them all or none. A hit that fails becomes the priority
-// holder if there is none, and while a holder exists no other hit may allocate. The lines
-// are compared with the table a cycle early, in cycle 12, where an entry that is being made
-// in that cycle is matched against the line that it takes.
+// A done hit frees its references, and at most one lane a cycle tries to take entries for all
+// of its lines, getting them all or none. A hit that fails becomes the priority holder if there
+// is none, and while a holder exists no other hit may allocate. A hit held back by the holder
+// becomes a candidate, and a cleared holder hands the priority to the next candidate in slot
+// order, so no slot can pass a blocked hit twice.
 module belfry_miss_alloc
   import belfry_pkg::*;
 (
@@ -26,6 +25,7 @@ module belfry_miss_alloc
   input  logic [ENTRIES-1:0][LINE_BITS-1:0]          entry_line,
   input  logic [ENTRIES-1:0]                         entry_way,
   input  logic [ENTRIES-1:0][7:0]                    entry_references,
+  input  logic [SLOTS-1:0]                           slot_allocated,
   output logic [ENTRIES-1:0]                         create,
   output logic [ENTRIES-1:0][LINE_BITS-1:0]          create_line,
   output logic [ENTRIES-1:0]                         create_way,
@@ -66,6 +66,39 @@ module belfry_miss_alloc
   logic [BANKS-1:0][ENTRIES-1:0]            vacant_rank;
   logic [ENTRIES-1:0][BANKS-1:0]            vacant_rank_of;
   logic [3:0]                               vacant_count;
+
+  // Lowest set bit of eight; the top bit is never looked at, as it is the answer when the
+  // seven below are clear
+  function automatic logic [2:0] first_of_eight(input logic [6:0] bits);
+    logic [2:0] half;
+    logic       even;
+    logic [2:0] index;
+
+    index[2] = ~|bits[3:0];
+    half = index[2] ? bits[6:4] : bits[2:0];
+    index[1] = ~|half[1:0];
+    even = index[1] ? half[2] : half[0];
+    index[0] = ~even;
+    return index;
+  endfunction
+
+  // Lowest set bit of 128, by groups of eight and halves to keep the search shallow
+  function automatic logic [7:0] first_of_128(input logic [127:0] bits);
+    logic [1:0][7:0]      group_any;
+    logic [1:0][7:0][2:0] group_first;
+    logic [1:0][2:0]      group;
+    logic [1:0][5:0]      lowest;
+
+    for (int half = 0; half < 2; half++) begin
+      for (int index = 0; index < 8; index++) begin
+        group_any[half][index] = |bits[64*half+8*index +: 8];
+        group_first[half][index] = first_of_eight(bits[64*half+8*index +: 7]);
+      end
+      group[half] = first_of_eight(group_any[half][6:0]);
+      lowest[half] = {group[half], group_first[half][group[half]]};
+    end
+    return |group_any[0] ? {1'b1, 1'b0, lowest[0]} : {|group_any[1], 1'b1, lowest[1]};
+  endfunction
 
   // Early matches: the lines that reach A13 in the next cycle against the table. A vacant
   // entry is matched against the line that this cycle's allocating hit gives it by its rank
@@ -182,6 +215,10 @@ module belfry_miss_alloc
   logic [LANES-1:0]     allocating;
   logic                 blocked;
   logic                 attempt;
+  logic [SLOTS-1:0]     candidate;
+  logic                 handoff_pending;
+  logic                 handoff_found;
+  logic                 handoff_take;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_role
     assign missed[lane] = a13_valid[lane] & ~a13_done[lane];
@@ -192,7 +229,7 @@ module belfry_miss_alloc
   assign lane_select = contest ? is_holder[1] | (~is_holder[0] & turn) : missed[1];
   assign allocating[0] = missed[0] & ~lane_select;
   assign allocating[1] = missed[1] & lane_select;
-  assign blocked = holder_valid & ~is_holder[lane_select];
+  assign blocked = (holder_valid & ~is_holder[lane_select]) | (handoff_pending & handoff_found);
   assign attempt = (missed[0] | missed[1]) & ~blocked;
 
   // Free entries, the k-th new line taking the k-th free entry
@@ -397,7 +434,7 @@ module belfry_miss_alloc
   assign commit = success;
   assign frees = last_reference;
 
-  // Wakes: the holder waits for a release, every other retry for the holder to clear.
+  // Wakes: the holder waits for a release, every other retry for the hand-off.
   // They reach the parked hits a cycle late, which still covers every hit decided in
   // this cycle, since such a hit is in its park queue from the next cycle on.
   logic holder_done;
@@ -412,7 +449,7 @@ module belfry_miss_alloc
       wake_clear <= 1'b0;
     end else begin
       wake_release <= |frees;
-      wake_clear <= holder_clear;
+      wake_clear <= handoff_take | (handoff_pending & ~handoff_found);
     end
   end
 
@@ -425,16 +462,21 @@ module belfry_miss_alloc
   end
 
   // Priority holder and lane turn
+  logic                 handoff_wait;
+  logic [SLOT_BITS-1:0] next_slot;
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       holder_valid <= 1'b0;
+      handoff_pending <= 1'b0;
       turn <= 1'b0;
     end else begin
       if (holder_clear) begin
         holder_valid <= 1'b0;
-      end else if (attempt && !success && !holder_valid) begin
+      end else if (handoff_take || (attempt && !success && !holder_valid)) begin
         holder_valid <= 1'b1;
       end
+      handoff_pending <= holder_clear | handoff_wait;
       if (contest && !is_holder[0] && !is_holder[1]) begin
         turn <= ~turn;
       end
@@ -445,13 +487,147 @@ module belfry_miss_alloc
   // this keeps the outcome of the decision off its enable
   always_ff @(posedge clk) begin
     if (!holder_valid) begin
-      holder_slot <= a13_slot[lane_select];
+      holder_slot <= handoff_take ? next_slot : a13_slot[lane_select];
+    end
+  end
+
+  // Hand-off. Every cycle the next candidate after the slot that last received the priority is
+  // searched and registered, and a cycle later it takes the priority unless it is at A13 or its
+  // candidacy ended at A13 in one of the two cycles before. Allocation stays blocked until then.
+  logic [SLOTS-1:0]                handoff_above;
+  logic                            search_found;
+  logic [SLOT_BITS-1:0]            search_slot;
+  logic                            next_valid;
+  logic                            next_dropped;
+  logic                            next_at_a13;
+  logic [LANES-1:0]                report_blocked;
+  logic [LANES-1:0]                report_dropped;
+  logic [LANES-1:0][SLOT_BITS-1:0] report_slot;
+  logic [LANES-1:0]                earlier_dropped;
+  logic [LANES-1:0][SLOT_BITS-1:0] earlier_slot;
+  logic                            handed;
+  logic [SLOT_BITS-1:0]            handed_slot;
+
+  always_comb begin
+    logic       found_upper;
+    logic [6:0] lowest;
+    logic [6:0] lowest_upper;
+
+    {found_upper, lowest_upper} = first_of_128(candidate & handoff_above);
+    {search_found, lowest} = first_of_128(candidate);
+    search_slot = found_upper ? lowest_upper : lowest;
+  end
+
+  // Marks that are not yet in the candidates count, so that no hand-off is missed
+  assign handoff_found = search_found | |report_blocked;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      next_valid <= 1'b0;
+    end else begin
+      next_valid <= search_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_slot <= search_slot;
+  end
+
+  always_comb begin
+    next_dropped = 1'b0;
+    next_at_a13 = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      next_dropped = next_dropped | (report_dropped[lane] & (report_slot[lane] == next_slot))
+          | (earlier_dropped[lane] & (earlier_slot[lane] == next_slot));
+      next_at_a13 = next_at_a13 | (a13_valid[lane] & (a13_slot[lane] == next_slot));
+    end
+  end
+
+  assign handoff_take = handoff_pending & next_valid & ~next_dropped & ~next_at_a13;
+  assign handoff_wait = handoff_pending & handoff_found & ~handoff_take;
+
+  // A13 reports reach the candidates a cycle late, through plain flops, so that the decision
+  // drives a few loads instead of every slot
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      report_blocked <= '0;
+      report_dropped <= '0;
+      earlier_dropped <= '0;
+      handed <= 1'b0;
+    end else begin
+      report_blocked <= allocating & {LANES{blocked}};
+      report_dropped <= (a13_valid & a13_done) | (allocating & {LANES{~blocked}});
+      earlier_dropped <= report_dropped;
+      handed <= handoff_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    report_slot <= a13_slot;
+    earlier_slot <= report_slot;
+    handed_slot <= next_slot;
+  end
+
+  // Candidates
+  logic [LANES-1:0][SLOTS-1:0] reported;
+  logic [SLOTS-1:0]            dropping;
+
+  always_comb begin
+    dropping = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      reported[lane] = '0;
+      reported[lane][report_slot[lane]] = 1'b1;
+      dropping = dropping | (reported[lane] & {SLOTS{report_dropped[lane]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      candidate <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (reported[lane][slot] && report_blocked[lane]) begin
+            candidate[slot] <= 1'b1;
+          end
+          if (reported[lane][slot] && report_dropped[lane]) begin
+            candidate[slot] <= 1'b0;
+          end
+        end
+        if (handed && handed_slot == SLOT_BITS'(slot)) begin
+          candidate[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Slots after the last one handed the priority
+  logic above_clk;
+
+  belfry_clock_gate u_above_gate (
+    .clk        (clk),
+    .enable     (handoff_take | core_rst),
+    .test_enable(scan_en),
+    .gated_clk  (above_clk)
+  );
+
+  always_ff @(posedge above_clk) begin
+    if (core_rst) begin
+      handoff_above <= '1;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        handoff_above[slot] <= SLOT_BITS'(slot) > next_slot;
+      end
     end
   end
 
   // Checks
   always_ff @(posedge clk) begin
     if (!core_rst) begin
+      assert (!(holder_valid && !slot_allocated[holder_slot]));
+      assert (!(|(candidate & ~slot_allocated & ~dropping)));
+      assert (!(holder_valid && handoff_pending));
+      assert (!(handoff_take && !candidate[next_slot]));
       for (int lane = 0; lane < LANES; lane++) begin
         assert (!(missed[lane] && a13_holds[lane]));
         for (int bank = 0; bank < BANKS; bank++) begin

@@ -1,13 +1,14 @@
 // Replay slots of one lane, offered lowest free first
 module belfry_slot_pool (
-  input  logic       clk,
-  input  logic       core_rst,
-  input  logic       take,
-  input  logic       free,
-  input  logic [5:0] free_index,
-  output logic       offer_valid,
-  output logic [5:0] offer_index,
-  output logic       idle
+  input  logic        clk,
+  input  logic        core_rst,
+  input  logic        take,
+  input  logic        free,
+  input  logic [5:0]  free_index,
+  output logic        offer_valid,
+  output logic [5:0]  offer_index,
+  output logic [63:0] allocated,
+  output logic        idle
 );
 
   // Lowest set bit of eight; the top bit is never looked at, as it is the answer when the
@@ -25,7 +26,6 @@ module belfry_slot_pool (
     return index;
   endfunction
 
-  logic [63:0] allocated;
   logic [63:0] taken;
   logic [63:0] freed;
   logic [63:0] available;
