@@ -90,7 +90,8 @@
       "+test=resets",
       "+test=fills",
       "+test=drain",
-      "+test=precision"
+      "+test=precision",
+      "+test=starve"
     ]
   },
   "spec": "doc/interface.rst",

@@ -63,7 +63,9 @@ Runs
 
 The runs are the ones that sign-off's bench check starts, in this order. Every run but
 ``drain`` and ``precision`` ran in CI on commit c1011eb and passed. With those two added, all
-eleven runs pass sign-off's bench check on the RTL of commit 322474e.
+eleven runs pass sign-off's bench check on the RTL of commit 322474e. The ``starve`` run fails
+on the RTL of commit 7cdeaf7, where the next hit to fail takes the priority, and passes with
+the priority handed on.
 
 =============  ===================================================================
 run            what it does and covers
@@ -83,6 +85,14 @@ run            what it does and covers
                set. Vertical neighbours in one set, three and more lines of one
                set, and both lanes in bank 0 on different sets in every cycle,
                where each lane must get at least 800 verdicts in 2,000 cycles.
+               Then the pipeline model's counterexamples, with fills held back in
+               the L1. A priority holder finds its lines on replay and leaves,
+               and a later miss on another set must still be served. A hit joins
+               an entry at each offset from its last release, and the join in
+               that same cycle must fail and retry, with the joined line
+               requested once. A failing hit is sent at each offset from a
+               release, so that one reaches the slot table in the cycle of its
+               wake.
 ``registers``  Descriptor and seed writes, descriptor and status reads, and
                invalidates under full traffic on both lanes, with checks of the
                hits on either side of each access.
@@ -94,7 +104,10 @@ run            what it does and covers
                cycle after it. ``cfg_rst_n`` and ``rst_n`` in each cycle of a
                write, and both together during a write, at the minimum lengths
                (32 ``clk`` and 4 ``cfg_clk`` cycles). The core reset also resets
-               the bench's hit senders and L1.
+               the bench's hit senders and L1. During the port reset sweeps the
+               requester's lines then show a write of other data, to the same
+               or another descriptor, which must never be applied. This covers
+               each cycle of a write and the first eight of a read.
 ``fills``      Back-to-back fills under full traffic, fills in any order, a fill
                with an unknown ``fill_id``, and ``miss_ready`` held low.
 ``drain``      Hits held back behind a drain, a seed change that a queued hit
@@ -104,6 +117,20 @@ run            what it does and covers
                bound for hits queued when a drain starts.
 ``precision``  Hits whose verdict turns on the last bit of one interpolation
                product, at a texture size of 4096.
+``starve``     Retries against the priority rule, with at most 32 hits waiting
+               and the L1 answering in 4 to 10 cycles. First 8,000 cycles on
+               both lanes of hits P and Q on the four lines around either side
+               of lines A and A + 256 of the 2048-wide texture, which share a
+               set, and of hits on the 4096-wide texture that evict the lines
+               beside that set. P and Q keep missing and joining A and A + 256,
+               and one hit needs a third line of the set. No hit may wait more
+               than 3,000 cycles, because each of the other 31 waiting hits
+               takes the priority at most once, for about 90 cycles (a fill
+               round trip and two replays). Then a hit parked behind the holder
+               of a full set, while the L1 lets that set's fills go one at a
+               time and a new hit of the other lane on the same set reaches A13
+               after each allocation. It must have its verdict within six
+               allocations.
 =============  ===================================================================
 
 The resets are not yet tested from a random start state. The four-state reset simulation

@@ -29,6 +29,9 @@ module belfry_l1 (
   logic [3:0] bogus_id;
   logic [63:0] random_state = 64'h1;
 
+  // Lines whose fills wait until they are let go
+  bit held [logic [22:0]];
+
   // Request state, cleared by rst_n like the block's own
   bit busy [16];
   logic [22:0] line_of [16];
@@ -94,6 +97,14 @@ module belfry_l1 (
     repeat_next = 1;
   endtask
 
+  task automatic hold(logic [22:0] line);
+    held[line] = 1;
+  endtask
+
+  task automatic let_go(logic [22:0] line);
+    held.delete(line);
+  endtask
+
   // Next fill: any due request, or an id with nothing outstanding when asked
   function automatic int pick_fill();
     int candidates [$];
@@ -101,14 +112,14 @@ module belfry_l1 (
 
     due_count = 0;
     for (int i = 0; i < 16; i++)
-      if (busy[i] && due[i] <= cycle)
+      if (busy[i] && due[i] <= cycle && !held.exists(line_of[i]))
         candidates.push_back(i);
     due_count = candidates.size();
     if (due_count == 0)
       return -1;
     if (burst > 0 && due_count < burst && outstanding < 16) begin
       for (int i = 0; i < 16; i++)
-        if (busy[i] && due[i] + 200 <= cycle)
+        if (busy[i] && due[i] + 200 <= cycle && !held.exists(line_of[i]))
           return i;
       return -1;
     end

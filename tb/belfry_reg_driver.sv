@@ -25,9 +25,21 @@ module belfry_reg_driver (
     reg_wdata = '0;
   end
 
-  // The requester is reset with the port, so the request falls at once
-  always @(negedge cfg_rst_n)
+  // Lines shown while the requester is in reset, when enabled
+  bit stray = 0;
+  logic [7:0] stray_address;
+  logic [63:0] stray_data;
+
+  // The requester is reset with the port, so the request falls at once. It may also let go
+  // of the other lines, which a core that copies them late would take as a write.
+  always @(negedge cfg_rst_n) begin
     reg_req <= 1'b0;
+    if (stray) begin
+      reg_we <= 1'b1;
+      reg_addr <= stray_address;
+      reg_wdata <= stray_data;
+    end
+  end
 
   // Four-phase access, called at a falling cfg_clk edge. Inputs change and
   // reg_ack is read half a cycle away from the edges the block uses.

@@ -612,6 +612,194 @@ module belfry_tb;
     read_check(8'd129);
   endtask
 
+  // Hits on chosen lines
+  function automatic hit_t line_hit(int geom, int column, int row);
+    return hit_near(geom, 256 * (8 * column + 3) + 192, 256 * (4 * row + 1) + 192, 30, 30, 0);
+  endfunction
+
+  // The four lines that meet at the top left corner of line (column, row)
+  function automatic hit_t corner_hit(int geom, int column, int row);
+    return hit_near(geom, 256 * 8 * column, 256 * 4 * row, 30, 30, 0);
+  endfunction
+
+  // A footprint across rows row - 1 and row of one column
+  function automatic hit_t vertical_hit(int geom, int column, int row);
+    return hit_near(geom, 256 * (8 * column + 3) + 192, 256 * 4 * row, 30, 30, 0);
+  endfunction
+
+  function automatic logic [22:0] line_of_hit(hit_t hit);
+    footprint_t where;
+    where = footprint(hit, texture[hit.geom_id]);
+    return where.line[0];
+  endfunction
+
+  // Miss requests by line
+  int requests_of [logic [22:0]];
+  longint requested_in [logic [22:0]];
+
+  always @(posedge clk)
+    if (miss_valid === 1'b1 && miss_ready === 1'b1) begin
+      requests_of[miss_line] = requests_of.exists(miss_line) ? requests_of[miss_line] + 1 : 1;
+      requested_in[miss_line] = u_check.cycle;
+    end
+
+  // Feeds a hit and returns once it is on the pins
+  task automatic send(int lane, hit_t hit);
+    feed(lane, hit);
+    while (!u_check.pending.exists(int'(hit.ray_id)))
+      @(posedge clk);
+  endtask
+
+  task automatic await_verdict(hit_t hit, int limit, string what);
+    for (int cycle = 0; u_check.pending.exists(int'(hit.ray_id)); cycle++) begin
+      if (cycle == limit) begin
+        bench_error($sformatf("no verdict for %s (ray_id %h) within %0d cycles", what, hit.ray_id, limit));
+        u_check.report_missing(8);
+        $finish;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Line A sits in way 0 with no entry, C's entry has taken way 0 as its victim and waits
+  // with miss_ready low, and B's entry holds way 1. A hit on B and A misses B, finds A in a
+  // reserved way and becomes the priority holder. B's fill then wakes it, it finds both
+  // lines and is done without allocating, which must clear the holder. A later miss on
+  // another set would otherwise wait behind a holder that has left.
+  task automatic holder_leaves(int column);
+    hit_t on_a;
+    hit_t on_b;
+    hit_t on_c;
+    hit_t holder;
+    hit_t later;
+
+    u_l1.configure(100, 100, 4, 10, 0);
+    on_a = line_hit(3, column, 5);
+    on_b = line_hit(3, column, 4);
+    u_l1.hold(line_of_hit(on_a));
+    u_l1.hold(line_of_hit(on_b));
+    send(0, on_a);
+    settle(30);
+    send(1, on_b);
+    settle(30);
+    u_l1.let_go(line_of_hit(on_a));
+    await_verdict(on_a, 400, "a hit on line A");
+
+    u_l1.ready_percent = 0;
+    repeat (4)
+      @(posedge clk);
+    on_c = line_hit(3, column, 6);
+    send(0, on_c);
+    settle(30);
+    holder = vertical_hit(3, column, 5);
+    send(1, holder);
+    settle(30);
+    u_l1.let_go(line_of_hit(on_b));
+    await_verdict(holder, 400, "the priority holder");
+
+    later = line_hit(3, column + 8, 4);
+    send(0, later);
+    settle(40);
+    u_l1.ready_percent = 100;
+    wait_idle(4000);
+  endtask
+
+  // Line B is held by one hit and C sits in way 1 with no entry. A hit on B and A is sent
+  // at each offset from B's fill, so that in one of them it joins B's entry in the cycle in
+  // which the first hit drops the last reference. The join must then fail and the hit must
+  // retry, which puts its request for A one replay later. A hit on a fourth line follows,
+  // and B must never be evicted under the joining hit, so B is requested once.
+  task automatic join_at_release(int first_column, int offsets);
+    hit_t on_b;
+    hit_t on_c;
+    hit_t joining;
+    hit_t later;
+    logic [22:0] line_a;
+    logic [22:0] line_b;
+    int column;
+    int delay;
+    int shortest;
+    int longest;
+    longint sent;
+
+    u_l1.configure(100, 100, 4, 10, 0);
+    shortest = 1000;
+    longest = 0;
+    for (int offset = 0; offset < offsets; offset++) begin
+      column = first_column + offset;
+      on_b = line_hit(3, column, 4);
+      on_c = line_hit(3, column, 6);
+      joining = vertical_hit(3, column, 5);
+      later = line_hit(3, column, 7);
+      line_a = line_of_hit(line_hit(3, column, 5));
+      line_b = line_of_hit(on_b);
+      u_l1.hold(line_b);
+      u_l1.hold(line_a);
+      send(1, on_b);
+      settle(30);
+      send(0, on_c);
+      await_verdict(on_c, 400, "a hit on line C");
+
+      u_l1.let_go(line_b);
+      repeat (offset)
+        @(posedge clk);
+      send(0, joining);
+      repeat (6)
+        @(posedge clk);
+      send(1, later);
+      repeat (60)
+        @(posedge clk);
+      sent = u_check.pending[int'(joining.ray_id)].cycle;
+      u_l1.let_go(line_a);
+      wait_idle(4000);
+
+      if (requests_of[line_b] != 1)
+        bench_error($sformatf("sets: line %h requested %0d times, so it was evicted under a hit that joined it (offset %0d)",
+               line_b, requests_of[line_b], offset));
+      delay = int'(requested_in[line_a] - sent);
+      if (delay < shortest)
+        shortest = delay;
+      if (delay > longest)
+        longest = delay;
+    end
+    $display("sets: line A requested %0d to %0d cycles after the joining hit", shortest, longest);
+    if (longest < shortest + 12)
+      bench_error($sformatf("sets: no join in the cycle of the last release retried (requests %0d to %0d cycles after the hit)",
+             shortest, longest));
+  endtask
+
+  // A two-line hit holds both ways of a set and is replayed once both fills land. A hit on
+  // a third line is sent at each offset from the fills, so that in one of them it fails,
+  // becomes the holder, and reaches the slot table in the cycle of the release that should
+  // wake it. It must still be woken.
+  task automatic wake_at_write(int first_column, int offsets);
+    hit_t pair;
+    hit_t third;
+    logic [22:0] upper;
+    logic [22:0] lower;
+    int column;
+
+    u_l1.configure(100, 100, 4, 10, 0);
+    for (int offset = 0; offset < offsets; offset++) begin
+      column = first_column + offset;
+      pair = vertical_hit(3, column, 5);
+      third = line_hit(3, column, 6);
+      upper = line_of_hit(line_hit(3, column, 4));
+      lower = line_of_hit(line_hit(3, column, 5));
+      u_l1.hold(upper);
+      u_l1.hold(lower);
+      send(1, pair);
+      settle(40);
+      u_l1.let_go(upper);
+      u_l1.let_go(lower);
+      repeat (offset)
+        @(posedge clk);
+      send(0, third);
+      await_verdict(third, 1000, "a hit on a third line of a full set");
+      wait_idle(4000);
+    end
+  endtask
+
   // Width 2048: lines four rows apart share a set
   task automatic run_sets();
     longint first;
@@ -660,6 +848,11 @@ module belfry_tb;
       if (u_check.lane_window_verdicts[lane] < 800)
         bench_error($sformatf("sets: lane %0d had %0d verdicts in 2000 cycles of bank conflicts, fewer than a turn on every other conflict gives",
                lane, u_check.lane_window_verdicts[lane]));
+
+    // Counterexamples of the pipeline model
+    holder_leaves(200);
+    join_at_release(64, 32);
+    wake_at_write(120, 32);
     check_credits();
     read_check(8'd129);
   endtask
@@ -1214,6 +1407,7 @@ module belfry_tb;
     write_texture(1, make_descriptor(23'h010000, 8, 7, 1, 1));
     write_texture(100, make_descriptor(23'h060000, 6, 6, 1, 1));
     write_texture(101, make_descriptor(23'h070000, 6, 6, 1, 1));
+    write_texture(102, make_descriptor(23'h080000, 6, 6, 1, 1));
     write_seed();
     u_l1.configure(90, 100, 4, 24, 0);
     geoms = '{0, 1};
@@ -1264,10 +1458,14 @@ module belfry_tb;
         length = int'(($realtime - start) / cfg_period_ns) + 3;
         $display("resets: a descriptor write took %0d cfg_clk cycles", length - 3);
 
-        // cfg_rst_n in each cycle of a write
+        // cfg_rst_n in each cycle of a write, the lines then showing a write of other data
+        // to the same or another descriptor
+        u_reg.stray = 1;
         for (int offset = 0; offset < length; offset++) begin
           old_value = texture[100];
           new_value = make_descriptor(23'(next_random()), below(16), below(16), chance(50), chance(50));
+          u_reg.stray_address = offset % 2 == 0 ? 8'd100 : 8'd102;
+          u_reg.stray_data = {next_random(), next_random()};
           u_check.stage(8'd100, new_value);
           fork
             begin
@@ -1289,6 +1487,33 @@ module belfry_tb;
           resolve_abandoned(8'd100, old_value, new_value, 1);
           read_check(8'd100);
         end
+        read_check(8'd102);
+
+        // cfg_rst_n in the first cycles of a read, the lines then showing a write to it. The
+        // core sees the request within two cfg_clk cycles, so eight cover the copy.
+        for (int offset = 0; offset < 8; offset++) begin
+          u_reg.stray_address = 8'd100;
+          u_reg.stray_data = {next_random(), next_random()};
+          u_check.mark();
+          fork
+            begin
+              port_access(0, 0, 8'd100, 64'd0, value, lost);
+              if (!lost)
+                check_read(8'd100, value);
+            end
+            begin
+              wait (reg_req === 1'b1);
+              repeat (offset)
+                @(negedge cfg_clk);
+              cfg_rst_n <= 1'b0;
+              repeat (4)
+                @(negedge cfg_clk);
+              cfg_rst_n <= 1'b1;
+            end
+          join
+          read_check(8'd100);
+        end
+        u_reg.stray = 0;
 
         // rst_n in each cycle of a write, which is served after the clear
         for (int offset = 0; offset < length; offset++) begin
@@ -1341,11 +1566,171 @@ module belfry_tb;
     read_check(8'd129);
   endtask
 
+  // Starvation
+  bit lane_paused [2] = '{0, 0};
+  int waiting_limit = 32;
+  int evict_row = 0;
+
+  task automatic limited_feed(int lane, hit_t hit);
+    while (u_check.pending_count() >= waiting_limit || lane_paused[lane])
+      @(posedge clk);
+    feed(lane, hit);
+  endtask
+
+  // Lines A and A + 256 of the 2048-wide texture share a set. P takes A, A + 1, A + 256 and
+  // A + 257, Q takes A - 1, A, A + 255 and A + 256, and hits on the 4096-wide texture evict
+  // the lines of the neighbouring sets, so P and Q keep missing and joining A and A + 256.
+  task automatic joining_traffic(int lane, int column, int row);
+    while (traffic_on) begin
+      case (below(10))
+        0, 1, 2: limited_feed(lane, corner_hit(3, column + 1, row + 1));
+        3, 4, 5: limited_feed(lane, corner_hit(3, column, row + 1));
+        default: begin
+          limited_feed(lane, line_hit(4, (chance(50) ? column - 1 : column + 1) + 256 * below(2), evict_row));
+          evict_row = (evict_row + 1) % 1024;
+        end
+      endcase
+    end
+  endtask
+
+  function automatic int waited(int ray);
+    return int'(u_check.cycle - u_check.pending[ray].cycle);
+  endfunction
+
+  // Fails on the first hit that waits longer than the bound for its verdict
+  task automatic age_watch(int bound, output int worst);
+    int verdicts_at [longint];
+    longint sent;
+
+    worst = 0;
+    while (traffic_on) begin
+      @(posedge clk);
+      verdicts_at[u_check.cycle] = u_check.verdicts;
+      foreach (u_check.pending[ray]) begin
+        if (waited(ray) > worst)
+          worst = waited(ray);
+        if (waited(ray) > bound) begin
+          sent = u_check.pending[ray].cycle + 1;
+          bench_error($sformatf("starve: lane %0d ray_id %h, on the pins in cycle %0d, has waited %0d cycles for its verdict while %0d other verdicts went by",
+                 u_check.pending[ray].lane, ray, sent - 1, waited(ray),
+                 u_check.verdicts - (verdicts_at.exists(sent) ? verdicts_at[sent] : 0)));
+          traffic_on = 0;
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic joined_set(int column, int row, int cycles);
+    hit_t third;
+    int bound;
+    int worst;
+    longint sent;
+
+    // At most 32 hits wait at once. With the priority handed on, each of the other 31 takes
+    // it at most once before a waiting hit gets it. A turn lasts at most a fill round trip
+    // (up to 10 cycles in the L1 and about 20 for the request and the two fill phases) and
+    // two replays of about 30 cycles each (from the wake to A13, behind the other woken
+    // retries). That is about 90 cycles a turn, so no hit may wait more than 3,000 cycles.
+    bound = 3000;
+    u_l1.configure(100, 100, 4, 10, 0);
+    third = line_hit(3, column, row + 2);
+    traffic_on = 1;
+    fork
+      joining_traffic(0, column, row);
+      joining_traffic(1, column, row);
+      age_watch(bound, worst);
+      begin
+        repeat (400)
+          @(posedge clk);
+        lane_paused[0] = 1;
+        feed(0, third);
+        lane_paused[0] = 0;
+        while (!u_check.pending.exists(int'(third.ray_id)))
+          @(posedge clk);
+        sent = u_check.cycle;
+        while (u_check.pending.exists(int'(third.ray_id)) && traffic_on)
+          @(posedge clk);
+        if (traffic_on)
+          $display("starve: the hit on a third line of the set took %0d cycles", u_check.cycle - sent);
+      end
+      begin
+        repeat (cycles)
+          @(posedge clk);
+        traffic_on = 0;
+      end
+    join
+    $display("starve: the longest wait under the joining traffic was %0d cycles", worst);
+    wait_idle(40000);
+  endtask
+
+  // The watched hit is parked behind the holder, which waits for a way of a full set. Each
+  // round lets one fill of that set go, so the holder allocates, and a new hit on the other
+  // lane that needs the same set reaches A13 between that allocation and the watched hit's
+  // replay. Sending it 8 cycles after the verdict that frees the way puts it there.
+  task automatic overtaken(int lane, int column, int other_column);
+    hit_t holding [$];
+    hit_t watched;
+    int row;
+    int rounds;
+
+    // The hand-on gives the watched hit the priority at the first allocation after it is
+    // parked, because no other hit waits for it then. Six rounds leave a wide margin.
+    rounds = 6;
+    u_l1.configure(100, 100, 4, 10, 0);
+    for (int k = 0; k < rounds + 3; k++)
+      u_l1.hold(line_of_hit(line_hit(4, column, 600 + k)));
+
+    // Two hits fill the set and a third becomes the holder
+    for (row = 600; row < 603; row++) begin
+      holding.push_back(line_hit(4, column, row));
+      send(1 - lane, holding[$]);
+      repeat (30)
+        @(posedge clk);
+    end
+    watched = line_hit(4, other_column, 900);
+    send(lane, watched);
+    repeat (40)
+      @(posedge clk);
+
+    // Rounds
+    for (int round = 0; round < rounds && u_check.pending.exists(int'(watched.ray_id)); round++) begin
+      u_l1.let_go(line_of_hit(holding[0]));
+      await_verdict(holding[0], 400, "a hit whose fill was let go");
+      void'(holding.pop_front());
+      repeat (8)
+        @(posedge clk);
+      holding.push_back(line_hit(4, column, row));
+      send(1 - lane, holding[$]);
+      row++;
+      repeat (40)
+        @(posedge clk);
+    end
+    if (u_check.pending.exists(int'(watched.ray_id)))
+      bench_error($sformatf("starve: the retry on lane %0d has no verdict after %0d allocations by newer hits of lane %0d",
+             lane, rounds, 1 - lane));
+    for (int k = 0; k < rounds + 3; k++)
+      u_l1.let_go(line_of_hit(line_hit(4, column, 600 + k)));
+    wait_idle(40000);
+  endtask
+
+  task automatic run_starve();
+    bring_up();
+    write_texture(3, make_descriptor(23'h020000, 11, 6, 0, 0));
+    write_texture(4, make_descriptor(23'h100000, 12, 12, 1, 1));
+    write_seed();
+    set_offer(100);
+    joined_set(100, 4, 8000);
+    overtaken(0, 40, 200);
+    check_credits();
+    read_check(8'd129);
+  endtask
+
   // Watchdog
   initial begin
     real limit_us;
 
-    limit_us = 400.0;
+    limit_us = 1000.0;
     void'($value$plusargs("timeout_us=%f", limit_us));
     #(limit_us * 1000.0);
     bench_error($sformatf("watchdog: the run did not finish within %0.0f us", limit_us));
@@ -1379,6 +1764,7 @@ module belfry_tb;
       "fills": run_fills();
       "drain": run_drain();
       "precision": run_precision();
+      "starve": run_starve();
       default: $fatal(1, "bench: unknown test %s", test_name);
     endcase
 
