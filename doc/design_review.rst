@@ -176,11 +176,15 @@ been run, so the timing covers rest on the flow's own report of the routed layou
      - serious
      - The priority holder. While the oldest failing hit lacks an entry or a way, no other
        hit joins or allocates, so the current holders finish and free what it needs. The
-       holder is also cleared when its own replay is done.
-     - pipeline model (``HOLDER_CLEARED_BY_VERDICT``, and a bound on how often a blocked
-       hit is passed), ``sets`` (a retry against a stream of hits to its set)
+       holder is also cleared when its own replay is done, and a cleared holder hands the
+       priority on to the next slot in slot order that the holder blocked.
+     - pipeline model (``HOLDER_CLEARED_BY_VERDICT``, ``HOLDER_HANDED_ON`` and a bound on
+       how often a blocked hit is passed), ``starve`` (the joining set of this case, and the
+       model's overtaken retry), ``sets`` (the finished holder)
 
 The pipeline model checks that a hit blocked by the priority holder is passed at most once by
-each other slot, at the smallest size at which requests collide. It runs with the holder
-handed on in slot order, which the RTL does not do. In the RTL the next hit to fail takes the
-priority, and the protocol models' own notes say what this leaves unchecked.
+each other slot, at the smallest size at which requests collide, with the holder handed on in
+slot order as the RTL does. The RTL of commit 7cdeaf7, where the next hit to fail took the
+priority, fails the ``starve`` run. Under steady misses the hand-on makes allocation go one
+holder at a time, and every hand-off replays all the waiting retries, so miss throughput is
+low. No specification figure bounds it.

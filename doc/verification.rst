@@ -163,11 +163,12 @@ pipeline           A9 to A13 cycle by cycle, with the tag word, the miss table, 
 =================  ========================================================================
 
 Both run at the smallest size at which requests collide: one set with two ways, three lines,
-two miss-table entries and two or three slots. The models follow the plan's rules, and two of
-them differ from the RTL. The pipeline model keeps an entry that is joined in the cycle of its
-last release, where the RTL releases it and makes the joining hit retry. Both models hand the
-priority on to the next blocked slot when the holder is cleared, where in the RTL the next hit
-to fail takes it. The bound on passing is therefore checked for the handed-on rule only.
+two miss-table entries and two or three slots. The models follow the plan's rules, with one
+difference from the RTL. The pipeline model keeps an entry that is joined in the cycle of its
+last release, where the RTL releases it and makes the joining hit retry, so the RTL's rule
+there is tested by the ``sets`` run but not model-checked. Models and RTL both hand the
+priority on to the next blocked slot when the holder is cleared. The RTL's hand-off is
+pipelined over three cycles, which the model does not follow cycle by cycle.
 
 Project checks
 --------------
