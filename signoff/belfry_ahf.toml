@@ -97,29 +97,33 @@ modes = ["func"]
 reason = "scan_out is read only in shift, where both clocks come from one source in phase"
 
 # Supply
-# Bumps stand on every second M9 strap of each rail, 43.2 um apart and alternating
-# between the rails, and each bump feeds three points of its strap under a 16 um pad.
+# Bumps stand on every eighth M9 strap of each rail, 43.2 um apart, in three rows 43.2 um
+# apart about the middle of the die, and each bump feeds three points of its strap under a
+# 16 um pad. The VSS bumps sit 24.3 um right of the VDD bumps, the nearest VSS strap to the
+# midpoint.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 6.96, 18.00], ["M9", 6.96, 24.00], ["M9", 6.96, 30.00], ["M9", 6.96, 61.20], ["M9", 6.96, 67.20], ["M9", 6.96, 73.20],
-  ["M9", 6.96, 104.40], ["M9", 6.96, 110.40], ["M9", 6.96, 116.40], ["M9", 50.16, 18.00], ["M9", 50.16, 24.00], ["M9", 50.16, 30.00],
-  ["M9", 50.16, 61.20], ["M9", 50.16, 67.20], ["M9", 50.16, 73.20], ["M9", 50.16, 104.40], ["M9", 50.16, 110.40], ["M9", 50.16, 116.40],
-  ["M9", 93.36, 18.00], ["M9", 93.36, 24.00], ["M9", 93.36, 30.00], ["M9", 93.36, 61.20], ["M9", 93.36, 67.20], ["M9", 93.36, 73.20],
-  ["M9", 93.36, 104.40], ["M9", 93.36, 110.40], ["M9", 93.36, 116.40], ["M9", 136.56, 18.00], ["M9", 136.56, 24.00], ["M9", 136.56, 30.00],
-  ["M9", 136.56, 61.20], ["M9", 136.56, 67.20], ["M9", 136.56, 73.20], ["M9", 136.56, 104.40], ["M9", 136.56, 110.40], ["M9", 136.56, 116.40],
-  ["M9", 179.76, 18.00], ["M9", 179.76, 24.00], ["M9", 179.76, 30.00], ["M9", 179.76, 61.20], ["M9", 179.76, 67.20], ["M9", 179.76, 73.20],
-  ["M9", 179.76, 104.40], ["M9", 179.76, 110.40], ["M9", 179.76, 116.40], ["M9", 222.96, 18.00], ["M9", 222.96, 24.00], ["M9", 222.96, 30.00],
-  ["M9", 222.96, 61.20], ["M9", 222.96, 67.20], ["M9", 222.96, 73.20], ["M9", 222.96, 104.40], ["M9", 222.96, 110.40], ["M9", 222.96, 116.40],
-  ["M9", 266.16, 18.00], ["M9", 266.16, 24.00], ["M9", 266.16, 30.00], ["M9", 266.16, 61.20], ["M9", 266.16, 67.20], ["M9", 266.16, 73.20],
-  ["M9", 266.16, 104.40], ["M9", 266.16, 110.40], ["M9", 266.16, 116.40]]
+  ["M9", 11.26, 27.48], ["M9", 11.26, 33.48], ["M9", 11.26, 39.48], ["M9", 11.26, 70.68], ["M9", 11.26, 76.68], ["M9", 11.26, 82.68],
+  ["M9", 11.26, 113.88], ["M9", 11.26, 119.88], ["M9", 11.26, 125.88], ["M9", 54.46, 27.48], ["M9", 54.46, 33.48], ["M9", 54.46, 39.48],
+  ["M9", 54.46, 70.68], ["M9", 54.46, 76.68], ["M9", 54.46, 82.68], ["M9", 54.46, 113.88], ["M9", 54.46, 119.88], ["M9", 54.46, 125.88],
+  ["M9", 97.66, 27.48], ["M9", 97.66, 33.48], ["M9", 97.66, 39.48], ["M9", 97.66, 70.68], ["M9", 97.66, 76.68], ["M9", 97.66, 82.68],
+  ["M9", 97.66, 113.88], ["M9", 97.66, 119.88], ["M9", 97.66, 125.88], ["M9", 140.86, 27.48], ["M9", 140.86, 33.48], ["M9", 140.86, 39.48],
+  ["M9", 140.86, 70.68], ["M9", 140.86, 76.68], ["M9", 140.86, 82.68], ["M9", 140.86, 113.88], ["M9", 140.86, 119.88], ["M9", 140.86, 125.88],
+  ["M9", 184.06, 27.48], ["M9", 184.06, 33.48], ["M9", 184.06, 39.48], ["M9", 184.06, 70.68], ["M9", 184.06, 76.68], ["M9", 184.06, 82.68],
+  ["M9", 184.06, 113.88], ["M9", 184.06, 119.88], ["M9", 184.06, 125.88], ["M9", 227.26, 27.48], ["M9", 227.26, 33.48], ["M9", 227.26, 39.48],
+  ["M9", 227.26, 70.68], ["M9", 227.26, 76.68], ["M9", 227.26, 82.68], ["M9", 227.26, 113.88], ["M9", 227.26, 119.88], ["M9", 227.26, 125.88],
+  ["M9", 270.46, 27.48], ["M9", 270.46, 33.48], ["M9", 270.46, 39.48], ["M9", 270.46, 70.68], ["M9", 270.46, 76.68], ["M9", 270.46, 82.68],
+  ["M9", 270.46, 113.88], ["M9", 270.46, 119.88], ["M9", 270.46, 125.88]]
 sources.VSS = [
-  ["M9", 31.76, 18.00], ["M9", 31.76, 24.00], ["M9", 31.76, 30.00], ["M9", 31.76, 61.20], ["M9", 31.76, 67.20], ["M9", 31.76, 73.20],
-  ["M9", 31.76, 104.40], ["M9", 31.76, 110.40], ["M9", 31.76, 116.40], ["M9", 74.96, 18.00], ["M9", 74.96, 24.00], ["M9", 74.96, 30.00],
-  ["M9", 74.96, 61.20], ["M9", 74.96, 67.20], ["M9", 74.96, 73.20], ["M9", 74.96, 104.40], ["M9", 74.96, 110.40], ["M9", 74.96, 116.40],
-  ["M9", 118.16, 18.00], ["M9", 118.16, 24.00], ["M9", 118.16, 30.00], ["M9", 118.16, 61.20], ["M9", 118.16, 67.20], ["M9", 118.16, 73.20],
-  ["M9", 118.16, 104.40], ["M9", 118.16, 110.40], ["M9", 118.16, 116.40], ["M9", 161.36, 18.00], ["M9", 161.36, 24.00], ["M9", 161.36, 30.00],
-  ["M9", 161.36, 61.20], ["M9", 161.36, 67.20], ["M9", 161.36, 73.20], ["M9", 161.36, 104.40], ["M9", 161.36, 110.40], ["M9", 161.36, 116.40],
-  ["M9", 204.56, 18.00], ["M9", 204.56, 24.00], ["M9", 204.56, 30.00], ["M9", 204.56, 61.20], ["M9", 204.56, 67.20], ["M9", 204.56, 73.20],
-  ["M9", 204.56, 104.40], ["M9", 204.56, 110.40], ["M9", 204.56, 116.40], ["M9", 247.76, 18.00], ["M9", 247.76, 24.00], ["M9", 247.76, 30.00],
-  ["M9", 247.76, 61.20], ["M9", 247.76, 67.20], ["M9", 247.76, 73.20], ["M9", 247.76, 104.40], ["M9", 247.76, 110.40], ["M9", 247.76, 116.40]]
+  ["M9", 35.56, 27.48], ["M9", 35.56, 33.48], ["M9", 35.56, 39.48], ["M9", 35.56, 70.68], ["M9", 35.56, 76.68], ["M9", 35.56, 82.68],
+  ["M9", 35.56, 113.88], ["M9", 35.56, 119.88], ["M9", 35.56, 125.88], ["M9", 78.76, 27.48], ["M9", 78.76, 33.48], ["M9", 78.76, 39.48],
+  ["M9", 78.76, 70.68], ["M9", 78.76, 76.68], ["M9", 78.76, 82.68], ["M9", 78.76, 113.88], ["M9", 78.76, 119.88], ["M9", 78.76, 125.88],
+  ["M9", 121.96, 27.48], ["M9", 121.96, 33.48], ["M9", 121.96, 39.48], ["M9", 121.96, 70.68], ["M9", 121.96, 76.68], ["M9", 121.96, 82.68],
+  ["M9", 121.96, 113.88], ["M9", 121.96, 119.88], ["M9", 121.96, 125.88], ["M9", 165.16, 27.48], ["M9", 165.16, 33.48], ["M9", 165.16, 39.48],
+  ["M9", 165.16, 70.68], ["M9", 165.16, 76.68], ["M9", 165.16, 82.68], ["M9", 165.16, 113.88], ["M9", 165.16, 119.88], ["M9", 165.16, 125.88],
+  ["M9", 208.36, 27.48], ["M9", 208.36, 33.48], ["M9", 208.36, 39.48], ["M9", 208.36, 70.68], ["M9", 208.36, 76.68], ["M9", 208.36, 82.68],
+  ["M9", 208.36, 113.88], ["M9", 208.36, 119.88], ["M9", 208.36, 125.88], ["M9", 251.56, 27.48], ["M9", 251.56, 33.48], ["M9", 251.56, 39.48],
+  ["M9", 251.56, 70.68], ["M9", 251.56, 76.68], ["M9", 251.56, 82.68], ["M9", 251.56, 113.88], ["M9", 251.56, 119.88], ["M9", 251.56, 125.88],
+  ["M9", 294.76, 27.48], ["M9", 294.76, 33.48], ["M9", 294.76, 39.48], ["M9", 294.76, 70.68], ["M9", 294.76, 76.68], ["M9", 294.76, 82.68],
+  ["M9", 294.76, 113.88], ["M9", 294.76, 119.88], ["M9", 294.76, 125.88]]
