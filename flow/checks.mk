@@ -3,7 +3,7 @@
 
 include $(FLOW_ROOT)/tools/equiv.mk
 
-GATE_STAGE ?= route
+GATE_STAGE ?= final
 GATE_CASES  = $(FLOW_ROOT)/tests/cases/flow_gate
 EARLY_DEF  ?= $(RESULTS)/3_place.def
 CHECK_DEF  ?= $(lastword $(wildcard $(RESULTS)/3_place.def $(RESULTS)/6_final.def))

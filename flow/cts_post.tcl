@@ -241,6 +241,9 @@ dict for {number entry} $group_buffers {
 set ::flow_scan_order tree
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Supplies of the cells made here: feed and drive buffers, lockup latches, port buffers
+global_connect
+
 # Constraints again, now with port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

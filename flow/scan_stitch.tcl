@@ -13,7 +13,9 @@ set db [ord::get_db]
 set chain_count 16
 set band_count 8
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set port_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set by_tree [expr {[info exists ::flow_scan_order] && $::flow_scan_order eq "tree"}]
+set pass [expr {$by_tree ? "tree" : "place"}]
 
 # Clock source of a flop: through buffers, inverters and clock gates back to a port
 proc clock_source {net} {
@@ -68,8 +70,8 @@ proc sync_first_stage {inst} {
 }
 
 # Earlier chains
-# SI pins, lockup latches and scan outputs are freed, and the buffers that repair put
-# on the freed nets alone go with them.
+# SI pins, lockup latches and scan outputs are freed, and the buffers that repair or the
+# stitch put on the freed nets alone go with them.
 proc remove_dead_buffers {net_names} {
   set block [ord::get_db_block]
   set removed 0
@@ -314,7 +316,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set old_net [$out_port getNet]
   $out_port disconnect
-  $out_port connect $previous
+
+  # A buffer drives the port, so that the pin and its wire stay off the last flop's net.
+  # Repair may take the first pass's buffer out and leave its net name on the flop's net,
+  # so each pass names its own.
+  set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_${pass}_buffer_$chain"]
+  [$port_buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_${pass}_net_$chain"]
+  [$port_buffer findITerm Y] connect $port_net
+  $out_port connect $port_net
+  $port_buffer setLocation {*}[$previous_flop getLocation]
+  $port_buffer setPlacementStatus PLACED
   if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
     foreach iterm [$old_net getITerms] {
       set tie [$iterm getInst]
