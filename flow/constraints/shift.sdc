@@ -46,3 +46,17 @@ set_input_delay {*}$port_side -max $shift_half $port_inputs
 set_input_delay {*}$port_side -min 0 $port_inputs
 set_output_delay {*}$port_side -max $shift_half [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$port_side -min 0 [get_ports {reg_ack reg_rdata*}]
+
+# Register port crossing
+# In shift, scan_en selects the scan input of every flop, so the D inputs of the clk flops
+# that take the register port's held access capture nothing. Their hold against cfg_clk is
+# not a shift path. The chain hops between the clocks enter scan inputs through lockup
+# latches and stay timed.
+set access_captures [get_pins {u_regs.u_access.access_*/D u_regs.u_access.u_sync_request.first_stage*/D}]
+set_false_path -hold -from [get_clocks cfg_clk] -to $access_captures
+
+# Resets
+# The resets are asynchronous at the pins, as in functional mode, and the tester holds them
+# inactive through shift. Their first synchronizer stages take scan data in shift, so the
+# pins' hold against the port budget is not a shift path.
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
