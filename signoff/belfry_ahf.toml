@@ -127,3 +127,23 @@ sources.VSS = [
   ["M9", 251.56, 70.68], ["M9", 251.56, 76.68], ["M9", 251.56, 82.68], ["M9", 251.56, 113.88], ["M9", 251.56, 119.88], ["M9", 251.56, 125.88],
   ["M9", 294.76, 27.48], ["M9", 294.76, 33.48], ["M9", 294.76, 39.48], ["M9", 294.76, 70.68], ["M9", 294.76, 76.68], ["M9", 294.76, 82.68],
   ["M9", 294.76, 113.88], ["M9", 294.76, 119.88], ["M9", 294.76, 125.88]]
+# Outline, frozen with the RTL: die and core from the synthesized netlist of 821ba17 at 62%
+[[goal]]
+figure = "die_width_um"
+min = 301.58
+max = 301.60
+
+[[goal]]
+figure = "die_height_um"
+min = 153.35
+max = 153.37
+
+[[goal]]
+figure = "core_width_um"
+min = 297.26
+max = 297.28
+
+[[goal]]
+figure = "core_height_um"
+min = 149.03
+max = 149.05
