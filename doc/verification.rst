@@ -90,9 +90,14 @@ run            what it does and covers
                and a later miss on another set must still be served. A hit joins
                an entry at each offset from its last release, and the join in
                that same cycle must fail and retry, with the joined line
-               requested once. A failing hit is sent at each offset from a
+               requested once. The same join is made in each of the miss
+               table's entries 0 to 13, with the entries below held by other
+               lines, and a fourth line of the set must not evict the joined
+               line. On each lane a failing hit is sent at each offset from a
                release, so that one reaches the slot table in the cycle of its
-               wake.
+               wake. The last offsets at which it fails are then repeated with
+               one more parked hit before each case, which moves the woken hit
+               through all 16 places of its park queue.
 ``registers``  Descriptor and seed writes, descriptor and status reads, and
                invalidates under full traffic on both lanes, with checks of the
                hits on either side of each access.
@@ -113,8 +118,11 @@ run            what it does and covers
 ``drain``      Hits held back behind a drain, a seed change that a queued hit
                must not see, more hits than replay slots, a second fill for an
                answered request, a port reset during the clear of an invalidate,
-               a status read across the clear after ``rst_n``, and the 18-cycle
-               bound for hits queued when a drain starts.
+               a status read across the clear after ``rst_n``, and seed writes
+               under full-rate traffic whose verdicts turn on the seed. A hit
+               with a verdict from the old seed went ahead of the drain, and
+               it must take 16 cycles when the lanes started idle and at most
+               18 after a fill has left a backlog.
 ``precision``  Hits whose verdict turns on the last bit of one interpolation
                product, at a texture size of 4096.
 ``starve``     Retries against the priority rule, with at most 32 hits waiting
@@ -221,12 +229,21 @@ on the routed netlist of the CI run of commit c1011eb.
 Mutants and coverage
 --------------------
 
-Sign-off plants mutants in the RTL and requires the bench to catch 85% of them. Mutants run in
-CI, and the CI run of commit c1011eb caught 22 of 30 (73%). The pending list holds the miss
-with a best figure of 24 of 30 (80%). The survivors sit in the replay candidate search,
-admission after a drain, a product tree row, the fill intake's expected flag, the neighbour
-wrap mask and the core reset hold, and each needs a test. Coverage runs from RTL
-freeze on and has not been run.
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and requires the bench
+to catch 26 and 14 of them. Mutants and coverage run in CI. With the testbench of the RTL
+freeze the bench catches 28 of 30 (93%) and 15 of 20 in control (75%), and the runs reach
+99.5% of the RTL's lines and 99.1% of its branches. Three of the catches came from tests
+written for survivors: every miss-table entry joined while a fourth line of the set is
+missing, a wake in every place of each park queue, and a seed write whose hits must pass
+ahead of the drain within 16 cycles.
+
+Two of the 30 survive. One inverts the sign of Booth digit 7 of a lane product only when its
+digit group is 111, where the digit's magnitude is zero, so the row and its carry-in sum to
+the same value. A SAT proof of that sum was run, outside the repository, and the mutant is
+taken as equivalent. The other holds bit 21 of the 24-cycle core reset hold high, which
+shortens the hold. During the hold every channel output is already closed, so no legal reset
+of at least the minimum length shows a difference at the ports. The five control survivors
+are listed by the mutant check's report.
 
 Sign-off
 --------

@@ -768,35 +768,137 @@ module belfry_tb;
              shortest, longest));
   endtask
 
-  // A two-line hit holds both ways of a set and is replayed once both fills land. A hit on
-  // a third line is sent at each offset from the fills, so that in one of them it fails,
-  // becomes the holder, and reaches the slot table in the cycle of the release that should
-  // wake it. It must still be woken.
-  task automatic wake_at_write(int first_column, int offsets);
+  // Every entry of the miss table counts a join. Hits of lane 0 on lines of other sets,
+  // held in the L1, take the entries below the one under test. Then a hit holds line B, C
+  // sits in the other way, and a second hit joins B and makes an entry for A. The first hit
+  // leaves, and a hit on a fourth line of the set must not evict B while the joining hit
+  // still holds it, so B is requested once. Line A and the fourth line need two more
+  // entries, so B takes entries 0 to 13 in turn.
+  task automatic join_each_entry(int first_column);
+    hit_t holding [$];
+    hit_t on_b;
+    hit_t on_c;
+    hit_t joining;
+    hit_t later;
+    logic [22:0] line_a;
+    logic [22:0] line_b;
+    int column;
+
+    u_l1.configure(100, 100, 4, 10, 0);
+    for (int taken = 0; taken < 14; taken++) begin
+      column = first_column + taken;
+      for (int k = 0; k < taken; k++) begin
+        holding.push_back(line_hit(3, first_column + 16 + k, taken));
+        u_l1.hold(line_of_hit(holding[$]));
+        send(0, holding[$]);
+      end
+      settle(30);
+
+      on_b = line_hit(3, column, 4);
+      on_c = line_hit(3, column, 6);
+      joining = vertical_hit(3, column, 5);
+      later = line_hit(3, column, 7);
+      line_a = line_of_hit(line_hit(3, column, 5));
+      line_b = line_of_hit(on_b);
+      u_l1.hold(line_b);
+      u_l1.hold(line_a);
+      send(1, on_b);
+      settle(30);
+      send(0, on_c);
+      await_verdict(on_c, 400, "a hit on line C");
+      send(0, joining);
+      settle(30);
+      u_l1.let_go(line_b);
+      await_verdict(on_b, 400, "the first hit on line B");
+      send(1, later);
+      settle(60);
+
+      u_l1.let_go(line_a);
+      foreach (holding[k])
+        u_l1.let_go(line_of_hit(holding[k]));
+      holding.delete();
+      wait_idle(4000);
+      if (requests_of[line_b] != 1)
+        bench_error($sformatf("sets: line %h requested %0d times, so it was evicted under a hit that joined it with %0d entries taken below",
+               line_b, requests_of[line_b], taken));
+    end
+  endtask
+
+  // A two-line hit of the other lane holds both ways of a set and is replayed once both
+  // fills land. A hit on a third line of the set is sent a number of cycles after the fills
+  // are let go. Gives how long after it was sent its line was requested, which is longer
+  // when it failed first and had to wait for the release.
+  task automatic third_line(int lane, int column, int row, int offset, output int delay);
     hit_t pair;
     hit_t third;
     logic [22:0] upper;
     logic [22:0] lower;
-    int column;
+    longint sent;
+
+    pair = vertical_hit(3, column, row + 1);
+    third = line_hit(3, column, row + 2);
+    upper = line_of_hit(line_hit(3, column, row));
+    lower = line_of_hit(line_hit(3, column, row + 1));
+    u_l1.hold(upper);
+    u_l1.hold(lower);
+    send(1 - lane, pair);
+    settle(40);
+    u_l1.let_go(upper);
+    u_l1.let_go(lower);
+    repeat (offset)
+      @(posedge clk);
+    send(lane, third);
+    sent = u_check.pending[int'(third.ray_id)].cycle;
+    await_verdict(third, 1000, "a hit on a third line of a full set");
+    wait_idle(4000);
+    delay = int'(requested_in[line_of_hit(third)] - sent);
+  endtask
+
+  // The third hit is sent at each offset from the fills, so that in one of them it fails,
+  // becomes the holder, and meets the release that should wake it on its way into the slot
+  // table. It must still be woken, in every place of its lane's park queue. The last offsets
+  // at which it fails are repeated while one more hit of the lane parks before each case.
+  // That hit parks once and the third hit twice, so three parks a case step the third hit
+  // through all 16 places.
+  task automatic wake_at_write(int lane, int first_column);
+    hit_t extra;
+    int delays [32];
+    int delay;
+    int shortest;
+    int longest;
+    int last;
+    int repeated;
 
     u_l1.configure(100, 100, 4, 10, 0);
-    for (int offset = 0; offset < offsets; offset++) begin
-      column = first_column + offset;
-      pair = vertical_hit(3, column, 5);
-      third = line_hit(3, column, 6);
-      upper = line_of_hit(line_hit(3, column, 4));
-      lower = line_of_hit(line_hit(3, column, 5));
-      u_l1.hold(upper);
-      u_l1.hold(lower);
-      send(1, pair);
-      settle(40);
-      u_l1.let_go(upper);
-      u_l1.let_go(lower);
-      repeat (offset)
-        @(posedge clk);
-      send(0, third);
-      await_verdict(third, 1000, "a hit on a third line of a full set");
-      wait_idle(4000);
+    shortest = 1000;
+    longest = 0;
+    for (int offset = 0; offset < 32; offset++) begin
+      third_line(lane, first_column + offset, 4, offset, delays[offset]);
+      if (delays[offset] < shortest)
+        shortest = delays[offset];
+      if (delays[offset] > longest)
+        longest = delays[offset];
+    end
+    last = -1;
+    for (int offset = 0; offset < 32; offset++)
+      if (delays[offset] > shortest + 8)
+        last = offset;
+    $display("sets: on lane %0d the third hit failed up to offset %0d, its line requested %0d to %0d cycles after it",
+             lane, last, shortest, longest);
+    if (last < 2) begin
+      bench_error($sformatf("sets: the third hit on lane %0d failed at fewer than three offsets, so no case met its wake", lane));
+      return;
+    end
+
+    repeated = 0;
+    for (int offset = last - 2; offset <= last; offset++) begin
+      for (int place = 0; place < 16; place++) begin
+        extra = line_hit(3, first_column + (repeated + 16) % 32, 14 + repeated / 32);
+        send(lane, extra);
+        await_verdict(extra, 400, "a hit that parks once");
+        third_line(lane, first_column + repeated % 32, 8 + 3 * (repeated / 32), offset, delay);
+        repeated++;
+      end
     end
   endtask
 
@@ -852,7 +954,9 @@ module belfry_tb;
     // Counterexamples of the pipeline model
     holder_leaves(200);
     join_at_release(64, 32);
-    wake_at_write(120, 32);
+    join_each_entry(160);
+    wake_at_write(0, 120);
+    wake_at_write(1, 216);
     check_credits();
     read_check(8'd129);
   endtask
@@ -1114,9 +1218,57 @@ module belfry_tb;
     return hit;
   endfunction
 
+  // A steady-state hit whose verdict differs between the current seed and another, while a
+  // seed write is on its way
+  bit seed_pending = 0;
+
+  function automatic hit_t seed_workload_hit(int lane, logic [31:0] other_seed);
+    hit_t hit;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+
+    hit = workload_hit(lane);
+    for (int attempt = 0; seed_pending && attempt < 64; attempt++) begin
+      old_word = verdict(hit, texture[0], frame_seed, u_l1.generation);
+      new_word = verdict(hit, texture[0], other_seed, u_l1.generation);
+      if (old_word[63] != new_word[63])
+        break;
+      if (attempt % 8 == 7)
+        hit = workload_hit(lane);
+      else
+        hit.prim_id = next_random();
+    end
+    return hit;
+  endfunction
+
+  // A seed write under traffic that turns on the seed. A verdict from the old seed shows a
+  // hit that went ahead of the drain, even one sent after reg_req rose, and it is held to
+  // the latency limit like every hit sent before.
+  task automatic drain_in_traffic(int limit, logic [31:0] new_seed);
+    int requests;
+
+    requests = u_l1.requests;
+    u_check.start_window(u_check.cycle, u_check.cycle + 100000, 1, limit);
+    u_check.bound_old_state = 1;
+    fork
+      write_register(8'd128, {32'(next_random()), new_seed});
+      begin
+        wait (reg_req === 1'b1);
+        u_check.window_bounded = 0;
+      end
+    join
+    seed_pending = 0;
+    u_check.stop_window();
+    if (u_l1.requests != requests)
+      bench_error($sformatf("drain: %0d miss requests while the latency bound was checked", u_l1.requests - requests));
+    $display("drain: longest latency %0d cycles against a limit of %0d, %0d hits sent after reg_req rose went ahead",
+             u_check.measured_worst, limit, u_check.ahead_verdicts);
+    if (u_check.ahead_verdicts == 0)
+      bench_error($sformatf("drain: no hit sent after reg_req rose went ahead of the seed write"));
+  endtask
+
   task automatic run_drain();
     hit_t cold;
-    int requests;
     logic [31:0] next_seed;
     logic [63:0] value;
     bit lost;
@@ -1242,38 +1394,44 @@ module belfry_tb;
     join
     wait_idle(40000);
 
-    // After one fill the lanes keep a backlog of two at full rate, and hits already queued
-    // when a drain starts still make the 18-cycle bound
+    // Full-rate traffic from idle lanes leaves no backlog, so every hit takes 16 cycles, those
+    // that go ahead of a drain included. After one fill the lanes keep a backlog of two, and
+    // the bound is 18 cycles.
     write_texture(0, make_descriptor(23'h000100, 6, 6, 0, 0));
     u_l1.configure(100, 100, 8, 24, 0);
     for (int row = 0; row < 16; row++)
       for (int column = 0; column < 8; column++)
         feed((row + column) & 1, hit_near(0, 256 * (8 * column + 3) + 192, 256 * (4 * row + 1) + 192, 0, 0, 0));
     wait_idle(20000);
+    next_seed = next_random();
+    seed_pending = 1;
+    fork
+      for (int i = 0; i < 400; i++)
+        feed(0, seed_workload_hit(0, next_seed));
+      for (int i = 0; i < 400; i++)
+        feed(1, seed_workload_hit(1, next_seed));
+      begin
+        repeat (100)
+          @(posedge clk);
+        drain_in_traffic(16, next_seed);
+      end
+    join
+    wait_idle(40000);
+
     cold = hit_near(4, 256 * (8 * 200 + 3) + 192, 256 * (4 * 300 + 1) + 192, 0, 0, 0);
+    next_seed = next_random();
+    seed_pending = 1;
     fork
       for (int i = 0; i < 1500; i++)
-        feed(0, i == 100 ? cold : workload_hit(0));
+        feed(0, i == 100 ? cold : seed_workload_hit(0, next_seed));
       for (int i = 0; i < 1500; i++)
-        feed(1, workload_hit(1));
+        feed(1, seed_workload_hit(1, next_seed));
       begin
         wait (u_check.pending.exists(int'(cold.ray_id)));
         wait (!u_check.pending.exists(int'(cold.ray_id)));
         repeat (40)
           @(posedge clk);
-        requests = u_l1.requests;
-        u_check.start_window(u_check.cycle, u_check.cycle + 100000);
-        fork
-          write_texture(100, make_descriptor(23'h060000, 6, 6, 1, 1));
-          begin
-            wait (reg_req === 1'b1);
-            u_check.window_bounded = 0;
-          end
-        join
-        u_check.stop_window();
-        if (u_l1.requests != requests)
-          bench_error($sformatf("drain: %0d miss requests while the latency bound was checked", u_l1.requests - requests));
-        $display("drain: longest bounded latency %0d cycles", u_check.measured_worst);
+        drain_in_traffic(18, next_seed);
       end
     join
     wait_idle(40000);

@@ -32,6 +32,7 @@ module belfry_verdict_checker (
     logic [63:0] second;
     longint cycle;
     bit measured;
+    bit ahead;
   } expected_t;
 
   // Committed state, as hits after the last acknowledge see it
@@ -80,6 +81,9 @@ module belfry_verdict_checker (
   int window_verdicts = 0;
   int lane_window_verdicts [2];
   bit window_bounded = 1;
+  int latency_limit = LATENCY_BOUND;
+  bit bound_old_state = 0;
+  int ahead_verdicts = 0;
   int measured_worst = 0;
   int worst_latency = 0;
   int worst_ray = 0;
@@ -173,14 +177,18 @@ module belfry_verdict_checker (
     mark_pending = pending.size();
   endtask
 
-  // Without the bound, the window only counts verdicts, as where the lanes meet in a bank
-  task automatic start_window(longint first, longint last, bit bounded = 1);
+  // Without the bound, the window only counts verdicts, as where the lanes meet in a bank.
+  // Where no queue can hold a backlog, the bound is the 16 cycles of the pipeline itself.
+  task automatic start_window(longint first, longint last, bit bounded = 1, int limit = LATENCY_BOUND);
     window_start = first;
     window_end = last;
     window_verdicts = 0;
     lane_window_verdicts[0] = 0;
     lane_window_verdicts[1] = 0;
     window_bounded = bounded;
+    latency_limit = limit;
+    bound_old_state = 0;
+    ahead_verdicts = 0;
     measured_worst = 0;
     measuring = 1;
   endtask
@@ -356,9 +364,16 @@ module belfry_verdict_checker (
           if (entry.measured) begin
             if (latency > measured_worst)
               measured_worst = latency;
-            if (latency > LATENCY_BOUND)
+            if (latency > latency_limit)
               bench_error($sformatf("lane %0d: ray_id %h took %0d cycles with no miss, replay, fill or conflict, more than %0d",
-                     lane, ray, latency, LATENCY_BOUND));
+                     lane, ray, latency, latency_limit));
+          end else if (entry.ahead && seen[63] == entry.first[63]) begin
+            ahead_verdicts++;
+            if (latency > measured_worst)
+              measured_worst = latency;
+            if (latency > latency_limit)
+              bench_error($sformatf("lane %0d: ray_id %h, sent in cycle %0d, went ahead of a drain but took %0d cycles, more than %0d",
+                     lane, ray, entry.cycle, latency, latency_limit));
           end
           if (measuring && cycle - 1 >= window_start && cycle - 1 < window_end) begin
             window_verdicts++;
@@ -393,9 +408,14 @@ module belfry_verdict_checker (
           entry.lane = lane;
           entry.cycle = cycle - 1;
           entry.measured = measuring && window_bounded && cycle - 1 >= window_start && cycle - 1 < window_end;
+          entry.ahead = 0;
           if ((open || uncertain) && staged && request_rise < $realtime) begin
             entry.first = predict(hit, 0, 8'd0, 64'd0, 0);
             entry.second = predict(hit, 1, staged_address, staged_value, staged_generation);
+
+            // Where the outcomes differ, a verdict from the old state shows a hit that went
+            // ahead of the drain
+            entry.ahead = measuring && bound_old_state && entry.first[63] != entry.second[63];
           end else if (!open && undo_valid && ack_rise >= driven) begin
             entry.first = predict(hit, 0, 8'd0, 64'd0, 0);
             entry.second = predict(hit, 1, undo_address, undo_value, undo_generation);

@@ -58,5 +58,7 @@ set_false_path -hold -from [get_clocks cfg_clk] -to $access_captures
 # Resets
 # The resets are asynchronous at the pins, as in functional mode, and the tester holds them
 # inactive through shift. Their first synchronizer stages take scan data in shift, so the
-# pins' hold against the port budget is not a shift path.
+# pins' hold against the port budget is not a shift path. Their setup keeps a bound of one and
+# a half periods, as in functional mode.
+set_max_delay [expr {$shift_half + $shift_period}] -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
