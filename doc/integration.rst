@@ -105,9 +105,8 @@ and M7. Each lane's half of the west and east edges stops 0.5 um short of the mi
 exact position of every pin is in the pin-order view below. The neighbours should order their
 own pins to match, because the 640 hit bits in particular leave no tracks for crossing wires.
 The block's outline and pins are fixed at the frozen database, and the ECO for the late kit
-update does not move them. The outline is sized from the synthesized netlist, so it is not
-final until the RTL is frozen. The latest routed layout (the CI run of commit c1011eb) has a
-die of 299.9 x 152.3 um around a core of 295.5 x 148.0 um.
+update does not move them. The outline is sized from the synthesized netlist and is fixed with
+the RTL freeze: a die of 301.59 x 153.36 um around a core of 297.27 x 149.04 um.
 
 Clocks
 ------
@@ -117,22 +116,24 @@ asynchronous to each other, and every crossing between them is inside the block.
 builds its own ``clk`` tree from the south-centre pin, and the port budgets above are relative
 to the mean arrival of ``clk`` at its port registers. The block's insertion delay is given in
 its Liberty view, and the unit's tree balances the block's ``clk`` pin against the neighbours'
-registers with it. It has not been measured on the routed layout yet. In scan shift both
-clocks run at 100 MHz with ``scan_en`` at 1.
+registers with it. On the routed layout of run 7 sign-off measured a mean ``clk`` arrival at
+the port registers of 300 ps at SS, 220 ps at TT and 175 ps at FF, and the project's clock
+report gives the spread by corner. In scan shift both clocks run at 100 MHz with ``scan_en``
+at 1.
 
 Power and scan
 --------------
 
-The block takes its supplies from its M9 straps. Those of each rail repeat every 21.6 um, and
-the block's sign-off assumes that the unit's grid feeds every second strap of each rail, 43.2
-um apart. The block keeps its own static drop within 2% per rail, measured from those pins,
-so the drop in the unit's grid above them comes on top and must be budgeted at the unit's
-level. The block's drop has not been measured yet. Signals inside the block use M2 to
-M7 only.
+The block takes its supplies from its M9 straps, 1.7 um wide, whose pairs of VDD and VSS
+repeat every 5.4 um. The block's sign-off assumes bumps 43.2 um apart on each rail, in three
+rows 43.2 um apart about the middle of the die, each a 16 um pad over a strap. The block keeps
+its own static drop within 2% per rail, measured from those points (1.69% on VDD and 1.73% on
+VSS at TT, with 178 mW), so the drop in the unit's grid above them comes on top and must be
+budgeted at the unit's level. Signals inside the block use M2 to M7 only.
 
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,767 or 1,768 flops
-on the latest routed layout. Fifteen of them invert the shifted data and one does not. Their
-lengths and order are in the layout's scan report, which comes with the hand-off. In
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,790 or 1,791 flops
+on the routed layout of run 7. Each ``scan_out`` is driven by a buffer. Fifteen of the
+chains invert the shifted data and one does not. Their lengths and order are in the layout's scan report, which comes with the hand-off. In
 functional mode ``scan_en`` must be 0.
 
 Hand-off views

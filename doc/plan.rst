@@ -484,13 +484,16 @@ Registers are clock gated by stage valid through the clock-gate wrapper, whose t
 ``scan_en``. The clock pins of registers, latches and macros must see a slew of 60 ps or
 less at SS and at FF, in both modes. Sign-off holds that bar at the typical corner, and the
 project's own check (``make clock-slew``) holds it at the two corners where the tree is built
-and judged. Pins inside the tree are reported by that check but not bounded. Flops and clock buffers are LVT. SLVT goes only where the interpolation, filter
-and compare paths need it, within the requirements' cap of 32% of cells.
+and judged. Pins inside the tree are reported by that check but not bounded.
+
+Flops and clock buffers are LVT. SLVT goes only where the interpolation, filter and compare
+paths need it, within the requirements' cap of 32% of cells.
 
 Signals route on M2 to M7, and clock wires on M4 and M5. The supplies run as M1 and M2 rails,
-M5 and M6 straps at a 5.4 um pitch over the core with grids over the macros, and an M7 to M9
-mesh at a 21.6 um pitch whose M9 straps are the block's supply pins. M7 carries supply only
-under the M9 straps, to leave the signal layer its tracks.
+M5 straps every 2.7 um and M6 straps every 5.4 um over the core, M5 straps every 2.16 um over
+the macros, M7 straps every 10.8 um, and M8 and M9 straps of 1.7 um every 5.4 um, whose M9
+straps are the block's supply pins. Each figure is the pitch of a VDD and VSS pair. The sizes
+come from the static drop, below.
 
 The flops are replaced by scan flops after the floorplan, and 16 chains are stitched by
 location after a first global placement. After the clock tree the chains are stitched again by
@@ -556,26 +559,27 @@ Outline
 
 The floorplan script sizes the core from the synthesized netlist. It takes the cell area, adds
 what the scan swap will add, grows the sum by the growth measured from synthesis to the routed
-layout, adds taps and macros and divides by 62%. The figures below are those of the CI run of
-commit c1011eb.
+layout, adds taps and macros and divides by 62%. The figures below are those of the frozen RTL
+(commit 821ba17), as the floorplan of run 7 printed them.
 
 ==============================================  =================
 item                                            value
 ==============================================  =================
-synthesized standard cells                      14,673 um2
-scan flops over plain flops                     2,061 um2
+synthesized standard cells                      14,931 um2
+scan flops over plain flops                     2,089 um2
 growth through repair and the tree (measured)   10.8%
-cells after growth                              18,541 um2
-taps                                            223 um2
+cells after growth                              18,858 um2
+taps                                            225 um2
 macros (16)                                     8,306 um2
-core at 62% utilization                         43,663 um2
-core snapped to sites and an even row count     295.5 x 148.0 um
+core at 62% utilization                         44,177 um2
+core snapped to sites and an even row count     297.27 x 149.04 um
+die, with a 2.16 um margin                      301.59 x 153.36 um
 ==============================================  =================
 
 Before the first synthesis we estimated 262 x 131 um from about 13,000 um2 of cells. The
 synthesized design is larger, mostly because of the miss unit, so the core grew by about 27%.
 
-The 148 um height holds the two 42 um bank rows and leaves 64 um between them for the centre
+The 149 um height holds the two 42 um bank rows and leaves 64 um between them for the centre
 band and for the stacked replay halves (67.2 um, which reach a little into the rows' height
 west of the banks). The bank rows span 138 um with their 18 um channels, so about 79 um remain
 at the west end, less the descriptor and replay macros, for the lanes' front ends, and about
@@ -589,31 +593,32 @@ First synthesis and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first synthesis and placement set the outline, and the later columns show where the design
-stands, and each has its own run record. The CI run of commit c1011eb is the latest layout.
-The register-port change of commit 85c1e78 came after it and has not been through the layout.
+stands, and each has its own run record. Run 7, the build of commit 91a67b8 that passed the
+whole sign-off, holds the frozen RTL and is the latest layout.
 
 ==================================  =================  ===============  ===============
-figure                              first synthesis    first routed     CI run,
-                                    and placement      layout           commit c1011eb
+figure                              first synthesis    first routed     run 7,
+                                    and placement      layout           commit 91a67b8
                                     (3cc6207)          (40a8716)
 ==================================  =================  ===============  ===============
-synthesized cells                   91,048             \-               88,629
-registers                           27,321             \-               28,273
-cell and macro area at synthesis    22,546 um2         \-               22,791 um2
-cells in the routed layout          \-                 106,527          104,903 (no taps)
-core                                43,449 um2         \-               295.5 x 148.0 um
-utilization                         59.5% placed       62.1% routed     62% routed
-SLVT share of cells                 not measured       14.6%            6.2%
-scan chains                         16 of 1,707 to     16               16 of 1,767 to
-                                    1,708 flops                         1,768 flops
+synthesized cells                   91,048             \-               89,818
+registers                           27,321             \-               28,654
+cell and macro area at synthesis    22,546 um2         \-               23,049 um2
+cells in the routed layout          \-                 106,527          105,594
+core                                43,449 um2         \-               297.27 x 149.04 um
+utilization                         59.5% placed       62.1% routed     61.3% routed
+SLVT share of cells                 not measured       14.6%            2.6%
+scan chains                         16 of 1,707 to     16               16 of 1,790 to
+                                    1,708 flops                         1,791 flops
 ==================================  =================  ===============  ===============
 
 The first synthesis aimed at the full period and its estimate missed it by 41 ps. Synthesis now
 aims at 80% of the period, because the estimate ran about 20% short of placed timing and
 at the full period it built ripple adders and linear priority chains that placement could not
 recover. The cell count fell from 91,048 to about 88,600 through the restructured lane and
-miss RTL, in spite of the 1.6% that the tighter aim costs. That is about 8% over the
-requirements' estimate of 82,000, and two lanes remain the nearest lane count.
+miss RTL, in spite of the 1.6% that the tighter aim costs, and the priority hand-on of the
+miss unit brought it to 89,818. That is about 10% over the requirements' estimate of 82,000,
+and two lanes remain the nearest lane count.
 
 Timing budget per stage
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -646,16 +651,32 @@ the tree the macros are clocked 80 to 107 ps ahead of the registers at SS, and n
 sits at a macro input. With 90 ps, A10 keeps about 420 ps for logic and wire, and the macro
 read about 475 ps.
 
-On the routed layout of the CI run of commit c1011eb, the flow's own report gives a worst
-setup slack of +25.1 ps at SS and a worst hold slack of +2.4 ps at FF, with no negative total.
-These are the flow's figures, not sign-off's, and the sign-off timing check has not been run.
+On the routed layout of run 7, the flow's own report gives a worst setup slack of +19.2 ps at
+SS and a worst hold slack of +8.0 ps at FF, with no negative total. Sign-off's own timing of
+that layout, from its extraction, gives +26.3 ps of setup slack at SS and +6.8 ps of hold
+slack at FF.
 
 IR drop
 ~~~~~~~
 
-The block is one level, so the requirements' 2% per rail is its own. At 0.63 V that is
-12.6 mV on VDD and on VSS, measured from the M9 supply pins. The macros draw 36 mW
-(8 data macros at 3 mW and 8 others at 1.5 mW), 57 mA, and each bank row draws 15 mW of it
-over about 138 um. The standard-cell power is not yet known. It will come from the workload
-run's activity on the routed netlist. The static drop has not been measured yet, so the strap
-pitches above are not yet confirmed by it.
+The block is one level, so the requirements' 2% per rail is its own. Sign-off judges the
+static drop at TT (0.7 V), where 2% is 14 mV, from the block's power at the workload's
+activity with 3 mW added to each data macro and 1.5 mW to each other macro. That power is
+178 mW, of which the macros take 108 mW, so the block draws about 250 mA on each rail, or
+about 4 W per mm2. The bumps are assumed 43.2 um apart on each rail, in three rows about
+the middle of the die, each a 16 um pad over an M9 strap.
+
+Every metal layer has about 0.4 ohm a square in sign-off's rules, and the rails are 18 nm
+wide, so the grid is sized from three paths. The current spreads sideways from the bumps in
+the M8 and M9 straps, which are as wide (1.7 um, under the 2 um limit) and as close (a pair
+in 5.4 um, at the 1 um spacing of wide metal) as the rules allow. A rail reaches an M5 strap
+within 2.7 um. The macros draw most of their current through single cuts where M5 crosses
+their M4 supply bars, so M5 comes every 2.16 um over them.
+
+The first layout had M8 and M9 straps of 1.6 um every 21.6 um and M5 every 5.4 um, and
+dropped 5.0% on VDD and 5.8% on VSS, with the worst points midway between bumps. The wider
+mesh brought it to 2.9% and 2.2%, with the worst points at the replay macros and in the
+channels beside the bank macros, where a rail ran 4 um to its strap. The denser M5 over the
+macros and in the core brought it to 1.69% on VDD and 1.73% on VSS (12.1 mV), which the whole
+sign-off of run 7 confirmed. The first figures are in run 6's record and the last in run 7's.
+The step between them came from a partial sign-off run that has no record of its own.

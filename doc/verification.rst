@@ -6,8 +6,8 @@ a self-checking top-level testbench, check its miss and replay protocol and its 
 with two Murphi models, and prove the synthesized and layout netlists equal to the RTL. The
 layout is held to the plan's floorplan and scan rules by checks of our own, and the whole
 design is signed off with the ``signoff`` command. Each item below is marked in place (written
-and running), in place but not run on the latest layout, or planned (not yet written). Whole
-sign-off has not been run.
+and running), in place but not run on the latest layout, or planned (not yet written). The
+whole sign-off passed on the routed layout of run 7 (commit 91a67b8).
 
 Reference model
 ---------------
@@ -44,7 +44,8 @@ register driver     four-phase requester in ``cfg_clk``, with its own reset
 
 Sign-off runs the bench in Verilator, and the simulator runs it too. Each run ends with a
 failure on any mismatch, any assertion, a verdict that is still missing at the end, or a
-time-out. The bench has not yet been run on the synthesized or the layout netlist.
+time-out. In the whole sign-off of run 7, all twelve runs also passed on the synthesized and
+on the routed netlist, each from three random start states and from all ones.
 
 The checks below are in place, as assertions in the RTL or checks in the bench:
 
@@ -249,9 +250,16 @@ Sign-off
 --------
 
 The design is signed off by ``signoff run signoff/belfry_ahf.toml``. CI runs sign-off's lock,
-design, bench and mutant checks, the flow at full size through detailed routing, the flow
-gate, the equivalence check, the floorplan and SLVT checks, the scan shift and reset
+design, bench, mutant and coverage checks, the flow at full size through detailed routing,
+the flow gate, the equivalence check, the floorplan and SLVT checks, the scan shift and reset
 simulations, and ``signoff run --early`` on the placed design. ``make signoff`` rebuilds the
-block from a clean checkout to GDS and runs the whole command and the project checks. It has
-not been run, and neither the ECO nor its sign-off configuration exists yet. What is not met
-stands in ``signoff/pending`` with its figure.
+block from a clean checkout to GDS and runs the project checks and the whole command.
+
+In run 7 (commit 91a67b8) the build to GDS, the equivalence check and the project checks
+passed, and the whole command gave SIGNOFF PASS with 28 checks passed and six not applicable,
+in both modes at every corner. The block is one flat level, so its timing is the flat timing.
+The figures are in the run's record. The command's own notes say what it left out: the
+macros' timing and power rest on typical-only Liberty and stated figures, its DRC deck ran on
+100 of 496 windows, the macros are black boxes in DRC and LVS, and its equivalence checks
+compare with ``scan_en`` at 0 only. The ECO for the late kit update and its sign-off
+configuration do not exist yet. ``signoff/pending`` is empty.

@@ -5,7 +5,9 @@ One row per run that decided something. Slack is setup at the slow corner (SS, 0
 100 C, 5% OCV, 20 ps uncertainty) unless the row says otherwise, and hold is at the fast
 corner. "Estimate" marks a figure from synthesis or placement parasitics, not from
 extraction. The macro timing is from typical-only Liberty with a 10% derate, so every
-figure that involves a macro is an estimate.
+figure that involves a macro is an estimate. In the sign-off rows, slack is sign-off's own,
+from its extraction, and the overflow is the flow's global route; run 6 failed hold in
+shift mode (-113.7 ps, see its record).
 
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflow  DRC  area (um2)   record
@@ -15,6 +17,8 @@ run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflo
 3    40a8716     routed      106,527       +2.6        0          +2.1   12        0    62.1% util.  `r03`_
 4    c1011eb     routed      104,903       +25.1       0          +2.4   20        0    61.5% util.  `r04`_
 5    509ae46     routed      104,249       +11.1       0          +4.0   7         0    61.4% util.  `r05`_
+6    780147c     sign-off    104,249       +22.7       0          fail   7         0    61.4% util.  `r06`_
+7    91a67b8     sign-off    105,594       +26.3       0          +6.8   1         0    61.3% util.  `r07`_
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 
 .. _r01: r01_first_synthesis.rst
@@ -22,3 +26,5 @@ run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflo
 .. _r03: r03_first_route.rst
 .. _r04: r04_ci_route.rst
 .. _r05: r05_ci_pass.rst
+.. _r06: r06_first_whole_signoff.rst
+.. _r07: r07_whole_signoff.rst
