@@ -32,7 +32,6 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # Floorplan
 export FLOW_UTILIZATION  = 0.62
-export FLOW_ASPECT       = 0.5
 # Cell area growth from synthesis, scan twins included, to the routed layout. With this
 # value the routed design stands at 62.1% of the core.
 export FLOW_CELL_GROWTH  = 0.108

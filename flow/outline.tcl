@@ -41,28 +41,48 @@ foreach inst [$block getInsts] {
 }
 
 # Placed area: cells with their scan twins, growth through repair and the tree, taps, macros.
-# Taps stand every 25 um along each row and at both ends, and are found by iteration.
+# Taps stand every 25 um along each row and at both ends.
 set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
 set tap_area [expr {[ord::dbu_to_microns [$tap_master getWidth]] * $row_height}]
 set growth $::env(FLOW_CELL_GROWTH)
 set utilization $::env(FLOW_UTILIZATION)
-set aspect $::env(FLOW_ASPECT)
-set placed [expr {($cell_area + $scan_area) * (1.0 + $growth) + $macro_area}]
-set tap_total 0.0
-for {set pass 0} {$pass < 4} {incr pass} {
-  set core_area [expr {($placed + $tap_total) / $utilization}]
-  set core_width [expr {sqrt($core_area / $aspect)}]
-  set core_height [expr {$core_width * $aspect}]
-  set rows [expr {$core_height / $row_height}]
-  set tap_total [expr {$rows * (ceil($core_width / 25.0) + 2) * $tap_area}]
-}
-
-# Snap to whole sites and an even number of rows
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {2 * ceil($core_height / $row_height / 2) * $row_height}]
 set margin $::env(FLOW_CORE_MARGIN)
+set placed [expr {($cell_area + $scan_area) * (1.0 + $growth) + $macro_area}]
+
+# A 2:1 die on the site and row grid. With a margin b on every side, a core of m rows of
+# height h and n sites of width w gives a die of (n w + 2b) by (m h + 2b); it is exactly twice
+# as wide as high when n w = 2 m h + 2b. For ASAP7 (h = 0.27 um, w = 0.054 um, b = 2.16 um)
+# that is n = 10 m + 80. The row count m is the even number whose core, taps included,
+# comes nearest to the placed area at the target utilization.
+set sites_per_row_height [expr {2.0 * $row_height / $site_width}]
+set sites_for_margin [expr {2.0 * $margin / $site_width}]
+if {abs($sites_per_row_height - round($sites_per_row_height)) > 1e-6 ||
+    abs($sites_for_margin - round($sites_for_margin)) > 1e-6} {
+  error "Outline: 2 h / w or 2 b / w is not a whole number of sites; no exact 2:1 die on this grid"
+}
+proc core_of {m} {
+  upvar row_height h site_width w sites_per_row_height k sites_for_margin c
+  set n [expr {round($k) * $m + round($c)}]
+  return [list $n [expr {$n * $w}] [expr {$m * $h}]]
+}
+set best_m 0
+set best_error 1e12
+for {set m 200} {$m <= 2000} {incr m 2} {
+  lassign [core_of $m] n width height
+  set rows $m
+  set taps [expr {$rows * (ceil($width / 25.0) + 2) * $tap_area}]
+  set error [expr {abs($width * $height * $utilization - ($placed + $taps))}]
+  if {$error < $best_error} {
+    set best_error $error
+    set best_m $m
+  }
+}
+lassign [core_of $best_m] best_n core_width core_height
+set tap_total [expr {$best_m * (ceil($core_width / 25.0) + 2) * $tap_area}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+puts [format "Outline: %d rows, %d sites, estimated utilization %.2f%%" $best_m $best_n \
+  [expr {100.0 * ($placed + $tap_total) / ($core_width * $core_height)}]]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \

@@ -62,8 +62,12 @@ verdict [expr {abs($utilization - $utilization_target) <= 0.02}] utilization \
   [format "%.1f%% of the core, target %.0f%% within 2 points" [expr {100 * $utilization}] [expr {100 * $utilization_target}]]
 
 # Outline 2:1, long side west to east
-set ratio [expr {$core_width / $core_height}]
-verdict [expr {abs($ratio - 2.0) <= 0.02}] aspect [format "core %.2f x %.2f um, ratio %.3f" $core_width $core_height $ratio]
+# The die is the outline that the unit reserves, so the die is held to 2:1, within the
+# specification's 1.995 to 2.005.
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set ratio [expr {$die_width / $die_height}]
+verdict [expr {$ratio >= 1.995 && $ratio <= 2.005}] aspect [format "die %.2f x %.2f um, ratio %.4f" $die_width $die_height $ratio]
 
 # Macros
 proc macro {pattern} {

@@ -85,3 +85,15 @@ min = 1990
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+# Outline, fixed at RTL freeze: a 2:1 die (width to height) at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 45250
+max = 46300
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.995
+max = 2.005

@@ -104,46 +104,47 @@ reason = "scan_out is read only in shift, where both clocks come from one source
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 11.26, 27.48], ["M9", 11.26, 33.48], ["M9", 11.26, 39.48], ["M9", 11.26, 70.68], ["M9", 11.26, 76.68], ["M9", 11.26, 82.68],
-  ["M9", 11.26, 113.88], ["M9", 11.26, 119.88], ["M9", 11.26, 125.88], ["M9", 54.46, 27.48], ["M9", 54.46, 33.48], ["M9", 54.46, 39.48],
-  ["M9", 54.46, 70.68], ["M9", 54.46, 76.68], ["M9", 54.46, 82.68], ["M9", 54.46, 113.88], ["M9", 54.46, 119.88], ["M9", 54.46, 125.88],
-  ["M9", 97.66, 27.48], ["M9", 97.66, 33.48], ["M9", 97.66, 39.48], ["M9", 97.66, 70.68], ["M9", 97.66, 76.68], ["M9", 97.66, 82.68],
-  ["M9", 97.66, 113.88], ["M9", 97.66, 119.88], ["M9", 97.66, 125.88], ["M9", 140.86, 27.48], ["M9", 140.86, 33.48], ["M9", 140.86, 39.48],
-  ["M9", 140.86, 70.68], ["M9", 140.86, 76.68], ["M9", 140.86, 82.68], ["M9", 140.86, 113.88], ["M9", 140.86, 119.88], ["M9", 140.86, 125.88],
-  ["M9", 184.06, 27.48], ["M9", 184.06, 33.48], ["M9", 184.06, 39.48], ["M9", 184.06, 70.68], ["M9", 184.06, 76.68], ["M9", 184.06, 82.68],
-  ["M9", 184.06, 113.88], ["M9", 184.06, 119.88], ["M9", 184.06, 125.88], ["M9", 227.26, 27.48], ["M9", 227.26, 33.48], ["M9", 227.26, 39.48],
-  ["M9", 227.26, 70.68], ["M9", 227.26, 76.68], ["M9", 227.26, 82.68], ["M9", 227.26, 113.88], ["M9", 227.26, 119.88], ["M9", 227.26, 125.88],
-  ["M9", 270.46, 27.48], ["M9", 270.46, 33.48], ["M9", 270.46, 39.48], ["M9", 270.46, 70.68], ["M9", 270.46, 76.68], ["M9", 270.46, 82.68],
-  ["M9", 270.46, 113.88], ["M9", 270.46, 119.88], ["M9", 270.46, 125.88]]
+  ["M9", 11.26, 26.67], ["M9", 11.26, 32.67], ["M9", 11.26, 38.67], ["M9", 11.26, 69.87], ["M9", 11.26, 75.87], ["M9", 11.26, 81.87],
+  ["M9", 11.26, 113.07], ["M9", 11.26, 119.07], ["M9", 11.26, 125.07], ["M9", 54.46, 26.67], ["M9", 54.46, 32.67], ["M9", 54.46, 38.67],
+  ["M9", 54.46, 69.87], ["M9", 54.46, 75.87], ["M9", 54.46, 81.87], ["M9", 54.46, 113.07], ["M9", 54.46, 119.07], ["M9", 54.46, 125.07],
+  ["M9", 97.66, 26.67], ["M9", 97.66, 32.67], ["M9", 97.66, 38.67], ["M9", 97.66, 69.87], ["M9", 97.66, 75.87], ["M9", 97.66, 81.87],
+  ["M9", 97.66, 113.07], ["M9", 97.66, 119.07], ["M9", 97.66, 125.07], ["M9", 140.86, 26.67], ["M9", 140.86, 32.67], ["M9", 140.86, 38.67],
+  ["M9", 140.86, 69.87], ["M9", 140.86, 75.87], ["M9", 140.86, 81.87], ["M9", 140.86, 113.07], ["M9", 140.86, 119.07], ["M9", 140.86, 125.07],
+  ["M9", 184.06, 26.67], ["M9", 184.06, 32.67], ["M9", 184.06, 38.67], ["M9", 184.06, 69.87], ["M9", 184.06, 75.87], ["M9", 184.06, 81.87],
+  ["M9", 184.06, 113.07], ["M9", 184.06, 119.07], ["M9", 184.06, 125.07], ["M9", 227.26, 26.67], ["M9", 227.26, 32.67], ["M9", 227.26, 38.67],
+  ["M9", 227.26, 69.87], ["M9", 227.26, 75.87], ["M9", 227.26, 81.87], ["M9", 227.26, 113.07], ["M9", 227.26, 119.07], ["M9", 227.26, 125.07],
+  ["M9", 270.46, 26.67], ["M9", 270.46, 32.67], ["M9", 270.46, 38.67], ["M9", 270.46, 69.87], ["M9", 270.46, 75.87], ["M9", 270.46, 81.87],
+  ["M9", 270.46, 113.07], ["M9", 270.46, 119.07], ["M9", 270.46, 125.07]]
 sources.VSS = [
-  ["M9", 35.56, 27.48], ["M9", 35.56, 33.48], ["M9", 35.56, 39.48], ["M9", 35.56, 70.68], ["M9", 35.56, 76.68], ["M9", 35.56, 82.68],
-  ["M9", 35.56, 113.88], ["M9", 35.56, 119.88], ["M9", 35.56, 125.88], ["M9", 78.76, 27.48], ["M9", 78.76, 33.48], ["M9", 78.76, 39.48],
-  ["M9", 78.76, 70.68], ["M9", 78.76, 76.68], ["M9", 78.76, 82.68], ["M9", 78.76, 113.88], ["M9", 78.76, 119.88], ["M9", 78.76, 125.88],
-  ["M9", 121.96, 27.48], ["M9", 121.96, 33.48], ["M9", 121.96, 39.48], ["M9", 121.96, 70.68], ["M9", 121.96, 76.68], ["M9", 121.96, 82.68],
-  ["M9", 121.96, 113.88], ["M9", 121.96, 119.88], ["M9", 121.96, 125.88], ["M9", 165.16, 27.48], ["M9", 165.16, 33.48], ["M9", 165.16, 39.48],
-  ["M9", 165.16, 70.68], ["M9", 165.16, 76.68], ["M9", 165.16, 82.68], ["M9", 165.16, 113.88], ["M9", 165.16, 119.88], ["M9", 165.16, 125.88],
-  ["M9", 208.36, 27.48], ["M9", 208.36, 33.48], ["M9", 208.36, 39.48], ["M9", 208.36, 70.68], ["M9", 208.36, 76.68], ["M9", 208.36, 82.68],
-  ["M9", 208.36, 113.88], ["M9", 208.36, 119.88], ["M9", 208.36, 125.88], ["M9", 251.56, 27.48], ["M9", 251.56, 33.48], ["M9", 251.56, 39.48],
-  ["M9", 251.56, 70.68], ["M9", 251.56, 76.68], ["M9", 251.56, 82.68], ["M9", 251.56, 113.88], ["M9", 251.56, 119.88], ["M9", 251.56, 125.88],
-  ["M9", 294.76, 27.48], ["M9", 294.76, 33.48], ["M9", 294.76, 39.48], ["M9", 294.76, 70.68], ["M9", 294.76, 76.68], ["M9", 294.76, 82.68],
-  ["M9", 294.76, 113.88], ["M9", 294.76, 119.88], ["M9", 294.76, 125.88]]
-# Outline, frozen with the RTL: die and core from the synthesized netlist of 821ba17 at 62%
+  ["M9", 35.56, 26.67], ["M9", 35.56, 32.67], ["M9", 35.56, 38.67], ["M9", 35.56, 69.87], ["M9", 35.56, 75.87], ["M9", 35.56, 81.87],
+  ["M9", 35.56, 113.07], ["M9", 35.56, 119.07], ["M9", 35.56, 125.07], ["M9", 78.76, 26.67], ["M9", 78.76, 32.67], ["M9", 78.76, 38.67],
+  ["M9", 78.76, 69.87], ["M9", 78.76, 75.87], ["M9", 78.76, 81.87], ["M9", 78.76, 113.07], ["M9", 78.76, 119.07], ["M9", 78.76, 125.07],
+  ["M9", 121.96, 26.67], ["M9", 121.96, 32.67], ["M9", 121.96, 38.67], ["M9", 121.96, 69.87], ["M9", 121.96, 75.87], ["M9", 121.96, 81.87],
+  ["M9", 121.96, 113.07], ["M9", 121.96, 119.07], ["M9", 121.96, 125.07], ["M9", 165.16, 26.67], ["M9", 165.16, 32.67], ["M9", 165.16, 38.67],
+  ["M9", 165.16, 69.87], ["M9", 165.16, 75.87], ["M9", 165.16, 81.87], ["M9", 165.16, 113.07], ["M9", 165.16, 119.07], ["M9", 165.16, 125.07],
+  ["M9", 208.36, 26.67], ["M9", 208.36, 32.67], ["M9", 208.36, 38.67], ["M9", 208.36, 69.87], ["M9", 208.36, 75.87], ["M9", 208.36, 81.87],
+  ["M9", 208.36, 113.07], ["M9", 208.36, 119.07], ["M9", 208.36, 125.07], ["M9", 251.56, 26.67], ["M9", 251.56, 32.67], ["M9", 251.56, 38.67],
+  ["M9", 251.56, 69.87], ["M9", 251.56, 75.87], ["M9", 251.56, 81.87], ["M9", 251.56, 113.07], ["M9", 251.56, 119.07], ["M9", 251.56, 125.07],
+  ["M9", 294.76, 26.67], ["M9", 294.76, 32.67], ["M9", 294.76, 38.67], ["M9", 294.76, 69.87], ["M9", 294.76, 75.87], ["M9", 294.76, 81.87],
+  ["M9", 294.76, 113.07], ["M9", 294.76, 119.07], ["M9", 294.76, 125.07]]
+# Outline, frozen with the RTL: a 2:1 die on the site and row grid, 546 rows of 5,540 sites at
+# 62% (derivation in the floorplan section of the physical design plan)
 [[goal]]
 figure = "die_width_um"
-min = 301.58
-max = 301.60
+min = 303.47
+max = 303.49
 
 [[goal]]
 figure = "die_height_um"
-min = 153.35
-max = 153.37
+min = 151.73
+max = 151.75
 
 [[goal]]
 figure = "core_width_um"
-min = 297.26
-max = 297.28
+min = 299.15
+max = 299.17
 
 [[goal]]
 figure = "core_height_um"
-min = 149.03
-max = 149.05
+min = 147.41
+max = 147.43
