@@ -5,11 +5,13 @@
 # make route      synthesis, floorplan, placement, clock tree and routing
 # make final      the routed layout, GDS and the layout picture
 # make checks     the project's own checks on the last layout
+# make kit        the late kit update, applied to the installed kit in $(BUILD)/kit
 # make signoff    everything from a clean build, then the sign-off command
 # make ci         what CI runs
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/kit.mk
 include tools/sim.mk
 
 SIGNOFF_CONFIG = signoff/$(TOP).toml

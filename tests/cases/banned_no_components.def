@@ -1,0 +1,6 @@
+# expect exit 2
+VERSION 5.8 ;
+DESIGN banned_no_components ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 20000 10000 ) ;
+END DESIGN
