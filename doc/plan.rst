@@ -557,10 +557,20 @@ at full rate, which leaves at least 50 slots per lane for parked hits.
 Outline
 ~~~~~~~
 
-The floorplan script sizes the core from the synthesized netlist. It takes the cell area, adds
+The floorplan script sizes the block from the synthesized netlist. It takes the cell area, adds
 what the scan swap will add, grows the sum by the growth measured from synthesis to the routed
-layout, adds taps and macros and divides by 62%. The figures below are those of the frozen RTL
-(commit 821ba17), as the floorplan of run 7 printed them.
+layout, and adds taps and macros. That placed area, divided by 62%, is the core area that the
+outline must give.
+
+The outline is the die, because the unit's floorplan reserves the die for each of the 96
+copies, so the die and not the core is held to 2:1. The core is m rows of 0.27 um and n sites
+of 0.054 um, with a 2.16 um margin on every side, so the die is (0.054 n + 4.32) by
+(0.27 m + 4.32) um. It is exactly twice as wide as high when 0.054 n = 0.54 m + 4.32, that is
+n = 10 m + 80. The script takes the even row count m whose core, with its taps, comes nearest
+to the placed area at 62%, and sets n from it. The limits of the specification hold the die
+to 45,250 to 46,300 um2 and its width to height to 1.995 to 2.005.
+
+For the frozen RTL (commit 821ba17) the floorplan printed the figures below.
 
 ==============================================  =================
 item                                            value
@@ -569,21 +579,27 @@ synthesized standard cells                      14,931 um2
 scan flops over plain flops                     2,089 um2
 growth through repair and the tree (measured)   10.8%
 cells after growth                              18,858 um2
-taps                                            225 um2
+taps                                            223 um2
 macros (16)                                     8,306 um2
-core at 62% utilization                         44,177 um2
-core snapped to sites and an even row count     297.27 x 149.04 um
-die, with a 2.16 um margin                      301.59 x 153.36 um
+placed area with taps                           27,387 um2
+core area at 62% utilization                    44,173 um2
+rows and sites                                  546 rows of 5,540 sites
+core                                            299.16 x 147.42 um (44,102 um2)
+die, with a 2.16 um margin                      303.48 x 151.74 um (46,050 um2), 2:1
+estimated utilization                           62.1%
 ==============================================  =================
+
+With m = 544 the estimate comes to 62.6%, and with m = 548 the die (46,378 um2) is over the
+area limit. The routed layout of commit cb83955 stands at 61.8% by the floorplan check.
 
 Before the first synthesis we estimated 262 x 131 um from about 13,000 um2 of cells. The
 synthesized design is larger, mostly because of the miss unit, so the core grew by about 27%.
 
-The 149 um height holds the two 42 um bank rows and leaves 64 um between them for the centre
+The 147 um height holds the two 42 um bank rows and leaves 63 um between them for the centre
 band and for the stacked replay halves (67.2 um, which reach a little into the rows' height
-west of the banks). The bank rows span 138 um with their 18 um channels, so about 79 um remain
-at the west end, less the descriptor and replay macros, for the lanes' front ends, and about
-78 um at the east end for the filters.
+west of the banks). The bank rows span 138 um with their 18 um channels, so about 80 um remain
+at each end, at the west end less the descriptor and replay macros for the lanes' front ends,
+and at the east end for the filters.
 
 The pins fit the edges comfortably. Each half of the west edge takes 322 pins over about 75 um,
 and the north edge takes 291 pins over the 138 um of the bank rows. Pins on the west and east
