@@ -5,6 +5,8 @@
 # make route      synthesis, floorplan, placement, clock tree and routing
 # make final      the routed layout, GDS and the layout picture
 # make checks     the project's own checks on the last layout
+# make views      the hand-off views of the ECO database in build/views (VIEWS_VARIANT=base:
+#                 of the frozen database)
 # make kit        the late kit update, applied to the installed kit in $(BUILD)/kit
 # make signoff    everything from a clean build, then the sign-off command
 # make ci         what CI runs

@@ -38,9 +38,10 @@ Resets
 
 The two resets are independent and may come in either order. Both clocks must run while either
 reset is low, and each reset must be held low for at least its minimum length (interface
-specification, Resets). After ``rst_n`` rises the block spends 256 cycles clearing its tags,
-then returns four credits per lane and raises ``fill_ready``. The sender must not count on
-credits before that.
+specification, Resets). Both are asynchronous at the pins and pass a two-flop synchronizer in
+each clock that they serve. After ``rst_n`` rises
+the block spends 256 cycles clearing its tags, then returns four credits per lane and raises
+``fill_ready``. The sender must not count on credits before that.
 
 The register requester must be reset by ``cfg_rst_n`` or by a reset that covers it. It must hold
 ``reg_req`` low while ``cfg_rst_n`` is low, so that the core sees any access in progress
@@ -65,103 +66,199 @@ drain and can be made at any time.
 Port timing
 -----------
 
-The block's constraints assume the following budgets outside it, relative to the clock at the
-block's port registers. The integrator must meet them on the unit's side.
+The block's constraints assume the following budgets outside it. Each is relative to the clock
+at the block's port registers, that is to the register whose arrival is nearest the mean
+arrival of that clock (``-reference_pin`` in the SDC views). The integrator must meet them on
+the unit's side. Every minimum input and output delay is 0.
 
-===================================================  ========  ===============  ================
-ports                                                clock     input delay      output delay
-===================================================  ========  ===============  ================
-``hit_valid``, ``hit_data``                          clk       275 ps           \-
-``hit_credit``                                       clk       \-               310 ps
-``verdict_valid``, ``verdict_data``                  clk       \-               310 ps
-``miss_valid``, ``miss_line``, ``miss_id``           clk       \-               345 ps
-``miss_ready``, ``fill_valid``, ``fill_id``,         clk       380 ps           \-
+=================================================  ========  =================  =================
+ports                                              clock     input delay (max)  output delay (max)
+=================================================  ========  =================  =================
+``hit_valid``, ``hit_data``                        clk       275 ps             \-
+``hit_credit``                                     clk       \-                 310 ps
+``verdict_valid``, ``verdict_data``                clk       \-                 310 ps
+``miss_valid``, ``miss_line``, ``miss_id``         clk       \-                 345 ps
+``miss_ready``, ``fill_valid``, ``fill_id``,       clk       380 ps             \-
 ``fill_data``
-``fill_ready``                                       clk       \-               half period
-``reg_*``                                            cfg_clk   half period      half period
-``scan_*`` in functional mode, every port in shift   own       half period      half period
-===================================================  ========  ===============  ================
+``fill_ready``                                     clk       \-                 345 ps
+``reg_req``, ``reg_we``, ``reg_addr``,             cfg_clk   2,000 ps           \-
+``reg_wdata``
+``reg_ack``, ``reg_rdata``                         cfg_clk   \-                 2,000 ps
+``scan_en``, ``scan_in``                           clk       345 ps             \-
+``scan_out``                                       clk       \-                 345 ps
+=================================================  ========  =================  =================
 
-Every output is driven from a flop (interface specification, Ports). ``rst_n`` and
-``cfg_rst_n`` are asynchronous at the pins and pass synchronizers inside the block.
+``rst_n`` and ``cfg_rst_n`` have an input delay of half their clock's period (345 ps and 2,000
+ps) and no hold check, and their paths to the synchronizers are bounded at one and a half
+periods in all (1,035 ps and 6,000 ps). In scan shift both clocks run at 100 MHz from one
+source, and every port has half the period (5,000 ps) in each direction. The SDC drives every
+input with ``BUFx4_ASAP7_75t_L`` and loads every output with 4 fF, or 10 fF on ``miss_valid``,
+``miss_line``, ``miss_id``, ``reg_ack`` and ``reg_rdata``. Every output is driven from a flop
+(interface specification, Ports).
 
 Pins
 ----
 
-==========  ============================================================================
-edge        pins
-==========  ============================================================================
-west        ``hit_valid[0]``, ``hit_credit[0]`` and ``hit_data[319:0]`` in the north half,
-            ``hit_valid[1]``, ``hit_credit[1]`` and ``hit_data[639:320]`` in the south half
-east        ``verdict_valid[0]`` and ``verdict_data[63:0]`` in the north half,
-            ``verdict_valid[1]`` and ``verdict_data[127:64]`` in the south half
-north       ``miss_*`` and ``fill_*``, over the span of the cache banks
-south       ``clk``, ``rst_n``, ``cfg_clk`` and ``cfg_rst_n`` within 5 um of the centre,
-            ``reg_*`` west of them, ``scan_*`` east of them
-==========  ============================================================================
+The block is a die of 303.48 x 151.74 um around a core of 299.16 x 147.42 um. Outline and pins
+are fixed at the frozen database, and the ECO for the late kit update does not move them. The
+1,241 signal pins are on M4 and M6 along the west and east edges and on M5 and M7 along the
+north and south edges. Signals inside the block use M2 to M7 only. The table below summarizes
+the pin-order view of the frozen database, in which each edge is numbered from its west end
+(north and south) or its south end (west and east).
 
-Pins on the west and east edges are on M4 and M6, and pins on the north and south edges on M5
-and M7. Each lane's half of the west and east edges stops 0.5 um short of the middle. The
-exact position of every pin is in the pin-order view below. The neighbours should order their
-own pins to match, because the 640 hit bits in particular leave no tracks for crossing wires.
-The block's outline and pins are fixed at the frozen database, and the ECO for the late kit
-update does not move them. The outline is sized from the synthesized netlist and is fixed with
-the RTL freeze: a die of 301.59 x 153.36 um around a core of 297.27 x 149.04 um.
+=====  =========  ===================================================  ====================
+edge   order      pins                                                 position (um)
+=====  =========  ===================================================  ====================
+west   1-322      ``hit_valid[1]``, ``hit_credit[1]``,                 y 1.93 to 75.28
+                  ``hit_data[639:320]`` (lane 1)
+west   323-644    ``hit_valid[0]``, ``hit_credit[0]``,                 y 76.43 to 150.92
+                  ``hit_data[319:0]`` (lane 0)
+east   1-65       ``verdict_valid[1]``, ``verdict_data[127:64]``       y 2.32 to 75.28
+east   66-130     ``verdict_valid[0]``, ``verdict_data[63:0]``         y 76.43 to 149.52
+north  1-256      ``fill_data[255:0]``                                 x 104.21 to 201.23
+north  257-291    ``miss_valid``, ``miss_ready``, ``miss_id[3:0]``,    x 219.15 to 221.00
+                  ``miss_line[22:0]``, ``fill_valid``,
+                  ``fill_ready``, ``fill_id[3:0]``
+south  1-139      ``reg_*``                                            x 44.82 to 63.66
+south  140-143    ``cfg_clk``, ``cfg_rst_n``, ``rst_n``, ``clk``       x 146.80 to 150.92
+south  144-176    ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``   x 156.78 to 291.56
+=====  =========  ===================================================  ====================
+
+Within a group the bits are not in index order, because the pin placer ordered them for wire
+length. The exact edge, order, layer and position of every pin is in the
+pin-order view. The neighbours should order their own pins to match, because the 640 hit bits
+in particular leave no tracks for crossing wires.
 
 Clocks
 ------
 
-``clk`` is the 1.45 GHz core clock and ``cfg_clk`` the 250 MHz register-port clock. They are
-asynchronous to each other, and every crossing between them is inside the block. The block
-builds its own ``clk`` tree from the south-centre pin, and the port budgets above are relative
-to the mean arrival of ``clk`` at its port registers. The block's insertion delay is given in
-its Liberty view, and the unit's tree balances the block's ``clk`` pin against the neighbours'
-registers with it. On the routed layout of run 7 sign-off measured a mean ``clk`` arrival at
-the port registers of 300 ps at SS, 220 ps at TT and 175 ps at FF, and the project's clock
-report gives the spread by corner. In scan shift both clocks run at 100 MHz with ``scan_en``
-at 1.
+``clk`` is the 1.45 GHz core clock (690 ps) and ``cfg_clk`` the 250 MHz register-port clock
+(4 ns). They are asynchronous to each other, and every crossing between them is inside the
+block. The block builds its own trees from the south-centre pins, and the port budgets above
+are relative to the mean arrival of each clock at its port registers. The unit's tree must
+balance the block's clock pins against the neighbours' registers with the insertion delays
+below. Each Liberty view also carries the minimum and maximum insertion delay of its corner, as
+a function of the slew at the clock pin.
 
-Power and scan
---------------
+===========  ======  ==================================  ===============
+clock        corner  mean arrival at the port registers  measured by
+===========  ======  ==================================  ===============
+``clk``      SS      300 ps                              sign-off, run 7
+``clk``      TT      220 ps                              sign-off, run 7
+``clk``      FF      175 ps                              sign-off, run 7
+``cfg_clk``  SS      197 ps                              sign-off, run 7
+``cfg_clk``  TT      147 ps                              sign-off, run 7
+``cfg_clk``  FF      118 ps                              sign-off, run 7
+===========  ======  ==================================  ===============
 
-The block takes its supplies from its M9 straps, 1.7 um wide, whose pairs of VDD and VSS
-repeat every 5.4 um. The block's sign-off assumes bumps 43.2 um apart on each rail, in three
-rows 43.2 um apart about the middle of the die, each a 16 um pad over a strap. The block keeps
-its own static drop within 2% per rail, measured from those points (1.69% on VDD and 1.73% on
-VSS at TT, with 178 mW), so the drop in the unit's grid above them comes on top and must be
-budgeted at the unit's level. Signals inside the block use M2 to M7 only.
+Run 7 was the layout of commit 91a67b8, on its own outline of 301.59 x 153.36 um. The figures
+of the ECO database replace these once its sign-off has run.
 
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,790 or 1,791 flops
-on the routed layout of run 7. Each ``scan_out`` is driven by a buffer. Fifteen of the
-chains invert the shifted data and one does not. Their lengths and order are in the layout's scan report, which comes with the hand-off. In
-functional mode ``scan_en`` must be 0.
+Power
+-----
+
+The block takes its supplies only from its M9 straps, which are the ``VDD`` and ``VSS`` pins of
+the abstract. There are 55 ``VDD`` and 56 ``VSS`` straps, each 1.7 um wide and running from y =
+2.15 um to y = 149.59 um. The straps alternate between ``VSS`` and ``VDD`` every 2.7 um
+(centres), from a ``VSS`` strap at x = 3.16 um to one at x = 300.16 um. The block's sign-off
+feeds the grid from bumps on these straps, as follows.
+
+=====  ================================================  ================================
+rail   bump centres, x (um)                              rows, y (um)
+=====  ================================================  ================================
+VDD    11.26, 54.46, 97.66, 140.86, 184.06, 227.26,       32.67, 75.87, 119.07
+       270.46
+VSS    35.56, 78.76, 121.96, 165.16, 208.36, 251.56,      32.67, 75.87, 119.07
+       294.76
+=====  ================================================  ================================
+
+Each bump is a 16 um pad that feeds its strap at three points, at its row and 6 um to either
+side, which makes 21 bumps and 63 points a rail. The unit must connect its supply at these
+points, or the block's drop must be checked again with the unit's own points.
+
+The requirements hold the static drop of each rail within 2%. The block is signed off against
+the whole of that limit, measured from the bump points above (run 7: 1.69% on ``VDD`` and
+1.73% on ``VSS``). Drops add across levels, so a top level must leave the block its 2% of
+each rail at the block's M9 pins, and the drop of the unit's network up to those points,
+package and bumps included, comes on top of it. For example, a unit held to 3% from the package
+may drop at most 1% of its own up to the block's straps.
+
+Scan
+----
+
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en``
+at 1 and both clocks at 100 MHz in phase. In functional mode ``scan_en`` must be 0. Each
+``scan_out`` is driven by a buffer. The chains below were traced through the hand-off netlist
+of the frozen database with the project's chain tracer (``scripts/scan_chains.py``), against
+the stitch's report that comes with the hand-off. Every scan flop stores its data inverted, so a
+chain passes its data true or inverted by the parity of its flops and inverters.
+
+===========================  ===========  ==================================================
+chains                       flops        at ``scan_out``
+===========================  ===========  ==================================================
+0, 8                         1,790 each   true
+1 to 7, 9 to 14              1,791 each   inverted
+15                           1,791        inverted; holds the ``cfg_clk`` flops, joined to
+                                          the ``clk`` flops by one lockup latch
+===========================  ===========  ==================================================
 
 Hand-off views
 --------------
 
-The views below are to be built from the ECO database on the updated kit. The ECO does not
-exist yet. The layout flow already writes the GDS, the netlist, the SPEF and the scan report
-of the routed layout, and ``make views`` is meant to write the abstract and the timing views
-from it, but has not been run yet. The pin-order view has no target yet.
+``make views`` builds the views into ``build/views`` from the ECO database on the updated kit,
+and ``make views VIEWS_VARIANT=base`` builds them from the frozen database on the installed kit.
+The router writes them in separate sessions, one for each Liberty corner and each mode. The
+build fails on a missing or empty view, or on one without its main content, for example an
+abstract without supply pins or obstructions, or with a pin count other than the pin order's.
+Every file says in its first line that it is generated and by which script, except the GDS,
+whose source the ``MANIFEST`` file names beside the size and SHA-256 sum of every view.
 
-=============  ==================================================================
-view           content
-=============  ==================================================================
-GDS            the block's layout merged with the kit's cells. The kit's SRAM macros are
-               abstracts without layout, so they appear as empty cells.
-LEF            abstract with outline, pins and routing obstructions
-Liberty        timing view of the block at the slow and the fast corner
-netlist        the final Verilog netlist, scan chains included
-SPEF           extracted parasitics of the final layout at both corners
-SDC            the block's constraints for functional mode and for scan shift
-pin order      every pin with its edge, layer and position
-scan report    every chain with its length and order
-=============  ==================================================================
+==============================  ==============================================================
+file                            content, and how it is made
+==============================  ==============================================================
+``belfry_ahf.gds``              The layout merged with the kit's cells, a byte copy of the
+                                flow's ``6_final.gds``. The kit's SRAM macros are abstracts
+                                without layout, so they appear as empty cells.
+``belfry_ahf.lef``              Abstract from ``write_abstract_lef -bloat_occupied_layers``:
+                                outline, the 1,241 signal pins, ``VDD`` and ``VSS`` on M9, and
+                                obstructions over the whole outline on every layer that the
+                                block uses (M1 to M9). The unit routes nothing over the block.
+``belfry_ahf_ss.lib``,          Timing views of functional mode at SS, TT and FF, from
+``belfry_ahf_tt.lib``,          ``write_timing_model``. Each corner has a session of its own
+``belfry_ahf_ff.lib``           with that corner's Liberty only, because with several corners
+                                loaded the fast view would get the slow clock-to-output. The
+                                session reads the layout, that corner's SPEF and the functional
+                                SDC without its ``set_driving_cell``, because the model would
+                                otherwise count the driver of the clock pin into every arc.
+``belfry_ahf.v``                The hand-off netlist from ``write_verilog``, without taps,
+                                fill and decaps. It contains the scan chains.
+``belfry_ahf_physical.v``       Every instance with its ``VDD`` and ``VSS`` connections, for
+                                LVS and physical checks at the unit.
+``belfry_ahf_ss.spef``,         Parasitics from one ``extract_parasitics`` with the kit's
+``belfry_ahf_tt.spef``,         rules. ASAP7 has one set of rules, so the three files are the
+``belfry_ahf_ff.spef``          same and the corners differ only in their Liberty.
+``belfry_ahf_func.sdc``,        The committed constraints of each mode as ``write_sdc`` writes
+``belfry_ahf_shift.sdc``        them after reading them on the layout at SS and FF, as
+                                sign-off does. They stand alone, with every reference pin
+                                named. Times are in ps and capacitances in fF.
+``belfry_ahf_pins.csv``         The pin order: name, direction, edge, order along the edge,
+                                layer and centre of every signal pin, read from the database.
+``belfry_ahf_scan_chains.rpt``  The stitch's report: each chain's length, clock domains and
+                                first and last flop.
+==============================  ==============================================================
+
+The timing views leave out the constraints that name ``-to`` or ``-through``, which are the
+bounds between the two clocks inside the block and do not reach a port. ``scan_en`` has no arc
+in them, because functional mode holds it at 0, so scan shift at the unit is timed with the
+shift SDC and the netlist. So far ``make views VIEWS_VARIANT=base`` has been run on the frozen
+database (66 s, 1.5 GB at most). The ECO database does not exist yet, so the views of the ECO
+have not been built.
 
 Estimates
 ---------
 
 The kit's SRAM macros have a typical Liberty view only, which sign-off derates by 10%. Every
-timing figure that depends on a macro, the block's own Liberty view included, is therefore an
-estimate. The macro powers used for the IR-drop check (3 mW per data macro, 1.5 mW per other
-macro) are assumptions of the requirements, not measurements.
+timing figure that depends on a macro, the block's own Liberty views included, is therefore an
+estimate. The timing views carry no derate, because the unit applies its own. The macro powers
+used for the IR-drop check (3 mW per data macro, 1.5 mW per other macro) are assumptions of the
+requirements, not measurements.

@@ -92,10 +92,8 @@ $(BUILD)/layout.png: $(RESULTS)/6_final.def $(FLOW_ROOT)/flow/picture.tcl
 	FLOW_LEFS="$(PICTURE_LEFS)" FLOW_DEF=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(FLOW_ROOT)/flow/picture.tcl > $(FLOW_WORK)/picture.log 2>&1 || (tail -20 $(FLOW_WORK)/picture.log; exit 1)
 
-# Timing views are written one corner a session, so that the fast view gets its own clock to output
-views: final
-	$(ORFS) do-generate_abstract CORNERS=fast
-	$(ORFS) do-generate_abstract CORNERS=slow
+# Hand-off views
+include $(FLOW_ROOT)/flow/views.mk
 
 # Constraints and taps of the placed design
 signoff-early: place
