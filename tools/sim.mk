@@ -49,13 +49,36 @@ scan-sim:
 	  grep -v 'warning' scan_shift.log; \
 	  test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' scan_shift.log
 
-# Reset from an unknown state
+# Reset from an unknown state, then from random two-state starts
+# Each seed draws every flop and macro word of the design at random. The reset check runs
+# from it, and so does the testbench's resets run, which shows the start in its log.
 RESET_BUILD ?= $(SIM_BUILD)/reset
+RESET_SEEDS ?= 1 2 3 4
+SIM_TOP      = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
+BENCH_TOP    = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_JSON))
+BENCH_FILES  = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+BENCH_PATHS  = $(foreach file,$(BENCH_FILES),$(if $(filter /%,$(file)),$(file),$(SIM_ROOT)/$(file)))
+RANDOM_START = --two-state=random:$$seed --two-state-module $(SIM_TOP)
 
 reset-sim:
 	@test -n "$(SIM_RTL_PATHS)" || { echo "reset-sim: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	@test -n "$(BENCH_PATHS)" || { echo "reset-sim: no bench files in $(DESIGN_JSON)"; exit 1; }
+	@test -n "$(RESET_SEEDS)" || { echo "reset-sim: no seeds in RESET_SEEDS"; exit 1; }
 	mkdir -p $(RESET_BUILD)
 	@cd $(RESET_BUILD) && $(SIM_EXE) sim --threads $(SIM_THREADS) $(SIM_RTL_PATHS) $(MODEL_DIR)/*.sv \
 	  $(SIM_ROOT)/tests/scan/reset_x_tb.sv --top reset_x_tb > reset_x.log 2>&1; status=$$?; \
 	  grep -v 'warning' reset_x.log; \
 	  test $$status -eq 0 && grep -q '^RESET X PASS' reset_x.log
+	@cd $(RESET_BUILD) && for seed in $(RESET_SEEDS); do \
+	  echo "reset-sim: random start, seed $$seed"; \
+	  $(SIM_EXE) sim --threads $(SIM_THREADS) $(SIM_RTL_PATHS) $(MODEL_DIR)/*.sv \
+	    $(SIM_ROOT)/tests/scan/reset_x_tb.sv --top reset_x_tb $(RANDOM_START) \
+	    > reset_random_$$seed.log 2>&1; status=$$?; \
+	  grep -v 'warning\|note' reset_random_$$seed.log; \
+	  test $$status -eq 0 && grep -q '^RESET X PASS' reset_random_$$seed.log || exit 1; \
+	  $(SIM_EXE) sim --threads $(SIM_THREADS) $(SIM_RTL_PATHS) $(MODEL_DIR)/*.sv $(BENCH_PATHS) \
+	    --top $(BENCH_TOP) $(RANDOM_START) +test=resets +seed=$$seed +start_seed=$$seed \
+	    > resets_random_$$seed.log 2>&1; status=$$?; \
+	  grep '^resets:\|^BENCH\|rror' resets_random_$$seed.log; \
+	  test $$status -eq 0 && test "$$(tail -n 1 resets_random_$$seed.log)" = "BENCH PASS" || exit 1; \
+	done
