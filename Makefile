@@ -2,6 +2,8 @@
 #
 # make bench      testbench runs on the RTL (sign-off's design and bench checks)
 # make model      the Murphi models of the miss and replay protocol
+# make proof-booth  the proof that the Booth digit survivor of the mutants is equivalent
+#                 (proof-booth-bad: the same proof on a change that must fail it)
 # make route      synthesis, floorplan, placement, clock tree and routing
 # make final      the routed layout, GDS and the layout picture
 # make checks     the project's own checks on the last layout
@@ -18,7 +20,7 @@ include tools/sim.mk
 
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 
-.PHONY: bench mutants model checks signoff ci
+.PHONY: bench mutants model proof-booth proof-booth-bad checks signoff ci
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -28,6 +30,12 @@ mutants:
 
 model:
 	$(MAKE) -C model
+
+proof-booth:
+	$(MAKE) -C formal booth BUILD=$(abspath $(BUILD))/formal
+
+proof-booth-bad:
+	$(MAKE) -C formal booth-bad BUILD=$(abspath $(BUILD))/formal
 
 checks: gate check-floorplan scan-sim reset-sim clock-report clock-slew
 	python3 scripts/check_vt.py $(CHECK_DEF)

@@ -87,11 +87,11 @@
       "+test=sets +seed=2",
       "+test=registers",
       "+test=edges",
-      "+test=resets",
+      "+test=resets +start_seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=fills",
       "+test=drain",
-      "+test=precision",
-      "+test=starve"
+      "+test=starve",
+      "+test=misses"
     ]
   },
   "spec": "doc/interface.rst",

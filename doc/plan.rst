@@ -259,7 +259,7 @@ A join into an entry whose last reference leaves in the same cycle fails because
 is decided from the references alone, without waiting for the outcome of the decision. The
 entry is released, the hit retries as the holder, and the release wake that the same cycle
 produces wakes it. The pipeline model showed that the rule as first written let such an entry
-go while the joining hit still counted on it (``JOIN_KEEPS_ENTRY``).
+go while the joining hit still counted on it (``JOIN_FAILS_AT_RELEASE``).
 
 The holder is also cleared when its own replay is done. The pipeline model found a holder that
 was woken by another hit's release, found both of its lines on replay and left without ever
@@ -339,6 +339,16 @@ candidates. If no candidate is left, the wake goes out anyway and the priority l
 
 Note that under a steady stream of misses the priority seldom lapses, so allocation goes one
 holder at a time, and every hand-off replays all the waiting retries.
+
+This costs throughput, which the specification does not bound. The testbench's ``misses``
+run keeps both lanes at full rate with an L1 latency of 100 cycles. With 2% of the hits on
+new lines the block gives 1,818 verdicts per 1,000 cycles, which is the bound that fills and
+replays set. With 10% it gives 390 and with 30% 147, less than a third of the bounds of 1,333
+and 533 that the bank cycles and the 16 outstanding requests allow, while only 4 or 5
+requests are outstanding. One failed allocation, when the demand first exceeds the free
+entries, starts the hand-on, and from then on the block allocates one line per hand-off,
+about every 25 cycles. The derivation and the run are in the verification plan, section Miss
+throughput.
 
 Wakes can arrive in the cycles between the decision and the slot-table write, while the hit
 sits in its park queue. Each park queue entry has a sticky woken bit, set by a holder wake and,

@@ -106,14 +106,34 @@ run            what it does and covers
                infinities, saturation, size fields outside their ranges, wrap and
                clamp at every edge), clamp near u = 0 on a first pass and on a
                replay, opaque texels at threshold 255 and clear texels at 0.
-``resets``     Each reset alone in mid-traffic, then an access in the first
-               cycle after it. ``cfg_rst_n`` and ``rst_n`` in each cycle of a
-               write, and both together during a write, at the minimum lengths
-               (32 ``clk`` and 4 ``cfg_clk`` cycles). The core reset also resets
-               the bench's hit senders and L1. During the port reset sweeps the
-               requester's lines then show a write of other data, to the same
-               or another descriptor, which must never be applied. This covers
-               each cycle of a write and the first eight of a read.
+               Then hits whose verdict turns on the last bit of one
+               interpolation product, at a texture size of 4096 (these also
+               run alone as ``+test=precision``, outside sign-off).
+``resets``     Starts from a random state (start seed 5, see below). Each reset
+               alone and both together in mid-traffic, each followed by a read
+               in the first ``cfg_clk`` cycle after it, and each reset kind at
+               four points of a write that waits for a drain. Then, with the
+               lanes idle, ``cfg_rst_n``, ``rst_n`` and both together in every
+               ``cfg_clk`` cycle of a descriptor write and of a descriptor read
+               (13 cycles each, from the rise of ``reg_req`` to three cycles
+               after the fall of ``reg_ack``), at the minimum lengths (32
+               ``clk`` and 4 ``cfg_clk`` cycles), each followed by a read in the
+               first cycle after the reset. During a port reset the
+               requester's lines show a write of other data to the same or
+               another descriptor, which must never be applied. The core reset
+               also resets the bench's hit senders and L1. Last, case R3.
+               ``cfg_clk`` moves against ``clk`` in 30 ps steps over a whole
+               ``clk`` period, and at each of the 23 phases ``rst_n`` falls in
+               each ``clk`` cycle from four ``cfg_clk`` cycles before the
+               acknowledge of a seed read or write to two cycles after it.
+               ``reg_ack`` may not rise later than three ``cfg_clk`` cycles
+               after ``rst_n`` falls. A read acknowledged before the clear must
+               return the old seed and one served after it 0, and a write
+               acknowledged before the clear is undone by it. The run fails if
+               no acknowledge comes while ``rst_n`` is low. In sign-off's run on
+               the frozen RTL, 23 of the 598 seed accesses were acknowledged
+               before ``rst_n`` fell, 138 while it was low and 437 after the
+               clear.
 ``fills``      Back-to-back fills under full traffic, fills in any order, a fill
                with an unknown ``fill_id``, and ``miss_ready`` held low.
 ``drain``      Hits held back behind a drain, a seed change that a queued hit
@@ -121,11 +141,10 @@ run            what it does and covers
                answered request, a port reset during the clear of an invalidate,
                a status read across the clear after ``rst_n``, and seed writes
                under full-rate traffic whose verdicts turn on the seed. A hit
-               with a verdict from the old seed went ahead of the drain, and
-               it must take 16 cycles when the lanes started idle and at most
-               18 after a fill has left a backlog.
-``precision``  Hits whose verdict turns on the last bit of one interpolation
-               product, at a texture size of 4096.
+               with a verdict from the old seed went ahead of the drain. It
+               must take 16 cycles when the lanes started idle, as the
+               specification gives a hit without a stall, and at most 18
+               behind the backlog that a fill leaves.
 ``starve``     Retries against the priority rule, with at most 32 hits waiting
                and the L1 answering in 4 to 10 cycles. First 8,000 cycles on
                both lanes of hits P and Q on the four lines around either side
@@ -140,18 +159,150 @@ run            what it does and covers
                time and a new hit of the other lane on the same set reaches A13
                after each allocation. It must have its verdict within six
                allocations.
+``misses``     Miss throughput. Both lanes at full rate on the warm texture of
+               the workload, with 2%, 10% and then 30% of the hits on a line
+               that no hit has used before, and the L1 answering in exactly 100
+               cycles. Each rate runs 3,000 cycles to settle and 8,000 measured
+               cycles, and prints ``FIGURE missN_verdicts_per_kcycle`` and
+               ``FIGURE missN_bound_per_kcycle`` (see Miss throughput below).
+               Every verdict is checked, but no rate has a pass mark.
 =============  ===================================================================
 
-The resets are not yet tested from a random start state. The four-state reset simulation
-below starts from unknown values, and the bench starts from the simulator's initial values.
+The ``resets`` run starts from a random state in sign-off's bench check. Sign-off builds
+the bench in Verilator with ``--x-initial unique``, so the run's ``+verilator+rand+reset+2``
+draws every flop, every macro word and the bench's unset variables at random, from the seed
+of the last ``+verilator+seed+N`` on the command line. We saw this take effect by running the
+bench as sign-off builds it. The run prints ``reg_rdata`` before the first access and a
+descriptor that is never written, which were all zeros without the plusargs, other nonzero
+values with seeds 5 and 6, and changed when the run's seed was left out, so the later
+``+verilator+seed+5`` overrides the ``+verilator+seed+1`` that sign-off puts first. With
+``+start_seed`` given, the run fails when either value is zero or unknown, so a start that
+did not happen cannot pass. Gate simulation appends its own start plusargs after the run's
+and keeps its three random starts and all ones. The other runs start from zeros.
+
+``make reset-sim`` runs the four-state reset simulation, then the same check and the
+``resets`` run from a random two-state start of the whole design for each seed in
+``RESET_SEEDS`` (1 to 4 by default). It passes ``+seed`` and ``+start_seed`` as the seed, so
+the ``cfg_clk`` phase also changes. All four seeds passed on the frozen RTL (commit
+cf2827c). The bench holds the design's assertions off until ``rst_n`` has been low for 32
+cycles, because from a random start their reset condition can be false before the reset
+has reached them. Without this, a random start with seed 1 failed three of them at the first
+``clk`` edge.
+
+Bounds and rules, not cycle counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench judges latency and order by the interface specification's bounds and rules, and not
+by the cycle counts that the frozen RTL happens to have. The checks below had been written
+against this RTL's counts, and now check the rule:
+
+==========================================  ==========================================  ================
+old check                                   new check                                   specification
+==========================================  ==========================================  ================
+``drain``: after a fixed wait of 300        status is read until it shows every hit     Register port
+cycles, twice, the status must show each    that has left its hit queue as parked, in   (status
+waiting hit as parked (the second time      a read during which no hit was sent or      register)
+less those in the hit queues)               admitted, and fails after 4,000 cycles.
+                                            Any read that shows more hits than were
+                                            waiting fails at once, as before.
+``registers``: with an invalidate pending,  the bench keeps sending until lane 0 has    Register port
+lane 0 must hold no credit and one unsent   no credit and an unsent hit, and fails if   (the drain)
+hit within 100 cycles of its fifth hit      ``reg_ack`` rises first
+==========================================  ==========================================  ================
+
+One latency check was kept as it stands because the specification states the figure. A hit
+that meets no miss, replay, fill or bank conflict takes 16 cycles (Latency and throughput), and
+from idle lanes no queue holds a backlog, so the hits that go ahead of a seed write sent from
+idle lanes in ``drain`` are held to 16 cycles, and those sent behind a fill's backlog to the
+bound of 18. Every other measured hit is held to 18, and the longest is reported as
+``FIGURE latency_cycles``. With the 16-cycle check relaxed to 18 in a trial, mutant 11 (lane
+0's drain rise stuck at 0, which costs a hit one admission cycle) survived, so the check is
+what catches it.
+
+Some checks still rest on something other than the specification, and are kept for the
+reason given:
+
+- Reach checks, which fail when a directed case did not reach its target in this RTL: in
+  ``drain``, at least one hit sent after ``reg_req`` rose must go ahead of the drain (the
+  specification allows either outcome for it); in ``sets``, one offset of the join at
+  release must put the joined hit's request 12 or more cycles later than the others, and
+  the wake at the slot-table write must fail at three or more offsets. A block with other
+  internal timing could fail them while meeting the specification, and would then need new
+  offsets, not a change.
+- Bounds from the plan: ``starve``'s 3,000 cycles and six allocations follow from the
+  priority hand-on, ``sets``' one request for a joined line from the rule that a held line
+  is never evicted, and ``drain``'s waiting hit queues from 64 replay slots per lane. The
+  specification itself only requires that every hit gets its verdict.
+- In ``drain``, the port reset 20 ``cfg_clk`` cycles after the request of an invalidate is
+  taken to land in its tag clear, so the invalidate counts as applied. The specification
+  gives no bound on when the core sees a request, so a slower crossing could fail this
+  while meeting it. This stays open.
+- Time-outs (400 and 1,000 cycles for a directed verdict, the idle waits, the first credit
+  within 320 cycles of ``rst_n`` rising) are generous liveness limits and claim no latency.
+
+The 16-cycle check had caught one mutant, ``drain_rise`` of lane 0's admission stuck at 0,
+which costs lane 0 one admission cycle when a drain starts. It now survives, as mutant 11 of
+sign-off's draw. The lost cycle adds one to the hits ahead of the drain only while the
+request queue holds no backlog, because a backlog there shrinks by one when the gap reaches
+it. The hit queue holds at most one hit of backlog, so such a hit takes at most
+16 + 1 + 1 = 18 cycles. With the mutant, the bench measured 17 with the lanes started idle
+and 18 behind a fill's backlog. By the plan's queue sizes no case that the bound covers can
+exceed 18, so no test against the bound can catch it. What it breaks is the 16-cycle figure
+above and, for a hit due for admission in the first cycle of a drain, the three-cycle credit
+round trip (interface specification, section Hit channel), neither of which the bench holds
+as a rule.
+
+Miss throughput
+~~~~~~~~~~~~~~~
+
+With a share p of the hits on new lines, an L1 latency of L cycles and V verdicts per
+cycle, three limits bound V:
+
+- Each lane takes one hit per cycle, so V is at most 2.
+- A request is outstanding for at least L cycles and at most 16 are outstanding, so by
+  Little's law the block takes at most 16 / L new lines per cycle, and pV is at most 16 / L.
+- A fill takes all four banks for two cycles, which both lanes lose, and a hit on a new line
+  is looked up twice, once missing and once on its replay. Each lane then needs
+  (V / 2)(1 + p) lookups and 2pV fill cycles per cycle, so V(1 + 5p) / 2 is at most 1.
+
+The bound is the least of 2, 16 / (pL) and 2 / (1 + 5p). The ``misses`` run uses L = 100.
+It measured these figures in sign-off's bench check (``signoff run signoff/belfry_ahf.toml
+--only lock,design,bench``, sign-off's seed 1) on the frozen RTL, commit 821ba17, in
+verdicts per 1,000 cycles:
+
+=====  ===============  ================  ========  =========  ========  ================
+p      16 outstanding   fills, replays    bound     measured   share of  requests
+                                                               bound     outstanding
+=====  ===============  ================  ========  =========  ========  ================
+2%     8,000            1,818             1,818     1,818      100%      3.7 on average
+10%    1,600            1,333             1,333     390        29%       3.8 on average
+30%    533              800               533       147        28%       5.0 on average
+=====  ===============  ================  ========  =========  ========  ================
+
+At 2% the block meets the bound, because its fills and replays use every bank cycle that the
+lanes leave. At 10% and 30% it reaches less than a third of it, and it keeps only about 4 or
+5 of its 16 requests outstanding, so neither the L1 latency nor the request limit holds it
+back. Allocation does. Once the demand has exceeded the free miss-table entries (at 10%,
+both lanes start with 0.2 new lines per cycle, while an entry is held for the L1 latency and
+about 30 cycles more until its hits have replayed), an allocation fails and its hit takes the
+priority. While misses keep coming, a blocked hit is always waiting, so the priority is
+handed from one to the next and never lapses. The block then allocates one line per
+hand-off, every 22 to 28 cycles in these runs (285 and 361 requests in 8,000 cycles), every
+hand-off replays all the waiting retries, and the verdict rate falls to about the allocation
+rate divided by p. A diagnostic build with a probe on the miss unit's allocation, kept
+outside the repository, showed the priority held in about 96% of the cycles at 10% and 30%,
+and no holder at 2%. The figures at 10% and 30% move by about 15% with the settling time
+(347 to 434 and 126 to 147 over settling times of 1,000 to 6,000 cycles), so they are good
+to about that.
 
 Murphi models
 -------------
 
 The miss and replay protocol and the register port are checked with two Murphi models
 (in place). ``make model`` runs five checks outside CI, each with a limit of five minutes.
-The models' own notes give their sizes, what each leaves out, their results and the
-counterexamples, each of which led to a rule of the plan.
+All five passed on 2026-12-24 with four threads, the longest (``pipeline-three``, bounded at
+45 steps) in 214 s. The models' own notes give their sizes, what each leaves out, their
+results and the counterexamples, each of which led to a rule of the plan.
 
 =================  ========================================================================
 model              content
@@ -165,18 +316,23 @@ messages           Hits, line requests, fills, replays and register accesses as 
                    nothing deadlocks.
 pipeline           A9 to A13 cycle by cycle, with the tag word, the miss table, the park
                    queues, the slot table and the replay registers, and only the stalls
-                   that the plan states. Checks that no two ways of the set hold one line,
-                   that every held line is cached, that reference counts match, that a
-                   waiting retry always has a wake coming, that a hit blocked by the holder
-                   is passed at most once by each other slot, and that nothing deadlocks.
+                   that the plan states. A join into an entry that loses its last
+                   reference in the same cycle fails and retries, as in the RTL. Checks
+                   that no two ways of the set hold one line, that every held line is
+                   cached, that reference counts match, that a waiting retry always has a
+                   wake coming, that a hit blocked by the holder is passed at most once by
+                   each other slot, and that nothing deadlocks.
 =================  ========================================================================
 
 Both run at the smallest size at which requests collide: one set with two ways, three lines,
-two miss-table entries and two or three slots. The models follow the plan's rules, with one
-difference from the RTL. The pipeline model keeps an entry that is joined in the cycle of its
-last release, where the RTL releases it and makes the joining hit retry, so the RTL's rule
-there is tested by the ``sets`` run but not model-checked. Models and RTL both hand the
-priority on to the next blocked slot when the holder is cleared. The RTL's hand-off is
+two miss-table entries and two or three slots. The models follow the plan's rules, and so
+the RTL's rule for a join in the cycle of the entry's last release: the entry is released
+and the joining hit fails, retries, and is woken by the release of the same cycle. The
+``sets`` run tests the same case on the RTL. The unbounded search of the three-slot
+configuration (``pipeline-full``), which runs past five minutes and is not part of ``make
+model``, also passed with the RTL's rule, in 28 minutes on three threads. The pipeline
+model's earlier rule, which kept the entry, can still be selected. Models and RTL both hand
+the priority on to the next blocked slot when the holder is cleared. The RTL's hand-off is
 pipelined over three cycles, which the model does not follow cycle by cycle.
 
 Project checks
@@ -231,20 +387,43 @@ Mutants and coverage
 --------------------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and requires the bench
-to catch 26 and 14 of them. Mutants and coverage run in CI. With the testbench of the RTL
-freeze the bench catches 28 of 30 (93%) and 15 of 20 in control (75%), and the runs reach
-99.5% of the RTL's lines and 99.1% of its branches. Three of the catches came from tests
-written for survivors: every miss-table entry joined while a fourth line of the set is
-missing, a wake in every place of each park queue, and a seed write whose hits must pass
-ahead of the drain within 16 cycles.
+to catch 26 and 14 of them. Mutants and coverage run in CI. The bench of this plan catches 28
+of 30 (93.3%) and 15 of 20 in control (75%), and its runs reach 99.5% of the RTL's lines and
+99.1% of its branches (``signoff run signoff/belfry_ahf.toml --only mutants,coverage -j 4``
+on the frozen RTL, 2026-12-24). Three of the catches came from tests written for survivors:
+every miss-table entry joined while a fourth line of the set is missing, a wake in every place
+of each park queue, and a seed write from idle lanes whose hits must pass ahead of the drain
+in the 16 cycles that the specification gives (mutant 11, see Bounds and rules, not cycle
+counts).
 
-Two of the 30 survive. One inverts the sign of Booth digit 7 of a lane product only when its
-digit group is 111, where the digit's magnitude is zero, so the row and its carry-in sum to
-the same value. A SAT proof of that sum was run, outside the repository, and the mutant is
-taken as equivalent. The other holds bit 21 of the 24-cycle core reset hold high, which
-shortens the hold. During the hold every channel output is already closed, so no legal reset
-of at least the minimum length shows a difference at the ports. The five control survivors
-are listed by the mutant check's report.
+Two of the 30 survive. One holds bit 14 of lane 0's second weight at 0 in the sign term of
+Booth digit 7, which inverts the digit's sign only when its group is 111, where the digit's
+magnitude is zero, so the row and its carry-in sum to the same value. ``make proof-booth``
+proves it equivalent: two copies of the lane product, fed by the front's digit function and
+by a copy with the mutant that a script cuts from the RTL, give the same value to A4 for
+every weight and difference. ABC's PDR in sby proved it in 337 s on 2026-12-24, and the
+same proof fails at once on a change that inverts the sign for group 011 (``make
+proof-booth-bad``, the change kept in ``tests/cases``). Sign-off still counts the mutant as a
+survivor, because its own proof gives up after a minute. The other holds bit 21 of the
+24-cycle core reset hold high, which
+cuts the hold to two cycles. The R3 part of the ``resets`` run does not catch it. A copy of
+the RTL with this mutant, and one with no hold at all, give the same log as the frozen RTL,
+line for line. This follows from the RTL. The channel outputs close within three cycles of
+``rst_n`` falling, whatever the hold. What crosses into ``cfg_clk`` is ``ack_core`` and the
+core's read data, and the core reset does not clear the read data. A clear of ``ack_core``
+first passes the core's own two-flop synchronizer, so it reaches the first flop of the
+acknowledge synchronizer no earlier than the falling ``rst_n`` reaches the first flop of
+the port's blocking synchronizer. Both then take the same two ``cfg_clk`` edges, so
+``reg_ack`` is blocked in the same edge or earlier with any hold. The hold would show only for a
+reset shorter than 28 ``clk`` cycles, which the interface specification does not allow, or
+for a synchronizer that resolves a cycle late, which simulation does not model. A copy that
+also clears the read data in the core reset fails the run with no hold, where a seed read
+acknowledged during the reset returns 0, and passes with the 24-cycle hold. A copy whose
+port is not blocked by ``rst_n`` fails on a ``reg_ack`` that rises more than three
+``cfg_clk`` cycles after ``rst_n`` falls. The five control survivors
+(91, 92, 95, 96 and 98) are listed by the mutant check's report. Mutant 95 leaves
+``held_request`` set through a port reset, which cannot show while the requester holds
+``reg_req`` low during its reset, as the specification requires.
 
 Sign-off
 --------

@@ -2,7 +2,7 @@
 
 RUMUR ?= rumur
 CC ?= cc
-THREADS ?= 8
+THREADS ?= 4
 TIME_LIMIT ?= 300
 BUILD ?= $(or $(TMPDIR),/tmp)/belfry-model
 OVERRIDE ?=

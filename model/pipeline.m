@@ -17,8 +17,10 @@ const
   WAKE_BEATS_WRITE: 1;
 
   -- A join and the last drop of one entry in one cycle keep the entry (1) or
-  -- release it under the joining hit (0).
-  JOIN_KEEPS_ENTRY: 1;
+  -- release it (0). A released entry fails the joining hit, which retries (1),
+  -- or is released under it (0).
+  JOIN_KEEPS_ENTRY: 0;
+  JOIN_FAILS_AT_RELEASE: 1;
 
   -- A priority holder whose replay is done clears the holder and wakes (1),
   -- or leaves the holder set (0).
@@ -664,6 +666,10 @@ begin
                 found := true;
                 plan[b] := PLAN_JOIN;
                 plan_entry[b] := e;
+                if JOIN_KEEPS_ENTRY = 0 & JOIN_FAILS_AT_RELEASE = 1
+                 & old_miss.entry[e].refcount = drops[e] then
+                  ok := false;
+                end;
               end;
             end;
           end;

@@ -8,6 +8,7 @@ module belfry_tb;
   // Clocks and resets
   real period_ns = 0.69;
   real cfg_period_ns = 4.0;
+  real cfg_shift_ns = 0.0;
   int unsigned seed_value = 1;
   string test_name = "workload";
   logic clk = 1'b0;
@@ -17,6 +18,7 @@ module belfry_tb;
 
   initial begin
     real phase;
+    real shift;
 
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed_value));
@@ -25,7 +27,14 @@ module belfry_tb;
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #(phase);
-        forever #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
+
+        // A shift lengthens one half period once, which moves cfg_clk against clk
+        forever begin
+          shift = cfg_shift_ns;
+          cfg_shift_ns = 0.0;
+          #(cfg_period_ns / 2.0 + shift);
+          cfg_clk = ~cfg_clk;
+        end
       end
     join
   end
@@ -459,11 +468,15 @@ module belfry_tb;
     logic [63:0] value;
     bit lost;
 
+    // From a random start the design's checks can see their reset condition false before the
+    // reset has reached them, so they are held off until rst_n has been low for its minimum.
+    $assertoff;
     fork
       begin
         rst_n <= 1'b0;
         repeat (32)
           @(posedge clk);
+        $asserton;
         rst_n <= 1'b1;
       end
       begin
@@ -1049,9 +1062,16 @@ module belfry_tb;
         set_offer(100);
         for (int i = 0; i < 5; i++)
           u_send0.push(random_hit(0));
-        for (int waited = 0; u_send0.credits != 0 || u_send0.depth() != 1; waited++) begin
-          if (waited > 100)
-            bench_error($sformatf("lane 0 got credits back while an invalidate held its hit queue"));
+
+        // Hits go on until the core has seen the request, and it must hold them before the
+        // access can be acknowledged
+        while (u_send0.credits != 0 || u_send0.depth() == 0) begin
+          if (reg_ack === 1'b1) begin
+            bench_error($sformatf("lane 0 kept its credits until the invalidate was acknowledged, so its hits were never held"));
+            break;
+          end
+          if (u_send0.depth() == 0)
+            u_send0.push(random_hit(0));
           @(posedge clk);
         end
         u_send0.send_without_credit();
@@ -1163,6 +1183,9 @@ module belfry_tb;
     random_state = state;
     edge_cases(800);
     wait_idle(40000);
+
+    // Verdicts on the last bit of an interpolation product
+    precision_cases();
     check_credits();
     read_check(8'd129);
   endtask
@@ -1200,6 +1223,35 @@ module belfry_tb;
       return (u_send0.sent - sent_mark) - (u_send0.credit_pulses - pulse_mark);
     return (u_send1.sent - sent_mark) - (u_send1.credit_pulses - pulse_mark);
   endfunction
+
+  // With the fills held back no hit can leave, so status reads must come to show every hit
+  // that has left its hit queue as parked. How soon is not specified, so the reads go on until
+  // a liveness limit. A read counts only if no hit was sent or admitted while it ran.
+  function automatic int parked_due(int sent_mark [2], int pulse_mark [2]);
+    return u_check.pending_count() - lane_backlog(0, sent_mark[0], pulse_mark[0])
+           - lane_backlog(1, sent_mark[1], pulse_mark[1]);
+  endfunction
+
+  task automatic await_parked(int sent_mark [2], int pulse_mark [2], int limit);
+    logic [63:0] value;
+    longint start;
+    int expected;
+    int parked;
+    bit steady;
+
+    start = u_check.cycle;
+    do begin
+      expected = parked_due(sent_mark, pulse_mark);
+      read_register(8'd129, value);
+      parked = int'(value[15:8]);
+      steady = parked_due(sent_mark, pulse_mark) == expected;
+      if (!(steady && parked == expected) && u_check.cycle - start > limit) begin
+        bench_error($sformatf("status: %0d parked hits after %0d cycles, expected %0d with the fills held back",
+               parked, limit, expected));
+        break;
+      end
+    end while (!(steady && parked == expected));
+  endtask
 
   // A hit whose verdict differs between the current seed and another
   function automatic hit_t seed_sensitive_hit(int geom, longint x, longint y, logic [31:0] other_seed);
@@ -1243,7 +1295,8 @@ module belfry_tb;
 
   // A seed write under traffic that turns on the seed. A verdict from the old seed shows a
   // hit that went ahead of the drain, even one sent after reg_req rose, and it is held to
-  // the latency limit like every hit sent before.
+  // the latency limit like every hit sent before. From idle lanes no queue holds a backlog,
+  // so the limit is the 16 cycles that the specification gives a hit without a stall.
   task automatic drain_in_traffic(int limit, logic [31:0] new_seed);
     int requests;
 
@@ -1283,13 +1336,16 @@ module belfry_tb;
 
     // Every hit parks while the fills are held back
     u_l1.configure(100, 0, 4, 40, 0);
+    sent_mark[0] = u_send0.sent;
+    sent_mark[1] = u_send1.sent;
+    pulse_mark[0] = u_send0.credit_pulses;
+    pulse_mark[1] = u_send1.credit_pulses;
     for (int i = 0; i < 40; i++) begin
       feed(0, seed_sensitive_hit(4, 256 * (8 * (i % 6) + 3) + 192, 256 * (4 * 200 + 1) + 192, next_seed));
       feed(1, seed_sensitive_hit(4, 256 * (8 * (8 + i % 6) + 3) + 192, 256 * (4 * 200 + 1) + 192, next_seed));
     end
-    settle(300);
-    parked_expected = u_check.pending_count();
-    read_check(8'd129);
+    settle(0);
+    await_parked(sent_mark, pulse_mark, 4000);
 
     // More hits than replay slots, so that the last ones wait in the hit queues
     sent_mark[0] = u_send0.sent;
@@ -1300,16 +1356,12 @@ module belfry_tb;
       feed(0, seed_sensitive_hit(4, 256 * (8 * (i % 6) + 3) + 192, 256 * (4 * 200 + 1) + 192, next_seed));
       feed(1, seed_sensitive_hit(4, 256 * (8 * (8 + i % 6) + 3) + 192, 256 * (4 * 200 + 1) + 192, next_seed));
     end
-    repeat (300)
-      @(posedge clk);
+    await_parked(sent_mark, pulse_mark, 4000);
     $display("drain: %0d and %0d hits wait in the hit queues, %0d without verdicts",
              lane_backlog(0, sent_mark[0], pulse_mark[0]), lane_backlog(1, sent_mark[1], pulse_mark[1]),
              u_check.pending_count());
     if (lane_backlog(0, sent_mark[0], pulse_mark[0]) == 0 || lane_backlog(1, sent_mark[1], pulse_mark[1]) == 0)
       bench_error($sformatf("drain: the hit queues should hold hits while every replay slot is taken"));
-    parked_expected = u_check.pending_count() - lane_backlog(0, sent_mark[0], pulse_mark[0])
-                      - lane_backlog(1, sent_mark[1], pulse_mark[1]);
-    read_check(8'd129);
 
     // The queued hits were on the pins before reg_req rose, so they must see the old seed
     fork
@@ -1394,9 +1446,8 @@ module belfry_tb;
     join
     wait_idle(40000);
 
-    // Full-rate traffic from idle lanes leaves no backlog, so every hit takes 16 cycles, those
-    // that go ahead of a drain included. After one fill the lanes keep a backlog of two, and
-    // the bound is 18 cycles.
+    // Hits that go ahead of a drain are held to the latency bound, first with the lanes
+    // started idle and then behind the backlog that a fill leaves under full-rate traffic
     write_texture(0, make_descriptor(23'h000100, 6, 6, 0, 0));
     u_l1.configure(100, 100, 8, 24, 0);
     for (int row = 0; row < 16; row++)
@@ -1514,8 +1565,7 @@ module belfry_tb;
     return hit;
   endfunction
 
-  task automatic run_precision();
-    bring_up();
+  task automatic precision_cases();
     write_texture(4, make_descriptor(23'h100000, 12, 12, 1, 1));
     write_seed();
     u_l1.configure(90, 100, 4, 40, 0);
@@ -1527,11 +1577,19 @@ module belfry_tb;
         feed(1, product_hit(4, (i + 2) % 4));
     join
     wait_idle(40000);
+  endtask
+
+  task automatic run_precision();
+    bring_up();
+    precision_cases();
     check_credits();
     read_check(8'd129);
   endtask
 
   // Resets
+  int unsigned start_seed = 0;
+  int sweep_resets = 0;
+
   task automatic resolve_abandoned(logic [7:0] address, logic [63:0] old_value, logic [63:0] new_value,
                                    bit immediate);
     logic [63:0] value;
@@ -1552,15 +1610,235 @@ module belfry_tb;
     end
   endtask
 
-  task automatic run_resets();
+  task automatic first_read(logic [7:0] address, bit immediate);
+    logic [63:0] value;
+    bit lost;
+
+    u_check.mark();
+    port_access(immediate, 0, address, 64'd0, value, lost);
+    if (lost)
+      bench_error($sformatf("read of %0d in the first cycle after a reset lost", address));
+    check_read(address, value);
+  endtask
+
+  task automatic port_reset();
+    cfg_rst_n <= 1'b0;
+    repeat (4)
+      @(negedge cfg_clk);
+    cfg_rst_n <= 1'b1;
+  endtask
+
+  // Kind 0 is cfg_rst_n, 1 is rst_n and 2 is both, falling within one clk cycle, each at its
+  // minimum length. Called at a falling cfg_clk edge.
+  task automatic reset_of_kind(int kind);
+    if (kind == 0)
+      port_reset();
+    else if (kind == 1)
+      core_reset();
+    else
+      fork
+        core_reset();
+        port_reset();
+      join
+    sweep_resets++;
+  endtask
+
+  function automatic string reset_name(int kind);
+    if (kind == 0)
+      return "cfg_rst_n";
+    if (kind == 1)
+      return "rst_n";
+    return "both resets";
+  endfunction
+
+  // cfg_clk cycles from the rise of reg_req to three cycles after the fall of reg_ack, for an
+  // undisturbed access like the sweep's
+  task automatic access_cycles(bit write, logic [7:0] address, output int cycles);
+    realtime start;
+
+    @(negedge cfg_clk);
+    start = $realtime;
+    if (write)
+      write_texture(address, make_descriptor(23'(next_random()), 6, 6, 1, 1));
+    else
+      read_check(address);
+    cycles = int'(($realtime - start) / cfg_period_ns) + 3;
+  endtask
+
+  // A reset in each cfg_clk cycle of a descriptor access, or in as many cycles spread over it
+  // as samples gives, then a read of the descriptor in the first cycle after the reset. While
+  // the port is reset the requester's lines show a write of other data to the same or another
+  // descriptor, which must never be applied.
+  task automatic reset_sweep(int kind, bit write, logic [7:0] address, logic [7:0] other, int samples = 0);
     logic [63:0] value;
     logic [63:0] old_value;
     logic [63:0] new_value;
     bit lost;
     int length;
-    realtime start;
+    int stride;
+    string what;
 
-    bring_up();
+    access_cycles(write, address, length);
+    stride = samples > 0 && length > samples ? length / samples : 1;
+    what = "read";
+    if (write)
+      what = "write";
+    $display("resets: %s in every %0d of %0d cfg_clk cycles of a descriptor %s", reset_name(kind), stride,
+             length, what);
+    u_reg.stray = kind != 1;
+    for (int offset = 0; offset < length; offset += stride) begin
+      old_value = texture[address];
+      new_value = make_descriptor(23'(next_random()), below(16), below(16), chance(50), chance(50));
+      u_reg.stray_address = offset % 2 == 0 ? address : other;
+      u_reg.stray_data = {next_random(), next_random()};
+      if (write)
+        u_check.stage(address, new_value);
+      else
+        u_check.mark();
+      fork
+        begin
+          port_access(0, write, address, new_value, value, lost);
+          if (!lost && write)
+            texture[address] = new_value;
+          if (!lost && !write)
+            check_read(address, value);
+        end
+        begin
+          wait (reg_req === 1'b1);
+          repeat (offset)
+            @(negedge cfg_clk);
+          reset_of_kind(kind);
+        end
+      join
+
+      // reg_ack can still rise in the two cycles that the port reset takes to act
+      if (write && lost && !u_check.uncertain)
+        texture[address] = new_value;
+      if (write && lost && u_check.uncertain)
+        resolve_abandoned(address, old_value, new_value, kind == 0);
+      else
+        first_read(address, kind == 0);
+    end
+    u_reg.stray = 0;
+    read_check(other);
+  endtask
+
+  // Case R3 of the design review: rst_n falls while the acknowledge of a seed read or write
+  // crosses to cfg_clk. cfg_clk moves against clk in steps over a whole clk period, and at each
+  // phase rst_n falls in each clk cycle from four cfg_clk cycles before reg_ack would rise to
+  // two clk cycles after, as an undisturbed read at that phase shows. A read acknowledged
+  // before the clear returns the old seed and one served after it returns 0. A write
+  // acknowledged before the clear is undone by it, and one served after it stays.
+  task automatic reset_at_acknowledge(real step_ns);
+    logic [63:0] value;
+    logic [63:0] old_seed;
+    logic [63:0] new_seed;
+    logic [63:0] expected;
+    bit lost;
+    bit write;
+    int ahead;
+    int reach;
+    int steps;
+    int early;
+    int crossing;
+    int late;
+    realtime fall;
+    realtime rise;
+    realtime acknowledged;
+
+    early = 0;
+    crossing = 0;
+    late = 0;
+    steps = int'(period_ns / step_ns);
+    reach = int'(4.0 * cfg_period_ns / period_ns);
+    for (int step = 0; step < steps; step++) begin
+      cfg_shift_ns = step_ns;
+      repeat (2)
+        @(negedge cfg_clk);
+      write_seed();
+      read_check(8'd128);
+      ahead = int'((u_check.ack_rise - u_check.request_rise) / period_ns);
+      for (int offset = -2; offset <= reach && offset <= ahead; offset++) begin
+        write = offset % 2 != 0;
+        if (!write && frame_seed == '0)
+          write_seed();
+        old_seed = {32'd0, frame_seed};
+        new_seed = {next_random(), next_random()};
+        if (write)
+          u_check.stage(8'd128, new_seed);
+        else
+          u_check.mark();
+        fork
+          port_access(0, write, 8'd128, new_seed, value, lost);
+          begin
+            wait (reg_req === 1'b1);
+            repeat (ahead - offset)
+              @(posedge clk);
+            rst_n <= 1'b0;
+            fall = $realtime;
+            repeat (32)
+              @(posedge clk);
+            rst_n <= 1'b1;
+            rise = $realtime;
+          end
+        join
+        acknowledged = u_check.ack_rise;
+        error_expected = 0;
+        if (lost)
+          bench_error("seed access abandoned without a port reset");
+        if (acknowledged > fall && acknowledged < rise && acknowledged >= fall + 3.0 * cfg_period_ns)
+          bench_error($sformatf("register port: reg_ack rose at %0t, more than three cfg_clk cycles after rst_n fell at %0t",
+                 acknowledged, fall));
+        if (acknowledged < fall)
+          early++;
+        else if (acknowledged < rise)
+          crossing++;
+        else
+          late++;
+
+        // The read's own data, or the seed that a read in the first cycle after the clear finds
+        if (write) begin
+          frame_seed = acknowledged > rise ? new_seed[31:0] : '0;
+          first_read(8'd128, 1);
+        end else begin
+          expected = acknowledged < rise ? old_seed : 64'd0;
+          if (value !== expected)
+            bench_error($sformatf("seed read acknowledged at %0t, with rst_n low from %0t to %0t, returned %h, expected %h",
+                   acknowledged, fall, rise, value, expected));
+          frame_seed = '0;
+        end
+      end
+    end
+    $display("resets: rst_n across a seed access at %0d cfg_clk phases %0.0f ps apart: acknowledged %0d times before rst_n fell, %0d while it was low, %0d after the clear",
+             steps, step_ns * 1000.0, early, crossing, late);
+    if (crossing == 0)
+      bench_error("resets: no acknowledge crossed while rst_n fell, so the sweep missed its case");
+    write_seed();
+  endtask
+
+  task automatic run_resets();
+    logic [63:0] value;
+    logic [63:0] start_rdata;
+    bit random_start;
+
+    random_start = $value$plusargs("start_seed=%d", start_seed);
+    fork
+      bring_up();
+      begin
+        @(negedge cfg_clk);
+        start_rdata = reg_rdata;
+      end
+    join
+
+    // The start state shows in reg_rdata before the first access and in a descriptor never written
+    read_register(8'd90, value);
+    if (random_start)
+      $display("resets: random start, seed %0d", start_seed);
+    $display("resets: reg_rdata %h before the first access, descriptor 90 %h before any write", start_rdata,
+             value);
+    if (random_start && (start_rdata === '0 || value === '0 || $isunknown({start_rdata, value})))
+      bench_error("resets: a random start was asked for, but reg_rdata or the descriptor shows none");
+
     write_texture(0, make_descriptor(23'h000100, 6, 6, 0, 0));
     write_texture(1, make_descriptor(23'h010000, 8, 7, 1, 1));
     write_texture(100, make_descriptor(23'h060000, 6, 6, 1, 1));
@@ -1573,6 +1851,8 @@ module belfry_tb;
     set_offer(90);
     traffic_on = 1;
 
+    // Each reset alone and both together in mid-traffic, then a read in the first cfg_clk
+    // cycle after the reset
     fork
       while (traffic_on) begin
         feed(0, random_hit(0));
@@ -1583,142 +1863,50 @@ module belfry_tb;
       begin
         repeat (500)
           @(posedge clk);
-
-        // rst_n alone, then a read in the first cfg_clk cycle after it rises
         core_reset();
-        @(negedge cfg_clk);
-        u_check.mark();
-        u_reg.access(0, 8'd128, 64'd0, value, lost);
-        check_read(8'd128, value);
+        first_read(8'd128, 0);
         repeat (400)
           @(posedge clk);
 
-        // cfg_rst_n alone, then a read in the first cycle after it rises
         @(negedge cfg_clk);
-        cfg_rst_n <= 1'b0;
-        repeat (4)
-          @(negedge cfg_clk);
-        cfg_rst_n <= 1'b1;
+        port_reset();
         resolve_abandoned(8'd0, texture[0], texture[0], 1);
+        repeat (400)
+          @(posedge clk);
+
+        write_seed();
+        @(negedge cfg_clk);
+        reset_of_kind(2);
+        first_read(8'd128, 0);
         repeat (200)
           @(posedge clk);
 
-        // Lighter traffic on a warm texture keeps the drains, and so the sweeps, short
+        // Lighter traffic on a warm texture keeps the drains short. Each reset kind falls at
+        // four points spread over a write that waits for a drain.
         geoms = '{0};
         set_offer(30);
         repeat (300)
           @(posedge clk);
-
-        // An undisturbed write sets the sweep's length
-        @(negedge cfg_clk);
-        start = $realtime;
-        write_texture(100, make_descriptor(23'(next_random()), 6, 6, 1, 1));
-        length = int'(($realtime - start) / cfg_period_ns) + 3;
-        $display("resets: a descriptor write took %0d cfg_clk cycles", length - 3);
-
-        // cfg_rst_n in each cycle of a write, the lines then showing a write of other data
-        // to the same or another descriptor
-        u_reg.stray = 1;
-        for (int offset = 0; offset < length; offset++) begin
-          old_value = texture[100];
-          new_value = make_descriptor(23'(next_random()), below(16), below(16), chance(50), chance(50));
-          u_reg.stray_address = offset % 2 == 0 ? 8'd100 : 8'd102;
-          u_reg.stray_data = {next_random(), next_random()};
-          u_check.stage(8'd100, new_value);
-          fork
-            begin
-              port_access(0, 1, 8'd100, new_value, value, lost);
-              if (!lost) begin
-                texture[100] = new_value;
-              end
-            end
-            begin
-              wait (reg_req === 1'b1);
-              repeat (offset)
-                @(negedge cfg_clk);
-              cfg_rst_n <= 1'b0;
-              repeat (4)
-                @(negedge cfg_clk);
-              cfg_rst_n <= 1'b1;
-            end
-          join
-          resolve_abandoned(8'd100, old_value, new_value, 1);
-          read_check(8'd100);
-        end
-        read_check(8'd102);
-
-        // cfg_rst_n in the first cycles of a read, the lines then showing a write to it. The
-        // core sees the request within two cfg_clk cycles, so eight cover the copy.
-        for (int offset = 0; offset < 8; offset++) begin
-          u_reg.stray_address = 8'd100;
-          u_reg.stray_data = {next_random(), next_random()};
-          u_check.mark();
-          fork
-            begin
-              port_access(0, 0, 8'd100, 64'd0, value, lost);
-              if (!lost)
-                check_read(8'd100, value);
-            end
-            begin
-              wait (reg_req === 1'b1);
-              repeat (offset)
-                @(negedge cfg_clk);
-              cfg_rst_n <= 1'b0;
-              repeat (4)
-                @(negedge cfg_clk);
-              cfg_rst_n <= 1'b1;
-            end
-          join
-          read_check(8'd100);
-        end
-        u_reg.stray = 0;
-
-        // rst_n in each cycle of a write, which is served after the clear
-        for (int offset = 0; offset < length; offset++) begin
-          new_value = make_descriptor(23'(next_random()), below(16), below(16), chance(50), chance(50));
-          fork
-            write_texture(101, new_value);
-            begin
-              wait (reg_req === 1'b1);
-              repeat (offset)
-                @(negedge cfg_clk);
-              core_reset();
-            end
-          join
-          read_check(8'd101);
-        end
-
-        // Both resets together during a write
-        old_value = texture[100];
-        new_value = make_descriptor(23'(next_random()), 6, 6, 0, 0);
-        u_check.stage(8'd100, new_value);
-        fork
-          begin
-            port_access(0, 1, 8'd100, new_value, value, lost);
-            if (!lost)
-              texture[100] = new_value;
-          end
-          begin
-            wait (reg_req === 1'b1);
-            repeat (2)
-              @(negedge cfg_clk);
-            fork
-              core_reset();
-              begin
-                cfg_rst_n <= 1'b0;
-                repeat (4)
-                  @(negedge cfg_clk);
-                cfg_rst_n <= 1'b1;
-              end
-            join
-          end
-        join
-        resolve_abandoned(8'd100, old_value, new_value, 0);
-        read_check(8'd100);
-        read_check(8'd128);
+        for (int kind = 0; kind < 3; kind++)
+          reset_sweep(kind, 1, 8'd100, 8'd102, 4);
         traffic_on = 0;
       end
     join
+    wait_idle(40000);
+    check_credits();
+
+    // Every reset kind in every cycle of a write and of a read
+    for (int kind = 0; kind < 3; kind++) begin
+      reset_sweep(kind, 1, 8'd100, 8'd102);
+      reset_sweep(kind, 0, 8'd101, 8'd102);
+    end
+    $display("resets: %0d resets in the sweeps", sweep_resets);
+
+    reset_at_acknowledge(0.03);
+
+    read_check(8'd100);
+    read_check(8'd101);
+    read_check(8'd102);
     wait_idle(40000);
     check_credits();
     read_check(8'd129);
@@ -1884,6 +2072,127 @@ module belfry_tb;
     read_check(8'd129);
   endtask
 
+  // Miss throughput
+  int new_lines [2] = '{0, 0};
+
+  // A hit on a line that no hit has used before, in bank 0 for lane 0 and in bank 3 for lane 1.
+  // Lane 0 takes sets 80 to BF (hex) of the 4096-wide texture and lane 1 sets C0 to FF, so
+  // the warm lines of texture 0, in sets 00 to 7F, are never evicted.
+  function automatic hit_t new_line_hit(int lane);
+    hit_t hit;
+    footprint_t where;
+    int column;
+    int row;
+
+    column = 128 + 64 * lane + new_lines[lane] % 64;
+    row = new_lines[lane] / 64;
+    new_lines[lane]++;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      hit = hit_near(4, 256 * (8 * column + (lane == 0 ? 2 : 6)), 256 * (4 * row + (lane == 0 ? 1 : 3)), 300, 100, 0);
+      where = footprint(hit, texture[4]);
+      if (where.bank_mask == (lane == 0 ? 4'b0001 : 4'b1000))
+        return hit;
+    end
+    $fatal(1, "bench: no new-line footprint found for lane %0d", lane);
+    return hit;
+  endfunction
+
+  // Warm hits at full rate, of which exactly permille per 1,000 go to a new line
+  task automatic miss_traffic(int lane, int permille);
+    int level;
+
+    level = 0;
+    while (traffic_on) begin
+      level += permille;
+      if (level >= 1000) begin
+        level -= 1000;
+        feed(lane, new_line_hit(lane));
+      end else begin
+        feed(lane, workload_hit(lane));
+      end
+    end
+  endtask
+
+  // Verdicts per 1,000 cycles against the most that the ports and banks allow, with a share p
+  // of hits on new lines and an L1 latency of L cycles:
+  //   both lanes at one hit per cycle                      2000
+  //   16 outstanding requests                              16 / (p * L) * 1000
+  //   two bank cycles per fill, and a replay of each miss  2000 / (1 + 5 * p)
+  // The run reports the rate and has no pass mark for it.
+  task automatic miss_phase(int percent, int latency, int cycles);
+    longint first;
+    longint outstanding_sum;
+    int requests;
+    int rate;
+    int bound;
+    int by_requests;
+    int by_banks;
+
+    u_l1.configure(100, 100, latency, latency, 0);
+    set_offer(100);
+    traffic_on = 1;
+    fork
+      miss_traffic(0, 10 * percent);
+      miss_traffic(1, 10 * percent);
+
+      // At 10% the waiting hits build up for about 3,000 cycles before the rate settles
+      begin
+        repeat (3000)
+          @(posedge clk);
+        requests = u_l1.requests;
+        outstanding_sum = 0;
+        first = u_check.cycle;
+        u_check.start_window(first, first + cycles, 0);
+        repeat (cycles) begin
+          @(posedge clk);
+          outstanding_sum += u_l1.outstanding;
+        end
+        requests = u_l1.requests - requests;
+        traffic_on = 0;
+      end
+    join
+    wait_idle(40000);
+    u_check.stop_window();
+
+    rate = int'(longint'(u_check.window_verdicts) * 1000 / cycles);
+    by_requests = 16 * 1000 * 1000 / (10 * percent * latency);
+    by_banks = 2000 * 1000 / (1000 + 50 * percent);
+    bound = 2000;
+    if (by_requests < bound)
+      bound = by_requests;
+    if (by_banks < bound)
+      bound = by_banks;
+    $display("misses: %0d%% of hits on new lines, L1 latency %0d: %0d verdicts per 1,000 cycles, bound %0d (16 outstanding %0d, fills and replays %0d), %0d requests for %0d verdicts, %0d.%0d requests outstanding on average",
+             percent, latency, rate, bound, by_requests, by_banks, requests, u_check.window_verdicts,
+             outstanding_sum / cycles, (outstanding_sum * 10 / cycles) % 10);
+    $display("FIGURE miss%0d_verdicts_per_kcycle %0d", percent, rate);
+    $display("FIGURE miss%0d_bound_per_kcycle %0d", percent, bound);
+  endtask
+
+  task automatic run_misses();
+    int latency;
+
+    latency = 100;
+    void'($value$plusargs("l1_latency=%d", latency));
+    bring_up();
+    write_texture(0, make_descriptor(23'h000100, 6, 6, 0, 0));
+    write_texture(4, make_descriptor(23'h100000, 12, 12, 1, 1));
+    write_seed();
+    u_l1.configure(100, 100, 8, 24, 0);
+
+    // Warm every line of texture 0
+    for (int row = 0; row < 16; row++)
+      for (int column = 0; column < 8; column++)
+        feed((row + column) & 1, hit_near(0, 256 * (8 * column + 3) + 192, 256 * (4 * row + 1) + 192, 0, 0, 0));
+    wait_idle(20000);
+
+    miss_phase(2, latency, 8000);
+    miss_phase(10, latency, 8000);
+    miss_phase(30, latency, 8000);
+    check_credits();
+    read_check(8'd129);
+  endtask
+
   // Watchdog
   initial begin
     real limit_us;
@@ -1923,6 +2232,7 @@ module belfry_tb;
       "drain": run_drain();
       "precision": run_precision();
       "starve": run_starve();
+      "misses": run_misses();
       default: $fatal(1, "bench: unknown test %s", test_name);
     endcase
 
