@@ -10,12 +10,14 @@
 # make views      the hand-off views of the ECO database in build/views (VIEWS_VARIANT=base:
 #                 of the frozen database)
 # make kit        the late kit update, applied to the installed kit in $(BUILD)/kit
+# make eco        the ECO of the frozen layout for the kit update, and checks-eco its checks
 # make signoff    everything from a clean build, then the sign-off command
 # make ci         what CI runs
 
 include flow/flow.mk
 include flow/checks.mk
 include flow/kit.mk
+include flow/eco.mk
 include tools/sim.mk
 
 SIGNOFF_CONFIG = signoff/$(TOP).toml

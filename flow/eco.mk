@@ -1,0 +1,120 @@
+# ECO for the late kit update, on a copy of the frozen routed database. Included by the top
+# Makefile after flow/flow.mk and flow/kit.mk.
+
+ECO_VARIANT = eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_LOGS    = $(FLOW_WORK)/logs/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_SDC     = $(ECO_RESULTS)/eco_0_start.sdc
+ECO_CELLS   = $(ECO_RESULTS)/eco_0_start.cells
+ECO_SUMMARY = $(ECO_REPORTS)/eco_summary.rpt
+
+# Repair margins (ps). On the frozen layout sign-off read setup 5 ps better and hold 2 ps
+# worse than the flow's final report, and the rerouted nets move a few ps more.
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN  ?= 5
+
+# Flavours and macros as the layout was built
+ECO_CONFIG     = $(FLOW_ROOT)/flow/config.mk
+ECO_VTS       := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(ECO_CONFIG))
+ECO_VT_TAGS    = $(patsubst %VT,%,$(ECO_VTS))
+ECO_MACROS    := $(shell sed -n 's/^MACRO_MASTERS *= *//p' $(ECO_CONFIG))
+ECO_MACRO_LIBS = $(foreach macro,$(ECO_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+ECO_FILL_CELLS = $(foreach tag,$(ECO_VT_TAGS),FILLER*_ASAP7_75t_$(tag) DECAP*_ASAP7_75t_$(tag))
+
+ECO_ENV = THREADS=$(THREADS) \
+  ECO_SLOW_LIBS="$(call kit_lib,SS,$(ECO_VTS)) $(ECO_MACRO_LIBS)" \
+  ECO_FAST_LIBS="$(call kit_lib,FF,$(ECO_VTS)) $(ECO_MACRO_LIBS)" \
+  ECO_LAYER_RC=$(KIT_LAYER_RC) ECO_RCX_RULES=$(KIT_RCX_RULES) ECO_REMOVED_CELLS=$(KIT)/removed_cells.txt \
+  ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_IN_SDC=$(ECO_SDC) ECO_START_CELLS=$(ECO_CELLS) ECO_REPORTS=$(ECO_REPORTS)
+
+# One step: name, script, database in, database out, more variables. Its figures go to
+# REPORTS/NAME.txt and its lines that begin with ECO to the terminal.
+define eco_step
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	@rm -f $(4)
+	@echo "ECO step $(1): $(ECO_LOGS)/$(1).log"
+	@$(ECO_ENV) ECO_IN_DB=$(3) ECO_OUT_DB=$(4) ECO_KEYS=$(ECO_REPORTS)/$(1).txt $(5) \
+	  $(PNR_EXE) -exit -no_init -threads $(THREADS) $(FLOW_ROOT)/flow/$(2) > $(ECO_LOGS)/$(1).log 2>&1 \
+	  || (grep -h '^ECO\|Error\|ERROR' $(ECO_LOGS)/$(1).log; tail -20 $(ECO_LOGS)/$(1).log; exit 1)
+	@grep '^ECO' $(ECO_LOGS)/$(1).log || true
+endef
+
+# The stock flow's finish on the ECO's own variant, with the updated kit
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) \
+  WC_NLDM_LIB_FILES="$(call kit_lib,SS,$(ECO_VTS))" \
+  TC_NLDM_LIB_FILES="$(call kit_lib,TT,$(ECO_VTS))" \
+  BC_NLDM_LIB_FILES="$(call kit_lib,FF,$(ECO_VTS))" \
+  LAYER_PARASITICS_FILE=$(KIT_LAYER_RC) RCX_RULES=$(KIT_RCX_RULES)
+
+ECO_SCRIPTS = $(FLOW_ROOT)/flow/eco_load.tcl $(KIT_RECORD)
+
+.PHONY: eco checks-eco
+
+eco: $(ECO_RESULTS)/6_final.gds $(ECO_SUMMARY)
+	@cat $(ECO_SUMMARY)
+
+# The frozen database is made by its own flow, and only read here
+$(RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory -C $(FLOW_ROOT) final BUILD=$(BUILD)
+
+# Copy of the frozen layout
+$(ECO_RESULTS)/eco_0_start.odb: $(RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	cp $(RESULTS)/6_final.sdc $(ECO_SDC)
+	cp $(REPORTS)/scan_chains.rpt $(ECO_REPORTS)/scan_chains.rpt
+	cp $< $@
+
+# Banned cells to allowed twins, with the frozen layout's figures on the updated kit
+$(ECO_RESULTS)/eco_1_swap.odb: $(ECO_RESULTS)/eco_0_start.odb $(FLOW_ROOT)/flow/eco_swap.tcl $(ECO_SCRIPTS)
+	$(call eco_step,eco_1_swap,eco_swap.tcl,$<,$@,ECO_SPEF=$(ECO_RESULTS)/eco_1_before.spef)
+
+# A change of margins repeats the repair
+ECO_SETTINGS = setup $(ECO_SETUP_MARGIN) hold $(ECO_HOLD_MARGIN)
+ifneq ($(wildcard $(ECO_RESULTS)/eco_2.settings),)
+ifneq ($(file < $(ECO_RESULTS)/eco_2.settings),$(ECO_SETTINGS))
+$(file > $(ECO_RESULTS)/eco_2.settings,$(ECO_SETTINGS))
+endif
+endif
+
+$(ECO_RESULTS)/eco_2.settings:
+	mkdir -p $(@D)
+	echo "$(ECO_SETTINGS)" > $@
+
+# Repair, legalization of the changed cells and global routing of their nets
+$(ECO_RESULTS)/eco_2_repair.odb: $(ECO_RESULTS)/eco_1_swap.odb $(ECO_RESULTS)/eco_2.settings \
+    $(FLOW_ROOT)/flow/eco_repair.tcl $(ECO_SCRIPTS)
+	$(call eco_step,eco_2_repair,eco_repair.tcl,$<,$@,ECO_SPEF=$(ECO_RESULTS)/eco_2_swapped.spef \
+	  ECO_KEPT_SPEF=$(ECO_RESULTS)/eco_2_kept.spef)
+
+# Detailed routing, fill and supplies: the flow's database before its final report
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_2_repair.odb $(FLOW_ROOT)/flow/eco_route.tcl $(ECO_SCRIPTS)
+	$(call eco_step,eco_3_route,eco_route.tcl,$<,$@)
+	cp $(ECO_SDC) $(ECO_RESULTS)/6_1_fill.sdc
+
+# Final report with the updated kit's Liberty and extraction, DEF and GDS as for the frozen
+# layout. The report writes its database first, so a failed report must not leave it behind.
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report || (rm -f $@; exit 1)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	FLOW_DB=$@ FLOW_DEF=$(ECO_RESULTS)/6_final.def \
+	  $(PNR_EXE) -exit -no_init $(FLOW_ROOT)/flow/write_def.tcl > $(ECO_LOGS)/write_final_def.log 2>&1
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) do-gds
+
+$(ECO_SUMMARY): $(ECO_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/eco_summary.tcl $(ECO_SCRIPTS)
+	$(call eco_step,eco_4_summary,eco_summary.tcl,$<,,ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  ECO_SUMMARY=$@ ECO_STEP_KEYS="$(addprefix $(ECO_REPORTS)/,eco_1_swap.txt eco_2_repair.txt eco_3_route.txt)")
+
+# The project's own checks on the ECO's layout: floorplan, scan shift, clock tree, flavours
+# and banned cells
+checks-eco: eco
+	$(MAKE) --no-print-directory -C $(FLOW_ROOT) check-floorplan scan-sim clock-report clock-slew check-banned \
+	  BUILD=$(BUILD) CHECK_DEF=$(ECO_RESULTS)/6_final.def BANNED_DEF=$(ECO_RESULTS)/6_final.def \
+	  FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_SPEF=$(ECO_RESULTS)/6_final.spef CHECK_LOGS=$(BUILD)/checks/eco \
+	  SCAN_STAGE=6_final SCAN_LAYOUT=$(ECO_RESULTS) SCAN_REPORT=$(ECO_REPORTS)/scan_chains.rpt \
+	  SCAN_BUILD=$(BUILD)/sim/scan_eco SCAN_LIB_DIR=$(KIT)/lib
+	python3 $(FLOW_ROOT)/scripts/check_vt.py $(ECO_RESULTS)/6_final.def

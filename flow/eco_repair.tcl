@@ -1,0 +1,146 @@
+# ECO step 2: setup, hold, slew and load repaired where the wires grew, judged at global route
+
+source [file join [file dirname [info script]] eco_load.tcl]
+set keys $::env(ECO_KEYS)
+file delete $keys
+set reports $::env(ECO_REPORTS)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Each end under its margin with the longest routed net of its path: its driver, load,
+# wire length and reach in x and y, where the added wire capacitance tells most
+proc net_reach {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} { return {0 0} }
+  set dx [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($::eco_dbu)}]
+  set dy [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::eco_dbu)}]
+  return [list $dx $dy]
+}
+
+proc report_causes {file delay corner margin} {
+  set channel [open $file a]
+  set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 200 \
+    -endpoint_path_count 1 -slack_max $margin]
+  puts $channel "#### [dict get {max setup min hold} $delay] under $margin ps, $corner corner: [llength $ends] ends"
+  puts $channel [format "%8s  %-50s %-28s %-36s %7s %8s %7s %7s" \
+    slack end net driver cap_fF wire_um dx_um dy_um]
+  foreach end $ends {
+    set longest ""
+    set longest_length -1
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set wire [[$::eco_block findNet [get_full_name $net]] getWire]
+      set length [expr {$wire eq "NULL" ? 0 : [$wire getLength] / double($::eco_dbu)}]
+      if {$length > $longest_length} {
+        set longest_length $length
+        set longest [list $net $pin]
+      }
+    }
+    if {$longest eq ""} continue
+    lassign $longest net pin
+    set driver "[get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name]"
+    puts $channel [format "%8.1f  %-50s %-28s %-36s %7.1f %8.1f %7.1f %7.1f" [get_property $end slack] \
+      [get_full_name [get_property $end endpoint]] [get_full_name $net] $driver \
+      [get_property $net capacitance] $longest_length {*}[net_reach [$::eco_block findNet [get_full_name $net]]]]
+  }
+  close $channel
+}
+
+# Extracted wires of the swapped layout
+eco_extract $::env(ECO_SPEF)
+eco_slacks extracted $keys
+set causes $reports/eco_2_causes.rpt
+file delete $causes
+report_causes $causes max slow $setup_margin
+report_causes $causes min fast $hold_margin
+report_causes $causes min slow $hold_margin
+
+# Repair on the extracted wires, first with cells of the same footprint (other flavours,
+# and sizes of the same width), which leave the placement as it is, then, only if an end
+# still misses, with larger cells and buffers. Pin swaps, logic rebuilds, clones, smaller
+# cells and removed buffers stay out, so that the frozen netlist keeps its structure.
+set start [eco_cells]
+remove_fillers
+global_route -start_incremental
+
+repair_design
+
+repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_buffering \
+  -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffer_removal
+
+set worst_setup [tcl::mathfunc::min [worst_slack -max -corner slow] [worst_slack -max -corner fast]]
+if {$worst_setup < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+    -skip_size_down -skip_buffer_removal
+}
+
+# Hold is repaired only if an end misses its margin. Otherwise the repair also pads the
+# ends that meet hold narrowly, which gave 850 buffers on a layout that met it.
+set worst_hold [tcl::mathfunc::min [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+if {$worst_hold < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning \
+    -skip_size_down -skip_buffer_removal -skip_vt_swap
+} else {
+  puts [format "ECO hold: worst %.2f ps meets the margin of %s ps, no repair" $worst_hold $hold_margin]
+}
+
+eco_slacks repaired $keys
+
+eco_legalize $start
+set changes [eco_changes $start]
+eco_destroy_wires $changes
+global_route -end_incremental
+
+foreach kind {added removed resized rewired moved nets} {
+  eco_key_value $keys ${kind} [llength [dict get $changes $kind]]
+}
+puts "ECO repair: [join [lmap kind {added removed resized rewired moved nets} {
+  format "%d %s" [llength [dict get $changes $kind]] $kind
+}] {, }]"
+set channel [open $reports/eco_2_changes.rpt w]
+foreach kind {added removed resized rewired moved} {
+  foreach name [dict get $changes $kind] {
+    set inst [$eco_block findInst $name]
+    set master [expr {$inst eq "NULL" ? "-" : [[$inst getMaster] getName]}]
+    set before [expr {[dict exists $start $name] ? [lindex [dict get $start $name] 0] : "-"}]
+    puts $channel "$kind $name $before $master"
+  }
+}
+close $channel
+
+# Judged at global route: the changed nets by their new global routes, every other net as
+# extracted. Estimates from global routes alone read setup about 20 ps worse here than the
+# extraction of the same wires.
+estimate_parasitics -global_routing
+set touched [dict create]
+foreach name [dict get $changes nets] { dict set touched $name 1 }
+set kept {}
+foreach net [$eco_block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+  lappend kept [$net getName]
+}
+write_spef -nets $kept $::env(ECO_KEPT_SPEF)
+read_spef $::env(ECO_KEPT_SPEF)
+eco_slacks global_route $keys
+eco_paths $reports/eco_2_global_route.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_2_limits.rpt
+
+write_db $::env(ECO_OUT_DB)
