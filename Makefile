@@ -11,7 +11,8 @@
 #                 of the frozen database)
 # make kit        the late kit update, applied to the installed kit in $(BUILD)/kit
 # make eco        the ECO of the frozen layout for the kit update, and checks-eco its checks
-# make signoff    everything from a clean build, then the sign-off command
+# make signoff    the frozen layout, the ECO and the views from a clean build, the project's
+#                 checks, then both sign-off configurations
 # make ci         what CI runs
 
 include flow/flow.mk
@@ -42,8 +43,11 @@ proof-booth-bad:
 checks: gate check-floorplan scan-sim reset-sim clock-report clock-slew
 	python3 scripts/check_vt.py $(CHECK_DEF)
 
-signoff: final equiv checks
+# The frozen layout and its checks, then the ECO, its checks and the views, then both
+# sign-off configurations. Make stops at the first failure.
+signoff: final picture equiv checks proof-booth eco checks-eco picture-eco views
 	signoff run $(SIGNOFF_CONFIG)
+	signoff run signoff/$(TOP)_eco.toml
 
 ci:
 	bash .ci/run

@@ -118,3 +118,11 @@ checks-eco: eco
 	  SCAN_STAGE=6_final SCAN_LAYOUT=$(ECO_RESULTS) SCAN_REPORT=$(ECO_REPORTS)/scan_chains.rpt \
 	  SCAN_BUILD=$(BUILD)/sim/scan_eco SCAN_LIB_DIR=$(KIT)/lib
 	python3 $(FLOW_ROOT)/scripts/check_vt.py $(ECO_RESULTS)/6_final.def
+
+# Layout picture of the ECO database, for the README
+.PHONY: picture-eco
+picture-eco: $(BUILD)/layout_eco.png
+
+$(BUILD)/layout_eco.png: $(ECO_RESULTS)/6_final.def $(FLOW_ROOT)/flow/picture.tcl
+	FLOW_LEFS="$(PICTURE_LEFS)" FLOW_DEF=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(FLOW_ROOT)/flow/picture.tcl > $(FLOW_WORK)/picture_eco.log 2>&1 || (tail -20 $(FLOW_WORK)/picture_eco.log; exit 1)
