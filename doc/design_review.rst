@@ -8,9 +8,10 @@ microarchitecture as decided gave cases R1 to R5. Every fix below is in the plan
 specification and the RTL.
 
 A cover names a testbench run (see the verification plan), a protocol model, a project check
-or a layout figure. Every run named below passes on the RTL of commit 322474e, and all but
-``drain`` and ``precision`` also ran in CI on commit c1011eb. Sign-off's timing check has not
-been run, so the timing covers rest on the flow's own report of the routed layout.
+or a layout figure. Every run named below passed in the whole sign-off of run 8 (commit
+968c9bf, the frozen RTL of 821ba17), and the layout figures are sign-off's own from that run.
+The models were run by ``make model`` on 2026-12-24, with the pipeline model on the RTL's join
+rule.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +82,7 @@ been run, so the timing covers rest on the flow's own report of the routed layou
      - serious
      - The four weights are computed from ``FX, FY`` during the cache access, and the filter
        is a four-term product sum over A13 and A14 in carry-save form, with the compare in A15.
-     - setup at SS on the routed layout (+25.1 ps in the flow's report), SLVT share 6.2%
+     - setup at SS on the frozen layout (+28.1 ps, sign-off run 8), SLVT share 3.0%
    * - 9
      - The kit's only resettable flop has no scan version, so asynchronously cleared valid
        bits, credit counters and table state can be neither scanned nor reset.
@@ -108,9 +109,9 @@ been run, so the timing covers rest on the flow's own report of the routed layou
      - 15,000 to 20,000 scan flops at 0.36 um2 and the growth through repair do not fit the
        first outline of 250 x 125 um, which comes out at 65 to 70% utilization.
      - minor
-     - The outline is sized from the synthesized netlist with the measured growth. It is now
-       295.5 x 148.0 um.
-     - floorplan check (utilization 62% on the routed layout)
+     - The outline is sized from the synthesized netlist with the measured growth. The die
+       is now an exact 2:1, 303.48 x 151.74 um.
+     - floorplan check (utilization 61.8% on the routed layout, die 2.000:1)
    * - 13
      - Four opaque texels filter to 255, and ``255 > 255`` is false, so an opaque hit is
        rejected at threshold 255.
@@ -187,4 +188,6 @@ each other slot, at the smallest size at which requests collide, with the holder
 slot order as the RTL does. The RTL of commit 7cdeaf7, where the next hit to fail took the
 priority, fails the ``starve`` run. Under steady misses the hand-on makes allocation go one
 holder at a time, and every hand-off replays all the waiting retries, so miss throughput is
-low. No specification figure bounds it.
+low. No specification figure bounds it. The ``misses`` run measures it with both lanes at full
+rate and an L1 latency of 100 cycles: 1,818 verdicts per 1,000 cycles with 2% of hits on new
+lines (the bound), 390 with 10% (bound 1,333) and 147 with 30% (bound 533).

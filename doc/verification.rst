@@ -7,7 +7,8 @@ with two Murphi models, and prove the synthesized and layout netlists equal to t
 layout is held to the plan's floorplan and scan rules by checks of our own, and the whole
 design is signed off with the ``signoff`` command. Each item below is marked in place (written
 and running), in place but not run on the latest layout, or planned (not yet written). The
-whole sign-off passed on the routed layout of run 7 (commit 91a67b8).
+whole sign-off passed on the frozen layout of run 8 (commit 968c9bf) and on its ECO database
+for the late kit update in run 9.
 
 Reference model
 ---------------
@@ -44,7 +45,7 @@ register driver     four-phase requester in ``cfg_clk``, with its own reset
 
 Sign-off runs the bench in Verilator, and the simulator runs it too. Each run ends with a
 failure on any mismatch, any assertion, a verdict that is still missing at the end, or a
-time-out. In the whole sign-off of run 7, all twelve runs also passed on the synthesized and
+time-out. In the whole sign-off of run 8, all twelve runs also passed on the synthesized and
 on the routed netlist, each from three random start states and from all ones.
 
 The checks below are in place, as assertions in the RTL or checks in the bench:
@@ -62,11 +63,10 @@ The checks below are in place, as assertions in the RTL or checks in the bench:
 Runs
 ~~~~
 
-The runs are the ones that sign-off's bench check starts, in this order. Every run but
-``drain`` and ``precision`` ran in CI on commit c1011eb and passed. With those two added, all
-eleven runs pass sign-off's bench check on the RTL of commit 322474e. The ``starve`` run fails
-on the RTL of commit 7cdeaf7, where the next hit to fail takes the priority, and passes with
-the priority handed on.
+The runs are the ones that sign-off's bench check starts, in this order. All twelve passed
+sign-off's bench check in the whole sign-off of run 8 (commit 968c9bf, the frozen RTL of
+821ba17) and in CI. The ``starve`` run fails on the RTL of commit 7cdeaf7, where the next hit
+to fail takes the priority, and passes with the priority handed on.
 
 =============  ===================================================================
 run            what it does and covers
@@ -344,35 +344,41 @@ or cannot read its input.
 ============================  =====================================================  ================
 check                         what it measures                                       status
 ============================  =====================================================  ================
-scan shift simulation         a marked pattern shifted through each of the 16        in place, passed
-                              chains of the layout netlist arrives intact at         on c1011eb
-                              ``scan_out`` (``make scan-sim``)
-four-state reset simulation   from an unknown state, every control output is         in place, passed
-                              known after both resets at their minimum length,       on c1011eb
-                              and each lane returns four credits
-                              (``make reset-sim``)
-flow gate (CI)                unconstrained endpoints, unmatched constraints,        in place, see
-                              illegal macros, unconnected supplies, unrouted         below
+scan shift simulation         a marked pattern shifted through each of the 16        passed on the
+                              chains of the layout netlist arrives intact at         frozen and ECO
+                              ``scan_out`` (``make scan-sim``)                       databases
+reset simulation              from an unknown state, and from random two-state       passed, 4 seeds
+                              starts with seeds 1 to 4, every control output is
+                              known after both resets at their minimum length,
+                              each lane returns four credits, and the ``resets``
+                              run passes (``make reset-sim``)
+flow gate (CI)                unconstrained endpoints, unmatched constraints,        passed, 29 items
+                              illegal macros, unconnected supplies, unrouted
                               nets, router DRC and negative slack that the
                               pending list does not hold (``make gate``)
-floorplan check (CI)          utilization, 2:1 outline, macro orientation, pairs     in place, see
-                              and channels, keep-outs, pin sides, routing layers,    below
-                              chain count and balance on a placed or routed DEF
-                              (``make check-floorplan``)
-SLVT share                    SLVT cells at most 32% of cells, flops, latches,       in place, passed
-                              clock gates and clock buffers LVT                      on c1011eb
-skew and insertion delay      of the ``clk`` and ``cfg_clk`` trees at each corner    written, not in
-                                                                                     make or CI
-clock-pin slew                the slew at every pin of the clock trees against       planned
-                              a clock-path limit, should the constraints set one
+floorplan check (CI)          utilization, 2:1 die (1.995 to 2.005), macro           passed, 40 of 40,
+                              orientation, pairs and channels, keep-outs, pin        on both databases
+                              sides, routing layers, chain count and balance on
+                              a placed or routed DEF (``make check-floorplan``)
+SLVT share                    SLVT cells at most 32% of cells, flops, latches,       passed, 3.0% on
+                              clock gates and clock buffers LVT                      both databases
+skew and insertion delay      of the ``clk`` and ``cfg_clk`` trees at each corner    passed
+                              (``make clock-report``)
+clock-pin slew                the slew at every clock pin of registers and macros    passed, 54.4 ps
+                              at SS and FF in both modes, failing over 60 ps; the    SS frozen, 54.8
+                              worst pin inside the tree is reported                  ps SS ECO
+                              (``make clock-slew``)
+banned cells                  instances of the late kit update's banned cells in     passed, 0 on
+                              a DEF (``make check-banned``)                          both databases
 ============================  =====================================================  ================
 
-The flow gate has 19 hand-made cases, each of which must give its expected verdict
-(``make gate-cases``), and a bad input for the SLVT check is kept in ``tests/cases``. On the CI run of
-commit c1011eb the gate passed every item but one, a stale pending row for setup slack that was
-removed in the next commit. The floorplan check failed one rule there, ``hit_credit[1]`` placed
-on the boundary between the lane halves, and the pin script was changed to keep the halves
-apart. Neither has been run again since.
+The statuses are those of ``make checks`` on the frozen layout of run 8 and ``make
+checks-eco`` on the ECO database of run 9, on 2026-12-24. The flow gate has 19 hand-made
+cases, each of which must give its expected verdict (``make gate-cases``), and the banned-cell
+census four (``make check-banned-cases``). Bad inputs for the SLVT check and the census are
+kept in ``tests/cases``. The floorplan check failed on the die of run 7 (1.9665) once the
+aspect rule was moved from the core to the die. The constraints set no clock-path slew limit,
+so the tree's inner pins (85.6 ps at SS on the frozen layout) are reported and not judged.
 
 Equivalence check
 -----------------
@@ -381,7 +387,7 @@ The last netlist of the flow is proved equal to the RTL, with the macros compare
 pins (in place, ``make equiv``). ``scan_en`` is held at 0 and the scan outputs are left out,
 because the chains exist only in the netlist. With two clocks the check does not cover
 glitches or clock-domain crossings, which sign-off's crossing check covers instead. It passed
-on the routed netlist of the CI run of commit c1011eb.
+on the routed netlist of the frozen layout (run 8) and in CI.
 
 Mutants and coverage
 --------------------
@@ -434,11 +440,12 @@ the flow gate, the equivalence check, the floorplan and SLVT checks, the scan sh
 simulations, and ``signoff run --early`` on the placed design. ``make signoff`` rebuilds the
 block from a clean checkout to GDS and runs the project checks and the whole command.
 
-In run 7 (commit 91a67b8) the build to GDS, the equivalence check and the project checks
+In run 8 (commit 968c9bf) the build to GDS, the equivalence check and the project checks
 passed, and the whole command gave SIGNOFF PASS with 28 checks passed and six not applicable,
-in both modes at every corner. The block is one flat level, so its timing is the flat timing.
-The figures are in the run's record. The command's own notes say what it left out: the
-macros' timing and power rest on typical-only Liberty and stated figures, its DRC deck ran on
-100 of 496 windows, the macros are black boxes in DRC and LVS, and its equivalence checks
-compare with ``scan_en`` at 0 only. The ECO for the late kit update and its sign-off
-configuration do not exist yet. ``signoff/pending`` is empty.
+in both modes at every corner. The ECO database passed its own configuration,
+``signoff/belfry_ahf_eco.toml``, on the updated kit in run 9. The block is one flat level, so
+its timing is the flat timing. The figures are in the runs' records. The command's own notes
+say what it left out: the macros' timing and power rest on typical-only Liberty and stated
+figures, its DRC deck ran on 100 of 496 windows and left about 129,000 markers in 14 stock
+rules unjudged, the macros are black boxes in DRC and LVS, and its equivalence checks
+compare with ``scan_en`` at 0 only. ``signoff/pending`` is empty.
