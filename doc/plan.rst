@@ -513,9 +513,23 @@ clock domain or joins another through a lockup latch. ``scan_en`` gets its own b
 its paths have 14 cycles in functional mode, which is what shift at 10 ns allows. Because
 resets act through the D inputs, shifting never resets a domain.
 
-The late kit update is taken as an ECO on the frozen routed database, so the frozen design
-keeps setup margin for 10% more wire capacitance and room for cell swaps. The ECO has not
-been written yet.
+The late kit update is taken as an ECO on the frozen routed database. ``make kit`` applies
+the update to the installed kit in the build folder: Liberty of every corner and Vt without
+the banned cells (the xp33 and xp67 inverters and buffers, the HBxp67 hold buffers among them,
+AOI333, OAI333 and every SLVT flip-flop) and the M1 to M7 capacitance raised by 10% in the
+flow's layer RC and in the extraction rules. ``make eco`` then works on a copy of the frozen
+database in four scripted steps, each saved as a database: any banned cell is swapped for an
+allowed one of the same function (none was in the frozen layout, because the flow's don't-use
+list already bars them), setup and hold are repaired on the extracted paths with every
+unchanged cell locked, the changed nets are routed again, and the layout is filled and
+finished with the updated kit. The repair first tries cells of the same footprint in another
+Vt or drive, so that nothing moves and the macros, pins and outline stay as they are.
+
+The frozen layout had +20.8 ps of setup slack at SS in the flow, and the updated kit took
+about 24 ps of it, to -2.8 ps, on the A9 lookup, the miss allocator and replay control, whose
+longest nets run 50 to 100 um east to west. The ECO resized four cells (three to SLVT and one
+flop to a drive of the same width) and rerouted 14 nets, which gave +10.6 ps in the flow.
+Sign-off's figures on the updated kit are in run 9.
 
 Sizes and margins
 -----------------
@@ -619,21 +633,21 @@ First synthesis and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first synthesis and placement set the outline, and the later columns show where the design
-stands, and each has its own run record. Run 7, the build of commit 91a67b8 that passed the
-whole sign-off, holds the frozen RTL and is the latest layout.
+stands, and each has its own run record. Run 8, the build of commit 968c9bf that passed the
+whole sign-off on the 2:1 die, is the frozen database, and the ECO of run 9 starts from it.
 
 ==================================  =================  ===============  ===============
-figure                              first synthesis    first routed     run 7,
-                                    and placement      layout           commit 91a67b8
+figure                              first synthesis    first routed     run 8,
+                                    and placement      layout           commit 968c9bf
                                     (3cc6207)          (40a8716)
 ==================================  =================  ===============  ===============
 synthesized cells                   91,048             \-               89,818
 registers                           27,321             \-               28,654
 cell and macro area at synthesis    22,546 um2         \-               23,049 um2
-cells in the routed layout          \-                 106,527          105,594
-core                                43,449 um2         \-               297.27 x 149.04 um
-utilization                         59.5% placed       62.1% routed     61.3% routed
-SLVT share of cells                 not measured       14.6%            2.6%
+cells in the routed layout          \-                 106,527          106,729
+core                                43,449 um2         \-               299.16 x 147.42 um
+utilization                         59.5% placed       62.1% routed     61.8% routed
+SLVT share of cells                 not measured       14.6%            3.0%
 scan chains                         16 of 1,707 to     16               16 of 1,790 to
                                     1,708 flops                         1,791 flops
 ==================================  =================  ===============  ===============
@@ -677,10 +691,9 @@ the tree the macros are clocked 80 to 107 ps ahead of the registers at SS, and n
 sits at a macro input. With 90 ps, A10 keeps about 420 ps for logic and wire, and the macro
 read about 475 ps.
 
-On the routed layout of run 7, the flow's own report gives a worst setup slack of +19.2 ps at
-SS and a worst hold slack of +8.0 ps at FF, with no negative total. Sign-off's own timing of
-that layout, from its extraction, gives +26.3 ps of setup slack at SS and +6.8 ps of hold
-slack at FF.
+On the frozen layout of run 8, the flow's own report gives a worst setup slack of +20.8 ps at
+SS with no negative total. Sign-off's own timing of that layout, from its extraction, gives
++28.1 ps of setup slack at SS and +5.5 ps of hold slack at FF.
 
 IR drop
 ~~~~~~~
@@ -705,4 +718,6 @@ mesh brought it to 2.9% and 2.2%, with the worst points at the replay macros and
 channels beside the bank macros, where a rail ran 4 um to its strap. The denser M5 over the
 macros and in the core brought it to 1.69% on VDD and 1.73% on VSS (12.1 mV), which the whole
 sign-off of run 7 confirmed. The first figures are in run 6's record and the last in run 7's.
-The step between them came from a partial sign-off run that has no record of its own.
+The step between them came from a partial sign-off run that has no record of its own. On the
+2:1 die of run 8 the bump rows moved down 0.81 um with the die's middle, and the drop is
+1.64% on VDD and 1.91% on VSS (13.4 mV), worst at the lane 1 descriptor macro.
