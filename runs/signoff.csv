@@ -22,3 +22,26 @@ belfry_ahf,setup_slack_ns,0.028124
 belfry_ahf,synth_cells,89802
 belfry_ahf,timed_endpoints,117810
 belfry_ahf,wire_length_um,1.01294e+06
+belfry_ahf_eco,bench_cycles,8169
+belfry_ahf_eco,bench_hits_per_kcycle,2000
+belfry_ahf_eco,bench_latency_cycles,16
+belfry_ahf_eco,bench_miss10_bound_per_kcycle,1333
+belfry_ahf_eco,bench_miss10_verdicts_per_kcycle,390
+belfry_ahf_eco,bench_miss2_bound_per_kcycle,1818
+belfry_ahf_eco,bench_miss2_verdicts_per_kcycle,1818
+belfry_ahf_eco,bench_miss30_bound_per_kcycle,533
+belfry_ahf_eco,bench_miss30_verdicts_per_kcycle,147
+belfry_ahf_eco,cell_area_um2,18760.8
+belfry_ahf_eco,core_area_um2,44102.2
+belfry_ahf_eco,die_area_um2,46050.1
+belfry_ahf_eco,die_aspect,2
+belfry_ahf_eco,excepted_endpoints,370
+belfry_ahf_eco,exceptions,13
+belfry_ahf_eco,hold_slack_ns,0.006623
+belfry_ahf_eco,max_delays_ns,22.725
+belfry_ahf_eco,period_ns,0.69
+belfry_ahf_eco,power_mw,175.14
+belfry_ahf_eco,setup_slack_ns,0.023037
+belfry_ahf_eco,synth_cells,89802
+belfry_ahf_eco,timed_endpoints,117810
+belfry_ahf_eco,wire_length_um,1.01294e+06
