@@ -143,16 +143,16 @@ a function of the slew at the clock pin.
 ===========  ======  ==================================  ===============
 clock        corner  mean arrival at the port registers  measured by
 ===========  ======  ==================================  ===============
-``clk``      SS      300 ps                              sign-off, run 7
-``clk``      TT      220 ps                              sign-off, run 7
-``clk``      FF      175 ps                              sign-off, run 7
-``cfg_clk``  SS      197 ps                              sign-off, run 7
-``cfg_clk``  TT      147 ps                              sign-off, run 7
-``cfg_clk``  FF      118 ps                              sign-off, run 7
+``clk``      SS      309 ps                              sign-off, run 9
+``clk``      TT      226 ps                              sign-off, run 9
+``clk``      FF      180 ps                              sign-off, run 9
+``cfg_clk``  SS      183 ps                              sign-off, run 9
+``cfg_clk``  TT      134 ps                              sign-off, run 9
+``cfg_clk``  FF      106 ps                              sign-off, run 9
 ===========  ======  ==================================  ===============
 
-Run 7 was the layout of commit 91a67b8, on its own outline of 301.59 x 153.36 um. The figures
-of the ECO database replace these once its sign-off has run.
+Run 9 is the sign-off of the ECO database, the one handed off, on the updated kit. The frozen
+layout of run 8 had 299, 219 and 174 ps for ``clk``.
 
 Power
 -----
@@ -177,8 +177,8 @@ side, which makes 21 bumps and 63 points a rail. The unit must connect its suppl
 points, or the block's drop must be checked again with the unit's own points.
 
 The requirements hold the static drop of each rail within 2%. The block is signed off against
-the whole of that limit, measured from the bump points above (run 7: 1.69% on ``VDD`` and
-1.73% on ``VSS``). Drops add across levels, so a top level must leave the block its 2% of
+the whole of that limit, measured from the bump points above (run 9: 1.64% on ``VDD`` and
+1.91% on ``VSS``). Drops add across levels, so a top level must leave the block its 2% of
 each rail at the block's M9 pins, and the drop of the unit's network up to those points,
 package and bumps included, comes on top of it. For example, a unit held to 3% from the package
 may drop at most 1% of its own up to the block's straps.

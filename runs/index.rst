@@ -7,7 +7,8 @@ corner. "Estimate" marks a figure from synthesis or placement parasitics, not fr
 extraction. The macro timing is from typical-only Liberty with a 10% derate, so every
 figure that involves a macro is an estimate. In the sign-off rows, slack is sign-off's own,
 from its extraction, and the overflow is the flow's global route; run 6 failed hold in
-shift mode (-113.7 ps, see its record).
+shift mode (-113.7 ps, see its record). Run 8 is the frozen layout on the 2:1 die, and run 9
+its ECO for the late kit update, timed on the updated kit.
 
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflow  DRC  area (um2)   record
@@ -19,6 +20,8 @@ run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflo
 5    509ae46     routed      104,249       +11.1       0          +4.0   7         0    61.4% util.  `r05`_
 6    780147c     sign-off    104,249       +22.7       0          fail   7         0    61.4% util.  `r06`_
 7    91a67b8     sign-off    105,594       +26.3       0          +6.8   1         0    61.3% util.  `r07`_
+8    968c9bf     sign-off    106,729       +28.1       0          +5.5   1         0    61.8% util.  `r08`_
+9    0840621     ECO         106,729       +23.0       0          +6.6   \-        0    61.8% util.  `r09`_
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 
 .. _r01: r01_first_synthesis.rst
@@ -28,3 +31,5 @@ run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflo
 .. _r05: r05_ci_pass.rst
 .. _r06: r06_first_whole_signoff.rst
 .. _r07: r07_whole_signoff.rst
+.. _r08: r08_frozen_2to1.rst
+.. _r09: r09_eco_kit_update.rst
