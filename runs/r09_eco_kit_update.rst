@@ -59,7 +59,7 @@ The hold figures rose a little and setup lost 5.1 ps at SS. ``make checks-eco`` 
 scan shift through all 16 chains, clock report, clock-pin slew, banned cells (0 of 216,746
 components) and the Vt mix. ``make views`` built every hand-off view from it in 62 s.
 
-The frozen configuration passed ``signoff run --release`` on the same build (29 passed, with
-the record compared). Not judged here: the drc deck ran on 100 of 496 windows (129,247
+Both configurations then passed ``signoff run --release`` on the same build, with the
+record compared: the frozen one with 29 checks passed, the ECO one with 30 (73 min each). Not judged here: the drc deck ran on 100 of 496 windows (129,247
 markers in 14 stock rules not judged), the macros' timing and power are estimates from
 typical-only Liberty, and the ECO path that swaps banned cells did not run, as there were none.

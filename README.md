@@ -6,51 +6,65 @@ reads four A8 texels through its own 16 KB four-bank texel cache, filters them b
 accepts the hit when the filtered alpha exceeds a threshold hashed from the ray and the
 primitive. Hits whose texels miss the cache are parked, their lines are requested from the L1,
 and they are replayed when the fills arrive. The block is one flat level on ASAP7 with 16 SRAM
-macros and 89,818 synthesized cells, at 1.45 GHz.
+macros and 89,818 synthesized cells, at 1.45 GHz, on a 303.48 x 151.74 um die.
 
-![Layout](doc/layout.png)
+![Layout of the ECO database](doc/layout.png)
 
-**Status: the frozen block is signed off (SIGNOFF PASS, run 7).** The routed layout of
-commit 91a67b8 passed the whole sign-off command in both modes at every corner, with nothing
-on the pending list. The ECO for the late kit update, its sign-off on the updated kit and the
-hand-off views are still to do, so the block is not yet ready for integration.
+**Status: release 1.0.** The frozen layout (run 8) and its ECO for the late kit update (run
+9), timed on the updated kit, each passed the whole sign-off command with `--record` and then
+`signoff run --release`, with nothing on the pending list. Release 1.0 is the design of commit
+79f9b1c: its RTL, testbench, constraints, scripts and sign-off configurations are those of the
+release runs. Later commits change only records and documents. What is still open is listed
+below.
 
 ## Targets and results
 
-Run 7 is the build of commit 91a67b8 (the RTL of the freeze, 821ba17, with the last
-constraint and layout script changes) from an empty build folder, followed by a whole run of
-the sign-off command on its routed layout; see `runs/r07_whole_signoff.rst`. The CI run of
-the same commit, from a clean checkout with an empty home folder, gave the same layout
-figures. Every figure that involves an SRAM macro rests on its typical-only Liberty with a 10%
-derate, so those are estimates.
+The frozen database is the build of commit 968c9bf (layout scripts and RTL as at cb83955, the
+RTL frozen at 821ba17) from an empty build folder; see `runs/r08_frozen_2to1.rst`. The ECO
+database is `make eco` on it with the updated kit, commit 0840621; see
+`runs/r09_eco_kit_update.rst`. Figures are sign-off's own unless marked. Every figure that
+involves an SRAM macro rests on its typical-only Liberty with a 10% derate, so those are
+estimates.
 
-| target | specification | measured | run, commit |
+| target | specification | frozen, run 8 (968c9bf), kit as installed | ECO, run 9 (0840621), updated kit |
 |---|---|---|---|
-| throughput | 1,990 verdicts per 1,000 cycles or more | 2,000 (bench workload) | run 7, 91a67b8 |
-| hit latency without miss or conflict | 18 cycles or fewer | 16 cycles | run 7, 91a67b8 |
-| core clock at SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | 690 ps, no negative setup slack | +26.3 ps worst setup slack (sign-off); +112.7 ps at TT, +148.2 ps at FF | run 7, 91a67b8 |
-| hold, 8 ps uncertainty | no negative hold slack at any corner, both modes | +6.8 ps at FF, +11.3 ps at SS (sign-off) | run 7, 91a67b8 |
-| outline | 2:1 rectangle at 62% utilization | die 301.59 x 153.36 um, core 297.27 x 149.04 um, 61.3% utilization | run 7, 91a67b8 |
-| routing | signals on M1 to M7, clean | M2 to M7, 995,371 um of wire, 0 router violations, 0 opens or shorts, 0 drc violations | run 7, 91a67b8 |
-| static IR drop at TT | 2% per rail | VDD 1.69% (11.9 mV), VSS 1.73% (12.1 mV) | run 7, 91a67b8 |
-| clock-pin slew | 60 ps | 25.0 ps at TT (sign-off); 53.8 ps at SS, 32.4 ps at FF (project check) | run 7, 91a67b8 |
-| port-register skew of clk | 34.5 ps | 18.0 ps at SS; mean clk arrival 300 ps at SS | run 7, 91a67b8 |
-| SLVT share of cells | 32% or less | 2.6% (2,776 of 105,594) | run 7, 91a67b8 |
-| scan | full scan, 16 chains within 10% in length | 16 chains of 1,790 and 1,791 flops; shift simulation passes on all 16 | run 7, 91a67b8 |
-| size | about 82,000 cells | 89,818 synthesized (89,802 by sign-off's count), 105,594 placed | run 7, 91a67b8 |
-| power at TT, workload activity | no target | 173.7 mW, of which 108.4 mW in the macros (estimate) | run 7, 91a67b8 |
-| equivalence of the routed netlist with the RTL | proved | proved (functional mode, scan held off) | run 7, 91a67b8 |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 75% (15 of 20) | run 7, 91a67b8 |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | run 7, 91a67b8 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | run 7, 91a67b8 |
+| throughput | 1,990 verdicts per 1,000 cycles or more | 2,000 (bench workload) | 2,000 |
+| hit latency without miss or conflict | 18 cycles or fewer | 16 cycles | 16 cycles |
+| setup at 690 ps, SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | no negative slack | +28.1 ps; +117.8 TT, +155.9 FF | +23.0 ps; +113.2 TT, +151.7 FF |
+| hold, 8 ps uncertainty, both modes | no negative slack at any corner | +5.5 ps FF, +16.2 SS | +6.6 ps FF, +19.0 SS |
+| outline | 2:1 die at 62%; die 45,250 to 46,300 um2, aspect 1.995 to 2.005 | die 303.48 x 151.74 um (46,050 um2, 2.000), core 299.16 x 147.42 um, 61.8% | unchanged (frozen check: outline, pins, pin order, placement) |
+| routing | signals on M1 to M7, clean | M2 to M7, 1,012,943 um, 0 router violations, opens or shorts; drc 0 violations on the 100 of 496 windows that its deck ran, 129,225 markers in 14 stock rules not judged | 1,012,942 um, 0 violations; drc as frozen (129,247 markers not judged) |
+| static IR drop at TT | 2% per rail | VDD 1.64%, VSS 1.91% (13.4 mV) | VDD 1.64%, VSS 1.91% |
+| clock-pin slew | 60 ps | 24.8 ps TT; 54.4 ps SS, 32.9 ps FF (project check) | 25.4 ps TT; 54.8 ps SS, 33.1 ps FF (project check) |
+| port-register skew of clk | 34.5 ps | 19.4 ps SS | 20.7 ps SS |
+| SLVT share of cells | 32% or less | 3.0% (3,219 of 106,729) | 3.0% (3,222) |
+| banned cells of the kit update | none | 0 (project census) | 0 |
+| scan | full scan, 16 chains | 16 chains of 1,790 to 1,791 flops, shift simulation passes | same, shift simulation passes |
+| size | about 82,000 cells | 89,818 synthesized, 106,729 placed | 0 cells added or removed, 4 resized |
+| power at TT, workload activity | no target | 174.1 mW (108.4 in the macros, estimate) | 175.1 mW |
+| equivalence with the RTL | proved | proved, functional mode | proved against the synthesized netlist |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | same bench |
+| coverage | 90% of lines and branches | 99.5%, 99.1% | same bench |
+| sign-off | SIGNOFF PASS | PASS, 28 passed (`--record`); PASS with `--release`, 29 passed | PASS, 29 passed (`--record`); PASS with `--release`, 30 passed |
 
-## RTL freeze
+The clock insertion delays, port budgets, supply and IR share, resets and scan chains that an
+integrator needs are in `doc/integration.rst`.
 
-The RTL is frozen at commit 821ba17, the priority hand-on of the miss unit. Later RTL
-changes need a reason from a report, a review or a failing test, named in the commit. The
-outline that the 62% utilization target gives for the frozen RTL is a die of
-301.59 x 153.36 um around a core of 297.27 x 149.04 um (44,306 um2); the routed layout of run
-7 fills it to 61.3%. Sign-off holds the outline to these figures (`signoff/belfry_ahf.toml`).
+## Hand-off views
+
+`make views` builds them into `build/views/` from the ECO database; they are built, not
+committed. The integration notes say how each is made.
+
+| view | file |
+|---|---|
+| GDS, merged with the kit's cells | `belfry_ahf.gds` |
+| LEF abstract, supply pins on M9 | `belfry_ahf.lef` |
+| Liberty, SS, TT and FF, each written in a session of its own | `belfry_ahf_ss.lib`, `_tt.lib`, `_ff.lib` |
+| Verilog netlist, without and with physical cells | `belfry_ahf.v`, `belfry_ahf_physical.v` |
+| SPEF for each corner, from the updated kit's rules | `belfry_ahf_ss.spef`, `_tt.spef`, `_ff.spef` |
+| SDC of each mode | `belfry_ahf_func.sdc`, `belfry_ahf_shift.sdc` |
+| pin order (edge, order, layer, position) | `belfry_ahf_pins.csv` |
+| scan chains | `belfry_ahf_scan_chains.rpt` |
 
 ## Layout of the repository
 
@@ -59,10 +73,11 @@ outline that the 62% utilization target gives for the frozen RTL is a die of
 | `rtl/` | the RTL, one module per file, with the project's own SRAM models in `rtl/models/` |
 | `tb/` | the self-checking testbench and the bit-exact reference model |
 | `model/` | Murphi models of the miss and replay protocol (`make model`) |
-| `flow/` | constraints by mode (`flow/constraints/`), the layout flow's settings and hooks |
+| `formal/` | the proof that the Booth digit survivor of the mutants is equivalent |
+| `flow/` | constraints by mode (`flow/constraints/`), the layout flow's settings and hooks, the kit update, ECO and views stages |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
-| `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `scripts/` | the project's own checks and generators |
+| `signoff/` | the sign-off configurations of the frozen and ECO databases, their shared part, the locked limits and the pending list |
 | `doc/` | the interface specification, the plan, the review table, integration notes, verification plan |
 | `runs/` | the table of runs, a record of each run that decided something, and sign-off's `signoff.csv` |
 | `tests/` | test inputs of the project's own checks and the scan harnesses |
@@ -71,19 +86,21 @@ outline that the 62% utilization target gives for the frozen RTL is a die of
 
 The tools are the installed synthesis, place-and-route, simulation and equivalence tools named
 in `tools/README.rst`, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, KLayout,
-Verilator, and the `signoff` command, which is the project's sign-off. Only its verdict
-SIGNOFF PASS signs the design off.
+Verilator, sby with Z3 for the Booth proof, rumur for the models, and the `signoff` command,
+which is the project's sign-off. Only its verdict SIGNOFF PASS signs the design off.
 
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: what CI runs (sign-off's front checks with mutants and coverage, the flow through detailed routing, the flow gate, the equivalence check, the floorplan, SLVT, scan and reset checks, the early sign-off) |
-| `make bench` | the testbench runs on the RTL, through sign-off's design and bench checks |
-| `make mutants` | sign-off's mutant and coverage checks |
-| `make model` | the Murphi models (needs the Debian package rumur; not in CI) |
+| `make bench`, `make mutants` | the testbench runs, and sign-off's mutant and coverage checks |
+| `make model`, `make proof-booth` | the Murphi models, and the Booth survivor proof (not in CI) |
 | `make synth place cts route final` | the layout flow, stage by stage, into `build/` |
-| `make equiv` | the equivalence check of the routed netlist against the RTL |
-| `make checks` | the project's own checks on the last layout: flow gate, floorplan and scan rules, scan shift and reset simulations, clock report (skew and insertion by corner), clock-pin slew (fails over 60 ps), SLVT share |
-| `make signoff` | the whole build to GDS, the equivalence check, the project's checks, then the sign-off command |
+| `make equiv`, `make checks` | the equivalence check and the project's own checks on the frozen layout |
+| `make kit` | the late kit update applied to the installed kit, into `build/kit/` |
+| `make eco`, `make checks-eco` | the ECO on a copy of the frozen layout, and the project's checks on it |
+| `make check-banned` | the census of banned cells in a DEF |
+| `make views` | the hand-off views of the ECO database (`VIEWS_VARIANT=base`: of the frozen one) |
+| `make signoff` | all of the above from a clean build, then both sign-off configurations |
 
 `build/` may be a link to a folder elsewhere. Stages are redone when the content of their
 inputs changes.
@@ -92,36 +109,51 @@ inputs changes.
 
 Closed:
 
-- **Trial netlist through placement.** Specification, review table, Murphi models, reference
-  model, full RTL, testbench, constraints by mode, synthesis, floorplan and placement at full
-  size, CI with mutants.
-- **First full pass and RTL freeze.** Scan with 16 balanced chains and a shift simulation,
-  designed clock trees with the macros on the register tree, routing on M2 to M7 with no
-  router violation, GDS, the whole sign-off run in both modes at every corner (run 7), the
-  project's own checks, coverage in CI, and the RTL freeze above.
-- **Cases from the second review.** All five cases are fixed and tested; see the review table
-  in `doc/design_review.rst`.
+- **Trial netlist, first full pass and RTL freeze, second review.** See runs 1 to 7 and the
+  review table in `doc/design_review.rst`.
+- **Closure on the 2:1 die.** The die is an exact 2:1 on the site and row grid (derivation in
+  the plan), rebuilt and signed off in run 8. The resets are tested from random starts and in
+  every cycle of a read and a write, and case R3 with `cfg_clk` stepped across a `clk` period.
+  The bench checks the specification's bounds, and a `misses` run measures miss throughput.
+  The Booth survivor has a committed proof. The pipeline model checks the RTL's join rule.
+- **The late kit update.** `make kit`, the banned-cell census, `make eco`, its sign-off on
+  the updated kit (run 9), the hand-off views and `make signoff`.
 
 Open:
 
-- **ECO for the late kit update.** Not started. The layout's repair uses the kit's xp33 and
-  xp67 cells, which the update bans.
-- **Hand-off views.** `make views` (abstract, timing views by corner, pin order) has not been
-  run.
+- `make signoff` has not been run in one piece. Everything it builds and checks before the
+  sign-off command (`make final picture equiv checks proof-booth eco checks-eco picture-eco
+  views`) passed on a clean checkout of commit d5db948 with an empty home folder in 24 min,
+  with the same ECO figures and the same view checksums as the build of the sign-off runs.
+  The two sign-off configurations ran on that build, whole, with `--record` and with
+  `--release`.
+- Nothing stands in `signoff/pending`. No limit of the lock was found to misstate the
+  requirements.
 
 ## Known weaknesses
 
-- Under heavy misses the priority hand-on serializes allocation and replays every retry, so
-  miss throughput is low, and the reset runs take about half of the bench's time. No
-  specification figure bounds miss throughput.
-- The RTL fails a join into an entry whose last reference leaves in the same cycle; the Murphi
-  model checks a different rule (the join keeps the entry), so the RTL's rule is not
-  model-checked. The pipeline model's pipeline-full case runs past five minutes and is left out
-  of `make model`.
-- Two of the 30 mutants survive: one in a Booth digit that is equivalent (a SAT proof of the
-  row sum was run outside the repository), and one in bit 21 of the core reset hold, which has
-  no effect at the ports. Five of the 20 control mutants survive. Some bench tests are tuned to
-  the RTL's latencies.
+- Under steady misses the priority hand-on serializes allocation and replays every retry. With
+  both lanes at full rate and an L1 latency of 100 cycles, the `misses` run gives 1,818
+  verdicts per 1,000 cycles when 2% of hits need a new line, which is the bound that fills and
+  replays set, but 390 with 10% and 147 with 30%, under a third of the bounds of 1,333 and 533
+  (verification plan, section Miss throughput). No specification figure bounds it, and a fix
+  would be a functional change with its own review.
+- Two of the 30 mutants survive. The Booth digit mutant is proved equivalent by `make
+  proof-booth`, but sign-off still counts it. The mutant that shortens the core reset hold
+  cannot show at the ports for any reset of the specified length (verification plan, section
+  Mutants and coverage). Five of the 20 control mutants survive.
+- Some bench checks still rest on this RTL's timing: reach checks of directed cases in `sets`
+  and `drain`, and the port reset during an invalidate's clear in `drain`. The every-cycle
+  reset sweeps run with idle lanes, and resets under traffic fall at four points of a write.
+- The VSS drop is 1.91%, 0.09 points under the limit.
+- The ECO's path for banned cells did not run, because neither layout holds one. Its AOI333 and
+  OAI333 replacement (AO333 or OA333 and an inverter) changes the gate's structure, which the
+  frozen check may not accept.
+- The timing views leave out the block's internal `-to` and `-through` exceptions and have no
+  shift-mode view, the three SPEF files are equal because ASAP7 has one set of rules, and the
+  LEF obstructs every layer over the whole outline.
+- The constraints set no clock-path slew limit. The project's check holds the clock pins to
+  60 ps and reports the tree's inner pins (85.6 ps at SS on the frozen layout).
 - Figures that rest on the SRAM macros come from their typical-only Liberty and are estimates.
-  Sign-off's equivalence and RTL checks compare with `scan_en` at 0 only; the scan shift
-  simulation covers the chains.
+  Sign-off's equivalence checks compare with `scan_en` at 0 only, and its drc deck samples 100
+  of 496 windows.
