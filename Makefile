@@ -15,6 +15,8 @@
 #                 checks, then both sign-off configurations
 # make ci         what CI runs
 
+SHELL = /bin/bash
+
 include flow/flow.mk
 include flow/checks.mk
 include flow/kit.mk
@@ -44,10 +46,23 @@ checks: gate check-floorplan scan-sim reset-sim clock-report clock-slew
 	python3 scripts/check_vt.py $(CHECK_DEF)
 
 # The frozen layout and its checks, then the ECO, its checks and the views, then both
-# sign-off configurations. Make stops at the first failure.
+# sign-off configurations with --release, on the same core count as the recorded runs (a run
+# repeats exactly only at a fixed count, and at sign-off's default of every core the timing
+# audit ran past its time-out). Make stops at the first failure; each run's log and verdict
+# line stay in $(BUILD)/signoff.
+SIGNOFF_JOBS = 4
+
 signoff: final picture equiv checks proof-booth eco checks-eco picture-eco views
-	signoff run $(SIGNOFF_CONFIG)
-	signoff run signoff/$(TOP)_eco.toml
+	mkdir -p $(BUILD)/signoff
+	@echo "signoff: $(SIGNOFF_CONFIG) --release, -j $(SIGNOFF_JOBS), started $$(date -u +%FT%TZ)"
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release 2>&1 \
+	  | tee $(BUILD)/signoff/release_$(TOP).log
+	@echo "signoff: signoff/$(TOP)_eco.toml --release, -j $(SIGNOFF_JOBS), started $$(date -u +%FT%TZ)"
+	set -o pipefail; signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) --release 2>&1 \
+	  | tee $(BUILD)/signoff/release_$(TOP)_eco.log
+	@echo "signoff: verdicts, ended $$(date -u +%FT%TZ)"
+	@for log in $(BUILD)/signoff/release_$(TOP).log $(BUILD)/signoff/release_$(TOP)_eco.log; do \
+	  echo "  $$(tail -n 1 $$log)"; done
 
 ci:
 	bash .ci/run

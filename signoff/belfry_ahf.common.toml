@@ -1,6 +1,13 @@
 # Modes, macros, scan, crossings, supply and outline of belfry_ahf, shared by the sign-off of
 # the frozen layout and that of its ECO
 
+# Every tool's time-out is sign-off's default of 60 minutes times this. The longest step is the
+# functional-mode timing audit at SS (one thread), which searches from each of the 1,239 port
+# bits before and after the path exceptions. At -j 4 on this machine (15 cores, 47 GB) it took
+# 38, 38, 39, 40 and 44 minutes in the five whole runs of runs 7 to 9, and at sign-off's default
+# of 15 jobs it had not finished after 60. 1.5 gives 90 minutes, twice the longest measured.
+patience = 1.5
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/func.sdc"]

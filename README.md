@@ -10,12 +10,18 @@ macros and 89,818 synthesized cells, at 1.45 GHz, on a 303.48 x 151.74 um die.
 
 ![Layout of the ECO database](doc/layout.png)
 
-**Status: release 1.0.** The frozen layout (run 8) and its ECO for the late kit update (run
-9), timed on the updated kit, each passed the whole sign-off command with `--record` and then
-`signoff run --release`, with nothing on the pending list. Release 1.0 is the design of commit
-79f9b1c: its RTL, testbench, constraints, scripts and sign-off configurations are those of the
-release runs. Later commits change only records and documents. What is still open is listed
-below.
+**Status: release 1.0, not yet passed by its own command.** The frozen layout (run 8) and its
+ECO for the late kit update (run 9), timed on the updated kit, each passed the whole sign-off
+command with `--record` and then `signoff run --release`, with nothing on the pending list,
+on the project's build. Release 1.0 is the design of commit 79f9b1c: its RTL, testbench,
+constraints, scripts and sign-off configurations are those of the release runs. Its release
+command, `make signoff`, has not passed from a clean checkout: run once on a clean clone of
+a5ed5fb, it built and checked everything and then failed the first sign-off configuration on
+a time-out of the functional-mode timing audit (four timing checks and the record), because it
+ran sign-off at its default of one job per core. `make signoff` now pins 4 jobs as the
+recorded runs did, runs both configurations with `--release`, and the shared configuration
+sets `patience` from the measured audit times. Until that command has passed in one piece from
+a clean checkout, release 1.0 is not released by it. What is still open is listed below.
 
 ## Targets and results
 
@@ -100,7 +106,7 @@ which is the project's sign-off. Only its verdict SIGNOFF PASS signs the design 
 | `make eco`, `make checks-eco` | the ECO on a copy of the frozen layout, and the project's checks on it |
 | `make check-banned` | the census of banned cells in a DEF |
 | `make views` | the hand-off views of the ECO database (`VIEWS_VARIANT=base`: of the frozen one) |
-| `make signoff` | all of the above from a clean build, then both sign-off configurations |
+| `make signoff` | all of the above from a clean build, then both sign-off configurations with `--release` at 4 jobs, printing each verdict |
 
 `build/` may be a link to a folder elsewhere. Stages are redone when the content of their
 inputs changes.
@@ -121,12 +127,14 @@ Closed:
 
 Open:
 
-- `make signoff` has not been run in one piece. Everything it builds and checks before the
-  sign-off command (`make final picture equiv checks proof-booth eco checks-eco picture-eco
-  views`) passed on a clean checkout of commit d5db948 with an empty home folder in 24 min,
-  with the same ECO figures and the same view checksums as the build of the sign-off runs.
-  The two sign-off configurations ran on that build, whole, with `--record` and with
-  `--release`.
+- `make signoff` has not passed in one piece from a clean checkout. Its one run there (a clean
+  clone of a5ed5fb, no core count given) built and checked everything, with the figures of the
+  records, and then failed `signoff/belfry_ahf.toml`: the functional-mode timing audit at SS
+  ran past sign-off's 60-minute time-out, so four timing checks (clocks, sdc, constrained,
+  exceptions) and the record failed, and the ECO configuration did not run. That audit searches
+  from each of the 1,239 port bits before and after the path exceptions, and took 38 to 44
+  minutes at 4 jobs in runs 7 to 9. `make signoff` now runs at 4 jobs with `--release`, with
+  `patience = 1.5`; its clean run is pending.
 - Nothing stands in `signoff/pending`. No limit of the lock was found to misstate the
   requirements.
 
