@@ -17,6 +17,10 @@
 
 SHELL = /bin/bash
 
+# The installed flow scripts and kits, where the environment does not name them
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
 include flow/flow.mk
 include flow/checks.mk
 include flow/kit.mk
