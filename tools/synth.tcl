@@ -6,11 +6,12 @@ set sources  $::env(SYNTH_FILES)
 set sdc      $::env(SYNTH_SDC)
 set out      $::env(SYNTH_OUT)
 set platform $::env(PLATFORM_DIR)
-set lib_dir  $platform/lib/NLDM
+set lib_dir  $::env(SYNTH_LIB_DIR)
+set macro_lib_dir $platform/lib/NLDM
 
 set_thread_count $::env(SYNTH_THREADS)
 
-# Slow corner, LVT first so that it sets the units and takes the flops
+# Slow corner of the updated kit, LVT first so that it sets the units and takes the flops
 foreach vt {L SL} {
   set tag [expr {$vt eq "L" ? "LVT" : "SLVT"}]
   read_liberty $lib_dir/asap7sc7p5t_AO_${tag}_SS_nldm_211120.lib.gz
@@ -22,7 +23,7 @@ foreach vt {L SL} {
 
 # Macros last
 foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64} {
-  read_liberty $lib_dir/$macro.lib
+  read_liberty $macro_lib_dir/$macro.lib
 }
 
 # Cells the layout may not use
