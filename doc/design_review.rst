@@ -191,3 +191,110 @@ holder at a time, and every hand-off replays all the waiting retries, so miss th
 low. No specification figure bounds it. The ``misses`` run measures it with both lanes at full
 rate and an L1 latency of 100 cycles: 1,818 verdicts per 1,000 cycles with 2% of hits on new
 lines (the bound), 390 with 10% (bound 1,333) and 147 with 30% (bound 533).
+
+Review of the allocation rule of release 1.1
+--------------------------------------------
+
+Release 1.1 changes the rule by which the miss unit allocates while a hit waits with the
+priority (plan, sections Priority holder and wakes and Forward progress). Before any RTL was
+written, a reviewer who had no part in the rule got the requirements, the interface
+specification and the plan, and worked the cases below through them. Cases A1 to A10 are that
+review's findings. A11 comes from the first measurement of the rule. Faults A2, A3 and A4 lay
+in the plan's wording of mechanisms that the RTL of release 1.0 already had, so only the text
+changed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - A1
+     - The holder allocates and no candidate is left, so the priority lapses. In that cycle a
+       hit on the other lane is held back by the pending hand-off and marked, and becomes a
+       candidate with no holder and no hand-off to come. A later failing hit that defers to
+       it leaves every retry waiting for good.
+     - serious
+     - A hit is held back by a pending hand-off only while a candidate is left, a mark in the
+       register included, and by a record only while a holder exists. A hit that fails with
+       no holder and no hand-off pending takes the priority and its record.
+     - RTL assertion that a candidate exists only with a holder or a pending hand-off (every
+       bench run), pipeline model invariant that a candidate has a holder ahead of it
+   * - A2
+     - An entry is released in cycle 12, and a hit decided in cycle 13 joins it from a match
+       made in cycle 12, or gives it to one of its new lines while also joining it.
+     - serious
+     - The plan now says that in cycle 13 every match is masked by the table's valid bits and
+       the free entries are counted from them, and that these bits already show the entries
+       released and made by cycle 12's decision. The RTL did this already.
+     - pipeline model (A9 to A13 cycle by cycle), ``starve`` (a join in the cycle of a fill's
+       F2 and the last release)
+   * - A3
+     - The release that the holder waits for is decided in the cycle in which its park-queue
+       entry is picked, and the sticky bit is not carried to the slot table.
+     - serious
+     - The plan now says that a wake in the pick cycle and in the write cycle both count, as
+       the RTL does.
+     - pipeline model (``WAKE_BEATS_WRITE``)
+   * - A4
+     - In a texture 2048 texels wide, a hit's uncached line is resolved before its cached line
+       of the same set and given the cached line's way as victim, so the fill evicts a line
+       that the hit holds.
+     - serious
+     - A victim way is one that no entry reserves, in which the lookup found no other line of
+       this hit, and that no other new entry of this hit takes, whatever the banks' order. The
+       RTL did this already.
+     - ``sets`` (three lines of one set, both orders)
+   * - A5
+     - A hit loses the lanes' alternation at every visit to A13, because other hits keep
+       flipping the turn, and is parked holding nothing each time. No rule covers it, so it
+       can wait without bound.
+     - medium
+     - The hit that loses the alternation becomes a candidate while a holder exists or a
+       hand-off is pending, and otherwise takes the priority without a record.
+     - ``starve`` (the lanes' turns and both lanes failing in one cycle), pipeline model
+   * - A6
+     - The holder's line count reaches the next decision a cycle late, so a hit on another
+       set takes the last free entries that the holder needs.
+     - medium
+     - The decision that takes the record loads the sets and the count into flops read by the
+       very next decision, and the sets of that decision's hit are compared in cycle 12 as a
+       bypass.
+     - RTL assertion that no other hit allocates in the holder's sets, pipeline model
+       invariant on the free entries
+   * - A7
+     - The interface specification promised that the hit that has waited longest has the
+       first claim, which the slot-order hand-off does not give.
+     - low
+     - The specification now says that waiting hits take the first claim in turn, in slot
+       order, and that the protection starts at the first failed replay in the hit's turn.
+     - interface specification
+   * - A8
+     - The plan said that a join failing at a release makes the hit retry as the holder, even
+       when another hit holds the priority.
+     - low
+     - It retries as the holder only if there is none, and otherwise as a candidate.
+     - plan
+   * - A9
+     - The holder is done on one lane while the other lane's hit is decided in the same
+       cycle. The plan left open whether that hit is judged against the record.
+     - low
+     - The record applies until the holder is cleared, so that hit is judged against it, and
+       becomes a candidate if it fails.
+     - plan, RTL assertions
+   * - A10
+     - The target at 2% equals its bound, so any cycle lost to a conflict misses it.
+     - low
+     - Kept. The bound of 1,818 is exact for that run, and the block reaches it.
+     - ``misses``
+   * - A11
+     - Every hand-off woke every waiting retry. With other hits allocating between hand-offs,
+       most retries found the table full again, and their replays took admission cycles
+       from the hits whose lines were filled, which held the entries longer.
+     - medium
+     - A hand-off wakes only the new holder. The ``misses`` run went from 319 to 389 verdicts
+       per 1,000 cycles at 30% and from 1,119 to 1,140 at 10%.
+     - ``misses``

@@ -291,6 +291,14 @@ Fill and lookups
 A hit on a line being filled
   The hit joins the line's outstanding request and is replayed after the fill. No second
   request is made for the line.
+Hits that miss while the miss table is short
+  A hit whose lines cannot all be given entries (16 entries, two ways per set) waits and is
+  replayed. Waiting hits take the first claim in turn, in the order of their replay slots, and
+  each waiting hit's turn comes after at most one turn per other slot (127). From the first
+  replay in its turn that fails, no other hit takes an entry in a set of its lines or leaves
+  fewer entries free than it has lines, while hits on other sets go on. So no stream of hits,
+  on the same lines or on new ones, keeps a hit waiting without bound, and every accepted hit
+  gets its verdict. How long it waits depends on the L1's latency and on how many hits miss.
 A register access during traffic
   As under Register port. Status reads are answered without a drain and show some cycle
   between request and acknowledge.
