@@ -9,11 +9,15 @@ OVERRIDE ?=
 
 HERE := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
-CHECKS := messages-port messages-traffic messages-drain pipeline-pair pipeline-three
+CHECKS := messages-port messages-traffic messages-drain pipeline-pair pipeline-sets pipeline-three
 
-# Model file, constants changed, liveness proved or not, depth bound (0 for none)
+# Model file, constants changed, liveness proved or not, depth bound (0 for none).
+# ONE_SET is the size of release 1.0's checks, three lines in one set and two
+# entries. The others use the models' own size, a second set and three entries.
+ONE_SET := SECOND_SET=0 LINE_COUNT=3 ENTRY_COUNT=2
+
 messages-port.source := messages
-messages-port.set := LANE0_HITS=1 LANE1_HITS=1 ACCESS_LIMIT=2 REQUESTER_RESETS=1
+messages-port.set := LANE0_HITS=1 LANE1_HITS=1 ACCESS_LIMIT=2 REQUESTER_RESETS=1 $(ONE_SET)
 messages-port.liveness := yes
 messages-port.bound := 0
 
@@ -23,23 +27,28 @@ messages-traffic.liveness := yes
 messages-traffic.bound := 0
 
 messages-drain.source := messages
-messages-drain.set := LANE0_HITS=2 LANE1_HITS=1 ACCESS_LIMIT=1 REQUESTER_RESETS=0
+messages-drain.set := LANE0_HITS=2 LANE1_HITS=1 ACCESS_LIMIT=1 REQUESTER_RESETS=0 $(ONE_SET)
 messages-drain.liveness := no
 messages-drain.bound := 0
 
 pipeline-pair.source := pipeline
-pipeline-pair.set := FRONT_STAGES=8 LANE0_SLOTS=1 LANE1_SLOTS=1 QUEUE_SIZE=1
+pipeline-pair.set := FRONT_STAGES=8 LANE0_SLOTS=1 LANE1_SLOTS=1 QUEUE_SIZE=1 $(ONE_SET)
 pipeline-pair.liveness := yes
 pipeline-pair.bound := 0
 
+pipeline-sets.source := pipeline
+pipeline-sets.set := FRONT_STAGES=1 LANE0_SLOTS=1 LANE1_SLOTS=1 QUEUE_SIZE=1
+pipeline-sets.liveness := no
+pipeline-sets.bound := 0
+
 pipeline-three.source := pipeline
-pipeline-three.set := FRONT_STAGES=1 LANE0_SLOTS=1 LANE1_SLOTS=2 QUEUE_SIZE=2
+pipeline-three.set := FRONT_STAGES=1 LANE0_SLOTS=1 LANE1_SLOTS=2 QUEUE_SIZE=2 $(ONE_SET)
 pipeline-three.liveness := no
 pipeline-three.bound := 45
 
 # The same without the depth bound, outside the five-minute checks
 pipeline-full.source := pipeline
-pipeline-full.set := FRONT_STAGES=1 LANE0_SLOTS=1 LANE1_SLOTS=2 QUEUE_SIZE=2
+pipeline-full.set := FRONT_STAGES=1 LANE0_SLOTS=1 LANE1_SLOTS=2 QUEUE_SIZE=2 $(ONE_SET)
 pipeline-full.liveness := no
 pipeline-full.bound := 0
 pipeline-full.limit := 3600
@@ -65,6 +74,6 @@ $(CHECKS) pipeline-full:
 	  echo "$@: no error found"; grep -A2 "State Space Explored" $(BUILD)/$@.log | tail -1; \
 	else \
 	  echo "$@: FAILED, see $(BUILD)/$@.log"; \
-	  grep -m1 -A3 "error trace\|violated\|deadlock" $(BUILD)/$@.log; \
+	  grep -m1 -A2 "error trace for\|violated\|deadlock" $(BUILD)/$@.log | grep -v "^$$"; \
 	  exit 1; \
 	fi

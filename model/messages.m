@@ -6,9 +6,12 @@ const
   HIT_COUNT: LANE0_HITS + LANE1_HITS;
   QUEUE_DEPTH: 1;
   PIPE_SIZE: 2;
-  LINE_COUNT: 3;
-  ENTRY_COUNT: 2;
+  LINE_COUNT: 4;
+  ENTRY_COUNT: 3;
   ACCESS_LIMIT: 2;
+
+  -- One line maps to set 1 and the others to set 0 (1), or all to set 0 (0)
+  SECOND_SET: 1;
 
   -- cfg_rst_n may abandon an access in progress (1)
   REQUESTER_RESETS: 1;
@@ -26,9 +29,19 @@ const
   -- next hit to fail takes the priority.
   HOLDER_HANDED_ON: 1;
 
+  -- A holder that has failed holds back only hits on its set or hits that
+  -- would leave no entry free (1). With 0 it holds back every other hit, as
+  -- in release 1.0.
+  HOLDER_RECORD: 1;
+
+  -- A hand-off readies only the new holder once it is parked, and a lapse
+  -- every hit (0). With 1 every hand-off readies every hit.
+  HANDOFF_WAKES_ALL: 0;
+
 type
   Lane: 0..1;
   Way: 0..1;
+  SetIndex: 0..1;
   Line: scalarset(LINE_COUNT);
   Hit: 0..HIT_COUNT - 1;
   Entry: 0..ENTRY_COUNT - 1;
@@ -86,12 +99,15 @@ type
   CorePhase: enum { CORE_IDLE, CORE_DRAIN, CORE_CLEAR, CORE_ACK };
 
 var
+  line_set: array[Line] of SetIndex;
   lane: array[Lane] of LaneState;
   hit: array[Hit] of HitState;
-  tag: array[Way] of TagField;
+  tag: array[SetIndex] of array[Way] of TagField;
   entry: array[Entry] of TableEntry;
   holder_valid: boolean;
   holder: Hit;
+  record_valid: boolean;
+  record_set: SetIndex;
   handoff_last: Hit;
   park: array[Lane] of array[PipeIndex] of Hit;
   park_count: array[Lane] of PipeCount;
@@ -131,9 +147,26 @@ begin
   return 1;
 end;
 
-function reserved(w: Way): boolean;
+function reserved(s: SetIndex; w: Way): boolean;
 begin
-  return exists e: Entry do entry[e].valid & entry[e].way = w end;
+  return exists e: Entry do entry[e].valid & line_set[entry[e].line] = s & entry[e].way = w end;
+end;
+
+function free_entries(): 0..ENTRY_COUNT;
+var n: 0..ENTRY_COUNT;
+begin
+  n := 0;
+  for e: Entry do
+    if !entry[e].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function entry_in_set(s: SetIndex): boolean;
+begin
+  return exists e: Entry do entry[e].valid & line_set[entry[e].line] = s end;
 end;
 
 procedure clear_entry(e: Entry);
@@ -160,27 +193,36 @@ begin
   hit[h].candidate := false;
 end;
 
--- A release or a cleared holder wakes every waiting retry
-procedure wake();
+procedure wake_hit(h: Hit);
 begin
-  for h: Hit do
-    if hit[h].where = PARKED then
-      hit[h].retry_wait := false;
-    elsif hit[h].where = IN_PARK_QUEUE then
-      if hit[h].retry then
-        hit[h].woken := true;
-      end;
+  if hit[h].where = PARKED then
+    hit[h].retry_wait := false;
+  elsif hit[h].where = IN_PARK_QUEUE then
+    if hit[h].retry then
+      hit[h].woken := true;
     end;
   end;
 end;
 
+-- A release wakes the holder alone
+procedure release_wake();
+begin
+  if holder_valid then
+    wake_hit(holder);
+  end;
+end;
+
+-- A hand-off wakes the new holder, and every retry still in a park queue,
+-- which does not compare hits. A lapse wakes every retry.
 procedure clear_holder();
 var found: boolean;
 begin
   holder_valid := false;
   undefine holder;
+  record_valid := false;
+  undefine record_set;
+  found := false;
   if HOLDER_HANDED_ON = 1 then
-    found := false;
     for k: 1..HIT_COUNT do
       if !found & hit[(handoff_last + k) % HIT_COUNT].candidate then
         found := true;
@@ -191,7 +233,11 @@ begin
       end;
     end;
   end;
-  wake();
+  for h: Hit do
+    if !found | HANDOFF_WAKES_ALL = 1 | hit[h].where = IN_PARK_QUEUE | holder = h then
+      wake_hit(h);
+    end;
+  end;
 end;
 
 procedure push_park(h: Hit);
@@ -246,8 +292,16 @@ end;
 
 -- Start after reset and the tag clear, with the first credits returned
 
+ruleset second: Line do
 startstate "after reset"
 begin
+  for m: Line do
+    line_set[m] := 0;
+  end;
+  if SECOND_SET = 1 then
+    line_set[second] := 1;
+  end;
+
   for l: Lane do
     undefine lane[l].queue;
     lane[l].queue_count := 0;
@@ -263,10 +317,12 @@ begin
   for h: Hit do
     forget_hit(h);
   end;
-  for w: Way do
-    tag[w].valid := false;
-    undefine tag[w].line;
-    undefine tag[w].generation;
+  for s: SetIndex do
+    for w: Way do
+      tag[s][w].valid := false;
+      undefine tag[s][w].line;
+      undefine tag[s][w].generation;
+    end;
   end;
   for e: Entry do
     clear_entry(e);
@@ -275,6 +331,8 @@ begin
   undefine outstanding_line;
   holder_valid := false;
   undefine holder;
+  record_valid := false;
+  undefine record_set;
   handoff_last := HIT_COUNT - 1;
   generation := 0;
   cleared_generation := 0;
@@ -295,6 +353,7 @@ begin
   core_fell := false;
   ack_core := false;
   drain := false;
+end;
 end;
 
 -- Sender (intersection unit)
@@ -397,6 +456,10 @@ ruleset l: Lane do
     victim: Way;
     free_found: boolean;
     free_entry: Entry;
+    needed: 0..1;
+    s: SetIndex;
+    behind_holder: boolean;
+    meets_record: boolean;
   begin
     h := lane[l].pipe[0];
     pop_pipe(l);
@@ -406,8 +469,8 @@ ruleset l: Lane do
 
     seen := false;
     for v: Way do
-      if tag[v].valid then
-        if tag[v].line = hit[h].line then
+      if tag[line_set[hit[h].line]][v].valid then
+        if tag[line_set[hit[h].line]][v].line = hit[h].line then
           seen := true;
           w := v;
         end;
@@ -422,7 +485,7 @@ ruleset l: Lane do
               entry[e].refcount := entry[e].refcount - 1;
               if entry[e].refcount = 0 then
                 clear_entry(e);
-                wake();
+                release_wake();
               end;
             end;
           end;
@@ -432,75 +495,100 @@ ruleset l: Lane do
         assert HOLDER_CLEARED_BY_VERDICT = 1 "priority holder finished";
         clear_holder();
       end;
-      verdict(h, tag[w].generation);
+      verdict(h, tag[line_set[hit[h].line]][w].generation);
     else
       assert !hit[h].holds "held hit missed";
-      hit[h].wait[0] := false;
-      hit[h].wait[1] := false;
+      for e: Entry do
+        hit[h].wait[e] := false;
+      end;
       hit[h].woken := false;
-      if holder_valid & holder != h then
-        ok := false;
+      s := line_set[hit[h].line];
+
+      joined := false;
+      for e: Entry do
+        if entry[e].valid then
+          if entry[e].line = hit[h].line then
+            joined := true;
+            join_entry := e;
+          end;
+        end;
+      end;
+      ok := true;
+      needed := 0;
+      if !joined then
+        needed := 1;
+        if reserved(s, 0) then
+          if reserved(s, 1) then
+            ok := false;
+          else
+            victim := 1;
+          end;
+        else
+          victim := 0;
+        end;
+        free_found := false;
+        for e: Entry do
+          if !free_found & !entry[e].valid then
+            free_found := true;
+            free_entry := e;
+          end;
+        end;
+        if !free_found then
+          ok := false;
+        end;
+      end;
+
+      -- Another hit's priority. The record is one set and one line.
+      behind_holder := holder_valid & holder != h;
+      if behind_holder then
+        meets_record := record_valid & (s = record_set | free_entries() < needed + 1);
+        if HOLDER_RECORD = 0 | meets_record then
+          assert !ok | meets_record "hit held back without cause";
+          ok := false;
+        end;
+      end;
+      if holder_valid & holder = h & record_valid then
+        if !entry_in_set(record_set) & free_entries() >= 1 then
+          assert ok "holder fails with its set clear";
+        end;
+      end;
+
+      if ok then
+        -- Nothing that the holder waits for goes to another hit
+        if behind_holder & record_valid then
+          assert line_set[hit[holder].line] != s "entry taken in the holder's set";
+          assert free_entries() >= needed + 1 "allocation leaves the holder no entry";
+        end;
+        if joined then
+          entry[join_entry].refcount := entry[join_entry].refcount + 1;
+          if !entry[join_entry].filled then
+            hit[h].wait[join_entry] := true;
+          end;
+        else
+          entry[free_entry].valid := true;
+          entry[free_entry].line := hit[h].line;
+          entry[free_entry].way := victim;
+          entry[free_entry].filled := false;
+          entry[free_entry].requested := false;
+          entry[free_entry].refcount := 1;
+          hit[h].wait[free_entry] := true;
+        end;
+        hit[h].candidate := false;
+        if holder_valid & holder = h then
+          clear_holder();
+        end;
+      elsif behind_holder then
         if HOLDER_HANDED_ON = 1 then
           hit[h].candidate := true;
         end;
       else
-        joined := false;
-        for e: Entry do
-          if entry[e].valid then
-            if entry[e].line = hit[h].line then
-              joined := true;
-              join_entry := e;
-            end;
-          end;
-        end;
-        ok := true;
-        if !joined then
-          if reserved(0) then
-            if reserved(1) then
-              ok := false;
-            else
-              victim := 1;
-            end;
-          else
-            victim := 0;
-          end;
-          free_found := false;
-          for e: Entry do
-            if !free_found & !entry[e].valid then
-              free_found := true;
-              free_entry := e;
-            end;
-          end;
-          if !free_found then
-            ok := false;
-          end;
-        end;
-        if ok then
-          if joined then
-            entry[join_entry].refcount := entry[join_entry].refcount + 1;
-            if !entry[join_entry].filled then
-              hit[h].wait[join_entry] := true;
-            end;
-          else
-            entry[free_entry].valid := true;
-            entry[free_entry].line := hit[h].line;
-            entry[free_entry].way := victim;
-            entry[free_entry].filled := false;
-            entry[free_entry].requested := false;
-            entry[free_entry].refcount := 1;
-            hit[h].wait[free_entry] := true;
-          end;
-          if holder_valid then
-            clear_holder();
-          end;
-        end;
+        holder_valid := true;
+        holder := h;
+        record_valid := true;
+        record_set := s;
       end;
       hit[h].holds := ok;
       hit[h].retry := !ok;
-      if !ok & !holder_valid then
-        holder_valid := true;
-        holder := h;
-      end;
       push_park(h);
     end;
   end;
@@ -593,9 +681,9 @@ rule "fill writes the cache"
   fill_valid
 ==>
 begin
-  tag[entry[fill_id].way].valid := true;
-  tag[entry[fill_id].way].line := entry[fill_id].line;
-  tag[entry[fill_id].way].generation := fill_generation;
+  tag[line_set[entry[fill_id].line]][entry[fill_id].way].valid := true;
+  tag[line_set[entry[fill_id].line]][entry[fill_id].way].line := entry[fill_id].line;
+  tag[line_set[entry[fill_id].line]][entry[fill_id].way].generation := fill_generation;
   entry[fill_id].filled := true;
   fill_valid := false;
   undefine fill_id;
@@ -740,10 +828,12 @@ rule "tag clear ends"
   core = CORE_CLEAR
 ==>
 begin
-  for w: Way do
-    tag[w].valid := false;
-    undefine tag[w].line;
-    undefine tag[w].generation;
+  for s: SetIndex do
+    for w: Way do
+      tag[s][w].valid := false;
+      undefine tag[s][w].line;
+      undefine tag[s][w].generation;
+    end;
   end;
   drain := false;
   if core_fell then
@@ -759,7 +849,9 @@ end;
 -- Properties
 
 invariant "no line in both ways"
-  !(tag[0].valid & tag[1].valid & tag[0].line = tag[1].line);
+  forall s: SetIndex do
+    !(tag[s][0].valid & tag[s][1].valid & tag[s][0].line = tag[s][1].line)
+  end;
 
 invariant "one entry a line"
   forall e: Entry do forall f: Entry do
@@ -769,7 +861,42 @@ invariant "one entry a line"
 invariant "every held line is in the cache"
   forall e: Entry do
     (entry[e].valid & entry[e].filled)
-      -> (tag[entry[e].way].valid & tag[entry[e].way].line = entry[e].line)
+      -> (tag[line_set[entry[e].line]][entry[e].way].valid
+          & tag[line_set[entry[e].line]][entry[e].way].line = entry[e].line)
+  end;
+
+function waits_for_wake(h: Hit): boolean;
+begin
+  return (hit[h].where = PARKED & hit[h].retry_wait)
+       | (hit[h].where = IN_PARK_QUEUE & hit[h].retry & !hit[h].woken);
+end;
+
+invariant "a waiting retry has something to wake it"
+  forall h: Hit do
+    waits_for_wake(h)
+      -> (holder_valid & (holder = h -> exists e: Entry do entry[e].valid end))
+  end;
+
+-- Every release wakes the holder, so it never waits once it can allocate
+invariant "a waiting holder cannot yet allocate"
+  forall h: Hit do
+    (waits_for_wake(h) & holder_valid & holder = h)
+      -> (record_valid & (entry_in_set(record_set) | free_entries() = 0))
+  end;
+
+-- Only a hand-off or a lapse wakes it, and the holder is cleared in time.
+-- Without the hand-off every clear is a lapse.
+invariant "a waiting retry other than the holder is a candidate"
+  forall h: Hit do
+    (waits_for_wake(h) & !(holder_valid & holder = h)) -> (hit[h].candidate | HOLDER_HANDED_ON = 0)
+  end;
+
+invariant "the record holds the holder's set"
+  record_valid -> (holder_valid & record_set = line_set[hit[holder].line]);
+
+invariant "a candidate has a holder ahead of it"
+  forall h: Hit do
+    hit[h].candidate -> (holder_valid & holder != h)
   end;
 
 invariant "credits match the hit queue"

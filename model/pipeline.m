@@ -6,11 +6,14 @@ const
   LANE1_SLOTS: 2;
   SLOT_COUNT: LANE0_SLOTS + LANE1_SLOTS;
   QUEUE_SIZE: 2;
-  LINE_COUNT: 3;
-  ENTRY_COUNT: 2;
+  LINE_COUNT: 4;
+  ENTRY_COUNT: 3;
   REQUEST_QUEUE_DEPTH: FRONT_STAGES + 2;
   PARK_QUEUE_DEPTH: FRONT_STAGES + 8;
   WATCHED_SLOT: 0;
+
+  -- One line maps to set 1 and the others to set 0 (1), or all to set 0 (0)
+  SECOND_SET: 1;
 
   -- A wake in the cycle that writes a retry into the slot table clears it (1)
   -- or is lost for that slot (0).
@@ -31,10 +34,27 @@ const
   -- With 0 the next hit to fail takes the priority.
   HOLDER_HANDED_ON: 1;
 
+  -- A holder that has failed holds back only hits that meet its record,
+  -- its sets and its line count (1). With 0 it holds back every other hit,
+  -- as in release 1.0.
+  HOLDER_RECORD: 1;
+
+  -- A hand-off readies only the new holder's slot in the slot table, and a
+  -- lapse every slot (0). With 1 every hand-off readies every slot.
+  HANDOFF_WAKES_ALL: 0;
+
+  -- The hit that loses the lanes' alternation becomes a candidate behind a
+  -- holder, or with no holder takes the priority without a record unless the
+  -- allocating hit fails (1). With 0 it is neither.
+  LOSER_CLAIMS: 1;
+
 type
   Lane: 0..1;
   Bank: 0..1;
   Way: 0..1;
+  SetIndex: 0..1;
+  SetMask: array[SetIndex] of boolean;
+  LineTotal: 0..2;
   Line: scalarset(LINE_COUNT);
   Slot: 0..SLOT_COUNT - 1;
   Entry: 0..ENTRY_COUNT - 1;
@@ -95,8 +115,8 @@ type
   FillPhase: enum { FILL_IDLE, FILL_GAP, FILL_WRITE, FILL_DONE };
 
   CacheState: record
-    tag: TagWord;
-    data: array[Way] of Line;
+    tag: array[SetIndex] of TagWord;
+    data: array[SetIndex] of array[Way] of Line;
     priority: Lane;
     phase: FillPhase;
     f1_word: TagWord;
@@ -126,6 +146,9 @@ type
     entry: Table;
     holder_valid: boolean;
     holder: Slot;
+    record_valid: boolean;
+    record_set: SetMask;
+    record_count: LineTotal;
     handoff_last: Slot;
     allocate_turn: Lane;
     park: array[Lane] of ParkQueue;
@@ -139,9 +162,11 @@ type
     fill_line: Line;
   end;
 
-  -- owns, candidate, blocked and overtaken are the model's own bookkeeping.
-  -- blocked (parked because another slot holds the priority) and overtaken
-  -- (holders since then) are kept for the watched slot only.
+  -- owns, candidate, blocked, overtaken, lost and passed are the model's own
+  -- bookkeeping. blocked (parked because another slot holds the priority) and
+  -- overtaken (holders since then) are kept for the watched slot only. lost
+  -- marks a hit that lost the alternation at its last decision, and passed
+  -- one that lost it with neither a candidate mark nor the priority.
   SlotState: record
     allocated: boolean;
     footprint: Footprint;
@@ -153,6 +178,8 @@ type
     candidate: boolean;
     blocked: boolean;
     overtaken: Overtakes;
+    lost: boolean;
+    passed: boolean;
   end;
   SlotArray: array[Slot] of SlotState;
 
@@ -164,6 +191,7 @@ type
   PlanKind: enum { PLAN_NONE, PLAN_JOIN, PLAN_PRESENT, PLAN_MISSING };
 
 var
+  line_set: array[Line] of SetIndex;
   lane: LaneArray;
   cache: CacheState;
   miss: MissState;
@@ -209,6 +237,8 @@ begin
   s.candidate := false;
   s.blocked := false;
   s.overtaken := 0;
+  s.lost := false;
+  s.passed := false;
 end;
 
 procedure clear_entry(var e: TableEntry);
@@ -240,6 +270,32 @@ end;
 function uses_line(f: Footprint; l: Line): boolean;
 begin
   return exists b: Bank do f.used[b] & f.line[b] = l end;
+end;
+
+function footprint_sets(f: Footprint): SetMask;
+var m: SetMask;
+begin
+  for s: SetIndex do
+    m[s] := false;
+  end;
+  for b: Bank do
+    if f.used[b] then
+      m[line_set[f.line[b]]] := true;
+    end;
+  end;
+  return m;
+end;
+
+function line_total(f: Footprint): LineTotal;
+var n: LineTotal;
+begin
+  n := 0;
+  for b: Bank do
+    if first_use(f, b) then
+      n := n + 1;
+    end;
+  end;
+  return n;
 end;
 
 function front_count(s: LaneState): 0..FRONT_STAGES;
@@ -287,9 +343,26 @@ begin
   return forall b: Bank do f.used[b] -> r.hit[b] end;
 end;
 
-function reserved(t: Table; w: Way): boolean;
+function reserved(t: Table; s: SetIndex; w: Way): boolean;
 begin
-  return exists e: Entry do t[e].valid & t[e].way = w end;
+  return exists e: Entry do t[e].valid & line_set[t[e].line] = s & t[e].way = w end;
+end;
+
+function free_entries(t: Table): 0..ENTRY_COUNT;
+var n: 0..ENTRY_COUNT;
+begin
+  n := 0;
+  for e: Entry do
+    if !t[e].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function entry_in_sets(t: Table; m: SetMask): boolean;
+begin
+  return exists e: Entry do t[e].valid & m[line_set[t[e].line]] end;
 end;
 
 function holder_count(e: Entry): RefCount;
@@ -313,6 +386,21 @@ begin
        & !miss.fill_valid & !miss.request_valid & cache.phase = FILL_IDLE
        & (forall l: Lane do !lane[l].replay.valid & !lane[l].a13_valid
                           & miss.park_count[l] = 0 end);
+end;
+
+-- The park queues do not compare slots, so any holder wake sets every
+-- retry's woken bit there. In the slot table a hand-off readies the new
+-- holder alone.
+function queue_woken(y: Slot; holder_wake: boolean; release_wake: boolean): boolean;
+begin
+  return holder_wake | (release_wake & miss.holder_valid & miss.holder = y);
+end;
+
+function table_woken(y: Slot; handoff_wake: boolean; lapse_wake: boolean;
+                     release_wake: boolean): boolean;
+begin
+  return lapse_wake | (handoff_wake & HANDOFF_WAKES_ALL = 1)
+       | ((handoff_wake | release_wake) & miss.holder_valid & miss.holder = y);
 end;
 
 -- One clock cycle
@@ -360,8 +448,11 @@ var
   plan: array[Bank] of PlanKind;
   plan_way: array[Bank] of Way;
   plan_entry: array[Bank] of Entry;
-  given: array[Way] of boolean;
+  given: array[SetIndex] of array[Way] of boolean;
   ok: boolean;
+  behind_holder: boolean;
+  meets_record: boolean;
+  claim: SetMask;
   found: boolean;
   needed: 0..2;
   free_count: 0..ENTRY_COUNT;
@@ -372,7 +463,10 @@ var
   park_new: array[Lane] of ParkEntry;
   holder_clear: boolean;
   holder_set: boolean;
-  wake: boolean;
+  holder_wake: boolean;
+  handoff_wake: boolean;
+  lapse_wake: boolean;
+  release_wake: boolean;
   rc: 0..SLOT_COUNT + 2;
 
   writer_valid: boolean;
@@ -387,6 +481,7 @@ var
 
   other: Way;
   id: Entry;
+  fill_set: SetIndex;
 begin
   old_lane := lane;
   old_cache := cache;
@@ -421,6 +516,8 @@ begin
       slot[new_slot].candidate := false;
       slot[new_slot].blocked := false;
       slot[new_slot].overtaken := 0;
+      slot[new_slot].lost := false;
+      slot[new_slot].passed := false;
     end;
   end;
 
@@ -468,7 +565,9 @@ begin
     if requesting[0] & requesting[1] then
       f0 := old_slot[request[0].slot].footprint;
       f1 := old_slot[request[1].slot].footprint;
-      both_fit := forall b: Bank do (f0.used[b] & f1.used[b]) -> f0.line[b] = f1.line[b] end;
+      both_fit := forall b: Bank do
+                    (f0.used[b] & f1.used[b]) -> line_set[f0.line[b]] = line_set[f1.line[b]]
+                  end;
       if both_fit then
         grant[0] := true;
         grant[1] := true;
@@ -524,8 +623,8 @@ begin
           looked.hit[b] := false;
           undefine looked.way[b];
           for w: Way do
-            if old_cache.tag[w].valid then
-              if old_cache.tag[w].line = fp.line[b] then
+            if old_cache.tag[line_set[fp.line[b]]][w].valid then
+              if old_cache.tag[line_set[fp.line[b]]][w].line = fp.line[b] then
                 matches := matches + 1;
                 looked.hit[b] := true;
                 looked.way[b] := w;
@@ -534,7 +633,7 @@ begin
           end;
           assert matches < 2 "both ways match one line";
           if looked.hit[b] then
-            if old_cache.data[looked.way[b]] != fp.line[b] then
+            if old_cache.data[line_set[fp.line[b]]][looked.way[b]] != fp.line[b] then
               looked.data_ok := false;
             end;
           end;
@@ -643,120 +742,161 @@ begin
     r := old_lane[allocator].a12;
     x := r.slot;
     fp := old_slot[x].footprint;
+    slot[x].lost := false;
+    slot[x].passed := false;
     parking[allocator] := true;
     park_new[allocator].slot := x;
     for e: Entry do wait[e] := false; end;
+    ok := true;
+    for s: SetIndex do
+      for w: Way do given[s][w] := false; end;
+    end;
 
-    if old_miss.holder_valid & old_miss.holder != x then
-      ok := false;
-    else
-      ok := true;
-      for w: Way do given[w] := false; end;
-
-      -- Lines with an entry, then lines the lookup saw
-      for b: Bank do
-        plan[b] := PLAN_NONE;
-        undefine plan_way[b];
-        undefine plan_entry[b];
-        if first_use(fp, b) then
-          found := false;
-          for e: Entry do
-            if old_miss.entry[e].valid then
-              if old_miss.entry[e].line = fp.line[b] then
-                found := true;
-                plan[b] := PLAN_JOIN;
-                plan_entry[b] := e;
-                if JOIN_KEEPS_ENTRY = 0 & JOIN_FAILS_AT_RELEASE = 1
-                 & old_miss.entry[e].refcount = drops[e] then
-                  ok := false;
-                end;
-              end;
-            end;
-          end;
-          if !found then
-            if r.hit[b] then
-              if reserved(old_miss.entry, r.way[b]) then
-                ok := false;
-              else
-                plan[b] := PLAN_PRESENT;
-                plan_way[b] := r.way[b];
-                given[r.way[b]] := true;
-              end;
-            else
-              plan[b] := PLAN_MISSING;
-            end;
-          end;
-        end;
-      end;
-
-      -- Victim ways for missing lines
-      for b: Bank do
-        if plan[b] = PLAN_MISSING then
-          found := false;
-          for w: Way do
-            if !found & !reserved(old_miss.entry, w) & !given[w] then
+    -- Lines with an entry, then lines the lookup saw
+    for b: Bank do
+      plan[b] := PLAN_NONE;
+      undefine plan_way[b];
+      undefine plan_entry[b];
+      if first_use(fp, b) then
+        found := false;
+        for e: Entry do
+          if old_miss.entry[e].valid then
+            if old_miss.entry[e].line = fp.line[b] then
               found := true;
-              plan_way[b] := w;
-              given[w] := true;
-            end;
-          end;
-          if !found then
-            ok := false;
-          end;
-        end;
-      end;
-
-      -- Free entries
-      needed := 0;
-      for b: Bank do
-        if plan[b] = PLAN_PRESENT | plan[b] = PLAN_MISSING then
-          needed := needed + 1;
-        end;
-      end;
-      free_count := 0;
-      for e: Entry do
-        if !old_miss.entry[e].valid then
-          free_count := free_count + 1;
-        end;
-      end;
-      if needed > free_count then
-        ok := false;
-      end;
-
-      if ok then
-        -- Present lines take the lower free entries
-        for pass: 0..1 do
-          for b: Bank do
-            if (pass = 0 & plan[b] = PLAN_PRESENT) | (pass = 1 & plan[b] = PLAN_MISSING) then
-              found := false;
-              for e: Entry do
-                if !found & !old_miss.entry[e].valid & !made[e] then
-                  found := true;
-                  next_free := e;
-                end;
-              end;
-              made[next_free] := true;
-              plan_entry[b] := next_free;
-              made_entry[next_free].valid := true;
-              made_entry[next_free].line := fp.line[b];
-              made_entry[next_free].way := plan_way[b];
-              made_entry[next_free].filled := pass = 0;
-              made_entry[next_free].requested := pass = 0;
-              made_entry[next_free].refcount := 1;
-              if pass = 1 then
-                wait[next_free] := true;
+              plan[b] := PLAN_JOIN;
+              plan_entry[b] := e;
+              if JOIN_KEEPS_ENTRY = 0 & JOIN_FAILS_AT_RELEASE = 1
+               & old_miss.entry[e].refcount = drops[e] then
+                ok := false;
               end;
             end;
           end;
+        end;
+        if !found then
+          if r.hit[b] then
+            if reserved(old_miss.entry, line_set[fp.line[b]], r.way[b]) then
+              ok := false;
+            else
+              plan[b] := PLAN_PRESENT;
+              plan_way[b] := r.way[b];
+              given[line_set[fp.line[b]]][r.way[b]] := true;
+            end;
+          else
+            plan[b] := PLAN_MISSING;
+          end;
+        end;
+      end;
+    end;
+
+    -- Victim ways for missing lines
+    for b: Bank do
+      if plan[b] = PLAN_MISSING then
+        found := false;
+        for w: Way do
+          if !found & !reserved(old_miss.entry, line_set[fp.line[b]], w)
+           & !given[line_set[fp.line[b]]][w] then
+            found := true;
+            plan_way[b] := w;
+            given[line_set[fp.line[b]]][w] := true;
+          end;
+        end;
+        if !found then
+          ok := false;
+        end;
+      end;
+    end;
+
+    -- Free entries
+    needed := 0;
+    for b: Bank do
+      if plan[b] = PLAN_PRESENT | plan[b] = PLAN_MISSING then
+        needed := needed + 1;
+      end;
+    end;
+    free_count := free_entries(old_miss.entry);
+    if needed > free_count then
+      ok := false;
+    end;
+
+    -- Another slot's priority. A hit that meets the holder's record would
+    -- take an entry that the holder needs, or its set.
+    behind_holder := old_miss.holder_valid & old_miss.holder != x;
+    if behind_holder then
+      meets_record := false;
+      if old_miss.record_valid then
+        if free_count < needed + old_miss.record_count then
+          meets_record := true;
         end;
         for b: Bank do
-          if plan[b] = PLAN_JOIN then
-            joins[plan_entry[b]] := joins[plan_entry[b]] + 1;
-            if !old_miss.entry[plan_entry[b]].filled then
-              wait[plan_entry[b]] := true;
+          if fp.used[b] then
+            if old_miss.record_set[line_set[fp.line[b]]] then
+              meets_record := true;
             end;
           end;
         end;
+      end;
+      if HOLDER_RECORD = 0 | meets_record then
+        assert !ok | meets_record "hit held back without cause";
+        ok := false;
+      end;
+    end;
+
+    -- The holder's sets are clear and enough entries are free
+    if old_miss.holder_valid & old_miss.holder = x & old_miss.record_valid then
+      if !entry_in_sets(old_miss.entry, old_miss.record_set)
+       & free_count >= old_miss.record_count then
+        assert ok "holder fails with its sets clear";
+      end;
+    end;
+
+    if ok then
+      -- Present lines take the lower free entries
+      for pass: 0..1 do
+        for b: Bank do
+          if (pass = 0 & plan[b] = PLAN_PRESENT) | (pass = 1 & plan[b] = PLAN_MISSING) then
+            found := false;
+            for e: Entry do
+              if !found & !old_miss.entry[e].valid & !made[e] then
+                found := true;
+                next_free := e;
+              end;
+            end;
+            made[next_free] := true;
+            plan_entry[b] := next_free;
+            made_entry[next_free].valid := true;
+            made_entry[next_free].line := fp.line[b];
+            made_entry[next_free].way := plan_way[b];
+            made_entry[next_free].filled := pass = 0;
+            made_entry[next_free].requested := pass = 0;
+            made_entry[next_free].refcount := 1;
+            if pass = 1 then
+              wait[next_free] := true;
+            end;
+          end;
+        end;
+      end;
+      for b: Bank do
+        if plan[b] = PLAN_JOIN then
+          joins[plan_entry[b]] := joins[plan_entry[b]] + 1;
+          if !old_miss.entry[plan_entry[b]].filled then
+            wait[plan_entry[b]] := true;
+          end;
+        end;
+      end;
+
+      -- Nothing that the holder waits for goes to another hit
+      if behind_holder & old_miss.record_valid then
+        claim := footprint_sets(old_slot[old_miss.holder].footprint);
+        for e: Entry do
+          if made[e] then
+            assert !claim[line_set[made_entry[e].line]] "entry made in the holder's set";
+          end;
+          if joins[e] > 0 then
+            assert !claim[line_set[old_miss.entry[e].line]] "join in the holder's set";
+          end;
+        end;
+        assert free_count - needed >= line_total(old_slot[old_miss.holder].footprint)
+          "allocation leaves the holder short of entries";
       end;
     end;
 
@@ -766,6 +906,7 @@ begin
       park_new[allocator].retry := false;
       undefine park_new[allocator].woken;
       slot[x].owns := true;
+      slot[x].candidate := false;
       slot[x].blocked := false;
       slot[x].overtaken := 0;
       if old_miss.holder_valid & old_miss.holder = x then
@@ -775,27 +916,57 @@ begin
       park_new[allocator].holds := false;
       for e: Entry do park_new[allocator].wait[e] := false; end;
       park_new[allocator].retry := true;
-      if !old_miss.holder_valid then
-        holder_set := true;
-        miss.holder_valid := true;
-        miss.holder := x;
-      end;
-      if old_miss.holder_valid & old_miss.holder != x then
+      if behind_holder then
         if x = WATCHED_SLOT then
           slot[x].blocked := true;
         end;
         if HOLDER_HANDED_ON = 1 then
           slot[x].candidate := true;
         end;
+      else
+        if !old_miss.holder_valid then
+          holder_set := true;
+          miss.holder_valid := true;
+          miss.holder := x;
+        end;
+        miss.record_valid := true;
+        miss.record_set := footprint_sets(fp);
+        miss.record_count := line_total(fp);
       end;
     end;
   end;
 
+  -- The loser replays at once, as a candidate behind a holder or as a holder
+  -- without a record. It is left uncovered only when the allocating hit
+  -- fails and takes the priority itself, so its replay meets a holder.
+  if loser_valid then
+    x := old_lane[loser].a12.slot;
+    slot[x].lost := true;
+    slot[x].passed := false;
+    if LOSER_CLAIMS = 1 & old_miss.holder_valid then
+      slot[x].candidate := true;
+      if x = WATCHED_SLOT then
+        slot[x].blocked := true;
+      end;
+    elsif LOSER_CLAIMS = 1 & ok then
+      holder_set := true;
+      miss.holder_valid := true;
+      miss.holder := x;
+    else
+      assert !old_slot[x].passed "hit passed twice by the alternation";
+      slot[x].passed := true;
+    end;
+  end;
+
   -- Priority hand-off
-  wake := holder_clear;
+  holder_wake := holder_clear;
+  handoff_wake := false;
   if holder_clear then
     miss.holder_valid := false;
     undefine miss.holder;
+    miss.record_valid := false;
+    undefine miss.record_set;
+    undefine miss.record_count;
     if HOLDER_HANDED_ON = 1 then
       found := false;
       for k: 1..SLOT_COUNT do
@@ -807,10 +978,12 @@ begin
           miss.holder := candidate;
           miss.handoff_last := candidate;
           holder_set := true;
+          handoff_wake := true;
         end;
       end;
     end;
   end;
+  lapse_wake := holder_clear & !handoff_wake;
   if holder_set & slot[WATCHED_SLOT].allocated then
     if miss.holder = WATCHED_SLOT then
       slot[WATCHED_SLOT].blocked := false;
@@ -822,6 +995,7 @@ begin
   end;
 
   -- Table update, with the joins and drops of one entry in a cycle added up
+  release_wake := false;
   for e: Entry do
     if made[e] then
       assert !old_miss.entry[e].valid "new entry over a valid one";
@@ -832,14 +1006,15 @@ begin
       rc := rc - drops[e];
       if drops[e] > 0 & (rc = 0 | (JOIN_KEEPS_ENTRY = 0 & old_miss.entry[e].refcount = drops[e])) then
         clear_entry(miss.entry[e]);
-        wake := true;
+        release_wake := true;
       else
         miss.entry[e].refcount := rc;
       end;
     end;
   end;
 
-  -- Park queues, one write into the slot table a cycle
+  -- Park queues, one write into the slot table a cycle. A release wakes the
+  -- holder alone.
   writer_valid := false;
   if old_miss.park_count[0] > 0 & old_miss.park_count[1] > 0 then
     writer_valid := true;
@@ -853,11 +1028,9 @@ begin
     writer := 1;
   end;
 
-  if wake then
-    for y: Slot do
-      if old_slot[y].parked then
-        slot[y].retry_wait := false;
-      end;
+  for y: Slot do
+    if old_slot[y].parked & table_woken(y, handoff_wake, lapse_wake, release_wake) then
+      slot[y].retry_wait := false;
     end;
   end;
 
@@ -868,7 +1041,7 @@ begin
     if head.retry then
       retry_wait := !head.woken;
     end;
-    if wake & WAKE_BEATS_WRITE = 1 then
+    if queue_woken(x, holder_wake, release_wake) & WAKE_BEATS_WRITE = 1 then
       retry_wait := false;
     end;
     assert !old_slot[x].parked "slot parked twice";
@@ -887,19 +1060,17 @@ begin
   end;
 
   for l: Lane do
-    if wake then
-      for q: QueueIndex do
-        if q < miss.park_count[l] then
-          if miss.park[l][q].retry then
-            miss.park[l][q].woken := true;
-          end;
+    for q: QueueIndex do
+      if q < miss.park_count[l] then
+        if miss.park[l][q].retry & queue_woken(miss.park[l][q].slot, holder_wake, release_wake) then
+          miss.park[l][q].woken := true;
         end;
       end;
     end;
     if parking[l] then
       assert miss.park_count[l] < PARK_QUEUE_DEPTH "park queue overflow";
       if park_new[l].retry then
-        park_new[l].woken := wake;
+        park_new[l].woken := queue_woken(park_new[l].slot, holder_wake, release_wake);
       end;
       miss.park[l][miss.park_count[l]] := park_new[l];
       miss.park_count[l] := miss.park_count[l] + 1;
@@ -993,22 +1164,25 @@ begin
       cache.phase := FILL_GAP;
     end;
   case FILL_GAP:
-    cache.f1_word := old_cache.tag;
+    cache.f1_word := old_cache.tag[line_set[old_miss.entry[old_miss.fill_id].line]];
     cache.phase := FILL_WRITE;
   case FILL_WRITE:
     cache.phase := FILL_DONE;
   case FILL_DONE:
     id := old_miss.fill_id;
     assert old_miss.fill_valid & old_miss.entry[id].valid "fill sequence without a fill";
+    fill_set := line_set[old_miss.entry[id].line];
     other := 1 - old_miss.entry[id].way;
-    assert old_cache.tag[other].valid = old_cache.f1_word[other].valid "tag word changed under a fill";
-    if old_cache.tag[other].valid then
-      assert old_cache.tag[other].line = old_cache.f1_word[other].line "tag word changed under a fill";
+    assert old_cache.tag[fill_set][other].valid = old_cache.f1_word[other].valid
+      "tag word changed under a fill";
+    if old_cache.tag[fill_set][other].valid then
+      assert old_cache.tag[fill_set][other].line = old_cache.f1_word[other].line
+        "tag word changed under a fill";
     end;
-    cache.tag[old_miss.entry[id].way].valid := true;
-    cache.tag[old_miss.entry[id].way].line := old_miss.entry[id].line;
-    cache.tag[other] := old_cache.f1_word[other];
-    cache.data[old_miss.entry[id].way] := old_miss.fill_line;
+    cache.tag[fill_set][old_miss.entry[id].way].valid := true;
+    cache.tag[fill_set][old_miss.entry[id].way].line := old_miss.entry[id].line;
+    cache.tag[fill_set][other] := old_cache.f1_word[other];
+    cache.data[fill_set][old_miss.entry[id].way] := old_miss.fill_line;
     miss.entry[id].filled := true;
     miss.fill_valid := false;
     undefine miss.fill_id;
@@ -1018,10 +1192,19 @@ begin
   end;
 end;
 
--- Start after the tag clear
+-- Start after the tag clear. Lines are interchangeable, so which one maps
+-- to set 1 is chosen once here.
 
+ruleset second: Line do
 startstate "after reset"
 begin
+  for m: Line do
+    line_set[m] := 0;
+  end;
+  if SECOND_SET = 1 then
+    line_set[second] := 1;
+  end;
+
   for l: Lane do
     for i: Stage do
       clear_stage(lane[l].front[i]);
@@ -1037,9 +1220,11 @@ begin
     lane[l].choosing := false;
   end;
 
-  for w: Way do
-    cache.tag[w].valid := false;
-    undefine cache.tag[w].line;
+  for s: SetIndex do
+    for w: Way do
+      cache.tag[s][w].valid := false;
+      undefine cache.tag[s][w].line;
+    end;
   end;
   undefine cache.data;
   cache.priority := 0;
@@ -1051,6 +1236,9 @@ begin
   end;
   miss.holder_valid := false;
   undefine miss.holder;
+  miss.record_valid := false;
+  undefine miss.record_set;
+  undefine miss.record_count;
   miss.handoff_last := SLOT_COUNT - 1;
   miss.allocate_turn := 0;
   undefine miss.park;
@@ -1073,6 +1261,7 @@ begin
     l1.outstanding[e] := false;
   end;
   undefine l1.line;
+end;
 end;
 
 -- Environment choices for one cycle
@@ -1130,7 +1319,9 @@ end;
 -- Properties
 
 invariant "no line in both ways"
-  !(cache.tag[0].valid & cache.tag[1].valid & cache.tag[0].line = cache.tag[1].line);
+  forall s: SetIndex do
+    !(cache.tag[s][0].valid & cache.tag[s][1].valid & cache.tag[s][0].line = cache.tag[s][1].line)
+  end;
 
 invariant "one entry a line"
   forall e: Entry do forall f: Entry do
@@ -1139,19 +1330,25 @@ invariant "one entry a line"
 
 invariant "one entry a way"
   forall e: Entry do forall f: Entry do
-    (e != f & miss.entry[e].valid & miss.entry[f].valid) -> miss.entry[e].way != miss.entry[f].way
+    (e != f & miss.entry[e].valid & miss.entry[f].valid
+     & line_set[miss.entry[e].line] = line_set[miss.entry[f].line])
+      -> miss.entry[e].way != miss.entry[f].way
   end end;
 
 invariant "every held line is in the cache"
   forall e: Entry do
     (miss.entry[e].valid & miss.entry[e].filled)
-      -> (cache.tag[miss.entry[e].way].valid & cache.tag[miss.entry[e].way].line = miss.entry[e].line)
+      -> (cache.tag[line_set[miss.entry[e].line]][miss.entry[e].way].valid
+          & cache.tag[line_set[miss.entry[e].line]][miss.entry[e].way].line = miss.entry[e].line)
   end;
 
 invariant "a missing line is in no way"
   forall e: Entry do
     (miss.entry[e].valid & !miss.entry[e].filled)
-      -> forall w: Way do cache.tag[w].valid -> cache.tag[w].line != miss.entry[e].line end
+      -> forall w: Way do
+           cache.tag[line_set[miss.entry[e].line]][w].valid
+             -> cache.tag[line_set[miss.entry[e].line]][w].line != miss.entry[e].line
+         end
   end;
 
 invariant "reference count matches the holding hits"
@@ -1192,11 +1389,49 @@ end;
 invariant "a waiting retry has something to wake it"
   forall x: Slot do
     waits_for_wake(x)
-      -> ((exists e: Entry do miss.entry[e].valid end) | (miss.holder_valid & miss.holder != x))
+      -> (miss.holder_valid & (miss.holder = x -> exists e: Entry do miss.entry[e].valid end))
   end;
+
+-- Only a hand-off or a lapse wakes it, and the holder is cleared in time.
+-- Without the hand-off every clear is a lapse.
+invariant "a waiting retry other than the holder is a candidate"
+  forall x: Slot do
+    (waits_for_wake(x) & !(miss.holder_valid & miss.holder = x)) -> (slot[x].candidate | HOLDER_HANDED_ON = 0)
+  end;
+
+invariant "a hit that lost the alternation is covered"
+  forall x: Slot do
+    (slot[x].allocated & slot[x].lost)
+      -> (slot[x].candidate | (miss.holder_valid & miss.holder = x) | slot[x].owns | slot[x].passed)
+  end;
+
+-- Every release wakes the holder, so it never waits once it can allocate
+invariant "a waiting holder cannot yet allocate"
+  forall x: Slot do
+    (waits_for_wake(x) & miss.holder_valid & miss.holder = x)
+      -> (miss.record_valid
+          & (entry_in_sets(miss.entry, miss.record_set)
+             | free_entries(miss.entry) < miss.record_count))
+  end;
+
+invariant "the record holds the holder's sets and line count"
+  miss.record_valid
+    -> (miss.holder_valid
+        & miss.record_count = line_total(slot[miss.holder].footprint)
+        & forall s: SetIndex do
+            miss.record_set[s]
+              = exists b: Bank do
+                  slot[miss.holder].footprint.used[b] & line_set[slot[miss.holder].footprint.line[b]] = s
+                end
+          end);
 
 invariant "priority holder is a live hit"
   miss.holder_valid -> slot[miss.holder].allocated;
+
+invariant "a candidate has a holder ahead of it"
+  forall x: Slot do
+    (slot[x].allocated & slot[x].candidate) -> (miss.holder_valid & miss.holder != x & !slot[x].owns)
+  end;
 
 liveness "the core can drain"
   forall x: Slot do !slot[x].allocated end;
