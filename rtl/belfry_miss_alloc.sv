@@ -1,9 +1,10 @@
 // Miss decision for the hits that leave the lanes in cycle 13.
 // A done hit frees its references, and at most one lane a cycle tries to take entries for all
 // of its lines, getting them all or none. A hit that fails becomes the priority holder if there
-// is none, and while a holder exists no other hit may allocate. A hit held back by the holder
-// becomes a candidate, and a cleared holder hands the priority to the next candidate in slot
-// order, so no slot can pass a blocked hit twice.
+// is none, and its lines' sets and count are recorded. While the holder has a record, no other
+// hit may join or allocate in its sets or leave fewer free entries than it has lines; a hit held
+// back or failing behind the holder becomes a candidate, and a cleared holder hands the priority
+// to the next candidate in slot order, so no slot can pass a waiting hit twice.
 module belfry_miss_alloc
   import belfry_pkg::*;
 (
@@ -49,6 +50,8 @@ module belfry_miss_alloc
     logic [BANKS-1:0][ENTRIES-1:0] set;
     logic [BANKS-1:0]              first;
     logic [BANKS-1:0][BANKS-1:0]   same_set;
+    logic                          in_record;
+    logic                          in_decided;
   } early_t;
 
   logic [LANES-1:0][BANKS-1:0][ENTRIES-1:0] set_match;
@@ -66,6 +69,16 @@ module belfry_miss_alloc
   logic [BANKS-1:0][ENTRIES-1:0]            vacant_rank;
   logic [ENTRIES-1:0][BANKS-1:0]            vacant_rank_of;
   logic [3:0]                               vacant_count;
+  logic [7:0]                               vacant_wide;
+  logic [LANES-1:0]                         in_record;
+  logic [LANES-1:0]                         in_decided;
+
+  // Holder's record: the sets of its distinct lines and their count
+  logic                                     record_valid;
+  logic                                     record_fresh;
+  logic [BANKS-1:0][SET_BITS-1:0]           record_set;
+  logic [BANKS-1:0]                         record_use;
+  logic [BANKS:1]                           record_lines;
 
   // Lowest set bit of eight; the top bit is never looked at, as it is the answer when the
   // seven below are clear
@@ -170,6 +183,23 @@ module belfry_miss_alloc
           end
         end
       end
+
+      // Against the holder's record, and against the hit decided now, which takes the record
+      // if it fails
+      early.in_record = 1'b0;
+      early.in_decided = 1'b0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int other = 0; other < BANKS; other++) begin
+          if (a12_mask[lane][bank] && record_use[other]
+              && record_set[other] == a12_line[lane][bank][SET_BITS-1:0]) begin
+            early.in_record = 1'b1;
+          end
+          if (a12_mask[lane][bank] && a13_mask[lane_select][other]
+              && a13_line[lane_select][other][SET_BITS-1:0] == a12_line[lane][bank][SET_BITS-1:0]) begin
+            early.in_decided = 1'b1;
+          end
+        end
+      end
     end
 
     belfry_clock_gate u_gate (
@@ -190,6 +220,8 @@ module belfry_miss_alloc
 
     assign first_line[lane] = matched.first;
     assign same_set[lane] = matched.same_set;
+    assign in_record[lane] = matched.in_record;
+    assign in_decided[lane] = matched.in_decided;
   end
 
   // Done hits give back their references
@@ -213,6 +245,9 @@ module belfry_miss_alloc
   logic [LANES-1:0]     is_holder;
   logic                 contest;
   logic [LANES-1:0]     allocating;
+  logic [LANES-1:0]     held;
+  logic [LANES-1:0]     holder_short;
+  logic                 claim;
   logic                 blocked;
   logic                 attempt;
   logic [SLOTS-1:0]     candidate;
@@ -229,7 +264,27 @@ module belfry_miss_alloc
   assign lane_select = contest ? is_holder[1] | (~is_holder[0] & turn) : missed[1];
   assign allocating[0] = missed[0] & ~lane_select;
   assign allocating[1] = missed[1] & lane_select;
-  assign blocked = (holder_valid & ~is_holder[lane_select]) | (handoff_pending & handoff_found);
+  // A hit is held back by the holder's record, or by a hand-off that still has a candidate
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_held
+    logic in_sets;
+
+    assign in_sets = record_fresh ? in_decided[lane] : in_record[lane];
+    assign held[lane] = holder_valid & ~is_holder[lane] & record_valid
+        & (in_sets | holder_short[lane]);
+  end
+
+  assign claim = ~holder_valid & ~handoff_take;
+
+  // The lane that lost the contest replays at once. With no holder and no hand-off to make it
+  // takes the priority, without a record, so that the alternation cannot pass it without
+  // bound; the allocating hit then fails behind it. Not waiting for the outcome keeps the
+  // decision off the holder's slot.
+  logic [LANES-1:0] loser;
+  logic             loser_claim;
+
+  assign loser = missed & ~allocating;
+  assign loser_claim = contest & claim & ~(handoff_pending & handoff_found);
+  assign blocked = held[lane_select] | (handoff_pending & handoff_found);
   assign attempt = (missed[0] | missed[1]) & ~blocked;
 
   // Free entries, the k-th new line taking the k-th free entry
@@ -245,6 +300,23 @@ module belfry_miss_alloc
     first_at = {first, 1'b1};
     second_at = {second, 1'b1};
     for (int count = 1; count <= 4; count++) begin
+      total[count-1] = 1'b0;
+      for (int part = 0; part <= count; part++) begin
+        total[count-1] = total[count-1] | (first_at[part] & second_at[count-part]);
+      end
+    end
+    return total;
+  endfunction
+
+  // The same up to eight, for the entries that the holder keeps
+  function automatic logic [7:0] add_wide(input logic [7:0] first, input logic [7:0] second);
+    logic [8:0] first_at;
+    logic [8:0] second_at;
+    logic [7:0] total;
+
+    first_at = {first, 1'b1};
+    second_at = {second, 1'b1};
+    for (int count = 1; count <= 8; count++) begin
       total[count-1] = 1'b0;
       for (int part = 0; part <= count; part++) begin
         total[count-1] = total[count-1] | (first_at[part] & second_at[count-part]);
@@ -269,6 +341,8 @@ module belfry_miss_alloc
     group_offset[2] = add_counts(group_total[0], group_total[1]);
     group_offset[3] = add_counts(group_offset[2], group_total[2]);
     vacant_count = add_counts(group_offset[2], add_counts(group_total[2], group_total[3]));
+    vacant_wide = add_wide(add_wide({4'b0, group_total[0]}, {4'b0, group_total[1]}),
+                           add_wide({4'b0, group_total[2]}, {4'b0, group_total[3]}));
 
     for (int index = 0; index < ENTRIES; index++) begin
       preceding = '0;
@@ -279,6 +353,19 @@ module belfry_miss_alloc
       for (int rank = 0; rank < BANKS; rank++) begin
         vacant_rank[rank][index] = vacant[index] & (rank == 0 ? 1'b1 : below[rank-1]) & ~below[rank];
         vacant_rank_of[index][rank] = vacant_rank[rank][index];
+      end
+    end
+  end
+
+  // Free entries beyond the holder's lines: bit 0 set when at least as many are free as it has
+  // lines, bit k when more than k - 1 remain beyond them
+  logic [4:0] spare;
+
+  always_comb begin
+    spare = '0;
+    for (int lines = 1; lines <= BANKS; lines++) begin
+      for (int bit_index = 0; bit_index <= BANKS; bit_index++) begin
+        spare[bit_index] = spare[bit_index] | (record_lines[lines] & vacant_wide[bit_index+lines-1]);
       end
     end
   end
@@ -360,6 +447,7 @@ module belfry_miss_alloc
         wanted = add_counts(wanted, {3'b0, lane_fresh[lane][bank]});
       end
       lane_short[lane] = |(wanted & ~vacant_count);
+      holder_short[lane] = ~spare[0] | |(wanted & ~spare[4:1]);
     end
 
     // An entry whose last reference leaves now is released even if the hit wants it; the
@@ -458,7 +546,7 @@ module belfry_miss_alloc
     assign park[lane] = missed[lane];
     assign park_allocating[lane] = allocating[lane];
     assign park_wait[lane] = allocating[lane] ? joined | create : '0;
-    assign park_leader[lane] = allocating[lane] & ~blocked;
+    assign park_leader[lane] = allocating[lane] & ~blocked & (is_holder[lane] | (claim & ~loser_claim));
   end
 
   // Priority holder and lane turn
@@ -473,7 +561,7 @@ module belfry_miss_alloc
     end else begin
       if (holder_clear) begin
         holder_valid <= 1'b0;
-      end else if (handoff_take || (attempt && !success && !holder_valid)) begin
+      end else if (handoff_take || (attempt && !success && claim && !contest) || loser_claim) begin
         holder_valid <= 1'b1;
       end
       handoff_pending <= holder_clear | handoff_wait;
@@ -483,11 +571,36 @@ module belfry_miss_alloc
     end
   end
 
+  // Record, taken from the holder's own failed attempt. Its fields are loaded in every cycle
+  // without a record, so that only the valid bit waits for the outcome of the decision.
+  logic record_take;
+  logic record_next;
+
+  assign record_take = attempt & ~success & (is_holder[lane_select] | (claim & ~loser_claim));
+  assign record_next = ~(core_rst | holder_clear | handoff_take) & (record_valid | record_take);
+
+  always_ff @(posedge clk) begin
+    record_valid <= record_next;
+    record_fresh <= record_next & ~record_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!record_valid) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        record_set[bank] <= a13_line[lane_select][bank][SET_BITS-1:0];
+      end
+      record_use <= first_line[lane_select];
+      for (int lines = 1; lines <= BANKS; lines++) begin
+        record_lines[lines] <= $countones(first_line[lane_select]) == lines;
+      end
+    end
+  end
+
   // The slot is loaded in every cycle without a holder, as it is read only with holder_valid;
   // this keeps the outcome of the decision off its enable
   always_ff @(posedge clk) begin
     if (!holder_valid) begin
-      holder_slot <= handoff_take ? next_slot : a13_slot[lane_select];
+      holder_slot <= handoff_take ? next_slot : a13_slot[lane_select ^ contest];
     end
   end
 
@@ -555,8 +668,13 @@ module belfry_miss_alloc
       earlier_dropped <= '0;
       handed <= 1'b0;
     end else begin
-      report_blocked <= allocating & {LANES{blocked}};
-      report_dropped <= (a13_valid & a13_done) | (allocating & {LANES{~blocked}});
+      for (int lane = 0; lane < LANES; lane++) begin
+        report_blocked[lane] <= (allocating[lane]
+            & (blocked | (~success & ((holder_valid & ~is_holder[lane]) | loser_claim))))
+            | (loser[lane] & (holder_valid | (handoff_pending & handoff_found)));
+        report_dropped[lane] <= (a13_valid[lane] & a13_done[lane])
+            | (allocating[lane] & ~blocked & (success | is_holder[lane] | (claim & ~loser_claim)));
+      end
       earlier_dropped <= report_dropped;
       handed <= handoff_take;
     end
@@ -628,6 +746,10 @@ module belfry_miss_alloc
       assert (!(|(candidate & ~slot_allocated & ~dropping)));
       assert (!(holder_valid && handoff_pending));
       assert (!(handoff_take && !candidate[next_slot]));
+      assert (!(record_valid && !holder_valid));
+      assert (!(|candidate && !holder_valid && !handoff_pending));
+      assert (!(success && holder_valid && record_valid && !is_holder[lane_select]
+                && (record_fresh ? in_decided[lane_select] : in_record[lane_select])));
       for (int lane = 0; lane < LANES; lane++) begin
         assert (!(missed[lane] && a13_holds[lane]));
         for (int bank = 0; bank < BANKS; bank++) begin

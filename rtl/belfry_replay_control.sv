@@ -156,7 +156,9 @@ module belfry_replay_control
     logic [ENTRIES-1:0] stored;
 
     assign written[slot] = table_write & table_high[slot / 16] & table_low[slot % 16];
-    assign woken[slot] = wake_clear | (wake_release & holder_valid & (holder_slot == SLOT_BITS'(slot)));
+    // A hand-off wakes only the new holder; a wake with no holder left goes to every slot
+    assign woken[slot] = (wake_clear & ~holder_valid)
+        | ((wake_release | wake_clear) & holder_valid & (holder_slot == SLOT_BITS'(slot)));
 
     belfry_clock_gate u_gate (
       .clk        (clk),
