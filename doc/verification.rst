@@ -66,7 +66,12 @@ Runs
 The runs are the ones that sign-off's bench check starts, in this order. All twelve passed
 sign-off's bench check in the whole sign-off of run 8 (commit 968c9bf, the frozen RTL of
 821ba17) and in CI. The ``starve`` run fails on the RTL of commit 7cdeaf7, where the next hit
-to fail takes the priority, and passes with the priority handed on.
+to fail takes the priority, and passes with the priority handed on. With release 1.1's rule
+for the priority holder (plan, section Priority holder and wakes), all twelve passed again
+(``signoff run signoff/belfry_ahf.toml --only lock,design,bench``, 2026-12-24, on the RTL
+of release 1.1 before its commit). The ``starve`` run fails on release 1.0's RTL (commit
+e169d21), where no other hit may allocate while a holder exists, with no verdict within 400
+cycles for a hit on another set while a holder waits.
 
 =============  ===================================================================
 run            what it does and covers
@@ -88,7 +93,8 @@ run            what it does and covers
                where each lane must get at least 800 verdicts in 2,000 cycles.
                Then the pipeline model's counterexamples, with fills held back in
                the L1. A priority holder finds its lines on replay and leaves,
-               and a later miss on another set must still be served. A hit joins
+               and later misses on another set and on the holder's own set must
+               still be served. A hit joins
                an entry at each offset from its last release, and the join in
                that same cycle must fail and retry, with the joined line
                requested once. The same join is made in each of the miss
@@ -145,27 +151,31 @@ run            what it does and covers
                must take 16 cycles when the lanes started idle, as the
                specification gives a hit without a stall, and at most 18
                behind the backlog that a fill leaves.
-``starve``     Retries against the priority rule, with at most 32 hits waiting
-               and the L1 answering in 4 to 10 cycles. First 8,000 cycles on
-               both lanes of hits P and Q on the four lines around either side
-               of lines A and A + 256 of the 2048-wide texture, which share a
-               set, and of hits on the 4096-wide texture that evict the lines
-               beside that set. P and Q keep missing and joining A and A + 256,
-               and one hit needs a third line of the set. No hit may wait more
-               than 3,000 cycles, because each of the other 31 waiting hits
-               takes the priority at most once, for about 90 cycles (a fill
-               round trip and two replays). Then a hit parked behind the holder
-               of a full set, while the L1 lets that set's fills go one at a
-               time and a new hit of the other lane on the same set reaches A13
-               after each allocation. It must have its verdict within six
-               allocations.
+``starve``     Retries against the priority rule, with the L1 answering in 4 to 10
+               cycles. First 8,000 cycles on both lanes of hits P and Q on the
+               four lines around either side of lines A and A + 256 of the
+               2048-wide texture, which share a set, and of hits on the
+               4096-wide texture that evict the lines beside that set, with at
+               most 32 hits waiting. P and Q keep missing and joining A and
+               A + 256, and four hits on further lines of the set, 1,400 cycles
+               apart on alternate lanes, fail and hold the priority while the
+               joins go on. No hit may wait more than 3,000 cycles, because
+               each of the other 31 waiting hits takes the priority at most
+               once, for about 90 cycles (a fill round trip and two replays).
+               Then the directed cases of the priority rule, with the fills
+               that matter held in the L1 (see Priority holder cases below).
 ``misses``     Miss throughput. Both lanes at full rate on the warm texture of
                the workload, with 2%, 10% and then 30% of the hits on a line
                that no hit has used before, and the L1 answering in exactly 100
                cycles. Each rate runs 3,000 cycles to settle and 8,000 measured
-               cycles, and prints ``FIGURE missN_verdicts_per_kcycle`` and
-               ``FIGURE missN_bound_per_kcycle`` (see Miss throughput below).
-               Every verdict is checked, but no rate has a pass mark.
+               cycles, and the traffic goes on until every hit of the measured
+               cycles has its verdict, or fails after 40,000 more. Prints
+               ``FIGURE missN_verdicts_per_kcycle``,
+               ``FIGURE missN_bound_per_kcycle`` and
+               ``FIGURE missN_longest_wait_cycles`` (see Miss throughput below).
+               Every verdict is checked, but no rate has a pass mark in the
+               bench. Sign-off's goals can hold the figures, which it names
+               ``bench_missN_...``.
 =============  ===================================================================
 
 The ``resets`` run starts from a random state in sign-off's bench check. Sign-off builds
@@ -189,6 +199,56 @@ cycles, because from a random start their reset condition can be false before th
 has reached them. Without this, a random start with seed 1 failed three of them at the first
 ``clk`` edge.
 
+Priority holder cases
+~~~~~~~~~~~~~~~~~~~~~
+
+After its joining traffic, the ``starve`` run works through these cases of the interface
+specification's item "Hits that miss while the miss table is short" and of the plan's rules 3
+and 4 (section Decision in cycle 13). Sets are named by the column of the 4096-wide texture,
+whose set is the column's low eight bits, and a full set has both ways held by two hits whose
+fills wait in the L1.
+
+==================  =========================================================================
+case                what it does and checks
+==================  =========================================================================
+overtaken           A holder waits for a way of a full set and a watched hit arrives after it,
+                    once on another set and once on the holder's set. Each round lets one
+                    fill of the set go, and a new hit of the other lane on the same set reaches
+                    A13 between the holder's allocation and the watched hit's replay. The
+                    watched hit must have its verdict within six allocations.
+lane turns          Eight times, both lanes put a hit on a new line on the pins in one cycle,
+                    each in a bank of its own, so both miss at A13 in one cycle with no holder.
+                    The lane whose line is requested first allocated. It must change from one
+                    contest to the next. The idle gap between contests grows by one cycle each
+                    time, so a turn that moved with the cycle count would show.
+both lanes fail     Both lanes put a hit needing a third line of one full set on the pins in
+                    one cycle. Then, twice, each lane a hit needing a third line of its own
+                    full set, with the set of lane 1 freed first. Across the two rounds the
+                    lane turns make each lane the holder once, so in one of them the other
+                    hit's set is freed while it waits for the hand-off. Each hit must have
+                    its verdict within 1,000 cycles of the last fill let go.
+other sets          A holder waits for a way of a full set. Two hits on new lines of other
+                    sets, one per lane, must have their verdicts within 400 cycles, and so must
+                    a hit that joins a held line of another set once that line's fill goes,
+                    while the holder still waits. This is the rule that release 1.1 added.
+full table          Hits whose fills are held take all 16 entries, and a hit on a 17th line
+                    becomes the holder. The other lane then sends a hit on a new line every
+                    four cycles. The first fill is let go, and the holder must have its verdict
+                    within 300 cycles, because no other hit may take the entry that it frees.
+join at release     A hit joins lines B and D of one set in the cycle in which the last other
+                    hit on B is done and D's fill is written (F2). A first case times B's last
+                    release and D's fill from the pins, and 49 cases then move the join and
+                    the fill over seven cycles each around that point. The hit must have its
+                    verdict, and B and D must each be requested once. By the plan's stage
+                    counts (A13 13 cycles after the pins, F2 4 cycles after the fill), at
+                    least one case must put all three in one cycle. One does.
+slots full          Lane 0 parks hits until its 64 replay slots are taken (16 hold every entry
+                    with held fills, the rest wait on new lines), and its sender runs out of
+                    credits. Lane 1 then sends 600 hits on cached lines, and must have at least
+                    495 verdicts in 500 cycles, each within 18 cycles. Then the fills go one at
+                    a time and every hit must have its verdict.
+==================  =========================================================================
+
 Bounds and rules, not cycle counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -210,6 +270,29 @@ lane 0 must hold no credit and one unsent   no credit and an unsent hit, and fai
 hit within 100 cycles of its fifth hit      ``reg_ack`` rises first
 ==========================================  ==========================================  ================
 
+Release 1.1 changed the rule for the priority holder. Where a check rested on the old rule,
+it was changed as follows. No check of the bench held that no other hit allocates while a
+holder exists, and the ``other sets`` case now checks the opposite.
+
+==========================================  ==========================================  ================
+old check                                   new check                                   reason
+==========================================  ==========================================  ================
+``sets``: after a holder has left, a later  a later miss on another set and one on the  a holder holds
+miss on another set must be served          holder's own set must both be served        back only hits
+                                                                                        on its sets or
+                                                                                        when entries
+                                                                                        run short
+``starve``: the watched hit, on another     the same case, and a second one with the    as above
+set, is parked behind the holder and must   watched hit on the holder's set, which is
+have its verdict within six allocations     held back and handed the priority
+``starve``: one hit on a third line of the  four hits on further lines of the set       a stream of
+set under the joining traffic               (the 3,000-cycle bound is unchanged, as     joins may not
+                                            each other waiting hit still takes the      hold a holder
+                                            priority at most once)                      back
+``misses``: bound from 16 requests held     bound from 16 entries held for T = L + 22   plan, section
+for L cycles, 16 / (pL)                     cycles, 16 / (pT), and the longest wait     Miss throughput
+==========================================  ==========================================  ================
+
 One latency check was kept as it stands because the specification states the figure. A hit
 that meets no miss, replay, fill or bank conflict takes 16 cycles (Latency and throughput), and
 from idle lanes no queue holds a backlog, so the hits that go ahead of a seed write sent from
@@ -226,10 +309,15 @@ reason given:
   ``drain``, at least one hit sent after ``reg_req`` rose must go ahead of the drain (the
   specification allows either outcome for it); in ``sets``, one offset of the join at
   release must put the joined hit's request 12 or more cycles later than the others, and
-  the wake at the slot-table write must fail at three or more offsets. A block with other
+  the wake at the slot-table write must fail at three or more offsets. In ``starve``, the
+  two hits of a pair must reach the pins in one cycle, lane 0 must run out of replay slots,
+  and one case of the join at a fill and a release must meet the plan's stage counts. A block with other
   internal timing could fail them while meeting the specification, and would then need new
   offsets, not a change.
-- Bounds from the plan: ``starve``'s 3,000 cycles and six allocations follow from the
+- Bounds from the plan: ``starve``'s lane turns follow the plan's rule 3, which the interface
+  specification leaves free, and its 64 replay slots per lane, 300 cycles for the holder of a
+  full table and 1,000 cycles after the last fill for two hits that failed together are the
+  plan's sizes and generous limits. ``starve``'s 3,000 cycles and six allocations follow from the
   priority hand-on, ``sets``' one request for a joined line from the rule that a held line
   is never evicted, and ``drain``'s waiting hit queues from 64 replay slots per lane. The
   specification itself only requires that every hit gets its verdict.
@@ -259,41 +347,46 @@ With a share p of the hits on new lines, an L1 latency of L cycles and V verdict
 cycle, three limits bound V:
 
 - Each lane takes one hit per cycle, so V is at most 2.
-- A request is outstanding for at least L cycles and at most 16 are outstanding, so by
-  Little's law the block takes at most 16 / L new lines per cycle, and pV is at most 16 / L.
+- Each hit on a new line needs one new entry, which is held from its allocation until the
+  last hit that holds it is done, at least T = L + 22 cycles (plan, section Miss
+  throughput). With 16 entries, Little's law gives pV at most 16 / T.
 - A fill takes all four banks for two cycles, which both lanes lose, and a hit on a new line
   is looked up twice, once missing and once on its replay. Each lane then needs
   (V / 2)(1 + p) lookups and 2pV fill cycles per cycle, so V(1 + 5p) / 2 is at most 1.
 
-The bound is the least of 2, 16 / (pL) and 2 / (1 + 5p). The ``misses`` run uses L = 100.
-It measured these figures in sign-off's bench check (``signoff run signoff/belfry_ahf.toml
---only lock,design,bench``, sign-off's seed 1) on the frozen RTL, commit 821ba17, in
-verdicts per 1,000 cycles:
+The bound is the least of 2, 16 / (pT) and 2 / (1 + 5p). The ``misses`` run uses L = 100,
+so T = 122. Release 1.0's bench used 16 / (pL), from the requests alone, which gave 8,000,
+1,600 and 533.
 
-=====  ===============  ================  ========  =========  ========  ================
-p      16 outstanding   fills, replays    bound     measured   share of  requests
-                                                               bound     outstanding
-=====  ===============  ================  ========  =========  ========  ================
-2%     8,000            1,818             1,818     1,818      100%      3.7 on average
-10%    1,600            1,333             1,333     390        29%       3.8 on average
-30%    533              800               533       147        28%       5.0 on average
-=====  ===============  ================  ========  =========  ========  ================
+The longest wait is the longest time from a hit on the pins to its verdict, over the hits
+put on the pins during the 8,000 measured cycles. The traffic goes on until the last of
+them has its verdict, so that each waits under the same load. Only a parked hit can wait
+longer than 18 cycles, so this is the longest wait of a parked hit.
+
+The run measured these figures in sign-off's bench check (``signoff run
+signoff/belfry_ahf.toml --only lock,design,bench``, sign-off's seed 1, 2026-12-24) on the
+RTL of release 1.1 before its commit, in verdicts per 1,000 cycles, next to release 1.0's
+(commit 821ba17):
+
+=====  =======  =======  ========  ========  ========  ===========  ============  =============
+p      entries  banks    bound     1.0       1.1       1.1 share    requests      longest wait
+                                                       of bound     outstanding   (cycles)
+=====  =======  =======  ========  ========  ========  ===========  ============  =============
+2%     6,557    1,818    1,818     1,818     1,818     100%         3.7           148
+10%    1,311    1,333    1,311     390       1,140     87%          11.6          3,653
+30%    437      800      437       147       389       89%          12.0          4,333
+=====  =======  =======  ========  ========  ========  ===========  ============  =============
 
 At 2% the block meets the bound, because its fills and replays use every bank cycle that the
-lanes leave. At 10% and 30% it reaches less than a third of it, and it keeps only about 4 or
-5 of its 16 requests outstanding, so neither the L1 latency nor the request limit holds it
-back. Allocation does. Once the demand has exceeded the free miss-table entries (at 10%,
-both lanes start with 0.2 new lines per cycle, while an entry is held for the L1 latency and
-about 30 cycles more until its hits have replayed), an allocation fails and its hit takes the
-priority. While misses keep coming, a blocked hit is always waiting, so the priority is
-handed from one to the next and never lapses. The block then allocates one line per
-hand-off, every 22 to 28 cycles in these runs (285 and 361 requests in 8,000 cycles), every
-hand-off replays all the waiting retries, and the verdict rate falls to about the allocation
-rate divided by p. A diagnostic build with a probe on the miss unit's allocation, kept
-outside the repository, showed the priority held in about 96% of the cycles at 10% and 30%,
-and no holder at 2%. The figures at 10% and 30% move by about 15% with the settling time
-(347 to 434 and 126 to 147 over settling times of 1,000 to 6,000 cycles), so they are good
-to about that.
+lanes leave. With release 1.0's rule it reached less than a third of the bound at 10% and
+30%, while only 4 or 5 requests were outstanding. Once an allocation had failed, the priority
+was handed from one blocked hit to the next and never lapsed, and no other hit could allocate
+while a holder existed, so the block allocated one line per hand-off, every 22 to 28 cycles.
+With release 1.1's rule, hits on other sets go on while a holder waits, and 11 to 12 requests
+are outstanding on average. The longest waits at 10% and 30% are several thousand cycles,
+because a hit that fails waits for the hand-offs ahead of it. The interface specification
+bounds that wait in hand-offs and not in cycles. The figures at 10% and 30% move with the
+settling time and with small changes of the RTL's timing, so they are good to about 15%.
 
 Murphi models
 -------------
@@ -402,6 +495,33 @@ of each park queue, and a seed write from idle lanes whose hits must pass ahead 
 in the 16 cycles that the specification gives (mutant 11, see Bounds and rules, not cycle
 counts).
 
+On the RTL of release 1.1, before its commit, the bench catches 28 of 30 (93.3%) and 15 of
+20 in control (75%), and its runs reach 99.5% of the lines and 99.2% of the branches (the same
+command, 2026-12-24). The lane turns of the ``starve`` run catch mutant 92, which inverts
+``contest`` in the update of the allocator's turn. Before that case, release 1.0's bench had
+no check of the plan's rule 3, and two of its control survivors sat in the lane turns. The
+control survivors of release 1.1 are these:
+
+=======  ==========================================  ==============================================
+mutant   change                                      why no test catches it
+=======  ==========================================  ==============================================
+91       lane 1's hit queue writes its last entry    the entry is read only once the queue holds
+         on every push                               four hits, and the push that makes it four
+                                                     writes it again, so no output changes
+93       one term of the allocator's count of free   open: a test would hold the table at each
+         entries, up to eight, stuck at 1            count of free entries from the holder's line
+                                                     count up, with holders of one to four lines,
+                                                     and check that no other hit takes what the
+                                                     holder needs
+96       ``held_request`` kept through a port reset  the requester holds ``reg_req`` low during
+                                                     its reset, as the specification requires
+97       the allocator's turn inverted where it      the turns still alternate, starting with the
+         picks the lane                              other lane after each reset, which the plan
+                                                     leaves free
+100      the replay read's turn inverted where it    as 97, for the turn between the lanes' replay
+         picks the lane                              candidates
+=======  ==========================================  ==============================================
+
 Two of the 30 survive. One holds bit 14 of lane 0's second weight at 0 in the sign term of
 Booth digit 7, which inverts the digit's sign only when its group is 111, where the digit's
 magnitude is zero, so the row and its carry-in sum to the same value. ``make proof-booth``
@@ -426,10 +546,7 @@ for a synchronizer that resolves a cycle late, which simulation does not model. 
 also clears the read data in the core reset fails the run with no hold, where a seed read
 acknowledged during the reset returns 0, and passes with the 24-cycle hold. A copy whose
 port is not blocked by ``rst_n`` fails on a ``reg_ack`` that rises more than three
-``cfg_clk`` cycles after ``rst_n`` falls. The five control survivors
-(91, 92, 95, 96 and 98) are listed by the mutant check's report. Mutant 95 leaves
-``held_request`` set through a port reset, which cannot show while the requester holds
-``reg_req`` low during its reset, as the specification requires.
+``cfg_clk`` cycles after ``rst_n`` falls. The control survivors are listed above.
 
 Sign-off
 --------

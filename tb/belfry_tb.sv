@@ -650,11 +650,35 @@ module belfry_tb;
   int requests_of [logic [22:0]];
   longint requested_in [logic [22:0]];
 
-  always @(posedge clk)
+  logic [22:0] line_of_id [16];
+  longint filled_in [logic [22:0]];
+  bit track_verdicts = 0;
+  longint port_cycle = 0;
+  longint sent_in [int];
+  longint verdict_in [int];
+
+  // Cycles of hits, verdicts and fills on the pins, for the directed cases that time them
+  always @(posedge clk) begin
+    port_cycle++;
+    if (track_verdicts) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (hit_valid[lane] === 1'b1)
+          sent_in[int'(hit_data[320*lane +: 24])] = port_cycle;
+        if (verdict_valid[lane] === 1'b1)
+          verdict_in[int'(verdict_data[64*lane +: 24])] = port_cycle;
+      end
+      if (fill_valid === 1'b1 && fill_ready === 1'b1)
+        filled_in[line_of_id[fill_id]] = port_cycle;
+    end
+  end
+
+  always @(posedge clk) begin
     if (miss_valid === 1'b1 && miss_ready === 1'b1) begin
       requests_of[miss_line] = requests_of.exists(miss_line) ? requests_of[miss_line] + 1 : 1;
       requested_in[miss_line] = u_check.cycle;
+      line_of_id[miss_id] = miss_line;
     end
+  end
 
   // Feeds a hit and returns once it is on the pins
   task automatic send(int lane, hit_t hit);
@@ -677,14 +701,16 @@ module belfry_tb;
   // Line A sits in way 0 with no entry, C's entry has taken way 0 as its victim and waits
   // with miss_ready low, and B's entry holds way 1. A hit on B and A misses B, finds A in a
   // reserved way and becomes the priority holder. B's fill then wakes it, it finds both
-  // lines and is done without allocating, which must clear the holder. A later miss on
-  // another set would otherwise wait behind a holder that has left.
+  // lines and is done without allocating, which must clear the holder. Later misses on
+  // another set and on the holder's own set would otherwise wait behind a holder that has
+  // left. Only the second is held back by a holder's record.
   task automatic holder_leaves(int column);
     hit_t on_a;
     hit_t on_b;
     hit_t on_c;
     hit_t holder;
     hit_t later;
+    hit_t later_same;
 
     u_l1.configure(100, 100, 4, 10, 0);
     on_a = line_hit(3, column, 5);
@@ -711,7 +737,9 @@ module belfry_tb;
     await_verdict(holder, 400, "the priority holder");
 
     later = line_hit(3, column + 8, 4);
+    later_same = line_hit(3, column, 7);
     send(0, later);
+    send(1, later_same);
     settle(40);
     u_l1.ready_percent = 100;
     wait_idle(4000);
@@ -1980,25 +2008,27 @@ module belfry_tb;
     // retries). That is about 90 cycles a turn, so no hit may wait more than 3,000 cycles.
     bound = 3000;
     u_l1.configure(100, 100, 4, 10, 0);
-    third = line_hit(3, column, row + 2);
     traffic_on = 1;
     fork
       joining_traffic(0, column, row);
       joining_traffic(1, column, row);
       age_watch(bound, worst);
-      begin
-        repeat (400)
+
+      // Hits on further lines of the set, which fail and hold the priority while the joins go on
+      for (int k = 0; k < 4 && traffic_on; k++) begin
+        repeat (k == 0 ? 400 : 1400)
           @(posedge clk);
-        lane_paused[0] = 1;
-        feed(0, third);
-        lane_paused[0] = 0;
+        third = line_hit(3, column, row + 2 + k);
+        lane_paused[k % 2] = 1;
+        feed(k % 2, third);
+        lane_paused[k % 2] = 0;
         while (!u_check.pending.exists(int'(third.ray_id)))
           @(posedge clk);
         sent = u_check.cycle;
         while (u_check.pending.exists(int'(third.ray_id)) && traffic_on)
           @(posedge clk);
         if (traffic_on)
-          $display("starve: the hit on a third line of the set took %0d cycles", u_check.cycle - sent);
+          $display("starve: the hit on line %0d of the set took %0d cycles", k + 3, u_check.cycle - sent);
       end
       begin
         repeat (cycles)
@@ -2010,18 +2040,20 @@ module belfry_tb;
     wait_idle(40000);
   endtask
 
-  // The watched hit is parked behind the holder, which waits for a way of a full set. Each
-  // round lets one fill of that set go, so the holder allocates, and a new hit on the other
-  // lane that needs the same set reaches A13 between that allocation and the watched hit's
-  // replay. Sending it 8 cycles after the verdict that frees the way puts it there.
+  // A holder waits for a way of a full set, and the watched hit arrives after it. Each round
+  // lets one fill of that set go, so the holder allocates, and a new hit on the other lane
+  // that needs the same set reaches A13 between that allocation and the watched hit's
+  // replay. Sending it 8 cycles after the verdict that frees the way puts it there. On
+  // another set the watched hit goes on at once, and on the holder's set it is held back by
+  // the holder's record and is handed the priority when the holder allocates.
   task automatic overtaken(int lane, int column, int other_column);
     hit_t holding [$];
     hit_t watched;
     int row;
     int rounds;
 
-    // The hand-on gives the watched hit the priority at the first allocation after it is
-    // parked, because no other hit waits for it then. Six rounds leave a wide margin.
+    // Held back, the watched hit is the only candidate, so the hand-on gives it the priority
+    // at the first allocation after it is parked. Six rounds leave a wide margin.
     rounds = 6;
     u_l1.configure(100, 100, 4, 10, 0);
     for (int k = 0; k < rounds + 3; k++)
@@ -2060,6 +2092,343 @@ module belfry_tb;
     wait_idle(40000);
   endtask
 
+  // Puts a hit on each lane's pins in one cycle and waits until both are there
+  task automatic send_pair(hit_t first, hit_t second, string what);
+    int waited;
+
+    u_send0.push(first);
+    u_send1.push(second);
+    waited = 0;
+    while (!u_check.pending.exists(int'(first.ray_id)) || !u_check.pending.exists(int'(second.ray_id))) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 400) begin
+        bench_error($sformatf("starve: %s did not reach the pins", what));
+        return;
+      end
+    end
+    if (u_check.pending[int'(first.ray_id)].cycle != u_check.pending[int'(second.ray_id)].cycle)
+      bench_error($sformatf("starve: %s reached the pins in cycles %0d and %0d, not in one cycle", what,
+             u_check.pending[int'(first.ray_id)].cycle, u_check.pending[int'(second.ray_id)].cycle));
+  endtask
+
+  // With both lanes' hits not done at A13 and neither the priority holder, the lanes take
+  // turns to allocate. Each lane sends a hit on a new line in a bank of its own, in one
+  // cycle, so both miss in one cycle. The winner's line is requested first, while the other
+  // hit replays. The gap between contests grows by one cycle each time.
+  task automatic lane_turns(int contests);
+    hit_t pair [2];
+    logic [22:0] lines [2];
+    int winner;
+    int last_winner;
+
+    u_l1.configure(100, 100, 4, 10, 0);
+    last_winner = -1;
+    for (int contest = 0; contest < contests; contest++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        pair[lane] = new_line_hit(lane);
+        lines[lane] = line_of_hit(pair[lane]);
+      end
+      send_pair(pair[0], pair[1], "a contest's pair of hits");
+      await_verdict(pair[0], 400, "a lane 0 hit of a contest");
+      await_verdict(pair[1], 400, "a lane 1 hit of a contest");
+      if (!requests_of.exists(lines[0]) || !requests_of.exists(lines[1])) begin
+        bench_error($sformatf("starve: a line of contest %0d was never requested", contest));
+        return;
+      end
+      winner = requested_in[lines[0]] < requested_in[lines[1]] ? 0 : 1;
+      if (winner == last_winner)
+        bench_error($sformatf("starve: lane %0d allocated first in two contests in a row (contest %0d, requests %0d cycles apart)",
+               winner, contest, requested_in[lines[1 - winner]] - requested_in[lines[winner]]));
+      last_winner = winner;
+      wait_idle(4000);
+      repeat (contest)
+        @(posedge clk);
+    end
+    $display("starve: the lanes took turns in %0d contests", contests);
+  endtask
+
+  // Two hits of the other lane hold both ways of a set, with their fills held
+  task automatic fill_set(int column, int row, ref hit_t holding [$]);
+    for (int k = 0; k < 2; k++) begin
+      holding.push_back(line_hit(4, column, row + k));
+      u_l1.hold(line_of_hit(holding[$]));
+      send(1, holding[$]);
+      settle(30);
+    end
+  endtask
+
+  task automatic let_go_all(ref hit_t holding [$], input int gap);
+    foreach (holding[k]) begin
+      u_l1.let_go(line_of_hit(holding[k]));
+      repeat (gap)
+        @(posedge clk);
+    end
+  endtask
+
+  // Both lanes fail in one cycle. First both need a third line of one full set, then each a
+  // third line of its own full set, twice, so that the lanes' turns make each lane the holder
+  // once. The set of lane 1 is freed first, so that the other hit waits for the hand-off.
+  task automatic both_fail(int column, int row);
+    hit_t holding [$];
+    hit_t first_sets [$];
+    hit_t pair [2];
+
+    u_l1.configure(100, 100, 4, 10, 0);
+    fill_set(column, row, holding);
+    pair[0] = line_hit(4, column, row + 2);
+    pair[1] = line_hit(4, column, row + 3);
+    send_pair(pair[0], pair[1], "two hits on one full set");
+    settle(60);
+    let_go_all(holding, 100);
+    await_verdict(pair[0], 1000, "a lane 0 hit that failed with the other lane");
+    await_verdict(pair[1], 1000, "a lane 1 hit that failed with the other lane");
+    wait_idle(4000);
+
+    for (int round = 0; round < 2; round++) begin
+      holding.delete();
+      first_sets.delete();
+      fill_set(column + 1 + 2 * round, row, holding);
+      fill_set(column + 2 + 2 * round, row, first_sets);
+      pair[0] = bank_hit(0, column + 1 + 2 * round, row + 2);
+      pair[1] = bank_hit(1, column + 2 + 2 * round, row + 2);
+      send_pair(pair[0], pair[1], "two hits on two full sets");
+      settle(60);
+      let_go_all(first_sets, 100);
+      let_go_all(holding, 100);
+      await_verdict(pair[0], 1000, "a lane 0 hit that failed with the other lane");
+      await_verdict(pair[1], 1000, "a lane 1 hit that failed with the other lane");
+      wait_idle(4000);
+    end
+  endtask
+
+  // A holder waits for a way of a full set. Hits on new lines of other sets, and a hit that
+  // joins a line of another set, must get their verdicts while it still waits.
+  task automatic other_sets(int column, int row);
+    hit_t holding [$];
+    hit_t holder;
+    hit_t first_join;
+    hit_t second_join;
+    hit_t others [2];
+
+    u_l1.configure(100, 100, 4, 10, 0);
+    fill_set(column, row, holding);
+    first_join = line_hit(4, column + 1, row);
+    u_l1.hold(line_of_hit(first_join));
+    send(1, first_join);
+    settle(30);
+    holder = line_hit(4, column, row + 2);
+    send(0, holder);
+    settle(40);
+
+    others[0] = new_line_hit(0);
+    others[1] = new_line_hit(1);
+    send_pair(others[0], others[1], "two hits on new lines of other sets");
+    await_verdict(others[0], 400, "a lane 0 hit on another set while a holder waits");
+    await_verdict(others[1], 400, "a lane 1 hit on another set while a holder waits");
+    second_join = line_hit(4, column + 1, row);
+    send(0, second_join);
+    settle(40);
+    u_l1.let_go(line_of_hit(first_join));
+    await_verdict(second_join, 400, "a hit that joined a line of another set while a holder waits");
+    if (!u_check.pending.exists(int'(holder.ray_id)))
+      bench_error("starve: the holder had its verdict while both ways of its set were held");
+    let_go_all(holding, 20);
+    await_verdict(holder, 1000, "the holder of a full set");
+    wait_idle(4000);
+  endtask
+
+  // Hits whose fills wait in the L1 hold all 16 entries, and a hit on a 17th line becomes the
+  // holder. New lines then arrive on the other lane, one every four cycles. None may take the
+  // entry that the first release frees, because the holder needs one, so the holder
+  // allocates with that release.
+  task automatic full_table(int row);
+    hit_t holding [$];
+    hit_t holder;
+    longint released;
+    int limit;
+
+    u_l1.configure(100, 100, 4, 10, 0);
+    for (int column = 0; column < 16; column++) begin
+      holding.push_back(line_hit(4, column, row));
+      u_l1.hold(line_of_hit(holding[$]));
+      send(column % 2, holding[$]);
+    end
+    settle(30);
+    holder = line_hit(4, 16, row);
+    send(0, holder);
+    settle(40);
+
+    limit = waiting_limit;
+    waiting_limit = 64;
+    u_send1.offer_percent = 25;
+    traffic_on = 1;
+    fork
+      while (traffic_on)
+        limited_feed(1, new_line_hit(1));
+      begin
+        repeat (40)
+          @(posedge clk);
+        u_l1.let_go(line_of_hit(holding[0]));
+        released = u_check.cycle;
+        while (u_check.pending.exists(int'(holder.ray_id)) && u_check.cycle < released + 300)
+          @(posedge clk);
+        if (u_check.pending.exists(int'(holder.ray_id)))
+          bench_error("starve: the holder of a full table had no verdict 300 cycles after the first fill was let go, while new lines arrived");
+        else
+          $display("starve: the holder of a full table had its verdict %0d cycles after the first fill was let go",
+                   u_check.cycle - released);
+        void'(holding.pop_front());
+        let_go_all(holding, 20);
+        traffic_on = 0;
+      end
+    join
+    set_offer(100);
+    waiting_limit = limit;
+    wait_idle(40000);
+  endtask
+
+  // Lane 0 parks hits until its 64 replay slots are taken: 16 hold every entry with their
+  // fills held, and the rest wait on new lines of other sets. Lane 1 meanwhile runs cached
+  // hits at full rate within 18 cycles, since it has slots of its own. Then the fills go.
+  task automatic slots_full(int row);
+    hit_t holding [$];
+    int stalled;
+    int waited;
+    longint first;
+
+    u_l1.configure(100, 100, 4, 10, 0);
+    for (int k = 0; k < 4; k++) begin
+      holding.push_back(bank_hit(1, 232 + k, row));
+      send(1, holding[$]);
+      await_verdict(holding[$], 400, "a hit that loads a line for lane 1");
+    end
+    holding.delete();
+    for (int k = 0; k < 16; k++) begin
+      holding.push_back(line_hit(4, 50 + k, row));
+      u_l1.hold(line_of_hit(holding[k]));
+    end
+
+    fork
+      begin
+        foreach (holding[k])
+          feed(0, holding[k]);
+        for (int k = 0; k < 56; k++)
+          feed(0, line_hit(4, 66 + k, row));
+      end
+      begin
+        stalled = 0;
+        waited = 0;
+        while (stalled < 100) begin
+          @(posedge clk);
+          waited++;
+          stalled = u_send0.depth() > 0 && u_send0.credits == 0 ? stalled + 1 : 0;
+          if (waited > 4000) begin
+            bench_error("starve: lane 0 never ran out of replay slots");
+            break;
+          end
+        end
+
+        first = u_check.cycle + 50;
+        u_check.start_window(first, first + 500, 1);
+        for (int k = 0; k < 600; k++)
+          feed(1, bank_hit(1, 232 + below(4), row));
+        while (u_send1.depth() > 0)
+          @(posedge clk);
+        repeat (40)
+          @(posedge clk);
+        u_check.stop_window();
+        $display("starve: lane 1 had %0d verdicts in 500 cycles, at most %0d cycles each, with lane 0 out of slots",
+                 u_check.lane_window_verdicts[1], u_check.measured_worst);
+        if (u_check.lane_window_verdicts[1] < 495)
+          bench_error($sformatf("starve: lane 1 had %0d verdicts in 500 cycles while lane 0 was out of slots",
+                 u_check.lane_window_verdicts[1]));
+        let_go_all(holding, 40);
+      end
+    join
+    wait_idle(40000);
+  endtask
+
+  // A hit joins lines B and D of one set in the cycle in which the last other hit on B is done,
+  // and D's fill lands in that cycle too. It must get its verdict, and neither line may be
+  // requested twice. A first case without the joining hit times the release and the fill,
+  // and the join and the fill then move over seven cycles each around that point.
+  task automatic join_fill_release(int first_column);
+    hit_t on_b;
+    hit_t on_d;
+    hit_t joining;
+    logic [22:0] line_b;
+    logic [22:0] line_d;
+    int column;
+    int release_at;
+    int fill_at;
+    int join_offset;
+    int fill_offset;
+    int aligned;
+    longint start;
+    longint release_cycle;
+
+    u_l1.configure(100, 100, 4, 4, 0);
+    track_verdicts = 1;
+    column = first_column;
+    aligned = 0;
+    for (int step = -1; step < 49; step++) begin
+      on_b = line_hit(3, column, 4);
+      on_d = line_hit(3, column, 5);
+      joining = vertical_hit(3, column, 5);
+      line_b = line_of_hit(on_b);
+      line_d = line_of_hit(on_d);
+      column++;
+      u_l1.hold(line_b);
+      u_l1.hold(line_d);
+      send(1, on_b);
+      settle(30);
+      send(1, on_d);
+      settle(30);
+
+      start = port_cycle;
+      u_l1.let_go(line_b);
+      if (step < 0) begin
+        await_verdict(on_b, 400, "a hit on line B");
+        release_at = int'(verdict_in[int'(on_b.ray_id)] - 3 - start);
+        start = port_cycle;
+        u_l1.let_go(line_d);
+        await_verdict(on_d, 400, "a hit on line D");
+        fill_at = int'(filled_in[line_d] - start);
+        $display("starve: B's last release %0d cycles after its fill is let go, D's fill on the pins %0d cycles after",
+                 release_at, fill_at);
+      end else begin
+        join_offset = release_at - 14 + step / 7 - 3;
+        fill_offset = release_at - 4 - fill_at + step % 7 - 3;
+        fork
+          begin
+            repeat (join_offset)
+              @(posedge clk);
+            send(0, joining);
+          end
+          begin
+            repeat (fill_offset)
+              @(posedge clk);
+            u_l1.let_go(line_d);
+          end
+        join
+        await_verdict(joining, 400, "a hit that joins in the cycle of a fill and a release");
+        await_verdict(on_d, 400, "a hit on line D");
+        release_cycle = verdict_in[int'(on_b.ray_id)] - 3;
+        if (sent_in[int'(joining.ray_id)] + 13 == release_cycle && filled_in[line_d] + 4 == release_cycle)
+          aligned++;
+        if (requests_of[line_b] != 1 || requests_of[line_d] != 1)
+          bench_error($sformatf("starve: lines B and D requested %0d and %0d times around a join in the cycle of a fill and a release",
+                 requests_of[line_b], requests_of[line_d]));
+      end
+      wait_idle(4000);
+    end
+    track_verdicts = 0;
+    $display("starve: %0d of 49 cases put the join at A13, the fill's F2 and the last release in one cycle", aligned);
+    if (aligned == 0)
+      bench_error("starve: no case put the join, the fill and the last release in one cycle");
+  endtask
+
   task automatic run_starve();
     bring_up();
     write_texture(3, make_descriptor(23'h020000, 11, 6, 0, 0));
@@ -2068,6 +2437,13 @@ module belfry_tb;
     set_offer(100);
     joined_set(100, 4, 8000);
     overtaken(0, 40, 200);
+    overtaken(1, 44, 44);
+    lane_turns(8);
+    both_fail(20, 700);
+    other_sets(30, 750);
+    full_table(800);
+    join_fill_release(0);
+    slots_full(820);
     check_credits();
     read_check(8'd129);
   endtask
@@ -2079,21 +2455,28 @@ module belfry_tb;
   // Lane 0 takes sets 80 to BF (hex) of the 4096-wide texture and lane 1 sets C0 to FF, so
   // the warm lines of texture 0, in sets 00 to 7F, are never evicted.
   function automatic hit_t new_line_hit(int lane);
-    hit_t hit;
-    footprint_t where;
     int column;
     int row;
 
     column = 128 + 64 * lane + new_lines[lane] % 64;
     row = new_lines[lane] / 64;
     new_lines[lane]++;
+    return bank_hit(lane, column, row);
+  endfunction
+
+  // A hit inside line (column, row) of the 4096-wide texture, whose set is the column's low
+  // eight bits, in bank 0 for lane 0 and in bank 3 for lane 1
+  function automatic hit_t bank_hit(int lane, int column, int row);
+    hit_t hit;
+    footprint_t where;
+
     for (int attempt = 0; attempt < 400; attempt++) begin
       hit = hit_near(4, 256 * (8 * column + (lane == 0 ? 2 : 6)), 256 * (4 * row + (lane == 0 ? 1 : 3)), 300, 100, 0);
       where = footprint(hit, texture[4]);
       if (where.bank_mask == (lane == 0 ? 4'b0001 : 4'b1000))
         return hit;
     end
-    $fatal(1, "bench: no new-line footprint found for lane %0d", lane);
+    $fatal(1, "bench: no footprint in one bank found for lane %0d", lane);
     return hit;
   endfunction
 
@@ -2113,24 +2496,29 @@ module belfry_tb;
     end
   endtask
 
-  // Verdicts per 1,000 cycles against the most that the ports and banks allow, with a share p
-  // of hits on new lines and an L1 latency of L cycles:
+  // Verdicts per 1,000 cycles against the most that the ports, the entries and the banks
+  // allow, with a share p of hits on new lines and an L1 latency of L cycles:
   //   both lanes at one hit per cycle                      2000
-  //   16 outstanding requests                              16 / (p * L) * 1000
+  //   16 entries, each held for at least T = L + 22        16 / (p * T) * 1000
   //   two bank cycles per fill, and a replay of each miss  2000 / (1 + 5 * p)
-  // The run reports the rate and has no pass mark for it.
+  // The hits of the window keep the traffic on until the last of them has its verdict, so
+  // that the longest wait is measured under the same load. The run has no pass mark for the
+  // rate, and fails only if a hit of the window never gets its verdict.
   task automatic miss_phase(int percent, int latency, int cycles);
     longint first;
     longint outstanding_sum;
     int requests;
     int rate;
     int bound;
-    int by_requests;
+    int hold_cycles;
+    int by_entries;
     int by_banks;
+    int tail;
 
     u_l1.configure(100, 100, latency, latency, 0);
     set_offer(100);
     traffic_on = 1;
+    tail = 0;
     fork
       miss_traffic(0, 10 * percent);
       miss_traffic(1, 10 * percent);
@@ -2148,25 +2536,38 @@ module belfry_tb;
           outstanding_sum += u_l1.outstanding;
         end
         requests = u_l1.requests - requests;
+        while (u_check.window_pending() > 0 && tail < 40000) begin
+          @(posedge clk);
+          tail++;
+        end
         traffic_on = 0;
       end
     join
+    if (tail >= 40000) begin
+      bench_error($sformatf("misses: %0d hits of the window still wait 40000 cycles after it, under the same traffic",
+             u_check.window_pending()));
+      u_check.report_missing(8);
+    end
     wait_idle(40000);
     u_check.stop_window();
 
     rate = int'(longint'(u_check.window_verdicts) * 1000 / cycles);
-    by_requests = 16 * 1000 * 1000 / (10 * percent * latency);
+    hold_cycles = latency + 22;
+    by_entries = 16 * 1000 * 100 / (percent * hold_cycles);
     by_banks = 2000 * 1000 / (1000 + 50 * percent);
     bound = 2000;
-    if (by_requests < bound)
-      bound = by_requests;
+    if (by_entries < bound)
+      bound = by_entries;
     if (by_banks < bound)
       bound = by_banks;
-    $display("misses: %0d%% of hits on new lines, L1 latency %0d: %0d verdicts per 1,000 cycles, bound %0d (16 outstanding %0d, fills and replays %0d), %0d requests for %0d verdicts, %0d.%0d requests outstanding on average",
-             percent, latency, rate, bound, by_requests, by_banks, requests, u_check.window_verdicts,
+    $display("misses: %0d%% of hits on new lines, L1 latency %0d: %0d verdicts per 1,000 cycles, bound %0d (16 entries held %0d cycles %0d, fills and replays %0d), %0d requests for %0d verdicts, %0d.%0d requests outstanding on average",
+             percent, latency, rate, bound, hold_cycles, by_entries, by_banks, requests, u_check.window_verdicts,
              outstanding_sum / cycles, (outstanding_sum * 10 / cycles) % 10);
+    $display("misses: the longest wait of a hit of the window was %0d cycles, the last verdict %0d cycles after the window",
+             u_check.window_longest_wait, tail);
     $display("FIGURE miss%0d_verdicts_per_kcycle %0d", percent, rate);
     $display("FIGURE miss%0d_bound_per_kcycle %0d", percent, bound);
+    $display("FIGURE miss%0d_longest_wait_cycles %0d", percent, u_check.window_longest_wait);
   endtask
 
   task automatic run_misses();

@@ -85,6 +85,7 @@ module belfry_verdict_checker (
   bit bound_old_state = 0;
   int ahead_verdicts = 0;
   int measured_worst = 0;
+  int window_longest_wait = 0;
   int worst_latency = 0;
   int worst_ray = 0;
   int worst_lane = 0;
@@ -190,8 +191,19 @@ module belfry_verdict_checker (
     bound_old_state = 0;
     ahead_verdicts = 0;
     measured_worst = 0;
+    window_longest_wait = 0;
     measuring = 1;
   endtask
+
+  // Hits put on the pins during the window that still wait for their verdicts
+  function automatic int window_pending();
+    int count;
+    count = 0;
+    foreach (pending[ray])
+      if (pending[ray].cycle >= window_start && pending[ray].cycle < window_end)
+        count++;
+    return count;
+  endfunction
 
   task automatic stop_window();
     measuring = 0;
@@ -375,6 +387,9 @@ module belfry_verdict_checker (
               bench_error($sformatf("lane %0d: ray_id %h, sent in cycle %0d, went ahead of a drain but took %0d cycles, more than %0d",
                      lane, ray, entry.cycle, latency, latency_limit));
           end
+          if (measuring && entry.cycle >= window_start && entry.cycle < window_end
+              && latency > window_longest_wait)
+            window_longest_wait = latency;
           if (measuring && cycle - 1 >= window_start && cycle - 1 < window_end) begin
             window_verdicts++;
             lane_window_verdicts[lane]++;
