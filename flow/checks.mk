@@ -8,7 +8,11 @@ GATE_CASES  = $(FLOW_ROOT)/tests/cases/flow_gate
 EARLY_DEF  ?= $(RESULTS)/3_place.def
 CHECK_DEF  ?= $(lastword $(wildcard $(RESULTS)/3_place.def $(RESULTS)/6_final.def))
 
-.PHONY: gate gate-cases check-floorplan early clock-report clock-slew
+.PHONY: gate gate-cases check-floorplan check-floorplan-cases early clock-report clock-slew
+
+# The layout is timed with the late kit update's Liberty and wire values, as the flow built it
+export CHECK_LIB_DIR   = $(FLOW_KIT)/lib
+export CHECK_LAYER_RC  = $(FLOW_KIT)/layer_rc.tcl
 
 FINAL_DEF  ?= $(RESULTS)/6_final.def
 FINAL_SPEF ?= $(RESULTS)/6_final.spef
@@ -30,6 +34,27 @@ gate-cases:
 check-floorplan:
 	test -n "$(CHECK_DEF)" || (echo "check-floorplan: no placed or final DEF in $(RESULTS)"; exit 1)
 	cd $(FLOW_ROOT) && CHECK_DEF=$(CHECK_DEF) openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The check on a macro list with one macro moved: that macro must fail, and only it
+FLOORPLAN_CASE = $(FLOW_ROOT)/tests/cases/macros_moved.txt
+check-floorplan-cases:
+	test -n "$(CHECK_DEF)" || (echo "check-floorplan-cases: no placed or final DEF in $(RESULTS)"; exit 1)
+	mkdir -p $(CHECK_LOGS)
+	cd $(FLOW_ROOT) && CHECK_DEF=$(CHECK_DEF) CHECK_MACRO_REFERENCE=$(FLOORPLAN_CASE) \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECK_LOGS)/floorplan_case.log 2>&1; got=$$?; \
+	want=$$(sed -n 's/^# expect //p' $(FLOORPLAN_CASE)); \
+	failed=$$(grep '^FAIL macro_place' $(CHECK_LOGS)/floorplan_case.log); echo "$$failed"; \
+	if [ "$$got" = 1 ] && [ "$$(echo "$$failed" | grep -c .)" = 1 ] && echo "$$failed" | grep -qF "$$want"; then \
+	  echo "PASS floorplan case $(notdir $(FLOORPLAN_CASE)): exit $$got, $$want"; \
+	else echo "FAIL floorplan case $(notdir $(FLOORPLAN_CASE)): exit $$got, wanted 1 and only '$$want'"; exit 1; fi
+
+# Abstract as compared with release 1.0's (signoff/reference). The writer's own version line
+# is left out of both, so that an update of the router's binary alone does not count as a change.
+REFERENCE_VIEWS = $(BUILD)/views/reference
+views: $(REFERENCE_VIEWS)/$(TOP).lef
+$(REFERENCE_VIEWS)/$(TOP).lef: $(BUILD)/views/$(TOP).lef
+	mkdir -p $(@D)
+	grep -v '^# generated-by:' $< > $@
 
 # Constraints and taps of the placed design, without building it first
 early:

@@ -18,6 +18,9 @@ export FLOW_SDC            = $(SDC_FILE)
 export FLOW_SCAN_FREE      = 1
 
 # Libraries: LVT first, so flops, tree and fill take it, then SLVT
+# Every stage takes the late kit update's Liberty and wire values, which make kit writes into
+# FLOW_KIT. The macros keep the platform's views, which the update leaves alone.
+export LIB_DIR      = $(FLOW_KIT)/lib
 export ASAP7_USE_VT = LVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
@@ -28,14 +31,18 @@ export ADDITIONAL_LIBS += $(MACRO_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
-export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_KIT)/layer_rc.tcl
 
 # Floorplan
-export FLOW_UTILIZATION  = 0.62
-# Cell area growth from synthesis, scan twins included, to the routed layout. With this
-# value the routed design stands at 62.1% of the core.
-export FLOW_CELL_GROWTH  = 0.108
+# Release 1.0's outline: 546 rows of 5,540 sites inside a 2.16 um margin, a die of
+# 303.48 x 151.74 um
+export FLOW_CORE_ROWS    = 546
+export FLOW_CORE_SITES   = 5540
 export FLOW_CORE_MARGIN  = 2.16
+export FLOW_UTILIZATION  = 0.62
+# Cell area growth from synthesis, scan twins included, to the routed layout, for the
+# utilization estimate. With this value release 1.0's routed design stood at 62.1% of the core.
+export FLOW_CELL_GROWTH  = 0.108
 export FLOW_CHANNEL      = 18.0
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -49,6 +56,7 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export FLOW_PIN_REFERENCE   = $(FLOW_DIR)/../signoff/reference/belfry_ahf.lef
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 

@@ -12,6 +12,10 @@ RESULTS      = $(FLOW_WORK)/results/asap7/$(TOP)/base
 REPORTS      = $(FLOW_WORK)/reports/asap7/$(TOP)/base
 FLOW_SDC     = $(FLOW_ROOT)/flow/constraints/func.sdc
 
+# The late kit update, which every stage takes (make kit, flow/kit.mk)
+FLOW_KIT        = $(BUILD)/kit
+FLOW_KIT_RECORD = $(FLOW_KIT)/update.txt
+
 RTL_FILES = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(DESIGN_JSON))
 RTL_PATHS = $(foreach file,$(RTL_FILES),$(if $(filter /%,$(file)),$(file),$(FLOW_ROOT)/$(file)))
 
@@ -19,9 +23,11 @@ RTL_PATHS = $(foreach file,$(RTL_FILES),$(if $(filter /%,$(file)),$(file),$(FLOW
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* \
                 DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
 
+# The platform sets its own extraction rules with =, so the kit's go on the command line too
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
        SYNTH_BUILD=$(SYNTH_OUT) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+       FLOW_KIT=$(FLOW_KIT) RCX_RULES=$(FLOW_KIT)/rcx_patterns.rules \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts grt route final picture views signoff-early
@@ -29,11 +35,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 # Synthesis
 synth: $(SYNTH_OUT)/$(TOP).v
 
-$(SYNTH_OUT)/$(TOP).v: $(RTL_PATHS) $(SYNTH_SCRIPT) $(FLOW_SDC) $(DESIGN_JSON)
+$(SYNTH_OUT)/$(TOP).v: $(RTL_PATHS) $(SYNTH_SCRIPT) $(FLOW_SDC) $(DESIGN_JSON) $(FLOW_KIT_RECORD)
 	rm -rf $(SYNTH_OUT)
 	mkdir -p $(SYNTH_OUT)
 	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_PATHS)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(SYNTH_OUT) \
-	SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SYNTH_LIB_DIR=$(FLOW_KIT)/lib \
 	$(SYNTH_CMD) > $(SYNTH_OUT)/synth.log 2>&1 || (tail -20 $(SYNTH_OUT)/synth.log; exit 1)
 
 # Hand-over to the layout flow
@@ -51,8 +57,8 @@ $(RESULTS)/.$(1).scripts: $(2)
 	rm -f $(RESULTS)/$(3)
 	touch $$@
 endef
-$(eval $(call stage_scripts,floorplan,$(addprefix $(FLOW_ROOT)/flow/,config.mk layer_rc.tcl outline.tcl floorplan.tcl scan_swap.tcl pdn.tcl constraints/func.sdc),2_1_floorplan.odb))
-$(eval $(call stage_scripts,place,$(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pins.tcl),3_1_place_gp_skip_io.odb))
+$(eval $(call stage_scripts,floorplan,$(FLOW_KIT_RECORD) $(addprefix $(FLOW_ROOT)/flow/,config.mk layer_rc.tcl outline.tcl floorplan.tcl scan_swap.tcl pdn.tcl constraints/func.sdc),2_1_floorplan.odb))
+$(eval $(call stage_scripts,place,$(addprefix $(FLOW_ROOT)/,flow/scan_stitch.tcl flow/pins.tcl signoff/reference/$(TOP).lef),3_1_place_gp_skip_io.odb))
 $(eval $(call stage_scripts,cts,$(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl),4_1_cts.odb))
 
 FLOW_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/.floorplan.scripts

@@ -1,4 +1,4 @@
-# Die and core of belfry_ahf, from the synthesized netlist
+# Die and core of belfry_ahf, release 1.0's outline
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -8,6 +8,23 @@ foreach lib [$db getLibs] {
 }
 set site_width  [ord::dbu_to_microns [$site getWidth]]
 set row_height  [ord::dbu_to_microns [$site getHeight]]
+
+# A 2:1 die on the site and row grid. With a margin b on every side, a core of m rows of
+# height h and n sites of width w gives a die of (n w + 2b) by (m h + 2b); it is exactly twice
+# as wide as high when n w = 2 m h + 2b. For ASAP7 (h = 0.27 um, w = 0.054 um, b = 2.16 um)
+# that is n = 10 m + 80. Release 1.0 took m = 546, the even row count whose core came nearest
+# to its placed area at 62%. The unit reserves that die for every copy, so later releases keep
+# it and only report the utilization that their netlist gives.
+set rows $::env(FLOW_CORE_ROWS)
+set sites $::env(FLOW_CORE_SITES)
+set margin $::env(FLOW_CORE_MARGIN)
+if {abs($sites * $site_width - (2.0 * $rows * $row_height + 2.0 * $margin)) > 1e-6} {
+  utl::error FLW 903 "Outline: $rows rows of $sites sites do not give a 2:1 die."
+}
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 
 # Scan twins of the flops, as scan_swap.tcl will pick them
 proc scan_twin {name} {
@@ -44,51 +61,24 @@ foreach inst [$block getInsts] {
 # Taps stand every 25 um along each row and at both ends.
 set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
 set tap_area [expr {[ord::dbu_to_microns [$tap_master getWidth]] * $row_height}]
+set tap_total [expr {$rows * (ceil($core_width / 25.0) + 2) * $tap_area}]
 set growth $::env(FLOW_CELL_GROWTH)
-set utilization $::env(FLOW_UTILIZATION)
-set margin $::env(FLOW_CORE_MARGIN)
 set placed [expr {($cell_area + $scan_area) * (1.0 + $growth) + $macro_area}]
+set estimate [expr {($placed + $tap_total) / ($core_width * $core_height)}]
 
-# A 2:1 die on the site and row grid. With a margin b on every side, a core of m rows of
-# height h and n sites of width w gives a die of (n w + 2b) by (m h + 2b); it is exactly twice
-# as wide as high when n w = 2 m h + 2b. For ASAP7 (h = 0.27 um, w = 0.054 um, b = 2.16 um)
-# that is n = 10 m + 80. The row count m is the even number whose core, taps included,
-# comes nearest to the placed area at the target utilization.
-set sites_per_row_height [expr {2.0 * $row_height / $site_width}]
-set sites_for_margin [expr {2.0 * $margin / $site_width}]
-if {abs($sites_per_row_height - round($sites_per_row_height)) > 1e-6 ||
-    abs($sites_for_margin - round($sites_for_margin)) > 1e-6} {
-  error "Outline: 2 h / w or 2 b / w is not a whole number of sites; no exact 2:1 die on this grid"
+puts [format "Outline: cells %.1f um2, scan %.1f, growth %.1f%%, taps %.1f, macros %.1f" \
+  $cell_area $scan_area [expr {100 * $growth}] $tap_total $macro_area]
+puts [format "Outline: %d rows, %d sites, core %.3f x %.3f um, estimated utilization %.2f%%" \
+  $rows $sites $core_width $core_height [expr {100 * $estimate}]]
+
+# The floorplan check holds the placed design to the target within 2 points
+set target $::env(FLOW_UTILIZATION)
+if {abs($estimate - $target) > 0.02} {
+  utl::warn FLW 904 [format "Outline: estimated utilization %.1f%% is more than 2 points from %.0f%%." \
+    [expr {100 * $estimate}] [expr {100 * $target}]]
 }
-proc core_of {m} {
-  upvar row_height h site_width w sites_per_row_height k sites_for_margin c
-  set n [expr {round($k) * $m + round($c)}]
-  return [list $n [expr {$n * $w}] [expr {$m * $h}]]
-}
-set best_m 0
-set best_error 1e12
-for {set m 200} {$m <= 2000} {incr m 2} {
-  lassign [core_of $m] n width height
-  set rows $m
-  set taps [expr {$rows * (ceil($width / 25.0) + 2) * $tap_area}]
-  set error [expr {abs($width * $height * $utilization - ($placed + $taps))}]
-  if {$error < $best_error} {
-    set best_error $error
-    set best_m $m
-  }
-}
-lassign [core_of $best_m] best_n core_width core_height
-set tap_total [expr {$best_m * (ceil($core_width / 25.0) + 2) * $tap_area}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "Outline: %d rows, %d sites, estimated utilization %.2f%%" $best_m $best_n \
-  [expr {100.0 * ($placed + $tap_total) / ($core_width * $core_height)}]]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-
-puts [format "Outline: cells %.1f um2, scan %.1f, growth %.1f%%, taps %.1f, macros %.1f" \
-  $cell_area $scan_area [expr {100 * $growth}] $tap_total $macro_area]
-puts [format "Outline: core %.3f x %.3f um at %.0f%%, die %s" \
-  $core_width $core_height [expr {100 * $utilization}] $::env(DIE_AREA)]
+puts "Outline: die $::env(DIE_AREA), core $::env(CORE_AREA)"

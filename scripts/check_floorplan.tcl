@@ -1,5 +1,5 @@
 # Floorplan and scan targets held against a placed or routed DEF and the flow's settings.
-# Run in OpenROAD: CHECK_DEF=... openroad -exit -no_init scripts/check_floorplan.tcl
+# Run in OpenROAD: CHECK_DEF=... [CHECK_MACRO_REFERENCE=...] openroad -exit -no_init scripts/check_floorplan.tcl
 # Prints one line a rule and ends with exit 1 if any rule fails or cannot be judged.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
@@ -105,6 +105,35 @@ foreach bank {0 1 2 3} {
     verdict $flush macro_flush "[$inst getName] against the [expr {$north ? "north" : "south"}] core edge"
   }
 }
+
+# Places of release 1.0
+# The unit's floorplan holds every macro where release 1.0 put it: master, lower-left corner
+# and orientation as listed by scripts/macro_places.tcl from that release's layout.
+set reference [expr {[info exists ::env(CHECK_MACRO_REFERENCE)] ? $::env(CHECK_MACRO_REFERENCE) :
+  "$root/signoff/reference/belfry_ahf_macros.txt"}]
+set listed {}
+set channel [open $reference]
+while {[gets $channel line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  if {[llength $line] != 5} {
+    error "$reference: unparsed line: $line"
+  }
+  lassign $line name master x y orient
+  lappend listed $name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    verdict 0 macro_place "$name is not in the layout"
+    continue
+  }
+  set box [$inst getBBox]
+  set now [format "%s %.3f %.3f %s" [[$inst getMaster] getName] [um [$box xMin]] [um [$box yMin]] [$inst getOrient]]
+  set then [format "%s %.3f %.3f %s" $master $x $y $orient]
+  verdict [expr {$now eq $then}] macro_place "$name $now, release 1.0 $then"
+}
+close $channel
+set unlisted [lmap inst $macros { expr {[$inst getName] in $listed ? [continue] : [$inst getName]} }]
+verdict [expr {[llength $listed] == 16 && ![llength $unlisted]}] macro_place_list \
+  "[llength $listed] macros listed in [file tail $reference], [llength $unlisted] in the layout not listed [lrange $unlisted 0 2]"
 
 # Facing pairs: a channel of at least the halo on both sides plus 14 um of rows
 foreach bank {0 2} {
@@ -224,8 +253,9 @@ proc clock_source {net} {
   }
   return ""
 }
-# Repair may put buffers on the chain's nets, so the trace passes through them
-proc buffer_like {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
+# Repair may put buffers on the chain's nets, so the trace passes through them, and through
+# the clock inverters that synthesis also uses as logic inverters
+proc buffer_like {inst} { regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName] }
 proc next_element {net} {
   set queue [list $net]
   set ports {}

@@ -4,7 +4,9 @@
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform/lib/NLDM
+# Cells of the updated kit (make kit), macros of the platform
+set lib_dir $::env(CHECK_LIB_DIR)
+set macro_lib_dir $platform/lib/NLDM
 if {![info exists ::env(PLATFORM_DIR)]} { set ::env(PLATFORM_DIR) $platform }
 suppress_message STA 1212
 set macros {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64}
@@ -17,7 +19,7 @@ foreach {corner tag} {slow SS fast FF} {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $group $vt $tag]
     }
   }
-  foreach macro $macros { read_liberty -corner $corner $lib_dir/$macro.lib }
+  foreach macro $macros { read_liberty -corner $corner $macro_lib_dir/$macro.lib }
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -28,7 +30,7 @@ read_def $::env(CHECK_DEF)
 set ::clock_tree_built 1
 read_sdc $root/flow/constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $root/flow/layer_rc.tcl
+source $::env(CHECK_LAYER_RC)
 
 set failures 0
 # A built tree leaves no register clock pin on a net of more than 64 loads

@@ -5,7 +5,9 @@
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform/lib/NLDM
+# Cells of the updated kit (make kit), macros of the platform
+set lib_dir $::env(CHECK_LIB_DIR)
+set macro_lib_dir $platform/lib/NLDM
 if {![info exists ::env(PLATFORM_DIR)]} { set ::env(PLATFORM_DIR) $platform }
 suppress_message STA 1212
 set corner $::env(CHECK_CORNER)
@@ -21,7 +23,7 @@ foreach vt {LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $tag]
   }
 }
-foreach macro $macros { read_liberty $lib_dir/$macro.lib }
+foreach macro $macros { read_liberty $macro_lib_dir/$macro.lib }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
@@ -31,7 +33,7 @@ read_def $::env(CHECK_DEF)
 set ::clock_tree_built 1
 read_sdc $root/flow/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-source $root/flow/layer_rc.tcl
+source $::env(CHECK_LAYER_RC)
 if {[info exists ::env(CHECK_SPEF)]} {
   read_spef $::env(CHECK_SPEF)
 } else {

@@ -1,7 +1,9 @@
 # Measurements of one layout database for scripts/flow_gate.py, which starts this session
 # and judges every "gate" line that it prints.
 
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# Cells of the updated kit (make kit), macros of the platform
+set lib_dir $::env(CHECK_LIB_DIR)
+set macro_lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set macros {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64}
 
 # Slow corner, as the flow times it
@@ -11,7 +13,7 @@ foreach vt {LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_[format $group $vt]
   }
 }
-foreach macro $macros { read_liberty $lib_dir/$macro.lib }
+foreach macro $macros { read_liberty $macro_lib_dir/$macro.lib }
 
 read_db $::env(GATE_DB)
 set block [ord::get_db_block]
