@@ -1,5 +1,8 @@
 # ECO for the late kit update, on a copy of the frozen routed database. Included by the top
 # Makefile after flow/flow.mk and flow/kit.mk.
+#
+# From release 1.1 the layout is built on the updated kit from synthesis on, so this ECO finds
+# no banned cell and nothing to repair there. It stays a stage of the flow for a later update.
 
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/$(ECO_VARIANT)
@@ -126,3 +129,76 @@ picture-eco: $(BUILD)/layout_eco.png
 $(BUILD)/layout_eco.png: $(ECO_RESULTS)/6_final.def $(FLOW_ROOT)/flow/picture.tcl
 	FLOW_LEFS="$(PICTURE_LEFS)" FLOW_DEF=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(FLOW_ROOT)/flow/picture.tcl > $(FLOW_WORK)/picture_eco.log 2>&1 || (tail -20 $(FLOW_WORK)/picture_eco.log; exit 1)
+
+# Test case of the swap step, which finds nothing to swap in the frozen layout: the banned
+# cells of tests/cases/eco_swap_case/plant.txt are planted into a copy of the frozen routed
+# database on the installed kit, and the ECO's own swap step runs on it with the updated kit.
+# The census must find them before the swap and none after, and sign-off's frozen check
+# compares the result with the planted database and with the frozen one.
+ECO_CASE        = $(BUILD)/eco_swap_case
+ECO_CASE_INPUTS = $(FLOW_ROOT)/tests/cases/eco_swap_case
+eco_case_libs   = $(addprefix $(KIT_PLATFORM)/lib/NLDM/,$(call kit_lib_names,$(1),$(ECO_VTS))) $(ECO_MACRO_LIBS)
+
+.PHONY: eco-swap-case
+
+# The case's own logs, reports, constraints and start cells for the ECO's step macro
+$(ECO_CASE)/planted.odb $(ECO_CASE)/swapped.odb: ECO_LOGS = $(ECO_CASE)/logs
+$(ECO_CASE)/planted.odb $(ECO_CASE)/swapped.odb: ECO_REPORTS = $(ECO_CASE)/reports
+$(ECO_CASE)/planted.odb $(ECO_CASE)/swapped.odb: ECO_SDC = $(ECO_CASE)/planted.sdc
+$(ECO_CASE)/planted.odb $(ECO_CASE)/swapped.odb: ECO_CELLS = $(ECO_CASE)/planted.cells
+
+# Planted on the installed kit, as if the frozen flow had placed the cells
+$(ECO_CASE)/planted.odb: $(RESULTS)/6_final.odb $(ECO_CASE_INPUTS)/plant.txt $(FLOW_ROOT)/flow/eco_case_plant.tcl $(ECO_SCRIPTS)
+	mkdir -p $(ECO_CASE)
+	cp $(RESULTS)/6_final.sdc $(ECO_CASE)/planted.sdc
+	$(call eco_step,eco_case_plant,eco_case_plant.tcl,$<,$@,ECO_CASE_PLAN=$(ECO_CASE_INPUTS)/plant.txt \
+	  ECO_CASE_PLANTED=$(ECO_CASE)/planted.txt ECO_CASE_DEF=$(ECO_CASE)/planted.def \
+	  ECO_SLOW_LIBS="$(call eco_case_libs,SS)" ECO_FAST_LIBS="$(call eco_case_libs,FF)" \
+	  ECO_LAYER_RC=$(FLOW_ROOT)/flow/layer_rc.tcl PLATFORM_DIR=$(KIT_PLATFORM))
+
+# The ECO's swap step, unchanged, on the planted database
+$(ECO_CASE)/swapped.odb: $(ECO_CASE)/planted.odb $(FLOW_ROOT)/flow/eco_swap.tcl $(ECO_SCRIPTS)
+	$(call eco_step,eco_1_swap,eco_swap.tcl,$<,$@,ECO_SPEF=$(ECO_CASE)/swapped.spef)
+	FLOW_DB=$@ FLOW_DEF=$(ECO_CASE)/swapped.def \
+	  $(PNR_EXE) -exit -no_init $(FLOW_ROOT)/flow/write_def.tcl > $(ECO_CASE)/logs/write_swapped_def.log 2>&1
+
+# Build folders as sign-off's ECO configuration reads them (-D build), with the swapped layout
+# as the ECO's and either the planted or the frozen layout as its start. The planted layout
+# holds cells that the updated kit's Liberty no longer has, so its comparison reads the
+# installed kit's Liberty, which has every cell of both layouts.
+# Usage: $(call eco_case_build,FOLDER,START_DEF,LIBERTY_DIR)
+define eco_case_build
+	rm -rf $(ECO_CASE)/$(1)
+	mkdir -p $(ECO_CASE)/$(1)/flow/results/asap7/$(TOP)/base $(ECO_CASE)/$(1)/flow/results/asap7/$(TOP)/eco \
+	  $(ECO_CASE)/$(1)/kit/lib
+	ln -s $(2) $(ECO_CASE)/$(1)/flow/results/asap7/$(TOP)/base/6_final.def
+	ln -s $(ECO_CASE)/swapped.def $(ECO_CASE)/$(1)/flow/results/asap7/$(TOP)/eco/6_final.def
+	ln -s $(addprefix $(3)/,$(KIT_LIB_NAMES)) $(ECO_CASE)/$(1)/kit/lib
+	ln -s $(abspath $(KIT_RCX_RULES)) $(ECO_CASE)/$(1)/kit
+	ln -s $(abspath $(SYNTH_OUT)) $(ECO_CASE)/$(1)/synth
+endef
+
+# Sign-off's checks against each start. The equivalence with the synthesized netlist does not
+# depend on the start, so it runs once.
+ECO_CASE_STARTS         = planted frozen
+ECO_CASE_CHECKS_planted = frozen
+ECO_CASE_CHECKS_frozen  = frozen,equiv
+
+eco-swap-case: $(ECO_CASE)/swapped.odb $(KIT_RECORD)
+	@echo "eco-swap-case: planted"; cat $(ECO_CASE)/planted.txt
+	python3 $(FLOW_ROOT)/scripts/check_banned.py --removed $(KIT)/removed_cells.txt $(ECO_CASE)/planted.def \
+	  > $(ECO_CASE)/census_planted.txt; echo "exit $$?" >> $(ECO_CASE)/census_planted.txt
+	$(MAKE) --no-print-directory -C $(FLOW_ROOT) check-banned BUILD=$(BUILD) BANNED_DEF=$(ECO_CASE)/swapped.def \
+	  > $(ECO_CASE)/census_swapped.txt; echo "exit $$?" >> $(ECO_CASE)/census_swapped.txt
+	cat $(ECO_CASE)/census_planted.txt $(ECO_CASE)/census_swapped.txt
+	$(call eco_case_build,against_planted,$(ECO_CASE)/planted.def,$(KIT_PLATFORM)/lib/NLDM)
+	$(call eco_case_build,against_frozen,$(abspath $(RESULTS))/6_final.def,$(abspath $(KIT))/lib)
+	cd $(FLOW_ROOT) && $(foreach start,$(ECO_CASE_STARTS), \
+	  signoff run signoff/$(TOP)_eco.toml --only $(ECO_CASE_CHECKS_$(start)) -v -j $(SIGNOFF_JOBS) \
+	    -D build=$(ECO_CASE)/against_$(start) --out $(ECO_CASE)/signoff_$(start) > $(ECO_CASE)/signoff_$(start).log 2>&1; \
+	  echo "eco-swap-case: $(ECO_CASE_CHECKS_$(start)) against the $(start) database, exit $$?"; \
+	  cat $(ECO_CASE)/signoff_$(start).log;) true
+	python3 $(FLOW_ROOT)/scripts/eco_case_results.py --case $(ECO_CASE) \
+	  $(foreach start,$(ECO_CASE_STARTS),--start $(start)=$(ECO_CASE_CHECKS_$(start))) > $(ECO_CASE)/results.txt
+	grep -v '^#' $(ECO_CASE_INPUTS)/expected.txt | diff - $(ECO_CASE)/results.txt
+	@echo "eco-swap-case: results as expected"

@@ -1,7 +1,8 @@
 # Hand-off views of the block: GDS, LEF, Liberty, netlist, SPEF, SDC and pin order.
-# Included by flow/flow.mk. VIEWS_VARIANT=base builds them from the frozen database instead.
+# Included by flow/flow.mk. The layout of record is the base database, built on the updated
+# kit; VIEWS_VARIANT=eco builds them from the ECO of it instead.
 
-VIEWS_VARIANT ?= eco
+VIEWS_VARIANT ?= base
 VIEWS_DIR      = $(BUILD)/views
 VIEWS_WORK     = $(BUILD)/views_work
 VIEWS_SOURCE   = $(FLOW_WORK)/results/asap7/$(TOP)/$(VIEWS_VARIANT)
@@ -11,20 +12,27 @@ VIEWS_CORNERS  = ss tt ff
 VIEWS_MODES    = func shift
 VIEWS_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-# Kit of each variant; the updated kit's rules come from the kit target
-ifeq ($(VIEWS_VARIANT),eco)
+# Both variants are on the updated kit, whose rules come from the kit target
+ifneq ($(filter $(VIEWS_VARIANT),base eco),)
 VIEWS_LIB_DIR ?= $(BUILD)/kit/lib
 VIEWS_RULES   ?= $(BUILD)/kit/rcx_patterns.rules
-else ifeq ($(VIEWS_VARIANT),base)
-VIEWS_LIB_DIR ?= $(VIEWS_PLATFORM)/lib/NLDM
-VIEWS_RULES   ?= $(VIEWS_PLATFORM)/rcx_patterns.rules
 else
 $(error VIEWS_VARIANT is eco or base, not $(VIEWS_VARIANT))
 endif
 # The kit update leaves the SRAM macros alone, so both variants take the platform's views of them
 VIEWS_MACRO_LIB_DIR ?= $(VIEWS_PLATFORM)/lib/NLDM
 
-VIEWS_TIMING   = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
+# Functional Liberty keeps the names of release 1.0, and shift mode's name the mode
+VIEWS_LIB_PREFIX_func  = $(TOP)_
+VIEWS_LIB_PREFIX_shift = $(TOP)_shift_
+views_libs     = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(VIEWS_LIB_PREFIX_$(mode))$(1).lib)
+VIEWS_CLOCKS   = clk cfg_clk
+# Shift mode's view leaves scan_en free, so that it carries the arcs of scan_en into the scan
+# flops and clock gates, which the unit needs to time its scan enable tree into capture.
+# Functional mode holds scan_en at 0, so its view has no arc on it.
+VIEWS_FREE_shift   = scan_en
+VIEWS_STATIC_func  = scan_en
+VIEWS_TIMING   = $(foreach corner,$(VIEWS_CORNERS),$(call views_libs,$(corner)) $(VIEWS_DIR)/$(TOP)_$(corner).spef)
 VIEWS_PHYSICAL = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_physical.v
 VIEWS_SDCS     = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 VIEWS_FILES    = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_PHYSICAL) $(VIEWS_TIMING) $(VIEWS_SDCS) $(VIEWS_DIR)/$(TOP)_pins.csv \
@@ -51,9 +59,12 @@ views: $(VIEWS_FILES)
 	test "$$lef_pins" -eq `expr $$table_pins + 2` || \
 	  { echo "views: $$lef_pins pins in the LEF, $$table_pins signal pins in the pin order"; status=1; }; \
 	for corner in $(VIEWS_CORNERS); do \
-	  grep -q 'cell ("$(TOP)")' $(VIEWS_DIR)/$(TOP)_$$corner.lib || { echo "views: no cell in the $$corner Liberty"; status=1; }; \
 	  grep -q '^\*D_NET' $(VIEWS_DIR)/$(TOP)_$$corner.spef || { echo "views: no nets in the $$corner SPEF"; status=1; }; \
 	done; \
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
+	  python3 $(FLOW_ROOT)/scripts/check_view_liberty.py --cell $(TOP) --pins $(VIEWS_DIR)/$(TOP)_pins.csv \
+	    $(addprefix --clock ,$(VIEWS_CLOCKS)) $(addprefix --static ,$(VIEWS_STATIC_$(mode))) \
+	    $(VIEWS_DIR)/$(VIEWS_LIB_PREFIX_$(mode))$(corner).lib || status=1;)) \
 	for mode in $(VIEWS_MODES); do \
 	  grep -q '^create_clock' $(VIEWS_DIR)/$(TOP)_$$mode.sdc || { echo "views: no clock in the $$mode SDC"; status=1; }; \
 	done; \
@@ -89,12 +100,12 @@ $(VIEWS_DIR)/$(TOP)_scan_chains.rpt: $(VIEWS_INPUTS) $(VIEWS_SCAN_REPORT)
 	{ echo "# Copied by flow/views.mk from the $(VIEWS_VARIANT) layout's scan_chains.rpt, written by the scan stitch; do not edit"; \
 	  cat $(VIEWS_SCAN_REPORT); } > $@
 
-# Functional constraints for the timing views
+# Constraints of each mode for the timing views
 # write_timing_model counts the driving cell of the clock port into every arc, so the
 # views are written from a copy of the SDC without set_driving_cell.
-$(VIEWS_WORK)/func_model.sdc: $(FLOW_ROOT)/flow/constraints/func.sdc $(FLOW_ROOT)/flow/views_model_sdc.tcl
+$(VIEWS_WORK)/%_model.sdc: $(FLOW_ROOT)/flow/constraints/%.sdc $(FLOW_ROOT)/flow/views_model_sdc.tcl
 	mkdir -p $(@D)
-	tclsh $(FLOW_ROOT)/flow/views_model_sdc.tcl $< $@
+	tclsh $(FLOW_ROOT)/flow/views_model_sdc.tcl $< $@ $(VIEWS_FREE_$*)
 
 # SPEF of every corner from one extraction
 VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
@@ -104,14 +115,20 @@ $(VIEWS_SPEFS) &: $(VIEWS_INPUTS) $(VIEWS_RULES) $(addprefix $(FLOW_ROOT)/flow/,
 	  $(VIEWS_RUN) $(FLOW_ROOT)/flow/views_spef.tcl > $(VIEWS_WORK)/spef.log 2>&1 || \
 	  { rm -f $(VIEWS_SPEFS); tail -20 $(VIEWS_WORK)/spef.log; exit 1; }
 
-# Liberty, one session a corner
-# Sign-off reads the SDCs without FLOW_SCAN_FREE, so functional mode holds scan_en at 0 here too.
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_INPUTS) $(VIEWS_WORK)/func_model.sdc \
+# Liberty, one session a corner and mode
+# Sign-off reads the SDCs without FLOW_SCAN_FREE, so functional mode holds scan_en at 0 here
+# too. The shift view's copy of its SDC leaves scan_en free instead (VIEWS_FREE_shift).
+define views_liberty
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_LIB_PREFIX_$(1))$(corner).lib): \
+    $(VIEWS_DIR)/$(VIEWS_LIB_PREFIX_$(1))%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_INPUTS) $(VIEWS_WORK)/$(1)_model.sdc \
     $(addprefix $(FLOW_ROOT)/flow/,views_timing.tcl views_common.tcl)
-	env -u FLOW_SCAN_FREE $(VIEWS_ENV) VIEWS_CORNER=`echo $* | tr a-z A-Z` VIEWS_SPEF=$< \
-	  VIEWS_SDC=$(VIEWS_WORK)/func_model.sdc VIEWS_LIB=$@ \
-	  $(VIEWS_RUN) $(FLOW_ROOT)/flow/views_timing.tcl > $(VIEWS_WORK)/timing_$*.log 2>&1 || \
-	  { rm -f $@; tail -20 $(VIEWS_WORK)/timing_$*.log; exit 1; }
+	env -u FLOW_SCAN_FREE $(VIEWS_ENV) VIEWS_CORNER=`echo $$* | tr a-z A-Z` VIEWS_MODE=$(1) \
+	  VIEWS_FREE="$(VIEWS_FREE_$(1))" VIEWS_SPEF=$$< \
+	  VIEWS_SDC=$(VIEWS_WORK)/$(1)_model.sdc VIEWS_LIB=$$@ \
+	  $(VIEWS_RUN) $(FLOW_ROOT)/flow/views_timing.tcl > $(VIEWS_WORK)/timing_$(1)_$$*.log 2>&1 || \
+	  { rm -f $$@; tail -20 $(VIEWS_WORK)/timing_$(1)_$$*.log; exit 1; }
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_liberty,$(mode))))
 
 # Constraints of each mode, as sign-off reads them on the layout
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(FLOW_ROOT)/flow/constraints/%.sdc $(VIEWS_INPUTS) $(VIEWS_DIR)/$(TOP)_ss.spef \
@@ -134,6 +151,19 @@ $(VIEWS_DIR)/$(TOP)_pins.csv: $(VIEWS_INPUTS) $(FLOW_ROOT)/scripts/pin_order.tcl
 	PIN_ORDER_DB=$(VIEWS_DB) PIN_ORDER_OUT=$@ \
 	  $(VIEWS_RUN) $(FLOW_ROOT)/scripts/pin_order.tcl > $(VIEWS_WORK)/pin_order.log 2>&1 || \
 	  { rm -f $@; tail -20 $(VIEWS_WORK)/pin_order.log; exit 1; }
+
+# Each hand-made Liberty case must give its expected exit status
+VIEWS_CASES = $(FLOW_ROOT)/tests/cases
+.PHONY: check-views-cases
+check-views-cases:
+	@status=0; for lib in $(VIEWS_CASES)/views_lib_*.lib; do \
+	  want=$$(sed -n 's|^/\* expect exit \([0-9]\) \*/$$|\1|p' $$lib); \
+	  options=$$(sed -n 's|^/\* options \(.*\) \*/$$|\1|p' $$lib); \
+	  python3 $(FLOW_ROOT)/scripts/check_view_liberty.py --cell case_block --pins $(VIEWS_CASES)/views_lib_pins.csv \
+	    $$options $$lib; got=$$?; \
+	  if [ "$$got" = "$$want" ]; then echo "PASS Liberty case $$(basename $$lib): exit $$got"; \
+	  else echo "FAIL Liberty case $$(basename $$lib): exit $$got, wanted $$want"; status=1; fi; \
+	done; exit $$status
 
 views-clean:
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)

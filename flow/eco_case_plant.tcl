@@ -1,0 +1,155 @@
+# Test case of the ECO's swap step: banned cells planted into a copy of the frozen routed
+# database, placed and routed again, on the installed kit
+
+source [file join [file dirname [info script]] eco_load.tcl]
+set banned [eco_banned_masters]
+
+# Plan
+set plan {}
+set channel [open $::env(ECO_CASE_PLAN)]
+while {[gets $channel line] >= 0} {
+  if {[string match "#*" [string trim $line]] || [string trim $line] eq ""} continue
+  if {[llength $line] != 5} {
+    error "ECO case: expected 'ban kind from instances to' in $::env(ECO_CASE_PLAN): $line"
+  }
+  lappend plan $line
+}
+close $channel
+
+proc master_of {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "ECO case: no master $name in the database's libraries"
+  }
+  return $master
+}
+
+proc signal_pins {inst} {
+  set pins [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set pins [[$iterm getMTerm] getName] $net
+  }
+  return $pins
+}
+
+# The single inverter that an instance drives, or "" if it drives anything else
+proc sole_inverter {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend sinks $iterm }
+  }
+  if {[llength $sinks] != 1} { return "" }
+  set sink [lindex $sinks 0]
+  if {![string match INVx* [[[$sink getInst] getMaster] getName]]} { return "" }
+  return [$sink getInst]
+}
+
+# Instances of each master, in name order
+set by_master [dict create]
+foreach inst [$eco_block getInsts] {
+  dict lappend by_master [[$inst getMaster] getName] [$inst getName]
+}
+
+set start [eco_cells]
+remove_fillers
+global_route -start_incremental
+
+set taken [dict create]
+set planted {}
+foreach step $plan {
+  lassign $step ban kind from pattern to
+  if {![dict exists $banned $to]} {
+    error "ECO case: $to is not a banned cell of the updated kit"
+  }
+  set to_master [master_of $to]
+  set chosen ""
+  set inverter ""
+  set names [expr {[dict exists $by_master $from] ? [lsort [dict get $by_master $from]] : {}}]
+  foreach name $names {
+    if {![string match $pattern $name] || [dict exists $taken $name]} continue
+    set inst [$eco_block findInst $name]
+    if {$kind eq "absorb"} {
+      set inverter [sole_inverter $inst]
+      if {$inverter eq "" || [dict exists $taken [$inverter getName]]} continue
+    }
+    set chosen $inst
+    break
+  }
+  if {$chosen eq ""} {
+    error "ECO case: no instance of $from matching $pattern for $ban"
+  }
+  set name [$chosen getName]
+  dict set taken $name 1
+
+  switch -- $kind {
+    swap {
+      if {![$chosen swapMaster $to_master]} {
+        error "ECO case: $name does not take $to"
+      }
+      lappend planted [list $ban $name $from $to -]
+    }
+    absorb {
+      # The gate takes the inverter's output net, and its new input repeats the one
+      # before it in the same group (C3 takes C2's net)
+      set inverter_name [$inverter getName]
+      dict set taken $inverter_name 1
+      set pins [signal_pins $chosen]
+      set output [[$inverter findITerm Y] getNet]
+      set inner [[$chosen findITerm Y] getNet]
+      set location [$chosen getLocation]
+      set orient [$chosen getOrient]
+      odb::dbInst_destroy $inverter
+      odb::dbInst_destroy $chosen
+      odb::dbNet_destroy $inner
+      set gate [odb::dbInst_create $eco_block $to_master $name]
+      foreach mterm [$to_master getMTerms] {
+        set pin [$mterm getName]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {$pin eq "Y"} {
+          set net $output
+        } elseif {[dict exists $pins $pin]} {
+          set net [dict get $pins $pin]
+        } elseif {[regexp {^([A-Z])(\d)$} $pin -> group index] && [dict exists $pins $group[expr {$index - 1}]]} {
+          set net [dict get $pins $group[expr {$index - 1}]]
+        } else {
+          error "ECO case: no net for pin $pin of $to in place of $name ($from)"
+        }
+        [$gate findITerm $pin] connect $net
+      }
+      $gate setOrient $orient
+      $gate setLocation {*}$location
+      $gate setPlacementStatus PLACED
+      lappend planted [list $ban $name $from $to $inverter_name]
+    }
+    default {
+      error "ECO case: unknown kind $kind for $ban"
+    }
+  }
+  puts "ECO case: $ban planted at $name ($from to $to)"
+}
+
+# Placed and routed again like an ECO
+global_connect
+eco_legalize $start
+set changes [eco_changes $start]
+eco_destroy_wires $changes
+global_route -end_incremental
+set violations [eco_detailed_route $::env(ECO_REPORTS)/plant_route_drc.rpt]
+eco_fill
+puts "ECO case: [join [lmap kind {added removed resized rewired moved nets} {
+  format "%d %s" [llength [dict get $changes $kind]] $kind
+}] {, }], $violations router violations"
+
+set channel [open $::env(ECO_CASE_PLANTED) w]
+puts $channel "# Generated by flow/eco_case_plant.tcl from [file tail $::env(ECO_CASE_PLAN)]; do not edit"
+puts $channel "# ban instance from to removed_inverter"
+foreach line $planted { puts $channel $line }
+puts $channel "# router violations $violations"
+close $channel
+
+write_db $::env(ECO_OUT_DB)
+write_def $::env(ECO_CASE_DEF)
