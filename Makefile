@@ -7,12 +7,15 @@
 # make route      synthesis, floorplan, placement, clock tree and routing
 # make final      the routed layout, GDS and the layout picture
 # make checks     the project's own checks on the last layout
-# make views      the hand-off views of the ECO database in build/views (VIEWS_VARIANT=base:
-#                 of the frozen database)
+# make views      the hand-off views of the layout in build/views (VIEWS_VARIANT=eco: of its
+#                 ECO)
+# make check-views-cases  the hand-made cases of the views' Liberty check
 # make kit        the late kit update, applied to the installed kit in $(BUILD)/kit
-# make eco        the ECO of the frozen layout for the kit update, and checks-eco its checks
-# make signoff    the frozen layout, the ECO and the views from a clean build, the project's
-#                 checks, then both sign-off configurations
+# make eco        the ECO of the layout for a kit update, and checks-eco its checks
+# make eco-swap-case  the ECO's swap step on a copy of the frozen layout with banned cells
+#                 planted, against tests/cases/eco_swap_case/expected.txt
+# make signoff    the layout and its views from a clean build, the project's checks, then the
+#                 sign-off configuration with --release
 # make ci         what CI runs
 
 SHELL = /bin/bash
@@ -31,10 +34,11 @@ SIGNOFF_CONFIG = signoff/$(TOP).toml
 
 .PHONY: bench mutants model proof-booth proof-booth-bad checks signoff ci
 
-bench:
+# Sign-off reads the updated kit's Liberty for every check that times or models cells
+bench: $(KIT_RECORD)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-mutants:
+mutants: $(KIT_RECORD)
 	signoff run $(SIGNOFF_CONFIG) --only mutants,coverage --out $(BUILD)/signoff/mutants
 
 model:
@@ -49,24 +53,19 @@ proof-booth-bad:
 checks: gate check-floorplan scan-sim reset-sim clock-report clock-slew
 	python3 scripts/check_vt.py $(CHECK_DEF)
 
-# The frozen layout and its checks, then the ECO, its checks and the views, then both
-# sign-off configurations with --release, on the same core count as the recorded runs (a run
-# repeats exactly only at a fixed count, and at sign-off's default of every core the timing
-# audit ran past its time-out). Make stops at the first failure; each run's log and verdict
-# line stay in $(BUILD)/signoff.
+# The layout on the updated kit and its checks and views, then the sign-off configuration with
+# --release, on the same core count as the recorded runs (a run repeats exactly only at a fixed
+# count, and at sign-off's default of every core the timing audit ran past its time-out). Make
+# stops at the first failure; the run's log and verdict line stay in $(BUILD)/signoff.
 SIGNOFF_JOBS = 4
 
-signoff: final picture equiv checks proof-booth eco checks-eco picture-eco views
+signoff: final picture equiv checks check-banned proof-booth views
 	mkdir -p $(BUILD)/signoff
 	@echo "signoff: $(SIGNOFF_CONFIG) --release, -j $(SIGNOFF_JOBS), started $$(date -u +%FT%TZ)"
 	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release 2>&1 \
 	  | tee $(BUILD)/signoff/release_$(TOP).log
-	@echo "signoff: signoff/$(TOP)_eco.toml --release, -j $(SIGNOFF_JOBS), started $$(date -u +%FT%TZ)"
-	set -o pipefail; signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) --release 2>&1 \
-	  | tee $(BUILD)/signoff/release_$(TOP)_eco.log
-	@echo "signoff: verdicts, ended $$(date -u +%FT%TZ)"
-	@for log in $(BUILD)/signoff/release_$(TOP).log $(BUILD)/signoff/release_$(TOP)_eco.log; do \
-	  echo "  $$(tail -n 1 $$log)"; done
+	@echo "signoff: verdict, ended $$(date -u +%FT%TZ)"
+	@echo "  $$(tail -n 1 $(BUILD)/signoff/release_$(TOP).log)"
 
 ci:
 	bash .ci/run

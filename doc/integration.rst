@@ -172,16 +172,23 @@ VSS    35.56, 78.76, 121.96, 165.16, 208.36, 251.56,      32.67, 75.87, 119.07
        294.76
 =====  ================================================  ================================
 
-Each bump is a 16 um pad that feeds its strap at three points, at its row and 6 um to either
-side, which makes 21 bumps and 63 points a rail. The unit must connect its supply at these
-points, or the block's drop must be checked again with the unit's own points.
+Each bump is a 16 um pad over three straps of its rail, the one at its centre and the one
+5.4 um to either side. It feeds each of them at three points, at its row and 6 um above and
+below it, which makes 21 bumps and 189 points a rail. A bump at x = 78.76 um and y = 32.67 um,
+for example, feeds the ``VSS`` straps at x = 73.36, 78.76 and 84.16 um, each at y = 26.67,
+32.67 and 38.67 um. The unit must connect its supply at these points, or the block's drop must
+be checked again with the unit's own points.
 
 The requirements hold the static drop of each rail within 2%. The block is signed off against
-the whole of that limit, measured from the bump points above (run 9: 1.64% on ``VDD`` and
-1.91% on ``VSS``). Drops add across levels, so a top level must leave the block its 2% of
-each rail at the block's M9 pins, and the drop of the unit's network up to those points,
-package and bumps included, comes on top of it. For example, a unit held to 3% from the package
-may drop at most 1% of its own up to the block's straps.
+the whole of that limit, measured from the bump points above. Release 1.1, laid out on the
+updated kit from the RTL of commit e169d21 (sign-off's slack, electrical and ir checks, build
+of 24 December 2026), drops 1.36% on ``VDD`` (9.5 mV, at the upper replay macro) and 1.45% on
+``VSS`` (10.1 mV, at the lane 1 descriptor macro). Release 1.0 was signed off with each bump
+feeding its own strap alone, at 1.64% on ``VDD`` and 1.91% on ``VSS`` (run 9). Drops add
+across levels, so a top level must leave the block its 2% of each rail at the block's M9 pins,
+and the drop of the unit's network up to those points, package and bumps included, comes on
+top of it. For example, a unit held to 3% from the package may drop at most 1% of its own up
+to the block's straps.
 
 Scan
 ----
@@ -230,6 +237,14 @@ file                            content, and how it is made
                                 session reads the layout, that corner's SPEF and the functional
                                 SDC without its ``set_driving_cell``, because the model would
                                 otherwise count the driver of the clock pin into every arc.
+``belfry_ahf_shift_ss.lib``,    Timing views of scan shift mode at SS, TT and FF, written the
+``belfry_ahf_shift_tt.lib``,    same way from the shift SDC. That copy also leaves out the
+``belfry_ahf_shift_ff.lib``     case analysis of ``scan_en``, so that ``scan_en`` gets setup
+                                and hold arcs to both clocks, which the unit needs to time
+                                its scan enable tree into the capture edge. The other arcs
+                                equal the functional view's, because the model keeps every
+                                timing check whatever a mode holds constant, and only the
+                                minimum periods differ.
 ``belfry_ahf.v``                The hand-off netlist from ``write_verilog``, without taps,
                                 fill and decaps. It contains the scan chains.
 ``belfry_ahf_physical.v``       Every instance with its ``VDD`` and ``VSS`` connections, for
@@ -248,11 +263,45 @@ file                            content, and how it is made
 ==============================  ==============================================================
 
 The timing views leave out the constraints that name ``-to`` or ``-through``, which are the
-bounds between the two clocks inside the block and do not reach a port. ``scan_en`` has no arc
-in them, because functional mode holds it at 0, so scan shift at the unit is timed with the
-shift SDC and the netlist. So far ``make views VIEWS_VARIANT=base`` has been run on the frozen
-database (66 s, 1.5 GB at most). The ECO database does not exist yet, so the views of the ECO
-have not been built.
+bounds between the two clocks inside the block and do not reach a port. ``scan_en`` has arcs
+in the shift views only, because functional mode holds it at 0. ``make views`` on the ECO
+database of run 9, in a build folder of its own, took 81 to 86 s in all in three runs, with 10
+to 18 s and at most 1.3 GB for each Liberty session. Its functional views were byte for byte
+those of release 1.0's build.
+
+ECO for the kit update
+----------------------
+
+Release 1.0's ECO database holds no cell that the kit update bans, and the ECO's first step,
+which swaps each banned cell for an allowed one of the same function, found none in its frozen
+layout.
+``make eco-swap-case`` exercises that step. It plants one cell of each banned class into a copy
+of the frozen routed database, routes it again, runs the ECO's swap step on it with the
+updated kit, and compares the result with ``tests/cases/eco_swap_case/expected.txt``. The
+frozen netlist has no cell with the function of AOI333 or OAI333, so each of those replaces an
+AO332 or OA332 gate together with the inverter that is its only load, with the new third input
+of the last group on the net of the second, which keeps the logic.
+
+=====================  ============================  ==========================================
+ban                    planted in place of           swapped to
+=====================  ============================  ==========================================
+SLVT scan flop         ``SDFHx1_ASAP7_75t_L``        its LVT twin
+xp33 inverter          ``INVx1_ASAP7_75t_L``         ``INVx1`` of the same Vt
+xp67 inverter          ``INVx1_ASAP7_75t_SL``        ``INVx1`` of the same Vt
+xp67 hold buffer       a ``BUFx2`` hold buffer       ``BUFx2`` of the same Vt
+AOI333                 ``AO332x1`` and its inverter  ``AO333x1`` and a new ``INVx1``
+OAI333                 ``OA332x1`` and its inverter  ``OA333x1`` and a new ``INVx1``
+=====================  ============================  ==========================================
+
+The census finds the six planted cells, and none after the swap. Sign-off's frozen check finds
+no change of logic, ports or clock tree, either against the planted database or against the
+frozen one, and counts 6 cells resized and 2 added against the planted one. Its equivalence
+check proves the swapped netlist equal to the synthesized one, with ``scan_en`` at 0. The
+frozen check fails on placement, because ``AO333x1`` is one site wider than ``AOI333xp33`` and
+the planted gate had neighbours on both sides, so the swap moved it three rows up. A kit update
+that leaves such a cell in a dense row needs that move listed among the ECO's frozen
+exceptions, with its reason. The swap changed no slack at either corner. The case took 6.5 to
+7.5 minutes in two runs on release 1.0's frozen database, most of it in the two sign-off runs.
 
 Estimates
 ---------

@@ -230,35 +230,47 @@ Each cycle the miss unit takes both lanes' A13 reports and applies these rules:
    filled. An assertion checks it.
 3. At most one lane allocates per cycle. If both lanes have a hit that is not done, the one
    that is the priority holder goes first, else the lanes alternate. The other hit is parked
-   holding nothing, and replays at once.
-4. While a priority holder exists or the priority is being handed on, any other allocating hit
-   is parked as a retry that waits for the holder wake, and its slot becomes a candidate for
-   the priority. Otherwise, for each distinct line of the hit:
+   holding nothing, and replays at once. Its slot becomes a candidate if a holder exists or a
+   hand-off is pending with a candidate left. If there is neither, the other hit takes the
+   priority without a record, so that the alternation can never pass it without bound, and
+   an allocating hit that fails in that cycle becomes a candidate behind it.
+4. While the priority is being handed on and a candidate is left, a mark in the register
+   included, any allocating hit is held back. While a priority holder exists and has a record (see Priority holder and wakes), any
+   other allocating hit is held back if one of its lines lies in the set of one of the
+   holder's lines, or if fewer entries than the holder has lines would stay free after the
+   hit's new entries. A hit that is held back is parked as a retry that waits for the holder
+   wake, and its slot becomes a candidate for the priority. Otherwise, for each distinct line
+   of the hit:
 
    - If an entry for the line exists, the hit joins it, and waits on it unless it is filled.
    - If the lookup saw the line in a way that no valid entry reserves, a new entry is made
      for it, filled and requested, which the hit does not wait on.
    - If the lookup saw the line in a reserved way, the attempt fails, because that way is
      about to be overwritten by a fill.
-   - Otherwise a new entry is made with a victim way that no entry reserves and that this hit
-     has not given to another of its new entries (the lower way if both are free), and the
-     hit waits on it. With no such way the attempt fails.
+   - Otherwise a new entry is made with a victim way that no entry reserves, in which the
+     lookup found no other line of this hit, and that this hit has not given to another of its
+     new entries (the lower way if both are free), and the hit waits on it. With no such way
+     the attempt fails. The lines that were found are looked at before any victim is chosen,
+     whatever their banks.
 
    The attempt also fails if there are not enough free entries, or if an entry that the hit
    would join loses its last reference in the same cycle. It is all or nothing. On success
    the table is updated and the hit is parked holding its entries, with a wait mask of those
    not yet filled, and if it was the priority holder the holder is cleared and the priority is
-   handed on. On failure nothing changes, the hit is parked as a retry that waits for a release
-   wake, and it becomes the priority holder if there is none.
+   handed on. On failure nothing changes and the hit is parked as a retry. If it is the
+   priority holder, or there is no holder and no hand-off is pending and it becomes the holder,
+   it waits for a release wake and its lines are the holder's record. Any other hit that fails while a holder exists is parked
+   like a hit that was held back: it waits for the holder wake and becomes a candidate.
 
-Rule 4 gives two guarantees. A hit never waits while holding entries that another hit needs,
+Rule 4 gives three guarantees. A hit never waits while holding entries that another hit needs,
 so holding cannot deadlock. A hit never holds a line that a fill is about to evict, so its
-replay finds every line.
+replay finds every line. And a hit that cannot get its lines is not held back without bound
+(Forward progress, below).
 
 A join into an entry whose last reference leaves in the same cycle fails because the release
 is decided from the references alone, without waiting for the outcome of the decision. The
-entry is released, the hit retries as the holder, and the release wake that the same cycle
-produces wakes it. The pipeline model showed that the rule as first written let such an entry
+entry is released, and the hit retries as the holder if there is none, which the release wake
+of the same cycle wakes, or as a candidate behind the holder. The pipeline model showed that the rule as first written let such an entry
 go while the joining hit still counted on it (``JOIN_FAILS_AT_RELEASE``).
 
 The holder is also cleared when its own replay is done. The pipeline model found a holder that
@@ -268,7 +280,9 @@ for good (``HOLDER_CLEARED_BY_VERDICT``).
 
 The decision is timed as follows. The lines that will reach A13 are matched against the table
 in cycle 12, from the lane's A11-stage lines, and the matches are corrected in cycle 13 for the
-entries that cycle 12's decision is making. Both lanes' decisions are formed in parallel, and
+entries that cycle 12's decision is making. In cycle 13 every match is masked by the table's
+valid bits, and the free entries are counted from them, and these bits already show the entries
+that cycle 12's decision made and released. Both lanes' decisions are formed in parallel, and
 the allocating lane's results are picked at the end. The decision drives registers, so the
 table and the park queues apply it as a registered commit one cycle later, and what the table
 shows to the next decision already includes it.
@@ -306,24 +320,75 @@ the earliest. Admission takes it from there.
 Priority holder and wakes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-There are two kinds of retry and two kinds of wake. The priority holder is the retry that may
-allocate, and once its own attempt has failed it waits for a release. Every other retry was
-blocked by the priority, and it waits for the priority to be handed on. A release wake readies
-the holder's slot, and a holder wake readies every waiting retry.
+There are two kinds of retry and two kinds of wake. The priority holder is the retry that has
+first claim on what the table releases, and once its own attempt has failed it waits for a
+release. Every other retry was held back by the holder or failed while there was one, and it
+waits for the priority to be handed on to it. A release wake readies the holder's slot, and a
+holder wake readies the slot that has just been handed the priority.
 
-The oldest failing hit becomes the priority holder, and while it exists no other hit may join
-or allocate, so the hits that already hold entries finish and release what it needs. A hit
-that is parked because another slot holds the priority marks its slot as a candidate. When the
-holder is cleared, the priority is handed to the next candidate in slot order after the slot
-that last received it, and the hand-off sends a holder wake. For example, if slot 5 last
-received the priority and slots 2, 9 and 70 are candidates, slot 9 is next, then 70, then 2. A
-slot stops being a candidate when it is handed the priority, when its hit allocates and when
-its hit is done, which is also when the slot is freed. Only while there is no candidate does
-the next hit to fail take the priority. So each other slot can pass a blocked hit at most once.
-The pipeline model found that without the hand-off a retry can be overtaken without bound
-(``HOLDER_HANDED_ON``). The retries blocked by a holder must replay before they can try again,
-so a newer hit of another slot that fails first takes the priority, and the same can happen at
-every clear.
+The holder's record is the set of each of its distinct lines and the number of those lines
+(one to four). It is taken in the decision in which the holder fails, so a hit that fails with
+no holder present takes the priority and its record together. A hit that is handed the
+priority has no record until its replay has failed once, and until then it holds no other hit
+back. Its lines cannot change while it waits, because a register write that could change its
+descriptor drains the core first, and the record is kept until the holder is cleared.
+
+While the holder has a record, no other hit joins or makes an entry in one of the holder's
+sets, and no other hit's allocation leaves fewer free entries than the holder has lines. Any
+other hit may join and allocate as before. The first proposal, in release 1.0, let no other
+hit join or allocate at all while a holder existed, which kept the entries that the holder
+needed from being taken but allocated one line per hand-off under steady misses (Miss
+throughput, below). The record keeps what the holder needs and nothing more:
+
+- The entries in the holder's sets are held only by hits that already hold all their entries
+  and wait for fills, so they are all released in bounded time, and no new one is made.
+  Once none is left, both ways of each of the holder's sets are free, and any line of the
+  holder can have an entry.
+- The holder needs at most one new entry per line. Once at least that many entries are free,
+  no other allocation takes them, and while fewer are free no other hit joins or allocates
+  at all, so the entries that hits hold are all released in bounded time.
+- Every release wakes the holder, so it tries again after the release that completes these
+  conditions, if not before, and then succeeds.
+
+The oldest failing hit becomes the priority holder. A hit that is held back or fails while
+another slot holds the priority marks its slot as a candidate. When the holder is cleared, the
+priority is handed to the next candidate in slot order after the slot that last received it,
+and the hand-off sends a holder wake. For example, if slot 5 last received the priority and
+slots 2, 9 and 70 are candidates, slot 9 is next, then 70, then 2. A slot stops being a
+candidate when it is handed the priority, when its hit allocates and when its hit is done,
+which is also when the slot is freed. Only while there is no candidate does the next hit to
+fail take the priority. So each other slot can take the priority ahead of a candidate at most
+once. The pipeline model found that without the hand-off a retry can be overtaken without bound
+(``HOLDER_HANDED_ON``). The first proposal of this rule woke every waiting retry at each hand-off,
+as release 1.0 did. With other hits going on between hand-offs, most of those retries found
+the table full again, and their replays took the lanes' admission cycles from the hits whose
+lines were filled, which held the entries longer: the ``misses`` run gave 319 verdicts per
+1,000 cycles at 30% that way, and 390 with the wake to the new holder alone.
+
+The record applies until the holder is cleared, so in the cycle of the clear a hit is still
+judged against it, and a hit that fails then becomes a candidate. A hit that fails while there
+is no holder and no hand-off is pending takes the priority with its record, and there is then
+no candidate, because a slot is marked only while a holder exists or a hand-off is pending.
+
+Forward progress
+~~~~~~~~~~~~~~~~
+
+These rules give each parked hit the following guarantee, which the interface specification
+states at the ports and the pipeline model checks as invariants:
+
+1. A hit that fails or is held back, or loses the lanes' alternation, while another slot holds
+   the priority becomes a candidate, and at most one hand-off per other slot of the block, at
+   most 127, comes before its own. A hit that loses the alternation while no slot holds the
+   priority takes it.
+2. From the holder's first failed attempt as holder, no other hit joins or makes an entry in
+   one of its sets, and no other allocation leaves fewer free entries than it has lines. The
+   holder therefore waits only for the entries that existed when it failed, and for those that
+   hits already held at that point, which wait for nothing but fills.
+3. A hit whose lines can be had and that no record holds back allocates at once, unless the
+   other lane's hit wins the same cycle, and then the first guarantee covers it.
+
+So no stream of joins or of new lines can hold a hit back without bound. Joins and new lines
+of other sets can pass it, and the record makes sure that they take nothing that it needs.
 
 The hand-off is pipelined, because a search over 128 slots does not fit in the decision's
 cycle. The A13 outcomes reach the candidate bits through a register, so the decision drives a
@@ -332,28 +397,26 @@ of eight slots, and the result is registered. In the cycle after the clear, the 
 takes the priority unless it is at A13 in that cycle, where its own outcome is being decided,
 or stopped being a candidate at A13 in one of the two cycles before, which the search has not
 yet seen. Otherwise the hand-off waits a cycle for a fresh search. While it is pending and a
-candidate is left, including a mark still in that register, no hit may allocate, so no hit can
-slip in between the clear and the hand-off. The holder wake reaches every waiting retry and not
-only the new holder. The others replay, are blocked by the new holder and are parked again as
-candidates. If no candidate is left, the wake goes out anyway and the priority lapses.
+candidate is left, including a mark still in that register, no hit other than the holder may
+allocate, so no hit can slip in between the clear and the hand-off. The holder wake readies
+the new holder's slot only. If no candidate is left, the wake goes out to every slot and the
+priority lapses.
 
-Note that under a steady stream of misses the priority seldom lapses, so allocation goes one
-holder at a time, and every hand-off replays all the waiting retries.
-
-This costs throughput, which the specification does not bound. The testbench's ``misses``
-run keeps both lanes at full rate with an L1 latency of 100 cycles. With 2% of the hits on
-new lines the block gives 1,818 verdicts per 1,000 cycles, which is the bound that fills and
-replays set. With 10% it gives 390 and with 30% 147, less than a third of the bounds of 1,333
-and 533 that the bank cycles and the 16 outstanding requests allow, while only 4 or 5
-requests are outstanding. One failed allocation, when the demand first exceeds the free
-entries, starts the hand-on, and from then on the block allocates one line per hand-off,
-about every 25 cycles. The derivation and the run are in the verification plan, section Miss
-throughput.
+The record is timed like the table matches. In cycle 12 the sets of the lines that will reach
+A13 are compared with the record, and with the sets of the hit decided in cycle 12, which
+takes the record if it fails there. Both results are registered, and cycle 13 picks one by
+whether the record was taken in the cycle before. The free-entry condition reuses the count of
+free entries, which comes from the table's flops, shifted down by the holder's line count,
+which is a flop as well, so the decision gains one term of the same depth as the existing
+check that enough entries are free. The marks into the candidate bits stay behind their
+register.
 
 Wakes can arrive in the cycles between the decision and the slot-table write, while the hit
 sits in its park queue. Each park queue entry has a sticky woken bit, set by a holder wake and,
 for the holder's entry, by a release wake. A retry whose bit is set, or that is woken in the
-cycle of its slot-table write, is written as ready. The first proposal used a wake count
+cycle in which its entry is picked or in the cycle of its slot-table write, is written as
+ready. In the park queues a holder wake sets the bit of every entry, because the queues do not
+compare slots, so a retry parked at that moment replays once more than it needs to. The first proposal used a wake count
 carried with each lookup. The sticky bit needs no compare and cannot wrap, and the pipeline
 model's ``WAKE_BEATS_WRITE`` case shows why the write cycle itself must count. The wakes are
 registered and reach the park queues a cycle after the decision or hand-off that makes them.
@@ -578,13 +641,54 @@ The replay buffer has 128 words, and each lane owns half, so that one lane's mis
 take the other lane's slots. A hit holds a slot from A1 until it is done at A13, 13 or 14 slots
 at full rate, which leaves at least 50 slots per lane for parked hits.
 
+Miss throughput
+~~~~~~~~~~~~~~~
+
+Under steady misses the block can give no more verdicts than its entries allow. Each hit on a
+new line in the ``misses`` run needs one new entry (its footprint lies in one bank), and an
+entry is held from its allocation until the last hit that holds it is done. Counted from the
+pipeline without any queueing, that is:
+
+=========================================================  ===========
+step                                                       cycles
+=========================================================  ===========
+decision to the request on the pins (commit, then the      2
+output register)
+L1 latency, request taken to fill on the pins              L
+fill buffer, F1, and F2 two cycles later (entry filled)    4
+slot ready, candidate, replay register, admission          3
+admission to A13, where the replay is done                 13
+=========================================================  ===========
+
+So T is at least L + 22 cycles, 122 with the ``misses`` run's L = 100, and by Little's law the
+block allocates at most 16 / T new lines per cycle. With a share p of the hits on new lines,
+the verdict rate V is at most 16 / (pT), besides the bound of 2 per cycle and the bound
+2 / (1 + 5p) that fills and replays put on the banks (verification plan, section Miss
+throughput). While a holder with a record exists, other hits must leave as many entries free as
+it has lines, one in this run, so 15 entries carry the rest of the traffic in those cycles.
+
+=====  =================  ==============  =========  =====================  ==========
+p      entries, 16 / pT   banks           bound      target of this rule    share
+=====  =================  ==============  =========  =====================  ==========
+2%     6,557              1,818           1,818      1,818                  100%
+10%    1,311              1,333           1,311      1,000                  76%
+30%    437                800             437        320                    73%
+=====  =================  ==============  =========  =====================  ==========
+
+The figures per 1,000 cycles. The rule of release 1.0 reached 390 at 10% and 147 at 30%,
+because it allocated one line per hand-off. The targets are release 1.1's, and sign-off's
+configuration holds them as goals on the ``misses`` run's figures.
+The measured rates are in the verification plan, section Miss throughput.
+
 Outline
 ~~~~~~~
 
-The floorplan script sizes the block from the synthesized netlist. It takes the cell area, adds
-what the scan swap will add, grows the sum by the growth measured from synthesis to the routed
-layout, and adds taps and macros. That placed area, divided by 62%, is the core area that the
-outline must give.
+Release 1.0 sized the block from its synthesized netlist. The floorplan script took the cell
+area, added what the scan swap will add, grew the sum by the growth measured from synthesis to
+the routed layout, and added taps and macros. That placed area, divided by 62%, was the core
+area that the outline had to give. The unit's floorplan has since reserved that die, with its
+pins and supply straps, for every copy, so from release 1.1 on the outline is fixed at release
+1.0's and the script only reports the utilization that a new netlist will give.
 
 The outline is the die, because the unit's floorplan reserves the die for each of the 96
 copies, so the die and not the core is held to 2:1. The core is m rows of 0.27 um and n sites
@@ -615,6 +719,22 @@ estimated utilization                           62.1%
 
 With m = 544 the estimate comes to 62.6%, and with m = 548 the die (46,378 um2) is over the
 area limit. The routed layout of commit cb83955 stands at 61.8% by the floorplan check.
+
+Release 1.1 keeps release 1.0's footprint exactly: the outline above, every macro's place and
+orientation, every pin's shape and layer, the pin order and the M9 supply straps. The outline
+is set in the flow's configuration (546 rows, 5,540 sites), the macro script derives the same
+places from that core, and the pin script places each pin as release 1.0's abstract has it.
+Three references of release 1.0, made from its ECO database (commit 79f9b1c), are kept in
+``signoff/reference``: the abstract and the pin order that ``make views`` built, and the list
+of macro places that ``scripts/macro_places.tcl`` wrote from the final DEF. Sign-off compares
+each new build's abstract and pin order with the first two, and the floorplan check compares
+every macro with the list. Each comparison fails on a reference with one pin or one macro
+moved (``tests/cases``).
+
+On the updated kit, the layout of release 1.1 built from the RTL of commit e169d21 came out
+as follows. Synthesis gave the same 23,049 um2 as release 1.0, so the floorplan estimated
+62.1% again. The floorplan check read 61.7% on the routed layout, its abstract and pin order
+were byte for byte those of release 1.0, and all 16 macros were in their places.
 
 Before the first synthesis we estimated 262 x 131 um from about 13,000 um2 of cells. The
 synthesized design is larger, mostly because of the miss unit, so the core grew by about 27%.
@@ -703,7 +823,7 @@ static drop at TT (0.7 V), where 2% is 14 mV, from the block's power at the work
 activity with 3 mW added to each data macro and 1.5 mW to each other macro. That power is
 178 mW, of which the macros take 108 mW, so the block draws about 250 mA on each rail, or
 about 4 W per mm2. The bumps are assumed 43.2 um apart on each rail, in three rows about
-the middle of the die, each a 16 um pad over an M9 strap.
+the middle of the die, each a 16 um pad over three M9 straps of its rail.
 
 Every metal layer has about 0.4 ohm a square in sign-off's rules, and the rails are 18 nm
 wide, so the grid is sized from three paths. The current spreads sideways from the bumps in
@@ -721,3 +841,21 @@ sign-off of run 7 confirmed. The first figures are in run 6's record and the las
 The step between them came from a partial sign-off run that has no record of its own. On the
 2:1 die of run 8 the bump rows moved down 0.81 um with the die's middle, and the drop is
 1.64% on VDD and 1.91% on VSS (13.4 mV), worst at the lane 1 descriptor macro.
+
+Up to release 1.0 each bump fed only the strap under its centre, at three points. To find where
+release 1.0's 13.4 mV came from, we ran the sign-off's drop analysis again on its layout with
+the resistance of some layers cut to 1%. The worst point fell to 5.5 mV with ideal M8 and M9,
+to 7.3 mV with ideal M5 to M7 and to 12.9 mV with ideal rails. So most of the drop was in the
+M8 and M9 mesh, where each bump's current, about 12 mA and more near the macros, crowded into
+one 1.7 um strap before M8 spread it. The descriptor macro lies 13 um below the lowest row of
+the ``VSS`` bump at x = 78.76 um, which also feeds the replay and bank 2 macros, while the
+``VDD`` bumps on either side share that load. A 16 um pad covers three straps of its own rail
+(5.4 um apart), so from release 1.1 each bump feeds all three, at the same three points each.
+On release 1.0's layout that alone gives 1.36% on VDD and 1.44% on VSS. Moving the outer bump
+rows 6 um toward the edges instead gave only 1.73%, because the crowding stays, and M7 straps
+every 5.4 um instead of 10.8 um gave 1.64%, at the cost of twice the M7 tracks that the
+supply takes. Neither is used, and the grid is unchanged.
+
+Release 1.1, laid out on the updated kit from the RTL of commit e169d21, drops 1.36% on VDD
+(9.5 mV, at the upper replay macro) and 1.45% on VSS (10.1 mV, at the lane 1 descriptor macro)
+in sign-off's ir check (build of 24 December 2026).

@@ -66,6 +66,7 @@ committed. The integration notes say how each is made.
 | GDS, merged with the kit's cells | `belfry_ahf.gds` |
 | LEF abstract, supply pins on M9 | `belfry_ahf.lef` |
 | Liberty, SS, TT and FF, each written in a session of its own | `belfry_ahf_ss.lib`, `_tt.lib`, `_ff.lib` |
+| Liberty of scan shift mode, SS, TT and FF, with the arcs of `scan_en` | `belfry_ahf_shift_ss.lib`, `_shift_tt.lib`, `_shift_ff.lib` |
 | Verilog netlist, without and with physical cells | `belfry_ahf.v`, `belfry_ahf_physical.v` |
 | SPEF for each corner, from the updated kit's rules | `belfry_ahf_ss.spef`, `_tt.spef`, `_ff.spef` |
 | SDC of each mode | `belfry_ahf_func.sdc`, `belfry_ahf_shift.sdc` |
