@@ -14,8 +14,8 @@
 # make eco        the ECO of the layout for a kit update, and checks-eco its checks
 # make eco-swap-case  the ECO's swap step on a copy of the frozen layout with banned cells
 #                 planted, against tests/cases/eco_swap_case/expected.txt
-# make signoff    the layout and its views from a clean build, the project's checks, then the
-#                 sign-off configuration with --release
+# make signoff    the layout, its ECO stage and views from a clean build, the project's checks,
+#                 then the sign-off configuration with --release
 # make ci         what CI runs
 
 SHELL = /bin/bash
@@ -53,13 +53,14 @@ proof-booth-bad:
 checks: gate check-floorplan scan-sim reset-sim clock-report clock-slew
 	python3 scripts/check_vt.py $(CHECK_DEF)
 
-# The layout on the updated kit and its checks and views, then the sign-off configuration with
-# --release, on the same core count as the recorded runs (a run repeats exactly only at a fixed
-# count, and at sign-off's default of every core the timing audit ran past its time-out). Make
-# stops at the first failure; the run's log and verdict line stay in $(BUILD)/signoff.
+# The layout on the updated kit, its ECO stage, their checks and views, then the sign-off
+# configuration with --release, on the same core count as the recorded runs (a run repeats
+# exactly only at a fixed count, and at sign-off's default of every core the timing audit ran
+# past its time-out). Make stops at the first failure; the run's log and verdict line stay in
+# $(BUILD)/signoff.
 SIGNOFF_JOBS = 4
 
-signoff: final picture equiv checks check-banned proof-booth views
+signoff: final picture equiv eco checks checks-eco picture-eco proof-booth views
 	mkdir -p $(BUILD)/signoff
 	@echo "signoff: $(SIGNOFF_CONFIG) --release, -j $(SIGNOFF_JOBS), started $$(date -u +%FT%TZ)"
 	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release 2>&1 \

@@ -4,6 +4,9 @@
 include $(FLOW_ROOT)/tools/equiv.mk
 
 GATE_STAGE ?= final
+# The routed layout's last hold misses are fixed by the ECO stage (make eco), whose final report
+# then gives the slack that the gate judges
+GATE_TIMING_VARIANT ?= eco
 GATE_CASES  = $(FLOW_ROOT)/tests/cases/flow_gate
 EARLY_DEF  ?= $(RESULTS)/3_place.def
 CHECK_DEF  ?= $(lastword $(wildcard $(RESULTS)/3_place.def $(RESULTS)/6_final.def))
@@ -24,6 +27,7 @@ CLOCK_SLEW_LIMIT_PS ?= 60
 # Logs, metrics and one session a mode on the last database of GATE_STAGE
 gate:
 	python3 $(FLOW_ROOT)/scripts/flow_gate.py --work $(FLOW_WORK) --stage $(GATE_STAGE) \
+	  $(if $(filter final,$(GATE_STAGE)),--timing-variant $(GATE_TIMING_VARIANT)) \
 	  --pending $(FLOW_ROOT)/signoff/pending --pnr $(PNR_EXE) --keep $(BUILD)/gate \
 	  --sdc func=$(FLOW_ROOT)/flow/constraints/func.sdc --sdc shift=$(FLOW_ROOT)/flow/constraints/shift.sdc
 

@@ -1,8 +1,9 @@
 # Hand-off views of the block: GDS, LEF, Liberty, netlist, SPEF, SDC and pin order.
-# Included by flow/flow.mk. The layout of record is the base database, built on the updated
-# kit; VIEWS_VARIANT=eco builds them from the ECO of it instead.
+# Included by flow/flow.mk. The layout of record is the ECO stage's database (make eco), which
+# fixes the routed layout's last violations; VIEWS_VARIANT=base builds them from the routed
+# layout before it.
 
-VIEWS_VARIANT ?= base
+VIEWS_VARIANT ?= eco
 VIEWS_DIR      = $(BUILD)/views
 VIEWS_WORK     = $(BUILD)/views_work
 VIEWS_SOURCE   = $(FLOW_WORK)/results/asap7/$(TOP)/$(VIEWS_VARIANT)

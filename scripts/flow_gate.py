@@ -144,6 +144,8 @@ def main():
     parser.add_argument("--session", action="append", default=[], help="MODE=LOG of a session run before")
     parser.add_argument("--keep", help="folder for the session logs")
     parser.add_argument("--design", default="belfry_ahf")
+    parser.add_argument("--timing-variant", default="base",
+                        help="the flow variant whose final report gives the slack (eco: the ECO stage on the routed layout)")
     args = parser.parse_args()
 
     gate = Gate(read_pending(args.pending))
@@ -304,9 +306,15 @@ def main():
     else:
         print("note: router DRC is not judged before detailed routing")
 
-    # Slack as the flow reports it at the latest stage that times the design
+    # Slack as the flow reports it at the latest stage that times the design. The ECO stage on the
+    # routed layout writes its own final report, which then stands for the layout.
     step, prefix = TIMING_METRICS[args.stage]
-    metrics_path = os.path.join(logs, f"{step}.json")
+    timing_logs = logs
+    if args.timing_variant != "base":
+        if args.stage != STAGE_NAMES[-1]:
+            gate.judge(False, "flow_setup_slack", f"--timing-variant {args.timing_variant} needs the last stage")
+        timing_logs = os.path.join(args.work, "logs", "asap7", args.design, args.timing_variant)
+    metrics_path = os.path.join(timing_logs, f"{step}.json")
     if not os.path.exists(metrics_path):
         gate.judge(False, "flow_setup_slack", f"{metrics_path} is missing")
     else:
@@ -321,7 +329,8 @@ def main():
             elif not judged:
                 print(f"note: {kind} slack is not judged before the clock tree ({worst:.1f} ps with ideal clocks)")
             else:
-                gate.judge(worst >= 0, key, f"worst {kind} slack {worst:.1f} ps, total {total:.1f} ps at {step}",
+                gate.judge(worst >= 0, key, f"worst {kind} slack {worst:.1f} ps, total {total:.1f} ps at {step}"
+                           + ("" if args.timing_variant == "base" else f" of the {args.timing_variant} stage"),
                            pendable=True)
 
     print(f"{gate.passed} passed, {gate.failed} failed, {gate.open} open")

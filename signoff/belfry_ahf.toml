@@ -7,10 +7,12 @@ build = "build"
 design = "design.json"
 reference = "signoff/reference"
 
+# The layout of record is the routed layout after the ECO stage (make eco), which fixes its last
+# hold misses on the extracted paths
 [files]
 synth = "$build/synth/belfry_ahf.v"
-def = "$build/flow/results/asap7/belfry_ahf/base/6_final.def"
-gds = "$build/flow/results/asap7/belfry_ahf/base/6_final.gds"
+def = "$build/flow/results/asap7/belfry_ahf/eco/6_final.def"
+gds = "$build/flow/results/asap7/belfry_ahf/eco/6_final.gds"
 
 # Updated kit: the layout is built with it from synthesis on (make kit writes it), so it is
 # judged with its Liberty without the banned cells and its extraction rules with the M1 to M7
