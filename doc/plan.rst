@@ -411,6 +411,28 @@ which is a flop as well, so the decision gains one term of the same depth as the
 check that enough entries are free. The marks into the candidate bits stay behind their
 register.
 
+We timed the miss unit's endpoints at placement, before the full layout, with ideal clocks,
+placement parasitics and the updated kit's SS Liberty, on release 1.0's RTL and on this rule's
+(commit 9c9cd6e, laid out by the flow of commit 0788c92):
+
+==============================================  ===============  ===============
+endpoints (worst setup slack, ps)               release 1.0      release 1.1
+==============================================  ===============  ===============
+holder valid and slot                           +65.4            +38.8
+record (new)                                    \-               +32.7
+A13 report flops into the candidates            +157.9           +26.2
+candidate bits                                  +153.3           +156.5
+allocator, worst of all its endpoints           +63.5            +26.2
+miss table                                      +76.4            -11.1
+replay control                                  -14.2            -109.0
+==============================================  ===============  ===============
+
+The decision and the hand-off stay within their cycles. The two miss-unit endpoints that
+placement leaves short are outside the rule's logic: the replay control's ready bits, which
+read the table's filled bits and the wait masks, and a filled bit of the table. Repair at the
+clock tree brings both positive (+16.7 and +31.4 ps after it), and the routed layout's worst
+setup slack in the flow is +6.9 ps at SS.
+
 Wakes can arrive in the cycles between the decision and the slot-table write, while the hit
 sits in its park queue. Each park queue entry has a sticky woken bit, set by a holder wake and,
 for the holder's entry, by a release wake. A retry whose bit is set, or that is woken in the

@@ -69,7 +69,7 @@ sign-off's bench check in the whole sign-off of run 8 (commit 968c9bf, the froze
 to fail takes the priority, and passes with the priority handed on. With release 1.1's rule
 for the priority holder (plan, section Priority holder and wakes), all twelve passed again
 (``signoff run signoff/belfry_ahf.toml --only lock,design,bench``, 2026-12-24, on the RTL
-of release 1.1 before its commit). The ``starve`` run fails on release 1.0's RTL (commit
+of release 1.1, commit 9c9cd6e). The ``starve`` run fails on release 1.0's RTL (commit
 e169d21), where no other hit may allocate while a holder exists, with no verdict within 400
 cycles for a hit on another set while a holder waits.
 
@@ -365,8 +365,8 @@ longer than 18 cycles, so this is the longest wait of a parked hit.
 
 The run measured these figures in sign-off's bench check (``signoff run
 signoff/belfry_ahf.toml --only lock,design,bench``, sign-off's seed 1, 2026-12-24) on the
-RTL of release 1.1 before its commit, in verdicts per 1,000 cycles, next to release 1.0's
-(commit 821ba17):
+RTL of release 1.1 (commit 9c9cd6e) and on release 1.0's (commit 821ba17), in verdicts per
+1,000 cycles:
 
 =====  =======  =======  ========  ========  ========  ===========  ============  =============
 p      entries  banks    bound     1.0       1.1       1.1 share    requests      longest wait
@@ -386,7 +386,9 @@ With release 1.1's rule, hits on other sets go on while a holder waits, and 11 t
 are outstanding on average. The longest waits at 10% and 30% are several thousand cycles,
 because a hit that fails waits for the hand-offs ahead of it. The interface specification
 bounds that wait in hand-offs and not in cycles. The figures at 10% and 30% move with the
-settling time and with small changes of the RTL's timing, so they are good to about 15%.
+settling time and with small changes of the RTL's timing, so they are good to about 15%. The
+project's simulator, running the same run on the same RTL, gave 1,818, 1,159 and 387, with
+longest waits of 148, 3,559 and 4,219 cycles.
 
 Murphi models
 -------------
@@ -495,8 +497,8 @@ of each park queue, and a seed write from idle lanes whose hits must pass ahead 
 in the 16 cycles that the specification gives (mutant 11, see Bounds and rules, not cycle
 counts).
 
-On the RTL of release 1.1, before its commit, the bench catches 28 of 30 (93.3%) and 15 of
-20 in control (75%), and its runs reach 99.5% of the lines and 99.2% of the branches (the same
+On the RTL of release 1.1 (commit 9c9cd6e), the bench catches 28 of 30 (93.3%) and 15 of 20
+in control (75%), and its runs reach 99.5% of the lines and 99.2% of the branches (the same
 command, 2026-12-24). The lane turns of the ``starve`` run catch mutant 92, which inverts
 ``contest`` in the update of the allocator's turn. Before that case, release 1.0's bench had
 no check of the plan's rule 3, and two of its control survivors sat in the lane turns. The
