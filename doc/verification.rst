@@ -247,6 +247,14 @@ slots full          Lane 0 parks hits until its 64 replay slots are taken (16 ho
                     credits. Lane 1 then sends 600 hits on cached lines, and must have at least
                     495 verdicts in 500 cycles, each within 18 cycles. Then the fills go one at
                     a time and every hit must have its verdict.
+holder reserve      Hits whose fills wait in the L1 leave a known number of entries free, two
+                    of them filling one set. A holder of k lines (1, 2 or 4) on that set fails,
+                    and a hit on other sets then needs n new entries (0 to 4, where 0 and 3
+                    join a held line). Each pair of k and n is run with k + n - 1 and with
+                    k + n entries free, which covers 0 to 8. The hit's new lines must be
+                    requested within 60 cycles exactly when at least k entries stay free after
+                    its own, and a hit that only joins must then have its verdict once the
+                    joined fill goes, and otherwise wait.
 ==================  =========================================================================
 
 Bounds and rules, not cycle counts
@@ -319,7 +327,9 @@ reason given:
   full table and 1,000 cycles after the last fill for two hits that failed together are the
   plan's sizes and generous limits. ``starve``'s 3,000 cycles and six allocations follow from the
   priority hand-on, ``sets``' one request for a joined line from the rule that a held line
-  is never evicted, and ``drain``'s waiting hit queues from 64 replay slots per lane. The
+  is never evicted, and ``drain``'s waiting hit queues from 64 replay slots per lane. In
+  ``starve``'s holder reserve case, the 60 cycles in which a hit that may go on must have its
+  lines requested come from the plan's rule 4, which lets it allocate at once. The
   specification itself only requires that every hit gets its verdict.
 - In ``drain``, the port reset 20 ``cfg_clk`` cycles after the request of an invalidate is
   taken to land in its tag clear, so the invalidate counts as applied. The specification
@@ -394,10 +404,17 @@ Murphi models
 -------------
 
 The miss and replay protocol and the register port are checked with two Murphi models
-(in place). ``make model`` runs five checks outside CI, each with a limit of five minutes.
-All five passed on 2026-12-24 with four threads, the longest (``pipeline-three``, bounded at
-45 steps) in 214 s. The models' own notes give their sizes, what each leaves out, their
-results and the counterexamples, each of which led to a rule of the plan.
+(in place). ``make model`` runs six checks outside CI, each with a limit of five minutes.
+All six passed on 2026-12-24 with four threads, in 11 minutes 30 seconds together, the
+longest (``pipeline-three``, bounded at 45 steps) in 260 s of search under a load of 10 to
+13. The models follow the allocation rule of release 1.1, the hand-off's wake to the new
+holder alone and the loser's claim of the priority. The loser's rule was then brought in line
+with the RTL (with no holder the loser claims the priority whatever the allocating hit's
+outcome, and an allocating hit that fails beside it becomes a candidate), and the three
+pipeline checks passed again on 2026-12-24, ``pipeline-three`` in 257 s of search under a load
+of 8 to 16. The messages model has no contending lanes and was not run again. The models' own
+notes give their sizes, what each leaves out, their results and the counterexamples, each of
+which led to a rule of the plan.
 
 =================  ========================================================================
 model              content
@@ -415,20 +432,30 @@ pipeline           A9 to A13 cycle by cycle, with the tag word, the miss table, 
                    reference in the same cycle fails and retries, as in the RTL. Checks
                    that no two ways of the set hold one line, that every held line is
                    cached, that reference counts match, that a waiting retry always has a
-                   wake coming, that a hit blocked by the holder is passed at most once by
-                   each other slot, and that nothing deadlocks.
+                   wake coming, and is a candidate unless it is the holder, that a hit
+                   blocked by the holder is passed at most once by each other slot, that
+                   a hit that loses the lanes' alternation is a candidate, the holder or
+                   holds its entries, that a hit that fails beside a loser's claim is a
+                   candidate, and that nothing deadlocks.
 =================  ========================================================================
 
 Both run at the smallest size at which requests collide: one set with two ways, three lines,
-two miss-table entries and two or three slots. The models follow the plan's rules, and so
-the RTL's rule for a join in the cycle of the entry's last release: the entry is released
+two miss-table entries and two or three slots, and a second set with a third entry where a
+hit on another set must be able to allocate while the holder waits. The models follow the
+plan's rules, and so the RTL's rule for a join in the cycle of the entry's last release: the entry is released
 and the joining hit fails, retries, and is woken by the release of the same cycle. The
 ``sets`` run tests the same case on the RTL. The unbounded search of the three-slot
 configuration (``pipeline-full``), which runs past five minutes and is not part of ``make
-model``, also passed with the RTL's rule, in 28 minutes on three threads. The pipeline
+model``, also passed with the RTL's rule before release 1.1, in 28 minutes on three
+threads. The pipeline
 model's earlier rule, which kept the entry, can still be selected. Models and RTL both hand
 the priority on to the next blocked slot when the holder is cleared. The RTL's hand-off is
-pipelined over three cycles, which the model does not follow cycle by cycle.
+pipelined over three cycles, which the model does not follow cycle by cycle, so a loser that
+meets a pending hand-off is not modelled. With the loser's claim switched off the pipeline
+model finds a hit on lane 0 passed twice by the alternation, by two slots of lane 1, in 45
+steps. No testbench run carries that case yet. The wake to every slot fails no property, and
+the case for the targeted wake is the throughput of the ``misses`` run. The unbounded
+three-slot search has not been run with these rules.
 
 Project checks
 --------------
@@ -510,11 +537,8 @@ mutant   change                                      why no test catches it
 91       lane 1's hit queue writes its last entry    the entry is read only once the queue holds
          on every push                               four hits, and the push that makes it four
                                                      writes it again, so no output changes
-93       one term of the allocator's count of free   open: a test would hold the table at each
-         entries, up to eight, stuck at 1            count of free entries from the holder's line
-                                                     count up, with holders of one to four lines,
-                                                     and check that no other hit takes what the
-                                                     holder needs
+93       one term of the allocator's count of free   none in that run, so the holder reserve case
+         entries, up to eight, stuck at 1            of ``starve`` was added (below)
 96       ``held_request`` kept through a port reset  the requester holds ``reg_req`` low during
                                                      its reset, as the specification requires
 97       the allocator's turn inverted where it      the turns still alternate, starting with the
@@ -523,6 +547,14 @@ mutant   change                                      why no test catches it
 100      the replay read's turn inverted where it    as 97, for the turn between the lanes' replay
          picks the lane                              candidates
 =======  ==========================================  ==============================================
+
+The holder reserve case of the ``starve`` run (see Priority holder cases) answers mutant 93.
+It was run on copies of the RTL in which the term's result is stuck at 1 for one count from
+1 to 8, once inside the count function, which all three of its sums use, and once in the
+final sum alone. ``+test=starve`` fails on all 16 copies, each in the case with one entry too
+few for the count in question (k + n - 1 entries free), and passes on the frozen RTL with
+seeds 1 to 4 (the bench built with Verilator 5.046 ``--binary``, 2026-12-24). The sign-off run
+of mutants and coverage has not been repeated with this case.
 
 Two of the 30 survive. One holds bit 14 of lane 0's second weight at 0 in the sign term of
 Booth digit 7, which inverts the digit's sign only when its group is 111, where the digit's

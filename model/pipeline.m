@@ -44,8 +44,9 @@ const
   HANDOFF_WAKES_ALL: 0;
 
   -- The hit that loses the lanes' alternation becomes a candidate behind a
-  -- holder, or with no holder takes the priority without a record unless the
-  -- allocating hit fails (1). With 0 it is neither.
+  -- holder, or with no holder takes the priority without a record, and an
+  -- allocating hit that fails beside it becomes a candidate (1). With 0 the
+  -- loser is neither.
   LOSER_CLAIMS: 1;
 
 type
@@ -162,11 +163,10 @@ type
     fill_line: Line;
   end;
 
-  -- owns, candidate, blocked, overtaken, lost and passed are the model's own
+  -- owns, candidate, blocked, overtaken and lost are the model's own
   -- bookkeeping. blocked (parked because another slot holds the priority) and
   -- overtaken (holders since then) are kept for the watched slot only. lost
-  -- marks a hit that lost the alternation at its last decision, and passed
-  -- one that lost it with neither a candidate mark nor the priority.
+  -- marks a hit that lost the alternation at its last decision.
   SlotState: record
     allocated: boolean;
     footprint: Footprint;
@@ -179,7 +179,6 @@ type
     blocked: boolean;
     overtaken: Overtakes;
     lost: boolean;
-    passed: boolean;
   end;
   SlotArray: array[Slot] of SlotState;
 
@@ -238,7 +237,6 @@ begin
   s.blocked := false;
   s.overtaken := 0;
   s.lost := false;
-  s.passed := false;
 end;
 
 procedure clear_entry(var e: TableEntry);
@@ -440,6 +438,7 @@ var
   allocator: Lane;
   loser_valid: boolean;
   loser: Lane;
+  loser_claim: boolean;
 
   joins: array[Entry] of 0..2;
   drops: array[Entry] of 0..2;
@@ -517,7 +516,6 @@ begin
       slot[new_slot].blocked := false;
       slot[new_slot].overtaken := 0;
       slot[new_slot].lost := false;
-      slot[new_slot].passed := false;
     end;
   end;
 
@@ -728,6 +726,9 @@ begin
     allocator := 1;
   end;
 
+  -- The loser's claim does not wait for the allocating hit's outcome
+  loser_claim := LOSER_CLAIMS = 1 & loser_valid & !old_miss.holder_valid;
+
   if loser_valid then
     x := old_lane[loser].a12.slot;
     parking[loser] := true;
@@ -743,7 +744,6 @@ begin
     x := r.slot;
     fp := old_slot[x].footprint;
     slot[x].lost := false;
-    slot[x].passed := false;
     parking[allocator] := true;
     park_new[allocator].slot := x;
     for e: Entry do wait[e] := false; end;
@@ -916,7 +916,7 @@ begin
       park_new[allocator].holds := false;
       for e: Entry do park_new[allocator].wait[e] := false; end;
       park_new[allocator].retry := true;
-      if behind_holder then
+      if behind_holder | loser_claim then
         if x = WATCHED_SLOT then
           slot[x].blocked := true;
         end;
@@ -937,25 +937,31 @@ begin
   end;
 
   -- The loser replays at once, as a candidate behind a holder or as a holder
-  -- without a record. It is left uncovered only when the allocating hit
-  -- fails and takes the priority itself, so its replay meets a holder.
+  -- without a record. Its claim is not a pass of the hit that fails beside
+  -- it, which has just become a candidate and is counted from here.
   if loser_valid then
     x := old_lane[loser].a12.slot;
     slot[x].lost := true;
-    slot[x].passed := false;
     if LOSER_CLAIMS = 1 & old_miss.holder_valid then
       slot[x].candidate := true;
       if x = WATCHED_SLOT then
         slot[x].blocked := true;
       end;
-    elsif LOSER_CLAIMS = 1 & ok then
-      holder_set := true;
+    elsif loser_claim then
       miss.holder_valid := true;
       miss.holder := x;
-    else
-      assert !old_slot[x].passed "hit passed twice by the alternation";
-      slot[x].passed := true;
+      if x = WATCHED_SLOT then
+        slot[x].blocked := false;
+        slot[x].overtaken := 0;
+      end;
     end;
+  end;
+
+  if loser_claim & !ok then
+    x := old_lane[allocator].a12.slot;
+    assert (slot[x].candidate | HOLDER_HANDED_ON = 0) & park_new[allocator].retry
+           & miss.holder = old_lane[loser].a12.slot
+      "hit that fails beside the loser's claim is no candidate";
   end;
 
   -- Priority hand-off
@@ -1402,7 +1408,7 @@ invariant "a waiting retry other than the holder is a candidate"
 invariant "a hit that lost the alternation is covered"
   forall x: Slot do
     (slot[x].allocated & slot[x].lost)
-      -> (slot[x].candidate | (miss.holder_valid & miss.holder = x) | slot[x].owns | slot[x].passed)
+      -> (slot[x].candidate | (miss.holder_valid & miss.holder = x) | slot[x].owns)
   end;
 
 -- Every release wakes the holder, so it never waits once it can allocate
