@@ -553,8 +553,10 @@ It was run on copies of the RTL in which the term's result is stuck at 1 for one
 1 to 8, once inside the count function, which all three of its sums use, and once in the
 final sum alone. ``+test=starve`` fails on all 16 copies, each in the case with one entry too
 few for the count in question (k + n - 1 entries free), and passes on the frozen RTL with
-seeds 1 to 4 (the bench built with Verilator 5.046 ``--binary``, 2026-12-24). The sign-off run
-of mutants and coverage has not been repeated with this case.
+seeds 1 to 4 (the bench built with Verilator 5.046 ``--binary``, 2026-12-24). With the case
+in place, the same sign-off command on the frozen RTL (commit 26ee86a plus this bench,
+2026-12-24) catches mutant 93 in ``starve``, and the bench catches 28 of 30 (93.3%) and 16 of
+20 in control (80%), with 99.5% of the lines and 99.2% of the branches reached.
 
 Two of the 30 survive. One holds bit 14 of lane 0's second weight at 0 in the sign term of
 Booth digit 7, which inverts the digit's sign only when its group is 111, where the digit's

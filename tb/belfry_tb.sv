@@ -2429,6 +2429,128 @@ module belfry_tb;
       bench_error("starve: no case put the join, the fill and the last release in one cycle");
   endtask
 
+  // Distinct lines of a hit's footprint
+  task automatic distinct_lines(hit_t hit, ref logic [22:0] lines [$]);
+    footprint_t where;
+    bit seen;
+
+    where = footprint(hit, texture[hit.geom_id]);
+    lines.delete();
+    for (int t = 0; t < 4; t++) begin
+      seen = 0;
+      foreach (lines[k])
+        if (lines[k] == where.line[t])
+          seen = 1;
+      if (!seen)
+        lines.push_back(where.line[t]);
+    end
+  endtask
+
+  // The table is held at a known number of free entries: two hits hold both ways of set 10
+  // and each other held hit one entry of its own set, all with fills held in the L1. A holder
+  // with one, two or four lines, some of them in set 10, fails and takes its record. A probe
+  // on other sets then needs new_lines new entries. For three, one line of its 2 x 2 footprint
+  // joins a held entry, and for none it only joins one. It may go on only if at least as many
+  // entries as the holder has lines stay free after its new ones, which shows as its lines
+  // being requested at once, or for a join as its verdict once the joined fill goes.
+  task automatic reserve_case(int holder_lines, int new_lines, int free_entries, int row);
+    hit_t holding [$];
+    hit_t holder;
+    hit_t probe;
+    logic [22:0] lines [$];
+    logic [22:0] joined;
+    bit allowed;
+    bit went_on;
+    int requested;
+    int waited;
+
+    u_l1.configure(100, 100, 4, 10, 0);
+    fill_set(10, row, holding);
+    for (int k = 0; k < 14 - free_entries; k++) begin
+      holding.push_back(k == 0 && new_lines == 3 ? line_hit(4, 40, row + 1) : line_hit(4, 20 + k, row));
+      u_l1.hold(line_of_hit(holding[$]));
+      send(k % 2, holding[$]);
+    end
+    for (waited = 0; u_l1.outstanding != 16 - free_entries && waited < 400; waited++)
+      @(posedge clk);
+    settle(20);
+    if (u_l1.outstanding != 16 - free_entries) begin
+      bench_error($sformatf("starve: %0d fills outstanding where %0d held entries were set up",
+             u_l1.outstanding, 16 - free_entries));
+      return;
+    end
+
+    // Holder
+    case (holder_lines)
+      1: holder = line_hit(4, 10, row + 2);
+      2: holder = vertical_hit(4, 10, row + 3);
+      default: holder = corner_hit(4, 10, row + 3);
+    endcase
+    distinct_lines(holder, lines);
+    if (lines.size() != holder_lines)
+      $fatal(1, "bench: the holder spans %0d lines, not %0d", lines.size(), holder_lines);
+    send(0, holder);
+    settle(40);
+    if (!u_check.pending.exists(int'(holder.ray_id)) || u_l1.outstanding != 16 - free_entries)
+      bench_error($sformatf("starve: the hit on a full set did not wait without entries (%0d fills outstanding)",
+             u_l1.outstanding));
+
+    // Probe
+    case (new_lines)
+      0: probe = line_hit(4, 20, row);
+      1: probe = line_hit(4, 40, row + 2);
+      2: probe = vertical_hit(4, 40, row + 2);
+      default: probe = corner_hit(4, 41, row + 2);
+    endcase
+    joined = line_of_hit(holding[2]);
+    distinct_lines(probe, lines);
+    if (lines.size() != (new_lines == 0 ? 1 : new_lines == 3 ? 4 : new_lines))
+      $fatal(1, "bench: the probe spans %0d lines for %0d new entries", lines.size(), new_lines);
+    allowed = free_entries - new_lines >= holder_lines;
+    send(1, probe);
+    settle(60);
+    requested = 0;
+    foreach (lines[k])
+      if (!(new_lines == 3 && lines[k] == joined) && requests_of.exists(lines[k]))
+        requested++;
+    if (new_lines == 0) begin
+      u_l1.let_go(joined);
+      for (waited = 0; u_check.pending.exists(int'(probe.ray_id)) && waited < 200; waited++)
+        @(posedge clk);
+      went_on = !u_check.pending.exists(int'(probe.ray_id));
+    end else begin
+      went_on = requested > 0;
+      if (allowed && requested != new_lines)
+        bench_error($sformatf("starve: a probe had %0d of its %0d new lines requested", requested, new_lines));
+    end
+    if (went_on && !allowed)
+      bench_error($sformatf("starve: with %0d entries free and a holder of %0d lines, a hit needing %0d new entries went on",
+             free_entries, holder_lines, new_lines));
+    if (!went_on && allowed)
+      bench_error($sformatf("starve: with %0d entries free and a holder of %0d lines, a hit needing %0d new entries was held back",
+             free_entries, holder_lines, new_lines));
+
+    let_go_all(holding, 4);
+    await_verdict(holder, 2000, "a holder of a full set");
+    await_verdict(probe, 2000, "a hit on other sets while a holder waits");
+    wait_idle(4000);
+  endtask
+
+  // Each pair of holder lines and new entries, at one entry too few and at exactly enough
+  task automatic holder_reserve(int first_row);
+    int row;
+    int pairs [8][2] = '{'{1, 0}, '{1, 1}, '{2, 1}, '{2, 2}, '{4, 1}, '{4, 2}, '{4, 3}, '{4, 4}};
+
+    row = first_row;
+    foreach (pairs[p]) begin
+      for (int extra = 0; extra < 2; extra++) begin
+        reserve_case(pairs[p][0], pairs[p][1], pairs[p][0] + pairs[p][1] - 1 + extra, row);
+        row += 4;
+      end
+    end
+    $display("starve: the holder's reserve held in 16 cases, from 0 to 8 entries free");
+  endtask
+
   task automatic run_starve();
     bring_up();
     write_texture(3, make_descriptor(23'h020000, 11, 6, 0, 0));
@@ -2444,6 +2566,7 @@ module belfry_tb;
     full_table(800);
     join_fill_release(0);
     slots_full(820);
+    holder_reserve(940);
     check_credits();
     read_check(8'd129);
   endtask
