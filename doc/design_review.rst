@@ -199,7 +199,9 @@ Release 1.1 changes the rule by which the miss unit allocates while a hit waits 
 priority (plan, sections Priority holder and wakes and Forward progress). Before any RTL was
 written, a reviewer who had no part in the rule got the requirements, the interface
 specification and the plan, and worked the cases below through them. Cases A1 to A10 are that
-review's findings. A11 comes from the first measurement of the rule. Faults A2, A3 and A4 lay
+review's findings. A11 comes from the first measurement of the rule. Every run named in the
+covers of this table passed in the whole sign-off of run 11 (commit b8d4be1), and the models
+were run by ``make model`` on 2026-12-24. Faults A2, A3 and A4 lay
 in the plan's wording of mechanisms that the RTL of release 1.0 already had, so only the text
 changed there.
 

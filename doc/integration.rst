@@ -7,6 +7,28 @@ with the L1 to the north and the unit's register requester to the south. The beh
 ports is fixed by the interface specification. These notes give what the neighbours and the
 unit's floorplan, clock tree and power grid must provide, and what the block hands over.
 
+Release 1.1
+-----------
+
+Release 1.1 changes how the miss unit allocates its entries under steady misses, and it is
+laid out on the late kit update from synthesis on. For the integrator:
+
+- Unchanged: the outline (die 303.48 x 151.74 um), the macro places, every pin with its edge,
+  layer, position and order, the supply straps, the port budgets, the clocks, the resets, the
+  register map and every protocol. The LEF abstract and the pin-order view are equal, byte for
+  byte, to release 1.0's, which sign-off's ``rebuilt`` check compares in every run, and the
+  floorplan check holds each macro to its release 1.0 place.
+- Changed at the ports: only timing of verdicts under misses. Verdict order was already free.
+  Hits that miss while the miss table is short are now served in turn with a bound on how many
+  others go first (interface specification, Where requests meet), and the block gives 1,140
+  and 389 verdicts per 1,000 cycles where 10% and 30% of the hits need a new line, against
+  390 and 147 before (L1 latency 100 cycles).
+- Changed in the views: the Liberty views are timed on the updated kit, shift-mode Liberty is
+  added for each corner, and the insertion delays and drop below are run 11's.
+- Changed for the supply: the block's drop is now computed with each bump feeding three straps
+  of its rail (Power, below). A unit that connects each bump to one strap only must check the
+  drop again.
+
 Neighbours
 ----------
 
@@ -140,19 +162,19 @@ balance the block's clock pins against the neighbours' registers with the insert
 below. Each Liberty view also carries the minimum and maximum insertion delay of its corner, as
 a function of the slew at the clock pin.
 
-===========  ======  ==================================  ===============
+===========  ======  ==================================  ================
 clock        corner  mean arrival at the port registers  measured by
-===========  ======  ==================================  ===============
-``clk``      SS      309 ps                              sign-off, run 9
-``clk``      TT      226 ps                              sign-off, run 9
-``clk``      FF      180 ps                              sign-off, run 9
-``cfg_clk``  SS      183 ps                              sign-off, run 9
-``cfg_clk``  TT      134 ps                              sign-off, run 9
-``cfg_clk``  FF      106 ps                              sign-off, run 9
-===========  ======  ==================================  ===============
+===========  ======  ==================================  ================
+``clk``      SS      319 ps                              sign-off, run 11
+``clk``      TT      233 ps                              sign-off, run 11
+``clk``      FF      184 ps                              sign-off, run 11
+``cfg_clk``  SS      203 ps                              sign-off, run 11
+``cfg_clk``  TT      152 ps                              sign-off, run 11
+``cfg_clk``  FF      123 ps                              sign-off, run 11
+===========  ======  ==================================  ================
 
-Run 9 is the sign-off of the ECO database, the one handed off, on the updated kit. The frozen
-layout of run 8 had 299, 219 and 174 ps for ``clk``.
+Run 11 is the sign-off of release 1.1's database, the one handed off. Release 1.0's ECO
+database (run 9) had 309, 226 and 180 ps for ``clk`` and 183, 134 and 106 ps for ``cfg_clk``.
 
 Power
 -----
@@ -180,10 +202,9 @@ for example, feeds the ``VSS`` straps at x = 73.36, 78.76 and 84.16 um, each at 
 be checked again with the unit's own points.
 
 The requirements hold the static drop of each rail within 2%. The block is signed off against
-the whole of that limit, measured from the bump points above. Release 1.1, laid out on the
-updated kit from the RTL of commit e169d21 (sign-off's slack, electrical and ir checks, build
-of 24 December 2026), drops 1.36% on ``VDD`` (9.5 mV, at the upper replay macro) and 1.45% on
-``VSS`` (10.1 mV, at the lane 1 descriptor macro). Release 1.0 was signed off with each bump
+the whole of that limit, measured from the bump points above. Release 1.1 (run 11) drops
+1.36% on ``VDD`` (9.5 mV, at the upper replay macro) and 1.45% on ``VSS`` (10.1 mV, at the
+lane 1 descriptor macro). Release 1.0 was signed off with each bump
 feeding its own strap alone, at 1.64% on ``VDD`` and 1.91% on ``VSS`` (run 9). Drops add
 across levels, so a top level must leave the block its 2% of each rail at the block's M9 pins,
 and the drop of the unit's network up to those points, package and bumps included, comes on

@@ -8,7 +8,9 @@ extraction. The macro timing is from typical-only Liberty with a 10% derate, so 
 figure that involves a macro is an estimate. In the sign-off rows, slack is sign-off's own,
 from its extraction, and the overflow is the flow's global route; run 6 failed hold in
 shift mode (-113.7 ps, see its record). Run 8 is the frozen layout on the 2:1 die, and run 9
-its ECO for the late kit update, timed on the updated kit.
+its ECO for the late kit update, timed on the updated kit. Run 10 is release 1.0's command,
+``make signoff``, from a clean checkout (the row gives the frozen layout's figures). Run 11 is
+release 1.1, laid out on the updated kit, whose flow overflow is not in its record.
 
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflow  DRC  area (um2)   record
@@ -22,6 +24,8 @@ run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflo
 7    91a67b8     sign-off    105,594       +26.3       0          +6.8   1         0    61.3% util.  `r07`_
 8    968c9bf     sign-off    106,729       +28.1       0          +5.5   1         0    61.8% util.  `r08`_
 9    0840621     ECO         106,729       +23.0       0          +6.6   \-        0    61.8% util.  `r09`_
+10   e169d21     release     106,729       +28.1       0          +5.5   1         0    61.8% util.  `r10`_
+11   b8d4be1     sign-off    107,984       +27.6       0          +8.7   \-        0    62.1% util.  `r11`_
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 
 .. _r01: r01_first_synthesis.rst
@@ -33,3 +37,5 @@ run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflo
 .. _r07: r07_whole_signoff.rst
 .. _r08: r08_frozen_2to1.rst
 .. _r09: r09_eco_kit_update.rst
+.. _r10: r10_release_command.rst
+.. _r11: r11_release_1_1.rst

@@ -6,60 +6,60 @@ reads four A8 texels through its own 16 KB four-bank texel cache, filters them b
 accepts the hit when the filtered alpha exceeds a threshold hashed from the ray and the
 primitive. Hits whose texels miss the cache are parked, their lines are requested from the L1,
 and they are replayed when the fills arrive. The block is one flat level on ASAP7 with 16 SRAM
-macros and 89,818 synthesized cells, at 1.45 GHz, on a 303.48 x 151.74 um die.
+macros and 91,164 synthesized cells, at 1.45 GHz, on a 303.48 x 151.74 um die.
 
-![Layout of the ECO database](doc/layout.png)
+![Layout of release 1.1](doc/layout.png)
 
-**Status: release 1.0, not yet passed by its own command.** The frozen layout (run 8) and its
-ECO for the late kit update (run 9), timed on the updated kit, each passed the whole sign-off
-command with `--record` and then `signoff run --release`, with nothing on the pending list,
-on the project's build. Release 1.0 is the design of commit 79f9b1c: its RTL, testbench,
-constraints, scripts and sign-off configurations are those of the release runs. Its release
-command, `make signoff`, has not passed from a clean checkout: run once on a clean clone of
-a5ed5fb, it built and checked everything and then failed the first sign-off configuration on
-a time-out of the functional-mode timing audit (four timing checks and the record), because it
-ran sign-off at its default of one job per core. `make signoff` now pins 4 jobs as the
-recorded runs did, runs both configurations with `--release`, and the shared configuration
-sets `patience` from the measured audit times. Until that command has passed in one piece from
-a clean checkout, release 1.0 is not released by it. What is still open is listed below.
+**Status: release 1.0 is released; release 1.1 is signed off with `--record`, and its
+`--release` run is in progress.**
+
+- **Release 1.0** is the design of commit 79f9b1c: the frozen layout (run 8) and its ECO for
+  the late kit update (run 9). Its release command is `make signoff` at commit e169d21, which
+  passed in one piece from a clean checkout with an empty home folder and an empty build
+  folder, in 186.5 minutes: SIGNOFF PASS for both configurations with `--release` (run 10).
+  To rebuild it, check out e169d21 and run `make signoff`.
+- **Release 1.1** changes the miss unit's allocation rule, which raises miss throughput about
+  threefold, and is laid out on the updated kit from synthesis on, in release 1.0's footprint.
+  The RTL is frozen again at commit 9c9cd6e. Its whole sign-off with `--record` passed at
+  commit b8d4be1 (run 11). `make signoff` at the top commit runs it with `--release`.
 
 ## Targets and results
 
-The frozen database is the build of commit 968c9bf (layout scripts and RTL as at cb83955, the
-RTL frozen at 821ba17) from an empty build folder; see `runs/r08_frozen_2to1.rst`. The ECO
-database is `make eco` on it with the updated kit, commit 0840621; see
-`runs/r09_eco_kit_update.rst`. Figures are sign-off's own unless marked. Every figure that
-involves an SRAM macro rests on its typical-only Liberty with a 10% derate, so those are
-estimates.
+Figures are sign-off's own unless marked, and each column names its run; see `runs/`. Every
+figure that involves an SRAM macro rests on its typical-only Liberty with a 10% derate, so
+those are estimates.
 
-| target | specification | frozen, run 8 (968c9bf), kit as installed | ECO, run 9 (0840621), updated kit |
-|---|---|---|---|
-| throughput | 1,990 verdicts per 1,000 cycles or more | 2,000 (bench workload) | 2,000 |
-| hit latency without miss or conflict | 18 cycles or fewer | 16 cycles | 16 cycles |
-| setup at 690 ps, SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | no negative slack | +28.1 ps; +117.8 TT, +155.9 FF | +23.0 ps; +113.2 TT, +151.7 FF |
-| hold, 8 ps uncertainty, both modes | no negative slack at any corner | +5.5 ps FF, +16.2 SS | +6.6 ps FF, +19.0 SS |
-| outline | 2:1 die at 62%; die 45,250 to 46,300 um2, aspect 1.995 to 2.005 | die 303.48 x 151.74 um (46,050 um2, 2.000), core 299.16 x 147.42 um, 61.8% | unchanged (frozen check: outline, pins, pin order, placement) |
-| routing | signals on M1 to M7, clean | M2 to M7, 1,012,943 um, 0 router violations, opens or shorts; drc 0 violations on the 100 of 496 windows that its deck ran, 129,225 markers in 14 stock rules not judged | 1,012,942 um, 0 violations; drc as frozen (129,247 markers not judged) |
-| static IR drop at TT | 2% per rail | VDD 1.64%, VSS 1.91% (13.4 mV) | VDD 1.64%, VSS 1.91% |
-| clock-pin slew | 60 ps | 24.8 ps TT; 54.4 ps SS, 32.9 ps FF (project check) | 25.4 ps TT; 54.8 ps SS, 33.1 ps FF (project check) |
-| port-register skew of clk | 34.5 ps | 19.4 ps SS | 20.7 ps SS |
-| SLVT share of cells | 32% or less | 3.0% (3,219 of 106,729) | 3.0% (3,222) |
-| banned cells of the kit update | none | 0 (project census) | 0 |
-| scan | full scan, 16 chains | 16 chains of 1,790 to 1,791 flops, shift simulation passes | same, shift simulation passes |
-| size | about 82,000 cells | 89,818 synthesized, 106,729 placed | 0 cells added or removed, 4 resized |
-| power at TT, workload activity | no target | 174.1 mW (108.4 in the macros, estimate) | 175.1 mW |
-| equivalence with the RTL | proved | proved, functional mode | proved against the synthesized netlist |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | same bench |
-| coverage | 90% of lines and branches | 99.5%, 99.1% | same bench |
-| sign-off | SIGNOFF PASS | PASS, 28 passed (`--record`); PASS with `--release`, 29 passed | PASS, 29 passed (`--record`); PASS with `--release`, 30 passed |
+| target | specification | 1.0 frozen, run 8, installed kit | 1.0 ECO, run 9, updated kit | 1.1, run 11, updated kit |
+|---|---|---|---|---|
+| throughput | 1,990 verdicts per 1,000 cycles or more | 2,000 (bench workload) | 2,000 | 2,000 |
+| hit latency without miss or conflict | 18 cycles or fewer | 16 cycles | 16 cycles | 16 cycles |
+| miss throughput, L1 latency 100 (goals of 1.1) | 1,818 / 1,000 / 320 per 1,000 cycles at 2% / 10% / 30% new lines | 1,818 / 390 / 147 | same RTL | 1,818 / 1,140 / 389; longest wait 148 / 3,653 / 4,333 cycles |
+| setup at 690 ps, SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | no negative slack | +28.1 ps; +117.8 TT, +155.9 FF | +23.0 ps; +113.2 TT, +151.7 FF | +27.6 ps; +109.8 TT, +151.2 FF |
+| hold, 8 ps uncertainty, both modes | no negative slack at any corner | +5.5 ps FF, +16.2 SS | +6.6 ps FF, +19.0 SS | +8.7 ps FF, +24.2 SS |
+| outline | 2:1 die at 62%; die 45,250 to 46,300 um2, aspect 1.995 to 2.005 | die 303.48 x 151.74 um (46,050 um2, 2.000), core 299.16 x 147.42 um, 61.8% | unchanged | unchanged (fixed), 62.1% |
+| footprint of 1.0 | outline, macros, pins, pin order, supply pins | \- | frozen check | abstract and pin order equal to 1.0's (`rebuilt`), macros at 1.0's places (floorplan check) |
+| routing | signals on M1 to M7, clean | M2 to M7, 1,012,943 um, 0 router violations; drc 0 on the 100 of 496 windows that its deck ran, 129,225 stock markers not judged | 1,012,942 um, 0 violations | 1,140,071 um, 0 violations; drc 0 on 100 of 496 windows, 128,314 markers not judged |
+| static IR drop at TT | 2% per rail | VDD 1.64%, VSS 1.91% | VDD 1.64%, VSS 1.91% | VDD 1.36%, VSS 1.45% (10.1 mV) |
+| clock-pin slew | 60 ps | 24.8 ps TT; 54.4 SS, 32.9 FF (project check) | 25.4 ps TT; 54.8 SS, 33.1 FF | 27.9 ps TT; 55.0 SS, 33.1 FF |
+| port-register skew of clk | 34.5 ps | 19.4 ps SS | 20.7 ps SS | 16.4 ps SS |
+| SLVT share of cells | 32% or less | 3.0% | 3.0% | 9.4% (10,128 of 107,984) |
+| banned cells of the kit update | none | 0 (project census) | 0 | 0 |
+| scan | full scan, 16 chains | 16 chains of 1,790 to 1,791 flops, shift simulation passes | same | 16 chains of 1,793 to 1,794 flops, shift simulation passes |
+| size | about 82,000 cells | 89,818 synthesized, 106,729 placed | 4 cells resized | 91,164 synthesized, 107,984 placed (1,069 hold buffers of the ECO stage among them) |
+| power at TT, workload activity | no target | 174.1 mW (108.4 in the macros, estimate) | 175.1 mW | 179.0 mW |
+| equivalence with the RTL | proved | proved, functional mode | proved | proved, functional mode |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | same bench | 28 of 30, 15 of 20 (16 of 20 with the case added after run 11, not yet in a whole run) |
+| coverage | 90% of lines and branches | 99.5%, 99.1% | same bench | 99.5%, 99.2% |
+| sign-off | SIGNOFF PASS | PASS (`--record`, 28 passed); PASS with `--release` (29), also from a clean checkout (run 10) | PASS (`--record`, 29); PASS with `--release` (30), also from a clean checkout (run 10) | PASS (`--record`, 30 passed); `--release` in progress |
 
 The clock insertion delays, port budgets, supply and IR share, resets and scan chains that an
-integrator needs are in `doc/integration.rst`.
+integrator needs, and what release 1.1 changes for the integrator, are in
+`doc/integration.rst`.
 
 ## Hand-off views
 
-`make views` builds them into `build/views/` from the ECO database; they are built, not
-committed. The integration notes say how each is made.
+`make views` builds them into `build/views/` from the layout of record, the database of the
+ECO stage on the routed layout; they are built, not committed. The integration notes say how each is made.
 
 | view | file |
 |---|---|
@@ -98,16 +98,16 @@ which is the project's sign-off. Only its verdict SIGNOFF PASS signs the design 
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: what CI runs (sign-off's front checks with mutants and coverage, the flow through detailed routing, the flow gate, the equivalence check, the floorplan, SLVT, scan and reset checks, the early sign-off) |
+| `bash .ci/run` | the test command: what CI runs (the kit update, sign-off's front checks with mutants and coverage, the flow through detailed routing and the ECO stage, the flow gate, the equivalence check, the floorplan, SLVT, scan and reset checks, the early sign-off) |
 | `make bench`, `make mutants` | the testbench runs, and sign-off's mutant and coverage checks |
 | `make model`, `make proof-booth` | the Murphi models, and the Booth survivor proof (not in CI) |
 | `make synth place cts route final` | the layout flow, stage by stage, into `build/` |
-| `make equiv`, `make checks` | the equivalence check and the project's own checks on the frozen layout |
+| `make equiv`, `make checks` | the equivalence check and the project's own checks on the routed layout (the flow gate judges the ECO stage's slack) |
 | `make kit` | the late kit update applied to the installed kit, into `build/kit/` |
-| `make eco`, `make checks-eco` | the ECO on a copy of the frozen layout, and the project's checks on it |
+| `make eco`, `make checks-eco` | the ECO stage on a copy of the routed layout (banned-cell swap, timing repair, incremental route), and the project's checks on it; `make eco-swap-case` runs its swap on release 1.0's frozen layout with every banned class planted |
 | `make check-banned` | the census of banned cells in a DEF |
-| `make views` | the hand-off views of the ECO database (`VIEWS_VARIANT=base`: of the frozen one) |
-| `make signoff` | all of the above from a clean build, then both sign-off configurations with `--release` at 4 jobs, printing each verdict |
+| `make views` | the hand-off views of the layout of record (`VIEWS_VARIANT=base`: of the routed layout before the ECO stage) |
+| `make signoff` | the release command: all of the above from a clean build, then `signoff/belfry_ahf.toml` with `--release` at 4 jobs, printing its verdict |
 
 `build/` may be a link to a folder elsewhere. Stages are redone when the content of their
 inputs changes.
@@ -118,51 +118,58 @@ Closed:
 
 - **Trial netlist, first full pass and RTL freeze, second review.** See runs 1 to 7 and the
   review table in `doc/design_review.rst`.
-- **Closure on the 2:1 die.** The die is an exact 2:1 on the site and row grid (derivation in
-  the plan), rebuilt and signed off in run 8. The resets are tested from random starts and in
-  every cycle of a read and a write, and case R3 with `cfg_clk` stepped across a `clk` period.
-  The bench checks the specification's bounds, and a `misses` run measures miss throughput.
-  The Booth survivor has a committed proof. The pipeline model checks the RTL's join rule.
-- **The late kit update.** `make kit`, the banned-cell census, `make eco`, its sign-off on
-  the updated kit (run 9), the hand-off views and `make signoff`.
+- **Closure on the 2:1 die.** Run 8.
+- **The late kit update.** `make kit`, the banned-cell census, `make eco`, its sign-off on the
+  updated kit (run 9), the hand-off views.
+- **Release 1.0's own command from a clean checkout.** `make signoff` pins 4 jobs and sets
+  `patience = 1.5` from the measured timing-audit times, and passed in one piece (run 10).
 
-Open:
+In progress:
 
-- `make signoff` has not passed in one piece from a clean checkout. Its one run there (a clean
-  clone of a5ed5fb, no core count given) built and checked everything, with the figures of the
-  records, and then failed `signoff/belfry_ahf.toml`: the functional-mode timing audit at SS
-  ran past sign-off's 60-minute time-out, so four timing checks (clocks, sdc, constrained,
-  exceptions) and the record failed, and the ECO configuration did not run. That audit searches
-  from each of the 1,239 port bits before and after the path exceptions, and took 38 to 44
-  minutes at 4 jobs in runs 7 to 9. `make signoff` now runs at 4 jobs with `--release`, with
-  `patience = 1.5`; its clean run is pending.
+- **Release 1.1.** The rule was planned and reviewed before the RTL (review cases A1 to A11),
+  checked by the Murphi models (six checks, each under five minutes), written and frozen at
+  9c9cd6e, tested by new directed cases in the `starve` run, laid out on the updated kit in
+  release 1.0's footprint with a scripted ECO stage for the last hold misses, and signed off
+  with `--record` (run 11). The `--release` run at the top commit had not ended when this
+  README was written; until it passes, release 1.1 is not released.
 - Nothing stands in `signoff/pending`. No limit of the lock was found to misstate the
-  requirements.
+  requirements. `signoff/belfry_ahf_eco.toml` is release 1.0's ECO configuration; it judges
+  the ECO stage against the routed layout with a frozen check and is not run for release 1.1.
 
 ## Known weaknesses
 
-- Under steady misses the priority hand-on serializes allocation and replays every retry. With
-  both lanes at full rate and an L1 latency of 100 cycles, the `misses` run gives 1,818
-  verdicts per 1,000 cycles when 2% of hits need a new line, which is the bound that fills and
-  replays set, but 390 with 10% and 147 with 30%, under a third of the bounds of 1,333 and 533
-  (verification plan, section Miss throughput). No specification figure bounds it, and a fix
-  would be a functional change with its own review.
-- Two of the 30 mutants survive. The Booth digit mutant is proved equivalent by `make
-  proof-booth`, but sign-off still counts it. The mutant that shortens the core reset hold
-  cannot show at the ports for any reset of the specified length (verification plan, section
-  Mutants and coverage). Five of the 20 control mutants survive.
-- Some bench checks still rest on this RTL's timing: reach checks of directed cases in `sets`
-  and `drain`, and the port reset during an invalidate's clear in `drain`. The every-cycle
-  reset sweeps run with idle lanes, and resets under traffic fall at four points of a write.
-- The VSS drop is 1.91%, 0.09 points under the limit.
-- The ECO's path for banned cells did not run, because neither layout holds one. Its AOI333 and
-  OAI333 replacement (AO333 or OA333 and an inverter) changes the gate's structure, which the
-  frozen check may not accept.
-- The timing views leave out the block's internal `-to` and `-through` exceptions and have no
-  shift-mode view, the three SPEF files are equal because ASAP7 has one set of rules, and the
-  LEF obstructs every layer over the whole outline.
+- Miss throughput of release 1.1 reaches 87% of its bound at 10% new lines and 89% at 30%, but
+  a hit can wait long under steady misses: the longest waits in the `misses` run were 3,653
+  and 4,333 cycles, and 12,591 cycles in the `sets` run's phase of three and more lines of one
+  set. The specification bounds the wait in turns (at most one per other slot), not in cycles.
+- When the alternation's loser takes the priority, the hand-off pointer does not move, so the
+  loser's slot could in principle go ahead of a candidate twice. The pipeline model found no
+  case within its bounds, and its unbounded search (`pipeline-full`) has not been run on the
+  release 1.1 rule. The models leave out the pending hand-off.
+- The routed layout misses hold at FF by 8.8 ps after detailed routing; the ECO stage repairs
+  it with 1,069 hold buffers, so the layout of record depends on that stage. The SLVT share
+  rose from 3.0% to 9.4% on the updated kit.
+- Mutants: two of 30 survive (the Booth digit mutant, proved equivalent by `make proof-booth`
+  but counted by sign-off, and the core reset hold's bit 21, which no port shows). Four of 20
+  control mutants survive after the holder-reserve case (91, 96, 97, 100; reasons in the
+  verification plan); run 11 counted five, before that case landed. The rule that the holder
+  goes first when both lanes miss is not checked by a test.
+- Some bench checks rest on this RTL's timing: reach checks in `sets`, `drain` and the new
+  `starve` cases (pairs of hits in one cycle, the slots running out, the join sweep's aligned
+  case), and the 60-, 200-, 300- and 1,000-cycle windows there are margins, not figures of the
+  specification.
+- `make eco-swap-case` plants its banned cells by instance name in release 1.0's frozen layout
+  and needs that database; there the frozen check fails placement, because AO333 is one site
+  wider than the AOI333xp33 it replaces and one gate moved. A real ECO that met such a cell in
+  a full row would need a written exception.
+- The timing views leave out the block's internal `-to` and `-through` exceptions, carry no
+  power, give the Liberty area of the cells rather than the footprint, and mark the clocks as
+  signals in the LEF; the shift views leave `scan_en` free, so it has arcs there. The three
+  SPEF files are equal because ASAP7 has one set of rules, and the LEF obstructs every layer.
 - The constraints set no clock-path slew limit. The project's check holds the clock pins to
-  60 ps and reports the tree's inner pins (85.6 ps at SS on the frozen layout).
+  60 ps and reports the tree's inner pins (121.3 ps at SS on release 1.1).
+- The functional-mode timing audit takes 40 to 58 minutes, most of it in per-port searches,
+  and `patience = 1.5` gives it 90.
 - Figures that rest on the SRAM macros come from their typical-only Liberty and are estimates.
   Sign-off's equivalence checks compare with `scan_en` at 0 only, and its drc deck samples 100
   of 496 windows.
