@@ -25,7 +25,7 @@ run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflo
 8    968c9bf     sign-off    106,729       +28.1       0          +5.5   1         0    61.8% util.  `r08`_
 9    0840621     ECO         106,729       +23.0       0          +6.6   \-        0    61.8% util.  `r09`_
 10   e169d21     release     106,729       +28.1       0          +5.5   1         0    61.8% util.  `r10`_
-11   b8d4be1     sign-off    107,984       +27.6       0          +8.7   \-        0    62.1% util.  `r11`_
+11   b8d4be1     release     107,984       +27.6       0          +8.7   \-        0    62.1% util.  `r11`_
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 
 .. _r01: r01_first_synthesis.rst

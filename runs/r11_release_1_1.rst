@@ -79,7 +79,23 @@ supply points a rail instead of 63 (plan, section IR drop). The wire grew by 12.
 ECO stage's 1,069 hold buffers account for part; we did not split it further. SLVT rose because
 the flow had to recover the updated kit's 10% wire capacitance from synthesis on.
 
+Release
+-------
+
+``make signoff`` then ran in the same clone at ef9b2dd, which adds the holder-reserve case to
+the bench and the records; the layout's inputs were unchanged, so the stages stood. It redid
+the checks, the Booth proof and the views and ran the configuration with ``--release`` (101
+minutes in all, the timing audit 49 minutes)::
+
+    signoff: verdict, ended 2026-12-24T21:03:40Z
+      SIGNOFF PASS belfry_ahf: 31 passed; not applicable: frozen, antenna, levels
+
+The record check compared 28 figures with this run's, within their tolerance. Mutants were 28
+of 30 and 16 of 20 in control, coverage 99.5% of lines and 99.2% of branches. This run used the
+project's build of run 11, not an empty one.
+
 Not judged here: the drc deck ran on 100 of 496 windows (128,314 markers in the stock rules
 not judged), the macros' timing and power are estimates from typical-only Liberty, and
-sign-off's equivalence compares with ``scan_en`` at 0 only. The mutant figures are those of the
-bench at b8d4be1; the case that kills control mutant 93 landed after this run (e60c4b8).
+sign-off's equivalence compares with ``scan_en`` at 0 only. The mutant figures in the table are those
+of the bench at b8d4be1; the case that kills control mutant 93 landed at e60c4b8 and is in the
+release run.

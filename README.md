@@ -10,8 +10,7 @@ macros and 91,164 synthesized cells, at 1.45 GHz, on a 303.48 x 151.74 um die.
 
 ![Layout of release 1.1](doc/layout.png)
 
-**Status: release 1.0 is released; release 1.1 is signed off with `--record`, and its
-`--release` run is in progress.**
+**Status: release 1.1 is released; release 1.0 stays released with its own command.**
 
 - **Release 1.0** is the design of commit 79f9b1c: the frozen layout (run 8) and its ECO for
   the late kit update (run 9). Its release command is `make signoff` at commit e169d21, which
@@ -21,7 +20,9 @@ macros and 91,164 synthesized cells, at 1.45 GHz, on a 303.48 x 151.74 um die.
 - **Release 1.1** changes the miss unit's allocation rule, which raises miss throughput about
   threefold, and is laid out on the updated kit from synthesis on, in release 1.0's footprint.
   The RTL is frozen again at commit 9c9cd6e. Its whole sign-off with `--record` passed at
-  commit b8d4be1 (run 11). `make signoff` at the top commit runs it with `--release`.
+  commit b8d4be1 (run 11), and its release command, `make signoff`, passed with `--release` at
+  commit ef9b2dd: SIGNOFF PASS, 31 passed. Release 1.1 is the design of commit ef9b2dd; later
+  commits change only records and documents.
 
 ## Targets and results
 
@@ -48,9 +49,9 @@ those are estimates.
 | size | about 82,000 cells | 89,818 synthesized, 106,729 placed | 4 cells resized | 91,164 synthesized, 107,984 placed (1,069 hold buffers of the ECO stage among them) |
 | power at TT, workload activity | no target | 174.1 mW (108.4 in the macros, estimate) | 175.1 mW | 179.0 mW |
 | equivalence with the RTL | proved | proved, functional mode | proved | proved, functional mode |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | same bench | 28 of 30, 15 of 20 (16 of 20 with the case added after run 11, not yet in a whole run) |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | same bench | 28 of 30, 16 of 20 (`--release` at ef9b2dd; 15 of 20 in run 11) |
 | coverage | 90% of lines and branches | 99.5%, 99.1% | same bench | 99.5%, 99.2% |
-| sign-off | SIGNOFF PASS | PASS (`--record`, 28 passed); PASS with `--release` (29), also from a clean checkout (run 10) | PASS (`--record`, 29); PASS with `--release` (30), also from a clean checkout (run 10) | PASS (`--record`, 30 passed); `--release` in progress |
+| sign-off | SIGNOFF PASS | PASS (`--record`, 28 passed); PASS with `--release` (29), also from a clean checkout (run 10) | PASS (`--record`, 29); PASS with `--release` (30), also from a clean checkout (run 10) | PASS (`--record` at b8d4be1, 30 passed); PASS with `--release` by `make signoff` at ef9b2dd (31) |
 
 The clock insertion delays, port budgets, supply and IR share, resets and scan chains that an
 integrator needs, and what release 1.1 changes for the integrator, are in
@@ -124,14 +125,14 @@ Closed:
 - **Release 1.0's own command from a clean checkout.** `make signoff` pins 4 jobs and sets
   `patience = 1.5` from the measured timing-audit times, and passed in one piece (run 10).
 
-In progress:
-
 - **Release 1.1.** The rule was planned and reviewed before the RTL (review cases A1 to A11),
   checked by the Murphi models (six checks, each under five minutes), written and frozen at
   9c9cd6e, tested by new directed cases in the `starve` run, laid out on the updated kit in
   release 1.0's footprint with a scripted ECO stage for the last hold misses, and signed off
-  with `--record` (run 11). The `--release` run at the top commit had not ended when this
-  README was written; until it passes, release 1.1 is not released.
+  with `--record` (run 11), then with `--release` by `make signoff` at ef9b2dd.
+
+Open:
+
 - Nothing stands in `signoff/pending`. No limit of the lock was found to misstate the
   requirements. `signoff/belfry_ahf_eco.toml` is release 1.0's ECO configuration; it judges
   the ECO stage against the routed layout with a frozen check and is not run for release 1.1.
@@ -151,8 +152,7 @@ In progress:
   rose from 3.0% to 9.4% on the updated kit.
 - Mutants: two of 30 survive (the Booth digit mutant, proved equivalent by `make proof-booth`
   but counted by sign-off, and the core reset hold's bit 21, which no port shows). Four of 20
-  control mutants survive after the holder-reserve case (91, 96, 97, 100; reasons in the
-  verification plan); run 11 counted five, before that case landed. The rule that the holder
+  control mutants survive (91, 96, 97, 100; reasons in the verification plan). The rule that the holder
   goes first when both lanes miss is not checked by a test.
 - Some bench checks rest on this RTL's timing: reach checks in `sets`, `drain` and the new
   `starve` cases (pairs of hits in one cycle, the slots running out, the join sweep's aligned
