@@ -83,7 +83,8 @@ Release
 -------
 
 ``make signoff`` then ran in the same clone at ef9b2dd, which adds the holder-reserve case to
-the bench and the records; the layout's inputs were unchanged, so the stages stood. It redid
+the bench and the records. The layout's inputs were unchanged, so synthesis, placement,
+routing and the ECO stage stood, and only the routed layout's GDS merge ran again. It redid
 the checks, the Booth proof and the views and ran the configuration with ``--release`` (101
 minutes in all, the timing audit 49 minutes)::
 
