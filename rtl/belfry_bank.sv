@@ -116,6 +116,7 @@ module belfry_bank
   // Macros
   belfry_sram_256x32 u_tag (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(a9_tag_ce),
     .we(a9_tag_we),
     .addr(a9_set),
@@ -125,6 +126,7 @@ module belfry_bank
 
   belfry_sram_256x64 u_data0 (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(a9_data_ce[0]),
     .we(a9_data_we),
     .addr(a9_set),
@@ -134,6 +136,7 @@ module belfry_bank
 
   belfry_sram_256x64 u_data1 (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(a9_data_ce[1]),
     .we(a9_data_we),
     .addr(a9_set),

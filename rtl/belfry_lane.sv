@@ -182,6 +182,7 @@ module belfry_lane
 
   belfry_sram_128x64 u_desc (
     .clk  (clk),
+    .scan_en(scan_en),
     .ce   (desc_read | desc_port_access),
     .we   (desc_we),
     .addr (desc_port_access ? desc_addr : desc_read_addr),

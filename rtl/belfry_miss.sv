@@ -199,6 +199,7 @@ module belfry_miss
   logic [SLOT_BITS-1:0] buffer_waddr;
   logic [127:0]         buffer_wdata;
   logic                 buffer_re;
+  logic                 buffer_read_clock_on;
   logic [SLOT_BITS-1:0] buffer_raddr;
   logic [127:0]         buffer_rdata;
 
@@ -224,6 +225,7 @@ module belfry_miss
     .buffer_waddr(buffer_waddr),
     .buffer_wdata(buffer_wdata),
     .buffer_re   (buffer_re),
+    .buffer_read_clock_on(buffer_read_clock_on),
     .buffer_raddr(buffer_raddr),
     .buffer_rdata(buffer_rdata),
     .rp_take     (rp_take),
@@ -236,20 +238,24 @@ module belfry_miss
 
   belfry_regfile_128x64 u_replay0 (
     .clk  (clk),
+    .scan_en(scan_en),
     .we   (buffer_we),
     .waddr(buffer_waddr),
     .wdata(buffer_wdata[63:0]),
     .re   (buffer_re),
+    .read_clock_on(buffer_read_clock_on),
     .raddr(buffer_raddr),
     .rdata(buffer_rdata[63:0])
   );
 
   belfry_regfile_128x64 u_replay1 (
     .clk  (clk),
+    .scan_en(scan_en),
     .we   (buffer_we),
     .waddr(buffer_waddr),
     .wdata(buffer_wdata[127:64]),
     .re   (buffer_re),
+    .read_clock_on(buffer_read_clock_on),
     .raddr(buffer_raddr),
     .rdata(buffer_rdata[127:64])
   );

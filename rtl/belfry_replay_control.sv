@@ -27,6 +27,7 @@ module belfry_replay_control
   output logic [SLOT_BITS-1:0]                buffer_waddr,
   output logic [127:0]                        buffer_wdata,
   output logic                                buffer_re,
+  output logic                                buffer_read_clock_on,
   output logic [SLOT_BITS-1:0]                buffer_raddr,
   input  logic [127:0]                        buffer_rdata,
   input  logic [LANES-1:0]                    rp_take,
@@ -262,6 +263,9 @@ module belfry_replay_control
   assign pick[0] = eligible[0] & ~read_lane;
   assign pick[1] = eligible[1] & read_lane;
   assign buffer_re = |eligible;
+  // The buffer's read clock runs while a lane holds a candidate: straight from registers,
+  // and high in every cycle with buffer_re high
+  assign buffer_read_clock_on = |candidate_valid;
   assign buffer_raddr = {read_lane, candidate_index[read_lane]};
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_picked

@@ -1,6 +1,7 @@
 // Single-port 256x32 SRAM (cache tags)
 module belfry_sram_256x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -8,8 +9,20 @@ module belfry_sram_256x32 (
   output logic [31:0] rdata
 );
 
+  // The macro's clock runs only in cycles that end in an access. Its model and its Liberty
+  // do nothing on an edge with ce low but spend the clock pin's energy, so the gate leaves
+  // the function as it was. scan_en opens the gate in shift, as the clock was before.
+  logic macro_clk;
+
+  belfry_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (ce),
+    .test_enable(scan_en),
+    .gated_clk  (macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
