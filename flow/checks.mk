@@ -11,7 +11,8 @@ GATE_CASES  = $(FLOW_ROOT)/tests/cases/flow_gate
 EARLY_DEF  ?= $(RESULTS)/3_place.def
 CHECK_DEF  ?= $(lastword $(wildcard $(RESULTS)/3_place.def $(RESULTS)/6_final.def))
 
-.PHONY: gate gate-cases check-floorplan check-floorplan-cases early clock-report clock-slew
+.PHONY: gate gate-cases check-floorplan check-floorplan-cases early clock-report clock-slew \
+        clock-slew-cases
 
 # The layout is timed with the late kit update's Liberty and wire values, as the flow built it
 export CHECK_LIB_DIR   = $(FLOW_KIT)/lib
@@ -54,11 +55,20 @@ check-floorplan-cases:
 
 # Abstract as compared with release 1.0's (signoff/reference). The writer's own version line
 # is left out of both, so that an update of the router's binary alone does not count as a change.
+# Release 1.0's abstract marks clk and cfg_clk USE SIGNAL by mistake, so the copy maps their
+# USE CLOCK back to USE SIGNAL. Those two lines are the only ones allowed to differ.
 REFERENCE_VIEWS = $(BUILD)/views/reference
+REFERENCE_CLOCKS = clk cfg_clk
 views: $(REFERENCE_VIEWS)/$(TOP).lef
 $(REFERENCE_VIEWS)/$(TOP).lef: $(BUILD)/views/$(TOP).lef
 	mkdir -p $(@D)
-	grep -v '^# generated-by:' $< > $@
+	awk -v clocks="$(REFERENCE_CLOCKS)" ' \
+	  BEGIN { split(clocks, names); for (i in names) clock[names[i]] = 1 } \
+	  /^# generated-by:/ { next } \
+	  /^  PIN / { pin = $$2 } \
+	  /^  END / { pin = "" } \
+	  (pin in clock) && /^    USE CLOCK ;$$/ { sub(/CLOCK/, "SIGNAL") } \
+	  { print }' $< > $@
 
 # Constraints and taps of the placed design, without building it first
 early:
@@ -72,14 +82,34 @@ clock-report:
 	  openroad -exit -no_init scripts/clock_report.tcl > $(CHECK_LOGS)/clock_report.log 2>&1; status=$$?; \
 	  grep -v '^\[INFO' $(CHECK_LOGS)/clock_report.log | tail -40; exit $$status
 
-# Slew at every clock pin, one corner and one mode a session, four sessions side by side
+# Slew at every pin of the clock trees, against the clock pins' bar and the constraints'
+# clock-path limit, one corner and one mode a session
+CLOCK_SLEW_JOBS ?= 3
 clock-slew:
 	mkdir -p $(CHECK_LOGS)
-	cd $(FLOW_ROOT) && pids=""; \
-	for corner in slow fast; do for mode in func shift; do \
-	  CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
-	    CHECK_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) openroad -exit -no_init scripts/clock_slew.tcl \
-	    > $(CHECK_LOGS)/clock_slew.$$corner.$$mode.log 2>&1 & pids="$$pids $$!"; \
-	done; done; status=0; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	grep -h 'clock slew\|FAIL\|^over\|Error' $(CHECK_LOGS)/clock_slew.*.log; exit $$status
+	rm -f $(CHECK_LOGS)/clock_slew.*.log
+	cd $(FLOW_ROOT) && for corner in slow typical fast; do for mode in func shift; do \
+	  echo $$corner $$mode; done; done | xargs -n 2 -P $(CLOCK_SLEW_JOBS) sh -c \
+	  'CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_CORNER=$$0 CHECK_MODE=$$1 \
+	   CHECK_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) openroad -exit -no_init scripts/clock_slew.tcl \
+	   > $(CHECK_LOGS)/clock_slew.$$0.$$1.log 2>&1'; status=$$?; \
+	grep -h 'clock slew\|FAIL\|^tree\|^over\|Error' $(CHECK_LOGS)/clock_slew.*.log; \
+	test $$(ls $(CHECK_LOGS)/clock_slew.*.log | wc -l) = 6 && exit $$status; exit 1
+
+# The check on a tree whose clock pins are fast and whose one leaf buffer, at the end of a
+# long wire, is slow: that buffer's input must be the only failure
+CLOCK_SLEW_CASE = $(FLOW_ROOT)/tests/cases/clock_slew_long_wire
+clock-slew-cases: $(FLOW_KIT_RECORD)
+	mkdir -p $(CHECK_LOGS)
+	cd $(FLOW_ROOT) && CHECK_DEF=$(CLOCK_SLEW_CASE)/layout.def CHECK_SDC=$(CLOCK_SLEW_CASE)/constraints.sdc \
+	  CHECK_CORNER=slow CHECK_MODE=func CHECK_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) \
+	  openroad -exit -no_init scripts/clock_slew.tcl > $(CHECK_LOGS)/clock_slew_case.log 2>&1; got=$$?; \
+	grep -h 'clock slew\|FAIL\|^over' $(CHECK_LOGS)/clock_slew_case.log; \
+	want=$$(sed -n 's/^# expect fail //p' $(CLOCK_SLEW_CASE)/layout.def); \
+	worst=$$(sed -n 's/^# expect worst //p' $(CLOCK_SLEW_CASE)/layout.def); \
+	failed=$$(grep '^FAIL' $(CHECK_LOGS)/clock_slew_case.log); \
+	if [ "$$got" = 1 ] && [ "$$(echo "$$failed" | grep -c .)" = 1 ] && echo "$$failed" | grep -qF "$$want" \
+	  && grep -q "tree pins, worst .* at $$worst," $(CHECK_LOGS)/clock_slew_case.log; then \
+	  echo "PASS clock slew case $(notdir $(CLOCK_SLEW_CASE)): exit $$got, $$want, worst at $$worst"; \
+	else echo "FAIL clock slew case $(notdir $(CLOCK_SLEW_CASE)): exit $$got, wanted 1, only '$$want' and worst at $$worst"; \
+	  exit 1; fi

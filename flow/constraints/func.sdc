@@ -10,6 +10,8 @@ create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# Transition on every pin of the clock trees, at every corner
+set_max_transition -clock_path 60 [all_clocks]
 
 # Functional mode holds scan_en low. The flow sets FLOW_SCAN_FREE and leaves it
 # free instead, so that placement and repair also see the shift paths.

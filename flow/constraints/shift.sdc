@@ -9,6 +9,8 @@ create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name cfg_clk -period $shift_period [get_ports cfg_clk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# Transition on every pin of the clock trees, at every corner
+set_max_transition -clock_path 60 [all_clocks]
 
 # Shift holds scan_en high
 set_case_analysis 1 [get_ports scan_en]
