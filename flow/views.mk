@@ -28,6 +28,8 @@ VIEWS_LIB_PREFIX_func  = $(TOP)_
 VIEWS_LIB_PREFIX_shift = $(TOP)_shift_
 views_libs     = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(VIEWS_LIB_PREFIX_$(mode))$(1).lib)
 VIEWS_CLOCKS   = clk cfg_clk
+# Each reset port with the clock that its input delay refers to
+VIEWS_RESETS   = rst_n:clk cfg_rst_n:cfg_clk
 # Shift mode's view leaves scan_en free, so that it carries the arcs of scan_en into the scan
 # flops and clock gates, which the unit needs to time its scan enable tree into capture.
 # Functional mode holds scan_en at 0, so its view has no arc on it.
@@ -65,6 +67,7 @@ views: $(VIEWS_FILES)
 	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
 	  python3 $(FLOW_ROOT)/scripts/check_view_liberty.py --cell $(TOP) --pins $(VIEWS_DIR)/$(TOP)_pins.csv \
 	    $(addprefix --clock ,$(VIEWS_CLOCKS)) $(addprefix --static ,$(VIEWS_STATIC_$(mode))) \
+	    $(addprefix --reset ,$(VIEWS_RESETS)) --lef $(VIEWS_DIR)/$(TOP).lef --leakage \
 	    $(VIEWS_DIR)/$(VIEWS_LIB_PREFIX_$(mode))$(corner).lib || status=1;)) \
 	for mode in $(VIEWS_MODES); do \
 	  grep -q '^create_clock' $(VIEWS_DIR)/$(TOP)_$$mode.sdc || { echo "views: no clock in the $$mode SDC"; status=1; }; \
@@ -124,7 +127,7 @@ $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_LIB_PREFIX_$(1))$(corner)
     $(VIEWS_DIR)/$(VIEWS_LIB_PREFIX_$(1))%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_INPUTS) $(VIEWS_WORK)/$(1)_model.sdc \
     $(addprefix $(FLOW_ROOT)/flow/,views_timing.tcl views_common.tcl)
 	env -u FLOW_SCAN_FREE $(VIEWS_ENV) VIEWS_CORNER=`echo $$* | tr a-z A-Z` VIEWS_MODE=$(1) \
-	  VIEWS_FREE="$(VIEWS_FREE_$(1))" VIEWS_SPEF=$$< \
+	  VIEWS_FREE="$(VIEWS_FREE_$(1))" VIEWS_RESETS="$(VIEWS_RESETS)" VIEWS_SPEF=$$< \
 	  VIEWS_SDC=$(VIEWS_WORK)/$(1)_model.sdc VIEWS_LIB=$$@ \
 	  $(VIEWS_RUN) $(FLOW_ROOT)/flow/views_timing.tcl > $(VIEWS_WORK)/timing_$(1)_$$*.log 2>&1 || \
 	  { rm -f $$@; tail -20 $(VIEWS_WORK)/timing_$(1)_$$*.log; exit 1; }
@@ -141,7 +144,7 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(FLOW_ROOT)/flow/constraints/%.sdc $(VIEWS_INPUTS) $
 # Abstract and netlists
 $(VIEWS_PHYSICAL) &: $(VIEWS_INPUTS) $(addprefix $(FLOW_ROOT)/flow/,views_physical.tcl views_common.tcl)
 	mkdir -p $(VIEWS_DIR)
-	$(VIEWS_ENV) VIEWS_LEF=$(VIEWS_DIR)/$(TOP).lef VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v \
+	$(VIEWS_ENV) VIEWS_CLOCKS="$(VIEWS_CLOCKS)" VIEWS_LEF=$(VIEWS_DIR)/$(TOP).lef VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v \
 	  VIEWS_PHYSICAL_NETLIST=$(VIEWS_DIR)/$(TOP)_physical.v \
 	  $(VIEWS_RUN) $(FLOW_ROOT)/flow/views_physical.tcl > $(VIEWS_WORK)/physical.log 2>&1 || \
 	  { rm -f $(VIEWS_PHYSICAL); tail -20 $(VIEWS_WORK)/physical.log; exit 1; }
@@ -153,17 +156,20 @@ $(VIEWS_DIR)/$(TOP)_pins.csv: $(VIEWS_INPUTS) $(FLOW_ROOT)/scripts/pin_order.tcl
 	  $(VIEWS_RUN) $(FLOW_ROOT)/scripts/pin_order.tcl > $(VIEWS_WORK)/pin_order.log 2>&1 || \
 	  { rm -f $@; tail -20 $(VIEWS_WORK)/pin_order.log; exit 1; }
 
-# Each hand-made Liberty case must give its expected exit status
+# Each hand-made Liberty case must give its expected exit status, and the fault that it names.
+# A case's options name its other files (pin order, abstract) inside tests/cases.
 VIEWS_CASES = $(FLOW_ROOT)/tests/cases
 .PHONY: check-views-cases
 check-views-cases:
-	@status=0; for lib in $(VIEWS_CASES)/views_lib_*.lib; do \
+	@status=0; cd $(VIEWS_CASES) || exit 1; for lib in views_lib_*.lib; do \
 	  want=$$(sed -n 's|^/\* expect exit \([0-9]\) \*/$$|\1|p' $$lib); \
+	  says=$$(sed -n 's|^/\* expect says \(.*\) \*/$$|\1|p' $$lib); \
 	  options=$$(sed -n 's|^/\* options \(.*\) \*/$$|\1|p' $$lib); \
-	  python3 $(FLOW_ROOT)/scripts/check_view_liberty.py --cell case_block --pins $(VIEWS_CASES)/views_lib_pins.csv \
-	    $$options $$lib; got=$$?; \
-	  if [ "$$got" = "$$want" ]; then echo "PASS Liberty case $$(basename $$lib): exit $$got"; \
-	  else echo "FAIL Liberty case $$(basename $$lib): exit $$got, wanted $$want"; status=1; fi; \
+	  output=$$(python3 $(FLOW_ROOT)/scripts/check_view_liberty.py --cell case_block --pins views_lib_pins.csv \
+	    $$options $$lib); got=$$?; echo "$$output"; \
+	  if [ "$$got" = "$$want" ] && { [ -z "$$says" ] || echo "$$output" | grep -qF -- "$$says"; }; then \
+	    echo "PASS Liberty case $$lib: exit $$got"; \
+	  else echo "FAIL Liberty case $$lib: exit $$got, wanted $$want$${says:+ with '$$says'}"; status=1; fi; \
 	done; exit $$status
 
 views-clean:

@@ -4,8 +4,19 @@ source [file join [file dirname [info script]] views_common.tcl]
 set origin "$::env(VIEWS_VARIANT) database [file tail $::env(VIEWS_DB)]"
 
 read_db $::env(VIEWS_DB)
+set block [ord::get_db_block]
 
 # Abstract
+# The database keeps the clock ports as plain signals, so they are marked as clocks here, in
+# this session only, to give them USE CLOCK in the abstract.
+foreach clock $::env(VIEWS_CLOCKS) {
+  set bterm [$block findBTerm $clock]
+  if {$bterm eq "NULL"} {
+    error "views: no port $clock in the $origin"
+  }
+  $bterm setSigType CLOCK
+}
+
 # Every layer that the block uses is closed over the whole outline, so the top level routes
 # nothing across the block and joins its supplies at the M9 pins.
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF).raw
