@@ -28,7 +28,9 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/kit.mk
 include flow/eco.mk
+include flow/records.mk
 include tools/sim.mk
+include tools/power.mk
 
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 

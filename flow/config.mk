@@ -67,6 +67,9 @@ export PRE_CTS_TCL  = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 
 # Repair
+# Hold is repaired to 10 ps after the tree and at global route. A wider margin at global
+# route pads many ends for few that routing takes under 5 ps; the ECO stage mends those one
+# by one (plan, section Hold margin through the stages).
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 

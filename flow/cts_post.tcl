@@ -10,7 +10,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set feed_master [$db findMaster BUFx8_ASAP7_75t_L]
+set feed_master [$db findMaster BUFx12_ASAP7_75t_L]
 set drive_master [$db findMaster BUFx12_ASAP7_75t_L]
 
 # The lead is set at the slow corner. It scales with the tree to about half at the fast
@@ -18,6 +18,10 @@ set drive_master [$db findMaster BUFx12_ASAP7_75t_L]
 set macro_lead 90.0
 set lead_tolerance 5.0
 set wire_ps_per_um 0.6
+
+# The feed wire runs from the tap to the group's drive buffer. Past about 100 um it breaks
+# the clock-path slew limit of 60 ps at SS (release 1.1: 98 um gave 57 ps, 113 um 81 ps).
+set feed_reach 90.0
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -58,13 +62,13 @@ proc register_mean_arrival {} {
 # Macro clock pins grouped by the channel they face
 set pins {}
 foreach entry $::flow_macro_clocks {
-  lassign $entry inst_name pin_name net_name
+  lassign $entry inst_name pin_name macro_pin net_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
     utl::error FLW 941 "Clock tree: $inst_name/$pin_name has no pin shape."
   }
-  lappend pins [list $inst_name $pin_name $net_name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  lappend pins [list $inst_name $pin_name $net_name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $macro_pin]
 }
 
 set reach_x [expr {$::env(FLOW_CHANNEL) + 2.0}]
@@ -92,7 +96,7 @@ for {set index 0} {$index < [llength $pins]} {incr index} {
 
 # Tree nets that the feed buffers may tap: every net of the same edge behind the tree's
 # buffers and inverters, never one behind a clock gate
-set root_name [lindex $::flow_macro_clocks 0 2]
+set root_name [lindex $::flow_macro_clocks 0 3]
 set candidates {}
 set queue [list [list [$block findNet $root_name] 0]]
 while {[llength $queue]} {
@@ -117,6 +121,30 @@ while {[llength $queue]} {
   }
 }
 puts "Clock tree: [dict size $groups] macro clock groups, [llength $candidates] tree nets to tap"
+
+# Pin buffers
+# A macro gate stands beside its enable register, up to 50 um from the macro's clock pin,
+# and over that wire even ICGx8DC gives the pin more than 60 ps at SS. A gate further than
+# the reach below gets a buffer at the pin.
+set pin_reach 20.0
+set pin_master [$db findMaster BUFx12_ASAP7_75t_L]
+foreach entry $::flow_macro_clocks {
+  lassign $entry inst_name pin_name macro_pin
+  if {$pin_name ne "CLK"} continue
+  lassign [split $macro_pin /] macro_name macro_term
+  set macro_iterm [[$block findInst $macro_name] findITerm $macro_term]
+  set gate_iterm [[$block findInst $inst_name] findITerm GCLK]
+  lassign [$macro_iterm getAvgXY] - pin_x pin_y
+  lassign [$gate_iterm getAvgXY] - gate_x gate_y
+  set distance [expr {(abs($pin_x - $gate_x) + abs($pin_y - $gate_y)) / double($dbu)}]
+  if {$distance <= $pin_reach} continue
+  set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $macro_pin] \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name clk_macro_pin -net_name clk_macro_pin_net]
+  set_dont_touch $buffer
+  puts [format "Clock tree: %s is %.1f um from its gate, buffer %s at the pin" $macro_pin $distance \
+    [get_full_name $buffer]]
+}
 
 # Two buffers for each group: the drive buffer at the middle of its pins, the feed
 # buffer moved to each tap in turn
@@ -176,7 +204,7 @@ for {set round 0} {$round < 4} {incr round} {
     if {$tap ne ""} {
       set measured 0.0
       foreach member $members {
-        set measured [expr {$measured + [late_arrival [lindex $member 0]/[lindex $member 1]]}]
+        set measured [expr {$measured + [late_arrival [lindex $member 5]]}]
       }
       set measured [expr {$measured / [llength $members]}]
       lassign [dict get $places $tap] x y
@@ -197,6 +225,7 @@ for {set round 0} {$round < 4} {incr round} {
         set earliest $net_name
         set earliest_arrival $predicted
       }
+      if {$distance > $feed_reach} continue
       if {$predicted > $target + $lead_tolerance} continue
       if {$target - $predicted < $best_error} {
         set best $net_name
@@ -221,6 +250,29 @@ for {set round 0} {$round < 4} {incr round} {
   if {!$changed} break
 }
 
+# Relays
+# A group that found no tap under its target within the feed's reach takes the earliest
+# tap, which can lie 150 um away. Its feed wire gets a buffer halfway.
+set relay_master [$db findMaster BUFx12_ASAP7_75t_L]
+dict for {number entry} $group_buffers {
+  lassign $entry feed drive members centre_x centre_y own_delay tap
+  lassign [dict get $places $tap] tap_x tap_y
+  if {abs($tap_x - $centre_x) + abs($tap_y - $centre_y) <= $feed_reach} continue
+  set relay [odb::dbInst_create $block $relay_master "clk_macro_relay_$number"]
+  $relay setLocation [expr {round(($tap_x + $centre_x) / 2.0 * $dbu)}] \
+    [expr {round(($tap_y + $centre_y) / 2.0 * $dbu)}]
+  $relay setPlacementStatus PLACED
+  set relay_net [odb::dbNet_create $block "clk_macro_relay_net_$number"]
+  $relay_net setSigType CLOCK
+  [$drive findITerm A] disconnect
+  [$relay findITerm A] connect [[$feed findITerm Y] getNet]
+  [$relay findITerm Y] connect $relay_net
+  [$drive findITerm A] connect $relay_net
+  set_dont_touch [get_cells [$relay getName]]
+  puts [format "Clock tree: group %d taps %s %.0f um away, relay halfway" $number $tap \
+    [expr {abs($tap_x - $centre_x) + abs($tap_y - $centre_y)}]]
+}
+
 estimate_parasitics -placement
 set register_arrival [register_mean_arrival]
 puts [format "Clock tree: registers' mean arrival %.1f ps, macro target %.1f ps (slow, late)" \
@@ -230,8 +282,8 @@ dict for {number entry} $group_buffers {
   set names {}
   set measured {}
   foreach member $members {
-    lappend names [lindex $member 0]/[lindex $member 1]
-    lappend measured [format %.1f [late_arrival [lindex $member 0]/[lindex $member 1]]]
+    lappend names [lindex $member 5]
+    lappend measured [format %.1f [late_arrival [lindex $member 5]]]
   }
   puts "Clock tree: group $number on $tap drives [join $names {, }] at $measured ps"
   set_dont_touch [get_cells [list [$feed getName] [$drive getName]]]

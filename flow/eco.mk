@@ -16,6 +16,8 @@ ECO_SUMMARY = $(ECO_REPORTS)/eco_summary.rpt
 # worse than the flow's final report, and the rerouted nets move a few ps more.
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN  ?= 5
+# At most this many ends under the hold margin are mended one by one
+ECO_HOLD_ENDS    ?= 50
 
 # Flavours and macros as the layout was built
 ECO_CONFIG     = $(FLOW_ROOT)/flow/config.mk
@@ -30,7 +32,7 @@ ECO_ENV = THREADS=$(THREADS) \
   ECO_FAST_LIBS="$(call kit_lib,FF,$(ECO_VTS)) $(ECO_MACRO_LIBS)" \
   ECO_LAYER_RC=$(KIT_LAYER_RC) ECO_RCX_RULES=$(KIT_RCX_RULES) ECO_REMOVED_CELLS=$(KIT)/removed_cells.txt \
   ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_ENDS=$(ECO_HOLD_ENDS) \
   ECO_IN_SDC=$(ECO_SDC) ECO_START_CELLS=$(ECO_CELLS) ECO_REPORTS=$(ECO_REPORTS)
 
 # One step: name, script, database in, database out, more variables. Its figures go to
@@ -75,7 +77,7 @@ $(ECO_RESULTS)/eco_1_swap.odb: $(ECO_RESULTS)/eco_0_start.odb $(FLOW_ROOT)/flow/
 	$(call eco_step,eco_1_swap,eco_swap.tcl,$<,$@,ECO_SPEF=$(ECO_RESULTS)/eco_1_before.spef)
 
 # A change of margins repeats the repair
-ECO_SETTINGS = setup $(ECO_SETUP_MARGIN) hold $(ECO_HOLD_MARGIN)
+ECO_SETTINGS = setup $(ECO_SETUP_MARGIN) hold $(ECO_HOLD_MARGIN) ends $(ECO_HOLD_ENDS)
 ifneq ($(wildcard $(ECO_RESULTS)/eco_2.settings),)
 ifneq ($(file < $(ECO_RESULTS)/eco_2.settings),$(ECO_SETTINGS))
 $(file > $(ECO_RESULTS)/eco_2.settings,$(ECO_SETTINGS))
@@ -107,6 +109,7 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) do-gds
+	$(GDS_FIX_DATES) $@
 
 $(ECO_SUMMARY): $(ECO_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/eco_summary.tcl $(ECO_SCRIPTS)
 	$(call eco_step,eco_4_summary,eco_summary.tcl,$<,,ECO_SPEF=$(ECO_RESULTS)/6_final.spef \

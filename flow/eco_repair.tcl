@@ -92,15 +92,86 @@ if {$worst_setup < $setup_margin} {
     -skip_size_down -skip_buffer_removal
 }
 
-# Hold is repaired only if an end misses its margin. Otherwise the repair also pads the
-# ends that meet hold narrowly, which gave 850 buffers on a layout that met it.
-set worst_hold [tcl::mathfunc::min [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
-if {$worst_hold < $hold_margin} {
+# Hold is repaired only at the ends that miss their margin, each with buffers in front of
+# its own pin. A repair over the whole design also pads the ends that meet hold narrowly:
+# on release 1.1 it added 1,069 buffers for 12 ends. Many ends at once mean the routed
+# layout lost more than the stages planned for, and get that repair instead.
+set hold_ends {}
+foreach corner {fast slow} {
+  foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max [expr {$hold_margin - 0.001}]] {
+    set pin [get_full_name [get_property $end endpoint]]
+    if {[lsearch -exact $hold_ends $pin] < 0} { lappend hold_ends $pin }
+  }
+}
+set hold_buffers 0
+if {[llength $hold_ends] == 0} {
+  puts [format "ECO hold: every end meets the margin of %s ps, no repair" $hold_margin]
+} elseif {[llength $hold_ends] <= $::env(ECO_HOLD_ENDS)} {
+  foreach pin $hold_ends {
+    for {set round 0} {$round < 4} {incr round} {
+      set slack [get_property [get_pins $pin] slack_min]
+      if {$slack >= $hold_margin} break
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] \
+        -buffer_name hold -net_name hold_net
+      incr hold_buffers
+    }
+  }
+  puts "ECO hold: [llength $hold_ends] ends under $hold_margin ps, $hold_buffers buffers at their pins"
+} else {
+  puts "ECO hold: [llength $hold_ends] ends under $hold_margin ps, repaired over the design"
   repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning \
     -skip_size_down -skip_buffer_removal -skip_vt_swap
-} else {
-  puts [format "ECO hold: worst %.2f ps meets the margin of %s ps, no repair" $worst_hold $hold_margin]
 }
+eco_key_value $keys hold_ends [llength $hold_ends]
+eco_key_value $keys hold_buffers_at_ends $hold_buffers
+
+# Clock-path slew
+# The tree is built to the 60 ps clock-path limit on estimated wires, and routing puts a few
+# of its pins some ps over it. Each such pin's driver is upsized a step on the extracted
+# wires; a clock gate that drives a macro pin too far away gets a buffer at the pin.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+  BUFx24_ASAP7_75t_L}
+set clock_fixes 0
+for {set round 0} {$round < 4} {incr round} {
+  set round_fixes $clock_fixes
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[$eco_block findNet [get_full_name $net]] getSigType] ne "CLOCK"} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} continue
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      lassign [[$eco_block findITerm $name] getAvgXY] - x y
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pin -location \
+        [list [expr {double($x) / $eco_dbu}] [expr {double($y) / $eco_dbu}]] \
+        -buffer_name clk_macro_pin -net_name clk_macro_pin_net
+      incr clock_fixes
+    } else {
+      dict set drivers [get_full_name $cell] $master
+    }
+  }
+  dict for {name master} $drivers {
+    set step [lsearch -exact $clock_sizes $master]
+    if {$step < 0 || $step == [llength $clock_sizes] - 1} {
+      puts "ECO clock slew: $name ($master) has no larger size here"
+      continue
+    }
+    [$eco_block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$step + 1}]]]
+    incr clock_fixes
+  }
+  if {$clock_fixes == $round_fixes} break
+}
+puts "ECO clock slew: $clock_fixes drivers upsized or pins buffered"
+eco_key_value $keys clock_slew_fixes $clock_fixes
 
 eco_slacks repaired $keys
 

@@ -60,6 +60,7 @@ endef
 $(eval $(call stage_scripts,floorplan,$(FLOW_KIT_RECORD) $(addprefix $(FLOW_ROOT)/flow/,config.mk layer_rc.tcl outline.tcl floorplan.tcl scan_swap.tcl pdn.tcl constraints/func.sdc),2_1_floorplan.odb))
 $(eval $(call stage_scripts,place,$(addprefix $(FLOW_ROOT)/,flow/scan_stitch.tcl flow/pins.tcl signoff/reference/$(TOP).lef),3_1_place_gp_skip_io.odb))
 $(eval $(call stage_scripts,cts,$(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl),4_1_cts.odb))
+$(eval $(call stage_scripts,grt,$(FLOW_ROOT)/flow/global_route.tcl,5_1_grt.odb))
 
 FLOW_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/.floorplan.scripts
 
@@ -75,14 +76,15 @@ cts: $(FLOW_INPUTS) $(RESULTS)/.place.scripts $(RESULTS)/.cts.scripts
 	$(ORFS) cts
 
 # Global routing alone, to judge overflow and timing before detailed routing
-grt: cts
+grt: cts $(RESULTS)/.grt.scripts
 	$(ORFS) grt
 
-route: cts
+route: cts $(RESULTS)/.grt.scripts
 	$(ORFS) route
 
 final: route
 	$(ORFS) finish
+	$(GDS_FIX_DATES) $(RESULTS)/6_final.gds
 	FLOW_DB=$(RESULTS)/6_final.odb FLOW_DEF=$(RESULTS)/6_final.def \
 	  $(PNR_EXE) -exit -no_init $(FLOW_ROOT)/flow/write_def.tcl > $(FLOW_WORK)/write_final_def.log 2>&1
 
