@@ -70,3 +70,9 @@ min = 1000
 [[goal]]
 figure = "bench_miss30_verdicts_per_kcycle"
 min = 320
+
+# Power of release 1.2 at TT on the workload, 10.6% under release 1.1's 179.0 mW (plan,
+# section Power)
+[[goal]]
+figure = "power_mw"
+max = 160
