@@ -300,3 +300,143 @@ changed there.
      - A hand-off wakes only the new holder. The ``misses`` run went from 319 to 389 verdicts
        per 1,000 cycles at 30% and from 1,119 to 1,140 at 10%.
      - ``misses``
+
+Review of the power plan of release 1.2
+---------------------------------------
+
+Release 1.2 gives each macro clock pin a clock gate of its own and plans the hold margin
+through the layout stages (plan, section Power). A reviewer who had no part in the plan got
+the requirements, the interface specification and the plan, and worked concrete cases through
+them. The RTL change of the macro wrappers had been drafted before the review and was first
+routed after it; no finding changed it. The cases were a gated macro read or written in the
+first cycle after its enable rises (the tag fill read and write-back, a lookup after an idle
+period, a replay write and read of one slot), a gated read clock that receives a wake, a new
+candidate or a core reset, scan shift and capture through the new gates, the four-state reset
+simulation, a core reset and a register-port access during gating, a gate's enable path at
+SS, hold at a gated macro clock at FF, and the arithmetic of the power and hold figures. The
+gates' logic showed no fault in any of these. Findings P1 to P9 are that review's, each with
+its fix; the covers name the runs of release 1.2's record (run 12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - P1
+     - The plan sized the macro gates as ICGx3. Driving the macro's 25 fF clock pin it gives a
+       slew of 101 to 113 ps at SS and 66 to 73 ps at TT, over the 60 ps bar at the macro
+       pins, and ICGx5 still gives 65 to 72 ps at SS.
+     - serious
+     - ICGx8DC, 41 to 45 ps at SS with a delay of 35 to 37 ps.
+     - ``make clock-slew`` at SS and FF in both modes, and sign-off's clock-pin slew at TT,
+       on the 18 macro clock pins
+   * - P2
+     - The plan gave a gate's enable the A10 budget of about 420 ps. With the gate's own setup
+       (87 ps for ICGx8DC at SS), its delay and the largest advance of 107 ps, the enable has
+       about 337 ps, and the register port's strobes run to both descriptor gates.
+     - moderate
+     - The plan states the budget from the chosen cell and the largest advance, and the run
+       record lists the gates' enable slack at SS beside the slack at ``ce``.
+     - sign-off timing at SS, run 12
+   * - P3
+     - The gate adds an unshared branch of about 36 ps at SS to the macro's clock path, so
+       the A10, macro-read and macro-hold budgets are not exactly unchanged.
+     - low
+     - The plan quotes the cost, about 2 ps of SS setup and 2 ps of FF hold at the 5% derate.
+     - sign-off timing at SS and FF, run 12
+   * - P4
+     - A global-route hold margin of 15 ps could pad the macro inputs, whose hold at FF rests
+       on the advance.
+     - moderate
+     - Measured on release 1.1: every macro input had at least 23.6 ps at global route. The
+       margin stays at 10 ps (P5), so no macro input is padded for it.
+     - hold buffers on macro input nets, run 12
+   * - P5
+     - The plan raised the global-route hold margin to 15 ps to save 5 of 12 endpoints after
+       routing, but its own figures show that this pads about 1,200 endpoints and still
+       leaves 7, and that the moves after routing (up to 17 ps at the 0.1% tail) exceed it.
+     - moderate
+     - The margin stays at 10 ps and the ECO stage mends the few endpoints that routing
+       leaves under 5 ps one at a time, with a buffer at each endpoint's pin.
+     - hold buffers per stage in run 12's record
+   * - P6
+     - The plan counted a smaller current at the macros for the static drop. A miss-heavy
+       frame clocks the replay and descriptor macros fully, so the drop judged at the gated
+       workload does not cover it.
+     - low
+     - The claim is dropped. Release 1.1's drop, with every macro clocked in every cycle, was
+       1.36% and 1.45%, within the 2% of the requirements.
+     - sign-off's ir check, runs 11 and 12
+   * - P7
+     - The 44.1 mW saving and the 135 mW result rest on the macros' typical-only model and
+       were not marked as estimates.
+     - low
+     - Marked as estimates.
+     - plan
+   * - P8
+     - About a quarter of the workload's cycles admit no hit, so part of the saving comes from
+       idle cycles.
+     - low
+     - The plan also gives the saving for a steady window, about 37 mW.
+     - plan
+   * - P9
+     - The plan's text gave 7.0 mW for the miss unit's flops (the table gives 6.0 mW), named a
+       stage A16 that does not exist, and did not say which macro models hold their read data
+       on an idle edge. The kit's register file model drives unknown data there.
+     - low
+     - Figures and stage names corrected. The project's own models, which every simulation
+       and the equivalence check use, hold their read data.
+     - plan, equivalence of the layout with the RTL, run 12
+
+Findings on release 1.1, fixed in release 1.2
+---------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - B1
+     - The routed layout missed hold at FF by 8.8 ps, and the ECO stage then added 1,069 hold
+       buffers for 12 endpoints under its margin.
+     - medium
+     - Hold margin planned from the measured shift between global route and routing (plan,
+       section Hold margin through the stages); the ECO stage mends the few endpoints left
+       one at a time.
+     - hold buffers per stage, run 12's record
+   * - B2
+     - The constraints set no clock-path transition limit, and the tree's inner pins reached
+       121.3 ps at SS.
+     - medium
+     - A clock-path limit in both modes' constraints, a tree built to it, and the project's
+       clock-slew check bounds every pin of every clock net at each corner and mode.
+     - ``make clock-slew``, ``make clock-slew-cases``
+   * - B3
+     - The abstract marked ``clk`` and ``cfg_clk`` as signals; the Liberty area was the cells'
+       26,995.6 um2, not the 46,050 um2 footprint; the Liberty carried no power; the reset
+       ports' maximum delays were not in the timing views.
+     - medium
+     - Clocks USE CLOCK, die area, each corner's leakage, and one setup arc per reset port
+       carrying the block's bound; the views check fails on each omission.
+     - ``make views``, ``make check-views-cases``
+   * - B4
+     - The GDS of run 10 differed from the project's build while every other view was equal.
+     - low
+     - The merge writes its time into BGNLIB and every BGNSTR record. The flow now sets those
+       dates to zero after the merge, so two merges of one layout are byte-identical.
+     - two merges of one layout, sha256 equal (run 12's record)
+   * - B5
+     - Signal wire grew by 12.5% from release 1.0 to 1.1 and no record said where.
+     - low
+     - ``make wire-by-class`` splits the routed wire into clock, hold, scan and data nets,
+       with a total equal to sign-off's. The growth was all in data nets (+137,632 um), while
+       clock and hold wire fell.
+     - run 12's record

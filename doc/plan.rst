@@ -578,8 +578,21 @@ delay buffers at every address and data input, and A10 pays for it out of its se
 Registers are clock gated by stage valid through the clock-gate wrapper, whose test enable is
 ``scan_en``. The clock pins of registers, latches and macros must see a slew of 60 ps or
 less at SS and at FF, in both modes. Sign-off holds that bar at the typical corner, and the
-project's own check (``make clock-slew``) holds it at the two corners where the tree is built
-and judged. Pins inside the tree are reported by that check but not bounded.
+project's own check (``make clock-slew``) holds it at SS, TT and FF in both modes.
+
+From release 1.2 every pin of a clock net is held to 60 ps as well, by
+``set_max_transition -clock_path`` in both modes' constraints, which the tree builder reads,
+and by the same check. Release 1.1 set no such limit, and its gated subtrees ran trunks of up
+to 267 um from a single BUFx8 or BUFx12, whose far ends reached 117.8 ps at SS. In the kit's
+LVT cells at SS, a buffer's output slew hardly moves for input slews from 20 to 80 ps, but its
+delay grows by about 0.2 ps for each ps of input slew, so a 118 ps pin costs about 10 ps per
+stage that the two branches of a path do not share. A clock gate's enable setup grows with its
+clock slew and twice as fast beyond 80 ps, and a register's clock to output grows by about
+6 ps from 40 to 80 ps. At 60 ps, 8.7% of the period and 17% of the high phase, the minimum
+pulse width of the flops (38 to 43 ps) does not bind. A limit of 70 ps was tried and left the
+builder aiming at 54 ps at the register pins, too close to 60 once routed, so the one figure
+of 60 ps bounds the whole clock path. The feed buffers of the macro groups are BUFx12 and tap
+the tree within 90 um of their group, since longer feed wires broke the limit in release 1.1.
 
 Flops and clock buffers are LVT. SLVT goes only where the interpolation, filter and compare
 paths need it, within the requirements' cap of 32% of cells.
@@ -881,3 +894,143 @@ supply takes. Neither is used, and the grid is unchanged.
 Release 1.1, laid out on the updated kit from the RTL of commit e169d21, drops 1.36% on VDD
 (9.5 mV, at the upper replay macro) and 1.45% on VSS (10.1 mV, at the lane 1 descriptor macro)
 in sign-off's ir check (build of 24 December 2026).
+
+Power
+-----
+
+Release 1.1 draws 179.0 mW at TT on the workload in sign-off's power check. Sign-off writes the
+power of each instance; ``scripts/power_by_unit.py`` maps that report onto the units (flops,
+clock gates and macros keep their RTL names, every other cell takes the unit of the nearest
+named cell it feeds, and the tree's buffers form a unit of their own) and adds the macros'
+fixed allowance as sign-off does. On release 1.1's layout of record (release run at commit
+ef9b2dd) it gives, in mW:
+
+===============================  ======  =====  =====  ======  =====  =======  =====  =====
+unit                             macros  flops  clock  clock   hold   buffers  logic  total
+                                                gates  tree    buf.
+===============================  ======  =====  =====  ======  =====  =======  =====  =====
+cache banks                       78.46   1.35   0.03          0.05     0.60   0.05  80.54
+lane front (A1 to A8)                    11.61   0.04          0.57     2.18   5.96  20.37
+replay buffer macros              18.86                                 0.01         18.87
+clock tree                                             16.78                         16.78
+descriptor macros                 11.06                                               11.06
+lane lookup (A9 to A12)                   5.86   0.02          0.51     1.15   0.73   8.27
+lane admission and hit queue              2.26   0.01          0.91     1.51   0.74   5.43
+lane filter (A13 to A15)                  2.38   0.01          0.16     0.96   1.67   5.17
+miss table, allocation, requests          2.02   0.04                   0.70   0.90   3.66
+lane request queues                       1.90   0.02          0.06     0.38   0.12   2.48
+fill intake                               1.04                 0.32     0.56          1.93
+park queues and slot pools                1.47   0.04          0.10     0.18   0.06   1.85
+replay control                            1.43   0.07                   0.07   0.05   1.62
+ports, resets, register port              0.10                          0.86   0.02   0.98
+total                            108.37  31.42   0.28  16.78   2.69     9.16  10.29 179.00
+===============================  ======  =====  =====  ======  =====  =======  =====  =====
+
+The macros are 61% of the block. Of their 108.4 mW, 36.0 mW is the requirements' fixed
+allowance and 2.1 mW leakage. The rest is the energy that each macro's Liberty puts on its
+clock pin, 1.345 pJ on each edge whatever the enables, which comes to 3.90 mW for every clock
+pin that toggles in every cycle. The register file of the replay buffer has two clock pins, so
+each of its macros takes 7.8 mW. The macros have a typical view only, so these figures and
+every saving below that rests on them are estimates. Sign-off's activity gives the share of
+cycles in which each macro's enable is high on the workload:
+
+===================  =====================  ======================
+macro                share of cycles with   clock energy spent in
+                     an access              idle cycles (mW)
+===================  =====================  ======================
+tags, banks 0 and 3  0.84                   1.3
+tags, banks 1 and 2  0.11                   6.9
+data, banks 0 and 3  0.77 and 0.78          3.6
+data, banks 1 and 2  0.04 and 0.06          14.7
+descriptors          0.74                   2.0
+replay buffer        0                      15.6
+total                                       44.1
+===================  =====================  ======================
+
+The workload parks no hit, so the replay buffer is never written or read, and it sends most
+texels to banks 0 and 3. About a quarter of its cycles admit no hit (the tag clear after
+reset, the ramp and the drains), so in a steady window with a hit admitted every cycle the
+same gating saves about 37 mW. A miss-heavy frame parks hits and fills lines, and its macros
+are busier; its power is in the integration notes.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each macro clock pin gets a clock gate of its own, in the macro's wrapper, enabled by the
+macro's own enable: ``ce`` for the tag, data and descriptor macros, the write enable for the
+replay buffer's write clock, and for its read clock a register-only enable that is high
+whenever a lane holds a replay candidate, which covers every cycle with the read enable high.
+The project's macro models (the kit ships stubs, and its register file model drives unknown
+data on an idle edge) do nothing on an edge with the enable low and hold their read data, and
+the macros' Liberty gives no function, so the gate changes the clock's activity and not the
+function. The expected saving is the 44.1 mW above, less the gates' own power (under 0.1 mW
+for the 18 gates by their Liberty), which puts the workload at about 135 mW against a target
+of 160 mW. Both figures are estimates on the macros' model.
+
+The enable is the one that the macro already samples. The bank's enables are registered at A9,
+so in the cycle of an access the gate's latch sees the enable while the clock is low and
+passes exactly the edge at which the macro samples ``ce`` high. The descriptor's enable is an
+OR of ``a1_valid`` and the register port's two registered strobes, and the replay buffer's
+are registers. No enable reaches a gate through more than one gate of logic. In shift,
+``scan_en`` opens every gate, so the macros are clocked in shift exactly as before, and in
+capture the gates follow the enables that the pattern loads, as ``ce`` did.
+
+Before the tree is built, the flow upsizes each macro gate to ICGx8DC and holds its clock
+input back in the pin's place; the gate stays where placement put it, beside its enable
+register at the channel. The ICGx1 of the other gates would give the 25 fF pin a slew of
+over 100 ps at SS, and ICGx5 still 65 to 72 ps; ICGx8DC gives 41 to 45 ps with a delay of
+35 to 37 ps and 0.70 um2 (12.6 um2 for all 18). After the tree, each group's drive buffer
+drives the gates' clock inputs, and the tap that sets the 90 ps advance is chosen by the
+arrival at the macro pin itself, through the gate. The macros thus keep their advance, and
+the A10 and macro-read budgets above keep their form. The gate does add an unshared branch
+of about 36 ps at SS to the macro's clock path, which at the 5% derate costs about 2 ps of
+setup on A10 and the macro read and about 2 ps of hold at the macro inputs at FF.
+
+A gate's enable has the register to register budget less the advance, the gate's delay and
+the gate's own setup (87 ps for ICGx8DC at SS), about 355 ps at a 90 ps advance and 337 ps at
+the largest advance of 107 ps, against about 420 ps at the macro's own ``ce`` pin. The longest
+enable nets are the register port's strobes to both descriptor gates, which run from the
+register port to the macros at the top and bottom edges. The gates' enable slack at SS is
+listed against the same net's slack at ``ce`` in the run record.
+
+Costs: 18 clock gates (12.6 um2), no change to the pins, the outline or the macros' places,
+and no scan change, since the macros are in no chain. The static drop stays judged at the
+workload's activity, as sign-off does; release 1.1's drop, with every macro clocked in every
+cycle, was 1.36% on VDD and 1.45% on VSS, so a frame that clocks every macro stays within the
+2% of the requirements.
+
+Changes considered and not taken
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane pipeline's flops (lane front, lookup, filter: 19.9 mW) are already gated by stage
+valid through 306 clock gates, and the workload keeps both lanes full at 2,000 verdicts per
+1,000 cycles, so further gating saves nothing on it. The miss unit, replay control, park queues
+and fill intake hold 6.0 mW of flops between them, much of it in registers that are already
+gated. Gating the rest by unit idle would save at most a few mW on the workload and would add
+enables to the wake, fill and reset paths that the priority rule depends on. The clock tree's
+16.8 mW is mostly the register tree, whose leaves the lanes keep busy. The hold buffers take
+2.7 mW. None of these is needed for the target, so the RTL change is the macro gates alone.
+
+Hold margin through the stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's routed layout missed hold at FF by 8.8 ps, and the ECO stage then added 1,069
+hold buffers. We timed hold at every endpoint at FF on its database after global routing and
+its repair (global routes' parasitics) and on its routed database (the flow's extraction).
+At the endpoints within 30 ps of hold at global route, the routed slack moved by a median of
+-0.4 ps on scan inputs and -3.1 ps on data inputs, with tails of -4.7 ps and -16.7 ps at the
+0.1% quantile. The largest moves are on the hit input ports, whose budget is referenced to a
+register's clock pin. There the extracted clock tree is faster than the global routes foretold
+(by 16 ps up to the reference register and 10 ps to the capture register), and the port's
+input buffer is 13 ps faster, so the data arrives earlier by more than the capture clock does.
+After routing, 12 endpoints were under the ECO stage's margin of 5 ps, with 6.5 to 23.4 ps at
+global route. The macro inputs had at least 23.6 ps at global route.
+
+A wider margin at global route buys little against a tail this spread out. With release
+1.1's figures, a margin of 12 ps would pad 231 endpoints and leave 8 of the 12, and 15 ps
+would pad 1,236 and leave 7. The margin therefore stays at 10 ps after the tree and at global
+route, and the ECO stage mends the endpoints that routing leaves under 5 ps one at a time,
+with a buffer in front of the endpoint's pin, instead of a repair over the whole design, which
+on release 1.1 took 1,069 buffers for 12 endpoints. The stage falls back on that repair only
+if more than 50 endpoints miss. Hold buffers added at each stage are counted in the run
+record.
