@@ -55,14 +55,15 @@ proof-booth-bad:
 checks: gate check-floorplan scan-sim reset-sim clock-report clock-slew
 	python3 scripts/check_vt.py $(CHECK_DEF)
 
-# The layout on the updated kit, its ECO stage, their checks and views, then the sign-off
-# configuration with --release, on the same core count as the recorded runs (a run repeats
-# exactly only at a fixed count, and at sign-off's default of every core the timing audit ran
-# past its time-out). Make stops at the first failure; the run's log and verdict line stay in
+# The layout on the updated kit, its ECO stage, the checks of the layout of record and its
+# views, then the sign-off configuration with --release, on the same core count as the
+# recorded runs (a run repeats exactly only at a fixed count, and at sign-off's default of
+# every core the timing audit ran past its time-out). The routed layout before the ECO stage
+# is not checked here: the stage mends its last clock-path slew and hold misses. Make stops at the first failure; the run's log and verdict line stay in
 # $(BUILD)/signoff.
 SIGNOFF_JOBS = 4
 
-signoff: final picture equiv eco checks checks-eco picture-eco proof-booth views
+signoff: final picture equiv eco checks-eco picture-eco proof-booth views
 	mkdir -p $(BUILD)/signoff
 	@echo "signoff: $(SIGNOFF_CONFIG) --release, -j $(SIGNOFF_JOBS), started $$(date -u +%FT%TZ)"
 	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release 2>&1 \

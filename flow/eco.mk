@@ -94,8 +94,14 @@ $(ECO_RESULTS)/eco_2_repair.odb: $(ECO_RESULTS)/eco_1_swap.odb $(ECO_RESULTS)/ec
 	$(call eco_step,eco_2_repair,eco_repair.tcl,$<,$@,ECO_SPEF=$(ECO_RESULTS)/eco_2_swapped.spef \
 	  ECO_KEPT_SPEF=$(ECO_RESULTS)/eco_2_kept.spef)
 
+# Hold at the ports in scan shift, on the shift constraints
+$(ECO_RESULTS)/eco_2b_shift.odb: $(ECO_RESULTS)/eco_2_repair.odb $(FLOW_ROOT)/flow/eco_shift.tcl \
+    $(FLOW_ROOT)/flow/constraints/shift.sdc $(ECO_SCRIPTS)
+	$(call eco_step,eco_2b_shift,eco_shift.tcl,$<,$@,ECO_IN_SDC=$(FLOW_ROOT)/flow/constraints/shift.sdc \
+	  ECO_KEPT_SPEF=$(ECO_RESULTS)/eco_2_kept.spef)
+
 # Detailed routing, fill and supplies: the flow's database before its final report
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_2_repair.odb $(FLOW_ROOT)/flow/eco_route.tcl $(ECO_SCRIPTS)
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_2b_shift.odb $(FLOW_ROOT)/flow/eco_route.tcl $(ECO_SCRIPTS)
 	$(call eco_step,eco_3_route,eco_route.tcl,$<,$@)
 	cp $(ECO_SDC) $(ECO_RESULTS)/6_1_fill.sdc
 
