@@ -7,6 +7,37 @@ with the L1 to the north and the unit's register requester to the south. The beh
 ports is fixed by the interface specification. These notes give what the neighbours and the
 unit's floorplan, clock tree and power grid must provide, and what the block hands over.
 
+Release 1.2
+-----------
+
+Release 1.2 lowers the block's power at the same function, clocks, ports and footprint. Each
+SRAM macro's clock pin now has a clock gate of its own, which passes the clock only in cycles
+in which the macro is accessed. For the integrator:
+
+- Unchanged: the function at the ports, the outline, the macro places, every pin with its
+  edge, layer, position and order, the supply straps, the port budgets, the resets, the
+  register map and every protocol. The abstract and the pin order are compared with release
+  1.0's in every sign-off run, as before, except for the two lines named below.
+- Power at TT: 134.2 mW on the workload (sign-off, run 12), against 179.0 mW for
+  release 1.1. With 10% of the hits on new lines (the ``misses`` run's steady window,
+  ``make power-misses``) the block draws 138.9 mW, against 182.0 mW for release 1.1 by the
+  same script on release 1.1's layout of record. A frame that parks many hits clocks the
+  replay buffer and the banks more, so the per-copy budget should use the miss-heavy figure.
+  Every figure includes the requirements' fixed macro allowance and rests on the macros'
+  typical-only Liberty, so it is an estimate.
+- Changed in the views: the abstract marks ``clk`` and ``cfg_clk`` as ``USE CLOCK`` (release
+  1.0 and 1.1 said ``USE SIGNAL``, which is the only difference from release 1.0's abstract);
+  the Liberty area is the block's footprint, 46,050.06 um2, instead of the cells' 26,995.6 um2;
+  each Liberty carries the block's leakage at its corner (``cell_leakage_power``: 3.99 mW at
+  SS, 2.29 mW at TT, 2.19 mW at FF, of which 2.06 mW is the macros' typical figure at every
+  corner); each reset port has one setup arc to the clock that its input delay refers to
+  (``rst_n`` to ``clk``, ``cfg_rst_n`` to ``cfg_clk``), carrying the block's own bound, which
+  is also given as the attribute ``reset_max_delay`` (1,035 ps and 6,000 ps in functional
+  mode). Time the top with propagated clocks against these arcs.
+- Changed in the clock tree: every clock pin of the block's trees is now held to 60 ps at
+  every corner, and the tree has one or two more levels, so the insertion delays below are
+  run 12's. The GDS carries zero dates, so two builds of one layout are byte-identical.
+
 Release 1.1
 -----------
 
@@ -165,16 +196,17 @@ a function of the slew at the clock pin.
 ===========  ======  ==================================  ================
 clock        corner  mean arrival at the port registers  measured by
 ===========  ======  ==================================  ================
-``clk``      SS      319 ps                              sign-off, run 11
-``clk``      TT      233 ps                              sign-off, run 11
-``clk``      FF      184 ps                              sign-off, run 11
-``cfg_clk``  SS      203 ps                              sign-off, run 11
-``cfg_clk``  TT      152 ps                              sign-off, run 11
-``cfg_clk``  FF      123 ps                              sign-off, run 11
+``clk``      SS      362 ps                              sign-off, run 12
+``clk``      TT      267 ps                              sign-off, run 12
+``clk``      FF      212 ps                              sign-off, run 12
+``cfg_clk``  SS      172 ps                              sign-off, run 12
+``cfg_clk``  TT      127 ps                              sign-off, run 12
+``cfg_clk``  FF      101 ps                              sign-off, run 12
 ===========  ======  ==================================  ================
 
-Run 11 is the sign-off of release 1.1's database, the one handed off. Release 1.0's ECO
-database (run 9) had 309, 226 and 180 ps for ``clk`` and 183, 134 and 106 ps for ``cfg_clk``.
+Run 12 is the sign-off of release 1.2's database, the one handed off. Release 1.1 (run 11)
+had 319, 233 and 184 ps for ``clk`` and 203, 152 and 123 ps for ``cfg_clk``, and release 1.0's
+ECO database (run 9) had 309, 226 and 180 ps and 183, 134 and 106 ps.
 
 Power
 -----
@@ -202,9 +234,11 @@ for example, feeds the ``VSS`` straps at x = 73.36, 78.76 and 84.16 um, each at 
 be checked again with the unit's own points.
 
 The requirements hold the static drop of each rail within 2%. The block is signed off against
-the whole of that limit, measured from the bump points above. Release 1.1 (run 11) drops
-1.36% on ``VDD`` (9.5 mV, at the upper replay macro) and 1.45% on ``VSS`` (10.1 mV, at the
-lane 1 descriptor macro). Release 1.0 was signed off with each bump
+the whole of that limit, measured from the bump points above, at the workload's power.
+Release 1.2 (run 12) drops 1.10% on ``VDD`` and 1.12% on ``VSS``. Release 1.1 (run 11), whose
+macros were clocked in every cycle, dropped 1.36% on ``VDD`` (9.5 mV, at the upper replay
+macro) and 1.45% on ``VSS`` (10.1 mV, at the lane 1 descriptor macro); a miss-heavy frame,
+which clocks the replay and descriptor macros more, lies between the two. Release 1.0 was signed off with each bump
 feeding its own strap alone, at 1.64% on ``VDD`` and 1.91% on ``VSS`` (run 9). Drops add
 across levels, so a top level must leave the block its 2% of each rail at the block's M9 pins,
 and the drop of the unit's network up to those points, package and bumps included, comes on

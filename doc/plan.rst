@@ -999,6 +999,12 @@ workload's activity, as sign-off does; release 1.1's drop, with every macro cloc
 cycle, was 1.36% on VDD and 1.45% on VSS, so a frame that clocks every macro stays within the
 2% of the requirements.
 
+On release 1.2's layout the workload draws 134.2 mW in sign-off's power check (run 12), of
+which 64.8 mW in the macros, against 179.0 and 108.4 mW for release 1.1: the gates saved
+about 44 mW in the macros, as planned, and the deeper clock tree and the extra hold buffers
+gave a little of it back. At the activity of the ``misses`` run's window with 10% of hits on
+new lines, the project's own script gives 138.9 mW against 182.0 mW for release 1.1.
+
 Changes considered and not taken
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -486,10 +486,11 @@ SLVT share                    SLVT cells at most 32% of cells, flops, latches,  
                               clock gates and clock buffers LVT                      both databases
 skew and insertion delay      of the ``clk`` and ``cfg_clk`` trees at each corner    passed
                               (``make clock-report``)
-clock-pin slew                the slew at every clock pin of registers and macros    passed, 54.4 ps
-                              at SS and FF in both modes, failing over 60 ps; the    SS frozen, 54.8
-                              worst pin inside the tree is reported                  ps SS ECO
-                              (``make clock-slew``)
+clock-path slew               the slew at every clock pin of registers and macros,   passed on
+                              and at every other pin of a clock net, at SS, TT and   release 1.2's
+                              FF in both modes, failing over 60 ps, the limit that   layout: clock
+                              both modes' constraints set (``make clock-slew``; the  pins 41.1 ps, tree
+                              case ``make clock-slew-cases`` must fail)              57.4 ps at SS
 banned cells                  instances of the late kit update's banned cells in     passed, 0 on
                               a DEF (``make check-banned``)                          both databases
 ============================  =====================================================  ================
@@ -499,8 +500,13 @@ checks-eco`` on the ECO database of run 9, on 2026-12-24. The flow gate has 19 h
 cases, each of which must give its expected verdict (``make gate-cases``), and the banned-cell
 census four (``make check-banned-cases``). Bad inputs for the SLVT check and the census are
 kept in ``tests/cases``. The floorplan check failed on the die of run 7 (1.9665) once the
-aspect rule was moved from the core to the die. The constraints set no clock-path slew limit,
-so the tree's inner pins (85.6 ps at SS on the frozen layout) are reported and not judged.
+aspect rule was moved from the core to the die. Up to release 1.1 the constraints set no
+clock-path slew limit, so the tree's inner pins (85.6 ps at SS on the frozen layout, 117.8 ps
+on release 1.1's) were reported and not judged. From release 1.2 they are judged against the
+constraints' 60 ps. On release 1.1's layout the check fails with 969 tree pins over the limit
+at SS. On release 1.2's layout (``make checks-eco`` on the build of commit f9607e4, on
+2026-12-25) every check above passed, with 8.4% SLVT, 0 banned cells and the scan shift
+simulation through all 16 chains.
 
 Equivalence check
 -----------------
@@ -523,6 +529,13 @@ every miss-table entry joined while a fourth line of the set is missing, a wake 
 of each park queue, and a seed write from idle lanes whose hits must pass ahead of the drain
 in the 16 cycles that the specification gives (mutant 11, see Bounds and rules, not cycle
 counts).
+
+On the RTL of release 1.2 (commit e5d6488, with the macro clock gates), the whole sign-off
+of run 12 drew over the same modules and the macro wrappers: the bench caught 28 of 30 and 16
+of 20 in control, with the same survivors as release 1.1 (7, 29; 91, 96, 97, 100), and its
+runs reach 99.5% of the lines and 99.2% of the branches. The bench is unchanged since release
+1.1. A mutant that opened a macro gate for good would change power only, and no test could
+catch it; none was drawn.
 
 On the RTL of release 1.1 (commit 9c9cd6e), the bench catches 28 of 30 (93.3%) and 15 of 20
 in control (75%), and its runs reach 99.5% of the lines and 99.2% of the branches (the same

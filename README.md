@@ -6,11 +6,11 @@ reads four A8 texels through its own 16 KB four-bank texel cache, filters them b
 accepts the hit when the filtered alpha exceeds a threshold hashed from the ray and the
 primitive. Hits whose texels miss the cache are parked, their lines are requested from the L1,
 and they are replayed when the fills arrive. The block is one flat level on ASAP7 with 16 SRAM
-macros and 91,164 synthesized cells, at 1.45 GHz, on a 303.48 x 151.74 um die.
+macros and 91,145 synthesized cells, at 1.45 GHz, on a 303.48 x 151.74 um die.
 
-![Layout of release 1.1](doc/layout.png)
+![Layout of release 1.2](doc/layout.png)
 
-**Status: release 1.1 is released; release 1.0 stays released with its own command.**
+**Status: release 1.2 is signed off with `--record` (run 12); its release run from a clean checkout is in the record of run 13; releases 1.0 and 1.1 stay released with their own commands.**
 
 - **Release 1.0** is the design of commit 79f9b1c: the frozen layout (run 8) and its ECO for
   the late kit update (run 9). Its release command is `make signoff` at commit e169d21, which
@@ -19,10 +19,19 @@ macros and 91,164 synthesized cells, at 1.45 GHz, on a 303.48 x 151.74 um die.
   To rebuild it, check out e169d21 and run `make signoff`.
 - **Release 1.1** changes the miss unit's allocation rule, which raises miss throughput about
   threefold, and is laid out on the updated kit from synthesis on, in release 1.0's footprint.
-  The RTL is frozen again at commit 9c9cd6e. Its whole sign-off with `--record` passed at
-  commit b8d4be1 (run 11), and its release command, `make signoff`, passed with `--release` at
-  commit ef9b2dd: SIGNOFF PASS, 31 passed. Release 1.1 is the design of commit ef9b2dd; later
-  commits change only records and documents.
+  The RTL is frozen at commit 9c9cd6e. Its whole sign-off with `--record` passed at commit
+  b8d4be1 (run 11), and its release command, `make signoff`, passed with `--release` at commit
+  ef9b2dd: SIGNOFF PASS, 31 passed. To rebuild it, check out ef9b2dd and run `make signoff`.
+- **Release 1.2** lowers the power at the same function, clocks, ports and footprint: a clock
+  gate in front of every macro clock pin, enabled by the macro's own enable, takes the
+  workload from 179.0 mW to 134.2 mW at TT (goal 160 mW). The RTL is frozen again at
+  commit e5d6488. It also fixes the findings on release 1.1: the clock tree is held to a
+  clock-path slew limit of 60 ps, hold is planned through the stages so that the ECO stage adds
+  a handful of cells instead of 1,069, the views mark the clocks, carry the die area, the
+  leakage and the reset bounds, the GDS is byte-reproducible, and wire is split by net class.
+  Its whole sign-off with `--record` passed at commit 02e61a5 (run 12): SIGNOFF PASS, 30
+  passed. Its release command, `make signoff` at commit c25e541 from a clean checkout with an
+  empty home folder and an empty build folder, is recorded in run 13.
 
 ## Targets and results
 
@@ -30,28 +39,28 @@ Figures are sign-off's own unless marked, and each column names its run; see `ru
 figure that involves an SRAM macro rests on its typical-only Liberty with a 10% derate, so
 those are estimates.
 
-| target | specification | 1.0 frozen, run 8, installed kit | 1.0 ECO, run 9, updated kit | 1.1, run 11, updated kit |
-|---|---|---|---|---|
-| throughput | 1,990 verdicts per 1,000 cycles or more | 2,000 (bench workload) | 2,000 | 2,000 |
-| hit latency without miss or conflict | 18 cycles or fewer | 16 cycles | 16 cycles | 16 cycles |
-| miss throughput, L1 latency 100 (goals of 1.1) | 1,818 / 1,000 / 320 per 1,000 cycles at 2% / 10% / 30% new lines | 1,818 / 390 / 147 | same RTL | 1,818 / 1,140 / 389; longest wait 148 / 3,653 / 4,333 cycles |
-| setup at 690 ps, SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | no negative slack | +28.1 ps; +117.8 TT, +155.9 FF | +23.0 ps; +113.2 TT, +151.7 FF | +27.6 ps; +109.8 TT, +151.2 FF |
-| hold, 8 ps uncertainty, both modes | no negative slack at any corner | +5.5 ps FF, +16.2 SS | +6.6 ps FF, +19.0 SS | +8.7 ps FF, +24.2 SS |
-| outline | 2:1 die at 62%; die 45,250 to 46,300 um2, aspect 1.995 to 2.005 | die 303.48 x 151.74 um (46,050 um2, 2.000), core 299.16 x 147.42 um, 61.8% | unchanged | unchanged (fixed), 62.1% |
-| footprint of 1.0 | outline, macros, pins, pin order, supply pins | \- | frozen check | abstract and pin order equal to 1.0's (`rebuilt`), macros at 1.0's places (floorplan check) |
-| routing | signals on M1 to M7, clean | M2 to M7, 1,012,943 um, 0 router violations; drc 0 on the 100 of 496 windows that its deck ran, 129,225 stock markers not judged | 1,012,942 um, 0 violations | 1,140,071 um, 0 violations; drc 0 on 100 of 496 windows, 128,314 markers not judged |
-| static IR drop at TT | 2% per rail | VDD 1.64%, VSS 1.91% | VDD 1.64%, VSS 1.91% | VDD 1.36%, VSS 1.45% (10.1 mV) |
-| clock-pin slew | 60 ps | 24.8 ps TT; 54.4 SS, 32.9 FF (project check) | 25.4 ps TT; 54.8 SS, 33.1 FF | 27.9 ps TT; 55.0 SS, 33.1 FF |
-| port-register skew of clk | 34.5 ps | 19.4 ps SS | 20.7 ps SS | 16.4 ps SS |
-| SLVT share of cells | 32% or less | 3.0% | 3.0% | 9.4% (10,128 of 107,984) |
-| banned cells of the kit update | none | 0 (project census) | 0 | 0 |
-| scan | full scan, 16 chains | 16 chains of 1,790 to 1,791 flops, shift simulation passes | same | 16 chains of 1,793 to 1,794 flops, shift simulation passes |
-| size | about 82,000 cells | 89,818 synthesized, 106,729 placed | 4 cells resized | 91,164 synthesized, 107,984 placed (1,069 hold buffers of the ECO stage among them) |
-| power at TT, workload activity | no target | 174.1 mW (108.4 in the macros, estimate) | 175.1 mW | 179.0 mW |
-| equivalence with the RTL | proved | proved, functional mode | proved | proved, functional mode |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | same bench | 28 of 30, 16 of 20 (`--release` at ef9b2dd; 15 of 20 in run 11) |
-| coverage | 90% of lines and branches | 99.5%, 99.1% | same bench | 99.5%, 99.2% |
-| sign-off | SIGNOFF PASS | PASS (`--record`, 28 passed); PASS with `--release` (29), also from a clean checkout (run 10) | PASS (`--record`, 29); PASS with `--release` (30), also from a clean checkout (run 10) | PASS (`--record` at b8d4be1, 30 passed); PASS with `--release` by `make signoff` at ef9b2dd (31) |
+| target | specification | 1.0 frozen, run 8, installed kit | 1.0 ECO, run 9, updated kit | 1.1, run 11, updated kit | 1.2, run 12, updated kit |
+|---|---|---|---|---|---|
+| throughput | 1,990 verdicts per 1,000 cycles or more | 2,000 (bench workload) | 2,000 | 2,000 | 2,000 |
+| hit latency without miss or conflict | 18 cycles or fewer | 16 cycles | 16 cycles | 16 cycles | 16 cycles |
+| miss throughput, L1 latency 100 (goals of 1.1) | 1,818 / 1,000 / 320 per 1,000 cycles at 2% / 10% / 30% new lines | 1,818 / 390 / 147 | same RTL | 1,818 / 1,140 / 389; longest wait 148 / 3,653 / 4,333 cycles | 1,818 / 1,140 / 389; longest wait 148 / 3,653 / 4,333 cycles |
+| setup at 690 ps, SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | no negative slack | +28.1 ps; +117.8 TT, +155.9 FF | +23.0 ps; +113.2 TT, +151.7 FF | +27.6 ps; +109.8 TT, +151.2 FF | +30.0 ps; +106.4 TT, +147.3 FF |
+| hold, 8 ps uncertainty, both modes | no negative slack at any corner | +5.5 ps FF, +16.2 SS | +6.6 ps FF, +19.0 SS | +8.7 ps FF, +24.2 SS | +7.2 ps FF, +13.0 SS |
+| outline | 2:1 die at 62%; die 45,250 to 46,300 um2, aspect 1.995 to 2.005 | die 303.48 x 151.74 um (46,050 um2, 2.000), core 299.16 x 147.42 um, 61.8% | unchanged | unchanged (fixed), 62.1% | unchanged (fixed), 62.0% |
+| footprint of 1.0 | outline, macros, pins, pin order, supply pins | \- | frozen check | abstract and pin order equal to 1.0's (`rebuilt`), macros at 1.0's places (floorplan check) | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places |
+| routing | signals on M1 to M7, clean | M2 to M7, 1,012,943 um, 0 router violations; drc 0 on the 100 of 496 windows that its deck ran, 129,225 stock markers not judged | 1,012,942 um, 0 violations | 1,140,071 um, 0 violations; drc 0 on 100 of 496 windows, 128,314 markers not judged | 1,031,176 um, 0 violations; drc 0 on 100 of 496 windows, 130,137 markers not judged |
+| static IR drop at TT | 2% per rail | VDD 1.64%, VSS 1.91% | VDD 1.64%, VSS 1.91% | VDD 1.36%, VSS 1.45% (10.1 mV) | VDD 1.10%, VSS 1.12% |
+| clock-pin slew | 60 ps | 24.8 ps TT; 54.4 SS, 32.9 FF (project check) | 25.4 ps TT; 54.8 SS, 33.1 FF | 27.9 ps TT; 55.0 SS, 33.1 FF | 27.3 ps TT; 41.1 SS, 27.2 FF; every tree pin under 60 ps (57.4 SS) |
+| port-register skew of clk | 34.5 ps | 19.4 ps SS | 20.7 ps SS | 16.4 ps SS | 18.5 ps SS |
+| SLVT share of cells | 32% or less | 3.0% | 3.0% | 9.4% (10,128 of 107,984) | 8.4% (project check) |
+| banned cells of the kit update | none | 0 (project census) | 0 | 0 | 0 |
+| scan | full scan, 16 chains | 16 chains of 1,790 to 1,791 flops, shift simulation passes | same | 16 chains of 1,793 to 1,794 flops, shift simulation passes | 16 chains of 1,793 to 1,794 flops, shift simulation passes |
+| size | about 82,000 cells | 89,818 synthesized, 106,729 placed | 4 cells resized | 91,164 synthesized, 107,984 placed (1,069 hold buffers of the ECO stage among them) | 91,129 synthesized, 107,985 placed (18 macro clock gates; 5 cells of the ECO stage) |
+| power at TT, workload activity | no target (1.2: 160 mW goal) | 174.1 mW (108.4 in the macros, estimate) | 175.1 mW | 179.0 mW | 134.2 mW (64.8 in the macros, estimate; goal 160 mW); 138.9 mW at 10% new lines (project script) |
+| equivalence with the RTL | proved | proved, functional mode | proved | proved, functional mode | proved, functional mode |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | same bench | 28 of 30, 16 of 20 (`--release` at ef9b2dd; 15 of 20 in run 11) | 28 of 30, 16 of 20 |
+| coverage | 90% of lines and branches | 99.5%, 99.1% | same bench | 99.5%, 99.2% | 99.5%, 99.2% |
+| sign-off | SIGNOFF PASS | PASS (`--record`, 28 passed); PASS with `--release` (29), also from a clean checkout (run 10) | PASS (`--record`, 29); PASS with `--release` (30), also from a clean checkout (run 10) | PASS (`--record` at b8d4be1, 30 passed); PASS with `--release` by `make signoff` at ef9b2dd (31) | PASS (`--record` at 02e61a5, 30 passed); release run: run 13 |
 
 The clock insertion delays, port budgets, supply and IR share, resets and scan chains that an
 integrator needs, and what release 1.1 changes for the integrator, are in
@@ -125,6 +134,10 @@ Closed:
 - **Release 1.0's own command from a clean checkout.** `make signoff` pins 4 jobs and sets
   `patience = 1.5` from the measured timing-audit times, and passed in one piece (run 10).
 
+- **Release 1.2.** Power by unit and kind measured on release 1.1, the macro clock gates
+  planned and reviewed (cases P1 to P9), the findings on release 1.1 fixed (B1 to B5), laid
+  out in release 1.0's footprint and signed off with `--record` (run 12).
+
 - **Release 1.1.** The rule was planned and reviewed before the RTL (review cases A1 to A11),
   checked by the Murphi models (six checks, each under five minutes), written and frozen at
   9c9cd6e, tested by new directed cases in the `starve` run, laid out on the updated kit in
@@ -147,9 +160,19 @@ Open:
   loser's slot could in principle go ahead of a candidate twice. The pipeline model found no
   case within its bounds, and its unbounded search (`pipeline-full`) has not been run on the
   release 1.1 rule. The models leave out the pending hand-off.
-- The routed layout misses hold at FF by 8.8 ps after detailed routing; the ECO stage repairs
-  it with 1,069 hold buffers, so the layout of record depends on that stage. The SLVT share
-  rose from 3.0% to 9.4% on the updated kit.
+- The layout of record still depends on the ECO stage: in release 1.2 it mends one hold
+  endpoint, one clock buffer whose routed slew was over 60 ps, and the hold of `scan_out[15]`
+  in shift mode, which the flow does not time (its chain ends on a `cfg_clk` flop). The
+  routed layout before the stage has one tree pin at 61.5 ps at SS. The shift step's own
+  estimate of that port's slack reads lower than sign-off's, so the port carries more delay
+  than it needs. The tree built to 48 ps for a 60 ps limit added about 34 ps of insertion and
+  needed 2,500 more hold buffers after the tree than release 1.1 (8,716 in all, against
+  7,461).
+- The macro gates stand where placement put them, up to 50 um from the macro pins, so 13
+  macro pins have a buffer of their own after the gate and four feed wires a relay. The power
+  saving rests on the macros' typical-only Liberty, which charges every clock edge; it is an
+  estimate, like every macro figure. The lane pipeline, the miss unit and the clock tree
+  were left as they were (plan, section Power).
 - Mutants: two of 30 survive (the Booth digit mutant, proved equivalent by `make proof-booth`
   but counted by sign-off, and the core reset hold's bit 21, which no port shows). Four of 20
   control mutants survive (91, 96, 97, 100; reasons in the verification plan). The rule that the holder
@@ -162,12 +185,15 @@ Open:
   and needs that database; there the frozen check fails placement, because AO333 is one site
   wider than the AOI333xp33 it replaces and one gate moved. A real ECO that met such a cell in
   a full row would need a written exception.
-- The timing views leave out the block's internal `-to` and `-through` exceptions, carry no
-  power, give the Liberty area of the cells rather than the footprint, and mark the clocks as
-  signals in the LEF; the shift views leave `scan_en` free, so it has arcs there. The three
-  SPEF files are equal because ASAP7 has one set of rules, and the LEF obstructs every layer.
-- The constraints set no clock-path slew limit. The project's check holds the clock pins to
-  60 ps and reports the tree's inner pins (121.3 ps at SS on release 1.1).
+- The timing views leave out the block's internal `-to` and `-through` exceptions; the reset
+  ports' arcs carry the block's bound but ignore the top's clock arrival at the block's clock
+  pins, so they are optimistic by that arrival where the top's launch carries no matching
+  latency. The leakage in the Liberty counts the macros' typical 2.06 mW at every corner. The
+  shift views leave `scan_en` free, so it has arcs there. The three SPEF files are equal
+  because ASAP7 has one set of rules, and the LEF obstructs every layer.
+- The power scripts (`make power-workload power-misses`) take activity from a zero-delay
+  simulation, leave the macros' read-data pins unannotated (about 1% of pins, about 0.2 mW)
+  and read the testbench's one seed.
 - The functional-mode timing audit takes 40 to 58 minutes, most of it in per-port searches,
   and `patience = 1.5` gives it 90.
 - Figures that rest on the SRAM macros come from their typical-only Liberty and are estimates.
