@@ -10,7 +10,8 @@ scripts and signed it off with ``--record`` at commit 02e61a5.
 Layout
 ------
 
-Synthesis gave 91,145 cells (release 1.1: 91,164), 18 of them the new macro clock gates. The
+Synthesis gave 91,145 cells by its own count (91,129 by sign-off's, against 91,164 for
+release 1.1), 18 of them the new macro clock gates. The
 first layout with the gates (ICGx3, the gates where placement put them) left the macro clock
 pins up to 50 um from their gates, and a trial on estimates found the gate size too weak for
 the 60 ps bar, as the review had said (finding P1). The layout of record upsizes the gates to
@@ -19,7 +20,8 @@ relay halfway along the four feed wires that tap the tree more than 90 um away. 
 builder reads the constraints' 60 ps clock-path limit; the first routed tree built to it came
 out with 30 tree pins over 60 ps at SS (worst 75.8 ps), whose routed slews were about 25%
 above the estimates, so the tree is now built to 48 ps on estimates. That costs one level in
-the gated subtrees and about 34 ps of insertion at SS.
+the gated subtrees and 43 ps of insertion at SS (sign-off's mean arrival at the port
+registers, 319 to 362 ps).
 
 Hold buffers by stage, against release 1.1:
 
@@ -45,7 +47,7 @@ its pin, and upsized one clock buffer whose routed slew was over 60 ps::
 
 The tree after the tree stage's repair needed more hold buffers than release 1.1's (6,195
 against 3,720), because the deeper tree moved the clock's mean arrival at the port registers,
-against which the hit input ports are budgeted, by about 35 ps. The first whole sign-off of
+against which the hit input ports are budgeted, by about 43 ps at SS. The first whole sign-off of
 this layout (without the shift step) failed one item: ``scan_out[15]`` missed hold in shift
 mode by 14.5 ps at SS and 7.3 ps at FF. Its chain ends on a ``cfg_clk`` flop, which shift
 times against the ``clk`` budget, and the flow and the ECO's repair time functional mode only,
@@ -103,12 +105,18 @@ cell area                     18,878 um2              18,869 um2
 signal wire                   1,140,071 um            1,031,176 um
 IR drop VDD / VSS             1.36% / 1.45%           1.10% / 1.12%
 clock-pin slew, TT            27.9 ps                 27.3 ps
+clock-pin slew, SS (project)  55.0 ps                 41.1 ps
+worst tree pin, SS (project)  117.8 ps                57.4 ps
 port-register skew of clk     16.4 ps                 18.5 ps
 clk arrival SS / TT / FF      319/233/184 ps          362/267/212 ps
 cfg_clk arrival SS / TT / FF  203/152/123 ps          172/127/101 ps
 mutants, control mutants      93.3%, 80%              93.3%, 80%
 coverage lines / branches     99.5% / 99.2%           99.5% / 99.2%
 utilization                   62.1%                   62.0%
+SLVT share (project)          9.4%                    8.4%
+clock gates                   306                     324
+flops behind a clock gate     93.5%                   93.5%
+hold buffers (all stages)     7,461                   8,716
 ============================  ======================  ======================
 
 Power by unit and kind

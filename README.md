@@ -165,7 +165,7 @@ Open:
   in shift mode, which the flow does not time (its chain ends on a `cfg_clk` flop). The
   routed layout before the stage has one tree pin at 61.5 ps at SS. The shift step's own
   estimate of that port's slack reads lower than sign-off's, so the port carries more delay
-  than it needs. The tree built to 48 ps for a 60 ps limit added about 34 ps of insertion and
+  than it needs. The tree built to 48 ps for a 60 ps limit added 43 ps of insertion at SS and
   needed 2,500 more hold buffers after the tree than release 1.1 (8,716 in all, against
   7,461).
 - The macro gates stand where placement put them, up to 50 um from the macro pins, so 13
