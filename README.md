@@ -116,6 +116,9 @@ which is the project's sign-off. Only its verdict SIGNOFF PASS signs the design 
 | `make kit` | the late kit update applied to the installed kit, into `build/kit/` |
 | `make eco`, `make checks-eco` | the ECO stage on a copy of the routed layout (banned-cell swap, timing repair, incremental route), and the project's checks on it; `make eco-swap-case` runs its swap on release 1.0's frozen layout with every banned class planted |
 | `make check-banned` | the census of banned cells in a DEF |
+| `make clock-slew`, `make clock-slew-cases` | the clock-path slew of every clock-net pin at SS, TT and FF in both modes, and its failing case |
+| `make power-workload power-misses` | the power at TT on the workload run and on the `misses` run's window at 10% new lines, on the layout of record and sign-off's extraction (after a sign-off run) |
+| `make wire-by-class` | routed signal wire by net class (clock, hold, scan, data), against sign-off's total |
 | `make views` | the hand-off views of the layout of record (`VIEWS_VARIANT=base`: of the routed layout before the ECO stage) |
 | `make signoff` | the release command: all of the above from a clean build, then `signoff/belfry_ahf.toml` with `--release` at 4 jobs, printing its verdict |
 
