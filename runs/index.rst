@@ -27,6 +27,7 @@ run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflo
 10   e169d21     release     106,729       +28.1       0          +5.5   1         0    61.8% util.  `r10`_
 11   b8d4be1     release     107,984       +27.6       0          +8.7   \-        0    62.1% util.  `r11`_
 12   02e61a5     release     107,985       +30.0       0          +7.2   \-        0    62.0% util.  `r12`_
+13   c25e541     release     107,985       +30.0       0          +7.2   \-        0    62.0% util.  `r13`_
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 
 .. _r01: r01_first_synthesis.rst
@@ -41,3 +42,4 @@ run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflo
 .. _r10: r10_release_command.rst
 .. _r11: r11_release_1_1.rst
 .. _r12: r12_release_1_2.rst
+.. _r13: r13_release_1_2_command.rst

@@ -10,7 +10,7 @@ macros and 91,145 synthesized cells, at 1.45 GHz, on a 303.48 x 151.74 um die.
 
 ![Layout of release 1.2](doc/layout.png)
 
-**Status: release 1.2 is signed off with `--record` (run 12); its release run from a clean checkout is in the record of run 13; releases 1.0 and 1.1 stay released with their own commands.**
+**Status: release 1.2 is released; releases 1.0 and 1.1 stay released with their own commands.**
 
 - **Release 1.0** is the design of commit 79f9b1c: the frozen layout (run 8) and its ECO for
   the late kit update (run 9). Its release command is `make signoff` at commit e169d21, which
@@ -30,8 +30,11 @@ macros and 91,145 synthesized cells, at 1.45 GHz, on a 303.48 x 151.74 um die.
   a handful of cells instead of 1,069, the views mark the clocks, carry the die area, the
   leakage and the reset bounds, the GDS is byte-reproducible, and wire is split by net class.
   Its whole sign-off with `--record` passed at commit 02e61a5 (run 12): SIGNOFF PASS, 30
-  passed. Its release command, `make signoff` at commit c25e541 from a clean checkout with an
-  empty home folder and an empty build folder, is recorded in run 13.
+  passed. Its release command, `make signoff`, passed in one piece at commit c25e541 from a
+  clean checkout with an empty home folder and an empty build folder, in 101.5 minutes:
+  SIGNOFF PASS with `--release`, 31 passed (run 13). Release 1.2 is the design of commit
+  02e61a5; later commits change only records and documents. To rebuild it, check out c25e541
+  and run `make signoff`.
 
 ## Targets and results
 
@@ -60,7 +63,7 @@ those are estimates.
 | equivalence with the RTL | proved | proved, functional mode | proved | proved, functional mode | proved, functional mode |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | same bench | 28 of 30, 16 of 20 (`--release` at ef9b2dd; 15 of 20 in run 11) | 28 of 30, 16 of 20 |
 | coverage | 90% of lines and branches | 99.5%, 99.1% | same bench | 99.5%, 99.2% | 99.5%, 99.2% |
-| sign-off | SIGNOFF PASS | PASS (`--record`, 28 passed); PASS with `--release` (29), also from a clean checkout (run 10) | PASS (`--record`, 29); PASS with `--release` (30), also from a clean checkout (run 10) | PASS (`--record` at b8d4be1, 30 passed); PASS with `--release` by `make signoff` at ef9b2dd (31) | PASS (`--record` at 02e61a5, 30 passed); release run: run 13 |
+| sign-off | SIGNOFF PASS | PASS (`--record`, 28 passed); PASS with `--release` (29), also from a clean checkout (run 10) | PASS (`--record`, 29); PASS with `--release` (30), also from a clean checkout (run 10) | PASS (`--record` at b8d4be1, 30 passed); PASS with `--release` by `make signoff` at ef9b2dd (31) | PASS (`--record` at 02e61a5, 30 passed); PASS with `--release` by `make signoff` from a clean checkout at c25e541 (31, run 13) |
 
 The clock insertion delays, port budgets, supply and IR share, resets and scan chains that an
 integrator needs, and what release 1.1 changes for the integrator, are in
@@ -138,8 +141,10 @@ Closed:
   `patience = 1.5` from the measured timing-audit times, and passed in one piece (run 10).
 
 - **Release 1.2.** Power by unit and kind measured on release 1.1, the macro clock gates
-  planned and reviewed (cases P1 to P9), the findings on release 1.1 fixed (B1 to B5), laid
-  out in release 1.0's footprint and signed off with `--record` (run 12).
+  planned and reviewed (cases P1 to P9; the wrappers' RTL had been drafted before the review,
+  and no finding changed it), the findings on release 1.1 fixed (B1 to B5), laid out in
+  release 1.0's footprint, signed off with `--record` (run 12) and released by `make signoff`
+  from a clean checkout (run 13).
 
 - **Release 1.1.** The rule was planned and reviewed before the RTL (review cases A1 to A11),
   checked by the Murphi models (six checks, each under five minutes), written and frozen at
