@@ -498,8 +498,9 @@ banned cells                  instances of the late kit update's banned cells in
 The statuses are those of ``make checks`` on the frozen layout of run 8 and ``make
 checks-eco`` on the ECO database of run 9, on 2026-12-24. The flow gate has 19 hand-made
 cases, each of which must give its expected verdict (``make gate-cases``), and the banned-cell
-census four (``make check-banned-cases``). Bad inputs for the SLVT check and the census are
-kept in ``tests/cases``. The floorplan check failed on the die of run 7 (1.9665) once the
+census four (``make check-banned-cases``). The gate's cases are log excerpts of the
+place-and-route tool and are kept with the tools (``tools/gate_cases``). Bad inputs for the
+SLVT check and the census are kept in ``tests/cases``. The floorplan check failed on the die of run 7 (1.9665) once the
 aspect rule was moved from the core to the die. Up to release 1.1 the constraints set no
 clock-path slew limit, so the tree's inner pins (85.6 ps at SS on the frozen layout, 117.8 ps
 on release 1.1's) were reported and not judged. From release 1.2 they are judged against the

@@ -7,7 +7,7 @@ GATE_STAGE ?= final
 # The routed layout's last hold misses are fixed by the ECO stage (make eco), whose final report
 # then gives the slack that the gate judges
 GATE_TIMING_VARIANT ?= eco
-GATE_CASES  = $(FLOW_ROOT)/tests/cases/flow_gate
+GATE_CASES  = $(FLOW_ROOT)/tools/gate_cases
 EARLY_DEF  ?= $(RESULTS)/3_place.def
 CHECK_DEF  ?= $(lastword $(wildcard $(RESULTS)/3_place.def $(RESULTS)/6_final.def))
 

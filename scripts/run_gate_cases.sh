@@ -1,5 +1,5 @@
 #!/bin/sh
-# Runs the flow gate on each case of tests/cases/flow_gate and holds it to the case's expect file.
+# Runs the flow gate on each case of tools/gate_cases and holds it to the case's expect file.
 # Usage: run_gate_cases.sh CASES_DIR SCRATCH_DIR
 set -u
 cases=$1
