@@ -455,7 +455,8 @@ meets a pending hand-off is not modelled. With the loser's claim switched off th
 model finds a hit on lane 0 passed twice by the alternation, by two slots of lane 1, in 45
 steps. No testbench run carries that case yet. The wake to every slot fails no property, and
 the case for the targeted wake is the throughput of the ``misses`` run. The unbounded
-three-slot search has not been run with these rules.
+three-slot search passed with these rules on 2026-12-25 (76.6 million states in 1,539 s on
+three threads, with a bound of 7,200 s); it does not model the pending hand-off either.
 
 Project checks
 --------------

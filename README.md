@@ -166,8 +166,9 @@ Open:
   set. The specification bounds the wait in turns (at most one per other slot), not in cycles.
 - When the alternation's loser takes the priority, the hand-off pointer does not move, so the
   loser's slot could in principle go ahead of a candidate twice. The pipeline model found no
-  case within its bounds, and its unbounded search (`pipeline-full`) has not been run on the
-  release 1.1 rule. The models leave out the pending hand-off.
+  case within its bounds, and its unbounded search of the three-slot configuration
+  (`pipeline-full`) found none on the release 1.1 rule either (76.6 million states in 1,539 s,
+  2026-12-25). The models leave out the pending hand-off, so that case is still open.
 - The layout of record still depends on the ECO stage: in release 1.2 it mends one hold
   endpoint, one clock buffer whose routed slew was over 60 ps, and the hold of `scan_out[15]`
   in shift mode, which the flow does not time (its chain ends on a `cfg_clk` flop). The
