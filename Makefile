@@ -10,6 +10,9 @@
 # make views      the hand-off views of the layout in build/views (VIEWS_VARIANT=eco: of its
 #                 ECO)
 # make check-views-cases  the hand-made cases of the views' Liberty check
+# make timing-at-period  the layout timed at another clk period (PERIOD_PS), failing ends by stage
+# make clock-estimate     clock-net slews on estimated wires against sign-off's extraction
+# make hold-buffers       the hold buffers of the layout by stage, endpoint class and unit
 # make kit        the late kit update, applied to the installed kit in $(BUILD)/kit
 # make eco        the ECO of the layout for a kit update, and checks-eco its checks
 # make eco-swap-case  the ECO's swap step on a copy of the frozen layout with banned cells
@@ -29,6 +32,9 @@ include flow/checks.mk
 include flow/kit.mk
 include flow/eco.mk
 include flow/records.mk
+include flow/period.mk
+include flow/clockest.mk
+include flow/holdbuf.mk
 include tools/sim.mk
 include tools/power.mk
 
