@@ -13,7 +13,12 @@ POWER_TOP      = $(shell python3 -c 'import json,sys; print(json.load(open(sys.a
 POWER_DEF     ?= $(BUILD)/flow/results/asap7/$(POWER_TOP)/eco/6_final.def
 POWER_SPEF    ?= $(BUILD)/signoff/$(POWER_TOP)/parasitics/TT.spef
 POWER_KIT     ?= $(BUILD)/kit/lib
-POWER_SDC     ?= $(POWER_ROOT)/flow/constraints/func.sdc
+# The clk period of the part, design.json's by default: the simulation runs at it and the
+# functional constraints are copied with it (POWER_PERIOD_NS=0.69 for the 1.45 GHz part)
+POWER_PERIOD_NS ?= $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(POWER_ROOT)/design.json)
+POWER_PERIOD_PS  = $(shell python3 -c 'import sys; print(round(float(sys.argv[1]) * 1000, 3))' $(POWER_PERIOD_NS))
+POWER_SDC_SOURCE ?= $(POWER_ROOT)/flow/constraints/func.sdc
+POWER_SDC      = $(POWER_BUILD)/func_$(POWER_PERIOD_PS)ps.sdc
 POWER_LIMITS  ?= $(POWER_ROOT)/signoff/$(POWER_TOP).limits.toml
 
 POWER_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -41,7 +46,7 @@ POWER_CELLS   = $(POWER_BUILD)/cells.v
 
 POWER_SIM = $(SIM_EXE) sim --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) \
   --timescale 1ns/1ps -nospecify $(POWER_CELLS) $(POWER_MODELS) $(POWER_NETLIST) \
-  $(POWER_BENCH_PATHS) $(POWER_HARNESS) --top belfry_tb --top power_window
+  $(POWER_BENCH_PATHS) $(POWER_HARNESS) --top belfry_tb --top power_window +period_ns=$(POWER_PERIOD_NS)
 
 POWER_ENV = POWER_LIBS="$(POWER_LIBS)" POWER_LEFS="$(POWER_LEFS)" POWER_DEF=$(POWER_DEF) \
   POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(POWER_SDC) POWER_SCOPE=$(POWER_SCOPE) \
@@ -50,8 +55,13 @@ POWER_ENV = POWER_LIBS="$(POWER_LIBS)" POWER_LEFS="$(POWER_LEFS)" POWER_DEF=$(PO
 .PHONY: power-misses power-workload power-case power-inputs
 
 # Sign-off's extraction is checked ahead of the simulations, which it does not feed
-power-inputs:
+power-inputs: $(POWER_SDC)
 	@test -s $(POWER_SPEF) || { echo "power: no SPEF $(POWER_SPEF)"; exit 1; }
+
+$(POWER_SDC): $(POWER_SDC_SOURCE)
+	mkdir -p $(POWER_BUILD)
+	test "$$(grep -c '^set clk_period ' $<)" = 1 || { echo "power: no single clk_period line in $<"; exit 1; }
+	sed 's/^set clk_period .*/set clk_period $(POWER_PERIOD_PS)/' $< > $@
 
 # Netlist and cell models of the layout
 $(POWER_NETLIST): $(POWER_DEF)

@@ -54,6 +54,8 @@ scan-sim:
 # from it, and so does the testbench's resets run, which shows the start in its log.
 RESET_BUILD ?= $(SIM_BUILD)/reset
 RESET_SEEDS ?= 1 2 3 4
+# Both parts' clk periods: the 1.6 GHz part's (design.json's) and the 1.45 GHz part's
+RESET_PERIODS_NS ?= $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON)) 0.69
 SIM_TOP      = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
 BENCH_TOP    = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_JSON))
 BENCH_FILES  = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
@@ -64,21 +66,25 @@ reset-sim:
 	@test -n "$(SIM_RTL_PATHS)" || { echo "reset-sim: no RTL files in $(DESIGN_JSON)"; exit 1; }
 	@test -n "$(BENCH_PATHS)" || { echo "reset-sim: no bench files in $(DESIGN_JSON)"; exit 1; }
 	@test -n "$(RESET_SEEDS)" || { echo "reset-sim: no seeds in RESET_SEEDS"; exit 1; }
+	@test -n "$(RESET_PERIODS_NS)" || { echo "reset-sim: no periods in RESET_PERIODS_NS"; exit 1; }
 	mkdir -p $(RESET_BUILD)
-	@cd $(RESET_BUILD) && $(SIM_EXE) sim --threads $(SIM_THREADS) $(SIM_RTL_PATHS) $(MODEL_DIR)/*.sv \
-	  $(SIM_ROOT)/tests/scan/reset_x_tb.sv --top reset_x_tb > reset_x.log 2>&1; status=$$?; \
-	  grep -v 'warning' reset_x.log; \
-	  test $$status -eq 0 && grep -q '^RESET X PASS' reset_x.log
-	@cd $(RESET_BUILD) && for seed in $(RESET_SEEDS); do \
-	  echo "reset-sim: random start, seed $$seed"; \
+	@cd $(RESET_BUILD) && for period in $(RESET_PERIODS_NS); do \
+	  echo "reset-sim: clk period $$period ns"; \
 	  $(SIM_EXE) sim --threads $(SIM_THREADS) $(SIM_RTL_PATHS) $(MODEL_DIR)/*.sv \
-	    $(SIM_ROOT)/tests/scan/reset_x_tb.sv --top reset_x_tb $(RANDOM_START) \
-	    > reset_random_$$seed.log 2>&1; status=$$?; \
-	  grep -v 'warning\|note' reset_random_$$seed.log; \
-	  test $$status -eq 0 && grep -q '^RESET X PASS' reset_random_$$seed.log || exit 1; \
-	  $(SIM_EXE) sim --threads $(SIM_THREADS) $(SIM_RTL_PATHS) $(MODEL_DIR)/*.sv $(BENCH_PATHS) \
-	    --top $(BENCH_TOP) $(RANDOM_START) +test=resets +seed=$$seed +start_seed=$$seed \
-	    > resets_random_$$seed.log 2>&1; status=$$?; \
-	  grep '^resets:\|^BENCH\|rror' resets_random_$$seed.log; \
-	  test $$status -eq 0 && test "$$(tail -n 1 resets_random_$$seed.log)" = "BENCH PASS" || exit 1; \
+	    $(SIM_ROOT)/tests/scan/reset_x_tb.sv --top reset_x_tb +period_ns=$$period > reset_x_$$period.log 2>&1; status=$$?; \
+	  grep -v 'warning' reset_x_$$period.log; \
+	  test $$status -eq 0 && grep -q '^RESET X PASS' reset_x_$$period.log || exit 1; \
+	  for seed in $(RESET_SEEDS); do \
+	    echo "reset-sim: random start, seed $$seed, clk period $$period ns"; \
+	    $(SIM_EXE) sim --threads $(SIM_THREADS) $(SIM_RTL_PATHS) $(MODEL_DIR)/*.sv \
+	      $(SIM_ROOT)/tests/scan/reset_x_tb.sv --top reset_x_tb $(RANDOM_START) +period_ns=$$period \
+	      > reset_random_$${seed}_$$period.log 2>&1; status=$$?; \
+	    grep -v 'warning\|note' reset_random_$${seed}_$$period.log; \
+	    test $$status -eq 0 && grep -q '^RESET X PASS' reset_random_$${seed}_$$period.log || exit 1; \
+	    $(SIM_EXE) sim --threads $(SIM_THREADS) $(SIM_RTL_PATHS) $(MODEL_DIR)/*.sv $(BENCH_PATHS) \
+	      --top $(BENCH_TOP) $(RANDOM_START) +test=resets +seed=$$seed +start_seed=$$seed +period_ns=$$period \
+	      > resets_random_$${seed}_$$period.log 2>&1; status=$$?; \
+	    grep '^resets:\|^BENCH\|rror' resets_random_$${seed}_$$period.log; \
+	    test $$status -eq 0 && test "$$(tail -n 1 resets_random_$${seed}_$$period.log)" = "BENCH PASS" || exit 1; \
+	  done; \
 	done
