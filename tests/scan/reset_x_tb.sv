@@ -4,7 +4,8 @@
 module reset_x_tb;
   import belfry_pkg::*;
 
-  localparam realtime CLK_HALF = 0.345ns;
+  // clk half period in ns: +period_ns=P selects the part (0.625 or 0.69)
+  real clk_half = 0.3125;
   localparam realtime CFG_CLK_HALF = 2ns;
   localparam realtime CFG_CLK_PHASE = 1.3ns;
   localparam int CORE_RESET_CYCLES = 32;
@@ -71,7 +72,13 @@ module reset_x_tb;
     .scan_out      (scan_out)
   );
 
-  always #CLK_HALF clk = ~clk;
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) clk_half = period_ns / 2.0;
+    $display("reset from unknown: clk period %0.3f ns", 2.0 * clk_half);
+  end
+
+  always #(clk_half) clk = ~clk;
 
   initial begin
     #CFG_CLK_PHASE;
@@ -197,7 +204,7 @@ module reset_x_tb;
   end
 
   initial begin
-    #(2 * CLK_HALF * (CORE_RESET_CYCLES + IDLE_CYCLES + 1000));
+    #(2 * clk_half * (CORE_RESET_CYCLES + IDLE_CYCLES + 1000));
     $fatal(1, "reset from unknown: time-out");
   end
 
