@@ -440,3 +440,105 @@ Findings on release 1.1, fixed in release 1.2
        with a total equal to sign-off's. The growth was all in data nets (+137,632 um), while
        clock and hold wire fell.
      - run 12's record
+
+Review of the 1.6 GHz plan of release 1.3
+-----------------------------------------
+
+Release 1.3 closes the block at a ``clk`` period of 625 ps (plan, section Speed grade of
+1.6 GHz). A reviewer who had no part in the plan got the requirements, the interface
+specification and the plan, and worked these cases through them at 625 ps: a replay entering
+at A1 and rejoining at A4 and A7; a bank conflict and a full request queue against the case for
+adding no stage; tag compare, lane arbitration and way select in A12 after the registered tag
+read; the macro clock advance against A10's budget, and macro hold at FF; the clock-domain
+crossings bounded by one ``clk`` period; scan shift across the new lockup latches; a core
+reset and a register-port access in the first cycle after it; the port budgets, the clock
+tree's targets and the power target. The replay path, the latency and throughput argument, the
+A10 and macro-read budgets (359 and 414 ps), macro hold at FF (about +24 ps with the advance
+at about 53 ps), the crossings (the protocol needs at least two periods against a bound of
+one), the lockup polarity on both hops and the reset and access sequence showed no fault.
+A draft of the plan had lengthened the core reset hold to 26 cycles, and finding S3 took that
+change back before any layout was signed off. Findings S1 to S9 are that review's, each with
+its fix; the covers name the runs of release 1.3's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - S1
+     - The reviewer found no run at 625 ps: the testbench's default period is 690 ps and no
+       run in the design's list names a period. Sign-off in fact adds the first clock's period
+       to every run, so its bench, coverage and mutant runs are at 625 ps; but the project's
+       own reset simulation (four-state check and the ``resets`` run from random starts) and
+       the power script ran at 690 ps only.
+     - medium
+     - ``make reset-sim`` runs both checks at 625 and at 690 ps (the four-state check takes
+       ``+period_ns``), and ``make power-workload`` and ``power-misses`` run the simulation
+       at the part's period, with the constraints copied at the same period.
+     - ``make reset-sim`` (both periods), sign-off's bench at 625 ps, power at both periods
+       in the run record
+   * - S2
+     - The worst failing group at 625 ps, ``miss_ready`` to ``miss_line``, has about 112 ps
+       of logic and 55 ps of hold buffers that serve other loads of the same buffered net.
+       Synthesis at the new period cannot act on hold buffers, so the plan's changes did not
+       name its fix.
+     - medium
+     - Repair after the tree and at global route times the port paths at 625 ps with the hold
+       buffers in place, and the flow repairs setup to a margin of 20 ps. The group is
+       listed in the run record after the change.
+     - the run record's failing ends by group, sign-off's setup at SS
+   * - S3
+     - The plan's case for the 24-cycle reset hold counted four ``cfg_clk`` cycles against
+       the hold alone. The port blocks ``reg_ack`` by the third ``cfg_clk`` edge, 12 ns after
+       ``rst_n`` falls, and the core's own synchronizer adds two edges, so 24 cycles leave
+       over 4 ns at 625 ps. The draft's change to 26 cycles rested on the wrong count.
+     - low
+     - The hold stays 24 cycles and the plan gives the corrected count (Clocks and resets);
+       the RTL is unchanged from release 1.2.
+     - ``resets`` at 625 ps (sign-off) and at both periods in ``make reset-sim``
+   * - S4
+     - The macro gates' section still gave release 1.2's enable budget (355 ps) and placement.
+       At 625 ps the enable has about 292 ps, and moving the gates to the pins adds up to
+       50 um of enable wire; the worst enable had +100.2 ps at 690 ps.
+     - low
+     - The plan gives the 625 ps budget and the new placement (Macro clock gates beside the
+       pins), and the run record lists every gate's enable slack at SS.
+     - the run record's gate enable table, sign-off's gating slack
+   * - S5
+     - The flow grouped the macro gates and placed each group's drive buffer from the gates'
+       old places, before it moved them to the pins, so the drive buffers stood up to 50 um
+       from the gates they drive.
+     - low
+     - The gates move before the grouping (``flow/cts_post.tcl``).
+     - the tree stage's log: each group's two gates a channel apart, no pin buffer and no
+       relay; ``make clock-slew``
+   * - S6
+     - The plan said the shift hold after the tree mends ends under 10 ps, while a draft of the
+       flow used 0 ps.
+     - low
+     - The flow mends each shift end under 10 ps, as the plan says.
+     - the shift step's log, and the ECO stage's shift step finding nothing
+   * - S7
+     - The table of release 1.2's failing groups at 625 ps mislabelled two groups (A9 to A10 is
+       the ``FX*FY`` product, A12 to A13 the texel select and weights; no tag-compare path
+       fails), and its last row did not add up to the totals.
+     - low
+     - Labels and the last row corrected, and the plan gives each budget at 625 ps.
+     - ``make timing-at-period`` on the build of run 12
+   * - S8
+     - Four failing groups end at a stage's clock-gate enable, clocked 134 to 241 ps before
+       the launching register; synthesis on ideal clocks sees them met.
+     - low
+     - Named in the plan as work for the repair after the tree.
+     - sign-off's gating slack at SS at 625 ps
+   * - S9
+     - ``rst_n`` to its first synchronizer stage has the port budget of half a period plus one
+       period less the tree's insertion; a deeper tree at 625 ps would take most of its
+       +33.8 ps on release 1.2.
+     - low
+     - The plan bounds the insertion at release 1.2's level instead of allowing more.
+     - sign-off's path-delay slack at SS, the run record's insertion

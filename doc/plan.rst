@@ -31,7 +31,8 @@ belfry_miss      miss table and allocation, park queues, replay buffer and slot 
 Clocks and resets
 -----------------
 
-The core runs on ``clk`` (690 ps). The register port runs on ``cfg_clk`` (4 ns), which is
+The core runs on ``clk`` at 625 ps, the period of the 1.6 GHz part, and the same layout
+serves the 1.45 GHz part at 690 ps (see Speed grade of 1.6 GHz). The register port runs on ``cfg_clk`` (4 ns), which is
 asynchronous to ``clk``. Only the register port's own registers and their synchronizers are on
 ``cfg_clk``.
 
@@ -69,9 +70,11 @@ The 24-cycle hold exists because of the register port. If the core's read-data r
 its acknowledge were cleared while an acknowledge was still crossing into ``cfg_clk``, the port
 could raise ``reg_ack`` with cleared data after the core had been reset. We therefore close the
 channels at once, but clear the core only after the ``cfg_clk`` side has surely blocked
-``reg_ack``. That takes three ``cfg_clk`` cycles for its synchronizer and the ``reg_ack``
-register, plus one more because the phase of ``cfg_clk`` against ``clk`` is unknown. Four
-cycles of 4 ns are 16 ns, which is 23.2 ``clk`` cycles, so the hold is 24 cycles. The
+``reg_ack``. The port's synchronizer has blocked the input of the ``reg_ack``
+register by the third ``cfg_clk`` edge after ``rst_n`` falls, at most 12 ns, so that edge is
+the last at which ``reg_ack`` can rise. The core's state is cleared no earlier than 26 ``clk``
+edges after the fall, two for its own synchronizer and 24 for the hold: 16.25 ns at 625 ps and
+17.9 ns at 690 ps, which leaves at least one ``cfg_clk`` cycle to spare at either period. The
 minimum reset lengths that follow from this are in the interface specification, section
 Resets.
 
@@ -905,26 +908,26 @@ named cell it feeds, and the tree's buffers form a unit of their own) and adds t
 fixed allowance as sign-off does. On release 1.1's layout of record (release run at commit
 ef9b2dd) it gives, in mW:
 
-===============================  ======  =====  =====  ======  =====  =======  =====  =====
-unit                             macros  flops  clock  clock   hold   buffers  logic  total
-                                                gates  tree    buf.
-===============================  ======  =====  =====  ======  =====  =======  =====  =====
-cache banks                       78.46   1.35   0.03          0.05     0.60   0.05  80.54
-lane front (A1 to A8)                    11.61   0.04          0.57     2.18   5.96  20.37
-replay buffer macros              18.86                                 0.01         18.87
-clock tree                                             16.78                         16.78
-descriptor macros                 11.06                                               11.06
-lane lookup (A9 to A12)                   5.86   0.02          0.51     1.15   0.73   8.27
-lane admission and hit queue              2.26   0.01          0.91     1.51   0.74   5.43
-lane filter (A13 to A15)                  2.38   0.01          0.16     0.96   1.67   5.17
-miss table, allocation, requests          2.02   0.04                   0.70   0.90   3.66
-lane request queues                       1.90   0.02          0.06     0.38   0.12   2.48
-fill intake                               1.04                 0.32     0.56          1.93
-park queues and slot pools                1.47   0.04          0.10     0.18   0.06   1.85
-replay control                            1.43   0.07                   0.07   0.05   1.62
-ports, resets, register port              0.10                          0.86   0.02   0.98
-total                            108.37  31.42   0.28  16.78   2.69     9.16  10.29 179.00
-===============================  ======  =====  =====  ======  =====  =======  =====  =====
+================================  ======  =====  =====  =====  ====  =======  =====  ======
+unit                              macros  flops  clock  clock  hold  buffers  logic  total
+                                                 gates  tree   buf.
+================================  ======  =====  =====  =====  ====  =======  =====  ======
+cache banks                        78.46   1.35   0.03         0.05     0.60   0.05   80.54
+lane front (A1 to A8)                     11.61   0.04         0.57     2.18   5.96   20.37
+replay buffer macros               18.86                                0.01          18.87
+clock tree                                              16.78                         16.78
+descriptor macros                  11.06                                              11.06
+lane lookup (A9 to A12)                    5.86   0.02         0.51     1.15   0.73    8.27
+lane admission and hit queue               2.26   0.01         0.91     1.51   0.74    5.43
+lane filter (A13 to A15)                   2.38   0.01         0.16     0.96   1.67    5.17
+miss table, allocation, requests           2.02   0.04                  0.70   0.90    3.66
+lane request queues                        1.90   0.02         0.06     0.38   0.12    2.48
+fill intake                                1.04                0.32     0.56           1.93
+park queues and slot pools                 1.47   0.04         0.10     0.18   0.06    1.85
+replay control                             1.43   0.07                  0.07   0.05    1.62
+ports, resets, register port               0.10                         0.86   0.02    0.98
+total                             108.37  31.42   0.28  16.78  2.69     9.16  10.29  179.00
+================================  ======  =====  =====  =====  ====  =======  =====  ======
 
 The macros are 61% of the block. Of their 108.4 mW, 36.0 mW is the requirements' fixed
 allowance and 2.1 mW leakage. The rest is the energy that each macro's Liberty puts on its
@@ -1040,3 +1043,221 @@ with a buffer in front of the endpoint's pin, instead of a repair over the whole
 on release 1.1 took 1,069 buffers for 12 endpoints. The stage falls back on that repair only
 if more than 50 endpoints miss. Hold buffers added at each stage are counted in the run
 record.
+
+Speed grade of 1.6 GHz
+----------------------
+
+Release 1.3 closes the same block at a ``clk`` period of 625 ps at SS, for the ray-tracing
+units that run at 1.6 GHz, with the same OCV, uncertainty, port budgets and SLVT cap as
+before. One layout serves both parts: at 690 ps the 1.45 GHz part has the extra slack. The
+function, the ports, the latency bound and release 1.0's footprint stay as they are. Port
+budgets given in picoseconds stay in picoseconds (hits 275 ps in, fills and ``miss_ready``
+380 ps in, verdicts and credits 310 ps out, miss requests 345 ps out), and those given as a
+share of the period (half a period on ``fill_ready``, the scan ports and ``rst_n``) keep
+their share. ``cfg_clk``, shift at 100 MHz and the uncertainties do not change.
+
+Release 1.2 at 625 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+We timed release 1.2's layout of record at 625 ps with sign-off's extraction and the
+constraints with the period alone changed (``make timing-at-period``, which also groups the
+failing endpoints, run on the build of run 12). At 690 ps the same script gives sign-off's
+figures (setup +30.0 ps at SS, hold +7.2 ps at FF). At 625 ps only setup at SS in functional
+mode fails, by up to 35.0 ps at 496 endpoints (TNS -4,835 ps). TT (+41.4 ps), FF (+82.3 ps),
+hold everywhere and shift mode pass.
+
+====================================  ====  =====  ======  =====  =====  ====  =========
+group of failing endpoints            ends  worst  TNS     clock  cells  wire  hold buf.
+====================================  ====  =====  ======  =====  =====  ====  =========
+from the ports (``miss_ready``)       26    -35.0  -251    57     167    14    55 (2)
+lane 0 A10 (``FX*FY``, from A9)       6     -30.2  -131    64     532    17    0
+lane 0 A13 (texel select, weights)    101   -29.6  -1,325  39     547    18    0
+miss unit                             156   -26.3  -1,396  37     551    21    0
+lane 1 A8                             35    -25.6  -400    34     557    24    0
+lane 1 A10                            6     -24.9  -76     31     568    9     0
+lane 1 A7                             17    -21.0  -166    36     535    23    0
+lane 1 A13                            63    -19.8  -555    25     557    15    0
+lane 0 A8                             22    -17.4  -193    43     545    18    0
+12 other groups (see below)           64    -14.8  -343    \-     \-     \-    0
+====================================  ====  =====  ======  =====  =====  ====  =========
+
+At 625 ps the Timing budget per stage leaves about 477 ps for logic and wire from register to
+register, 359 ps for A10 to the macro pins, 414 ps for the macro read, 290 ps from the hit pins,
+190 ps from the fill pins and ``miss_ready``, 206 ps to the verdict and credit pins and 173 ps
+to the miss request pins.
+
+The other groups are lane 0 A1 and A7, lane 1 A1, A2, A9, A11 and A15, both request queues and
+hit queues, the register port and one verdict pin. The columns give the worst path of each
+group in ps. Clock is what the clock costs that path:
+the launch register's late arrival less the capture register's early arrival, less the
+common-path credit. The data path is cells (clock to output included) and wire. No failing path
+starts at a macro, the cache's own stages (A9 to A12 in the banks) pass, and hold buffers sit
+only on the port paths.
+
+What the paths are made of:
+
+- Cell delay is 530 to 570 ps on every register-to-register worst path, 85 to 90% of the period,
+  12 to 16 cells deep with full-adder chains in A10 and A13. Wire is 9 to 24 ps, and 62 to
+  90 ps only on the request queues' and A9's paths across the centre. The logic was
+  synthesized and repaired for 690 ps, so it is the first thing to redo at 625 ps.
+- Four groups end at a stage's clock-gate enable (lane 0 A1 from ``drain``, lane 1 A1, a hit
+  queue entry, the register port's read-data gate), whose gate is clocked 134 to 241 ps
+  before the launching register. Synthesis times them on ideal clocks and sees them met, so
+  only the repair after the tree can mend them.
+- The clock costs 31 to 64 ps on each of them (median 36 ps over all 496 endpoints). Launch
+  registers sit at 367 to 407 ps at SS (late) and capture registers at 330 to 346 ps (early).
+  Every lane register sits behind its stage's clock gate and three or four gated buffer levels,
+  and launch and capture part at the tree's first or second level (``clkbuf_1_0_0_clk`` at
+  80 ps, or the level below at 120 ps), so the common-path credit is only 10 to 15 ps and the
+  5% derate acts on some 300 ps of each side. About half the clock cost is that derate.
+- The input ports' worst path (``miss_ready`` to ``u_miss.u_request.miss_line[13]``) counts its
+  380 ps from the mean clock arrival (388 ps late) while its register is clocked at 331 ps, gets
+  no common-path credit, and carries two hold buffers (55 ps) that serve other loads of the same
+  buffered net.
+
+Changes and expected gains
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  =======================================  ==================
+change                              cause it acts on                         expected gain and
+                                                                             cost
+==================================  =======================================  ==================
+synthesis and repair at 625 ps      cell delay of 530 to 570 ps              most of the 35 ps;
+                                                                             a few % more area
+                                                                             and SLVT
+macro clock gates beside the pins   the gates stood up to 50 um from the     one tree level off
+                                    pins (13 pin buffers, 4 relays)          the macros; longer
+                                                                             enable wires
+clock wire values from the          the estimates used for repair after the  repair sees the
+extraction                          tree                                     routed trunks
+chains start and end on ``clk``     ``scan_out[15]`` ended on a ``cfg_clk``  4 ECO buffers
+flops; shift hold repaired after    flop, and the flow never timed shift     and the ECO's
+the tree                                                                     shift step
+registers behind ``miss_ready``     the port budget counts from the late     10 to 20 ps on
+and the fill ports clocked later    mean arrival and the register is taken   those ports;
+                                    early, with no common-path credit        12 buffers
+setup repaired to 10 ps             routed slack landed 18 ps below to 3 ps  a few % more
+                                    above the repair's aim of 0 from one     sizing and SLVT
+                                    placement to the next
+ECO stage fixes clock slew first    a clock driver upsized after the hold    none
+                                    repair moved arrivals, 58 ps of hold
+==================================  =======================================  ==================
+
+We add no pipeline stage. The Latency section spends both spare cycles of the 18-cycle bound on
+the hit queue's fourth place and the request queue's tenth, and a stage in the lane would have
+to take one of them: a hit queue of 3 loses a cycle at every admission stall of one cycle, and
+a request queue of 9 puts an admission bubble behind every single bank conflict, so the verdict
+rate of 1,990 per 1,000 cycles and the miss-throughput goals would both suffer. The worst paths
+are no more than 6% over the period, no stage holds a path that the table above cannot bring
+back, and the stage table, the replay's rejoin at A4 and A7, the one-cycle tag compare, lane
+arbitration and way select after the registered tag read, and the bank conflict handling all
+stay as they are.
+
+The clock tree keeps its structure: one tree from the south-centre pin for the registers, with
+the macros hung back on it at the 90 ps advance. At 625 ps the advance leaves A10 (A9 register
+to the macro pins) about 360 ps for logic and wire and the macro read about 415 ps, by the
+Timing budget per stage with the period changed; neither has a failing path on release 1.2. The targets for the tree are
+an insertion at SS to the registers no larger than release 1.2's (362 ps mean), because the
+``rst_n`` path to its synchronizer and the input ports pay for every picosecond of it, every
+clock pin at most 60 ps at SS, TT and FF in both modes, and no pin buffer or relay on the
+macros' branches. The paths that cross the die part at the tree's first two levels (80 to 120 ps at SS)
+and keep about 270 ps of unshared clock on each side; a tree with a longer common trunk would
+move that point, but it would need its own trunk and gated branches built by hand, which the
+tree builder balances coarsely, and it is not planned for this release.
+
+Clock wire estimates
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 built its tree to 48 ps on estimates because the slowest trunks came out about 25%
+slower routed. ``make clock-estimate`` on run 12's layout compares each of the 35,281 clock-net
+pins at SS on estimated wires with sign-off's extraction, and splits the routed clock wire by
+layer and via. The per-micron estimate is not the cause. The tree's trunks are routed mostly on
+M6 and M7 (49% and 28% of their length), not on M4 and M5 as the flow's clock wire values
+assumed, but M6 and M7's lower resistance is taken back by the vias down to the cells, and
+routed length is within 1.2% of the Steiner estimate. On average the routed trunk pins are
+4% faster than estimated (ratio 0.956, standard deviation 0.065). The gap is the spread
+between nets: long trunks routed at the default spacing pick up 12 to 72% of their
+capacitance from neighbours, and the worst pins near the aim reached 1.18 times their estimate
+(1.29 on short nets far below it). The 37 trunks on the non-default rule stayed under 0.88 of
+their estimated capacitance.
+
+The flow now uses clock wire values fitted to the extraction, per direction with the vias
+spread over the length (``flow/clock_wires.tcl``), which centre the trunk pins within 1%
+(ratio 0.995), for the repairs after the tree. The tree builder itself prices trunks by the
+layers it routes them on, and leaf nets take the signal values (their routed slews are within
+3.6% of estimate), so neither changes the tree. Its aim stays 48 ps, 60 ps over the 1.25 that
+covers the tail. A trial of this release with the non-default rule on every trunk level and an
+aim of 50 ps left 16 clock drivers with pins over 60 ps after routing, and it was not taken. The run record
+gives estimate against routed slew at the tree's pins for release 1.3.
+
+Hold buffers
+~~~~~~~~~~~~
+
+``make hold-buffers`` splits release 1.2's 8,715 hold buffers (710.5 um2, 8.2 mm of routed
+wire on the nets that they drive) by the stage that added them, the endpoint each serves, and
+unit:
+
+=========================  =====  =====  ===  =======
+endpoint class             tree   route  ECO  buffers
+=========================  =====  =====  ===  =======
+register to register       2,661  2,382    0    5,043
+input ports                3,408     80    1    3,489
+scan inputs                  125     54    0      179
+``scan_out[15]`` in shift      0      0    4        4
+=========================  =====  =====  ===  =======
+
+The input ports are ``hit_data`` (2,659 buffers), ``fill_data`` (646) and the register port.
+Their registers are clocked within 8 ps of the mean arrival, so clocking them elsewhere would
+save about 30 buffers; the need comes from the budget's minimum input delay of 0 ps, against
+which the late capture clock and the 8 ps uncertainty leave a port-to-register path of 12 ps
+16 ps short. Register-to-register ends have a median data path of 47 ps and miss by the 10 ps
+margin more than by skew (4.7 ps between mean arrivals). Only 222 buffers sit on nets shared by
+several ends, and buffering at each pin instead would add buffers. Scan neighbours differ by
+1.2 ps of mean arrival, so a chain order by leaf would save at most about 114. Timed at sign-off's
+extraction, about 4,900 of the 8,715 would be needed: the repairs after the tree and at global
+route each pad to 10 ps on estimates that read hold worse than the extraction.
+
+What stays and why: the input ports' buffers follow from the minimum input delay of 0 ps,
+which the interface specification gives for abutting units with no measured hold figure; a
+measured minimum of 20 ps would save about 1,500 and is a question for chip integration. A
+trial that repaired hold only to meet after the tree (release 1.3 development) still added 6,014
+there and 2,647 at global route, with setup 18 ps worse, so both stages keep 10 ps. The chain
+fix removes the four ECO buffers. The run record splits release 1.3's buffers the same way.
+
+Macro clock gates beside the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the flow moves each macro clock gate, after the tree is built, to the macro's
+edge beside its clock pin, and the placement after the repair makes it legal (section Macro
+clock gates describes release 1.2, where the gate stayed beside its enable register). The
+gates are then grouped by the channel that their pins face, so each drive buffer stands
+between two gates a few microns away. The enable wire grows by up to 50 um instead. At 625 ps
+a gate's enable has (625 - 20 - 87) / 1.05 - 75 - 90 - 36, about 292 ps, at the 90 ps advance
+and about 275 ps at the largest advance of 107 ps; the worst enable had +100.2 ps at 690 ps in
+run 12, so about +35 ps at 625 ps before the longer wire. The run record lists every gate's
+enable slack at SS at 625 ps.
+
+Scan chains and shift hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's last chain ended on a ``cfg_clk`` flop (``reg_rdata``), whose clock arrives about
+190 ps before the ``clk`` tree's at SS, while ``scan_out`` is budgeted on the ``clk`` tree. In
+shift the port then missed hold, and the ECO stage added four buffers. Every chain now starts
+and ends on a ``clk`` flop. The 145 ``cfg_clk`` flops sit in the middle of chain 0, with a lockup
+latch on each side of them. After the tree the flow times hold on the shift constraints and
+mends each end under 10 ps with a buffer in front of its pin. The clock gates' ``CLK`` to
+``GCLK`` arcs carry a condition on ``ENA`` and ``SE`` under which the timer passes no edge while
+``scan_en`` is held at 1, which left the registers behind the gates out of the shift paths in
+the flow's and the ECO stage's shift timing; those sessions read Liberty copies without the
+condition (``scripts/shift_liberty.py``), as sign-off times them.
+
+Core reset hold at 625 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold before the core is cleared stays at 24 cycles. The register port blocks ``reg_ack``
+by the third ``cfg_clk`` edge after ``rst_n`` falls, 12 ns, and the core is cleared no earlier
+than 26 ``clk`` edges after the fall, 16.25 ns at 625 ps (Clocks and resets). Release 1.0's
+count of four ``cfg_clk`` cycles against the hold alone, which left out the core's own
+synchronizer, would have asked for 26 cycles at 625 ps. A first draft of this release made
+that change, and the review showed the count wrong (design review, S3), so the RTL is
+unchanged from release 1.2. The minimum low time of ``rst_n`` stays 32 ``clk`` cycles.
