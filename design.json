@@ -45,8 +45,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.69,
-      "target_ns": 0.69
+      "period_ns": 0.625,
+      "target_ns": 0.625
     },
     {
       "port": "cfg_clk",

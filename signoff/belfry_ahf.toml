@@ -76,3 +76,9 @@ min = 320
 [[goal]]
 figure = "power_mw"
 max = 160
+
+# Release 1.3: the 1.6 GHz speed grade, one layout for both parts (plan, section Clocks and
+# resets). The locked limit stays the longest period allowed.
+[[goal]]
+figure = "period_ns"
+max = 0.625

@@ -1,6 +1,6 @@
 # Functional mode of belfry_ahf (ps, fF)
 
-set clk_period 690
+set clk_period 625
 set cfg_period 4000
 set clk_half   [expr {$clk_period / 2.0}]
 set cfg_half   [expr {$cfg_period / 2.0}]
