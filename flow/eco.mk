@@ -94,11 +94,10 @@ $(ECO_RESULTS)/eco_2_repair.odb: $(ECO_RESULTS)/eco_1_swap.odb $(ECO_RESULTS)/ec
 	$(call eco_step,eco_2_repair,eco_repair.tcl,$<,$@,ECO_SPEF=$(ECO_RESULTS)/eco_2_swapped.spef \
 	  ECO_KEPT_SPEF=$(ECO_RESULTS)/eco_2_kept.spef)
 
-# Hold at the ports in scan shift, on the shift constraints
+# Hold at the ports in scan shift, on the shift constraints and the shift Liberty (flow.mk)
 $(ECO_RESULTS)/eco_2b_shift.odb: $(ECO_RESULTS)/eco_2_repair.odb $(FLOW_ROOT)/flow/eco_shift.tcl \
-    $(FLOW_ROOT)/flow/constraints/shift.sdc $(ECO_SCRIPTS)
-	$(call eco_step,eco_2b_shift,eco_shift.tcl,$<,$@,ECO_IN_SDC=$(FLOW_ROOT)/flow/constraints/shift.sdc \
-	  ECO_KEPT_SPEF=$(ECO_RESULTS)/eco_2_kept.spef)
+    $(FLOW_ROOT)/flow/constraints/shift.sdc $(ECO_SCRIPTS) $(SHIFT_LIB_DIR)/.done
+	$(call eco_step,eco_2b_shift,eco_shift.tcl,$<,$@,$(SHIFT_ENV) ECO_KEPT_SPEF=$(ECO_RESULTS)/eco_2_kept.spef)
 
 # Detailed routing, fill and supplies: the flow's database before its final report
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_2b_shift.odb $(FLOW_ROOT)/flow/eco_route.tcl $(ECO_SCRIPTS)

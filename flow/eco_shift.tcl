@@ -1,10 +1,9 @@
 # ECO step 2b: hold at the ports in scan shift
 #
-# The flow and the repair step time functional mode, where cfg_clk and clk are unrelated.
-# In shift both run in phase, so the chain that ends on a cfg_clk flop reaches its scan_out
-# against a budget on the clk tree: with a deeper clk tree that port missed hold by up to
-# 15 ps. Its ends are mended here on the shift constraints, a buffer at a time in front of
-# the port's driver.
+# The repair step times functional mode. The flow repairs shift hold after the tree, and
+# every chain starts and ends on a clk flop, so this step normally finds nothing. A port
+# that routing leaves under the margin is mended here on the shift constraints, a buffer at
+# a time in front of the port's driver.
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] eco_load.tcl]

@@ -58,8 +58,8 @@ $(RESULTS)/.$(1).scripts: $(2)
 	touch $$@
 endef
 $(eval $(call stage_scripts,floorplan,$(FLOW_KIT_RECORD) $(addprefix $(FLOW_ROOT)/flow/,config.mk layer_rc.tcl outline.tcl floorplan.tcl scan_swap.tcl pdn.tcl constraints/func.sdc),2_1_floorplan.odb))
-$(eval $(call stage_scripts,place,$(addprefix $(FLOW_ROOT)/,flow/scan_stitch.tcl flow/pins.tcl signoff/reference/$(TOP).lef),3_1_place_gp_skip_io.odb))
-$(eval $(call stage_scripts,cts,$(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl),4_1_cts.odb))
+$(eval $(call stage_scripts,place,$(addprefix $(FLOW_ROOT)/,flow/scan_stitch.tcl flow/macro_gates.tcl flow/pins.tcl signoff/reference/$(TOP).lef),3_1_place_gp_skip_io.odb))
+$(eval $(call stage_scripts,cts,$(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl cts_shift.tcl clock_wires.tcl constraints/shift.sdc),4_1_cts.odb))
 $(eval $(call stage_scripts,grt,$(FLOW_ROOT)/flow/global_route.tcl,5_1_grt.odb))
 
 FLOW_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/.floorplan.scripts
@@ -74,6 +74,33 @@ place: $(FLOW_INPUTS) $(RESULTS)/.place.scripts
 
 cts: $(FLOW_INPUTS) $(RESULTS)/.place.scripts $(RESULTS)/.cts.scripts
 	$(ORFS) cts
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/Makefile $(RESULTS)/4_cts.shift
+
+# Hold in scan shift, repaired on the tree's database before global routing, with Liberty
+# whose clock gates pass edges under scan_en (scripts/shift_liberty.py)
+SHIFT_HOLD_MARGIN ?= 10
+SHIFT_LIB_DIR      = $(FLOW_WORK)/shift_lib
+shift_libs         = $(foreach lib,$(call kit_lib,$(1),$(ECO_VTS)),$(SHIFT_LIB_DIR)/$(patsubst %.gz,%,$(notdir $(lib)))) \
+                     $(ECO_MACRO_LIBS)
+SHIFT_ENV          = ECO_SLOW_LIBS="$(call shift_libs,SS)" ECO_FAST_LIBS="$(call shift_libs,FF)" \
+                     ECO_IN_SDC=$(FLOW_ROOT)/flow/constraints/shift.sdc
+
+$(SHIFT_LIB_DIR)/.done: $(FLOW_KIT_RECORD) $(FLOW_ROOT)/scripts/shift_liberty.py
+	rm -rf $(SHIFT_LIB_DIR)
+	python3 $(FLOW_ROOT)/scripts/shift_liberty.py --out $(SHIFT_LIB_DIR) \
+	  $(call kit_lib,SS,$(ECO_VTS)) $(call kit_lib,FF,$(ECO_VTS)) > $(FLOW_WORK)/shift_liberty.log
+	touch $@
+
+$(RESULTS)/4_cts.shift: $(RESULTS)/4_1_cts.odb $(SHIFT_LIB_DIR)/.done
+	@echo "Shift hold: $(FLOW_WORK)/logs/asap7/$(TOP)/base/4_2_cts_shift.log"
+	$(ECO_ENV) $(SHIFT_ENV) SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) \
+	  ECO_IN_DB=$(RESULTS)/4_cts.odb ECO_OUT_DB=$(RESULTS)/4_2_cts_shift.odb \
+	  $(PNR_EXE) -exit -no_init -threads $(THREADS) $(FLOW_ROOT)/flow/cts_shift.tcl \
+	  > $(FLOW_WORK)/logs/asap7/$(TOP)/base/4_2_cts_shift.log 2>&1 \
+	  || (tail -20 $(FLOW_WORK)/logs/asap7/$(TOP)/base/4_2_cts_shift.log; exit 1)
+	grep '^Shift hold' $(FLOW_WORK)/logs/asap7/$(TOP)/base/4_2_cts_shift.log
+	cp $(RESULTS)/4_2_cts_shift.odb $(RESULTS)/4_cts.odb
+	touch $@
 
 # Global routing alone, to judge overflow and timing before detailed routing
 grt: cts $(RESULTS)/.grt.scripts

@@ -5,8 +5,8 @@
 # ::flow_scan_order set to tree, and the chains then follow the tree depth first, so that
 # neighbours in a chain share a leaf and their SI pins need no hold buffers. Either way
 # 16 equal chains are cut, a DLLx1 lockup latch on the launching flop's clock joins two
-# domains, and no chain ends on a synchronizer's first stage. SDFH has QN only, so the
-# chains invert.
+# domains, and every chain ends on a clk flop that is not a synchronizer's first stage.
+# SDFH has QN only, so the chains invert.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -16,6 +16,9 @@ set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set port_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set by_tree [expr {[info exists ::flow_scan_order] && $::flow_scan_order eq "tree"}]
 set pass [expr {$by_tree ? "tree" : "place"}]
+if {!$by_tree} {
+  source [file join [file dirname [info script]] macro_gates.tcl]
+}
 
 # Clock source of a flop: through buffers, inverters and clock gates back to a port
 proc clock_source {net} {
@@ -216,9 +219,15 @@ foreach inst [$block getInsts] {
 }
 
 # Largest domain first; within one, the serpentine or the tree's order
+# The scan ports are budgeted on the clk tree, so every chain starts and ends on a clk flop:
+# release 1.2's last chain ended on a cfg_clk flop, which reached scan_out well ahead of that
+# budget and missed hold in shift. The other domains' flops go into the middle of the first
+# chain, each side of them behind a lockup latch.
 set sizes {}
 dict for {domain flops} $domains { lappend sizes [list [llength $flops] $domain] }
 set ordered {}
+set inserts {}
+set main_domain ""
 foreach entry [lsort -integer -decreasing -index 0 $sizes] {
   set domain [lindex $entry 1]
   set flops [dict get $domains $domain]
@@ -237,9 +246,16 @@ foreach entry [lsort -integer -decreasing -index 0 $sizes] {
     }
     set flops [lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $placed]] { lindex $flop 2 }]
   }
-  foreach inst $flops { lappend ordered [list $domain $inst] }
+  if {$main_domain eq ""} {
+    set main_domain $domain
+    foreach inst $flops { lappend ordered [list $domain $inst] }
+  } else {
+    foreach inst $flops { lappend inserts [list $domain $inst] }
+  }
   puts "Scan stitch: [llength $flops] flops on $domain"
 }
+set splice [expr {[llength $ordered] / $chain_count / 2}]
+set ordered [linsert $ordered $splice {*}$inserts]
 
 # Chains of equal length
 set total [llength $ordered]
@@ -260,6 +276,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   if {[sync_first_stage [lindex $members end 1]]} {
     utl::error FLW 931 "Scan stitch: chain $chain can only end on a synchronizer's first stage."
+  }
+  if {[lindex $members 0 0] ne $main_domain || [lindex $members end 0] ne $main_domain} {
+    utl::error FLW 936 "Scan stitch: chain $chain starts or ends off $main_domain."
   }
   lappend chains $members
 }
@@ -290,10 +309,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign $member domain flop
     if {$domain ne $previous_domain} {
       set clock_net [[$previous_flop findITerm CLK] getNet]
-      set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+      set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
       [$lockup findITerm D] connect $previous
       [$lockup findITerm CLK] connect $clock_net
-      set lockup_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+      set lockup_net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
       [$lockup findITerm Q] connect $lockup_net
       $lockup setLocation {*}[$previous_flop getLocation]
       $lockup setPlacementStatus PLACED
