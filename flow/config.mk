@@ -65,13 +65,20 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL  = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+# Registers behind the fill and miss_ready ports within this setup slack (ps) after the tree,
+# clocked early and with this hold slack at the fast corner, get a later clock edge
+export FLOW_PORT_SKEW_SLACK = 30
+export FLOW_PORT_SKEW_HOLD  = 25
 
 # Repair
 # Hold is repaired to 10 ps after the tree and at global route. A wider margin at global
 # route pads many ends for few that routing takes under 5 ps; the ECO stage mends those one
 # by one (plan, section Hold margin through the stages).
 export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired to 10 ps: at 625 ps the routed layouts' worst slack landed from 18 ps
+# below to 3 ps above an aim of 0, from one placement to the next. An aim of 20 ps added
+# about 3,000 hold buffers (plan, section Speed grade of 1.6 GHz).
+export SETUP_SLACK_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER     = M2

@@ -123,9 +123,9 @@ while {[llength $queue]} {
 puts "Clock tree: [dict size $groups] macro clock groups, [llength $candidates] tree nets to tap"
 
 # Pin buffers
-# A macro gate stands beside its enable register, up to 50 um from the macro's clock pin,
-# and over that wire even ICGx8DC gives the pin more than 60 ps at SS. A gate further than
-# the reach below gets a buffer at the pin.
+# A gate that the legal placement still leaves further than the reach below from its
+# macro's clock pin gets a buffer at the pin, since over that wire even ICGx8DC gives the
+# pin more than 60 ps at SS.
 set pin_reach 20.0
 set pin_master [$db findMaster BUFx12_ASAP7_75t_L]
 foreach entry $::flow_macro_clocks {
@@ -301,6 +301,37 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Registers behind the late input ports
+# The fill and miss_ready budgets count 380 ps from the registers' mean clock arrival, taken
+# late, while the capture register is taken early and shares no part of the tree with the
+# port: about 50 ps of the budget goes to the derate on the whole insertion, and these ports
+# held the worst paths of release 1.2 and of the first layouts at 625 ps. Where such a
+# register is not already clocked late and has hold slack to spare, a buffer on its clock pin
+# moves its edge later, and the repair below sees the new arrivals.
+set late_ports [get_ports {miss_ready fill_valid fill_id* fill_data*}]
+set mean_arrival [register_mean_arrival]
+set delayed {}
+foreach path [find_timing_paths -from $late_ports -path_delay max -corner slow -group_path_count 2000 \
+    -endpoint_path_count 1 -slack_max $::env(FLOW_PORT_SKEW_SLACK)] {
+  set end_pin [get_property $path endpoint]
+  set inst [get_cells -of_objects $end_pin]
+  set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+  if {[llength $clock_pin] != 1} continue
+  if {[late_arrival [get_full_name $clock_pin]] > $mean_arrival + 10.0} continue
+  if {[get_property $end_pin slack_min] < $::env(FLOW_PORT_SKEW_HOLD)} continue
+  dict set delayed [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin] 1
+}
+set moved 0
+dict for {net pins} $delayed {
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [dict keys $pins]] \
+    -buffer_name clk_port_delay -net_name clk_port_delay_net]
+  set_dont_touch $buffer
+  incr moved [dict size $pins]
+}
+estimate_parasitics -placement
+puts [format "Clock tree: %d registers behind the late input ports clocked later, on %d leaf nets" \
+  $moved [dict size $delayed]]
 
 repair_timing_helper
 detailed_placement

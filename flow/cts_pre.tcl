@@ -3,21 +3,19 @@
 # The tree builder would give the macros a tree of their own, clocked well before the
 # flops. Their clock pins are taken off here and hung on the register tree afterwards.
 
-# Clock wires are routed on M4 (horizontal) and M5 (vertical)
-set_wire_rc -clock -layers {M4 M5}
+source [file join [file dirname [info script]] clock_wires.tcl]
 
-# The tree is built to 48 ps on estimated wires, so that it meets the constraints' 60 ps
-# clock-path limit once routed: on the first layout of release 1.2, the slowest trunks of
-# the gated subtrees came out about 25% slower routed than estimated (54 to 70 ps). The
-# constraints are read again after the tree.
+# Routed clock slews spread about 7.5% around their estimates, from how much coupling each
+# trunk picks up, and reached 1.18 times the estimate on release 1.2's trunks near the aim,
+# so the tree aims at 48 ps (60 / 1.25) on the estimates. The constraints' 60 ps limit is read again
+# after the tree.
 set_max_transition -clock_path 48 [all_clocks]
 
-# Each macro clock pin has a clock gate of its own (the RTL's macro wrappers), which stays
-# where placement put it, beside its enable register at the channel. The gate is upsized to
-# ICGx8DC, which drives the 25 fF pin and its wire well under 60 ps at SS. Its clock input
-# is held back in the pin's place, so that gate and macro together take the macro's place in
-# the tree. Each entry: the pin held back, the macro clock pin that its arrival is read at,
-# and the net it was on.
+# Each macro clock pin has a clock gate of its own (the RTL's macro wrappers), placed beside
+# the pin as ICGx8DC after the first global placement (macro_gates.tcl). ICGx8DC drives the
+# 25 fF pin well under 60 ps at SS. Its clock input is held back in the pin's
+# place, so that gate and macro together take the macro's place in the tree. Each entry: the
+# pin held back, the macro clock pin that its arrival is read at, and the net it was on.
 set ::flow_macro_clocks {}
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]

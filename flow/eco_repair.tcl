@@ -73,13 +73,75 @@ report_causes $causes max slow $setup_margin
 report_causes $causes min fast $hold_margin
 report_causes $causes min slow $hold_margin
 
+set start [eco_cells]
+remove_fillers
+global_route -start_incremental
+
+# Clock-path slew
+# The tree is built to the 60 ps clock-path limit on estimated wires, and routing puts a few
+# of its pins some ps over it. Each such pin's driver is upsized a step on the extracted
+# wires, stage clock gates too; a clock gate that drives a macro pin too far away gets a
+# buffer at the pin. This comes first, because a larger clock driver moves the arrivals that
+# setup and hold are repaired against (a trial of release 1.3 that upsized after the hold
+# repair ended 58 ps under hold, and one that buffered a stage gate's subtree 192 ends under
+# the hold margin).
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+  BUFx24_ASAP7_75t_L}
+set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L \
+  ICGx5_ASAP7_75t_L}
+set clock_fixes 0
+for {set round 0} {$round < 4} {incr round} {
+  set round_fixes $clock_fixes
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[$eco_block findNet [get_full_name $net]] getSigType] ne "CLOCK"} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} continue
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set on_macro [[[$eco_block findITerm $name] getInst] getMaster]
+    if {[string match ICG* $master] && [$on_macro isBlock]} {
+      lassign [[$eco_block findITerm $name] getAvgXY] - x y
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pin -location \
+        [list [expr {double($x) / $eco_dbu}] [expr {double($y) / $eco_dbu}]] \
+        -buffer_name clk_macro_pin -net_name clk_macro_pin_net
+      incr clock_fixes
+    } else {
+      dict set drivers [get_full_name $cell] $master
+    }
+  }
+  dict for {name master} $drivers {
+    # A stage's clock gate that drives its subtree over a long wire is upsized like a buffer
+    set sizes [expr {[string match ICG* $master] ? $gate_sizes : $clock_sizes}]
+    set step [lsearch -exact $sizes $master]
+    if {$step < 0 || $step == [llength $sizes] - 1} {
+      puts "ECO clock slew: $name ($master) has no larger size here"
+      continue
+    }
+    # The macro groups' feed, relay and drive buffers are kept from repair, not from this
+    set inst [$eco_block findInst $name]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$step + 1}]]]
+    $inst setDoNotTouch $kept
+    incr clock_fixes
+  }
+  if {$clock_fixes == $round_fixes} break
+}
+puts "ECO clock slew: $clock_fixes drivers upsized or pins buffered"
+eco_key_value $keys clock_slew_fixes $clock_fixes
+
 # Repair on the extracted wires, first with cells of the same footprint (other flavours,
 # and sizes of the same width), which leave the placement as it is, then, only if an end
 # still misses, with larger cells and buffers. Pin swaps, logic rebuilds, clones, smaller
 # cells and removed buffers stay out, so that the frozen netlist keeps its structure.
-set start [eco_cells]
-remove_fillers
-global_route -start_incremental
 
 repair_design
 
@@ -126,52 +188,6 @@ if {[llength $hold_ends] == 0} {
 eco_key_value $keys hold_ends [llength $hold_ends]
 eco_key_value $keys hold_buffers_at_ends $hold_buffers
 
-# Clock-path slew
-# The tree is built to the 60 ps clock-path limit on estimated wires, and routing puts a few
-# of its pins some ps over it. Each such pin's driver is upsized a step on the extracted
-# wires; a clock gate that drives a macro pin too far away gets a buffer at the pin.
-set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
-  BUFx24_ASAP7_75t_L}
-set clock_fixes 0
-for {set round 0} {$round < 4} {incr round} {
-  set round_fixes $clock_fixes
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -digits 1
-  set text [sta::redirect_string_end]
-  set drivers {}
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [[$eco_block findNet [get_full_name $net]] getSigType] ne "CLOCK"} continue
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {$driver eq ""} continue
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {[string match ICG* $master]} {
-      lassign [[$eco_block findITerm $name] getAvgXY] - x y
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pin -location \
-        [list [expr {double($x) / $eco_dbu}] [expr {double($y) / $eco_dbu}]] \
-        -buffer_name clk_macro_pin -net_name clk_macro_pin_net
-      incr clock_fixes
-    } else {
-      dict set drivers [get_full_name $cell] $master
-    }
-  }
-  dict for {name master} $drivers {
-    set step [lsearch -exact $clock_sizes $master]
-    if {$step < 0 || $step == [llength $clock_sizes] - 1} {
-      puts "ECO clock slew: $name ($master) has no larger size here"
-      continue
-    }
-    [$eco_block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$step + 1}]]]
-    incr clock_fixes
-  }
-  if {$clock_fixes == $round_fixes} break
-}
-puts "ECO clock slew: $clock_fixes drivers upsized or pins buffered"
-eco_key_value $keys clock_slew_fixes $clock_fixes
 
 eco_slacks repaired $keys
 

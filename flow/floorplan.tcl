@@ -124,8 +124,10 @@ foreach inst [$block getInsts] {
 # Keep-outs
 # Pin channels between facing macros are held at half density, so the escapes from
 # the M4 pins keep routing room beside the address registers. Each keep-out stops
-# 1 um short of the row ends, where the end caps stand.
+# 1 um short of the row ends, where the end caps stand, and four rows short of the core
+# edge, where the macros' clock pins are and their clock gates stand (macro_gates.tcl).
 set inset [ord::microns_to_dbu [expr {$::env(MACRO_ROWS_HALO_X) + 1.0}]]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set channels {}
 foreach {west_bank east_bank} {0 1 2 3} {
   lappend channels \
@@ -136,8 +138,16 @@ foreach {west_bank east_bank} {0 1 2 3} {
 foreach {left right} $channels {
   set left_box [$left getBBox]
   set right_box [$right getBBox]
-  set keepout [odb::dbBlockage_create $block [expr {[$left_box xMax] + $inset}] [$left_box yMin] \
-    [expr {[$right_box xMin] - $inset}] [$left_box yMax]]
+  set gate_rows [ord::microns_to_dbu 1.08]
+  if {[$left_box yMin] > $core_middle} {
+    set keepout_low [$left_box yMin]
+    set keepout_high [expr {[$left_box yMax] - $gate_rows}]
+  } else {
+    set keepout_low [expr {[$left_box yMin] + $gate_rows}]
+    set keepout_high [$left_box yMax]
+  }
+  set keepout [odb::dbBlockage_create $block [expr {[$left_box xMax] + $inset}] $keepout_low \
+    [expr {[$right_box xMin] - $inset}] $keepout_high]
   $keepout setMaxDensity 50
 }
 
@@ -149,7 +159,6 @@ foreach {left right} $channels {
 set mouth_depth [ord::microns_to_dbu 6.0]
 set mouth_side [ord::microns_to_dbu 6.0]
 set halo_y [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
-set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach {left right} $channels {
   set left_box [$left getBBox]
   set right_box [$right getBBox]
