@@ -69,9 +69,13 @@ proc group_end {text open} {
   error "views: a group of the model is not closed"
 }
 
-if {![regsub {(\n\s*)(define \(same_signal, pin, string\);)} $text \
+# The new attribute is defined beside the model's own definitions, or after its
+# library_features line where the model defines none
+if {![regsub {(\n\s*)(define \([^;]*\);)} $text \
+        "\\1\\2\\1define (reset_max_delay, pin, float);" text]
+    && ![regsub {(\n\s*)(library_features\([^;]*\);)} $text \
         "\\1\\2\\1define (reset_max_delay, pin, float);" text]} {
-  error "views: no attribute definitions in the model"
+  error "views: no attribute definitions and no library_features line in the model"
 }
 foreach reset $::env(VIEWS_RESETS) {
   lassign [split $reset :] port clock
