@@ -82,17 +82,6 @@ scheme = "qualified"
 from = ["u_regs.u_access.core_rdata"]
 reason = "read data is held by the core and captured in cfg_clk under the synchronized acknowledge"
 
-# Scan outputs
-# In functional mode a chain's last flop still drives its scan output. The chain that holds
-# the cfg_clk flops ends on whichever of them the stitch by location puts last, so the entry
-# names every register. Only the tester reads scan_out, in shift.
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan_out is read only in shift, where both clocks come from one source in phase"
-
 # Supply
 # Bumps stand on every eighth M9 strap of each rail, 43.2 um apart, in three rows 43.2 um
 # apart about the middle of the die. The VSS bumps sit 24.3 um right of the VDD bumps, the
