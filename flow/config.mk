@@ -65,8 +65,9 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL  = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-# Registers behind the fill and miss_ready ports within this setup slack (ps) after the tree,
-# clocked early and with this hold slack at the fast corner, get a later clock edge
+# Registers behind these ports within this setup slack (ps) after the tree, not clocked late
+# and with this hold slack, get a later clock edge, about 20 ps at SS (cts_post.tcl)
+export FLOW_PORT_SKEW_PORTS = miss_ready
 export FLOW_PORT_SKEW_SLACK = 30
 export FLOW_PORT_SKEW_HOLD  = 25
 

@@ -302,14 +302,16 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Registers behind the late input ports
-# The fill and miss_ready budgets count 380 ps from the registers' mean clock arrival, taken
-# late, while the capture register is taken early and shares no part of the tree with the
-# port: about 50 ps of the budget goes to the derate on the whole insertion, and these ports
-# held the worst paths of release 1.2 and of the first layouts at 625 ps. Where such a
-# register is not already clocked late and has hold slack to spare, a buffer on its clock pin
-# moves its edge later, and the repair below sees the new arrivals.
-set late_ports [get_ports {miss_ready fill_valid fill_id* fill_data*}]
+# Registers behind miss_ready
+# Its budget counts 380 ps from the registers' mean clock arrival, taken late, while the
+# capture register is taken early and shares no part of the tree with the port: about 50 ps
+# of the budget goes to the derate on the whole insertion, and the port held the worst paths
+# of release 1.2 and of the first layouts at 625 ps. Where such a register is not already
+# clocked late and has hold slack to spare, a buffer on its clock pin moves its edge later,
+# and the repair below sees the new arrivals. Sign-off holds every register on a port path
+# within 5% of the period (31 ps) of those registers' mean arrival; the fill data registers
+# already sit near that bound, and moving them too put 16 over it on a trial layout.
+set late_ports [get_ports $::env(FLOW_PORT_SKEW_PORTS)]
 set mean_arrival [register_mean_arrival]
 set delayed {}
 foreach path [find_timing_paths -from $late_ports -path_delay max -corner slow -group_path_count 2000 \
