@@ -7,6 +7,41 @@ with the L1 to the north and the unit's register requester to the south. The beh
 ports is fixed by the interface specification. These notes give what the neighbours and the
 unit's floorplan, clock tree and power grid must provide, and what the block hands over.
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.6 GHz speed grade: the same block closes at a ``clk`` period of 625 ps
+at SS, with the same function, ports, latency, footprint and port budgets in picoseconds, and
+the same layout serves the 1.45 GHz part at 690 ps with more slack. For the integrator:
+
+- Unchanged: the RTL (release 1.2's), the function at the ports, the outline, the macro
+  places, every pin with its edge, layer, position and order, the supply straps, the resets
+  (the core reset hold stays 24 cycles, and ``rst_n`` must still be low for 32 ``clk``
+  cycles), the register map and every protocol. The abstract and the pin order are compared
+  with release 1.0's in every sign-off run.
+- The period: ``clk`` is 625 ps in the views' constraints. Port budgets given in picoseconds
+  keep their values (Port timing, below); those set at half a period follow it: ``fill_ready``
+  and the scan ports have 312.5 ps, and ``rst_n`` has an input delay of 312.5 ps and a bound of
+  937.5 ps to its synchronizer. A 1.45 GHz part times the same views with its own period; every
+  path then has 65 ps more, and setup at SS reads +81.3 ps (``make timing-at-period
+  PERIOD_PS=690`` on the layout of record with sign-off's extraction).
+- Power at TT on the workload: 145.0 mW at 1.6 GHz in sign-off's power check of the first
+  candidate layout (run 14) and 134.5 mW at 1.45 GHz by the project's script on the same
+  layout and extraction (``make power-workload POWER_PERIOD_NS=0.69``; its 1.6 GHz figure is
+  144.1 mW). Release 1.2 drew 134.2 mW at
+  1.45 GHz. The figures include the requirements' fixed macro allowance and rest on the
+  macros' typical-only Liberty.
+- Insertion delays: the tree is shaped as before. Run 14's mean arrival of ``clk`` at the port
+  registers was 361 ps at SS, against release 1.2's 362 ps; the table under Clocks stays
+  release 1.2's until release 1.3 is signed off. The registers behind ``miss_ready`` are
+  clocked about 20 ps after the others, within the 31 ps that the port budgets allow about
+  the mean.
+- Release 1.3 is not released yet: its layout passes sign-off's timing, clock and crossing
+  checks (run 15), and its whole sign-off and release command are still to run. These notes
+  and the views of a build of main describe that candidate.
+- Scan: every chain starts and ends on a ``clk`` flop. The 145 ``cfg_clk`` flops sit in the
+  middle of chain 0, behind a lockup latch on each side (Scan, below).
+
 Release 1.2
 -----------
 
@@ -133,17 +168,17 @@ ports                                              clock     input delay (max)  
 ``miss_valid``, ``miss_line``, ``miss_id``         clk       \-                 345 ps
 ``miss_ready``, ``fill_valid``, ``fill_id``,       clk       380 ps             \-
 ``fill_data``
-``fill_ready``                                     clk       \-                 345 ps
+``fill_ready``                                     clk       \-                 312.5 ps
 ``reg_req``, ``reg_we``, ``reg_addr``,             cfg_clk   2,000 ps           \-
 ``reg_wdata``
 ``reg_ack``, ``reg_rdata``                         cfg_clk   \-                 2,000 ps
-``scan_en``, ``scan_in``                           clk       345 ps             \-
-``scan_out``                                       clk       \-                 345 ps
+``scan_en``, ``scan_in``                           clk       312.5 ps           \-
+``scan_out``                                       clk       \-                 312.5 ps
 =================================================  ========  =================  =================
 
-``rst_n`` and ``cfg_rst_n`` have an input delay of half their clock's period (345 ps and 2,000
-ps) and no hold check, and their paths to the synchronizers are bounded at one and a half
-periods in all (1,035 ps and 6,000 ps). In scan shift both clocks run at 100 MHz from one
+``rst_n`` and ``cfg_rst_n`` have an input delay of half their clock's period (312.5 ps and
+2,000 ps) and no hold check, and their paths to the synchronizers are bounded at one and a half
+periods in all (937.5 ps and 6,000 ps). In scan shift both clocks run at 100 MHz from one
 source, and every port has half the period (5,000 ps) in each direction. The SDC drives every
 input with ``BUFx4_ASAP7_75t_L`` and loads every output with 4 fF, or 10 fF on ``miss_valid``,
 ``miss_line``, ``miss_id``, ``reg_ack`` and ``reg_rdata``. Every output is driven from a flop
@@ -185,8 +220,8 @@ in particular leave no tracks for crossing wires.
 Clocks
 ------
 
-``clk`` is the 1.45 GHz core clock (690 ps) and ``cfg_clk`` the 250 MHz register-port clock
-(4 ns). They are asynchronous to each other, and every crossing between them is inside the
+``clk`` is the 1.6 GHz core clock (625 ps; the 1.45 GHz part runs the same layout at 690 ps)
+and ``cfg_clk`` the 250 MHz register-port clock (4 ns). They are asynchronous to each other, and every crossing between them is inside the
 block. The block builds its own trees from the south-centre pins, and the port budgets above
 are relative to the mean arrival of each clock at its port registers. The unit's tree must
 balance the block's clock pins against the neighbours' registers with the insertion delays
@@ -250,18 +285,20 @@ Scan
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en``
 at 1 and both clocks at 100 MHz in phase. In functional mode ``scan_en`` must be 0. Each
-``scan_out`` is driven by a buffer. The chains below were traced through the hand-off netlist
-of the frozen database with the project's chain tracer (``scripts/scan_chains.py``), against
-the stitch's report that comes with the hand-off. Every scan flop stores its data inverted, so a
-chain passes its data true or inverted by the parity of its flops and inverters.
+``scan_out`` is driven by a buffer. The chains below were traced through the netlist of
+release 1.3's layout of record with the project's chain tracer (``scripts/scan_chains.py``),
+against the stitch's report that comes with the hand-off, and shifted in simulation (``make
+checks-eco``). Every scan flop stores its data inverted, so a chain passes its data true or
+inverted by the parity of its flops and inverters.
 
 ===========================  ===========  ==================================================
 chains                       flops        at ``scan_out``
 ===========================  ===========  ==================================================
-0, 8                         1,790 each   true
-1 to 7, 9 to 14              1,791 each   inverted
-15                           1,791        inverted; holds the ``cfg_clk`` flops, joined to
-                                          the ``clk`` flops by one lockup latch
+0                            1,793        inverted; holds the 145 ``cfg_clk`` flops in its
+                                          middle, behind a lockup latch on each side
+4, 8, 12                     1,793 each   inverted
+1 to 3, 5 to 7, 9 to 11,     1,794 each   true
+13 to 15
 ===========================  ===========  ==================================================
 
 Hand-off views

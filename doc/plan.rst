@@ -1133,9 +1133,11 @@ extraction                          tree                                     rou
 chains start and end on ``clk``     ``scan_out[15]`` ended on a ``cfg_clk``  4 ECO buffers
 flops; shift hold repaired after    flop, and the flow never timed shift     and the ECO's
 the tree                                                                     shift step
-registers behind ``miss_ready``     the port budget counts from the late     10 to 20 ps on
-and the fill ports clocked later    mean arrival and the register is taken   those ports;
-                                    early, with no common-path credit        12 buffers
+registers behind ``miss_ready``     the port budget counts from the late     about 20 ps on
+clocked later                       mean arrival and the register is taken   that port;
+                                    early, with no common-path credit        8 buffers, within
+                                                                             the 31 ps port
+                                                                             skew
 setup repaired to 10 ps             routed slack landed 18 ps below to 3 ps  a few % more
                                     above the repair's aim of 0 from one     sizing and SLVT
                                     placement to the next

@@ -10,7 +10,9 @@ from its extraction, and the overflow is the flow's global route; run 6 failed h
 shift mode (-113.7 ps, see its record). Run 8 is the frozen layout on the 2:1 die, and run 9
 its ECO for the late kit update, timed on the updated kit. Run 10 is release 1.0's command,
 ``make signoff``, from a clean checkout (the row gives the frozen layout's figures). Run 11 is
-release 1.1, laid out on the updated kit, whose flow overflow is not in its record.
+release 1.1, laid out on the updated kit, whose flow overflow is not in its record. Runs 14
+and 15 are at 625 ps: run 14 failed two items of the whole sign-off, and run 15 checked the
+layout that fixes them with sign-off's timing, clock and crossing checks only.
 
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflow  DRC  area (um2)   record
@@ -28,6 +30,8 @@ run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflo
 11   b8d4be1     release     107,984       +27.6       0          +8.7   \-        0    62.1% util.  `r11`_
 12   02e61a5     release     107,985       +30.0       0          +7.2   \-        0    62.0% util.  `r12`_
 13   c25e541     release     107,985       +30.0       0          +7.2   \-        0    62.0% util.  `r13`_
+14   e612ec0     sign-off    111,180       +16.3       0          +2.6   \-        0    62.7% util.  `r14`_
+15   72858e2     timing      111,575       +10.2       0          +0.6   \-        \-   \-           `r14`_
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 
 .. _r01: r01_first_synthesis.rst
@@ -43,3 +47,4 @@ run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflo
 .. _r11: r11_release_1_1.rst
 .. _r12: r12_release_1_2.rst
 .. _r13: r13_release_1_2_command.rst
+.. _r14: r14_release_1_3_trials.rst
