@@ -12,7 +12,8 @@ its ECO for the late kit update, timed on the updated kit. Run 10 is release 1.0
 ``make signoff``, from a clean checkout (the row gives the frozen layout's figures). Run 11 is
 release 1.1, laid out on the updated kit, whose flow overflow is not in its record. Runs 14
 and 15 are at 625 ps: run 14 failed two items of the whole sign-off, and run 15 checked the
-layout that fixes them with sign-off's timing, clock and crossing checks only.
+layout that fixes them with sign-off's timing, clock and crossing checks only (port skew
+failed by 0.17 ps).
 
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflow  DRC  area (um2)   record

@@ -160,10 +160,20 @@ k's build::
     signoff run signoff/belfry_ahf.toml -D build=BUILD --only slack,clocks,crossings -j 4
     PASS  crossings    8 of 8 items passed
     PASS  slack        36 of 36 items passed
+    FAIL  clocks       15 of 16 items passed
 
-The worst paths in its reports: setup +10.2 ps at SS, +70.4 ps at TT and +99.5 ps at FF in
+The clocks check came in after the audit::
+
+    FAIL  clocks  15 of 16 items passed
+      fail port_skew/func/SS/clk: 0.031418 ns (at most 0.03125),
+        u_miss.u_table.requested[0]$_DFF_P_/CLK at 0.3908, mean 0.3594; 1 of 1112 port registers over
+    figures: period_ns=0.625 setup_slack_ns=0.010192 hold_slack_ns=0.000644
+
+One of the registers moved later behind ``miss_ready`` ends 0.17 ps over the port-skew bound
+at SS. The step must keep each moved register within the bound as sign-off measures it, which
+the flow's estimate of the mean (about 25 ps later than sign-off's) does not yet do. The worst
+paths in its reports: setup +10.2 ps at SS, +70.4 ps at TT and +99.5 ps at FF in
 functional mode; hold +1.5 ps at SS, +1.4 ps at TT and +0.6 ps at FF in both modes. The hold
 margin is thin. The project's SLVT check counts 15,164 of 111,575 cells, 13.6%. The
-``clocks`` result is given below if it came in before this record was written; that check
-waits for the timing audit, which takes most of an hour. The whole sign-off with ``--record``
+whole sign-off with ``--record``
 and the release command from a clean checkout have not run on this layout.

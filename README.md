@@ -13,8 +13,8 @@ not yet released.
 ![Layout of release 1.2](doc/layout.png)
 
 **Status: release 1.2 is released; releases 1.0 and 1.1 stay released with their own commands.
-Release 1.3 (625 ps) is laid out and passes sign-off's timing, clock and crossing checks, but
-its whole sign-off has not passed yet.**
+Release 1.3 (625 ps) is laid out and passes sign-off's timing and crossing checks, but misses
+port skew by 0.17 ps and its whole sign-off has not passed yet.**
 
 - **Release 1.0** is the design of commit 79f9b1c: the frozen layout (run 8) and its ECO for
   the late kit update (run 9). Its release command is `make signoff` at commit e169d21, which
@@ -44,8 +44,8 @@ its whole sign-off has not passed yet.**
   plan and its review are in `doc/plan.rst` (Speed grade of 1.6 GHz) and
   `doc/design_review.rst` (S1 to S9). The first whole sign-off with `--record` (run 14, commit
   e612ec0) failed two items, an obsolete crossing entry and port skew from moving the fill
-  registers' clocks; both are fixed, and the fixed layout passes sign-off's `slack`, `clocks`
-  and `crossings` checks (run 15). The whole sign-off with `--record` and the release command
+  registers' clocks; the fixed layout passes sign-off's `slack` and `crossings` checks and
+  misses the port-skew item of `clocks` by 0.17 ps at one register (run 15). The whole sign-off with `--record` and the release command
   from a clean checkout are still to run, so main is not a release; until then release 1.2
   is the release.
 
@@ -79,7 +79,8 @@ those are estimates.
 | sign-off | SIGNOFF PASS | PASS (`--record`, 28 passed); PASS with `--release` (29), also from a clean checkout (run 10) | PASS (`--record`, 29); PASS with `--release` (30), also from a clean checkout (run 10) | PASS (`--record` at b8d4be1, 30 passed); PASS with `--release` by `make signoff` at ef9b2dd (31) | PASS (`--record` at 02e61a5, 30 passed); PASS with `--release` by `make signoff` from a clean checkout at c25e541 (31, run 13) | FAIL (`--record` at e612ec0, 28 passed; crossings and clocks failed, both fixed) |
 
 Run 15 checked the layout that fixes run 14's two failures (only `miss_ready`'s registers
-clocked later): sign-off's `slack`, `clocks` and `crossings` checks on it are in its record.
+clocked later): `slack` and `crossings` pass, and `clocks` fails port skew by 0.17 ps at one
+register (31.42 ps against 31.25 ps); see its record.
 
 The clock insertion delays, port budgets, supply and IR share, resets and scan chains that an
 integrator needs, and what release 1.1 changes for the integrator, are in
@@ -176,7 +177,9 @@ Open:
   their pins, clock wire values fitted to the extraction, the hold buffers split by class, the
   flow gate's cases moved into `tools/`, the unbounded pipeline search (no error found), the
   reset simulations and power script at both periods, and a layout at 625 ps that passes
-  sign-off's timing and crossing checks (run 15; setup +10.2 ps at SS, hold +0.6 ps at FF).
+  sign-off's timing and crossing checks (run 15; setup +10.2 ps at SS, hold +0.6 ps at FF)
+  but has one register behind `miss_ready` 31.4 ps from the port registers' mean, over the
+  31.25 ps bound.
   Not done: the whole sign-off with `--record` and `make signoff` from a clean checkout on that
   layout, its views, power and record table; run 14, the whole sign-off of the previous
   candidate, failed crossings and port skew, both fixed since. The RTL is unchanged.
