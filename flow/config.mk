@@ -66,10 +66,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL  = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 # Registers behind these ports within this setup slack (ps) after the tree, not clocked late
-# and with this hold slack, get a later clock edge, about 20 ps at SS (cts_post.tcl)
+# and with this hold slack, get a later clock edge, about 20 ps at SS (cts_post.tcl). A register
+# whose new edge would land within the margin (ps) of sign-off's port-skew bound stays on its net:
+# run 15's worst moved register read 0.85 ps later at sign-off than this estimate.
 export FLOW_PORT_SKEW_PORTS = miss_ready
 export FLOW_PORT_SKEW_SLACK = 30
 export FLOW_PORT_SKEW_HOLD  = 25
+export FLOW_PORT_SKEW_MARGIN = 4
 
 # Repair
 # Hold is repaired to 10 ps after the tree and at global route. A wider margin at global

@@ -308,11 +308,16 @@ estimate_parasitics -placement
 # of the budget goes to the derate on the whole insertion, and the port held the worst paths
 # of release 1.2 and of the first layouts at 625 ps. Where such a register is not already
 # clocked late and has hold slack to spare, a buffer on its clock pin moves its edge later,
-# and the repair below sees the new arrivals. Sign-off holds every register on a port path
-# within 5% of the period (31 ps) of those registers' mean arrival; the fill data registers
-# already sit near that bound, and moving them too put 16 over it on a trial layout.
+# and the repair below sees the new arrivals.
+# Sign-off holds every register on a port path within 5% of the period of the mean arrival
+# of all registers, each taken midway between early and late. Late arrivals carry the 5%
+# derate, so the bound reads 1.05 times as wide here. A register whose later edge lands past
+# the bound less FLOW_PORT_SKEW_MARGIN (for the routed tree against this estimate) goes back
+# onto its own net: on a trial layout that bounded only the edge before the move, one
+# register ended 0.2 ps over the bound.
 set late_ports [get_ports $::env(FLOW_PORT_SKEW_PORTS)]
 set mean_arrival [register_mean_arrival]
+set skew_bound [expr {1.05 * 0.05 * [get_property [get_clocks clk] period] - $::env(FLOW_PORT_SKEW_MARGIN)}]
 set delayed {}
 foreach path [find_timing_paths -from $late_ports -path_delay max -corner slow -group_path_count 2000 \
     -endpoint_path_count 1 -slack_max $::env(FLOW_PORT_SKEW_SLACK)] {
@@ -324,16 +329,49 @@ foreach path [find_timing_paths -from $late_ports -path_delay max -corner slow -
   if {[get_property $end_pin slack_min] < $::env(FLOW_PORT_SKEW_HOLD)} continue
   dict set delayed [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin] 1
 }
-set moved 0
+set buffers {}
 dict for {net pins} $delayed {
   set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [dict keys $pins]] \
     -buffer_name clk_port_delay -net_name clk_port_delay_net]
-  set_dont_touch $buffer
-  incr moved [dict size $pins]
+  lappend buffers [list [get_full_name $buffer] $net [dict keys $pins]]
 }
 estimate_parasitics -placement
-puts [format "Clock tree: %d registers behind the late input ports clocked later, on %d leaf nets" \
-  $moved [dict size $delayed]]
+set moved 0
+set kept_nets 0
+set returned 0
+set latest -1e9
+foreach entry $buffers {
+  lassign $entry buffer_name net pin_names
+  set kept 0
+  foreach pin_name $pin_names {
+    set arrival [late_arrival $pin_name]
+    if {$arrival - $mean_arrival > $skew_bound} {
+      set iterm [$block findITerm $pin_name]
+      $iterm disconnect
+      $iterm connect [$block findNet $net]
+      incr returned
+      puts [format "Clock tree: %s back on %s, %.1f ps past the mean with the buffer" \
+        $pin_name $net [expr {$arrival - $mean_arrival}]]
+    } else {
+      incr kept
+      set latest [expr {max($latest, $arrival - $mean_arrival)}]
+    }
+  }
+  set buffer [$block findInst $buffer_name]
+  if {$kept == 0} {
+    set buffer_net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+  } else {
+    set_dont_touch [get_cells $buffer_name]
+    incr moved $kept
+    incr kept_nets
+  }
+}
+estimate_parasitics -placement
+puts [format "Clock tree: %d registers behind the late input ports clocked later, on %d leaf nets;\
+ %d returned; latest %.1f ps past the mean (late), bound %.1f ps" \
+  $moved $kept_nets $returned $latest $skew_bound]
 
 repair_timing_helper
 detailed_placement
