@@ -1135,9 +1135,11 @@ flops; shift hold repaired after    flop, and the flow never timed shift     and
 the tree                                                                     shift step
 registers behind ``miss_ready``     the port budget counts from the late     about 20 ps on
 clocked later                       mean arrival and the register is taken   that port;
-                                    early, with no common-path credit        8 buffers, within
-                                                                             the 31 ps port
-                                                                             skew
+                                    early, with no common-path credit        a buffer a leaf
+                                                                             net, each moved
+                                                                             register kept 4 ps
+                                                                             inside the 31 ps
+                                                                             port skew
 setup repaired to 10 ps             routed slack landed 18 ps below to 3 ps  a few % more
                                     above the repair's aim of 0 from one     sizing and SLVT
                                     placement to the next

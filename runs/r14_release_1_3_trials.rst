@@ -46,6 +46,8 @@ i   h with the macro gates fixed beside their pins after   +11.9 / +4.6      +16
     the first placement; ECO upsizes stage clock gates
 j   i without the later clocks (none qualified)            -5.2 / +5.9       -2.7, miss_ready
 k   i with the later clocks behind miss_ready only         +6.1 / +5.3       run 15
+l   k with each moved register bounded after the move      +3.6 / +5.4       run 16
+    (11 of 31 stay moved)
 ==  =====================================================  ================  ================
 
 What the trials showed:
@@ -170,8 +172,11 @@ The clocks check came in after the audit::
     figures: period_ns=0.625 setup_slack_ns=0.010192 hold_slack_ns=0.000644
 
 One of the registers moved later behind ``miss_ready`` ends 0.17 ps over the port-skew bound
-at SS. The step must keep each moved register within the bound as sign-off measures it, which
-the flow's estimate of the mean (about 25 ps later than sign-off's) does not yet do. The worst
+at SS. The cause is in the step: it bounded each register's edge before the move (at most
+10 ps past the mean, late), and the buffer then added about 20 ps. The flow's own estimate of
+that register after the move was 32.1 ps past the mean (late, so 30.6 ps without the derate),
+0.85 ps short of sign-off's figure. Row l measures each register after the move and keeps it
+4 ps inside the bound (commit 0730707). The worst
 paths in its reports: setup +10.2 ps at SS, +70.4 ps at TT and +99.5 ps at FF in
 functional mode; hold +1.5 ps at SS, +1.4 ps at TT and +0.6 ps at FF in both modes. The hold
 margin is thin. The project's SLVT check counts 15,164 of 111,575 cells, 13.6%. The

@@ -1,30 +1,30 @@
 name,figure,value
-belfry_ahf,bench_cycles,7351
+belfry_ahf,bench_cycles,7362
 belfry_ahf,bench_hits_per_kcycle,2000
 belfry_ahf,bench_latency_cycles,16
 belfry_ahf,bench_miss10_bound_per_kcycle,1311
-belfry_ahf,bench_miss10_longest_wait_cycles,3653
-belfry_ahf,bench_miss10_verdicts_per_kcycle,1140
+belfry_ahf,bench_miss10_longest_wait_cycles,3660
+belfry_ahf,bench_miss10_verdicts_per_kcycle,1148
 belfry_ahf,bench_miss2_bound_per_kcycle,1818
 belfry_ahf,bench_miss2_longest_wait_cycles,148
 belfry_ahf,bench_miss2_verdicts_per_kcycle,1818
 belfry_ahf,bench_miss30_bound_per_kcycle,437
-belfry_ahf,bench_miss30_longest_wait_cycles,4333
+belfry_ahf,bench_miss30_longest_wait_cycles,4185
 belfry_ahf,bench_miss30_verdicts_per_kcycle,389
-belfry_ahf,cell_area_um2,18869.1
+belfry_ahf,cell_area_um2,19042.4
 belfry_ahf,core_area_um2,44102.2
 belfry_ahf,die_area_um2,46050.1
 belfry_ahf,die_aspect,2
 belfry_ahf,excepted_endpoints,370
 belfry_ahf,exceptions,13
-belfry_ahf,hold_slack_ns,0.007158
-belfry_ahf,max_delays_ns,22.725
-belfry_ahf,period_ns,0.69
-belfry_ahf,power_mw,134.163
-belfry_ahf,setup_slack_ns,0.029997
-belfry_ahf,synth_cells,91129
-belfry_ahf,timed_endpoints,118030
-belfry_ahf,wire_length_um,1.03118e+06
+belfry_ahf,hold_slack_ns,0.00305
+belfry_ahf,max_delays_ns,22.5625
+belfry_ahf,period_ns,0.625
+belfry_ahf,power_mw,144.796
+belfry_ahf,setup_slack_ns,0.008943
+belfry_ahf,synth_cells,94194
+belfry_ahf,timed_endpoints,118032
+belfry_ahf,wire_length_um,1.07547e+06
 belfry_ahf_eco,bench_cycles,8169
 belfry_ahf_eco,bench_hits_per_kcycle,2000
 belfry_ahf_eco,bench_latency_cycles,16
