@@ -158,6 +158,28 @@ if {[catch {
                   [expr {100.0 - $unannotated_pct}] $traced $pins $clocked]
   puts $report "pin_origins $counts"
   close $report
+
+  # Power of each leaf instance, in the columns of sign-off's power/instances.tsv, for
+  # scripts/power_by_unit.py (internal, switching, leakage and total in watts, without the
+  # macro allowance, which that script adds)
+  if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+    set scene [sta::cmd_scene]
+    set rows [open $::env(POWER_INSTANCES).tmp w]
+    puts $rows "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    set written 0
+    foreach instance [sta::network_leaf_instances] {
+      if {[$instance liberty_cell] eq "NULL"} continue
+      lassign [sta::instance_power $instance $scene] internal switching leakage total
+      puts $rows [join [list [get_full_name $instance] [get_property $instance ref_name] \
+                          $internal $switching $leakage $total] "\t"]
+      incr written
+    }
+    close $rows
+    if {$written == 0} {
+      error "no instance power written"
+    }
+    file rename -force $::env(POWER_INSTANCES).tmp $::env(POWER_INSTANCES)
+  }
 } message]} {
   puts "ERROR power: $message"
   exit 1

@@ -127,6 +127,8 @@ def main():
     parser.add_argument("layout")
     parser.add_argument("--allowance", action="append", default=[], metavar="MACRO=MW")
     parser.add_argument("--total", type=float, help="sign-off's power_mw, to compare the sum with")
+    parser.add_argument("--total-source", default="sign-off's",
+                        help="whose total --total is, in the comparison line")
     args = parser.parse_args()
 
     allowance = {}
@@ -209,9 +211,9 @@ def main():
     print(f"instances with power: {count}")
     if args.total is not None:
         difference = sum(row) - args.total
-        print(f"sum {sum(row):.2f} mW against sign-off's {args.total:.2f} mW ({difference:+.2f})")
+        print(f"sum {sum(row):.2f} mW against {args.total_source} {args.total:.2f} mW ({difference:+.2f})")
         if abs(difference) > 0.01 * args.total:
-            print("power_by_unit: the sum misses sign-off's total by more than 1%")
+            print(f"power_by_unit: the sum misses {args.total_source} total by more than 1%")
             return 1
     return 0
 
