@@ -35,6 +35,7 @@ POWER_HARNESS  = $(POWER_ROOT)/tests/power/power_window.sv
 
 # The requirements' allowance for each macro instance, as sign-off adds it
 POWER_MACRO_MW = $(shell python3 -c 'import sys,tomllib; print(" ".join(f"{k} {v}" for k, v in tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"].items()))' $(POWER_LIMITS))
+POWER_ALLOWANCE_ARGS = $(shell python3 -c 'import sys,tomllib; print(" ".join(f"--allowance {k}={v}" for k, v in tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"].items()))' $(POWER_LIMITS))
 POWER_MAX_UNANNOTATED ?= 5
 POWER_SCOPE   ?= belfry_tb/dut
 
@@ -93,11 +94,19 @@ power-workload: power-inputs $(POWER_CELLS)
 	  --output $(POWER_WORKLOAD)/activity.saif --summary $(POWER_WORKLOAD)/trace.txt --scope $(POWER_SCOPE)
 	@cd $(POWER_WORKLOAD) && $(POWER_ENV) POWER_RUN="test=workload" POWER_WINDOW="the whole run" \
 	  POWER_SAIF=$$PWD/activity.saif POWER_TRACE_SUMMARY=$$PWD/trace.txt POWER_REPORT=power.tmp \
+	  POWER_INSTANCES=$$PWD/instances.tsv \
 	  openroad -no_splash -no_init -threads $(POWER_THREADS) -exit $(POWER_ROOT)/scripts/power_activity.tcl \
 	  > power.log 2>&1; status=$$?; grep '^ERROR\|^POWER' power.log; test $$status -eq 0 || exit 1
 	grep '^FIGURE ' $(POWER_WORKLOAD)/sim.log | sed 's/^FIGURE /bench /' >> $(POWER_WORKLOAD)/power.tmp
 	mv $(POWER_WORKLOAD)/power.tmp $(POWER_WORKLOAD)/power.rpt
 	cat $(POWER_WORKLOAD)/power.rpt
+	python3 $(POWER_ROOT)/scripts/power_by_unit.py $(POWER_WORKLOAD)/instances.tsv $(POWER_DEF) \
+	  $(POWER_ALLOWANCE_ARGS) \
+	  --total $$(awk '$$1 == "power_mw" {print $$2}' $(POWER_WORKLOAD)/power.rpt) --total-source "the script's" \
+	  > $(POWER_WORKLOAD)/units.txt
+	cp $(POWER_WORKLOAD)/power.rpt $(POWER_BUILD)/workload_$(POWER_PERIOD_PS)ps.rpt
+	cp $(POWER_WORKLOAD)/units.txt $(POWER_BUILD)/workload_units_$(POWER_PERIOD_PS)ps.txt
+	cat $(POWER_WORKLOAD)/units.txt
 
 # Misses: the testbench's measurement window at POWER_MISS_PERCENT of hits on new lines
 # The run goes through every share in turn, and the simulator's trace has a start but no end.
