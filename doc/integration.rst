@@ -22,23 +22,24 @@ the same layout serves the 1.45 GHz part at 690 ps with more slack. For the inte
 - The period: ``clk`` is 625 ps in the views' constraints. Port budgets given in picoseconds
   keep their values (Port timing, below); those set at half a period follow it: ``fill_ready``
   and the scan ports have 312.5 ps, and ``rst_n`` has an input delay of 312.5 ps and a bound of
-  937.5 ps to its synchronizer. A 1.45 GHz part times the same views with its own period; every
-  path then has 65 ps more, and setup at SS reads +81.3 ps (``make timing-at-period
-  PERIOD_PS=690`` on the layout of record with sign-off's extraction).
-- Power at TT on the workload: 145.0 mW at 1.6 GHz in sign-off's power check of the first
-  candidate layout (run 14) and 134.5 mW at 1.45 GHz by the project's script on the same
-  layout and extraction (``make power-workload POWER_PERIOD_NS=0.69``; its 1.6 GHz figure is
-  144.1 mW). Release 1.2 drew 134.2 mW at
+  937.5 ps to its synchronizer. The views (``make views``) are written at 625 ps. A 1.45 GHz
+  part times the same views with its own period; every path then has 65 ps more: setup at SS
+  reads +73.9 ps at 690 ps against +8.9 ps at 625 ps, and hold is unchanged (+3.0 ps at FF),
+  by ``make timing-at-period`` on release 1.3's layout with sign-off's extraction (run 16's
+  build).
+- Power at TT on the workload: 144.8 mW at 1.6 GHz (sign-off, run 16) and 134.3 mW at 1.45 GHz
+  by the project's script on the same layout and extraction (``make power-workload
+  POWER_PERIOD_NS=0.69``; its 1.6 GHz figure is 143.9 mW). Release 1.2 drew 134.2 mW at
   1.45 GHz. The figures include the requirements' fixed macro allowance and rest on the
-  macros' typical-only Liberty.
-- Insertion delays: the tree is shaped as before. Run 14's mean arrival of ``clk`` at the port
-  registers was 361 ps at SS, against release 1.2's 362 ps; the table under Clocks stays
-  release 1.2's until release 1.3 is signed off. The registers behind ``miss_ready`` are
-  clocked about 20 ps after the others, within the 31 ps that the port budgets allow about
-  the mean.
-- Release 1.3 is not released yet: its layout passes sign-off's timing, clock and crossing
-  checks (run 15), and its whole sign-off and release command are still to run. These notes
-  and the views of a build of main describe that candidate.
+  macros' typical-only Liberty; leakage is 2.35 mW at TT.
+- Insertion delays: the tree is shaped as before, and the mean arrivals under Clocks are
+  release 1.3's (run 16): 360 ps at SS against release 1.2's 362 ps. Eleven registers behind
+  ``miss_ready`` are clocked about 20 ps after the others; sign-off's port-register skew is
+  25.6 ps at SS, within the 31.25 ps (5% of the period) that the budgets allow about the mean.
+- Port timing: every budget in picoseconds is unchanged (table under Port timing). The worst
+  setup path at 625 ps runs from ``miss_ready`` (+8.9 ps at SS), so that budget has no room to
+  grow on this layout; the worst hold paths are ``fill_data`` inputs (+3.0 ps at FF) with the
+  minimum input delay of 0 ps.
 - Scan: every chain starts and ends on a ``clk`` flop. The 145 ``cfg_clk`` flops sit in the
   middle of chain 0, behind a lockup latch on each side (Scan, below).
 
@@ -231,15 +232,16 @@ a function of the slew at the clock pin.
 ===========  ======  ==================================  ================
 clock        corner  mean arrival at the port registers  measured by
 ===========  ======  ==================================  ================
-``clk``      SS      362 ps                              sign-off, run 12
-``clk``      TT      267 ps                              sign-off, run 12
-``clk``      FF      212 ps                              sign-off, run 12
-``cfg_clk``  SS      172 ps                              sign-off, run 12
-``cfg_clk``  TT      127 ps                              sign-off, run 12
-``cfg_clk``  FF      101 ps                              sign-off, run 12
+``clk``      SS      360 ps                              sign-off, run 16
+``clk``      TT      266 ps                              sign-off, run 16
+``clk``      FF      212 ps                              sign-off, run 16
+``cfg_clk``  SS      159 ps                              sign-off, run 16
+``cfg_clk``  TT      118 ps                              sign-off, run 16
+``cfg_clk``  FF      94 ps                               sign-off, run 16
 ===========  ======  ==================================  ================
 
-Run 12 is the sign-off of release 1.2's database, the one handed off. Release 1.1 (run 11)
+Run 16 is the sign-off of release 1.3's database, the one handed off. Release 1.2 (run 12) had
+362, 267 and 212 ps for ``clk`` and 172, 127 and 101 ps for ``cfg_clk``. Release 1.1 (run 11)
 had 319, 233 and 184 ps for ``clk`` and 203, 152 and 123 ps for ``cfg_clk``, and release 1.0's
 ECO database (run 9) had 309, 226 and 180 ps and 183, 134 and 106 ps.
 
@@ -270,7 +272,9 @@ be checked again with the unit's own points.
 
 The requirements hold the static drop of each rail within 2%. The block is signed off against
 the whole of that limit, measured from the bump points above, at the workload's power.
-Release 1.2 (run 12) drops 1.10% on ``VDD`` and 1.12% on ``VSS``. Release 1.1 (run 11), whose
+Release 1.3 (run 16) drops 1.18% on ``VDD`` (8.24 mV, at the lane 0 descriptor macro) and
+1.19% on ``VSS`` (8.36 mV, at the lane 1 descriptor macro) at the 1.6 GHz workload's power;
+release 1.2 (run 12) dropped 1.10% and 1.12%. Release 1.1 (run 11), whose
 macros were clocked in every cycle, dropped 1.36% on ``VDD`` (9.5 mV, at the upper replay
 macro) and 1.45% on ``VSS`` (10.1 mV, at the lane 1 descriptor macro); a miss-heavy frame,
 which clocks the replay and descriptor macros more, lies between the two. Release 1.0 was signed off with each bump

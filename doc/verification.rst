@@ -539,6 +539,15 @@ runs reach 99.5% of the lines and 99.2% of the branches. The bench is unchanged 
 1.1. A mutant that opened a macro gate for good would change power only, and no test could
 catch it; none was drawn.
 
+On release 1.3's layout (the same RTL and bench, at a ``clk`` period of 625 ps), the whole
+sign-off of run 16 caught 27 of 30 and 16 of 20 in control, with 99.5% of the lines and 99.2%
+of the branches. The control survivors are release 1.2's (91, 96, 97, 100). A third mutant of
+the 30 survives: number 4, ``u_miss.u_table.offered_join[5]`` stuck at 0, which run 12 caught
+in the ``sets`` run with seed 2 at 690 ps. Sign-off runs the bench at the design's period
+while ``cfg_clk`` stays at 4 ns, so the ``clk`` cycles in which the register port's accesses
+land move with the period; we did not trace which case in ``sets`` lost the reach. The bench
+is locked for this release, so no test was added, and the survivor is listed in the README.
+
 On the RTL of release 1.1 (commit 9c9cd6e), the bench catches 28 of 30 (93.3%) and 15 of 20
 in control (75%), and its runs reach 99.5% of the lines and 99.2% of the branches (the same
 command, 2026-12-24). The lane turns of the ``starve`` run catch mutant 92, which inverts
