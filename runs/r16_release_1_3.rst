@@ -124,19 +124,18 @@ Hold buffers
 
 ``make hold-buffers`` on run 16's build and, with ``HOLD_SOURCE``, on release 1.2's:
 
-=====================  ===========================  ===========================
-class                  release 1.2 (tree/route/ECO) release 1.3 (tree/route/ECO)
-=====================  ===========================  ===========================
-input ports            3,408 / 80 / 1 = 3,489       3,412 / 189 / 1 = 3,602
-register to register   2,661 / 2,382 / 0 = 5,043    2,839 / 250 / 0 = 3,089
-scan inputs            125 / 54 / 0 = 179           135 / 26 / 0 = 161
-macro inputs           0                            10 / 0 / 0 = 10
-``scan_out`` in shift  0 / 0 / 4 = 4                0
-total                  6,194 / 2,516 / 5 = 8,715    6,396 / 465 / 1 = 6,862
-=====================  ===========================  ===========================
+=====================  =============================  =============================
+class                  release 1.2 (tree/route/ECO)   release 1.3 (tree/route/ECO)
+=====================  =============================  =============================
+input ports            3,408 / 80 / 1 = 3,489         3,412 / 189 / 1 = 3,602
+register to register   2,661 / 2,382 / 0 = 5,043      2,839 / 250 / 0 = 3,089
+scan inputs            125 / 54 / 0 = 179             135 / 26 / 0 = 161
+macro inputs           0                              10 / 0 / 0 = 10
+``scan_out`` in shift  0 / 0 / 4 = 4                  0
+total                  6,194 / 2,516 / 5 = 8,715      6,396 / 465 / 1 = 6,862
+=====================  =============================  =============================
 
-By pipeline stage of the endpoint (both lanes; the tables of both builds are in their
-``build/hold_buffers/`` folders):
+By pipeline stage of the endpoint (both lanes, from the same two runs of the script):
 
 ==========================  =====  =====
 stage                       1.2    1.3
@@ -187,6 +186,32 @@ Clock tree
   (its macro's ``ce_in`` +139.1 ps), then the replay buffers' read gates at +76.5 and +87.4 ps
   and ``u_lane1.u_desc`` at +104.9 ps; every bank gate has +144.5 ps or more. Release 1.2's
   worst was +100.2 ps at 690 ps.
+
+Setup slack at SS, 625 ps, in ps, at each macro clock gate's enable and at its macro's own
+enable pins:
+
+=========================================  =========  ==============================
+clock gate                                 enable     macro's own enables
+=========================================  =========  ==============================
+``u_lane0.u_desc.u_gate.u_cell``           +68.1      ce_in 139.1
+``u_miss.u_replay1.u_read_gate.u_cell``    +76.5      wen_in 304.7, ren_in 60.0
+``u_miss.u_replay0.u_read_gate.u_cell``    +87.4      wen_in 323.2, ren_in 72.6
+``u_lane1.u_desc.u_gate.u_cell``           +104.9     ce_in 169.2
+``u_cache.u_bank1.u_data1.u_gate.u_cell``  +144.5     ce_in 221.4
+``u_cache.u_bank0.u_tag.u_gate.u_cell``    +149.4     ce_in 223.3
+``u_cache.u_bank2.u_tag.u_gate.u_cell``    +162.5     ce_in 236.9
+``u_cache.u_bank0.u_data0.u_gate.u_cell``  +170.0     ce_in 243.6
+``u_cache.u_bank1.u_data0.u_gate.u_cell``  +172.4     ce_in 247.3
+``u_cache.u_bank3.u_tag.u_gate.u_cell``    +177.3     ce_in 253.8
+``u_cache.u_bank2.u_data0.u_gate.u_cell``  +182.6     ce_in 255.6
+``u_cache.u_bank1.u_tag.u_gate.u_cell``    +186.1     ce_in 260.5
+``u_cache.u_bank0.u_data1.u_gate.u_cell``  +190.8     ce_in 264.8
+``u_cache.u_bank3.u_data1.u_gate.u_cell``  +193.4     ce_in 266.5
+``u_cache.u_bank2.u_data1.u_gate.u_cell``  +206.5     ce_in 280.9
+``u_cache.u_bank3.u_data0.u_gate.u_cell``  +223.4     ce_in 297.1
+``u_miss.u_replay1.u_write_gate.u_cell``   +232.4     wen_in 304.7, ren_in 60.0
+``u_miss.u_replay0.u_write_gate.u_cell``   +250.9     wen_in 323.2, ren_in 72.6
+=========================================  =========  ==============================
 
 Weaknesses seen on this layout
 ------------------------------
