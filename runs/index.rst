@@ -13,7 +13,8 @@ its ECO for the late kit update, timed on the updated kit. Run 10 is release 1.0
 release 1.1, laid out on the updated kit, whose flow overflow is not in its record. Runs 14
 and 15 are at 625 ps: run 14 failed two items of the whole sign-off, and run 15 checked the
 layout that fixes them with sign-off's timing, clock and crossing checks only (port skew
-failed by 0.17 ps). Run 16 is the whole sign-off with ``--record`` of release 1.3's layout.
+failed by 0.17 ps). Run 16 is the whole sign-off with ``--record`` of release 1.3's layout, and run 17 its
+release command from a clean checkout.
 
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflow  DRC  area (um2)   record
@@ -33,7 +34,8 @@ run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflo
 13   c25e541     release     107,985       +30.0       0          +7.2   \-        0    62.0% util.  `r13`_
 14   e612ec0     sign-off    111,180       +16.3       0          +2.6   \-        0    62.7% util.  `r14`_
 15   72858e2     timing      111,575       +10.2       0          +0.6   \-        \-   \-           `r14`_
-16   0730707     sign-off    109,851       +8.9        0          +3.0   \-        0    19,042       `r16`_
+16   0730707     sign-off    109,851       +8.9        0          +3.0   \-        0    62.4% util.  `r16`_
+17   525cc3b     release     109,851       +8.9        0          +3.0   \-        0    62.4% util.  `r16`_
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 
 .. _r01: r01_first_synthesis.rst

@@ -1,5 +1,5 @@
-Run 16: release 1.3 at 625 ps, the whole sign-off with ``--record``
-====================================================================
+Runs 16 and 17: release 1.3 at 625 ps, ``--record`` and the release command
+=============================================================================
 
 Release 1.3 is the 1.6 GHz speed grade (plan, section Speed grade of 1.6 GHz). Its layout is
 row l of run 14's table: the flow of commit 0730707, in which the registers behind
@@ -223,4 +223,23 @@ Weaknesses seen on this layout
   differ by about 5 ps on that end; which end it is was not looked up.
 - The ECO stage still mends 3 clock drivers and 1 hold end.
 
-The release command from a clean checkout is run 17 (below).
+Run 17: the release command from a clean checkout
+--------------------------------------------------
+
+``make signoff`` at commit 525cc3b (0730707's design with run 16's record), in a new clone,
+with an empty home folder and no build folder, outside any login environment::
+
+    git clone /work/main CLONE
+    env -i PATH=/usr/local/bin:/usr/bin:/bin:/usr/sbin:/sbin HOME=EMPTY TERM=xterm \
+      bash -c 'cd CLONE && time make signoff'
+
+    signoff: signoff/belfry_ahf.toml --release, -j 4, started 2026-12-25T14:51:02Z
+    PASS  record       28 of 28 items passed
+    SIGNOFF PASS belfry_ahf: 31 passed; not applicable: frozen, antenna, levels
+    signoff: verdict, ended 2026-12-25T16:07:31Z
+    real    97m3.663s
+
+The build from synthesis to the views took about 20 minutes and sign-off 76.5. The ECO DEF and
+the GDS of this build are byte-identical to run 16's build, and its figures are run 16's
+(setup +8.9 ps at SS, hold +3.0 ps at FF, 144.8 mW). The timing audit, the longest item, ended
+after 76 minutes (``clocks``, 4,576 s), within ``patience = 1.5`` (90 minutes).

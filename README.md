@@ -6,15 +6,15 @@ reads four A8 texels through its own 16 KB four-bank texel cache, filters them b
 accepts the hit when the filtered alpha exceeds a threshold hashed from the ray and the
 primitive. Hits whose texels miss the cache are parked, their lines are requested from the L1,
 and they are replayed when the fills arrive. The block is one flat level on ASAP7 with 16 SRAM
-macros and about 94,000 synthesized cells, on a 303.48 x 151.74 um die. Release 1.2 runs at
-1.45 GHz; release 1.3, the 1.6 GHz speed grade of the same block, is laid out at 625 ps and
-not yet released.
+macros and about 94,000 synthesized cells, on a 303.48 x 151.74 um die. Release 1.3 is the
+1.6 GHz speed grade (625 ps at SS); the same layout serves the 1.45 GHz part of releases 1.0
+to 1.2.
 
-![Layout of release 1.2](doc/layout.png)
+![Layout of release 1.3](doc/layout.png)
 
-**Status: release 1.2 is released; releases 1.0 and 1.1 stay released with their own commands.
-Release 1.3 (625 ps) is laid out and passes sign-off's timing and crossing checks, but misses
-port skew by 0.17 ps and its whole sign-off has not passed yet.**
+**Status: release 1.3 is released: signed off at 625 ps with `--record` (run 16) and by its
+release command from a clean checkout, SIGNOFF PASS with `--release` (run 17). Releases 1.0,
+1.1 and 1.2 stay released with their own commands.**
 
 - **Release 1.0** is the design of commit 79f9b1c: the frozen layout (run 8) and its ECO for
   the late kit update (run 9). Its release command is `make signoff` at commit e169d21, which
@@ -39,15 +39,20 @@ port skew by 0.17 ps and its whole sign-off has not passed yet.**
   SIGNOFF PASS with `--release`, 31 passed (run 13). Release 1.2 is the design of commit
   02e61a5; later commits change only records and documents. To rebuild it, check out c25e541
   and run `make signoff`.
-- **Release 1.3 (in progress)** closes the same RTL (release 1.2's, unchanged) at a `clk`
-  period of 625 ps at SS, so that one layout serves a 1.6 GHz part and the 1.45 GHz part. The
-  plan and its review are in `doc/plan.rst` (Speed grade of 1.6 GHz) and
-  `doc/design_review.rst` (S1 to S9). The first whole sign-off with `--record` (run 14, commit
-  e612ec0) failed two items, an obsolete crossing entry and port skew from moving the fill
-  registers' clocks; the fixed layout passes sign-off's `slack` and `crossings` checks and
-  misses the port-skew item of `clocks` by 0.17 ps at one register (run 15). The whole sign-off with `--record` and the release command
-  from a clean checkout are still to run, so main is not a release; until then release 1.2
-  is the release.
+- **Release 1.3** closes the same RTL (release 1.2's, frozen at e5d6488, unchanged) at a
+  `clk` period of 625 ps at SS, so that one layout serves a 1.6 GHz part and the 1.45 GHz
+  part. The plan and its review are in `doc/plan.rst` (Speed grade of 1.6 GHz) and
+  `doc/design_review.rst` (S1 to S9). The first whole sign-off (run 14, e612ec0) failed two
+  items and the next layout missed port skew by 0.17 ps (run 15); the layout of the flow at
+  commit 0730707 passed the whole sign-off with `--record` (run 16): SIGNOFF PASS, 30 passed,
+  setup +8.9 ps at SS and hold +3.0 ps at FF at 625 ps, 144.8 mW at 1.6 GHz. Its release
+  command, `make signoff` at commit 525cc3b from a clean checkout with an empty home folder
+  and an empty build folder, passed in one piece in 97.1 minutes: SIGNOFF PASS with
+  `--release`, 31 passed, the record's 28 figures within tolerance (run 17; its DEF and GDS
+  are byte-identical to run 16's build). Release 1.3 is the design of
+  commit 0730707 (the records of run 16 and the figures in `runs/signoff.csv` are at
+  525cc3b); later commits change only records, documents and the measurement scripts. To
+  rebuild it, check out 525cc3b and run `make signoff`.
 
 ## Targets and results
 
@@ -55,35 +60,37 @@ Figures are sign-off's own unless marked, and each column names its run; see `ru
 figure that involves an SRAM macro rests on its typical-only Liberty with a 10% derate, so
 those are estimates.
 
-| target | specification | 1.0 frozen, run 8, installed kit | 1.0 ECO, run 9, updated kit | 1.1, run 11, updated kit | 1.2, run 12, updated kit | 1.3 candidate, run 14 at 625 ps (not the layout of record) |
+| target | specification | 1.0 frozen, run 8, installed kit | 1.0 ECO, run 9, updated kit | 1.1, run 11, updated kit | 1.2, run 12, updated kit | 1.3, run 16 at 625 ps, updated kit |
 |---|---|---|---|---|---|---|
-| throughput | 1,990 verdicts per 1,000 cycles or more | 2,000 (bench workload) | 2,000 | 2,000 | 2,000 | 2,000 |
+| throughput | 1,990 verdicts per 1,000 cycles or more | 2,000 (bench workload) | 2,000 | 2,000 | 2,000 | 2,000 (bench at 625 ps) |
 | hit latency without miss or conflict | 18 cycles or fewer | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles |
 | miss throughput, L1 latency 100 (goals of 1.1) | 1,818 / 1,000 / 320 per 1,000 cycles at 2% / 10% / 30% new lines | 1,818 / 390 / 147 | same RTL | 1,818 / 1,140 / 389; longest wait 148 / 3,653 / 4,333 cycles | 1,818 / 1,140 / 389; longest wait 148 / 3,653 / 4,333 cycles | 1,818 / 1,148 / 389; longest wait 148 / 3,660 / 4,185 cycles |
-| setup at 690 ps, SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | no negative slack | +28.1 ps; +117.8 TT, +155.9 FF | +23.0 ps; +113.2 TT, +151.7 FF | +27.6 ps; +109.8 TT, +151.2 FF | +30.0 ps; +106.4 TT, +147.3 FF | at 625 ps: +16.3 ps; +76.4 TT, +103.4 FF; at 690 ps +81.3 (project script) |
-| hold, 8 ps uncertainty, both modes | no negative slack at any corner | +5.5 ps FF, +16.2 SS | +6.6 ps FF, +19.0 SS | +8.7 ps FF, +24.2 SS | +7.2 ps FF, +13.0 SS | +2.6 ps FF, +5.1 SS |
-| outline | 2:1 die at 62%; die 45,250 to 46,300 um2, aspect 1.995 to 2.005 | die 303.48 x 151.74 um (46,050 um2, 2.000), core 299.16 x 147.42 um, 61.8% | unchanged | unchanged (fixed), 62.1% | unchanged (fixed), 62.0% | unchanged (fixed), 62.7% |
+| setup at 690 ps, SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | no negative slack | +28.1 ps; +117.8 TT, +155.9 FF | +23.0 ps; +113.2 TT, +151.7 FF | +27.6 ps; +109.8 TT, +151.2 FF | +30.0 ps; +106.4 TT, +147.3 FF | at 625 ps: +8.9 ps; +66.4 TT, +93.4 FF; at 690 ps +73.9 SS, +131.4 TT, +158.4 FF (project script, `make timing-at-period`) |
+| hold, 8 ps uncertainty, both modes | no negative slack at any corner | +5.5 ps FF, +16.2 SS | +6.6 ps FF, +19.0 SS | +8.7 ps FF, +24.2 SS | +7.2 ps FF, +13.0 SS | +3.0 ps FF, +6.2 TT, +10.9 SS |
+| outline | 2:1 die at 62%; die 45,250 to 46,300 um2, aspect 1.995 to 2.005 | die 303.48 x 151.74 um (46,050 um2, 2.000), core 299.16 x 147.42 um, 61.8% | unchanged | unchanged (fixed), 62.1% | unchanged (fixed), 62.0% | unchanged (fixed), 62.4% |
 | footprint of 1.0 | outline, macros, pins, pin order, supply pins | \- | frozen check | abstract and pin order equal to 1.0's (`rebuilt`), macros at 1.0's places (floorplan check) | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places |
-| routing | signals on M1 to M7, clean | M2 to M7, 1,012,943 um, 0 router violations; drc 0 on the 100 of 496 windows that its deck ran, 129,225 stock markers not judged | 1,012,942 um, 0 violations | 1,140,071 um, 0 violations; drc 0 on 100 of 496 windows, 128,314 markers not judged | 1,031,176 um, 0 violations; drc 0 on 100 of 496 windows, 130,137 markers not judged | 1,067,051 um, 0 violations; drc passed |
-| static IR drop at TT | 2% per rail | VDD 1.64%, VSS 1.91% | VDD 1.64%, VSS 1.91% | VDD 1.36%, VSS 1.45% (10.1 mV) | VDD 1.10%, VSS 1.12% | 1.19% (worst rail) |
-| clock-pin slew | 60 ps | 24.8 ps TT; 54.4 SS, 32.9 FF (project check) | 25.4 ps TT; 54.8 SS, 33.1 FF | 27.9 ps TT; 55.0 SS, 33.1 FF | 27.3 ps TT; 41.1 SS, 27.2 FF; every tree pin under 60 ps (57.4 SS) | 38.7 ps TT; every tree pin under 60 ps (54.8 SS, router's extraction) |
-| port-register skew of clk | 34.5 ps | 19.4 ps SS | 20.7 ps SS | 16.4 ps SS | 18.5 ps SS | 51.0 ps SS, over the 31.25 ps of 625 ps: **failed** (fixed in run 15) |
-| SLVT share of cells | 32% or less | 3.0% | 3.0% | 9.4% (10,128 of 107,984) | 8.4% (project check) | 10.4% (11,531 of 111,180, project check) |
+| routing | signals on M1 to M7, clean | M2 to M7, 1,012,943 um, 0 router violations; drc 0 on the 100 of 496 windows that its deck ran, 129,225 stock markers not judged | 1,012,942 um, 0 violations | 1,140,071 um, 0 violations; drc 0 on 100 of 496 windows, 128,314 markers not judged | 1,031,176 um, 0 violations; drc 0 on 100 of 496 windows, 130,137 markers not judged | 1,075,473 um, 0 router violations; drc 0 on 100 of 496 windows, 132,332 markers not judged |
+| static IR drop at TT | 2% per rail | VDD 1.64%, VSS 1.91% | VDD 1.64%, VSS 1.91% | VDD 1.36%, VSS 1.45% (10.1 mV) | VDD 1.10%, VSS 1.12% | VDD 1.18%, VSS 1.19% |
+| clock-pin slew | 60 ps | 24.8 ps TT; 54.4 SS, 32.9 FF (project check) | 25.4 ps TT; 54.8 SS, 33.1 FF | 27.9 ps TT; 55.0 SS, 33.1 FF | 27.3 ps TT; 41.1 SS, 27.2 FF; every tree pin under 60 ps (57.4 SS) | 42.2 ps TT; every clock-net pin under 60 ps at SS, TT and FF in both modes (worst tree pin 58.6 ps SS, router's extraction) |
+| port-register skew of clk | 34.5 ps | 19.4 ps SS | 20.7 ps SS | 16.4 ps SS | 18.5 ps SS | 25.6 ps SS, against 31.25 ps at 625 ps |
+| SLVT share of cells | 32% or less | 3.0% | 3.0% | 9.4% (10,128 of 107,984) | 8.4% (project check) | 10.8% (11,832 of 109,851, project check) |
 | banned cells of the kit update | none | 0 (project census) | 0 | 0 | 0 | 0 |
 | scan | full scan, 16 chains | 16 chains of 1,790 to 1,791 flops, shift simulation passes | same | 16 chains of 1,793 to 1,794 flops, shift simulation passes | 16 chains of 1,793 to 1,794 flops, shift simulation passes | 16 chains of 1,793 to 1,794 flops, every chain starts and ends on clk, shift simulation passes |
-| size | about 82,000 cells | 89,818 synthesized, 106,729 placed | 4 cells resized | 91,164 synthesized, 107,984 placed (1,069 hold buffers of the ECO stage among them) | 91,129 synthesized, 107,985 placed (18 macro clock gates; 5 cells of the ECO stage) | 94,194 synthesized, 111,180 placed |
-| power at TT, workload activity | no target (1.2: 160 mW goal) | 174.1 mW (108.4 in the macros, estimate) | 175.1 mW | 179.0 mW | 134.2 mW (64.8 in the macros, estimate; goal 160 mW); 138.9 mW at 10% new lines (project script) | 145.0 mW at 1.6 GHz (goal 160 mW); 134.5 mW at 1.45 GHz (project script) |
+| size | about 82,000 cells | 89,818 synthesized, 106,729 placed | 4 cells resized | 91,164 synthesized, 107,984 placed (1,069 hold buffers of the ECO stage among them) | 91,129 synthesized, 107,985 placed (18 macro clock gates; 5 cells of the ECO stage) | 94,194 synthesized, 109,851 placed (324 clock gates; the ECO stage added 1 cell and resized 7) |
+| power at TT, workload activity | no target (1.2: 160 mW goal) | 174.1 mW (108.4 in the macros, estimate) | 175.1 mW | 179.0 mW | 134.2 mW (64.8 in the macros, estimate; goal 160 mW); 138.9 mW at 10% new lines (project script) | 144.8 mW at 1.6 GHz (goal 160 mW); 134.3 mW at 1.45 GHz (project script) |
 | equivalence with the RTL | proved | proved, functional mode | proved | proved, functional mode | proved, functional mode | proved, functional mode |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | same bench | 28 of 30, 16 of 20 (`--release` at ef9b2dd; 15 of 20 in run 11) | 28 of 30, 16 of 20 | 27 of 30, 16 of 20 |
 | coverage | 90% of lines and branches | 99.5%, 99.1% | same bench | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% |
-| sign-off | SIGNOFF PASS | PASS (`--record`, 28 passed); PASS with `--release` (29), also from a clean checkout (run 10) | PASS (`--record`, 29); PASS with `--release` (30), also from a clean checkout (run 10) | PASS (`--record` at b8d4be1, 30 passed); PASS with `--release` by `make signoff` at ef9b2dd (31) | PASS (`--record` at 02e61a5, 30 passed); PASS with `--release` by `make signoff` from a clean checkout at c25e541 (31, run 13) | FAIL (`--record` at e612ec0, 28 passed; crossings and clocks failed, both fixed) |
+| sign-off | SIGNOFF PASS | PASS (`--record`, 28 passed); PASS with `--release` (29), also from a clean checkout (run 10) | PASS (`--record`, 29); PASS with `--release` (30), also from a clean checkout (run 10) | PASS (`--record` at b8d4be1, 30 passed); PASS with `--release` by `make signoff` at ef9b2dd (31) | PASS (`--record` at 02e61a5, 30 passed); PASS with `--release` by `make signoff` from a clean checkout at c25e541 (31, run 13) | PASS (`--record` at 0730707, 30 passed, run 16); PASS with `--release` by `make signoff` from a clean checkout at 525cc3b (31, run 17) |
 
-Run 15 checked the layout that fixes run 14's two failures (only `miss_ready`'s registers
-clocked later): `slack` and `crossings` pass, and `clocks` fails port skew by 0.17 ps at one
-register (31.42 ps against 31.25 ps); see its record.
+Runs 14 and 15 were earlier layouts at 625 ps (run 14 failed crossings and port skew, run 15
+port skew by 0.17 ps); their records give the trials. Release 1.3's table against release 1.2
+(slack per corner and mode, failing ends at 625 ps before and after, power at both clocks by
+kind and unit, hold buffers by class and stage, wire by class, clock tree figures) is in
+`runs/r16_release_1_3.rst`.
 
 The clock insertion delays, port budgets, supply and IR share, resets and scan chains that an
-integrator needs, and what release 1.1 changes for the integrator, are in
+integrator needs, and what each release changes for the integrator, are in
 `doc/integration.rst`.
 
 ## Hand-off views
@@ -169,23 +176,20 @@ Closed:
   release 1.0's footprint with a scripted ECO stage for the last hold misses, and signed off
   with `--record` (run 11), then with `--release` by `make signoff` at ef9b2dd.
 
+- **Release 1.3 (1.6 GHz, 625 ps).** Release 1.2 timed at 625 ps and grouped by stage, the
+  plan by cause and its review (S1 to S9), the constraints and goal at 625 ps, chains that
+  start and end on `clk` with shift hold repaired after the tree, the macro gates fixed beside
+  their pins, clock wire values fitted to the extraction, the hold buffers split by class and
+  stage, the flow gate's cases moved into `tools/`, the unbounded pipeline search (no error
+  found), the reset simulations and power scripts at both periods, the whole sign-off with
+  `--record` (run 16) and the release command from a clean checkout (run 17), the record
+  table against release 1.2, views and integration notes.
+
 Open:
 
-- **Release 1.3 (1.6 GHz, 625 ps).** Done: release 1.2 timed at 625 ps and grouped by stage,
-  the plan by cause and its review (S1 to S9), the constraints and goal at 625 ps, chains that
-  start and end on `clk` with shift hold repaired after the tree, the macro gates fixed beside
-  their pins, clock wire values fitted to the extraction, the hold buffers split by class, the
-  flow gate's cases moved into `tools/`, the unbounded pipeline search (no error found), the
-  reset simulations and power script at both periods, and a layout at 625 ps that passes
-  sign-off's timing and crossing checks (run 15; setup +10.2 ps at SS, hold +0.6 ps at FF)
-  but has one register behind `miss_ready` 31.4 ps from the port registers' mean, over the
-  31.25 ps bound.
-  Not done: the whole sign-off with `--record` and `make signoff` from a clean checkout on that
-  layout, its views, power and record table; run 14, the whole sign-off of the previous
-  candidate, failed crossings and port skew, both fixed since. The RTL is unchanged.
 - Nothing stands in `signoff/pending`. No limit of the lock was found to misstate the
   requirements. `signoff/belfry_ahf_eco.toml` is release 1.0's ECO configuration; it judges
-  the ECO stage against the routed layout with a frozen check and is not run for release 1.1.
+  the ECO stage against the routed layout with a frozen check and is not run for releases 1.1 to 1.3.
 
 ## Known weaknesses
 
@@ -198,26 +202,22 @@ Open:
   case within its bounds, and its unbounded search of the three-slot configuration
   (`pipeline-full`) found none on the release 1.1 rule either (76.6 million states in 1,539 s,
   2026-12-25). The models leave out the pending hand-off, so that case is still open.
-- Release 1.3's candidate (run 15) holds at FF by only +0.6 ps, and its ECO stage still
-  mends 5 hold ends and 3 clock drivers. The functional repair reads the gated `cfg_clk`
-  registers' clock through the clock gates' conditional arcs a few ps later than sign-off does,
-  so the shift step after the tree adds 168 buffers at the register port's inputs. At 625 ps a
-  third mutant survives (number 4, `offered_join[5]` stuck at 0), and the testbench is locked
-  for this release. The registers behind `miss_ready` are clocked about 20 ps late on purpose,
-  within the port-skew bound; moving the fill registers too broke that bound (run 14).
-- The layout of record still depends on the ECO stage: in release 1.2 it mends one hold
-  endpoint, one clock buffer whose routed slew was over 60 ps, and the hold of `scan_out[15]`
-  in shift mode, which the flow does not time (its chain ends on a `cfg_clk` flop). The
-  routed layout before the stage has one tree pin at 61.5 ps at SS. The shift step's own
-  estimate of that port's slack reads lower than sign-off's, so the port carries more delay
-  than it needs. The tree built to 48 ps for a 60 ps limit added 43 ps of insertion at SS and
-  needed 2,500 more hold buffers after the tree than release 1.1 (8,716 in all, against
-  7,461).
-- The macro gates stand where placement put them, up to 50 um from the macro pins, so 13
-  macro pins have a buffer of their own after the gate and four feed wires a relay. The power
-  saving rests on the macros' typical-only Liberty, which charges every clock edge; it is an
-  estimate, like every macro figure. The lane pipeline, the miss unit and the clock tree
-  were left as they were (plan, section Power).
+- Release 1.3 holds at FF by +3.0 ps (run 16) and its ECO stage still mends 3 clock drivers
+  and 1 hold end. The functional repair reads the gated `cfg_clk` registers' clock through the
+  clock gates' conditional arcs a few ps later than sign-off does, so the shift step after the
+  tree adds 60 buffers, most at the register port's inputs, and its own estimate after them
+  reads -0.8 ps at SS on 2 ends, which the later repairs meet. The ECO stage's shift session
+  reads -2.4 ps of hold at FF on an end that is not a port, where sign-off reads shift hold at
+  FF as +3.0 ps; the end was not looked up. At 625 ps a third mutant survives (number 4,
+  `offered_join[5]` stuck at 0), and the testbench is locked for this release. Eleven
+  `miss_line` registers behind `miss_ready` are clocked about 20 ps late on purpose, within
+  the port-skew bound less 4 ps (25.6 ps against 31.25 ps at SS); the setup slack at 625 ps
+  (+8.9 ps) still sits on that port.
+- The layout of record still depends on the ECO stage for its last clock-slew and hold
+  ends (above). The input ports keep 3,602 of the 6,862 hold buffers because their minimum
+  input delay is 0 ps; a measured 20 ps would save about 1,600 (plan, Hold buffers).
+- The macro clock gates' power saving rests on the macros' typical-only Liberty, which
+  charges every clock edge; it is an estimate, like every macro figure.
 - Mutants: two of 30 survive (the Booth digit mutant, proved equivalent by `make proof-booth`
   but counted by sign-off, and the core reset hold's bit 21, which no port shows). Four of 20
   control mutants survive (91, 96, 97, 100; reasons in the verification plan). The rule that the holder
