@@ -488,9 +488,12 @@ its fix; the covers name the runs of release 1.3's record.
        name its fix.
      - medium
      - Repair after the tree and at global route times the port paths at 625 ps with the hold
-       buffers in place, and the flow repairs setup to a margin of 20 ps. The group is
-       listed in the run record after the change.
-     - the run record's failing ends by group, sign-off's setup at SS
+       buffers in place. A margin of 20 ps cost about 3,000 more hold buffers on a trial
+       layout, so setup is repaired to 10 ps, and the ``miss_line`` registers behind
+       ``miss_ready`` are clocked about 20 ps later, each within sign-off's port-skew bound
+       less 4 ps. The group is listed in the run record after the change.
+     - run 16: the group holds the worst setup path at SS, +8.9 ps (``miss_ready`` to
+       ``miss_line[11]``); port skew 25.6 ps against 31.25 ps
    * - S3
      - The plan's case for the 24-cycle reset hold counted four ``cfg_clk`` cycles against
        the hold alone. The port blocks ``reg_ack`` by the third ``cfg_clk`` edge, 12 ns after
