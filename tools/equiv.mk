@@ -39,13 +39,16 @@ define equiv_run
 	  echo "equivalence check of $(1): exit $$status"; test $$status -eq 0
 endef
 
+# The layout's netlist, written from its database
+EQUIV_LAYOUT ?= $(BUILD)/equiv_layout
+
 equiv:
 	test -n "$(EQUIV_DB)" || (echo "equiv: no layout database in $(RESULTS)"; exit 1)
 	mkdir -p $(EQUIV_WORK)
-	EQUIV_DB=$(EQUIV_DB) EQUIV_NETLIST=$(BUILD)/equiv_layout.v \
-	  $(PNR_EXE) -exit -no_init $(TOOLS_DIR)equiv.tcl > $(BUILD)/equiv_layout.log 2>&1 \
-	  || (tail -20 $(BUILD)/equiv_layout.log; exit 1)
-	$(call equiv_run,$(BUILD)/equiv_layout.v)
+	EQUIV_DB=$(EQUIV_DB) EQUIV_NETLIST=$(EQUIV_LAYOUT).v \
+	  $(PNR_EXE) -exit -no_init $(TOOLS_DIR)equiv.tcl > $(EQUIV_LAYOUT).log 2>&1 \
+	  || (tail -20 $(EQUIV_LAYOUT).log; exit 1)
+	$(call equiv_run,$(EQUIV_LAYOUT).v)
 
 equiv-synth: $(SYNTH_OUT)/$(TOP).v
 	$(call equiv_run,$(SYNTH_OUT)/$(TOP).v)

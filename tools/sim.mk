@@ -60,6 +60,7 @@ SIM_TOP      = $(shell python3 -c 'import json,sys; print(json.load(open(sys.arg
 BENCH_TOP    = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_JSON))
 BENCH_FILES  = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 BENCH_PATHS  = $(foreach file,$(BENCH_FILES),$(if $(filter /%,$(file)),$(file),$(SIM_ROOT)/$(file)))
+BENCH_DEFINES = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1]))["bench"].get("defines") or {}; print(" ".join("-D%s=%s" % item for item in d.items()))' $(DESIGN_JSON))
 RANDOM_START = --two-state=random:$$seed --two-state-module $(SIM_TOP)
 
 reset-sim:
@@ -81,7 +82,7 @@ reset-sim:
 	      > reset_random_$${seed}_$$period.log 2>&1; status=$$?; \
 	    grep -v 'warning\|note' reset_random_$${seed}_$$period.log; \
 	    test $$status -eq 0 && grep -q '^RESET X PASS' reset_random_$${seed}_$$period.log || exit 1; \
-	    $(SIM_EXE) sim --threads $(SIM_THREADS) $(SIM_RTL_PATHS) $(MODEL_DIR)/*.sv $(BENCH_PATHS) \
+	    $(SIM_EXE) sim --threads $(SIM_THREADS) $(BENCH_DEFINES) $(SIM_RTL_PATHS) $(MODEL_DIR)/*.sv $(BENCH_PATHS) \
 	      --top $(BENCH_TOP) $(RANDOM_START) +test=resets +seed=$$seed +start_seed=$$seed +period_ns=$$period \
 	      > resets_random_$${seed}_$$period.log 2>&1; status=$$?; \
 	    grep '^resets:\|^BENCH\|rror' resets_random_$${seed}_$$period.log; \
