@@ -92,7 +92,10 @@
       "+test=drain",
       "+test=starve",
       "+test=misses"
-    ]
+    ],
+    "defines": {
+      "BELFRY_STATUS_CLEAR": "1"
+    }
   },
   "spec": "doc/interface.rst",
   "model": "tb/belfry_model.sv",

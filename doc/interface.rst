@@ -43,7 +43,7 @@ reg_ack           out  1       cfg_clk    register access acknowledge
 reg_we            in   1       cfg_clk    1 for a write
 reg_addr          in   8       cfg_clk    register number
 reg_wdata         in   64      cfg_clk    write data
-reg_rdata         out  64      cfg_clk    read data, valid while ``reg_ack`` is 1
+reg_rdata         out  64      cfg_clk    read data, valid while ``reg_ack`` of a read is 1
 scan_en           in   1       \-         scan shift enable, 0 in functional mode
 scan_in           in   16      \-         scan chain inputs
 scan_out          out  16      \-         scan chain outputs
@@ -236,7 +236,7 @@ The port is a four-phase handshake in ``cfg_clk``. The requester raises ``reg_re
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises. It
 then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may rise in the
 cycle after ``reg_ack`` is seen low. For a read, ``reg_rdata`` is valid while ``reg_ack`` is
-high.
+high. For a write its value is undefined.
 
 Registers are 64 bits wide:
 
@@ -245,15 +245,24 @@ address     kind   content
 ==========  =====  ==============================================================
 0 to 127    RW     descriptor ``geom_id``
 128         RW     frame seed in bits 31:0, bits 63:32 read 0
-129         RO     status: bit 0 sticky protocol error, bits 15:8 parked hits
+129         RW1C   status: bit 0 sticky protocol error, bits 15:8 parked hits
 130         WO     cache invalidate: a write of any value, reads return 0
 131 to 255  \-     reads return 0, writes are ignored
 ==========  =====  ==============================================================
 
 The protocol error bit is set by a hit sent without a credit or a fill with no outstanding
-request, and is cleared only by ``rst_n``. The parked count is the number of hits waiting in
-the replay buffer at some cycle during the access. Writes to the status register are
-ignored. The seed is 0 after ``rst_n``. Descriptors are held in SRAM, keep their values
+request. It is cleared by ``rst_n`` and by a write to register 129 with bit 0 set (write one
+to clear). The write's other bits are ignored, a write with bit 0 clear changes nothing, and
+a write to 129 does not drain the core. Release 1.3 and the base layers of release 1.4 ignore
+every write to 129. At the pins the clear obeys one rule. An error event on the pins before
+``reg_req`` of the clearing write rises is cleared by it, and one after ``reg_ack`` rises sets
+the bit again. An event in between may come out either way, but a later event never comes
+out cleared where an earlier one of the same kind was kept. So a read of 129 that starts after
+``reg_ack`` of the clearing write rose shows 0 unless an error event came on the pins after
+the clearing write's ``reg_req`` rose. As with any write-one-to-clear bit, an error between
+the read that found the bit set and the clearing write is cleared unseen. The parked count is
+the number of hits waiting in the replay buffer at some cycle during the access.
+The seed is 0 after ``rst_n``. Descriptors are held in SRAM, keep their values
 through both resets and are unknown after power-up, so every descriptor that hits use must be
 written first.
 
@@ -302,6 +311,19 @@ Hits that miss while the miss table is short
 A register access during traffic
   As under Register port. Status reads are answered without a drain and show some cycle
   between request and acknowledge.
+A protocol error and a clearing write to 129
+  An error event is a hit sent without a credit, or a fill with no outstanding request being
+  taken. Against a clearing write it obeys the rule under Register port: cleared before
+  ``reg_req`` rises, kept after ``reg_ack`` rises, either in between, with one step from
+  cleared to kept.
+A clearing write and a reset
+  A clearing write whose ``reg_req`` falls before any ``cfg_clk`` edge has seen it high clears
+  nothing. One whose ``reg_req`` falls later, because the requester is reset, may clear the
+  bit or not, and is not acknowledged (Register port). A clearing write that was acknowledged
+  has cleared the bit. ``rst_n`` clears the bit whatever the write does, and a clearing write
+  that is pending when ``rst_n`` falls (see Resets) is served after the tag clear as a new
+  access. A clearing write that starts in the first ``cfg_clk`` cycle after either reset rises
+  is served as any other.
 Two fills, or a fill and a miss request, in one cycle
   Independent: the channels are separate.
 Verdict order
@@ -322,8 +344,10 @@ own clock and acts through the flops' D inputs. Both clocks must run during a re
   is why ``rst_n`` is shared with the intersection unit's credit counters and the L1's request
   state: no fill can answer a request made before the reset. After ``rst_n`` rises, the core
   writes zero tags into every set of the cache (256 cycles), then returns the four credits per
-  lane and raises ``fill_ready``. A register access that is pending during the reset is
-  served after the clear as a new access.
+  lane and raises ``fill_ready``. ``reg_ack`` may still rise up to the third ``cfg_clk`` edge
+  after ``rst_n`` falls, and that access is complete. An access whose ``reg_req`` is high and
+  whose ``reg_ack`` has not risen by then is pending. It may have been applied once already,
+  and it is served again after the clear as a new access.
 ``cfg_rst_n`` (register port)
   ``reg_ack`` is 0 while ``cfg_rst_n`` is low and until its synchronizer has cleared, and the
   port's own state is cleared. The requester must hold ``reg_req`` low while it is reset, so

@@ -68,6 +68,7 @@ module belfry_regs_access
   logic seed_clk;
   logic rdata_clk;
   logic error_flag;
+  logic error_clear;
   logic [63:0] read_value;
 
   // Request from cfg_clk
@@ -233,14 +234,24 @@ module belfry_regs_access
     seed <= core_rst ? 32'd0 : access_wdata[31:0];
   end
 
-  // Sticky protocol error
+  // Sticky protocol error, cleared by a write of 1 to bit 0 of the status register
+  // An error that reaches the flop in the apply cycle of the clearing write sets it all the
+  // same: the event wins, so that an error that arrives as the clear acts is kept.
+  assign error_clear = (state == APPLY) & access_we & is_status & access_wdata[0];
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       error_flag <= 1'b0;
     end else if (error_hit[0] || error_hit[1] || error_fill) begin
       error_flag <= 1'b1;
+    end else if (error_clear) begin
+      error_flag <= 1'b0;
     end
   end
+
+  // No port shows the apply cycle, so the event's priority over the clear is held here
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    (error_hit[0] | error_hit[1] | error_fill) |=> error_flag);
 
   // Read data, held while ack_core is high
   always_comb begin
