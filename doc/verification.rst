@@ -73,6 +73,13 @@ of release 1.1, commit 9c9cd6e). The ``starve`` run fails on release 1.0's RTL (
 e169d21), where no other hit may allocate while a holder exists, with no verdict within 400
 cycles for a hit on another set while a holder waits.
 
+With the cases of release 1.4 added, all twelve passed sign-off's bench check on both
+designs at 625 ps (``signoff run signoff/belfry_ahf.toml --only lock,design,bench``, with
+``-D design=design.json`` for release 1.4's RTL and without it for ``design_base.json``,
+2026-12-25, on commit 3b79e8b with release 1.4's changes in the working tree). The twelve
+runs took 17.4 s of CPU time together on ``design.json`` and 14.2 s on
+``design_base.json``. The same build passed all twelve runs at 690 ps as well.
+
 =============  ===================================================================
 run            what it does and covers
 =============  ===================================================================
@@ -104,10 +111,14 @@ run            what it does and covers
                release, so that one reaches the slot table in the cycle of its
                wake. The last offsets at which it fails are then repeated with
                one more parked hit before each case, which moves the woken hit
-               through all 16 places of its park queue.
+               through all 16 places of its park queue. Before the joins in
+               every entry, and again at the end, the 16 entries are counted.
+               With every fill held, 16 hits on new lines of 16 sets must each
+               have their line requested, and a 17th must wait for an entry.
 ``registers``  Descriptor and seed writes, descriptor and status reads, and
                invalidates under full traffic on both lanes, with checks of the
-               hits on either side of each access.
+               hits on either side of each access. Then the writes to the status
+               register (see Status register below).
 ``edges``      Number edges of the specification (zeros, subnormals, NaN and
                infinities, saturation, size fields outside their ranges, wrap and
                clamp at every edge), clamp near u = 0 on a first pass and on a
@@ -139,7 +150,9 @@ run            what it does and covers
                no acknowledge comes while ``rst_n`` is low. In sign-off's run on
                the frozen RTL, 23 of the 598 seed accesses were acknowledged
                before ``rst_n`` fell, 138 while it was low and 437 after the
-               clear.
+               clear. The status register's cases against the resets run in the
+               traffic and after the descriptor sweeps (see Status register
+               below).
 ``fills``      Back-to-back fills under full traffic, fills in any order, a fill
                with an unknown ``fill_id``, and ``miss_ready`` held low.
 ``drain``      Hits held back behind a drain, a seed change that a queued hit
@@ -199,6 +212,117 @@ cycles, because from a random start their reset condition can be false before th
 has reached them. Without this, a random start with seed 1 failed three of them at the first
 ``clk`` edge.
 
+Status register
+~~~~~~~~~~~~~~~
+
+Release 1.4 makes the protocol error bit of register 129 write-one-to-clear. Release 1.3's
+register port, which the base layers of release 1.4 keep, ignores every write to 129. One
+bench serves both. With ``BELFRY_STATUS_CLEAR`` defined, as the bench's ``defines`` in
+``design.json`` do, its model and checks expect the clear. Without it (``design_base.json``)
+they expect every write to 129 to leave the bit as it was. We saw the define reach the
+Verilator command line of sign-off's bench build, and ``make reset-sim`` passes the bench's
+defines from the design file that it reads (``DESIGN_JSON``, which the Makefile sets to
+``design_base.json``). ``make reset-sim`` with ``RESET_SEEDS="1 2"`` passed on both design
+files at both periods (2026-12-25).
+
+The bench makes an error event at the pins in one of two ways. The L1 sends a fill with a
+``fill_id`` that has no request outstanding, or lane 0 sends a hit while it holds no credit.
+For the second, lane 0 first parks hits on one line whose fill is held until its replay
+slots are taken and its hit queue is full, and it stays so while the fill is held.
+
+=======================  =========  ==============================================================
+case                     run        what it does and checks
+=======================  =========  ==============================================================
+other registers          registers  With the bit set, writes with bit 0 set to a descriptor, the
+                                    seed and an unused register must leave it set.
+bit 0 decides            registers  Writes of random data with bit 0 clear and of all ones but bit
+                                    0 must leave the bit set. Random data with bit 0 set, all ones
+                                    and 1 alone must clear it. Bits 63:16 and 7:1 must read as
+                                    before the writes.
+no drain                 registers  A clearing write while lane 0's hits wait for their held fill
+                                    and lane 1 runs hits on cached lines. A drain would wait for
+                                    the parked hits, so the write must be acknowledged while they
+                                    wait. Hits of lane 1 sent after ``reg_req`` rose must have
+                                    verdicts before ``reg_ack`` rises, and the parked count must
+                                    read the same before and after the write.
+error event sweep        registers  One clearing write for each ``clk`` cycle from two ``cfg_clk``
+                                    cycles before ``reg_req`` rises to four cycles after
+                                    ``reg_ack`` rises, with one error event in that cycle, then a
+                                    read of 129. ``cfg_clk`` is moved before each write so that
+                                    every access meets ``clk`` at the same phase. An event before
+                                    the rise of ``reg_req`` must be cleared, one after the rise of
+                                    ``reg_ack`` must leave the bit set, both outcomes must occur,
+                                    and they must change once, from cleared to set. Run with a
+                                    hit without a credit and with an unanswered fill.
+port reset before apply  resets     ``cfg_rst_n`` falls a quarter ``cfg_clk`` cycle after a
+                                    clearing write's ``reg_req`` rises, before any edge has seen
+                                    it. The write must be abandoned and the bit stay set.
+each reset in a write    resets     In traffic, ``cfg_rst_n`` alone one cycle into a clearing
+                                    write, which may then have cleared the bit or not, and
+                                    ``rst_n`` alone in a clearing write and in a write with bit 0
+                                    clear. ``rst_n`` abandons neither, and the bit must read 0.
+first cycle after reset  resets     For each reset kind in traffic, a read of 129 in the first
+                                    ``cfg_clk`` cycle after the reset ends, and after a second
+                                    reset a clearing write in that cycle and then a read.
+port reset sweep         resets     ``cfg_rst_n`` in each of the first eight ``cfg_clk`` cycles of
+                                    a clearing write, with the lanes idle. An acknowledged write
+                                    must have cleared the bit, and an abandoned one may have
+                                    cleared it or not.
+pending during rst_n     resets     A clearing write whose ``reg_req`` rises while ``rst_n`` is
+                                    low, and a hit without a credit 100 cycles into the tag
+                                    clear. The write must be served after the clear and clear the
+                                    bit that the hit set. With a port reset during the clear, the
+                                    write is abandoned before it can be applied, so the bit must
+                                    stay set.
+=======================  =========  ==============================================================
+
+In sign-off's bench check on release 1.4 (``signoff run signoff/belfry_ahf.toml --only
+lock,design,bench -D design=design.json``, 2026-12-25, at 625 ps), the sweep read the
+outcomes below, where 0 is cleared, 1 is set and the brackets mark the rise of ``reg_req``
+and that of ``reg_ack``. With the same bench at 690 ps, the step lay six and five cycles
+after the rise of ``reg_req`` as well. On ``design_base.json`` every point read 1. The port
+reset sweep gave an abandoned write that left the bit set in cycle 0, abandoned writes that
+had cleared it in cycles 1 to 4, and acknowledged writes from cycle 5.
+
+======================  ==========================================================
+error event             outcome for each ``clk`` cycle
+======================  ==========================================================
+hit without a credit    ``0000000000000[00000011111111111111111111111]1111``
+unanswered fill         ``0000000000000[00000111111111111111111111111]1111``
+======================  ==========================================================
+
+The changes below are kept in ``tests/cases`` as patches of release 1.4's core side of the
+register port (``rtl/belfry_regs_access.sv``). Each was applied to a copy of the project and
+failed sign-off's bench check on ``design.json`` (2026-12-25), while the unchanged design
+passed. They patch a file that only ``design.json`` builds, so with ``design_base.json`` they
+change nothing.
+
+==================================  ===================================  ==========================================
+patch                               change                               first failures
+==================================  ===================================  ==========================================
+``status_clear_any_bit.patch``      every write to 129 clears the bit    ``registers``: bit 0 reads 0 after a write
+                                                                         with bit 0 clear
+``status_clear_on_read.patch``      a read of 129 clears the bit         ``registers``, ``resets`` and ``drain``: a
+                                                                         read after an error event returns 0
+``status_clear_any_address.patch``  a write of 1 in bit 0 to any         ``registers``: bit 0 reads 0 after writes
+                                    register clears the bit              to a descriptor, the seed and register 131
+                                                                         or above
+``status_clear_never.patch``        no write clears the bit              ``registers`` and ``resets``: bit 0 reads 1
+                                                                         after a clearing write
+``status_clear_abandoned.patch``    the bit is cleared while the core    ``registers``: events after the rise of
+                                    sees a clearing request, also one    ``reg_ack`` are cleared in the sweep.
+                                    that the tag clear holds back and    ``resets``: bit 0 reads 0 after the
+                                    that is then abandoned               pending write was abandoned
+==================================  ===================================  ==========================================
+
+One change cannot be caught at the ports. If the clear wins over an error event in its own
+apply cycle, the block behaves exactly as the specified one would with its apply cycle one
+cycle later, and the specification places that cycle anywhere between the rise of
+``reg_req`` and the rise of ``reg_ack``. On a copy of the RTL with this change the bench
+passed, and the sweep showed the step one cycle later
+(``0000000000000[00000001111111111111111111111]1111`` for the hit). The event's priority is
+therefore checked by no test, and no patch is kept for it.
+
 Priority holder cases
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -255,7 +379,27 @@ holder reserve      Hits whose fills wait in the L1 leave a known number of entr
                     requested within 60 cycles exactly when at least k entries stay free after
                     its own, and a hit that only joins must then have its verdict once the
                     joined fill goes, and otherwise wait.
+holder first        A holder on one lane waits for a way of a full set. One of the set's fills
+                    goes, and a hit on a new line of another set is sent on the other lane 8 to
+                    39 cycles later, one offset per case, so that at one offset both hits miss
+                    at A13 in one cycle. The holder's line must be requested within six cycles
+                    of the same time at every offset, because a holder that lost the contest
+                    would replay once more first. The other lane's line must be requested
+                    before the holder's at some offset and after it at another. This runs with
+                    the holder on each lane, because a lane that ignored the holder would lose
+                    only where the lanes' turn favours the other lane.
 ==================  =========================================================================
+
+Until release 1.4 no case checked the first clause of rule 3, that the priority holder
+allocates first when both lanes miss in one cycle. The lane turns case has no holder, and in
+the other cases the holder replays alone. The holder first case was run on a copy of the RTL
+whose allocating lane follows the turn alone (``lane_select`` set to ``turn`` in every
+contest). ``starve`` failed there with the holder on lane 1, whose line was requested 40 or 41
+cycles after the fill at every offset but one, and 59 cycles after it where the other lane's
+hit met it at A13. On the RTL of release 1.4 the holder's line was requested 40 or 41 cycles after
+the fill at every offset on both lanes, and the other lane's hit lost the contest at one
+offset, where its line was requested 59 cycles after the fill instead of 40 (sign-off's bench
+check, 2026-12-25).
 
 Bounds and rules, not cycle counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -319,7 +463,11 @@ reason given:
   release must put the joined hit's request 12 or more cycles later than the others, and
   the wake at the slot-table write must fail at three or more offsets. In ``starve``, the
   two hits of a pair must reach the pins in one cycle, lane 0 must run out of replay slots,
-  and one case of the join at a fill and a release must meet the plan's stage counts. A block with other
+  one case of the join at a fill and a release must meet the plan's stage counts, and in the
+  holder first case the other lane's line must be requested before the holder's at one
+  offset and after it at another. In ``registers``, lane 0 must run out of credits behind its
+  held fill, the status must show parked hits, and a hit of lane 1 sent during the write to
+  129 must have its verdict before ``reg_ack`` rises. A block with other
   internal timing could fail them while meeting the specification, and would then need new
   offsets, not a change.
 - Bounds from the plan: ``starve``'s lane turns follow the plan's rule 3, which the interface
@@ -329,7 +477,10 @@ reason given:
   priority hand-on, ``sets``' one request for a joined line from the rule that a held line
   is never evicted, and ``drain``'s waiting hit queues from 64 replay slots per lane. In
   ``starve``'s holder reserve case, the 60 cycles in which a hit that may go on must have its
-  lines requested come from the plan's rule 4, which lets it allocate at once. The
+  lines requested come from the plan's rule 4, which lets it allocate at once. The holder
+  first case holds the holder to its own request time within six cycles, a margin below the
+  replay of about 19 cycles that a lost contest costs in this RTL, and checks the plan's rule
+  3, which the specification leaves free. The
   specification itself only requires that every hit gets its verdict.
 - In ``drain``, the port reset 20 ``cfg_clk`` cycles after the request of an invalidate is
   taken to land in its tag clear, so the invalidate counts as applied. The specification
@@ -545,8 +696,50 @@ of the branches. The control survivors are release 1.2's (91, 96, 97, 100). A th
 the 30 survives: number 4, ``u_miss.u_table.offered_join[5]`` stuck at 0, which run 12 caught
 in the ``sets`` run with seed 2 at 690 ps. Sign-off runs the bench at the design's period
 while ``cfg_clk`` stays at 4 ns, so the ``clk`` cycles in which the register port's accesses
-land move with the period; we did not trace which case in ``sets`` lost the reach. The bench
-is locked for this release, so no test was added, and the survivor is listed in the README.
+land move with the period. The bench was locked for release 1.3, so no test was added then,
+and the survivor is listed in the README.
+
+For release 1.4 we traced the lost reach. With the mutant, a join into entry 5 is not
+counted in the reference count. The case that caught it is the join in every entry of
+``sets``, with five entries taken below, where line B sits in entry 5. The entry is then
+freed while the joining hit still holds it, the fourth line of the set evicts B, and B is
+requested twice. At 625 ps the register accesses before the traffic end in other ``clk``
+cycles, so the L1's and the senders' random draws, which advance every cycle, give other
+traffic. In the traffic on three and more lines of one set, a join into entry 5 was lost and
+both hits then left the entry in one cycle. Its count wrapped to 255 instead of reaching 0,
+so the entry was never freed, the table worked with 15 entries from then on, and B of the
+directed case landed in entry 6. We saw this on a copy of the RTL with the bit stuck at 0, the
+assertions removed as sign-off removes them for mutants, and a print of every entry's creates,
+joins and frees, built by sign-off's bench check (entry 5 created for line 020902 at 13.98 us
+and never freed). The bench's own check of the joined line cannot see a lost entry, so the
+count of all 16 entries was added to ``sets``, before the joins in every entry and at the
+end. On the same copy without the print, ``sets`` with seed 2 fails at both periods, and the
+unchanged RTL passes at both (Verilator as sign-off builds it, 2026-12-25):
+
+=========  ==================================  ===============================================
+period     bench of release 1.3                bench of release 1.4
+=========  ==================================  ===============================================
+690 ps     fails: line B requested twice       fails: line B requested twice
+625 ps     passes                              fails: 15 of 16 new lines requested in the
+                                               first count
+=========  ==================================  ===============================================
+
+The project's simulator draws the same traffic differently. It lost entry 5 early at 690 ps
+and caught the mutant only at 625 ps with release 1.3's bench, and fails at both with the
+count.
+
+On release 1.4's RTL with this bench (``signoff run signoff/belfry_ahf.toml --only
+mutants,coverage -D design=design.json -j 4``, 2026-12-25, 9 minutes), the bench catches 28
+of 30 (93.3%) and 16 of 20 in control (80%), with mutant 4 caught in ``sets``. The survivors
+are 7 and 29 of the 30 (the Booth digit and the reset hold's bit 21, as in release 1.2) and 91,
+96, 97 and 100 in control. The runs reach 99.5% of the lines (1,258 of 1,264) and 99.2% of the
+branches (356 of 359). The draw put no mutant into the status register's clear, which the
+patches under Status register cover instead. One of the branches not reached is the access
+sequencer's return to idle when the request has fallen by its decode cycle
+(``rtl/belfry_regs_access.sv``). The port holds a request for at least one ``cfg_clk`` cycle,
+so an access that the core has seen always reaches its apply cycle, and a port reset can
+abandon a write before its apply only while the core has not seen it or while a tag clear
+holds it back.
 
 On the RTL of release 1.1 (commit 9c9cd6e), the bench catches 28 of 30 (93.3%) and 15 of 20
 in control (75%), and its runs reach 99.5% of the lines and 99.2% of the branches (the same

@@ -167,6 +167,14 @@ module belfry_tb;
   bit passed = 0;
   int accesses = 0;
 
+  // Release 1.4 makes the protocol error bit write-one-to-clear. Release 1.3's port ignores
+  // every write to the status register, and the bench follows whichever is built.
+`ifdef BELFRY_STATUS_CLEAR
+  localparam bit STATUS_CLEAR = 1;
+`else
+  localparam bit STATUS_CLEAR = 0;
+`endif
+
   // Traffic profile
   int geoms [$];
   int share_percent = 0;
@@ -408,6 +416,8 @@ module belfry_tb;
     end
     if (address == 8'd128)
       frame_seed = value[31:0];
+    if (address == 8'd129 && STATUS_CLEAR && value[0])
+      error_expected = 0;
   endtask
 
   function automatic logic [63:0] expected_read(logic [7:0] address);
@@ -943,6 +953,38 @@ module belfry_tb;
     end
   endtask
 
+  // With every fill held, 16 hits on new lines of 16 sets must each have their line requested,
+  // and a 17th must wait for an entry. An entry lost to a wrong reference count leaves 15.
+  task automatic entry_census(int row);
+    hit_t census [$];
+    int requested;
+
+    u_l1.configure(100, 100, 4, 10, 0);
+    for (int k = 0; k < 17; k++) begin
+      census.push_back(line_hit(3, 96 + k, row));
+      u_l1.hold(line_of_hit(census[k]));
+    end
+    for (int k = 0; k < 16; k++)
+      feed(k % 2, census[k]);
+    requested = 0;
+    for (int cycle = 0; cycle < 400 && requested < 16; cycle++) begin
+      @(posedge clk);
+      requested = 0;
+      for (int k = 0; k < 16; k++)
+        requested += requests_of.exists(line_of_hit(census[k]));
+    end
+    if (requested < 16)
+      bench_error($sformatf("sets: %0d of 16 new lines requested with every fill held and the table empty before, so the miss table has lost an entry",
+             requested));
+    send(0, census[16]);
+    settle(60);
+    if (requests_of.exists(line_of_hit(census[16])))
+      bench_error("sets: a 17th line was requested while 16 requests were outstanding");
+    foreach (census[k])
+      u_l1.let_go(line_of_hit(census[k]));
+    wait_idle(4000);
+  endtask
+
   // Width 2048: lines four rows apart share a set
   task automatic run_sets();
     longint first;
@@ -995,9 +1037,13 @@ module belfry_tb;
     // Counterexamples of the pipeline model
     holder_leaves(200);
     join_at_release(64, 32);
+
+    // All 16 entries free before the joins in every entry, and again at the end
+    entry_census(0);
     join_each_entry(160);
     wake_at_write(0, 120);
     wake_at_write(1, 216);
+    entry_census(1);
     check_credits();
     read_check(8'd129);
   endtask
@@ -1035,6 +1081,268 @@ module belfry_tb;
       default: write_texture(100, make_descriptor(23'(next_random()), below(16), below(16), chance(50),
                                                   chance(50)));
     endcase
+  endtask
+
+  // Clock edges and error events at the pins, for the cases that time an event against an access
+  realtime clk_rise = 0.0;
+  realtime clk_step = 0.69;
+  realtime uncredited_at = -1.0;
+  realtime fill_taken_at = -1.0;
+
+  always @(posedge clk) begin
+    if (clk_rise > 0.0)
+      clk_step = $realtime - clk_rise;
+    clk_rise = $realtime;
+    if ((hit_valid[0] === 1'b1 && hit_uncredited[0] === 1'b1) || (hit_valid[1] === 1'b1 && hit_uncredited[1] === 1'b1))
+      uncredited_at = $realtime;
+    if (fill_valid === 1'b1 && fill_ready === 1'b1)
+      fill_taken_at = $realtime;
+  end
+
+  // Moves cfg_clk so that its falling edge after next lies a quarter clk period after a rising
+  // clk edge, so that accesses started there meet clk alike. Returns at that edge.
+  task automatic align_cfg_clk();
+    realtime shift;
+
+    @(negedge cfg_clk);
+    shift = clk_step / 4.0 - ($realtime - clk_rise) - cfg_period_ns;
+    while (shift < 0.0)
+      shift += clk_step;
+    while (shift >= clk_step)
+      shift -= clk_step;
+    cfg_shift_ns = shift;
+    @(negedge cfg_clk);
+  endtask
+
+  // A fill that answers nothing sets the protocol error bit
+  task automatic bogus_fill();
+    u_l1.send_bogus_fill();
+    while (u_l1.bogus_pending)
+      @(posedge clk);
+    repeat (8)
+      @(posedge clk);
+    error_expected = 1;
+  endtask
+
+  function automatic logic [63:0] status_rest(logic [63:0] value);
+    return value & ~64'h0000_0000_0000_FF01;
+  endfunction
+
+  // Bit 0 of a status write alone decides. The register's other bits read as before.
+  task automatic status_writes();
+    logic [63:0] old_status;
+    logic [63:0] value;
+    logic [63:0] written;
+
+    // Writes of 1 in bit 0 to other registers leave the bit set
+    bogus_fill();
+    write_texture(100, make_descriptor(23'h060001, 6, 6, 1, 1));
+    write_register(8'd128, {next_random(), next_random()} | 64'd1);
+    write_register(8'(131 + below(125)), {next_random(), next_random()} | 64'd1);
+    read_register(8'd129, old_status);
+    for (int k = 0; k < 6; k++) begin
+      case (k)
+        0: written = {next_random(), next_random()} & ~64'd1;
+        1: written = ~64'd1;
+        2: written = {next_random(), next_random()} | 64'd1;
+        3: written = ~64'd0;
+        4: begin
+          bogus_fill();
+          written = 64'd1;
+        end
+        default: written = 64'd0;
+      endcase
+      write_register(8'd129, written);
+      read_register(8'd129, value);
+      if (status_rest(value) !== status_rest(old_status))
+        bench_error($sformatf("status: read %h after a write of %h, where bits other than 0 and 15:8 read %h before",
+               value, written, old_status));
+    end
+    if (STATUS_CLEAR)
+      $display("registers: status writes of all ones and of bit 0 alone clear the protocol error bit, and those with bit 0 clear leave it");
+    else
+      $display("registers: status writes leave the protocol error bit, as the port ignores them");
+  endtask
+
+  // Lane 0 parks hits on a line whose fill is held until its replay slots are taken and its
+  // sender holds no credit. Every hit that lane 0 sends from then on is sent without one.
+  task automatic stall_lane0(int column, int row);
+    int stalled;
+    int waited;
+
+    u_l1.hold(line_of_hit(line_hit(3, column, row)));
+    stalled = 0;
+    waited = 0;
+    while (stalled < 50) begin
+      if (u_send0.depth() < 2)
+        u_send0.push(line_hit(3, column, row));
+      @(posedge clk);
+      waited++;
+      stalled = u_send0.credits == 0 && u_send0.depth() > 0 ? stalled + 1 : 0;
+      if (waited > 4000) begin
+        bench_error("registers: lane 0 never ran out of credits behind a held fill");
+        return;
+      end
+    end
+  endtask
+
+  // A clearing write while lane 0's hits wait for a held fill and lane 1 runs hits on cached
+  // lines. A drain would wait for the parked hits, so the write must be acknowledged while they
+  // wait, lane 1's hits sent after reg_req rose must have verdicts before reg_ack rises, and
+  // the parked count must read the same before and after.
+  task automatic status_write_in_traffic(int column, int row);
+    logic [63:0] old_status;
+    logic [63:0] new_status;
+    longint requested;
+    longint acknowledged;
+    int waiting;
+    int through;
+
+    bogus_fill();
+    read_register(8'd129, old_status);
+    sent_in.delete();
+    verdict_in.delete();
+    track_verdicts = 1;
+    traffic_on = 1;
+    fork
+      begin
+        write_register(8'd129, {next_random(), next_random()} | 64'd1);
+        traffic_on = 0;
+      end
+      begin
+        wait (reg_req === 1'b1);
+        requested = port_cycle;
+        wait (reg_ack === 1'b1);
+        acknowledged = port_cycle;
+        waiting = u_check.pending_count();
+      end
+      while (traffic_on)
+        feed(1, line_hit(3, column + below(4), row));
+    join
+    repeat (40)
+      @(posedge clk);
+    track_verdicts = 0;
+    through = 0;
+    foreach (sent_in[ray])
+      if (sent_in[ray] > requested && verdict_in.exists(ray) && verdict_in[ray] < acknowledged)
+        through++;
+    read_register(8'd129, new_status);
+    $display("registers: clearing write acknowledged %0d cycles after reg_req rose with %0d hits waiting, %0d lane 1 hits sent after reg_req rose had verdicts before reg_ack, parked count %0d before and %0d after",
+             acknowledged - requested, waiting, through, old_status[15:8], new_status[15:8]);
+    if (old_status[15:8] == 8'd0)
+      bench_error("registers: no parked hit behind the held fill, so the case tests no drain");
+    if (through == 0)
+      bench_error("registers: no hit sent during a write to the status register had its verdict before reg_ack rose");
+    if (new_status[15:8] != old_status[15:8])
+      bench_error($sformatf("status: parked count %0d after a write to the status register, %0d before, with every fill held",
+             new_status[15:8], old_status[15:8]));
+  endtask
+
+  // One clearing write per point, with one error event at the pins swept over every clk cycle
+  // from two cfg_clk cycles before reg_req rises to past the rise of reg_ack. An event before
+  // the write's apply cycle is cleared and one in or after it leaves the bit set, so the
+  // outcomes must form one step inside the access. The base port ignores the write.
+  task automatic clear_sweep(bit by_fill, int column, int row);
+    logic [63:0] value;
+    bit lost;
+    bit outcome [$];
+    bit ahead [$];
+    bit behind [$];
+    string seen;
+    string what;
+    realtime start;
+    realtime happened;
+    int points;
+    int cleared;
+    int steps;
+
+    what = by_fill ? "fill with no outstanding request" : "hit without a credit";
+    align_cfg_clk();
+    start = $realtime;
+    repeat (2)
+      @(negedge cfg_clk);
+    port_access(1, 1, 8'd129, 64'd1, value, lost);
+    points = int'((u_check.ack_rise - start) / clk_step) + 4;
+
+    for (int point = 0; point < points; point++) begin
+      align_cfg_clk();
+      start = $realtime;
+      fork
+        begin
+          repeat (2)
+            @(negedge cfg_clk);
+          port_access(1, 1, 8'd129, {next_random(), next_random()} | 64'd1, value, lost);
+        end
+        begin
+          repeat (point)
+            @(negedge clk);
+          if (by_fill) begin
+            u_l1.send_bogus_fill();
+          end else begin
+            u_send0.push(line_hit(3, column, row));
+            u_send0.send_without_credit();
+          end
+        end
+      join
+      for (int cycle = 0; (by_fill ? fill_taken_at : uncredited_at) < start; cycle++) begin
+        if (cycle == 100) begin
+          bench_error($sformatf("registers: the %s of sweep point %0d never reached the pins", what, point));
+          return;
+        end
+        @(posedge clk);
+      end
+      happened = by_fill ? fill_taken_at : uncredited_at;
+      ahead.push_back(happened <= u_check.request_rise);
+      behind.push_back(happened - clk_step >= u_check.ack_rise);
+      port_access(0, 0, 8'd129, 64'd0, value, lost);
+      outcome.push_back(value[0]);
+    end
+    error_expected = outcome[$];
+
+    seen = "";
+    cleared = 0;
+    steps = 0;
+    foreach (outcome[k]) begin
+      if (k > 0 && ahead[k - 1] && !ahead[k])
+        seen = {seen, "["};
+      seen = {seen, outcome[k] ? "1" : "0"};
+      if (k + 1 < outcome.size() && !behind[k] && behind[k + 1])
+        seen = {seen, "]"};
+      cleared += !outcome[k];
+      if (k > 0 && outcome[k] != outcome[k - 1])
+        steps++;
+    end
+    $display("registers: a %s in each of %0d cycles around a clearing write, bit 0 read after it (0 cleared, 1 set, [ ] from reg_req rising to reg_ack rising): %s",
+             what, points, seen);
+    if (!STATUS_CLEAR) begin
+      if (cleared > 0)
+        bench_error($sformatf("status: a write to the status register cleared the error bit, which this port ignores (%s)", seen));
+      return;
+    end
+    foreach (outcome[k]) begin
+      if (ahead[k] && outcome[k])
+        bench_error($sformatf("status: a %s before reg_req rose survived the clearing write (point %0d: %s)", what, k, seen));
+      if (behind[k] && !outcome[k])
+        bench_error($sformatf("status: a %s after reg_ack rose was cleared (point %0d: %s)", what, k, seen));
+    end
+    if (steps != 1 || outcome[0])
+      bench_error($sformatf("status: a %s against a clearing write gives %s, not one step from cleared to set", what, seen));
+  endtask
+
+  // Status writes with lane 0 out of credits behind a held fill
+  task automatic status_under_stall();
+    for (int column = 4; column < 8; column++) begin
+      send(1, line_hit(3, column, 8));
+      settle(40);
+    end
+    stall_lane0(0, 0);
+    status_write_in_traffic(4, 8);
+    clear_sweep(0, 0, 0);
+    clear_sweep(1, 0, 0);
+    u_l1.let_go(line_of_hit(line_hit(3, 0, 0)));
+    wait_idle(40000);
+    check_credits();
+    read_check(8'd129);
   endtask
 
   task automatic run_registers();
@@ -1132,6 +1440,12 @@ module belfry_tb;
     join
     wait_idle(40000);
     check_credits();
+
+    // Writes to the status register
+    status_writes();
+    write_texture(3, make_descriptor(23'h040000, 6, 6, 0, 0));
+    u_l1.configure(100, 100, 4, 10, 0);
+    status_under_stall();
   endtask
 
   task automatic edge_cases(int count);
@@ -1844,6 +2158,170 @@ module belfry_tb;
     write_seed();
   endtask
 
+  // Clearing writes against each reset alone, in traffic: a port reset in the middle of the
+  // write may or may not leave it applied, and rst_n clears the bit whatever the write does.
+  // Then a status read, and separately a clearing write, in the first cfg_clk cycle after each
+  // reset ends.
+  task automatic status_resets();
+    logic [63:0] value;
+    logic [63:0] written;
+    bit lost;
+    bit abandoned;
+    string outcome;
+
+    // A clearing write abandoned before any cfg_clk edge saw its request
+    bogus_fill();
+    fork
+      port_access(0, 1, 8'd129, 64'd1, value, lost);
+      begin
+        wait (reg_req === 1'b1);
+        #(cfg_period_ns / 4.0);
+        port_reset();
+      end
+    join
+    if (!lost)
+      bench_error("resets: a clearing write whose requester was reset before a cfg_clk edge was acknowledged");
+    first_read(8'd129, 1);
+
+    // Each reset alone in the middle of a write to the status register
+    for (int kind = 0; kind < 3; kind++) begin
+      bogus_fill();
+      read_check(8'd129);
+      written = {next_random(), next_random()};
+      written[0] = kind != 2;
+      fork
+        port_access(0, 1, 8'd129, written, value, abandoned);
+        begin
+          wait (reg_req === 1'b1);
+          @(negedge cfg_clk);
+          reset_of_kind(kind == 0 ? 0 : 1);
+        end
+      join
+      if (kind == 0) begin
+        u_check.mark();
+        port_access(1, 0, 8'd129, 64'd0, value, lost);
+        if (lost)
+          bench_error("resets: a status read in the first cfg_clk cycle after cfg_rst_n was abandoned");
+        outcome = abandoned ? "abandoned" : "acknowledged";
+        outcome = {outcome, value[0] ? ", bit 0 reads 1" : ", bit 0 reads 0"};
+        $display("resets: cfg_rst_n in the middle of a clearing write, which was %s", outcome);
+        if (abandoned)
+          error_expected = STATUS_CLEAR ? value[0] : 1'b1;
+        else
+          error_expected = !STATUS_CLEAR;
+        check_read(8'd129, value);
+      end else begin
+        if (abandoned)
+          bench_error("resets: a write to the status register was abandoned by rst_n alone");
+        error_expected = 0;
+        read_check(8'd129);
+      end
+    end
+
+    // Accesses in the first cfg_clk cycle after each reset ends
+    for (int kind = 0; kind < 3; kind++) begin
+      bogus_fill();
+      @(negedge cfg_clk);
+      reset_of_kind(kind);
+      first_read(8'd129, kind == 0);
+      bogus_fill();
+      @(negedge cfg_clk);
+      reset_of_kind(kind);
+      if (kind != 0)
+        error_expected = 0;
+      port_access(kind == 0, 1, 8'd129, {next_random(), next_random()} | 64'd1, value, lost);
+      if (lost)
+        bench_error($sformatf("resets: a clearing write in the first cfg_clk cycle after %s was abandoned", reset_name(kind)));
+      if (STATUS_CLEAR)
+        error_expected = 0;
+      read_check(8'd129);
+    end
+  endtask
+
+  // A clearing write whose request rises while rst_n is low is served after the tag clear. A
+  // hit sent without a credit during the clear sets the bit, and the write then clears it.
+  // With a port reset before the clear ends, the write is abandoned before it can be
+  // applied and the bit stays set.
+  task automatic status_pending_reset();
+    logic [63:0] value;
+    bit lost;
+    realtime rise;
+    string outcome;
+
+    for (int abandon = 0; abandon < 2; abandon++) begin
+      fork
+        core_reset();
+        begin
+          repeat (2)
+            @(negedge cfg_clk);
+          port_access(1, 1, 8'd129, {next_random(), next_random()} | 64'd1, value, lost);
+        end
+        begin
+          wait (rst_n === 1'b0);
+          wait (rst_n === 1'b1);
+          rise = $realtime;
+          repeat (100)
+            @(negedge clk);
+          u_send0.push(line_hit(0, 1, 1));
+          u_send0.send_without_credit();
+          if (abandon) begin
+            repeat (40)
+              @(negedge clk);
+            @(negedge cfg_clk);
+            port_reset();
+          end
+        end
+      join
+      if (lost && !abandon)
+        bench_error("resets: a clearing write pending during rst_n was abandoned");
+      if (!lost && abandon)
+        bench_error("resets: a clearing write pending during rst_n was acknowledged although its requester was reset");
+      if (!lost && u_check.ack_rise < rise + 256 * clk_step)
+        bench_error($sformatf("resets: a clearing write pending during rst_n was acknowledged at %0t, before the tag clear after %0t can have finished",
+               u_check.ack_rise, rise));
+      error_expected = abandon || !STATUS_CLEAR;
+      first_read(8'd129, abandon);
+      outcome = abandon ? "abandoned by cfg_rst_n during the clear" : "served after the clear";
+      $display("resets: a clearing write pending during rst_n, %s, and a hit without a credit during the tag clear: the bit reads %0d",
+               outcome, error_expected);
+    end
+  endtask
+
+  // cfg_rst_n in each cfg_clk cycle of a clearing write from idle lanes. Acknowledged, the write
+  // has cleared the bit. Abandoned, it may have been applied or not.
+  task automatic status_port_sweep();
+    logic [63:0] value;
+    bit lost;
+    bit abandoned;
+    string seen;
+
+    seen = "";
+    for (int offset = 0; offset < 8; offset++) begin
+      bogus_fill();
+      fork
+        port_access(0, 1, 8'd129, {next_random(), next_random()} | 64'd1, value, abandoned);
+        begin
+          wait (reg_req === 1'b1);
+          repeat (offset)
+            @(negedge cfg_clk);
+          port_reset();
+        end
+      join
+      u_check.mark();
+      port_access(1, 0, 8'd129, 64'd0, value, lost);
+      if (lost)
+        bench_error("resets: a status read in the first cfg_clk cycle after cfg_rst_n was abandoned");
+      if (abandoned)
+        error_expected = STATUS_CLEAR ? value[0] : 1'b1;
+      else
+        error_expected = !STATUS_CLEAR;
+      check_read(8'd129, value);
+      seen = {seen, abandoned ? "a" : "k", value[0] ? "1 " : "0 "};
+    end
+    $display("resets: cfg_rst_n in cfg_clk cycles 0 to 7 of a clearing write (a abandoned, k acknowledged, then 0 cleared, 1 set): %s",
+             seen);
+  endtask
+
   task automatic run_resets();
     logic [63:0] value;
     logic [63:0] start_rdata;
@@ -1909,6 +2387,11 @@ module belfry_tb;
         repeat (200)
           @(posedge clk);
 
+        // Writes to the status register against each reset
+        status_resets();
+        repeat (200)
+          @(posedge clk);
+
         // Lighter traffic on a warm texture keeps the drains short. Each reset kind falls at
         // four points spread over a write that waits for a drain.
         geoms = '{0};
@@ -1929,6 +2412,8 @@ module belfry_tb;
       reset_sweep(kind, 0, 8'd101, 8'd102);
     end
     $display("resets: %0d resets in the sweeps", sweep_resets);
+    status_port_sweep();
+    status_pending_reset();
 
     reset_at_acknowledge(0.03);
 
@@ -2551,6 +3036,66 @@ module belfry_tb;
     $display("starve: the holder's reserve held in 16 cases, from 0 to 8 entries free");
   endtask
 
+  // Both lanes miss at A13 in one cycle and one hit is the priority holder, which must
+  // allocate first (plan, rule 3 of the decision in cycle 13). A holder on one lane waits for a
+  // way of a full set. One of the set's fills goes, and a hit on a new line of another set is
+  // sent on the other lane at each offset from then, so that at some offset it meets the
+  // holder's replay at A13. The holder's line must be requested as early at every offset,
+  // because a holder that lost the contest would replay once more first.
+  task automatic holder_first(int lane, int first_column, int row, int first_offset, int offsets);
+    hit_t holding [$];
+    hit_t holder;
+    hit_t other;
+    longint released;
+    int holder_delay [$];
+    int other_delay [$];
+    int earliest;
+    int latest;
+    int overtaken;
+    int behind;
+    string seen;
+
+    u_l1.configure(100, 100, 4, 4, 0);
+    for (int offset = first_offset; offset < first_offset + offsets; offset++) begin
+      holding.delete();
+      fill_set(first_column + offset, row, holding);
+      holder = bank_hit(lane, first_column + offset, row + 2);
+      other = bank_hit(1 - lane, first_column + offset + 128, row + 3);
+      send(lane, holder);
+      settle(40);
+      u_l1.let_go(line_of_hit(holding[0]));
+      released = u_check.cycle;
+      repeat (offset)
+        @(posedge clk);
+      send(1 - lane, other);
+      await_verdict(holder, 1000, "the holder of a full set");
+      await_verdict(other, 1000, "a hit on another set beside the holder");
+      u_l1.let_go(line_of_hit(holding[1]));
+      wait_idle(4000);
+      holder_delay.push_back(int'(requested_in[line_of_hit(holder)] - released));
+      other_delay.push_back(int'(requested_in[line_of_hit(other)] - released));
+    end
+
+    earliest = holder_delay.min()[0];
+    latest = holder_delay.max()[0];
+    overtaken = 0;
+    behind = 0;
+    seen = "";
+    foreach (holder_delay[k]) begin
+      overtaken += other_delay[k] < holder_delay[k];
+      behind += other_delay[k] > holder_delay[k];
+      seen = {seen, $sformatf(" %0d/%0d", holder_delay[k], other_delay[k])};
+    end
+    $display("starve: holder on lane %0d, its line and the other lane's requested this many cycles after the fill went:%s",
+             lane, seen);
+    if (latest > earliest + 6)
+      bench_error($sformatf("starve: the holder on lane %0d had its line requested %0d to %0d cycles after the fill, so it lost a contest at A13 to the other lane",
+             lane, earliest, latest));
+    if (overtaken == 0 || behind == 0)
+      bench_error($sformatf("starve: the other lane's line was requested before the holder's at %0d offsets and after it at %0d, so no offset met the holder's replay",
+             overtaken, behind));
+  endtask
+
   task automatic run_starve();
     bring_up();
     write_texture(3, make_descriptor(23'h020000, 11, 6, 0, 0));
@@ -2567,6 +3112,8 @@ module belfry_tb;
     join_fill_release(0);
     slots_full(820);
     holder_reserve(940);
+    holder_first(0, 300, 1008, 8, 32);
+    holder_first(1, 360, 1012, 8, 32);
     check_credits();
     read_check(8'd129);
   endtask
