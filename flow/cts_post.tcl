@@ -302,6 +302,41 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Stage clock gates
+# Every stage gate comes from synthesis as ICGx1, and the tree builder roots the gate's subtree
+# at its sinks, up to 35 um away, and neither moves nor sizes the gate. A gate whose output
+# reads over the tree's aim on these estimates is upsized a step at a time, before the repair
+# sees its arrivals. Left to the ECO stage, the upsizing moved arrivals that setup and hold had
+# been repaired against.
+set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set gate_aim 48.0
+proc gate_slew {name} {
+  set output [get_pins $name/GCLK]
+  set worst 0.0
+  foreach pin [concat $output [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+set upsized [dict create]
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set step [lsearch -exact $gate_sizes [[$inst getMaster] getName]]
+    if {$step < 0 || $step == [llength $gate_sizes] - 1} continue
+    if {[gate_slew [$inst getName]] <= $gate_aim} continue
+    $inst swapMaster [$db findMaster [lindex $gate_sizes $step+1]]
+    dict set upsized [$inst getName] [lindex $gate_sizes $step+1]
+    set changed 1
+  }
+  if {!$changed} break
+  estimate_parasitics -placement
+}
+dict for {name master} $upsized {
+  puts [format "Clock tree: stage gate %s now %s, %.1f ps" $name $master [gate_slew $name]]
+}
+puts "Clock tree: [dict size $upsized] stage gates upsized"
+
 # Registers behind miss_ready
 # Its budget counts 380 ps from the registers' mean clock arrival, taken late, while the
 # capture register is taken early and shares no part of the tree with the port: about 50 ps

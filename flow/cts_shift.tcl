@@ -11,6 +11,10 @@ source [file join [file dirname [info script]] eco_load.tcl]
 source [file join [file dirname [info script]] clock_wires.tcl]
 estimate_parasitics -placement
 
+# The port budgets' reference register is picked again on these wires, as sign-off picks it
+read_sdc $::env(ECO_IN_SDC)
+set_propagated_clock [all_clocks]
+
 set margin $::env(SHIFT_HOLD_MARGIN)
 proc shift_hold {label} {
   foreach corner {slow fast} {
@@ -50,6 +54,7 @@ proc end_slack {pin} {
   }
   return $worst
 }
+set start [eco_cells]
 set buffers 0
 foreach pin $ends {
   for {set round 0} {$round < 6 && [end_slack $pin] < $margin} {incr round} {
@@ -64,9 +69,11 @@ foreach pin $ends {
   puts [format "Shift hold: %s %.2f ps" $pin [end_slack $pin]]
 }
 puts "Shift hold: [llength $ends] ends under $margin ps, $buffers buffers"
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-check_placement -verbose
+
+# Only the new buffers and their loads move. A legalization of every cell here moved 35 mm of
+# cells in all for one buffer on release 1.4's base layers, and took 47 ps off the setup slack
+# that the repair after the tree had reached.
+eco_legalize $start
 shift_hold after
 
 write_db $::env(ECO_OUT_DB)

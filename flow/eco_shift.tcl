@@ -11,7 +11,12 @@ set keys $::env(ECO_KEYS)
 file delete $keys
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
+# The nets that the repair step changed have only global routes, and the port budgets'
+# reference register is picked again once every net has its wires, as sign-off picks it
+estimate_parasitics -global_routing
 read_spef $::env(ECO_KEPT_SPEF)
+read_sdc $::env(ECO_IN_SDC)
+set_propagated_clock [all_clocks]
 eco_slacks shift_before $keys
 
 # Output ports under the margin at either corner
