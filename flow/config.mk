@@ -55,6 +55,14 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Spare cells (plan, section Spare cells and metal-only changes): one island in each 24 um tile
+# of the core with at least 100 placed cells, two where half the tile's flops or more belong
+# to control units
+export POST_GLOBAL_PLACE_TCL       = $(FLOW_DIR)/spares.tcl
+export FLOW_SPARE_TILE             = 24
+export FLOW_SPARE_CONTROL_SHARE    = 0.5
+export FLOW_SPARE_LEAST_CELLS      = 100
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export FLOW_PIN_REFERENCE   = $(FLOW_DIR)/../signoff/reference/belfry_ahf.lef
 export IO_PLACER_H = M4 M6

@@ -116,7 +116,7 @@ if {$by_tree} {
       lappend lockups $inst
       continue
     }
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set scan_input [$inst findITerm SI]
     if {[$scan_input getNet] ne "NULL"} {
       lappend freed [[$scan_input getNet] getName]
@@ -209,8 +209,9 @@ proc tree_order {port_name} {
 set core [$block getCoreArea]
 set band_height [expr {double([$core dy]) / $band_count}]
 set domains {}
+# Spare flops stay out of the chains, clock tied (spares.tcl)
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set source [clock_source [[$inst findITerm CLK] getNet]]
   if {$source eq ""} {
     utl::error FLW 930 "Scan stitch: no clock source found for [$inst getName]."

@@ -329,11 +329,30 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   lappend lengths $length
 }
+# Spare flops whose inputs, clock included, are all still on their island's tie net stay out of
+# the chains; a used one counts as a scan flop
+proc unused_spare {inst} {
+  if {![string match spare_* [$inst getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match spare_*_low [$net getName]]} { return 0 }
+  }
+  return 1
+}
 set flops 0
-foreach inst [$block getInsts] { if {[string match SDF* [[$inst getMaster] getName]]} { incr flops } }
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[unused_spare $inst]} {
+    incr spare_flops
+    continue
+  }
+  incr flops
+}
 set stitched [tcl::mathop::+ {*}$lengths]
 verdict [expr {$chain_faults == 0 && $stitched == $flops}] scan_chains \
-  "$chain_count chains hold $stitched of $flops scan flops, $chain_faults faults"
+  "$chain_count chains hold $stitched of $flops scan flops, $chain_faults faults ($spare_flops unused spare flops left out)"
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 verdict [expr {$shortest > 0 && $longest <= 1.1 * $shortest}] scan_balance "chains of $shortest to $longest flops"
