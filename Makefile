@@ -7,18 +7,22 @@
 # make route      synthesis, floorplan, placement, clock tree and routing
 # make final      the routed layout, GDS and the layout picture
 # make checks     the project's own checks on the last layout
-# make views      the hand-off views of the layout in build/views (VIEWS_VARIANT=eco: of its
-#                 ECO)
+# make views      the hand-off views of release 1.4 (the metal-only change) in build/views;
+#                 views-base those of the base's layout of record in build/views_base
 # make check-views-cases  the hand-made cases of the views' Liberty check
 # make timing-at-period  the layout timed at another clk period (PERIOD_PS), failing ends by stage
 # make clock-estimate     clock-net slews on estimated wires against sign-off's extraction
 # make hold-buffers       the hold buffers of the layout by stage, endpoint class and unit
+# make spare-census       the spare cells of a layout (SPARE_DEF) by master and class, their area,
+#                 reach and use, in build/spares (spare-census-cases: its hand-made cases)
 # make kit        the late kit update, applied to the installed kit in $(BUILD)/kit
 # make eco        the ECO of the layout for a kit update, and checks-eco its checks
+# make metal      the metal-only change of release 1.4 on the base's layout of record, and
+#                 synth-metal the synthesis of release 1.4's RTL that it is checked against
 # make eco-swap-case  the ECO's swap step on a copy of the frozen layout with banned cells
 #                 planted, against tests/cases/eco_swap_case/expected.txt
-# make signoff    the layout, its ECO stage and views from a clean build, the project's checks,
-#                 then the sign-off configuration with --release
+# make signoff    release 1.4 from a clean build: the base and its ECO stage, the metal-only
+#                 change, their checks and views, then both sign-off configurations with --release
 # make ci         what CI runs
 
 SHELL = /bin/bash
@@ -31,10 +35,12 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/kit.mk
 include flow/eco.mk
+include flow/metal.mk
 include flow/records.mk
 include flow/period.mk
 include flow/clockest.mk
 include flow/holdbuf.mk
+include flow/spares.mk
 include tools/sim.mk
 include tools/power.mk
 
@@ -61,21 +67,33 @@ proof-booth-bad:
 checks: gate check-floorplan scan-sim reset-sim clock-report clock-slew
 	python3 scripts/check_vt.py $(CHECK_DEF)
 
-# The layout on the updated kit, its ECO stage, the checks of the layout of record and its
-# views, then the sign-off configuration with --release, on the same core count as the
-# recorded runs (a run repeats exactly only at a fixed count, and at sign-off's default of
-# every core the timing audit ran past its time-out). The routed layout before the ECO stage
-# is not checked here: the stage mends its last clock-path slew and hold misses. Make stops at the first failure; the run's log and verdict line stay in
-# $(BUILD)/signoff.
+# Release 1.4 from a clean build: the base layers on the updated kit with their ECO stage, the
+# checks of the base's layout of record and its views (in build/views_base), the metal-only
+# change with its equivalence check, masks and spares, and release 1.4's views; then both
+# sign-off configurations with --release, the base's first, on the same core count as the
+# recorded runs (a run repeats exactly only at a fixed count, and at sign-off's default of every
+# core the timing audit ran past its time-out). The routed layout before the ECO stage is not
+# checked here: the stage mends its last clock-path slew and hold misses. Make stops at the
+# first failure; the runs' logs and verdict lines stay in $(BUILD)/signoff.
 SIGNOFF_JOBS = 4
+SIGNOFF_METAL_CONFIG = signoff/$(TOP)_metal.toml
 
-signoff: final picture equiv eco checks-eco picture-eco proof-booth views
+.PHONY: views-base
+views-base:
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/Makefile views BUILD=$(BUILD) VIEWS_VARIANT=eco \
+	  VIEWS_DIR=$(BUILD)/views_base VIEWS_WORK=$(BUILD)/views_base_work
+
+signoff: final picture equiv eco checks-eco picture-eco proof-booth views-base \
+    metal equiv-metal metal-masks spare-census checks-metal picture-metal views
 	mkdir -p $(BUILD)/signoff
-	@echo "signoff: $(SIGNOFF_CONFIG) --release, -j $(SIGNOFF_JOBS), started $$(date -u +%FT%TZ)"
-	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release 2>&1 \
-	  | tee $(BUILD)/signoff/release_$(TOP).log
-	@echo "signoff: verdict, ended $$(date -u +%FT%TZ)"
-	@echo "  $$(tail -n 1 $(BUILD)/signoff/release_$(TOP).log)"
+	@for config in $(SIGNOFF_CONFIG) $(SIGNOFF_METAL_CONFIG); do \
+	  name=$$(basename $$config .toml); \
+	  echo "signoff: $$config --release, -j $(SIGNOFF_JOBS), started $$(date -u +%FT%TZ)"; \
+	  set -o pipefail; signoff run $$config -j $(SIGNOFF_JOBS) --release 2>&1 \
+	    | tee $(BUILD)/signoff/release_$$name.log || exit 1; \
+	  echo "signoff: $$config verdict, ended $$(date -u +%FT%TZ)"; \
+	  echo "  $$(tail -n 1 $(BUILD)/signoff/release_$$name.log)"; \
+	done
 
 ci:
 	bash .ci/run

@@ -57,10 +57,10 @@ check-floorplan-cases:
 # is left out of both, so that an update of the router's binary alone does not count as a change.
 # Release 1.0's abstract marks clk and cfg_clk USE SIGNAL by mistake, so the copy maps their
 # USE CLOCK back to USE SIGNAL. Those two lines are the only ones allowed to differ.
-REFERENCE_VIEWS = $(BUILD)/views/reference
+REFERENCE_VIEWS = $(VIEWS_DIR)/reference
 REFERENCE_CLOCKS = clk cfg_clk
 views: $(REFERENCE_VIEWS)/$(TOP).lef
-$(REFERENCE_VIEWS)/$(TOP).lef: $(BUILD)/views/$(TOP).lef
+$(REFERENCE_VIEWS)/$(TOP).lef: $(VIEWS_DIR)/$(TOP).lef
 	mkdir -p $(@D)
 	awk -v clocks="$(REFERENCE_CLOCKS)" ' \
 	  BEGIN { split(clocks, names); for (i in names) clock[names[i]] = 1 } \

@@ -1,11 +1,11 @@
 # Hand-off views of the block: GDS, LEF, Liberty, netlist, SPEF, SDC and pin order.
-# Included by flow/flow.mk. The layout of record is the ECO stage's database (make eco), which
-# fixes the routed layout's last violations; VIEWS_VARIANT=base builds them from the routed
-# layout before it.
+# Included by flow/flow.mk. Release 1.4 is the metal-only change's database (make metal);
+# VIEWS_VARIANT=eco builds them from the base's layout of record (make eco), and base from the
+# routed layout before the ECO stage.
 
-VIEWS_VARIANT ?= eco
-VIEWS_DIR      = $(BUILD)/views
-VIEWS_WORK     = $(BUILD)/views_work
+VIEWS_VARIANT ?= metal
+VIEWS_DIR     ?= $(BUILD)/views
+VIEWS_WORK    ?= $(BUILD)/views_work
 VIEWS_SOURCE   = $(FLOW_WORK)/results/asap7/$(TOP)/$(VIEWS_VARIANT)
 VIEWS_DB       = $(VIEWS_SOURCE)/6_final.odb
 VIEWS_THREADS ?= 4
@@ -13,14 +13,14 @@ VIEWS_CORNERS  = ss tt ff
 VIEWS_MODES    = func shift
 VIEWS_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-# Both variants are on the updated kit, whose rules come from the kit target
-ifneq ($(filter $(VIEWS_VARIANT),base eco),)
+# Every variant is on the updated kit, whose rules come from the kit target
+ifneq ($(filter $(VIEWS_VARIANT),base eco metal),)
 VIEWS_LIB_DIR ?= $(BUILD)/kit/lib
 VIEWS_RULES   ?= $(BUILD)/kit/rcx_patterns.rules
 else
-$(error VIEWS_VARIANT is eco or base, not $(VIEWS_VARIANT))
+$(error VIEWS_VARIANT is metal, eco or base, not $(VIEWS_VARIANT))
 endif
-# The kit update leaves the SRAM macros alone, so both variants take the platform's views of them
+# The kit update leaves the SRAM macros alone, so every variant takes the platform's views of them
 VIEWS_MACRO_LIB_DIR ?= $(VIEWS_PLATFORM)/lib/NLDM
 
 # Functional Liberty keeps the names of release 1.0, and shift mode's name the mode

@@ -4,7 +4,7 @@ design = "$design"
 # A build made elsewhere is judged with -D build=FOLDER
 [vars]
 build = "build"
-design = "design.json"
+design = "design_base.json"
 reference = "signoff/reference"
 
 # The layout of record is the routed layout after the ECO stage (make eco), which fixes its last
@@ -42,11 +42,11 @@ rcx = "$build/kit/rcx_patterns.rules"
 # compared without the router's own version line (flow/checks.mk).
 [[rebuilt]]
 committed = "$reference/belfry_ahf.lef"
-built = "$build/views/reference/belfry_ahf.lef"
+built = "$build/views_base/reference/belfry_ahf.lef"
 
 [[rebuilt]]
 committed = "$reference/belfry_ahf_pins.csv"
-built = "$build/views/belfry_ahf_pins.csv"
+built = "$build/views_base/belfry_ahf_pins.csv"
 
 # Each reference with one pin moved must fail the comparison
 [[fault]]

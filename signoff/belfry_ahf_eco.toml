@@ -5,7 +5,7 @@ design = "$design"
 # A build made elsewhere is judged with -D build=FOLDER.
 [vars]
 build = "build"
-design = "design.json"
+design = "design_base.json"
 
 # The ECO changes no logic, so the synthesized netlist stays the reference
 [files]
