@@ -545,3 +545,157 @@ its fix; the covers name the runs of release 1.3's record.
      - low
      - The plan bounds the insertion at release 1.2's level instead of allowing more.
      - sign-off's path-delay slack at SS, the run record's insertion
+
+Review of the spare cells and the metal-only change of release 1.4
+-------------------------------------------------------------------
+
+Release 1.4 adds spare cells to the base layers and makes the protocol error bit of register
+129 write-one-to-clear by a change in metal only (plan, sections Spare cells and metal-only
+changes, and Metal-only change of release 1.4). A reviewer who had no part in the plan got
+the requirements, the interface specification and the plan, and worked these cases through
+them: an error event and the clearing write in one cycle; a fill with no outstanding request
+taken before, in and after the write's apply; a clearing write abandoned by a port reset; a
+core reset alone and a port reset alone in the middle of the clearing write, and an access in
+the first cycle after each; the parked count read in the same access; the changed register's
+scan chain; the reach of the nearest spares and the setup and hold of the patched path; the
+equivalence of the patch with the resynthesized RTL. The reviewer also ran the register port's
+access unit alone in the simulator, the spare census on a trial base, and read the trial's
+metal stage report. The patch's function equals the RTL's next state in all 16 rows of
+(core reset, event, error, clear); the scan chains, their order and the shift behaviour are
+unchanged; the parked count and the accesses after either reset behave as specified. Findings
+W1 to W18 are that review's, each with its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - W1
+     - The specification put "the event wins" on the apply cycle, which no port shows. With
+       the priority swapped, the bench's error-event sweep still shows one step from cleared
+       to set, a cycle later, and passes.
+     - high
+     - The specification gives the rule at the pins: an event before ``reg_req`` rises is
+       cleared, one after ``reg_ack`` rises is kept, either in between, with one step. The
+       event's priority stays in the plan and an assertion in ``belfry_regs_access`` holds it
+       (an event is followed by a set bit).
+     - the assertion, and the fault ``status_clear_clear_wins.patch`` that the bench must
+       catch (sign-off's faults check on ``belfry_ahf_metal.toml``)
+   * - W2
+     - A hit without a credit reaches the bit a cycle after it is on the pins, and a fill taken
+       with no outstanding request two cycles after, so events in the last cycles before the
+       apply survive the clear although the draft said earlier events are cleared.
+     - medium
+     - The plan gives each event's delay to the bit; the specification keeps the port rule.
+     - error-event sweep of ``registers`` (both kinds)
+   * - W3
+     - "An error that software has not yet read is never lost" contradicted "cleared unseen".
+     - medium
+     - Reworded in the specification and in the RTL's comment.
+     - none needed (wording)
+   * - W4
+     - "Shows 0 unless a new error has occurred since" did not say since what.
+     - medium
+     - Since the clearing write's ``reg_req`` rose; either value for an event between the rise
+       of ``reg_req`` and the rise of ``reg_ack``.
+     - error-event sweep
+   * - W5
+     - A port reset's outcome was tied to a cycle that no port shows, and a fall seen while
+       the core acknowledges was a case the specification did not name.
+     - medium
+     - Not applied if no ``cfg_clk`` edge saw the request; after that, applied or not; an
+       acknowledged clearing write has cleared the bit.
+     - port reset sweep of ``resets``
+   * - W6
+     - ``reg_ack`` can rise up to the third ``cfg_clk`` edge after ``rst_n`` falls, and
+       "pending during ``rst_n``" was not defined.
+     - medium
+     - Resets defines it: an access not acknowledged by that edge is pending, may have been
+       applied once, and is served again after the tag clear.
+     - ``resets`` (clearing write pending during ``rst_n``)
+   * - W7
+     - A write's acknowledge carries the status word on ``reg_rdata``, while the ports table
+       called it valid read data.
+     - low
+     - ``reg_rdata`` is valid for a read only and undefined for a write.
+     - none needed (wording)
+   * - W8
+     - A driver cannot tell release 1.4 from silicon of the base layers alone: no register
+       shows the release, and software cannot raise an error to probe.
+     - medium
+     - Open. The integration notes say that the driver learns the release from the part, not
+       from the block; a revision bit in 129 from a tie-high spare would be a later change.
+     - none
+   * - W9
+     - The plan said the clear comes a cycle after the other writes' strobes; the descriptor
+       and invalidate strobes are high in APPLY too.
+     - low
+     - Corrected: only the seed loads an edge earlier.
+     - none needed (wording)
+   * - W10
+     - The plan's "five gates, up to 20 um" did not match the trial: the worst path runs
+       through the ``is_status`` decode, so at least seven gates, and one spare came from
+       another island 17.6 um away.
+     - low
+     - The plan and the run record give the path and the spares' distances as the metal
+       stage reports them.
+     - the metal stage's report in the run record of release 1.4
+   * - W11
+     - The mix table listed one NOR2x1 and 23 spares; the stage places two NOR2x1, 24 spares.
+       The change needed three LVT NAND2x1 against an island's two.
+     - low
+     - Table corrected; the plan says a change takes what an island lacks from the next.
+     - ``make spare-census`` (spares by master)
+   * - W12
+     - The reach derivation did not follow from the tile sizes that the stage makes, assumed
+       the site's offset, and the trial base missed it by far (islands drifted up to 56 um in
+       legalization).
+     - medium
+     - Islands are packed and fixed at their sites; the site bounds the Manhattan distance to
+       its group; the core divides into whole tiles; the target (30 um) is worked from those
+       sizes and the island's own spread.
+     - ``make spare-census`` on the layout of record (CI and the run record)
+   * - W13
+     - The clock pins of the trial's 228 spare flops and clock gates were on no net; the
+       census listed them but passed.
+     - medium
+     - The stage ties clock pins too, and the census fails on any spare input on no net.
+     - ``make spare-census`` on the layout of record; case ``spare_floating_clock.def`` of
+       ``make spare-census-cases``
+   * - W14
+     - The plan clocked a used spare flop from the nearest leaf, which may be gated or of the
+       other clock; the metal stage routes the whole leaf net again.
+     - medium
+     - A leaf of the branch whose clock and gate the function needs, and every sink of that
+       leaf timed with the new load.
+     - none in this change (no spare flop used)
+   * - W15
+     - The floorplan check counted a spare flop as unused when its scan input was tied, so a
+       used but unstitched flop would pass the chain count.
+     - medium
+     - A spare flop is left out only while every input, clock included, is on its tie net.
+     - ``make check-floorplan`` on both layouts
+   * - W16
+     - The equivalence of the patched layout with release 1.4's RTL had never been seen to
+       fail.
+     - medium
+     - ``make equiv-metal-case`` runs the same check on the unpatched base, which must end in a
+       verdict of non-equivalence.
+     - ``make equiv-metal-case``
+   * - W17
+     - The error flop's ``QN`` and the tie nets are routed again whatever their layers, and no
+       run of the mask comparison was on record.
+     - low
+     - The plan names them, and the masks that the change alters (V1 to V6, M2 to M7,
+       since the write data bit's nets run to M7); ``make metal-masks`` and
+       ``make metal-masks-case`` run on the change.
+     - ``masks.txt`` of the change in the run record
+   * - W18
+     - The trial's figures came from a base built with an earlier spare stage.
+     - low
+     - The figures of record are taken on the base of record.
+     - the run record of release 1.4

@@ -1265,3 +1265,176 @@ count of four ``cfg_clk`` cycles against the hold alone, which left out the core
 synchronizer, would have asked for 26 cycles at 625 ps. A first draft of this release made
 that change, and the review showed the count wrong (design review, S3), so the RTL is
 unchanged from release 1.2. The minimum low time of ``rst_n`` stays 32 ``clk`` cycles.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The base layers are made once. A fix found after that has to be made in metal only, from
+cells that the base already holds, so release 1.4's base carries islands of spare cells
+(``flow/spares.tcl``, run right after global placement). A spare is an ordinary library
+cell with every input tied low by its island's own ``TIELOx1`` and its output left open.
+Sign-off needs no entry for them.
+
+Mix
+~~~
+
+The mix of one island follows the fixes that a block like this needs late. Most are small
+changes of control logic: a decode that must see one more bit, an enable that must be
+qualified, a priority that must change.
+
+=====================================  ======================================  ======
+class of fix                           spare cells                             count
+=====================================  ======================================  ======
+decode and enable logic                NAND2x1 (two LVT, one SLVT), NOR2x1     12
+                                       (two), NAND3x1, NOR3x1, AND2x2, OR2x2,
+                                       XOR2x1, AOI21x1, OAI21x1
+mux in front of a register             AO22x1, AOI22x1 (with an inverter for   2
+                                       the select)
+register with reset                    SDFHx1 and a gate on its D input        1
+clock gate                             ICGx1                                   1
+hold and slew repair, polarity         BUFx2 (two), BUFx4, INVx1 (two),        7
+                                       INVx2, INVx2 SLVT
+constant                               TIEHIx1                                 1
+=====================================  ======================================  ======
+
+That is 24 spares and the tie cell. A change that needs more of one type than an island has
+takes the rest from the next island, as the first change did with its third NAND2. Every cell
+is LVT except one NAND2 and one inverter per island in SLVT, for a fix on a path
+with little slack. The design has no flop with an asynchronous reset (Clocks and resets), so
+a register with reset is the design's own scan flop, ``SDFHx1``, with the reset gated into
+``D``. No spare is an SLVT flop or a banned cell, and the two SLVT cells per island add about
+0.2 points to the SLVT share, far from the 32% cap.
+
+Islands
+~~~~~~~
+
+The stage finds the islands' sites by query on the globally placed design. The core is cut
+into tiles of about 24 um. A tile is a control tile when at least half of its flops belong to the
+control units: the miss unit, the register port, the core reset, the arbiter and tag clear,
+and the lanes' admission. These hold the state machines, counters and enables where late
+fixes land. The filter and coordinate datapath is arithmetic, and a wrong operator there
+needs far more than a few gates, so its tiles get half the density. A control tile gets two
+islands, one in each half of its cells along their longer spread. Any other tile with 100
+placed cells or more gets one. Each island's site is the placed cell, at least 4 um from a
+macro, nearest the point that bounds the Manhattan distance to every cell of its group, and
+its 25 cells are packed on the rows there and fixed
+(``FIRM``), so that legalization places the logic round them. A group of cells that all sit
+beside macros takes the nearest free site instead. The macros' pin channels are held at half
+density by a partial blockage, and legalization counts a fixed cell under one as misplaced,
+so the blockage is cut round each island in a channel. Islands that were left to legalization
+in a first trial drifted up to 50 um from their sites, the flops and clock gates most.
+
+The spare flop and clock gate have their clock pins tied low with the rest, so neither is a
+sink of the clock tree nor a member of a scan chain, and the scan stitch and the floorplan
+check leave spare flops out while every input of theirs is on the tie net. A spare flop that a
+later change uses gets its clock by a metal connection to a leaf net of the branch that its
+function needs (the same clock, and behind the same clock gate where the register is gated),
+within about 10 um in the logic. That adds one sink and a few fF of wire to the leaf, a few ps
+later for the leaf's other sinks, and the metal stage routes the whole leaf net again, so every
+sink of that leaf must be timed with the new load. The flop stays out of the chains unless the change
+also stitches it in, which alters one chain's order, its scan report and its shift run; left
+out, its faults are not covered and the change's record must say so. The gates and ties are
+``dont_touch``, so that repair leaves them alone. The flops and clock gates are not, because
+a ``dont_touch`` flop stops the tree builder.
+
+Reach
+~~~~~
+
+The target is the distance from any logic cell's centre to the nearest spare of each type,
+Manhattan: 30 um. The core is cut into 12 by 6 tiles of 24.9 by 24.6 um, and an island's
+site is the free cell nearest the point that bounds the Manhattan distance to every cell of
+its group. For a whole tile that bound is 12.5 + 12.3 um, and the island's own cells spread
+about 5 um from its site, which gives 30 um. The two islands of a control tile each serve half
+a tile, so their cells are nearer (about 24 um at most), with twice the spares per area. At
+30 um an M2 to M4 wire adds about 6 fF, a few ps behind an x1 driver, against a cycle of
+625 ps. ``make spare-census`` measures
+the reach on the layout of record and fails when the target is missed.
+
+Metal-only change of release 1.4
+--------------------------------
+
+Release 1.4 makes the protocol error bit of register 129 write-one-to-clear (interface
+specification, Register port) as a change in metal on the base layers of release 1.4.
+
+RTL
+~~~
+
+In ``rtl/belfry_regs_access.sv`` the error flop gains a clear term::
+
+    error_clear = (state == APPLY) & access_we & is_status & access_wdata[0]
+
+An error event that reaches the flop in the same cycle sets the bit all the same, so the event
+wins. A hit sent without a credit reaches the flop a cycle after it is on the pins, since
+``a0_valid`` is registered, and a fill taken with no outstanding request two cycles after,
+through the fill intake's check and a registered ``error_fill``. No port shows the apply cycle,
+so the specification states the rule at the pins only (interface specification, Register port),
+and an assertion in ``belfry_regs_access`` holds the event's priority: an event is followed by
+a set bit in the next cycle. The clear acts at the end of the APPLY cycle, as the descriptor
+write and the invalidate's start do, whose strobes are high in that cycle; only the seed loads
+an edge earlier. The read data of the access
+is taken at the end of WAIT and ``reg_ack`` follows it, and the term reads only flops, so that
+the patch needs no net of the sequencer's next-state logic.
+
+Netlist patch
+~~~~~~~~~~~~~
+
+The base computes the error flop's next state as ``NOR2(core_rst, OA211(A1, A2, B, C))``.
+The OA211 gives ``~(error | event)``, with the error flop's ``QN`` on ``B`` and the three error
+events folded into ``A1``, ``A2`` and ``C``. Release 1.4's synthesized cone differs from it
+only by the clear term. Feeding ``B`` with ``~error | error_clear`` in place of ``~error``
+gives ``~(event | error & ~error_clear)``, the new next state. The terms of the clear already
+exist in the base as nets (``scripts/eco_terms.py`` lists the nets that compute products of
+the access registers and the state), so the patch is five gates on spare cells
+(``flow/metal/status_clear.eco``):
+
+========================  ==========  =========================================================
+gate                      spare       function
+========================  ==========  =========================================================
+status_clear_we           NAND2x1     ``~(is_status & access_we)``
+status_clear_access       NOR2x1      ``is_status & access_we & access_wdata[0]``, from the
+                                      data flop's ``QN``
+status_clear_apply        NOR3x1      ``state == APPLY``, from the state flops' ``QN`` and
+                                      ``state[2]``
+status_clear              NAND2x1     ``~error_clear``
+status_error_keep         NAND2x1     ``~error | error_clear``, onto the OA211's ``B``
+========================  ==========  =========================================================
+
+Each gate takes the free spare of its type nearest the OA211. One pin of the base moves (the
+OA211's ``B``), five nets are new, and every net whose pins change is routed again: the
+seven term nets that gain a load, the error flop's ``QN`` that loses one, and the tie nets of
+the islands that give up spares. Among the nets with a needed function the patch takes those
+with the fewest wires on the upper layers, because a rerouted net loses its old wires on every
+layer. Every net that carries the write data bit runs to M7 in the base of record, and the
+error flop's ``QN`` and the tie nets have no choice (up to M5 and M3).
+No flop is added, so the scan chains and the clock tree stay as they are; the error flop keeps
+its place in its chain. The changed register's next state is proved against release 1.4's RTL
+synthesized on its own and against the RTL by sign-off's equivalence checks.
+
+Masks
+~~~~~
+
+A net that gains a pin is routed again whole by the router, and the term nets of the data and
+address registers run up to M7 in the base, since those registers stand 30 um and more from
+the sequencer. So the change alters the masks V1 to V6 and M2 to M7: the touched nets are
+routed on M2 to M5 only (``set_routing_layers``), and their old wires on M5 to M7 go. Every
+base layer up to V0 stays, and so do M1 (the new wires' M1 shapes lie inside the cells' own M1
+pins), V7, M8, V8 and M9. ``make metal-masks`` compares the base's and the change's GDS layer
+by layer and fails when any other layer differs. Sign-off's frozen check holds the base layers,
+the pins, the outline and the wires and vias from V7 up; it compares wires net by net, and the
+rerouted nets' wires reach M1 inside the pins, so M1 is held by the GDS comparison alone.
+Holding M5 to M7 as well would need the router to add a branch to a net whose wires are held,
+which a scratch session with the held nets made special could do. That was not built for this
+change.
+
+Timing
+~~~~~~
+
+The term nets come from flops of the register port's access copy and sequencer, clocked by
+``clk`` behind the access gate and directly, and the longest new path runs from an address
+register through the ``is_status`` decode (an AND5 with ten loads), four gates of the patch,
+the OA211 and the NOR2 to the error flop, about ten cells. Every gate of the patch takes the
+island nearest the OA211, about 6 um from it. The last gate is the island's SLVT NAND2: with an
+LVT one from the next island, 25 um away, the path had 4 ps of setup slack at SS in a first
+try. With it the path has 65.9 ps of setup slack at SS and 71.0 ps of hold slack at FF on the
+flow's extraction (the metal stage's report on the base of record); sign-off's figures are in
+the run record of release 1.4.
