@@ -46,6 +46,8 @@ set island_cells {
   TIEHIx1_ASAP7_75t_L 1
 }
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
+set tap_master [$db findMaster TAPCELL_ASAP7_75t_L]
+set well_taps 0
 foreach {name count} $island_cells {
   if {[$db findMaster $name] eq "NULL"} {
     utl::error FLW 960 "Spares: no master $name."
@@ -341,6 +343,7 @@ foreach island $islands {
   set limit [expr {$centre_x + 3 * $span / 2}]
   set x $left
   set island_box {}
+  set spans {}
   foreach cell $cells {
     lassign $cell master cell_name
     set inst [odb::dbInst_create $block $master $cell_name]
@@ -366,6 +369,12 @@ foreach island $islands {
           lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
           lappend near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
           set island_box [box_union $island_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+          set row_span [list [$box xMin] [$box xMax]]
+          if {[dict exists $spans $row]} {
+            lassign [dict get $spans $row] span_low span_high
+            set row_span [list [expr {min($span_low, [$box xMin])}] [expr {max($span_high, [$box xMax])}]]
+          }
+          dict set spans $row $row_span
           set x [expr {$free + [$master getWidth]}]
           set placed 1
           break
@@ -392,7 +401,35 @@ foreach island $islands {
     }
   }
   $low setDoNotTouch 1
+
+  # Fill leaves the channels' partial blockages empty, so an island there gets a well tap
+  # against it on each of its rows; without one its n-well reached no tap
   if {$in_channel} {
+    set tap_width [$tap_master getWidth]
+    set tap_count 0
+    dict for {row row_span} $spans {
+      lassign $row_span span_low span_high
+      set tap_x ""
+      foreach start [list [expr {$span_low - $tap_width}] $span_high] {
+        if {[free_x $row $start $tap_width $near] == $start} {
+          set tap_x $start
+          break
+        }
+      }
+      if {$tap_x eq ""} {
+        utl::error FLW 962 "Spares: no room for a well tap beside $name on [$row getName]."
+      }
+      set tap [odb::dbInst_create $block $tap_master ${name}_well_$tap_count]
+      $tap setOrient [$row getOrient]
+      $tap setLocation $tap_x [[$row getBBox] yMin]
+      $tap setPlacementStatus FIRM
+      set box [$tap getBBox]
+      lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set island_box [box_union $island_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      incr tap_count
+      incr well_taps
+    }
     cut_channel $island_box
   }
   incr number
@@ -408,7 +445,7 @@ set area_um2 [expr {double($area) / $dbu / $dbu}]
 puts $report [format "# Islands %d (%d control, %d datapath), spares %d, ties %d, spare area %.2f um2" \
   $number $control_islands [expr {$number - $control_islands}] $total $number $area_um2]
 close $report
-puts [format "Spares: %d islands (%d control, %d datapath), %d spare cells, %.2f um2, %d x %d tiles of %.2f x %.2f um" \
-  $number $control_islands [expr {$number - $control_islands}] $total $area_um2 $tile_columns $tile_rows \
+puts [format "Spares: %d islands (%d control, %d datapath), %d spare cells, %.2f um2, %d well taps, %d x %d tiles of %.2f x %.2f um" \
+  $number $control_islands [expr {$number - $control_islands}] $total $area_um2 $well_taps $tile_columns $tile_rows \
   [expr {double($tile_x) / $dbu}] [expr {double($tile_y) / $dbu}]]
 global_connect

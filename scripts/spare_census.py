@@ -361,6 +361,11 @@ def census(args):
             if rest == "tie":
                 kind = "island tie"
                 ties[name] = island
+            elif re.fullmatch(r"well_\d+", rest):
+                # A well tap beside an island in a macro channel is a tap, not a spare
+                if not master.startswith("TAPCELL"):
+                    raise Unreadable(f"line {line}: {name} is named as a well tap but is a {master}")
+                kind = "tap"
             else:
                 cell_match = SPARE_CELL.match(rest)
                 if not cell_match:
