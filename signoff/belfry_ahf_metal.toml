@@ -42,14 +42,15 @@ start = "$build/flow/results/asap7/belfry_ahf/eco/6_final.def"
 keep = ["base_layers", "pins", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 
-# Footprint of release 1.0, as for the base
+# Footprint of release 1.0, as for the base; the comparison copies name the database as release
+# 1.0's views do (flow/checks.mk)
 [[rebuilt]]
 committed = "$reference/belfry_ahf.lef"
 built = "$build/views/reference/belfry_ahf.lef"
 
 [[rebuilt]]
 committed = "$reference/belfry_ahf_pins.csv"
-built = "$build/views/belfry_ahf_pins.csv"
+built = "$build/views/reference/belfry_ahf_pins.csv"
 
 [[fault]]
 patch = "tests/cases/reference_pin_moved.patch"
