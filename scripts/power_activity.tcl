@@ -52,9 +52,11 @@ if {[catch {
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_drivers]} {
     error "no driver count in the parasitic annotation report: $annotation"
   }
+  # The spare cells' outputs are open, so each of them is an unannotated driver too
   set nets [llength [get_nets *]]
-  if {$unannotated_drivers > 0.01 * $nets} {
-    error "the SPEF leaves $unannotated_drivers drivers of $nets nets without parasitics"
+  set spare_outputs [llength [get_pins -quiet -of_objects [get_cells -quiet spare_*] -filter "direction == output"]]
+  if {$unannotated_drivers > 0.01 * $nets + $spare_outputs} {
+    error "the SPEF leaves $unannotated_drivers drivers of $nets nets without parasitics ($spare_outputs spare outputs among them)"
   }
 
   # Constraints
