@@ -7,6 +7,38 @@ with the L1 to the north and the unit's register requester to the south. The beh
 ports is fixed by the interface specification. These notes give what the neighbours and the
 unit's floorplan, clock tree and power grid must provide, and what the block hands over.
 
+Release 1.4
+-----------
+
+Release 1.4 makes the protocol error bit of register 129 write-one-to-clear, by a change in
+metal only on new base layers that carry spare cells. For the integrator and the driver:
+
+- Register 129: a write with bit 0 set clears the protocol error bit; the write's other bits
+  are ignored, a write with bit 0 clear changes nothing, and a write to 129 does not drain the
+  core. An error event on the pins before the clearing write's ``reg_req`` rises is cleared,
+  one after its ``reg_ack`` rises is kept, and one in between may come out either way
+  (interface specification, Register port). ``reg_rdata`` is undefined while a write is
+  acknowledged. Silicon of the base layers alone (without the change) ignores writes to 129
+  as release 1.3 does, and no register tells the two apart: a driver must learn the release
+  from the part it runs on (design review, W8).
+- Base layers: release 1.3's RTL, laid out again with 99 islands of 24 spare cells each
+  (2,376 spares, 271.4 um2, 1.4% of the placed cell area) and 42 well taps beside the islands
+  in the macro channels. Utilization is 63.7% of the core with the spares and 63.1% without.
+  The outline, macro places, pins, pin order and supply straps are release 1.0's, as for every
+  release, and the abstract and pin order are compared with release 1.0's in both sign-off
+  runs.
+- Masks: the change alters V1 to V6 and M2 to M7, and holds every base layer, M1, V7, M8, V8
+  and M9 (``make metal-masks``, which compares the base's and the change's GDS layer by
+  layer). It uses five of the spares (three NAND2, a NOR2 and a NOR3 of one island beside the
+  register port), adds no cell and moves none.
+- Spares left for later changes: 2,371. Every island keeps its flop, its clock gate, its
+  buffers and most of its gates; the island beside the register port gave up five gates (plan,
+  Spare cells and metal-only changes). A later
+  change that uses a spare flop must clock it from a leaf of its own clock branch and time that
+  leaf's sinks again.
+- Timing, power and the port budgets are as the run record of release 1.4 gives them for the
+  base and for the change; the views (``make views``) are built from the change's database.
+
 Release 1.3
 -----------
 

@@ -313,15 +313,21 @@ patch                               change                               first f
                                     sees a clearing request, also one    ``reg_ack`` are cleared in the sweep.
                                     that the tag clear holds back and    ``resets``: bit 0 reads 0 after the
                                     that is then abandoned               pending write was abandoned
+``status_clear_clear_wins.patch``   the clear takes priority over an     ``registers``: the assertion on the error
+                                    error event in the same cycle        flop
 ==================================  ===================================  ==========================================
 
 One change cannot be caught at the ports. If the clear wins over an error event in its own
 apply cycle, the block behaves exactly as the specified one would with its apply cycle one
 cycle later, and the specification places that cycle anywhere between the rise of
-``reg_req`` and the rise of ``reg_ack``. On a copy of the RTL with this change the bench
-passed, and the sweep showed the step one cycle later
-(``0000000000000[00000001111111111111111111111]1111`` for the hit). The event's priority is
-therefore checked by no test, and no patch is kept for it.
+``reg_req`` and the rise of ``reg_ack``. On a copy of the RTL with this change and without an
+assertion the bench passed, and the sweep showed the step one cycle later
+(``0000000000000[00000001111111111111111111111]1111`` for the hit). So the RTL holds the
+event's priority with an assertion in ``belfry_regs_access`` (an error event is followed by a
+set bit in the next cycle), and ``status_clear_clear_wins.patch`` swaps the priority: sign-off's
+bench check on a copy with that patch failed in ``registers`` on the assertion (2026-12-25).
+Sign-off leaves assertions out of its mutant runs, so a mutant of that priority would still
+survive there; the six patches are [[fault]] entries of ``signoff/belfry_ahf_metal.toml``.
 
 Priority holder cases
 ~~~~~~~~~~~~~~~~~~~~~

@@ -14,7 +14,8 @@ release 1.1, laid out on the updated kit, whose flow overflow is not in its reco
 and 15 are at 625 ps: run 14 failed two items of the whole sign-off, and run 15 checked the
 layout that fixes them with sign-off's timing, clock and crossing checks only (port skew
 failed by 0.17 ps). Run 16 is the whole sign-off with ``--record`` of release 1.3's layout, and run 17 its
-release command from a clean checkout.
+release command from a clean checkout. Run 18 is the whole sign-off with ``--record`` of release
+1.4's base layers (release 1.3's RTL with spare cells), and run 19 that of its metal-only change.
 
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflow  DRC  area (um2)   record
@@ -36,6 +37,8 @@ run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflo
 15   72858e2     timing      111,575       +10.2       0          +0.6   \-        \-   \-           `r14`_
 16   0730707     sign-off    109,851       +8.9        0          +3.0   \-        0    62.4% util.  `r16`_
 17   525cc3b     release     109,851       +8.9        0          +3.0   \-        0    62.4% util.  `r16`_
+18   b2c62ec     sign-off    114,983       +6.6        0          +9.6   \-        0    63.7% util.  `r18`_
+19   6d2d7b2     metal ECO   114,983       +4.5        0          +9.6   \-        0    63.7% util.  `r18`_
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 
 .. _r01: r01_first_synthesis.rst
@@ -53,3 +56,4 @@ run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflo
 .. _r13: r13_release_1_2_command.rst
 .. _r14: r14_release_1_3_trials.rst
 .. _r16: r16_release_1_3.rst
+.. _r18: r18_release_1_4.rst

@@ -8,13 +8,16 @@ primitive. Hits whose texels miss the cache are parked, their lines are requeste
 and they are replayed when the fills arrive. The block is one flat level on ASAP7 with 16 SRAM
 macros and about 94,000 synthesized cells, on a 303.48 x 151.74 um die. Release 1.3 is the
 1.6 GHz speed grade (625 ps at SS); the same layout serves the 1.45 GHz part of releases 1.0
-to 1.2.
+to 1.2. Release 1.4 adds spare cells to the base layers and makes the protocol error bit of
+register 129 write-one-to-clear by a change in metal only on them.
 
-![Layout of release 1.3](doc/layout.png)
+![Layout of release 1.4](doc/layout.png)
 
-**Status: release 1.3 is released: signed off at 625 ps with `--record` (run 16) and by its
-release command from a clean checkout, SIGNOFF PASS with `--release` (run 17). Releases 1.0,
-1.1 and 1.2 stay released with their own commands.**
+**Status: release 1.4 is in work: its base layers and its metal-only change are laid out,
+and their whole sign-off runs with `--record` are recorded below (runs 18 and 19); its release
+command from a clean checkout has not run yet. Release 1.3 stays released: signed off at
+625 ps with `--record` (run 16) and by its release command from a clean checkout, SIGNOFF PASS
+with `--release` (run 17). Releases 1.0, 1.1 and 1.2 stay released with their own commands.**
 
 - **Release 1.0** is the design of commit 79f9b1c: the frozen layout (run 8) and its ECO for
   the late kit update (run 9). Its release command is `make signoff` at commit e169d21, which
@@ -53,6 +56,17 @@ release command from a clean checkout, SIGNOFF PASS with `--release` (run 17). R
   commit 0730707 (the records of run 16 and the figures in `runs/signoff.csv` are at
   525cc3b); later commits change only records, documents and the measurement scripts. To
   rebuild it, check out 525cc3b and run `make signoff`.
+- **Release 1.4** (in work) lays release 1.3's RTL out again with 2,376 spare cells in 99
+  islands (`flow/spares.tcl`), and makes the protocol error bit of register 129
+  write-one-to-clear by a change in metal only on five of them (`make metal`,
+  `flow/metal/status_clear.eco`). The plan and its independent review are in
+  `doc/plan.rst` (Spare cells and metal-only changes; Metal-only change of release 1.4) and
+  `doc/design_review.rst` (W1 to W18). The base's whole sign-off with `--record` passed at
+  b2c62ec (run 18): SIGNOFF PASS, 30 passed, setup +6.6 ps at SS and hold +9.6 ps at FF at
+  625 ps, 145.6 mW. The change's passed at 6d2d7b2 on the same build (run 19): SIGNOFF PASS,
+  31 passed, frozen against the base with 0 cells added, removed, moved or resized, equivalent
+  to release 1.4's RTL resynthesized and to the RTL. Its release command, `make signoff` (both
+  configurations with `--release`), has not run from a clean checkout yet.
 
 ## Targets and results
 
@@ -60,34 +74,37 @@ Figures are sign-off's own unless marked, and each column names its run; see `ru
 figure that involves an SRAM macro rests on its typical-only Liberty with a 10% derate, so
 those are estimates.
 
-| target | specification | 1.0 frozen, run 8, installed kit | 1.0 ECO, run 9, updated kit | 1.1, run 11, updated kit | 1.2, run 12, updated kit | 1.3, run 16 at 625 ps, updated kit |
-|---|---|---|---|---|---|---|
-| throughput | 1,990 verdicts per 1,000 cycles or more | 2,000 (bench workload) | 2,000 | 2,000 | 2,000 | 2,000 (bench at 625 ps) |
-| hit latency without miss or conflict | 18 cycles or fewer | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles |
-| miss throughput, L1 latency 100 (goals of 1.1) | 1,818 / 1,000 / 320 per 1,000 cycles at 2% / 10% / 30% new lines | 1,818 / 390 / 147 | same RTL | 1,818 / 1,140 / 389; longest wait 148 / 3,653 / 4,333 cycles | 1,818 / 1,140 / 389; longest wait 148 / 3,653 / 4,333 cycles | 1,818 / 1,148 / 389; longest wait 148 / 3,660 / 4,185 cycles |
-| setup at 690 ps, SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | no negative slack | +28.1 ps; +117.8 TT, +155.9 FF | +23.0 ps; +113.2 TT, +151.7 FF | +27.6 ps; +109.8 TT, +151.2 FF | +30.0 ps; +106.4 TT, +147.3 FF | at 625 ps: +8.9 ps; +66.4 TT, +93.4 FF; at 690 ps +73.9 SS, +131.4 TT, +158.4 FF (project script, `make timing-at-period`) |
-| hold, 8 ps uncertainty, both modes | no negative slack at any corner | +5.5 ps FF, +16.2 SS | +6.6 ps FF, +19.0 SS | +8.7 ps FF, +24.2 SS | +7.2 ps FF, +13.0 SS | +3.0 ps FF, +6.2 TT, +10.9 SS |
-| outline | 2:1 die at 62%; die 45,250 to 46,300 um2, aspect 1.995 to 2.005 | die 303.48 x 151.74 um (46,050 um2, 2.000), core 299.16 x 147.42 um, 61.8% | unchanged | unchanged (fixed), 62.1% | unchanged (fixed), 62.0% | unchanged (fixed), 62.4% |
-| footprint of 1.0 | outline, macros, pins, pin order, supply pins | \- | frozen check | abstract and pin order equal to 1.0's (`rebuilt`), macros at 1.0's places (floorplan check) | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places |
-| routing | signals on M1 to M7, clean | M2 to M7, 1,012,943 um, 0 router violations; drc 0 on the 100 of 496 windows that its deck ran, 129,225 stock markers not judged | 1,012,942 um, 0 violations | 1,140,071 um, 0 violations; drc 0 on 100 of 496 windows, 128,314 markers not judged | 1,031,176 um, 0 violations; drc 0 on 100 of 496 windows, 130,137 markers not judged | 1,075,473 um, 0 router violations; drc 0 on 100 of 496 windows, 132,332 markers not judged |
-| static IR drop at TT | 2% per rail | VDD 1.64%, VSS 1.91% | VDD 1.64%, VSS 1.91% | VDD 1.36%, VSS 1.45% (10.1 mV) | VDD 1.10%, VSS 1.12% | VDD 1.18%, VSS 1.19% |
-| clock-pin slew | 60 ps | 24.8 ps TT; 54.4 SS, 32.9 FF (project check) | 25.4 ps TT; 54.8 SS, 33.1 FF | 27.9 ps TT; 55.0 SS, 33.1 FF | 27.3 ps TT; 41.1 SS, 27.2 FF; every tree pin under 60 ps (57.4 SS) | 42.2 ps TT; every clock-net pin under 60 ps at SS, TT and FF in both modes (worst tree pin 58.6 ps SS, router's extraction) |
-| port-register skew of clk | 34.5 ps | 19.4 ps SS | 20.7 ps SS | 16.4 ps SS | 18.5 ps SS | 25.6 ps SS, against 31.25 ps at 625 ps |
-| SLVT share of cells | 32% or less | 3.0% | 3.0% | 9.4% (10,128 of 107,984) | 8.4% (project check) | 10.8% (11,832 of 109,851, project check) |
-| banned cells of the kit update | none | 0 (project census) | 0 | 0 | 0 | 0 |
-| scan | full scan, 16 chains | 16 chains of 1,790 to 1,791 flops, shift simulation passes | same | 16 chains of 1,793 to 1,794 flops, shift simulation passes | 16 chains of 1,793 to 1,794 flops, shift simulation passes | 16 chains of 1,793 to 1,794 flops, every chain starts and ends on clk, shift simulation passes |
-| size | about 82,000 cells | 89,818 synthesized, 106,729 placed | 4 cells resized | 91,164 synthesized, 107,984 placed (1,069 hold buffers of the ECO stage among them) | 91,129 synthesized, 107,985 placed (18 macro clock gates; 5 cells of the ECO stage) | 94,194 synthesized, 109,851 placed (324 clock gates; the ECO stage added 1 cell and resized 7) |
-| power at TT, workload activity | no target (1.2: 160 mW goal) | 174.1 mW (108.4 in the macros, estimate) | 175.1 mW | 179.0 mW | 134.2 mW (64.8 in the macros, estimate; goal 160 mW); 138.9 mW at 10% new lines (project script) | 144.8 mW at 1.6 GHz (goal 160 mW); 134.3 mW at 1.45 GHz (project script) |
-| equivalence with the RTL | proved | proved, functional mode | proved | proved, functional mode | proved, functional mode | proved, functional mode |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | same bench | 28 of 30, 16 of 20 (`--release` at ef9b2dd; 15 of 20 in run 11) | 28 of 30, 16 of 20 | 27 of 30, 16 of 20 |
-| coverage | 90% of lines and branches | 99.5%, 99.1% | same bench | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% |
-| sign-off | SIGNOFF PASS | PASS (`--record`, 28 passed); PASS with `--release` (29), also from a clean checkout (run 10) | PASS (`--record`, 29); PASS with `--release` (30), also from a clean checkout (run 10) | PASS (`--record` at b8d4be1, 30 passed); PASS with `--release` by `make signoff` at ef9b2dd (31) | PASS (`--record` at 02e61a5, 30 passed); PASS with `--release` by `make signoff` from a clean checkout at c25e541 (31, run 13) | PASS (`--record` at 0730707, 30 passed, run 16); PASS with `--release` by `make signoff` from a clean checkout at 525cc3b (31, run 17) |
+| target | specification | 1.0 frozen, run 8, installed kit | 1.0 ECO, run 9, updated kit | 1.1, run 11, updated kit | 1.2, run 12, updated kit | 1.3, run 16 at 625 ps, updated kit | 1.4 base layers, run 18 at 625 ps | 1.4 metal-only change, run 19 at 625 ps |
+|---|---|---|---|---|---|---|---|---|
+| throughput | 1,990 verdicts per 1,000 cycles or more | 2,000 (bench workload) | 2,000 | 2,000 | 2,000 | 2,000 (bench at 625 ps) | 2,000 | 2,000 |
+| hit latency without miss or conflict | 18 cycles or fewer | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles |
+| miss throughput, L1 latency 100 (goals of 1.1) | 1,818 / 1,000 / 320 per 1,000 cycles at 2% / 10% / 30% new lines | 1,818 / 390 / 147 | same RTL | 1,818 / 1,140 / 389; longest wait 148 / 3,653 / 4,333 cycles | 1,818 / 1,140 / 389; longest wait 148 / 3,653 / 4,333 cycles | 1,818 / 1,148 / 389; longest wait 148 / 3,660 / 4,185 cycles | 1,818 / 1,148 / 389; longest wait 148 / 3,660 / 4,185 cycles | 1,818 / 1,148 / 389; longest wait 148 / 3,660 / 4,185 cycles |
+| setup at 690 ps, SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | no negative slack | +28.1 ps; +117.8 TT, +155.9 FF | +23.0 ps; +113.2 TT, +151.7 FF | +27.6 ps; +109.8 TT, +151.2 FF | +30.0 ps; +106.4 TT, +147.3 FF | at 625 ps: +8.9 ps; +66.4 TT, +93.4 FF; at 690 ps +73.9 SS, +131.4 TT, +158.4 FF (project script, `make timing-at-period`) | at 625 ps: +6.6 ps; +70.1 TT, +97.5 FF | at 625 ps: +4.5 ps; +70.4 TT, +97.6 FF; the changed path +114.6 ps SS (project session on sign-off's extraction) |
+| hold, 8 ps uncertainty, both modes | no negative slack at any corner | +5.5 ps FF, +16.2 SS | +6.6 ps FF, +19.0 SS | +8.7 ps FF, +24.2 SS | +7.2 ps FF, +13.0 SS | +3.0 ps FF, +6.2 TT, +10.9 SS | +9.6 ps FF, +16.2 TT, +22.1 SS | +9.6 ps FF, +16.2 TT, +20.0 SS; the changed path +63.8 ps FF |
+| outline | 2:1 die at 62%; die 45,250 to 46,300 um2, aspect 1.995 to 2.005 | die 303.48 x 151.74 um (46,050 um2, 2.000), core 299.16 x 147.42 um, 61.8% | unchanged | unchanged (fixed), 62.1% | unchanged (fixed), 62.0% | unchanged (fixed), 62.4% | unchanged (fixed), 63.7% with the spares, 63.1% without | unchanged (fixed), 63.7% |
+| footprint of 1.0 | outline, macros, pins, pin order, supply pins | \- | frozen check | abstract and pin order equal to 1.0's (`rebuilt`), macros at 1.0's places (floorplan check) | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places | as the base (`rebuilt`); frozen against the base: 0 changes to base layers, pins, outline and wires from V7 up |
+| routing | signals on M1 to M7, clean | M2 to M7, 1,012,943 um, 0 router violations; drc 0 on the 100 of 496 windows that its deck ran, 129,225 stock markers not judged | 1,012,942 um, 0 violations | 1,140,071 um, 0 violations; drc 0 on 100 of 496 windows, 128,314 markers not judged | 1,031,176 um, 0 violations; drc 0 on 100 of 496 windows, 130,137 markers not judged | 1,075,473 um, 0 router violations; drc 0 on 100 of 496 windows, 132,332 markers not judged | 1,060,899 um, 0 router violations; drc 0 on 100 of 496 windows, 127,335 markers not judged | 1,061,040 um, 0 router violations; 15 nets routed again, 141 um of wire added; drc 0 on 100 of 496 windows, 127,335 markers not judged |
+| static IR drop at TT | 2% per rail | VDD 1.64%, VSS 1.91% | VDD 1.64%, VSS 1.91% | VDD 1.36%, VSS 1.45% (10.1 mV) | VDD 1.10%, VSS 1.12% | VDD 1.18%, VSS 1.19% | VDD 1.18%, VSS 1.20% | VDD 1.18%, VSS 1.20% |
+| clock-pin slew | 60 ps | 24.8 ps TT; 54.4 SS, 32.9 FF (project check) | 25.4 ps TT; 54.8 SS, 33.1 FF | 27.9 ps TT; 55.0 SS, 33.1 FF | 27.3 ps TT; 41.1 SS, 27.2 FF; every tree pin under 60 ps (57.4 SS) | 42.2 ps TT; every clock-net pin under 60 ps at SS, TT and FF in both modes (worst tree pin 58.6 ps SS, router's extraction) | 35.0 ps TT; every clock-net pin under 60 ps at SS, TT and FF in both modes (worst tree pin 50.8 ps SS, project check) | 35.0 ps TT; every clock-net pin under 60 ps at SS, TT and FF in both modes (worst tree pin 50.8 ps SS, project check) |
+| port-register skew of clk | 34.5 ps | 19.4 ps SS | 20.7 ps SS | 16.4 ps SS | 18.5 ps SS | 25.6 ps SS, against 31.25 ps at 625 ps | 22.0 ps SS | 22.0 ps SS |
+| SLVT share of cells | 32% or less | 3.0% | 3.0% | 9.4% (10,128 of 107,984) | 8.4% (project check) | 10.8% (11,832 of 109,851, project check) | 11.7% (13,503 of 114,983, project check) | 11.7% (project check) |
+| banned cells of the kit update | none | 0 (project census) | 0 | 0 | 0 | 0 | 0 | 0 |
+| scan | full scan, 16 chains | 16 chains of 1,790 to 1,791 flops, shift simulation passes | same | 16 chains of 1,793 to 1,794 flops, shift simulation passes | 16 chains of 1,793 to 1,794 flops, shift simulation passes | 16 chains of 1,793 to 1,794 flops, every chain starts and ends on clk, shift simulation passes | 16 chains of 1,793 to 1,794 flops, shift simulation passes; the 99 spare flops are in no chain | the base's chains unchanged, shift simulation passes |
+| size | about 82,000 cells | 89,818 synthesized, 106,729 placed | 4 cells resized | 91,164 synthesized, 107,984 placed (1,069 hold buffers of the ECO stage among them) | 91,129 synthesized, 107,985 placed (18 macro clock gates; 5 cells of the ECO stage) | 94,194 synthesized, 109,851 placed (324 clock gates; the ECO stage added 1 cell and resized 7) | 94,194 synthesized, 114,983 placed (2,376 spares, 99 island ties, 42 well taps; the ECO stage added and resized nothing) | 94,340 synthesized (release 1.4's RTL, the reference), 114,983 placed; 5 spares used, 0 cells added, removed, moved or resized |
+| power at TT, workload activity | no target (1.2: 160 mW goal) | 174.1 mW (108.4 in the macros, estimate) | 175.1 mW | 179.0 mW | 134.2 mW (64.8 in the macros, estimate; goal 160 mW); 138.9 mW at 10% new lines (project script) | 144.8 mW at 1.6 GHz (goal 160 mW); 134.3 mW at 1.45 GHz (project script) | 145.6 mW at 1.6 GHz; 134.8 mW at 1.45 GHz (project script) | 145.6 mW at 1.6 GHz; 134.8 mW at 1.45 GHz (project script) |
+| equivalence with the RTL | proved | proved, functional mode | proved | proved, functional mode | proved, functional mode | proved, functional mode | proved, functional mode (release 1.3's RTL) | proved against release 1.4's RTL resynthesized (`equiv`) and against the RTL (`rtl`), functional mode |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | same bench | 28 of 30, 16 of 20 (`--release` at ef9b2dd; 15 of 20 in run 11) | 28 of 30, 16 of 20 | 27 of 30, 16 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 (release 1.4's RTL) |
+| coverage | 90% of lines and branches | 99.5%, 99.1% | same bench | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% |
+| spare cells | none required before 1.4 (1.4: islands for metal-only changes) | \- | \- | \- | \- | \- | 2,376 in 99 islands (60 control, 39 datapath), 271.4 um2, 1.4% of cell area; reach 29.3 um at worst against 30 (project census) | 5 used (one island, 5.9 to 6.9 um from the changed cone), 2,371 left |
+| metal-only change | metal masks only, on the base layers | \- | \- | \- | \- | \- | \- | V1 to V6 and M2 to M7 changed; every base layer, M1, V7, M8, V8 and M9 held (project GDS comparison) |
+| sign-off | SIGNOFF PASS | PASS (`--record`, 28 passed); PASS with `--release` (29), also from a clean checkout (run 10) | PASS (`--record`, 29); PASS with `--release` (30), also from a clean checkout (run 10) | PASS (`--record` at b8d4be1, 30 passed); PASS with `--release` by `make signoff` at ef9b2dd (31) | PASS (`--record` at 02e61a5, 30 passed); PASS with `--release` by `make signoff` from a clean checkout at c25e541 (31, run 13) | PASS (`--record` at 0730707, 30 passed, run 16); PASS with `--release` by `make signoff` from a clean checkout at 525cc3b (31, run 17) | PASS (`--record` at b2c62ec, 30 passed, run 18) | PASS (`--record` at 6d2d7b2 on the build of b2c62ec, 31 passed, run 19) |
 
 Runs 14 and 15 were earlier layouts at 625 ps (run 14 failed crossings and port skew, run 15
 port skew by 0.17 ps); their records give the trials. Release 1.3's table against release 1.2
 (slack per corner and mode, failing ends at 625 ps before and after, power at both clocks by
 kind and unit, hold buffers by class and stage, wire by class, clock tree figures) is in
-`runs/r16_release_1_3.rst`.
+`runs/r16_release_1_3.rst`. Release 1.4's record (the base against release 1.3, the spares,
+the change against its base, its masks and the trials) is in `runs/r18_release_1_4.rst`.
 
 The clock insertion delays, port budgets, supply and IR share, resets and scan chains that an
 integrator needs, and what each release changes for the integrator, are in
@@ -95,11 +112,11 @@ integrator needs, and what each release changes for the integrator, are in
 
 ## Hand-off views
 
-`make views` builds them into `build/views/` from the layout of record, the database of the
-ECO stage on the routed layout; they are built, not committed. The integration notes say how each is made.
+`make views` builds them into `build/views/` from release 1.4's database, the metal-only
+change on the base's layout of record; they are built, not committed. The integration notes say how each is made.
 
 | view | file |
-|---|---|
+|---|---|---|---|
 | GDS, merged with the kit's cells | `belfry_ahf.gds` |
 | LEF abstract, supply pins on M9 | `belfry_ahf.lef` |
 | Liberty, SS, TT and FF, each written in a session of its own | `belfry_ahf_ss.lib`, `_tt.lib`, `_ff.lib` |
@@ -113,15 +130,15 @@ ECO stage on the routed layout; they are built, not committed. The integration n
 ## Layout of the repository
 
 | folder | content |
-|---|---|
-| `rtl/` | the RTL, one module per file, with the project's own SRAM models in `rtl/models/` |
+|---|---|---|---|
+| `rtl/` | the RTL of release 1.4, one module per file, with the project's own SRAM models in `rtl/models/`; `rtl/base/` holds release 1.3's register port access unit, which the base layers keep |
 | `tb/` | the self-checking testbench and the bit-exact reference model |
 | `model/` | Murphi models of the miss and replay protocol (`make model`) |
 | `formal/` | the proof that the Booth digit survivor of the mutants is equivalent |
 | `flow/` | constraints by mode (`flow/constraints/`), the layout flow's settings and hooks, the kit update, ECO and views stages |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
 | `scripts/` | the project's own checks and generators |
-| `signoff/` | the sign-off configurations of the frozen and ECO databases, their shared part, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of the base layers (`belfry_ahf.toml`, on `design_base.json`) and of release 1.4's metal-only change (`belfry_ahf_metal.toml`, on `design.json`), release 1.0's ECO configuration, their shared part, the locked limits and the pending list |
 | `doc/` | the interface specification, the plan, the review table, integration notes, verification plan |
 | `runs/` | the table of runs, a record of each run that decided something, and sign-off's `signoff.csv` |
 | `tests/` | test inputs of the project's own checks and the scan harnesses |
@@ -134,8 +151,8 @@ Verilator, sby with Z3 for the Booth proof, rumur for the models, and the `signo
 which is the project's sign-off. Only its verdict SIGNOFF PASS signs the design off.
 
 | command | what it does |
-|---|---|
-| `bash .ci/run` | the test command: what CI runs (the kit update, sign-off's front checks with mutants and coverage, the flow through detailed routing and the ECO stage, the flow gate, the equivalence check, the floorplan, SLVT, scan and reset checks, the early sign-off) |
+|---|---|---|---|
+| `bash .ci/run` | the test command: what CI runs (the kit update, sign-off's front checks with mutants and coverage on release 1.4's RTL and the bench on the base's, the flow through detailed routing, the ECO stage and the metal-only change, its equivalence, masks and the spare census, the flow gate, the equivalence check, the floorplan, SLVT, scan and reset checks, the early sign-off) |
 | `make bench`, `make mutants` | the testbench runs, and sign-off's mutant and coverage checks |
 | `make model`, `make proof-booth` | the Murphi models, and the Booth survivor proof (not in CI) |
 | `make synth place cts route final` | the layout flow, stage by stage, into `build/` |
@@ -146,8 +163,13 @@ which is the project's sign-off. Only its verdict SIGNOFF PASS signs the design 
 | `make clock-slew`, `make clock-slew-cases` | the clock-path slew of every clock-net pin at SS, TT and FF in both modes, and its failing case |
 | `make power-workload power-misses` | the power at TT on the workload run and on the `misses` run's window at 10% new lines, on the layout of record and sign-off's extraction (after a sign-off run) |
 | `make wire-by-class` | routed signal wire by net class (clock, hold, scan, data), against sign-off's total |
-| `make views` | the hand-off views of the layout of record (`VIEWS_VARIANT=base`: of the routed layout before the ECO stage) |
-| `make signoff` | the release command: all of the above from a clean build, then `signoff/belfry_ahf.toml` with `--release` at 4 jobs, printing its verdict |
+| `make spare-census`, `make spare-census-cases` | the spare cells of the layout of record by master and class, their area, utilization with and without them, their reach against 30 um and which are used; and its three failing cases |
+| `make metal`, `make synth-metal` | release 1.4's metal-only change on the base's layout of record (patch on spares, routing of the touched nets, finish and GDS), and the synthesis of release 1.4's RTL that it is checked against |
+| `make equiv-metal`, `make equiv-metal-case` | the equivalence of the change with release 1.4's RTL, and the same check on the unpatched base, which must fail |
+| `make metal-masks`, `make metal-masks-case` | the base's and the change's GDS compared layer by layer (only V1 to V6 and M2 to M7 may differ), and the same with M3 held, which must fail |
+| `make checks-metal`, `make picture-metal` | the project's own checks and the layout picture of the change |
+| `make views`, `make views-base` | the hand-off views of release 1.4 (the change's database) in `build/views`, and of the base's layout of record in `build/views_base` (`VIEWS_VARIANT=eco` or `base` picks another database) |
+| `make signoff` | the release command of release 1.4: all of the above from a clean build, then `signoff/belfry_ahf.toml` (the base) and `signoff/belfry_ahf_metal.toml` (the change) with `--release` at 4 jobs, printing their verdicts |
 
 `build/` may be a link to a folder elsewhere. Stages are redone when the content of their
 inputs changes.
@@ -185,11 +207,28 @@ Closed:
   `--record` (run 16) and the release command from a clean checkout (run 17), the record
   table against release 1.2, views and integration notes.
 
+- **Findings of release 1.3's review.** Mutant 4 caught at both periods by a new `sets` case,
+  the holder-first rule checked in `starve`, the ECO stage's shift session fixed at its cause
+  (it now reads +8.4 ps where sign-off reads +9.6 ps), the worst paths' parting point and the
+  insertion reported on the base and the change (5 of 7 groups part by 120 ps), and the ECO
+  stage's mends removed at their cause (0 on the base of record). Run 18's record gives each.
+
 Open:
 
+- **Release 1.4 (spare cells and the metal-only change).** Done: the plan's sections on spare
+  cells and on the change, their independent review (W1 to W18, fixed but W8), the
+  interface specification of the clearing write, the RTL change with an assertion on the
+  event's priority, the bench's new cases and faults, the spare stage and its census, the
+  metal-only stage with its equivalence, mask comparison and their failing cases, the base's
+  whole sign-off with `--record` (run 18) and the change's (run 19), the record against
+  release 1.3, the integration notes, views, CI. Not done: the release command, `make
+  signoff` from a clean checkout with `--release` for both configurations, has not run, so
+  release 1.4 is not released. The review's W8 (no register tells release 1.4 from its base
+  layers) stays open.
 - Nothing stands in `signoff/pending`. No limit of the lock was found to misstate the
   requirements. `signoff/belfry_ahf_eco.toml` is release 1.0's ECO configuration; it judges
-  the ECO stage against the routed layout with a frozen check and is not run for releases 1.1 to 1.3.
+  the ECO stage against the routed layout with a frozen check and is not run for releases 1.1
+  to 1.4.
 
 ## Known weaknesses
 
@@ -202,26 +241,32 @@ Open:
   case within its bounds, and its unbounded search of the three-slot configuration
   (`pipeline-full`) found none on the release 1.1 rule either (76.6 million states in 1,539 s,
   2026-12-25). The models leave out the pending hand-off, so that case is still open.
-- Release 1.3 holds at FF by +3.0 ps (run 16) and its ECO stage still mends 3 clock drivers
-  and 1 hold end. The functional repair reads the gated `cfg_clk` registers' clock through the
-  clock gates' conditional arcs a few ps later than sign-off does, so the shift step after the
-  tree adds 60 buffers, most at the register port's inputs, and its own estimate after them
-  reads -0.8 ps at SS on 2 ends, which the later repairs meet. The ECO stage's shift session
-  reads -2.4 ps of hold at FF on an end that is not a port, where sign-off reads shift hold at
-  FF as +3.0 ps; the end was not looked up. At 625 ps a third mutant survives (number 4,
-  `offered_join[5]` stuck at 0), and the testbench is locked for this release. Eleven
-  `miss_line` registers behind `miss_ready` are clocked about 20 ps late on purpose, within
-  the port-skew bound less 4 ps (25.6 ps against 31.25 ps at SS); the setup slack at 625 ps
-  (+8.9 ps) still sits on that port.
-- The layout of record still depends on the ECO stage for its last clock-slew and hold
-  ends (above). The input ports keep 3,602 of the 6,862 hold buffers because their minimum
-  input delay is 0 ps; a measured 20 ps would save about 1,600 (plan, Hold buffers).
+- The metal-only change alters the masks V1 to V6 and M2 to M7, not only the lower ones: the
+  router takes up a net whole when it gains a pin, and the write data bit that the clear needs
+  runs to M7 in the base. A scratch session with the held nets made special would let the
+  router add a branch only; it was not built. Sign-off's frozen check holds the wires from V7
+  up, and M1 only as the GDS comparison shows it, since the change's own wires reach M1 inside
+  the cells' pins.
+- The equivalence of the unpatched base against release 1.4's RTL (`make equiv-metal-case`)
+  fails by an undecided verdict (no relation between the registers within its budget), not by
+  a counterexample.
+- The clear's priority over a same-cycle error event is held by an assertion in the RTL; no
+  port shows it, and sign-off's mutants leave assertions out, so a mutant of that priority
+  would survive there (verification plan, Status register).
+- Setup at SS on the base is +6.6 ps at 625 ps (run 18), on a layout that differs from release
+  1.3's by the spare islands; from one placement to the next the flow's final slack moved by
+  about 10 ps in the trials. Eleven `miss_line` registers behind `miss_ready` are still clocked
+  about 20 ps late on purpose (port skew 22.0 ps against 31.25 ps at SS).
+- The input ports keep most of the hold buffers because their minimum input delay is 0 ps; a
+  measured 20 ps would save about 1,600 (plan, Hold buffers).
 - The macro clock gates' power saving rests on the macros' typical-only Liberty, which
   charges every clock edge; it is an estimate, like every macro figure.
 - Mutants: two of 30 survive (the Booth digit mutant, proved equivalent by `make proof-booth`
   but counted by sign-off, and the core reset hold's bit 21, which no port shows). Four of 20
-  control mutants survive (91, 96, 97, 100; reasons in the verification plan). The rule that the holder
-  goes first when both lanes miss is not checked by a test.
+  control mutants survive (91, 96, 97, 100; reasons in the verification plan). Mutant 4
+  (`offered_join[5]` stuck at 0), which survived release 1.3 at 625 ps, is caught by the new
+  case of the `sets` run at both periods, and the rule that the holder goes first when both
+  lanes miss is checked in `starve`.
 - Some bench checks rest on this RTL's timing: reach checks in `sets`, `drain` and the new
   `starve` cases (pairs of hits in one cycle, the slots running out, the join sweep's aligned
   case), and the 60-, 200-, 300- and 1,000-cycle windows there are margins, not figures of the
