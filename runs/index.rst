@@ -15,7 +15,9 @@ and 15 are at 625 ps: run 14 failed two items of the whole sign-off, and run 15 
 layout that fixes them with sign-off's timing, clock and crossing checks only (port skew
 failed by 0.17 ps). Run 16 is the whole sign-off with ``--record`` of release 1.3's layout, and run 17 its
 release command from a clean checkout. Run 18 is the whole sign-off with ``--record`` of release
-1.4's base layers (release 1.3's RTL with spare cells), and run 19 that of its metal-only change.
+1.4's base layers (release 1.3's RTL with spare cells), run 19 that of its metal-only change,
+and run 20 the release command of both from a clean checkout (the row gives the change's
+figures).
 
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflow  DRC  area (um2)   record
@@ -39,6 +41,7 @@ run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflo
 17   525cc3b     release     109,851       +8.9        0          +3.0   \-        0    62.4% util.  `r16`_
 18   b2c62ec     sign-off    114,983       +6.6        0          +9.6   \-        0    63.7% util.  `r18`_
 19   6d2d7b2     metal ECO   114,983       +4.5        0          +9.6   \-        0    63.7% util.  `r18`_
+20   bf4776e     release     114,983       +4.5        0          +9.6   \-        0    63.7% util.  `r18`_
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 
 .. _r01: r01_first_synthesis.rst

@@ -1,10 +1,11 @@
-Runs 18 and 19: release 1.4, the base layers with spare cells and the metal-only change
-=========================================================================================
+Runs 18 to 20: release 1.4, the base layers with spare cells and the metal-only change
+=======================================================================================
 
 Release 1.4 lays release 1.3's RTL out again with islands of spare cells in the base layers
 (plan, section Spare cells and metal-only changes), and then makes the protocol error bit of
 register 129 write-one-to-clear by a change in metal only on those spares (plan, section
-Metal-only change of release 1.4). Run 18 signs off the base, run 19 the change. Both were
+Metal-only change of release 1.4). Run 18 signs off the base, run 19 the change, and run 20
+is the release command for both from a clean checkout. Runs 18 and 19 were
 built by the flow of commit b2c62ec at 8 threads (``make final eco``, then ``make metal``).
 A clean clone of b2c62ec built by ``.ci/run`` with an empty home folder (18 passed, 0 failed,
 17.8 minutes) gave a base layout of record and a metal-only DEF byte-identical to this build's.
@@ -182,8 +183,49 @@ coverage, lines and branches           99.5%, 99.2%            99.5%, 99.2%
 =====================================  ======================  ======================
 
 The worst setup end at SS is the same port path in both runs, ``fill_data[174]`` to
-``u_miss.u_fill.fl_data[174]``, 2.1 ps less on the change; the cause was not traced. Hold at
-FF is the same end at the same slack.
+``u_miss.u_fill.fl_data[174]``, 2.1 ps less on the change. Traced afterwards in the two runs'
+``setup.rpt`` at SS: the data path (two hold buffers and a rebuffer) and the capture clock are
+the same to 0.1 ps; the 2.1 ps are all in the start of the input delay. The port budgets start
+at the register clock pin nearest the tree's mean arrival (the constraints'
+``at_mean_arrival``), and that pin differs between the layouts:
+``u_regs.u_access.core_rdata[47]`` at 381.8 ps on the base,
+``u_lane0.u_request_queue.g_entry[3].u_entry.q[222]`` at 383.9 ps on the change. Every
+``fill_data`` and ``rst_n`` end moves by the same 2.1 ps. Why the nearest pin changed (a shift
+of the mean by the 15 rerouted nets, or a near tie) was not looked into. Hold at FF is the
+same end at the same slack.
+
+Run 20: the release command from a clean checkout
+-------------------------------------------------
+
+``make signoff`` at commit bf4776e (the design of b2c62ec for the base, the change of
+6d2d7b2, and the records of runs 18 and 19), in a new clone, with an empty home folder and no
+build folder, outside any login environment::
+
+    git clone /work/main CLONE
+    env -i PATH=/usr/local/bin:/usr/bin:/bin:/usr/sbin:/sbin HOME=EMPTY TERM=xterm \
+      bash -c 'cd CLONE && time make signoff'
+
+    signoff: signoff/belfry_ahf.toml --release, -j 4, started 2026-12-25T22:54:14Z
+    PASS  record       28 of 28 items passed
+    SIGNOFF PASS belfry_ahf: 31 passed; not applicable: frozen, antenna, levels
+    signoff: signoff/belfry_ahf.toml verdict, ended 2026-12-26T00:01:32Z
+    signoff: signoff/belfry_ahf_metal.toml --release, -j 4, started 2026-12-26T00:01:32Z
+    PASS  frozen       7 of 7 items passed
+    PASS  faults       7 of 7 items passed
+    PASS  record       28 of 28 items passed
+    SIGNOFF PASS belfry_ahf_metal: 32 passed; not applicable: antenna, levels
+    signoff: signoff/belfry_ahf_metal.toml verdict, ended 2026-12-26T01:20:07Z
+    real    177m46.358s
+
+The build, from synthesis through the base's layout of record, the metal-only change, their
+equivalence checks, the Booth proof (327 s), the mask comparison, the spare census, the
+project's checks and both sets of views, took 32 minutes; the base's sign-off 67.3 minutes
+and the change's 78.6. The base's layout of record and GDS (``eco/6_final``), the change's DEF
+and GDS (``metal/6_final``) and the base's routed DEF of this build are byte-identical to
+those of the build that runs 18 and 19 judged, and sign-off's figures are theirs: setup
++6.6 ps at SS on the base and +4.5 ps on the change, hold +9.6 ps at FF on both, 145.6 mW,
+94,194 and 94,340 synthesized cells. Release 1.4 is the change's database of commit bf4776e
+on the base of commit b2c62ec.
 
 Trials before the base of record
 --------------------------------

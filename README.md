@@ -13,11 +13,10 @@ register 129 write-one-to-clear by a change in metal only on them.
 
 ![Layout of release 1.4](doc/layout.png)
 
-**Status: release 1.4 is in work: its base layers and its metal-only change are laid out,
-and their whole sign-off runs with `--record` are recorded below (runs 18 and 19); its release
-command from a clean checkout has not run yet. Release 1.3 stays released: signed off at
-625 ps with `--record` (run 16) and by its release command from a clean checkout, SIGNOFF PASS
-with `--release` (run 17). Releases 1.0, 1.1 and 1.2 stay released with their own commands.**
+**Status: release 1.4 is released: its base layers and its metal-only change passed the
+whole sign-off with `--record` (runs 18 and 19) and then its release command, `make signoff`
+at commit bf4776e from a clean checkout, SIGNOFF PASS with `--release` for both (run 20).
+Releases 1.0 to 1.3 stay released with their own commands.**
 
 - **Release 1.0** is the design of commit 79f9b1c: the frozen layout (run 8) and its ECO for
   the late kit update (run 9). Its release command is `make signoff` at commit e169d21, which
@@ -65,8 +64,14 @@ with `--release` (run 17). Releases 1.0, 1.1 and 1.2 stay released with their ow
   b2c62ec (run 18): SIGNOFF PASS, 30 passed, setup +6.6 ps at SS and hold +9.6 ps at FF at
   625 ps, 145.6 mW. The change's passed at 6d2d7b2 on the same build (run 19): SIGNOFF PASS,
   31 passed, frozen against the base with 0 cells added, removed, moved or resized, equivalent
-  to release 1.4's RTL resynthesized and to the RTL. Its release command, `make signoff` (both
-  configurations with `--release`), has not run from a clean checkout yet.
+  to release 1.4's RTL resynthesized and to the RTL. Its release command, `make signoff` at
+  commit bf4776e from a clean checkout with an empty home folder and an empty build folder,
+  passed in one piece in 177.8 minutes: SIGNOFF PASS with `--release` for the base (31
+  passed) and the change (32 passed), the record's 28 figures within tolerance for each (run
+  20; its DEFs and GDS are byte-identical to the build of runs 18 and 19). Release 1.4 is the
+  metal-only change's database of commit bf4776e on the base layers of commit b2c62ec; later
+  commits change only records and documents. To rebuild it, check out bf4776e and run `make
+  signoff`.
 
 ## Targets and results
 
@@ -97,7 +102,7 @@ those are estimates.
 | coverage | 90% of lines and branches | 99.5%, 99.1% | same bench | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% |
 | spare cells | none required before 1.4 (1.4: islands for metal-only changes) | \- | \- | \- | \- | \- | 2,376 in 99 islands (60 control, 39 datapath), 271.4 um2, 1.4% of cell area; reach 29.3 um at worst against 30 (project census) | 5 used (one island, 5.9 to 6.9 um from the changed cone), 2,371 left |
 | metal-only change | metal masks only, on the base layers | \- | \- | \- | \- | \- | \- | V1 to V6 and M2 to M7 changed; every base layer, M1, V7, M8, V8 and M9 held (project GDS comparison) |
-| sign-off | SIGNOFF PASS | PASS (`--record`, 28 passed); PASS with `--release` (29), also from a clean checkout (run 10) | PASS (`--record`, 29); PASS with `--release` (30), also from a clean checkout (run 10) | PASS (`--record` at b8d4be1, 30 passed); PASS with `--release` by `make signoff` at ef9b2dd (31) | PASS (`--record` at 02e61a5, 30 passed); PASS with `--release` by `make signoff` from a clean checkout at c25e541 (31, run 13) | PASS (`--record` at 0730707, 30 passed, run 16); PASS with `--release` by `make signoff` from a clean checkout at 525cc3b (31, run 17) | PASS (`--record` at b2c62ec, 30 passed, run 18) | PASS (`--record` at 6d2d7b2 on the build of b2c62ec, 31 passed, run 19) |
+| sign-off | SIGNOFF PASS | PASS (`--record`, 28 passed); PASS with `--release` (29), also from a clean checkout (run 10) | PASS (`--record`, 29); PASS with `--release` (30), also from a clean checkout (run 10) | PASS (`--record` at b8d4be1, 30 passed); PASS with `--release` by `make signoff` at ef9b2dd (31) | PASS (`--record` at 02e61a5, 30 passed); PASS with `--release` by `make signoff` from a clean checkout at c25e541 (31, run 13) | PASS (`--record` at 0730707, 30 passed, run 16); PASS with `--release` by `make signoff` from a clean checkout at 525cc3b (31, run 17) | PASS (`--record` at b2c62ec, 30 passed, run 18); PASS with `--release` by `make signoff` from a clean checkout at bf4776e (31, run 20) | PASS (`--record` at 6d2d7b2 on the build of b2c62ec, 31 passed, run 19); PASS with `--release` by `make signoff` from a clean checkout at bf4776e (32, run 20) |
 
 Runs 14 and 15 were earlier layouts at 625 ps (run 14 failed crossings and port skew, run 15
 port skew by 0.17 ps); their records give the trials. Release 1.3's table against release 1.2
@@ -213,18 +218,20 @@ Closed:
   insertion reported on the base and the change (5 of 7 groups part by 120 ps), and the ECO
   stage's mends removed at their cause (0 on the base of record). Run 18's record gives each.
 
+- **Release 1.4 (spare cells and the metal-only change).** The plan's sections on spare
+  cells and on the change, their independent review (W1 to W18), the interface specification
+  of the clearing write, the RTL change with an assertion on the event's priority, the bench's
+  new cases and faults, the spare stage and its census, the metal-only stage with its
+  equivalence, mask comparison and their failing cases, the base's whole sign-off with
+  `--record` (run 18) and the change's (run 19), the record against release 1.3, the
+  integration notes, views, CI, and the release command from a clean checkout with
+  `--release` for both configurations (run 20).
+
 Open:
 
-- **Release 1.4 (spare cells and the metal-only change).** Done: the plan's sections on spare
-  cells and on the change, their independent review (W1 to W18, fixed but W8), the
-  interface specification of the clearing write, the RTL change with an assertion on the
-  event's priority, the bench's new cases and faults, the spare stage and its census, the
-  metal-only stage with its equivalence, mask comparison and their failing cases, the base's
-  whole sign-off with `--record` (run 18) and the change's (run 19), the record against
-  release 1.3, the integration notes, views, CI. Not done: the release command, `make
-  signoff` from a clean checkout with `--release` for both configurations, has not run, so
-  release 1.4 is not released. The review's W8 (no register tells release 1.4 from its base
-  layers) stays open.
+- The review's W8: no register tells release 1.4 from silicon of its base layers, so a driver
+  learns the release from the part, not from the block (integration notes); a revision bit in
+  register 129 from a tie-high spare would be a later change (`doc/design_review.rst`).
 - Nothing stands in `signoff/pending`. No limit of the lock was found to misstate the
   requirements. `signoff/belfry_ahf_eco.toml` is release 1.0's ECO configuration; it judges
   the ECO stage against the routed layout with a frozen check and is not run for releases 1.1
