@@ -157,18 +157,18 @@ write a line under a ``miss_id`` that has since been reused.
 Resets
 ------
 
-The two resets are independent and may come in either order. Both clocks must run while either
-reset is low, and each reset must be held low for at least its minimum length (interface
-specification, Resets). Both are asynchronous at the pins and pass a two-flop synchronizer in
-each clock that they serve. After ``rst_n`` rises
-the block spends 256 cycles clearing its tags, then returns four credits per lane and raises
-``fill_ready``. The sender must not count on credits before that.
+The two resets are independent and may come in either order. Both are asynchronous at the
+pins and pass a two-flop synchronizer in each clock that they serve. The interface
+specification, section Resets, gives their minimum lengths and says when either clock may
+stop. After ``rst_n`` rises the block clears its tags before it returns its credits and raises
+``fill_ready`` (interface specification, section Hit channel). The sender must not count on
+credits before that.
 
 The register requester must be reset by ``cfg_rst_n`` or by a reset that covers it. It must hold
 ``reg_req`` low while ``cfg_rst_n`` is low, so that the core sees any access in progress
 abandoned. Apart from its own reset it must never lower ``reg_req`` before ``reg_ack`` has risen.
-A register access may start in the first ``cfg_clk`` cycle after either reset rises, and it is
-acknowledged once the core is out of reset and the tag clear has finished.
+The interface specification, section Resets, says how soon after either reset an access may
+start and when it is acknowledged.
 
 Register accesses during traffic
 --------------------------------
@@ -182,7 +182,8 @@ the latency bound of the interface specification.
 A hit sent between the rise of ``reg_req`` and the rise of ``reg_ack`` may see either the old or
 the new state. A sender that needs a definite outcome, for example after changing a descriptor
 that hits in flight use, must keep the affected lanes idle over that window. Status reads do not
-drain and can be made at any time.
+drain and can be made at any time. How soon they are acknowledged and which error events they
+show is given in the interface specification, sections Register port and Where requests meet.
 
 Port timing
 -----------

@@ -80,10 +80,11 @@ ray_id      24     unsigned     ray ID
 
 The channel is credit based, one credit per hit. The sender starts with no credits. After
 ``rst_n`` ends and the tag clear has finished (see Resets), the block returns four credit
-pulses on each lane, one per cycle, which is the depth of the lane's hit queue. From then on
-it returns one credit for every hit that leaves the queue for the pipeline. The sender may
-put a hit on the pins (``hit_valid`` high for one cycle) in any cycle in which it holds a
-credit, and it holds a credit from the cycle after the pulse is on the pins.
+pulses on each lane, one per cycle, the first at most 262 ``clk`` cycles after ``rst_n``
+rises. Four is the depth of the lane's hit queue. From then on the block returns one credit
+for every hit that leaves the queue for the pipeline. The sender may put a hit on the pins
+(``hit_valid`` high for one cycle) in any cycle in which it holds a credit, and it holds a
+credit from the cycle after the pulse is on the pins.
 
 The credit round trip is three cycles: a pulse on the pins in cycle ``c``, a hit on the pins
 in ``c+1``, the hit admitted at the end of ``c+2`` and its credit on the pins in ``c+3``.
@@ -225,18 +226,18 @@ requests a line that it already has outstanding. A request is outstanding from i
 until the fill that carries its ``miss_id`` is taken.
 
 A fill answers one outstanding request and carries the whole line. Fills may arrive in any
-order and at any time after their request. ``fill_ready`` is low during reset and the tag
-clear. A fill whose ``fill_id`` has no outstanding request is taken and ignored, and sets
-the protocol error bit.
+order and at any time after their request. The L1 may withdraw or change a fill until it is
+taken. ``fill_ready`` is low during reset and the tag clear. A fill whose ``fill_id`` has no
+outstanding request is taken and ignored, and sets the protocol error bit.
 
 Register port
 -------------
 
 The port is a four-phase handshake in ``cfg_clk``. The requester raises ``reg_req`` with
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises. It
-then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may rise in the
-cycle after ``reg_ack`` is seen low. For a read, ``reg_rdata`` is valid while ``reg_ack`` is
-high. For a write its value is undefined.
+then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may rise right after
+the ``cfg_clk`` edge at which ``reg_ack`` is seen low. For a read, ``reg_rdata`` is valid
+while ``reg_ack`` is high. For a write its value is undefined.
 
 Registers are 64 bits wide:
 
@@ -245,7 +246,8 @@ address     kind   content
 ==========  =====  ==============================================================
 0 to 127    RW     descriptor ``geom_id``
 128         RW     frame seed in bits 31:0, bits 63:32 read 0
-129         RW1C   status: bit 0 sticky protocol error, bits 15:8 parked hits
+129         RW1C   status: bit 0 sticky protocol error, bits 15:8 parked hits, other
+                   bits read 0
 130         WO     cache invalidate: a write of any value, reads return 0
 131 to 255  \-     reads return 0, writes are ignored
 ==========  =====  ==============================================================
@@ -271,7 +273,9 @@ applied. When the core first sees the request, it lets the hits that are already
 queues go on, and holds every hit that arrives later in the queue. It then waits until every
 hit ahead of that point, parked hits included, has its verdict, applies the access (an
 invalidate clears all tags in 256 cycles), acknowledges it, and resumes. Accesses to 129 and
-131 to 255 do not drain.
+131 to 255 do not drain. They are acknowledged within 8 ``cfg_clk`` cycles of the rise of
+``reg_req``, unless a reset, the tag clear after ``rst_n`` or an abandoned access that is
+still being applied holds them back.
 
 Consequences for the sender: a hit on the pins before ``reg_req`` rises is processed with
 the old descriptors, seed and cache, and a hit on the pins after ``reg_ack`` rises with the
@@ -310,7 +314,8 @@ Hits that miss while the miss table is short
   gets its verdict. How long it waits depends on the L1's latency and on how many hits miss.
 A register access during traffic
   As under Register port. Status reads are answered without a drain and show some cycle
-  between request and acknowledge.
+  between request and acknowledge. A read of 129 shows every error event that was on the
+  pins before its ``reg_req`` rose, unless ``rst_n`` or a clearing write has cleared it.
 A protocol error and a clearing write to 129
   An error event is a hit sent without a credit, or a fill with no outstanding request being
   taken. Against a clearing write it obeys the rule under Register port: cleared before
@@ -322,8 +327,8 @@ A clearing write and a reset
   bit or not, and is not acknowledged (Register port). A clearing write that was acknowledged
   has cleared the bit. ``rst_n`` clears the bit whatever the write does, and a clearing write
   that is pending when ``rst_n`` falls (see Resets) is served after the tag clear as a new
-  access. A clearing write that starts in the first ``cfg_clk`` cycle after either reset rises
-  is served as any other.
+  access. A clearing write that starts right after the first ``cfg_clk`` edge that follows the
+  rise of either reset is served as any other.
 Two fills, or a fill and a miss request, in one cycle
   Independent: the channels are separate.
 Verdict order
@@ -333,7 +338,9 @@ Resets
 ------
 
 Both resets are synchronous inside the block: each input passes a two-flop synchronizer in its
-own clock and acts through the flops' D inputs. Both clocks must run during a reset.
+own clock and acts through the flops' D inputs. Both clocks must run during a reset. Outside
+a reset, ``cfg_clk`` may stop while no register access is in progress, and ``clk`` while, in
+addition, no hit, line request or fill is in the block.
 
 ``rst_n`` (core)
   Within three ``clk`` cycles of ``rst_n`` falling, the core closes its channels:
@@ -349,10 +356,10 @@ own clock and acts through the flops' D inputs. Both clocks must run during a re
   whose ``reg_ack`` has not risen by then is pending. It may have been applied once already,
   and it is served again after the clear as a new access.
 ``cfg_rst_n`` (register port)
-  ``reg_ack`` is 0 while ``cfg_rst_n`` is low and until its synchronizer has cleared, and the
-  port's own state is cleared. The requester must hold ``reg_req`` low while it is reset, so
-  the core sees an access in progress abandoned (Register port). The core, its channels and
-  its traffic go on.
+  ``reg_ack`` is 0 from the third ``cfg_clk`` edge after ``cfg_rst_n`` falls until its
+  synchronizer has cleared, and the port's own state is cleared. The requester must hold
+  ``reg_req`` low while it is reset, so the core sees an access in progress abandoned
+  (Register port). The core, its channels and its traffic go on.
 
 ``reg_ack`` and its synchronizer are held clear while either reset is active.
 
@@ -370,8 +377,8 @@ cfg_rst_n    4 ``cfg_clk`` cycles   synchronizer (3) and the core seeing ``reg_r
 ===========  =====================  ==========================================================
 
 A hit may be sent from the cycle after the first credit pulse, and a register access may
-start in the first ``cfg_clk`` cycle after either reset rises. It is acknowledged once the
-core is out of reset and the clear has finished.
+start right after the first ``cfg_clk`` edge that follows the rise of either reset. It is
+acknowledged once the core is out of reset and the clear has finished.
 
 Scan
 ----
