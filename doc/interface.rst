@@ -148,7 +148,8 @@ In a fill, the block word of bank ``b`` is ``fill_data[64b+63:64b]``.
 
 Any 2 x 2 footprint touches at most one block in each bank, and at most four lines. The
 cache holds 256 sets of two lines, and a line's set is bits 7:0 of its address, so lines
-whose addresses differ by a multiple of 256 compete for one set. This affects only how
+whose addresses differ by a multiple of 256 compete for one set. A new line goes into an
+empty way of its set where one is free, so a set keeps any two lines. This affects only how
 often hits miss.
 
 Verdict computation
@@ -352,9 +353,10 @@ addition, no hit, line request or fill is in the block.
   state: no fill can answer a request made before the reset. After ``rst_n`` rises, the core
   writes zero tags into every set of the cache (256 cycles), then returns the four credits per
   lane and raises ``fill_ready``. ``reg_ack`` may still rise up to the third ``cfg_clk`` edge
-  after ``rst_n`` falls, and that access is complete. An access whose ``reg_req`` is high and
-  whose ``reg_ack`` has not risen by then is pending. It may have been applied once already,
-  and it is served again after the clear as a new access.
+  after ``rst_n`` falls, and that access is complete. It is not served again, and ``reg_ack``
+  stays low until its ``reg_req`` falls, however long the requester holds it. An access whose
+  ``reg_req`` is high and whose ``reg_ack`` has not risen by then is pending. It may have been
+  applied once already, and it is served again after the clear as a new access.
 ``cfg_rst_n`` (register port)
   ``reg_ack`` is 0 from the third ``cfg_clk`` edge after ``cfg_rst_n`` falls until its
   synchronizer has cleared, and the port's own state is cleared. The requester must hold

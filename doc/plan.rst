@@ -169,6 +169,8 @@ Arbitration at A9 serves, in order, the tag clear, a fill phase and the lanes. T
 the banks when every bank that both need is read at the same set for both, because one read
 returns the tag word and both ways, and each lane compares its own tag. The compare is on the
 8-bit set, not on the whole line, so two lanes on different lines of one set are both served.
+Beside the hit and its way, each bank returns at A12 whether the set's lower way is valid and
+its upper way empty, which the miss unit uses to pick a new line's way.
 Otherwise the priority lane is granted and priority passes to the other lane. A lane is
 granted all the banks it needs or none. The losing request stays at the head of its request
 queue.
@@ -252,9 +254,12 @@ Each cycle the miss unit takes both lanes' A13 reports and applies these rules:
      about to be overwritten by a fill.
    - Otherwise a new entry is made with a victim way that no entry reserves, in which the
      lookup found no other line of this hit, and that this hit has not given to another of its
-     new entries (the lower way if both are free), and the hit waits on it. With no such way
-     the attempt fails. The lines that were found are looked at before any victim is chosen,
-     whatever their banks.
+     new entries, and the hit waits on it. With no such way the attempt fails. If both ways
+     are free, the victim is the upper way when the lookup found the lower way valid and the
+     upper one empty, and the lower way otherwise, so a line never replaces a valid line while
+     the set's other way is empty and unreserved, and a set keeps two lines. A second new line
+     of the same set takes the way that the first left. The lines that were found are looked
+     at before any victim is chosen, whatever their banks.
 
    The attempt also fails if there are not enough free entries, or if an entry that the hit
    would join loses its last reference in the same cycle. It is all or nothing. On success

@@ -523,6 +523,8 @@ ruleset l: Lane do
           else
             victim := 1;
           end;
+        elsif !reserved(s, 1) & tag[s][0].valid & !tag[s][1].valid then
+          victim := 1;
         else
           victim := 0;
         end;

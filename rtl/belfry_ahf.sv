@@ -70,6 +70,7 @@ module belfry_ahf
   logic [LANES-1:0][BANKS-1:0][63:0] ret_word;
   logic [LANES-1:0][BANKS-1:0] ret_hit;
   logic [LANES-1:0][BANKS-1:0] ret_way;
+  logic [LANES-1:0][BANKS-1:0] ret_fill_way;
   logic clear_busy;
   logic cache_idle;
 
@@ -85,6 +86,7 @@ module belfry_ahf
   logic [LANES-1:0][BANKS-1:0][LINE_BITS-1:0] a13_line;
   logic [LANES-1:0][BANKS-1:0] a13_hit;
   logic [LANES-1:0][BANKS-1:0] a13_way;
+  logic [LANES-1:0][BANKS-1:0] a13_fill_way;
   park_payload_t [LANES-1:0] a13_payload;
   logic [LANES-1:0] rp_valid;
   logic [LANES-1:0][SLOT_BITS-1:0] rp_slot;
@@ -187,6 +189,7 @@ module belfry_ahf
     .ret_word      (ret_word[0]),
     .ret_hit       (ret_hit[0]),
     .ret_way       (ret_way[0]),
+    .ret_fill_way  (ret_fill_way[0]),
     .a12_valid     (a12_valid[0]),
     .a12_mask      (a12_mask[0]),
     .a12_line      (a12_line[0]),
@@ -198,6 +201,7 @@ module belfry_ahf
     .a13_line      (a13_line[0]),
     .a13_hit       (a13_hit[0]),
     .a13_way       (a13_way[0]),
+    .a13_fill_way  (a13_fill_way[0]),
     .a13_payload   (a13_payload[0])
   );
 
@@ -241,6 +245,7 @@ module belfry_ahf
     .ret_word      (ret_word[1]),
     .ret_hit       (ret_hit[1]),
     .ret_way       (ret_way[1]),
+    .ret_fill_way  (ret_fill_way[1]),
     .a12_valid     (a12_valid[1]),
     .a12_mask      (a12_mask[1]),
     .a12_line      (a12_line[1]),
@@ -252,6 +257,7 @@ module belfry_ahf
     .a13_line      (a13_line[1]),
     .a13_hit       (a13_hit[1]),
     .a13_way       (a13_way[1]),
+    .a13_fill_way  (a13_fill_way[1]),
     .a13_payload   (a13_payload[1])
   );
 
@@ -272,6 +278,7 @@ module belfry_ahf
     .ret_word    (ret_word),
     .ret_hit     (ret_hit),
     .ret_way     (ret_way),
+    .ret_fill_way(ret_fill_way),
     .fl_done     (fl_done),
     .clear_busy  (clear_busy),
     .cache_idle  (cache_idle)
@@ -291,6 +298,7 @@ module belfry_ahf
     .a13_line     (a13_line),
     .a13_hit      (a13_hit),
     .a13_way      (a13_way),
+    .a13_fill_way (a13_fill_way),
     .a13_payload  (a13_payload),
     .a12_valid    (a12_valid),
     .a12_mask     (a12_mask),

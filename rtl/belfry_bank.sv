@@ -23,7 +23,8 @@ module belfry_bank
   input  logic [63:0] fill_word,
   output logic [1:0][63:0] ret_word,
   output logic [1:0] ret_hit,
-  output logic [1:0] ret_way
+  output logic [1:0] ret_way,
+  output logic ret_fill_way
 );
 
   logic a9_lookup;
@@ -201,6 +202,10 @@ module belfry_bank
       ret_word[lane] = match[lane][1] ? a11_way1_word : a11_way0_word;
     end
   end
+
+  // Way for a new line of the set when neither is reserved: the upper one only while it is
+  // empty and the lower one holds a line
+  assign ret_fill_way = a11_tag_word[15] & ~a11_tag_word[31];
 
   // A set never holds one line in both ways.
   for (genvar lane = 0; lane < 2; lane++) begin : g_check

@@ -18,6 +18,7 @@ module belfry_cache
   output logic [1:0][BANKS-1:0][63:0] ret_word,
   output logic [1:0][BANKS-1:0] ret_hit,
   output logic [1:0][BANKS-1:0] ret_way,
+  output logic [1:0][BANKS-1:0] ret_fill_way,
   output logic fl_done,
   output logic clear_busy,
   output logic cache_idle
@@ -34,6 +35,7 @@ module belfry_cache
   logic [BANKS-1:0][1:0][63:0] bank_word;
   logic [BANKS-1:0][1:0] bank_hit;
   logic [BANKS-1:0][1:0] bank_way;
+  logic [BANKS-1:0] bank_fill_way;
   logic [1:0][BANKS-1:0][SET_BITS-1:0] rq_set;
   logic [1:0][BANKS-1:0][TAG_BITS-1:0] rq_tag;
 
@@ -98,7 +100,8 @@ module belfry_cache
     .fill_word(fl_data[63:0]),
     .ret_word(bank_word[0]),
     .ret_hit(bank_hit[0]),
-    .ret_way(bank_way[0])
+    .ret_way(bank_way[0]),
+    .ret_fill_way(bank_fill_way[0])
   );
 
   belfry_bank u_bank1 (
@@ -120,7 +123,8 @@ module belfry_cache
     .fill_word(fl_data[127:64]),
     .ret_word(bank_word[1]),
     .ret_hit(bank_hit[1]),
-    .ret_way(bank_way[1])
+    .ret_way(bank_way[1]),
+    .ret_fill_way(bank_fill_way[1])
   );
 
   belfry_bank u_bank2 (
@@ -142,7 +146,8 @@ module belfry_cache
     .fill_word(fl_data[191:128]),
     .ret_word(bank_word[2]),
     .ret_hit(bank_hit[2]),
-    .ret_way(bank_way[2])
+    .ret_way(bank_way[2]),
+    .ret_fill_way(bank_fill_way[2])
   );
 
   belfry_bank u_bank3 (
@@ -164,7 +169,8 @@ module belfry_cache
     .fill_word(fl_data[255:192]),
     .ret_word(bank_word[3]),
     .ret_hit(bank_hit[3]),
-    .ret_way(bank_way[3])
+    .ret_way(bank_way[3]),
+    .ret_fill_way(bank_fill_way[3])
   );
 
   // Return to the lanes
@@ -174,6 +180,7 @@ module belfry_cache
         ret_word[lane][bank] = bank_word[bank][lane];
         ret_hit[lane][bank] = bank_hit[bank][lane];
         ret_way[lane][bank] = bank_way[bank][lane];
+        ret_fill_way[lane][bank] = bank_fill_way[bank];
       end
     end
   end

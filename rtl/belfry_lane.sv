@@ -51,6 +51,7 @@ module belfry_lane
   input  logic [BANKS-1:0][63:0]          ret_word,
   input  logic [BANKS-1:0]                ret_hit,
   input  logic [BANKS-1:0]                ret_way,
+  input  logic [BANKS-1:0]                ret_fill_way,
 
   // Report to the miss unit
   output logic                            a12_valid,
@@ -64,6 +65,7 @@ module belfry_lane
   output logic [BANKS-1:0][LINE_BITS-1:0] a13_line,
   output logic [BANKS-1:0]                a13_hit,
   output logic [BANKS-1:0]                a13_way,
+  output logic [BANKS-1:0]                a13_fill_way,
   output park_payload_t                   a13_payload
 );
 
@@ -236,6 +238,7 @@ module belfry_lane
     .ret_word       (ret_word),
     .ret_hit        (ret_hit),
     .ret_way        (ret_way),
+    .ret_fill_way   (ret_fill_way),
     .a12_valid      (a12_valid),
     .a12_mask       (a12_mask),
     .a12_line       (a12_line),
@@ -247,6 +250,7 @@ module belfry_lane
     .a13_line       (a13_line),
     .a13_hit        (a13_hit),
     .a13_way        (a13_way),
+    .a13_fill_way   (a13_fill_way),
     .a13_payload    (a13_payload),
     .a13_word       (a13_word),
     .a13_bank_pick  (a13_bank_pick),

@@ -39,6 +39,7 @@ module belfry_lane_admission
   logic a0_valid;
   logic [HIT_BITS-1:0] a0_data;
   logic [2:0] outstanding;
+  logic credit_seen;
   logic accepted;
   logic head_valid;
   logic [2:0] queued;
@@ -76,14 +77,18 @@ module belfry_lane_admission
   );
 
   // Credit check
+  // The sender holds a credit from the cycle after its pulse, and the hit of a cycle is checked
+  // one cycle later, so a pulse counts only from the second cycle after it was on the pin.
   assign accepted = a0_valid & (outstanding != 3'd0);
   assign error_hit = a0_valid & (outstanding == 3'd0);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
+      credit_seen <= 1'b0;
       outstanding <= 3'd0;
     end else begin
-      outstanding <= outstanding + 3'(hit_credit) - 3'(accepted);
+      credit_seen <= hit_credit;
+      outstanding <= outstanding + 3'(credit_seen) - 3'(accepted);
     end
   end
 

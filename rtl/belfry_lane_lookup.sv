@@ -23,6 +23,7 @@ module belfry_lane_lookup
   input  logic [BANKS-1:0][63:0]               ret_word,
   input  logic [BANKS-1:0]                     ret_hit,
   input  logic [BANKS-1:0]                     ret_way,
+  input  logic [BANKS-1:0]                     ret_fill_way,
 
   // Lines a cycle ahead of the report
   output logic                                 a12_valid,
@@ -38,6 +39,7 @@ module belfry_lane_lookup
   output logic [BANKS-1:0][LINE_BITS-1:0]      a13_line,
   output logic [BANKS-1:0]                     a13_hit,
   output logic [BANKS-1:0]                     a13_way,
+  output logic [BANKS-1:0]                     a13_fill_way,
   output park_payload_t                        a13_payload,
 
   // To the filter
@@ -77,6 +79,7 @@ module belfry_lane_lookup
     logic [BANKS-1:0][63:0] word;
     logic [BANKS-1:0]       hit;
     logic [BANKS-1:0]       way;
+    logic [BANKS-1:0]       fill_way;
   } a12_t;
 
   logic a9_valid;
@@ -178,6 +181,7 @@ module belfry_lane_lookup
     a12_next.word = ret_word;
     a12_next.hit = ret_hit;
     a12_next.way = ret_way;
+    a12_next.fill_way = ret_fill_way;
   end
 
   belfry_lane_register #(
@@ -210,6 +214,7 @@ module belfry_lane_lookup
   assign a13_line = a12.request.line;
   assign a13_hit = a12.hit;
   assign a13_way = a12.way;
+  assign a13_fill_way = a12.fill_way;
   assign a13_payload = a12.request.payload;
   assign a13_word = a12.word;
   assign a13_bank_pick = a12.bank_pick;

@@ -18,6 +18,7 @@ module belfry_miss_alloc
   input  logic [LANES-1:0][BANKS-1:0][LINE_BITS-1:0] a13_line,
   input  logic [LANES-1:0][BANKS-1:0]                a13_hit,
   input  logic [LANES-1:0][BANKS-1:0]                a13_way,
+  input  logic [LANES-1:0][BANKS-1:0]                a13_fill_way,
   input  logic [LANES-1:0]                           a12_valid,
   input  logic [LANES-1:0][BANKS-1:0]                a12_mask,
   input  logic [LANES-1:0][BANKS-1:0][LINE_BITS-1:0] a12_line,
@@ -401,8 +402,9 @@ module belfry_miss_alloc
       end
     end
 
-    // Both missing lines of one set see the same free ways, so the first takes the lower
-    // one and the second the upper one; no footprint has three lines in one set.
+    // A missing line takes a free way, the empty one if the set holds one line, so that a set
+    // keeps two lines. A second missing line of the same set needs both ways free and takes
+    // the one the first left; no footprint has three lines in one set.
     always_comb begin
       for (int bank = 0; bank < BANKS; bank++) begin
         logic used0;
@@ -410,10 +412,12 @@ module belfry_miss_alloc
         logic free0;
         logic free1;
         logic [1:0] earlier;
+        logic earlier_way;
 
         used0 = 1'b0;
         used1 = 1'b0;
         earlier = '0;
+        earlier_way = 1'b0;
         for (int other = 0; other < BANKS; other++) begin
           if (other != bank && lane_present[lane][other] && same_set[lane][bank][other]) begin
             used0 = used0 | ~a13_way[lane][other];
@@ -421,11 +425,16 @@ module belfry_miss_alloc
           end
           if (other < bank && lane_absent[lane][other] && same_set[lane][bank][other]) begin
             earlier = earlier == 2'd0 ? 2'd1 : 2'd2;
+            earlier_way = a13_fill_way[lane][other];
           end
         end
         free0 = ~reserved0[bank] & ~used0;
         free1 = ~reserved1[bank] & ~used1;
-        lane_victim[lane][bank] = earlier != 2'd0 || !free0;
+        if (earlier != 2'd0) begin
+          lane_victim[lane][bank] = ~earlier_way;
+        end else begin
+          lane_victim[lane][bank] = ~free0 | (free1 & a13_fill_way[lane][bank]);
+        end
         case (earlier)
           2'd0:    lane_unfit[lane][bank] = lane_absent[lane][bank] & ~(free0 | free1);
           2'd1:    lane_unfit[lane][bank] = lane_absent[lane][bank] & ~(free0 & free1);

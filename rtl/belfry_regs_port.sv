@@ -5,6 +5,9 @@
 // copies a complete access even after the requester has let go of its lines. The core's
 // acknowledge is synchronized back and drives reg_ack, which rises only while reg_req is
 // high. Read data is taken from the core's held register in the cycle that reg_ack rises.
+// Once reg_ack has risen, the access is complete: if rst_n then takes reg_ack away while
+// reg_req stays high, the request to the core is withdrawn until reg_req falls, so that the
+// core does not take the same access again after its reset.
 module belfry_regs_port (
   input  logic        cfg_clk,
   input  logic        cfg_rst,
@@ -26,6 +29,7 @@ module belfry_regs_port (
 
   logic access_load;
   logic access_clk;
+  logic acked;
   logic blocked;
   logic ack_seen;
   logic rdata_load;
@@ -34,7 +38,7 @@ module belfry_regs_port (
   // Held access
   // A requester in reset lets go of reg_we, reg_addr and reg_wdata while the core may still
   // see its request, so cfg_rst leaves these registers alone and only the request is cleared.
-  assign access_load = reg_req & ~held_request;
+  assign access_load = reg_req & ~held_request & ~acked;
 
   belfry_clock_gate u_gate_access (
     .clk         (cfg_clk),
@@ -49,11 +53,14 @@ module belfry_regs_port (
     held_wdata <= reg_wdata;
   end
 
+  // Completed access: set from the cycle after reg_ack is high until reg_req falls
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
+      acked <= 1'b0;
       held_request <= 1'b0;
     end else begin
-      held_request <= reg_req;
+      acked <= reg_req & (acked | reg_ack);
+      held_request <= reg_req & (reg_ack ? ~blocked : ~acked);
     end
   end
 
