@@ -54,6 +54,7 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.70
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/place_first.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Spare cells (plan, section Spare cells and metal-only changes): one island in each 24 um tile
@@ -63,6 +64,8 @@ export POST_GLOBAL_PLACE_TCL       = $(FLOW_DIR)/spares.tcl
 export FLOW_SPARE_TILE             = 24
 export FLOW_SPARE_CONTROL_SHARE    = 0.5
 export FLOW_SPARE_LEAST_CELLS      = 100
+export FLOW_SPARE_REACH            = 30
+export FLOW_SPARE_SPREAD           = 5
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export FLOW_PIN_REFERENCE   = $(FLOW_DIR)/../signoff/reference/belfry_ahf.lef
 export IO_PLACER_H = M4 M6

@@ -31,14 +31,27 @@ shift_hold before
 # each end gets buffers in front of its own pin instead, as in the ECO stage. Most of them are
 # the register port's inputs into gated cfg_clk flops, whose clock the functional repair
 # reads through the gate's conditional arc a few ps later than this session and sign-off do.
+# A data pin whose worst path comes from a register of its own clock has the same path and
+# edges in functional mode, where the repair at global route brings it to its margin, so only
+# the shift paths proper are taken here: scan inputs, ports, and paths between the clocks.
 set ends {}
+set functional 0
 foreach corner {slow fast} {
   foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
       -endpoint_path_count 1 -slack_max [expr {$margin - 0.001}]] {
     set pin [get_full_name [get_property $end endpoint]]
+    set start [get_full_name [get_property $end startpoint]]
+    set launch [get_property $end startpoint_clock]
+    set capture [get_property $end endpoint_clock]
+    if {[string match */D $pin] && ![llength [get_ports -quiet $start]] && $launch ne "" && $capture ne ""
+        && [get_name $launch] eq [get_name $capture]} {
+      incr functional
+      continue
+    }
     if {[lsearch -exact $ends $pin] < 0} { lappend ends $pin }
   }
 }
+puts "Shift hold: $functional functional ends under $margin ps left to the repair at global route"
 foreach pin [lrange $ends 0 19] {
   puts "Shift hold: under the margin: $pin"
 }

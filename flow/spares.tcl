@@ -13,7 +13,7 @@
 # builder.
 
 # The flow sources hooks inside a procedure; these are shared with the procedures below
-global dbu span rows_by_y occupied blocked site_keepout channels
+global dbu span rows_by_y occupied blocked site_keepout channels free_cells
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -201,24 +201,67 @@ dict for {key cells} $tiles {
     if {![is_blocked $x $y]} { lappend free_cells $cell }
   }
 }
+proc free_point {cells} {
+  lassign [group_centroid $cells] mean_x mean_y
+  set point ""
+  set best_distance -1
+  foreach cell $::free_cells {
+    lassign $cell x y
+    set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set point $cell
+      set best_distance $distance
+    }
+  }
+  return $point
+}
 set placed_islands {}
 foreach island $islands {
   lassign $island class key point cells
   if {$point eq ""} {
-    lassign [group_centroid $cells] mean_x mean_y
-    set best_distance -1
-    foreach cell $free_cells {
-      lassign $cell x y
-      set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set point $cell
-        set best_distance $distance
-      }
-    }
+    set point [free_point $cells]
   }
   lappend placed_islands [list $class $key $point]
 }
 set islands $placed_islands
+
+# Cells that no island site reaches within the reach target, less the spread of an island's own
+# cells, take an island of their own, tile by tile. A tile under the least cell count has none
+# otherwise, and the logic at the far end of a macro channel was left 44 um from the nearest.
+set reach [expr {round(($::env(FLOW_SPARE_REACH) - $::env(FLOW_SPARE_SPREAD)) * $dbu)}]
+set added 0
+foreach key [lsort -dictionary [dict keys $tiles]] {
+  set cells [dict get $tiles $key]
+  lassign [group_centroid $cells] mean_x mean_y
+  set by_distance [lsort -real -index 0 [lmap island $islands {
+    lassign [lindex $island 2] x y
+    list [expr {abs($x - $mean_x) + abs($y - $mean_y)}] $x $y
+  }]]
+  set far {}
+  foreach cell $cells {
+    lassign $cell x y
+    set reached 0
+    foreach site $by_distance {
+      lassign $site - site_x site_y
+      if {abs($x - $site_x) + abs($y - $site_y) <= $reach} {
+        set reached 1
+        break
+      }
+    }
+    if {!$reached} { lappend far $cell }
+  }
+  if {![llength $far]} continue
+  set point [island_point $far]
+  if {$point eq ""} {
+    set point [free_point $far]
+  }
+  set flop_count [expr {[dict exists $flops $key] ? [dict get $flops $key] : 0}]
+  set control_count [expr {[dict exists $control_flops $key] ? [dict get $control_flops $key] : 0}]
+  set control [expr {$flop_count > 0 && double($control_count) / $flop_count >= $control_share}]
+  lappend islands [list [expr {$control ? "control" : "datapath"}] $key $point]
+  incr added
+}
+puts "Spares: $added islands added for cells beyond [expr {$reach / double($dbu)}] um of the others"
 
 # Fixed objects that an island must not touch: macros, taps, gates fixed before, hard blockages
 set occupied {}
@@ -250,6 +293,32 @@ proc free_x {row x width near} {
     set x [expr {[$box xMin] + (($blocker - [$box xMin] + $site - 1) / $site) * $site}]
   }
   return -1
+}
+
+# Whether fixed cells that abut each other from x along the row reach a tap cell
+proc abuts_tap {row x side} {
+  set row_box [$row getBBox]
+  set fixed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {!([$inst isFixed] || [$inst getPlacementStatus] eq "FIRM")} continue
+    set box [$inst getBBox]
+    if {[$box yMin] != [$row_box yMin] || [$box xMax] < [$row_box xMin] || [$box xMin] > [$row_box xMax]} continue
+    lappend fixed [list [$box xMin] [$box xMax] [[$inst getMaster] getName]]
+  }
+  while {1} {
+    set next ""
+    foreach entry $fixed {
+      lassign $entry x0 x1 master
+      if {($side eq "left" && $x1 == $x) || ($side eq "right" && $x0 == $x)} {
+        set next $entry
+        break
+      }
+    }
+    if {$next eq ""} { return 0 }
+    lassign $next x0 x1 master
+    if {[string match TAPCELL* $master]} { return 1 }
+    set x [expr {$side eq "left" ? $x0 : $x1}]
+  }
 }
 
 # Each island is packed from its site into a block of rows about 4 um wide, nearest rows
@@ -403,12 +472,14 @@ foreach island $islands {
   $low setDoNotTouch 1
 
   # Fill leaves the channels' partial blockages empty, so an island there gets a well tap
-  # against it on each of its rows; without one its n-well reached no tap
+  # against it on each of its rows, unless fixed cells that abut it reach a tap already;
+  # without one its n-well reached no tap
   if {$in_channel} {
     set tap_width [$tap_master getWidth]
     set tap_count 0
     dict for {row row_span} $spans {
       lassign $row_span span_low span_high
+      if {[abuts_tap $row $span_low left] || [abuts_tap $row $span_high right]} continue
       set tap_x ""
       foreach start [list [expr {$span_low - $tap_width}] $span_high] {
         if {[free_x $row $start $tap_width $near] == $start} {
