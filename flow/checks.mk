@@ -4,9 +4,9 @@
 include $(FLOW_ROOT)/tools/equiv.mk
 
 GATE_STAGE ?= final
-# The routed layout's last hold misses are fixed by the ECO stage (make eco), whose final report
-# then gives the slack that the gate judges
-GATE_TIMING_VARIANT ?= eco
+# At the last stage the gate judges the layout of record, the ECO stage's database (make eco),
+# with the base layers' stages and router report below it
+GATE_VARIANT ?= eco
 GATE_CASES  = $(FLOW_ROOT)/tools/gate_cases
 EARLY_DEF  ?= $(RESULTS)/3_place.def
 CHECK_DEF  ?= $(lastword $(wildcard $(RESULTS)/3_place.def $(RESULTS)/6_final.def))
@@ -25,12 +25,17 @@ CHECK_LOGS  = $(BUILD)/checks
 # Clock-pin slew limit at every corner (ps), sign-off's typical-corner bar for ASAP7, also held at SS
 CLOCK_SLEW_LIMIT_PS ?= 60
 
-# Logs, metrics and one session a mode on the last database of GATE_STAGE
-gate:
+# Logs, metrics and one session a mode on the last database of GATE_STAGE. At the last stage
+# each session also times its mode at the slow and fast corners on the extracted wires, shift
+# mode with the Liberty whose clock gates pass edges under scan_en (flow/flow.mk).
+gate: $(SHIFT_LIB_DIR)/.done
 	python3 $(FLOW_ROOT)/scripts/flow_gate.py --work $(FLOW_WORK) --stage $(GATE_STAGE) \
-	  $(if $(filter final,$(GATE_STAGE)),--timing-variant $(GATE_TIMING_VARIANT)) \
+	  $(if $(filter final,$(GATE_STAGE)),--variant $(GATE_VARIANT)) \
 	  --pending $(FLOW_ROOT)/signoff/pending --pnr $(PNR_EXE) --keep $(BUILD)/gate \
-	  --sdc func=$(FLOW_ROOT)/flow/constraints/func.sdc --sdc shift=$(FLOW_ROOT)/flow/constraints/shift.sdc
+	  --sdc func=$(FLOW_ROOT)/flow/constraints/func.sdc --sdc shift=$(FLOW_ROOT)/flow/constraints/shift.sdc \
+	  --liberty func:slow="$(call kit_lib,SS,$(ECO_VTS)) $(ECO_MACRO_LIBS)" \
+	  --liberty func:fast="$(call kit_lib,FF,$(ECO_VTS)) $(ECO_MACRO_LIBS)" \
+	  --liberty shift:slow="$(call shift_libs,SS)" --liberty shift:fast="$(call shift_libs,FF)"
 
 # The gate on hand-made inputs, each of which must give its expected verdict
 gate-cases:
@@ -57,8 +62,8 @@ check-floorplan-cases:
 # version line is left out of both, so that an update of the router's binary alone does not
 # count as a change. Release 1.0's abstract marks clk and cfg_clk USE SIGNAL by mistake, so the
 # copy maps their USE CLOCK back to USE SIGNAL. The first comment line names the database the
-# view was built from, and the copy names release 1.0's (eco), so that the metal-only change's
-# views are compared by their content. Those lines are the only ones allowed to differ.
+# view was built from, and the copy names release 1.0's (eco), so that the views of another
+# database are compared by their content. Those lines are the only ones allowed to differ.
 REFERENCE_VIEWS = $(VIEWS_DIR)/reference
 REFERENCE_CLOCKS = clk cfg_clk
 views: $(REFERENCE_VIEWS)/$(TOP).lef $(REFERENCE_VIEWS)/$(TOP)_pins.csv

@@ -33,7 +33,8 @@ ECO_ENV = THREADS=$(THREADS) \
   ECO_LAYER_RC=$(KIT_LAYER_RC) ECO_RCX_RULES=$(KIT_RCX_RULES) ECO_REMOVED_CELLS=$(KIT)/removed_cells.txt \
   ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_ENDS=$(ECO_HOLD_ENDS) \
-  ECO_IN_SDC=$(ECO_SDC) ECO_START_CELLS=$(ECO_CELLS) ECO_REPORTS=$(ECO_REPORTS)
+  ECO_IN_SDC=$(ECO_SDC) ECO_START_CELLS=$(ECO_CELLS) ECO_REPORTS=$(ECO_REPORTS) \
+  ECO_BUDGET_SDC=$(FLOW_ROOT)/flow/constraints/func.sdc FLOW_SCAN_FREE=1
 
 # One step: name, script, database in, database out, more variables. Its figures go to
 # REPORTS/NAME.txt and its lines that begin with ECO to the terminal.
@@ -54,7 +55,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) \
   BC_NLDM_LIB_FILES="$(call kit_lib,FF,$(ECO_VTS))" \
   LAYER_PARASITICS_FILE=$(KIT_LAYER_RC) RCX_RULES=$(KIT_RCX_RULES)
 
-ECO_SCRIPTS = $(FLOW_ROOT)/flow/eco_load.tcl $(KIT_RECORD)
+ECO_SCRIPTS = $(FLOW_ROOT)/flow/eco_load.tcl $(FLOW_ROOT)/flow/constraints/func.sdc $(KIT_RECORD)
 
 .PHONY: eco checks-eco
 
@@ -116,14 +117,44 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) do-gds
 	$(GDS_FIX_DATES) $@
 
-$(ECO_SUMMARY): $(ECO_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/eco_summary.tcl $(ECO_SCRIPTS)
-	$(call eco_step,eco_4_summary,eco_summary.tcl,$<,,ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  ECO_SUMMARY=$@ ECO_STEP_KEYS="$(addprefix $(ECO_REPORTS)/,eco_1_swap.txt eco_2_repair.txt eco_3_route.txt)")
+# The summary ends with the stage's verdict: router violations and negative slack at either
+# corner fail it unless signoff/pending lists them (eco_drc, eco_setup_slack, eco_hold_slack).
+# It is written only when the stage passes.
+ECO_STEP_KEYS = $(addprefix $(ECO_REPORTS)/,eco_1_swap.txt eco_2_repair.txt eco_3_route.txt)
 
-# The project's own checks on the ECO's layout: floorplan, scan shift, clock tree, flavours
-# and banned cells
+$(ECO_SUMMARY): $(ECO_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/eco_summary.tcl $(ECO_SCRIPTS) \
+    $(FLOW_ROOT)/signoff/pending
+	@rm -f $@
+	$(call eco_step,eco_4_summary,eco_summary.tcl,$<,,ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  ECO_SUMMARY=$@ ECO_STEP_KEYS="$(ECO_STEP_KEYS)")
+
+# The summary step on the stage's own figures with one router violation written in: it must
+# fail on eco_drc alone and leave no summary
+ECO_VERDICT_CASE = $(BUILD)/eco_verdict_case
+
+.PHONY: eco-verdict-case
+eco-verdict-case: $(ECO_SUMMARY)
+	rm -rf $(ECO_VERDICT_CASE)
+	mkdir -p $(ECO_VERDICT_CASE)
+	cp $(filter-out %/eco_3_route.txt,$(ECO_STEP_KEYS)) $(ECO_VERDICT_CASE)
+	sed 's/^route_violations .*/route_violations 1/' $(ECO_REPORTS)/eco_3_route.txt > $(ECO_VERDICT_CASE)/eco_3_route.txt
+	@$(ECO_ENV) ECO_REPORTS=$(ECO_VERDICT_CASE) ECO_IN_DB=$(ECO_RESULTS)/6_final.odb \
+	  ECO_KEYS=$(ECO_VERDICT_CASE)/eco_4_summary.txt ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  ECO_SUMMARY=$(ECO_VERDICT_CASE)/eco_summary.rpt \
+	  ECO_STEP_KEYS="$(addprefix $(ECO_VERDICT_CASE)/,$(notdir $(ECO_STEP_KEYS)))" \
+	  $(PNR_EXE) -exit -no_init -threads $(THREADS) $(FLOW_ROOT)/flow/eco_summary.tcl \
+	  > $(ECO_VERDICT_CASE)/eco_4_summary.log 2>&1; status=$$?; \
+	grep '^ECO verdict' $(ECO_VERDICT_CASE)/eco_4_summary.log; \
+	failed=$$(grep -c '^ECO verdict: FAIL' $(ECO_VERDICT_CASE)/eco_4_summary.log); \
+	if [ $$status != 0 ] && [ "$$failed" = 1 ] && grep -q '^ECO verdict: FAIL eco_drc: 1 router' $(ECO_VERDICT_CASE)/eco_4_summary.log \
+	  && ! [ -e $(ECO_VERDICT_CASE)/eco_summary.rpt ]; then \
+	  echo "PASS eco-verdict-case: exit $$status, eco_drc alone fails and no summary is written"; \
+	else echo "FAIL eco-verdict-case: exit $$status, $$failed failures, wanted a failure on eco_drc alone"; exit 1; fi
+
+# The project's own checks on the ECO's layout, the layout of record: the flow gate, floorplan,
+# scan shift, clock tree, flavours and banned cells
 checks-eco: eco
-	$(MAKE) --no-print-directory -C $(FLOW_ROOT) check-floorplan scan-sim clock-report clock-slew check-banned \
+	$(MAKE) --no-print-directory -C $(FLOW_ROOT) gate check-floorplan scan-sim clock-report clock-slew check-banned \
 	  BUILD=$(BUILD) CHECK_DEF=$(ECO_RESULTS)/6_final.def BANNED_DEF=$(ECO_RESULTS)/6_final.def \
 	  FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_SPEF=$(ECO_RESULTS)/6_final.spef CHECK_LOGS=$(BUILD)/checks/eco \
 	  SCAN_STAGE=6_final SCAN_LAYOUT=$(ECO_RESULTS) SCAN_REPORT=$(ECO_REPORTS)/scan_chains.rpt \

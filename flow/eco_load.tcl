@@ -18,6 +18,7 @@ set_dont_use $::env(ECO_DONT_USE)
 
 set eco_block [ord::get_db_block]
 set eco_dbu [$eco_block getDbUnitsPerMicron]
+set eco_pending_file [file join [file dirname [file dirname [file normalize [info script]]]] signoff pending]
 
 proc eco_key_value {file key value} {
   set channel [open $file a]
@@ -25,8 +26,10 @@ proc eco_key_value {file key value} {
   close $channel
 }
 
-# Worst setup and hold slack of each corner, in ps
+# Worst setup and hold slack of each corner, in ps, also returned as a dict of setup_slow,
+# hold_slow, setup_fast and hold_fast
 proc eco_slacks {label {keys ""}} {
+  set slacks [dict create]
   foreach corner {slow fast} {
     set setup [worst_slack -max -corner $corner]
     set hold [worst_slack -min -corner $corner]
@@ -35,7 +38,82 @@ proc eco_slacks {label {keys ""}} {
       eco_key_value $keys ${label}_setup_$corner [format %.2f $setup]
       eco_key_value $keys ${label}_hold_$corner [format %.2f $hold]
     }
+    dict set slacks setup_$corner $setup
+    dict set slacks hold_$corner $hold
   }
+  return $slacks
+}
+
+# Parasitics of one extraction, read for each corner. Read once for both, the fast corner's
+# hold can come out a few ps off sign-off's.
+proc eco_read_spef {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  eco_budgets
+}
+
+# Misses that signoff/pending lists, by key
+proc eco_pending {} {
+  set pending [dict create]
+  if {![file exists $::eco_pending_file]} {
+    return $pending
+  }
+  set channel [open $::eco_pending_file]
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    regexp {^(\S+)\s*(.*)$} $line -> key reason
+    dict set pending $key $reason
+  }
+  close $channel
+  return $pending
+}
+
+# Verdict on a list of {key passed text}: a miss passes only where signoff/pending lists its
+# key. Returns one line a check.
+proc eco_verdict {checks} {
+  set pending [eco_pending]
+  set lines {}
+  foreach check $checks {
+    lassign $check key passed text
+    if {$passed} {
+      set line "ECO verdict: PASS $key: $text"
+      if {[dict exists $pending $key]} {
+        append line " (signoff/pending still lists it)"
+      }
+    } elseif {[dict exists $pending $key]} {
+      set line "ECO verdict: OPEN $key: $text (signoff/pending: [dict get $pending $key])"
+    } else {
+      set line "ECO verdict: FAIL $key: $text"
+    }
+    lappend lines $line
+  }
+  return $lines
+}
+
+# Keys of the checks that a verdict fails
+proc eco_failures {verdict} {
+  set keys {}
+  foreach line $verdict {
+    if {[regexp {^ECO verdict: FAIL (\S+):} $line -> key]} {
+      lappend keys $key
+    }
+  }
+  return $keys
+}
+
+# Router violations and the worst setup and hold slack of both corners, as checks for
+# eco_verdict. The slacks are a dict of setup_slow, setup_fast, hold_slow and hold_fast (ps).
+proc eco_closure_checks {prefix violations slacks} {
+  set checks [list [list ${prefix}_drc [expr {$violations == 0}] "$violations router violations left"]]
+  foreach kind {setup hold} {
+    set slow [dict get $slacks ${kind}_slow]
+    set fast [dict get $slacks ${kind}_fast]
+    lappend checks [list ${prefix}_${kind}_slack [expr {min($slow, $fast) >= 0}] \
+      [format "worst %s slack %.2f ps at slow, %.2f ps at fast" $kind $slow $fast]]
+  }
+  return $checks
 }
 
 # Worst paths of both kinds at each corner, into one report
@@ -169,12 +247,22 @@ proc eco_banned_instances {banned} {
   return $found
 }
 
+# Port budgets against the wires just read. The constraints name the register clock pin
+# nearest the tree's mean arrival, and the flow's copy holds the pin picked after the tree;
+# sign-off picks it again on the final wires, which once moved every port budget by 9 ps.
+proc eco_budgets {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_BUDGET_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 # Extraction with the updated rules, for both corners
 proc eco_extract {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
   write_spef $spef
   read_spef $spef
+  eco_budgets
 }
 
 # Legalization moves only new and changed cells: the rest stand LOCKED meanwhile

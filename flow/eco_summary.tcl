@@ -4,9 +4,9 @@
 source [file join [file dirname [info script]] eco_load.tcl]
 set keys $::env(ECO_KEYS)
 file delete $keys
-read_spef $::env(ECO_SPEF)
+eco_read_spef $::env(ECO_SPEF)
 
-eco_slacks after $keys
+set after [eco_slacks after $keys]
 eco_paths $::env(ECO_REPORTS)/eco_4_after.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ECO_REPORTS)/eco_4_after_limits.rpt
 set banned [llength [eco_banned_instances [eco_banned_masters]]]
@@ -60,11 +60,20 @@ foreach corner {slow fast} {
     [figure global_route_hold_$corner]]
 }
 
-set channel [open $::env(ECO_SUMMARY) w]
-puts $channel [join $lines \n]
-close $channel
+# The stage fails on router violations and negative slack that signoff/pending does not list.
+# The summary is written only once it passes, so that make runs the step again.
+set verdict [eco_verdict [eco_closure_checks eco [figure route_violations] $after]]
+lappend lines "" {*}$verdict
 puts [join $lines \n]
+set failures [eco_failures $verdict]
 
 if {$banned} {
   error "ECO: $banned banned cells in the final database"
 }
+if {[llength $failures]} {
+  error "ECO: the stage fails on [join $failures {, }], as its verdict lines say"
+}
+
+set channel [open $::env(ECO_SUMMARY) w]
+puts $channel [join $lines \n]
+close $channel

@@ -183,7 +183,8 @@ puts $report [format "wire added %.1f um, %d nets routed again, %d router violat
 
 # Timing of the patched register with extracted wires
 eco_extract $::env(METAL_SPEF)
-eco_slacks after $keys
+eco_read_spef $::env(METAL_SPEF)
+set after [eco_slacks after $keys]
 foreach corner {slow fast} {
   foreach delay {max min} {
     set paths [find_timing_paths -path_delay $delay -corner $corner -through [get_nets $::env(METAL_PATCH_NET)] \
@@ -195,6 +196,18 @@ foreach corner {slow fast} {
     }
   }
 }
+
+# The change fails on router violations and negative slack that signoff/pending does not list.
+# A failed database is kept beside the output for a look, under another name, so that make
+# runs the step again.
+set verdict [eco_verdict [eco_closure_checks metal $violations $after]]
+puts $report [join $verdict \n]
 close $report
+puts [join $verdict \n]
+set failures [eco_failures $verdict]
+if {[llength $failures]} {
+  write_db $::env(ECO_OUT_DB).failed
+  error "Metal patch: the change fails on [join $failures {, }], as its verdict lines say"
+}
 
 write_db $::env(ECO_OUT_DB)

@@ -1,9 +1,8 @@
 # Hand-off views of the block: GDS, LEF, Liberty, netlist, SPEF, SDC and pin order.
-# Included by flow/flow.mk. Release 1.4 is the metal-only change's database (make metal);
-# VIEWS_VARIANT=eco builds them from the base's layout of record (make eco), and base from the
-# routed layout before the ECO stage.
+# Included by flow/flow.mk. They are built from the layout of record, the ECO stage's database
+# (make eco); VIEWS_VARIANT=base builds them from the routed layout before the ECO stage.
 
-VIEWS_VARIANT ?= metal
+VIEWS_VARIANT ?= eco
 VIEWS_DIR     ?= $(BUILD)/views
 VIEWS_WORK    ?= $(BUILD)/views_work
 VIEWS_SOURCE   = $(FLOW_WORK)/results/asap7/$(TOP)/$(VIEWS_VARIANT)
@@ -14,11 +13,11 @@ VIEWS_MODES    = func shift
 VIEWS_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 # Every variant is on the updated kit, whose rules come from the kit target
-ifneq ($(filter $(VIEWS_VARIANT),base eco metal),)
+ifneq ($(filter $(VIEWS_VARIANT),base eco),)
 VIEWS_LIB_DIR ?= $(BUILD)/kit/lib
 VIEWS_RULES   ?= $(BUILD)/kit/rcx_patterns.rules
 else
-$(error VIEWS_VARIANT is metal, eco or base, not $(VIEWS_VARIANT))
+$(error VIEWS_VARIANT is eco or base, not $(VIEWS_VARIANT))
 endif
 # The kit update leaves the SRAM macros alone, so every variant takes the platform's views of them
 VIEWS_MACRO_LIB_DIR ?= $(VIEWS_PLATFORM)/lib/NLDM

@@ -1,22 +1,25 @@
 # Measurements of one layout database for scripts/flow_gate.py, which starts this session
 # and judges every "gate" line that it prints.
 
-# Cells of the updated kit (make kit), macros of the platform
-set lib_dir $::env(CHECK_LIB_DIR)
-set macro_lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set macros {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64}
-
-# Slow corner, as the flow times it
-foreach vt {LVT SLVT} {
-  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                 SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_[format $group $vt]
+# Slow and fast corners, each with the Liberty of the mode (cells and macros)
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env(GATE_[string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
   }
 }
-foreach macro $macros { read_liberty $macro_lib_dir/$macro.lib }
 
 read_db $::env(GATE_DB)
 set block [ord::get_db_block]
+
+# Parasitics go in ahead of the constraints, because the port budgets' reference register is
+# picked on the wires when the SDC is read, as sign-off picks it
+set timed [expr {[info exists ::env(GATE_SPEF)] && $::env(GATE_SPEF) ne ""}]
+if {$timed} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(GATE_SPEF)
+  }
+}
 
 # Constraints of the mode, as sign-off reads them
 set ::clock_tree_built 1
@@ -27,6 +30,29 @@ puts "gate sdc end"
 puts "gate check_setup begin"
 check_setup -verbose -unconstrained_endpoints
 puts "gate check_setup end"
+
+# Worst slack of each corner and check, its endpoint and the count of failing ends
+if {$timed} {
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    foreach {kind delay} {setup max hold min} {
+      set paths [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack \
+        -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $paths]} {
+        puts "gate slack $corner $kind none"
+        continue
+      }
+      set worst [lindex $paths 0]
+      set failing 0
+      foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 \
+          -group_path_count 100000 -endpoint_path_count 1] {
+        if {[get_property $path slack] < 0} { incr failing }
+      }
+      puts [format "gate slack %s %s %.2f %s %d" $corner $kind [get_property $worst slack] \
+        [get_full_name [get_property $worst endpoint]] $failing]
+    }
+  }
+}
 
 if {$::env(GATE_LAYOUT) == 0} {
   puts "gate done"

@@ -27,17 +27,25 @@ for expect in "$cases"/*/expect; do
   fi
 
   stage=$(sed -n 's/^stage //p' "$work/expect")
+  variant=$(sed -n 's/^variant //p' "$work/expect")
   want=$(sed -n 's/^exit //p' "$work/expect")
-  python3 "$gate" --work "$work/work" --stage "${stage:-route}" --pending "$work/pending" \
-    --session func="$work/func.log" --session shift="$work/shift.log" > "$work/gate.out" 2>&1
+  python3 "$gate" --work "$work/work" --stage "${stage:-final}" --variant "${variant:-eco}" \
+    --pending "$work/pending" --session func="$work/func.log" --session shift="$work/shift.log" \
+    > "$work/gate.out" 2>&1
   status=$?
 
+  # The exit code, every line that the case expects, and no failure beyond those it names
   ok=1
   [ "$status" = "$want" ] || ok=0
   sed -n 's/^says //p' "$work/expect" > "$work/says"
   while read -r line; do
     grep -qF -- "$line" "$work/gate.out" || ok=0
   done < "$work/says"
+  grep '^FAIL ' "$work/says" > "$work/says_fail"
+  grep '^FAIL ' "$work/gate.out" > "$work/fails"
+  while read -r line; do
+    printf '%s\n' "$line" | grep -qF -f "$work/says_fail" || { ok=0; echo "gate case $name: unexpected $line"; }
+  done < "$work/fails"
 
   if [ $ok = 1 ]; then
     passed=$((passed + 1))
