@@ -1,0 +1,4 @@
+generated-by: laypnr 0.25.0 source=a6fef608b6be
+ECO banned cells in the frozen layout: 0
+ECO swapped: slow setup 10.86 ps, hold 20.40 ps
+ECO swapped: fast setup 99.30 ps, hold 7.96 ps

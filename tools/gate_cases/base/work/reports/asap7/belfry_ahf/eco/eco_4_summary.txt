@@ -1,0 +1,2 @@
+after_hold_fast 7.96
+banned_after 0

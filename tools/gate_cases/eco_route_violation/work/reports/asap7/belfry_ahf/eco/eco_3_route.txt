@@ -1,0 +1,1 @@
+route_violations 1
