@@ -4,9 +4,7 @@ FLOW_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 include $(FLOW_ROOT)/tools/tools.mk
 
 BUILD       ?= $(FLOW_ROOT)/build
-# The base layers are built from release 1.3's RTL (design_base.json); the metal-only change
-# of release 1.4 synthesizes design.json on its own (flow/metal.mk)
-DESIGN_JSON ?= $(FLOW_ROOT)/design_base.json
+DESIGN_JSON ?= $(FLOW_ROOT)/design.json
 TOP         := belfry_ahf
 SYNTH_OUT    = $(BUILD)/synth
 FLOW_WORK    = $(BUILD)/flow
@@ -60,7 +58,7 @@ $(RESULTS)/.$(1).scripts: $(2)
 	touch $$@
 endef
 $(eval $(call stage_scripts,floorplan,$(FLOW_KIT_RECORD) $(addprefix $(FLOW_ROOT)/flow/,config.mk layer_rc.tcl outline.tcl floorplan.tcl scan_swap.tcl pdn.tcl constraints/func.sdc),2_1_floorplan.odb))
-$(eval $(call stage_scripts,place,$(addprefix $(FLOW_ROOT)/,flow/scan_stitch.tcl flow/macro_gates.tcl flow/spares.tcl flow/pins.tcl signoff/reference/$(TOP).lef),3_1_place_gp_skip_io.odb))
+$(eval $(call stage_scripts,place,$(addprefix $(FLOW_ROOT)/,flow/place_first.tcl flow/scan_stitch.tcl flow/macro_gates.tcl flow/spares.tcl flow/pins.tcl signoff/reference/$(TOP).lef),3_1_place_gp_skip_io.odb))
 $(eval $(call stage_scripts,cts,$(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl cts_shift.tcl clock_wires.tcl constraints/shift.sdc),4_1_cts.odb))
 $(eval $(call stage_scripts,grt,$(FLOW_ROOT)/flow/global_route.tcl,5_1_grt.odb))
 

@@ -4,7 +4,7 @@ design = "$design"
 # A build made elsewhere is judged with -D build=FOLDER
 [vars]
 build = "build"
-design = "design_base.json"
+design = "design.json"
 reference = "signoff/reference"
 
 # The layout of record is the routed layout after the ECO stage (make eco), which fixes its last
@@ -42,11 +42,11 @@ rcx = "$build/kit/rcx_patterns.rules"
 # compared without the router's own version line (flow/checks.mk).
 [[rebuilt]]
 committed = "$reference/belfry_ahf.lef"
-built = "$build/views_base/reference/belfry_ahf.lef"
+built = "$build/views/reference/belfry_ahf.lef"
 
 [[rebuilt]]
 committed = "$reference/belfry_ahf_pins.csv"
-built = "$build/views_base/belfry_ahf_pins.csv"
+built = "$build/views/belfry_ahf_pins.csv"
 
 # Each reference with one pin moved must fail the comparison
 [[fault]]
@@ -56,6 +56,45 @@ fails = "rebuilt"
 [[fault]]
 patch = "tests/cases/reference_pin_order.patch"
 fails = "rebuilt"
+
+# The clear of register 129, each fault of it caught by the bench (verification plan, section
+# Status register)
+[[fault]]
+patch = "tests/cases/status_clear_any_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_clear_on_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_clear_any_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_clear_never.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_clear_abandoned.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_clear_clear_wins.patch"
+fails = "bench"
+
+# The three mends of release 1.5, each undone and caught by the bench (verification plan)
+[[fault]]
+patch = "tests/cases/replacement_lower_way.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/credit_same_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/request_after_reset.patch"
+fails = "bench"
 
 # Miss throughput of release 1.1, from the misses run (plan, section Miss throughput): with an L1
 # latency of 100 cycles, verdicts per 1,000 cycles with 2%, 10% and 30% of the hits on new lines
