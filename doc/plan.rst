@@ -612,7 +612,9 @@ straps are the block's supply pins. Each figure is the pitch of a VDD and VSS pa
 come from the static drop, below.
 
 The flops are replaced by scan flops after the floorplan, and 16 chains are stitched by
-location after a first global placement. After the clock tree the chains are stitched again by
+location after a first global placement. The pins are placed at release 1.0's places before
+that placement, so that it already sees them; without them a lane's front end can settle at
+the far edge, where the chains stitched from it then hold it. After the clock tree the chains are stitched again by
 a depth-first walk of the tree's leaves, so that neighbours in a chain share a leaf and their
 scan inputs need no hold buffers. The chains are balanced to within 10%, and each stays in one
 clock domain or joins another through a lockup latch. ``scan_en`` gets its own buffer tree, and
@@ -1049,6 +1051,23 @@ on release 1.1 took 1,069 buffers for 12 endpoints. The stage falls back on that
 if more than 50 endpoints miss. Hold buffers added at each stage are counted in the run
 record.
 
+The port budgets are referenced to the register clock pin nearest the tree's mean arrival,
+and sign-off picks that pin again on the final wires. The ECO stage therefore reads the
+functional constraints again after each extraction, so that it repairs against the same
+budgets. With the flow's copy of the constraints, which names the pin picked after the tree, the
+stage of release 1.5's layout read +2.0 ps on the ``fill_data`` ports where sign-off's pick,
+9.3 ps later, gave -6.2 ps.
+
+The ``fill_data`` ports are the tightest of the block on both sides. Their budget leaves about
+250 ps, and the fill registers' gated clock arrives before the reference pin at SS and after it
+at FF, so the repair at global route pads each port with four to seven hold buffers, which
+take 120 to 200 ps at SS. On release 1.5's routed layout these paths kept up to 32 ps of hold
+at FF. Before its setup repair, the ECO stage takes hold buffers off each end under its setup
+margin, one at a time, while the end's hold, less the buffer's delay in its hold path, stays
+3 ps over the hold margin at both corners. It only takes a buffer that the hold repair put in
+and that drives the path alone. On release 1.5 it took 68, and setup went from +3.7 to +9.8 ps
+on the flow's extraction.
+
 Speed grade of 1.6 GHz
 ----------------------
 
@@ -1254,7 +1273,10 @@ Release 1.2's last chain ended on a ``cfg_clk`` flop (``reg_rdata``), whose cloc
 shift the port then missed hold, and the ECO stage added four buffers. Every chain now starts
 and ends on a ``clk`` flop. The 145 ``cfg_clk`` flops sit in the middle of chain 0, with a lockup
 latch on each side of them. After the tree the flow times hold on the shift constraints and
-mends each end under 10 ps with a buffer in front of its pin. The clock gates' ``CLK`` to
+mends each scan input, port and path between the clocks that is under 10 ps with a buffer in
+front of its pin. A data pin fed from a register of its own clock has the same path and edges
+in functional mode, so the repair at global route brings it to its margin in both modes, and
+the shift step leaves it alone. The clock gates' ``CLK`` to
 ``GCLK`` arcs carry a condition on ``ENA`` and ``SE`` under which the timer passes no edge while
 ``scan_en`` is held at 1, which left the registers behind the gates out of the shift paths in
 the flow's and the ECO stage's shift timing; those sessions read Liberty copies without the
@@ -1320,7 +1342,9 @@ and the lanes' admission. These hold the state machines, counters and enables wh
 fixes land. The filter and coordinate datapath is arithmetic, and a wrong operator there
 needs far more than a few gates, so its tiles get half the density. A control tile gets two
 islands, one in each half of its cells along their longer spread. Any other tile with 100
-placed cells or more gets one. Each island's site is the placed cell, at least 4 um from a
+placed cells or more gets one. Cells that no island site reaches within 25 um, the reach
+target less 5 um for the spread of an island's own cells, take an island of their own in
+their tile, such as the logic at the far ends of the central pin channels. Each island's site is the placed cell, at least 4 um from a
 macro, nearest the point that bounds the Manhattan distance to every cell of its group, and
 its 25 cells are packed on the rows there and fixed
 (``FIRM``), so that legalization places the logic round them. A group of cells that all sit

@@ -138,6 +138,61 @@ for {set round 0} {$round < 4} {incr round} {
 puts "ECO clock slew: $clock_fixes drivers upsized or pins buffered"
 eco_key_value $keys clock_slew_fixes $clock_fixes
 
+# Hold buffers on setup misses
+# The repair at global route pads the input ports on the hold it foretells there, and the
+# routed fill_data ports kept four to seven buffers and up to 32 ps of hold at FF while their
+# setup missed. An end under the setup margin gives up the hold buffers of its path one at a
+# time while its hold, less the buffer's delay in its hold path, stays 3 ps over the margin at
+# both corners. Only a buffer that the hold repair named and that drives its path alone goes.
+proc hold_path_delays {pin} {
+  set delays [dict create]
+  foreach corner {fast slow} {
+    set path [lindex [find_timing_paths -path_delay min -corner $corner -to [get_pins $pin]] 0]
+    dict set delays slack_$corner [get_property $path slack]
+    set previous ""
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property $point pin]]
+      if {![string match */Y $name]} continue
+      set arrival [get_property $point arrival]
+      if {$previous ne ""} {
+        dict set delays [string range $name 0 end-2] $corner [expr {$arrival - $previous}]
+      }
+      set previous $arrival
+    }
+  }
+  return $delays
+}
+
+set trimmed 0
+foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max [expr {$setup_margin - 0.001}]] {
+  set pin [get_full_name [get_property $end endpoint]]
+  for {set round 0} {$round < 4} {incr round} {
+    set path [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins $pin]] 0]
+    if {[get_property $path slack] >= $setup_margin} break
+    set delays [hold_path_delays $pin]
+    set removed ""
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property $point pin]]
+      if {![string match hold*/Y $name]} continue
+      set buffer [string range $name 0 end-2]
+      set inst [$eco_block findInst $buffer]
+      if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+      set loads [llength [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"]]
+      if {$loads != 1 || ![dict exists $delays $buffer fast] || ![dict exists $delays $buffer slow]} continue
+      if {[dict get $delays slack_fast] - [dict get $delays $buffer fast] < $hold_margin + 3} continue
+      if {[dict get $delays slack_slow] - [dict get $delays $buffer slow] < $hold_margin + 3} continue
+      set removed $buffer
+      break
+    }
+    if {$removed eq ""} break
+    remove_buffers [get_cells $removed]
+    incr trimmed
+  }
+}
+puts "ECO hold buffers: $trimmed taken off setup misses"
+eco_key_value $keys hold_buffers_trimmed $trimmed
+
 # Repair on the extracted wires, first with cells of the same footprint (other flavours,
 # and sizes of the same width), which leave the placement as it is, then, only if an end
 # still misses, with larger cells and buffers. Pin swaps, logic rebuilds, clones, smaller
