@@ -33,14 +33,18 @@ specification by someone other than the RTL's author (in place). It contains:
 part                behaviour
 ==================  ============================================================================
 hit sender          one per lane, spends credits as the specification allows, and keeps the IDs
-                    of hits in flight unique so that verdicts can be matched
+                    of hits in flight unique so that verdicts can be matched. For the cases
+                    that need it, it sends one hit without a credit, either once it holds
+                    none or in the cycle of a credit pulse
 verdict checker     matches each verdict to its hit by ID, checks the lane and the accept bit
                     against the model, fails on a missing, extra or repeated verdict, and
                     watches the channels and ``reg_ack`` around each reset
 L1                  holds the texture lines, takes requests with random ``miss_ready``, answers
                     them in random order after random delays, checks that no line is
                     requested twice while outstanding, and is reset by ``rst_n``
-register driver     four-phase requester in ``cfg_clk``, with its own reset
+register driver     four-phase requester in ``cfg_clk``, with its own reset. It can keep
+                    ``reg_req`` high for a given number of cycles after ``reg_ack`` and
+                    counts the rises of ``reg_ack`` in that time
 ==================  ============================================================================
 
 Sign-off runs the bench in Verilator, and the simulator runs it too. Each run ends with a
@@ -115,10 +119,13 @@ run            what it does and covers
                every entry, and again at the end, the 16 entries are counted.
                With every fill held, 16 hits on new lines of 16 sets must each
                have their line requested, and a 17th must wait for an entry.
+               Last, two lines of each of four empty sets are used in turn (see
+               Replacement, credit pulse and held request below).
 ``registers``  Descriptor and seed writes, descriptor and status reads, and
                invalidates under full traffic on both lanes, with checks of the
                hits on either side of each access. Then the writes to the status
-               register (see Status register below).
+               register (see Status register below), and a hit without a credit
+               in the cycle of a credit pulse.
 ``edges``      Number edges of the specification (zeros, subnormals, NaN and
                infinities, saturation, size fields outside their ranges, wrap and
                clamp at every edge), clamp near u = 0 on a first pass and on a
@@ -152,7 +159,8 @@ run            what it does and covers
                before ``rst_n`` fell, 138 while it was low and 437 after the
                clear. The status register's cases against the resets run in the
                traffic and after the descriptor sweeps (see Status register
-               below).
+               below). Last, accesses whose requester keeps ``reg_req`` high over
+               ``rst_n`` after their acknowledge.
 ``fills``      Back-to-back fills under full traffic, fills in any order, a fill
                with an unknown ``fill_id``, and ``miss_ready`` held low.
 ``drain``      Hits held back behind a drain, a seed change that a queued hit
@@ -327,7 +335,80 @@ event's priority with an assertion in ``belfry_regs_access`` (an error event is 
 set bit in the next cycle), and ``status_clear_clear_wins.patch`` swaps the priority: sign-off's
 bench check on a copy with that patch failed in ``registers`` on the assertion (2026-12-25).
 Sign-off leaves assertions out of its mutant runs, so a mutant of that priority would still
-survive there; the six patches are [[fault]] entries of ``signoff/belfry_ahf_metal.toml``.
+survive there; the six patches are [[fault]] entries of ``signoff/belfry_ahf.toml``.
+
+Replacement, credit pulse and held request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three faults of the RTL of commit 7cf491e have a case each, in the run that covers their
+area, because sign-off takes at most twelve runs. A new line went into way 0 of its set
+whenever no parked hit held a line there, so two lines of one set used in turn missed every
+time. A hit sent in the cycle of a credit pulse was taken although the sender held no credit.
+An access acknowledged just before ``rst_n`` was served a second time after the tag clear
+when its requester kept ``reg_req`` high.
+
+=================  =========  ==================================================================
+case               run        what it does and checks
+=================  =========  ==================================================================
+two lines in turn  sets       An invalidate empties the cache, and descriptor 0 is a texture
+                              2,048 texels wide at line 0x10000, so line (r, c) is
+                              0x10000 + 256r + c, in set c. Lane 0 sends one hit at a time,
+                              each after the previous verdict, at texel (8s + 1, 0) and
+                              (8s + 1, 4) in turn with FX = FY = 10, 24 hits on each of sets
+                              0 to 3. Each hit reads one line. Both lines of a set must stay
+                              once filled, so each of the 8 lines must be requested once.
+credit pulse       registers  ``rst_n`` first clears the error bit. A lane 0 hit parks on a
+                              held fill, and a descriptor write drains behind it. Lane 1
+                              spends its four credits on hits that wait behind the drain.
+                              When the fill goes, lane 1 puts a fifth hit on the pins in the
+                              cycle of its first credit pulse, while it holds no credit. That
+                              hit must get no verdict, each lane must hold four credits when
+                              idle, and bit 0 of register 129 must read 1. The case fails if
+                              lane 1's hits were not held with no credit left.
+held request       resets     A seed write of 0xB1FB9201 whose requester keeps ``reg_req``
+                              high for 117 ``cfg_clk`` cycles after ``reg_ack``, with
+                              ``rst_n`` low for 32 cycles from the first, second, third or
+                              fourth ``clk`` edge after ``reg_ack`` rises. ``reg_ack`` must
+                              not rise again while ``reg_req`` stays high, and the seed must
+                              then read 0. A descriptor read and a clearing write are held the
+                              same way, with a hit without a credit 100 cycles into the tag
+                              clear after the write, so bit 0 must then read 1. Last,
+                              ``rst_n`` falls 1, 4, 7 and so on to 31 cycles before the
+                              acknowledge of a held seed write. A write acknowledged by the
+                              third ``cfg_clk`` edge after the fall must not be served again,
+                              a pending one must be served after the clear and keep its
+                              value, and at least one must be pending.
+=================  =========  ==================================================================
+
+On the RTL of commit 7cf491e, sign-off's bench check failed in exactly these three runs, with
+``design.json`` and with ``design_base.json`` alike (2026-12-26). With Verilator's stop at the
+first error lifted, the runs reported the failures below, the same for both design files but
+for the clearing write.
+
+=================  ==========================================================================
+case               failures before the mends
+=================  ==========================================================================
+two lines in turn  each of the 8 lines requested 12 times, 96 requests for 96 hits
+credit pulse       the hit of the pulse's cycle had a verdict, lane 1 held five credits, and
+                   bit 0 read 0
+held request       in all four cases after the acknowledge ``reg_ack`` rose a second time,
+                   198 ns after the first, and the seed read 0xB1FB9201. The descriptor read
+                   and the clearing write were acknowledged twice too, and with
+                   ``design.json`` the second clear removed the error of the tag clear. In
+                   the sweep, the 4 writes acknowledged by the third edge were acknowledged
+                   again, and the other 6 were served after the clear
+=================  ==========================================================================
+
+On the mended RTL (commit 9431ce7) all twelve runs passed sign-off's bench check with both
+design files, in 14.2 s of CPU time together with ``design.json``, against 10.8 s for the bench
+without these cases on the RTL of commit 7cf491e. Most of the difference is in ``resets``.
+On the mended RTL the first case made 8 requests for the 8 lines, the hit of the pulse's
+cycle had no verdict and lane 1 ended with four credits, and in the sweep 6 of the 10 held
+writes were still pending at the third edge and were served after the clear. The
+simulator gave the same outcomes at 690 ps, with the ``resets`` run from a random start
+(seed 1). Each of ``replacement_lower_way.patch``, ``credit_same_cycle.patch`` and
+``request_after_reset.patch`` in ``tests/cases``, which undo the mends, fails the run of its
+own case and no other of the three (Verilator as sign-off builds the bench).
 
 Priority holder cases
 ~~~~~~~~~~~~~~~~~~~~~
@@ -490,10 +571,17 @@ reason given:
   specification itself only requires that every hit gets its verdict.
 - In ``drain``, the port reset 20 ``cfg_clk`` cycles after the request of an invalidate is
   taken to land in its tag clear, so the invalidate counts as applied. The specification
-  gives no bound on when the core sees a request, so a slower crossing could fail this
-  while meeting it. This stays open.
+  bounds the acknowledge of accesses that do not drain (8 ``cfg_clk`` cycles), but not when
+  the core sees a request that drains, so a slower crossing could fail this while meeting
+  it. This stays open.
 - Time-outs (400 and 1,000 cycles for a directed verdict, the idle waits, the first credit
   within 320 cycles of ``rst_n`` rising) are generous liveness limits and claim no latency.
+  The specification now bounds the first credit at 262 cycles, which the bench does not
+  hold the design to.
+- The bench raises the first request after a reset at the falling ``cfg_clk`` edge at which
+  the reset rises, half a cycle before the specification's earliest start (right after the
+  first rising edge that follows the rise). The design serves such requests, but the
+  specification does not promise it, so these cases test more than it asks.
 
 The 16-cycle check had caught one mutant, ``drain_rise`` of lane 0's admission stuck at 0,
 which costs lane 0 one admission cycle when a drain starts. It now survives, as mutant 11 of

@@ -18,6 +18,11 @@ module belfry_reg_driver (
   int accesses = 0;
   int abandoned = 0;
 
+  // cfg_clk cycles that reg_req stays high after reg_ack is seen, and the rises of reg_ack then
+  int hold_cycles = 0;
+  int repeated_acks = 0;
+  realtime repeated_ack_at = -1.0;
+
   initial begin
     reg_req = 1'b0;
     reg_we = 1'b0;
@@ -46,6 +51,7 @@ module belfry_reg_driver (
   task automatic access(input bit write, input logic [7:0] address, input logic [63:0] value,
                         output logic [63:0] read_data, output bit lost);
     realtime start;
+    bit high;
 
     lost = 0;
     read_data = '0;
@@ -71,6 +77,17 @@ module belfry_reg_driver (
     end
 
     read_data = reg_rdata;
+    if (hold_cycles > 0) begin
+      high = 1;
+      repeat (hold_cycles) begin
+        @(negedge cfg_clk);
+        if (reg_ack === 1'b1 && !high) begin
+          repeated_acks++;
+          repeated_ack_at = $realtime;
+        end
+        high = reg_ack === 1'b1;
+      end
+    end
     reg_req <= 1'b0;
     do begin
       @(negedge cfg_clk);

@@ -985,6 +985,47 @@ module belfry_tb;
     wait_idle(4000);
   endtask
 
+  // Lines A and B of one set are used in turn by one hit at a time on lane 0, so that no
+  // parked hit holds either of them when the other misses. On the 2048-wide texture a hit at
+  // x = 8s + 1 with FX = FY = 10 reads only line (0, s) at y = 0 and only line (1, s) at y = 4,
+  // both in set s. With the set empty at the start, both lines must stay once filled.
+  task automatic two_lines_in_turn();
+    hit_t hit;
+    footprint_t where;
+    logic [22:0] line;
+    int requested;
+    int requests;
+
+    // An invalidate empties the sets, since a full set may lose either line to the other
+    write_texture(0, make_descriptor(23'h010000, 11, 12, 1, 1));
+    write_register(8'd130, 64'd0);
+    u_l1.configure(100, 100, 4, 20, 0);
+    for (int set = 0; set < 4; set++) begin
+      for (int k = 0; k < 24; k++) begin
+        hit = hit_near(0, 256 * (8 * set + 1) + 138, 256 * 4 * (k % 2) + 138, 0, 0, 0);
+        where = footprint(hit, texture[0]);
+        line = 23'h010000 + 23'(256 * (k % 2) + set);
+        if (where.line != {4{line}})
+          $fatal(1, "bench: a hit meant for line %h reads lines %h", line, where.line);
+        send(0, hit);
+        await_verdict(hit, 400, "a hit on one of two lines of a set");
+      end
+    end
+
+    requests = 0;
+    for (int set = 0; set < 4; set++) begin
+      for (int row = 0; row < 2; row++) begin
+        line = 23'h010000 + 23'(256 * row + set);
+        requested = requests_of.exists(line) ? requests_of[line] : 0;
+        requests += requested;
+        if (requested != 1)
+          bench_error($sformatf("sets: line %h requested %0d times by 12 hits that took turns with another line of set %0d on an empty cache, so the set did not keep both",
+                 line, requested, set));
+      end
+    end
+    $display("sets: 96 hits on two lines of each of sets 0 to 3 in turn made %0d requests for 8 lines", requests);
+  endtask
+
   // Width 2048: lines four rows apart share a set
   task automatic run_sets();
     longint first;
@@ -1044,6 +1085,9 @@ module belfry_tb;
     wake_at_write(0, 120);
     wake_at_write(1, 216);
     entry_census(1);
+
+    // Two lines of a set in turn
+    two_lines_in_turn();
     check_credits();
     read_check(8'd129);
   endtask
@@ -1345,6 +1389,70 @@ module belfry_tb;
     read_check(8'd129);
   endtask
 
+  // Lane 1 spends its four credits on hits that wait behind the drain of a descriptor write,
+  // which waits in turn for a lane 0 hit on a held fill. Once the fill goes, a fifth hit is put
+  // on lane 1's pins in the cycle of the first credit pulse. The lane holds no credit in that
+  // cycle, so the hit must be dropped, with no verdict and no credit, and set the error bit.
+  task automatic hit_in_pulse_cycle();
+    hit_t parked;
+    hit_t queued [$];
+    hit_t extra;
+    string outcome;
+    bit held;
+
+    // rst_n clears the error bit on both register ports
+    core_reset();
+    read_check(8'd129);
+    write_texture(12, make_descriptor(23'h100000, 12, 12, 1, 1));
+    u_l1.configure(100, 100, 4, 10, 0);
+    parked = line_hit(12, 40, 300);
+    u_l1.hold(line_of_hit(parked));
+    send(0, parked);
+    repeat (40)
+      @(posedge clk);
+
+    sent_in.delete();
+    verdict_in.delete();
+    track_verdicts = 1;
+    held = 0;
+    fork
+      write_texture(5, make_descriptor(23'h700000, 7, 5, 1, 1));
+      begin
+        wait (reg_req === 1'b1);
+        repeat (60)
+          @(posedge clk);
+        for (int k = 0; k < 4; k++) begin
+          queued.push_back(line_hit(12, 41 + k, 300));
+          u_send1.push(queued[k]);
+        end
+        settle(20);
+        held = u_send1.credits == 0 && reg_ack !== 1'b1;
+        foreach (queued[k])
+          held &= u_check.pending.exists(int'(queued[k].ray_id));
+        extra = line_hit(12, 45, 300);
+        u_send1.push(extra);
+        u_send1.send_on_pulse();
+        u_l1.let_go(line_of_hit(parked));
+      end
+    join
+    wait_idle(4000);
+    track_verdicts = 0;
+
+    if (!held || !u_send1.pulse_sent) begin
+      bench_error($sformatf("registers: lane 1's hits were not held behind the drain with no credit left (%0d credits), or no hit met a credit pulse",
+             u_send1.credits));
+      return;
+    end
+    outcome = "it had no verdict";
+    if (verdict_in.exists(int'(extra.ray_id)))
+      outcome = $sformatf("it had a verdict in cycle %0d", verdict_in[int'(extra.ray_id)]);
+    $display("registers: lane 1 put a hit on the pins in cycle %0d with the first credit pulse after a drain while holding no credit: %s, and lane 1 holds %0d credits",
+             sent_in[int'(extra.ray_id)], outcome, u_send1.credits);
+    error_expected = 1;
+    check_credits();
+    read_check(8'd129);
+  endtask
+
   task automatic run_registers();
     logic [63:0] value;
 
@@ -1446,6 +1554,9 @@ module belfry_tb;
     write_texture(3, make_descriptor(23'h040000, 6, 6, 0, 0));
     u_l1.configure(100, 100, 4, 10, 0);
     status_under_stall();
+
+    // A hit without a credit in the cycle of a credit pulse
+    hit_in_pulse_cycle();
   endtask
 
   task automatic edge_cases(int count);
@@ -2322,6 +2433,112 @@ module belfry_tb;
              seen);
   endtask
 
+  // An access whose requester keeps reg_req high for 117 cfg_clk cycles after reg_ack, well
+  // past the tag clear. rst_n falls for its minimum length at clk edge offset + 1 after reg_ack
+  // rises, or, for a negative offset, -offset cycles before reg_ack would rise (ahead cycles
+  // after reg_req). An access acknowledged by the third cfg_clk edge after the fall is
+  // complete, and reg_ack must then stay low until reg_req falls. A pending one is served after
+  // the clear, which served_after reports.
+  task automatic held_over_reset(bit write, logic [7:0] address, logic [63:0] value, int offset, int ahead,
+                                 output bit served_after);
+    logic [63:0] data;
+    bit lost;
+    realtime fall;
+    realtime rise;
+    string what;
+
+    if (write && address <= 8'd128)
+      u_check.stage(address, value);
+    if (!write)
+      u_check.mark();
+    u_reg.hold_cycles = 117;
+    u_reg.repeated_acks = 0;
+    fork
+      port_access(0, write, address, value, data, lost);
+      begin
+        wait (reg_req === 1'b1);
+        if (offset >= 0) begin
+          wait (reg_ack === 1'b1);
+          repeat (offset + 1)
+            @(posedge clk);
+        end else begin
+          repeat (ahead + offset)
+            @(posedge clk);
+        end
+        rst_n <= 1'b0;
+        fall = $realtime;
+        repeat (32)
+          @(posedge clk);
+        rst_n <= 1'b1;
+        rise = $realtime;
+      end
+    join
+    u_reg.hold_cycles = 0;
+    error_expected = 0;
+    served_after = u_check.ack_rise > rise;
+    if (lost)
+      bench_error($sformatf("resets: a held access to register %0d abandoned without a port reset", address));
+    what = "read";
+    if (write)
+      what = "write";
+    if (u_reg.repeated_acks > 0)
+      bench_error($sformatf("register port: reg_ack rose again by %0t in the handshake of a %s of register %0d acknowledged at %0t, while reg_req stayed high over rst_n (low from %0t to %0t)",
+             u_reg.repeated_ack_at, what, address, u_check.ack_rise, fall, rise));
+    if (write && address == 8'd128)
+      frame_seed = served_after ? value[31:0] : '0;
+    if (!write)
+      check_read(address, data);
+  endtask
+
+  // A seed write with rst_n in each of the four clk cycles after reg_ack, a descriptor read,
+  // and a clearing write with a hit without a credit during the tag clear. Then rst_n in every
+  // third cycle before the acknowledge of a seed write, where some writes must be pending.
+  task automatic held_requests();
+    bit served_after;
+    int ahead;
+    int pending;
+    int trials;
+
+    for (int offset = 0; offset < 4; offset++) begin
+      held_over_reset(1, 8'd128, 64'h00000000_B1FB9201, offset, 0, served_after);
+      read_check(8'd128);
+    end
+
+    held_over_reset(0, 8'd101, 64'd0, 1, 0, served_after);
+
+    fork
+      held_over_reset(1, 8'd129, {next_random(), next_random()} | 64'd1, 2, 0, served_after);
+      // The checker's negedge of rst_n was missed in Verilator while this process waited on the
+      // level of rst_n, so it waits on the edges.
+      begin
+        @(negedge rst_n);
+        @(posedge rst_n);
+        repeat (100)
+          @(negedge clk);
+        u_send0.push(line_hit(0, 1, 1));
+        u_send0.send_without_credit();
+      end
+    join
+    error_expected = 1;
+    read_check(8'd129);
+
+    write_seed();
+    ahead = int'((u_check.ack_rise - u_check.request_rise) / period_ns);
+    pending = 0;
+    trials = 0;
+    for (int early = 1; early <= ahead && early <= 31; early += 3) begin
+      held_over_reset(1, 8'd128, {next_random(), next_random()}, -early, ahead, served_after);
+      pending += served_after;
+      trials++;
+      read_check(8'd128);
+    end
+    $display("resets: rst_n 1 to 31 cycles before a held seed write's acknowledge, %0d cycles after its request: %0d of %0d writes were served after the clear",
+             ahead, pending, trials);
+    if (pending == 0)
+      bench_error("resets: no held seed write was still pending when rst_n fell, so the sweep missed its case");
+    write_seed();
+  endtask
+
   task automatic run_resets();
     logic [63:0] value;
     logic [63:0] start_rdata;
@@ -2416,6 +2633,9 @@ module belfry_tb;
     status_pending_reset();
 
     reset_at_acknowledge(0.03);
+
+    // Requests held high over rst_n after their acknowledge
+    held_requests();
 
     read_check(8'd100);
     read_check(8'd101);
