@@ -7,6 +7,32 @@ with the L1 to the north and the unit's register requester to the south. The beh
 ports is fixed by the interface specification. These notes give what the neighbours and the
 unit's floorplan, clock tree and power grid must provide, and what the block hands over.
 
+Release 1.5
+-----------
+
+Release 1.5 is a new layout, with new base layers, of release 1.4's function and three mends at
+the ports. For the integrator and the driver:
+
+- Register 129 is write-one-to-clear in every part of release 1.5, by the RTL; there is no
+  silicon of release 1.5 without the clear.
+- Cache: a new line takes an empty way of its set before it replaces a line, so a set keeps
+  two lines that are used in turn. Before, a set whose lines no parked hit held kept one line,
+  and two lines of one set used in turn missed every time. Verdicts are unchanged; only how
+  often hits miss, and so the traffic to the L1, changes.
+- Credits: a hit sent in the cycle in which a credit pulse is on ``hit_credit`` is sent without
+  a credit, as the interface specification (Hit channel) always said, and is now dropped with
+  the protocol error bit set. Before, it was taken, and the sender then held five credits for a
+  queue of four. A sender that counts credits as the specification says sees no change.
+- Register port: an access whose ``reg_ack`` rose is complete, and is not applied or
+  acknowledged again when ``rst_n`` comes while the requester still holds ``reg_req``.
+  ``reg_ack`` stays low until ``reg_req`` falls. An access whose ``reg_ack`` had not risen by
+  the third ``cfg_clk`` edge after ``rst_n`` falls is still served again after the tag clear.
+- Layout: the outline, macro places, pins, pin order and supply straps are release 1.0's, and
+  the abstract and pin order are compared with release 1.0's in sign-off. The base layers
+  carry 97 islands of 24 spare cells for later metal-only changes (plan, Spare cells and
+  metal-only changes). Timing, power and the port budgets are as the run record of release 1.5
+  gives them, and the views (``make views``) are built from its layout of record.
+
 Release 1.4
 -----------
 

@@ -1054,19 +1054,17 @@ record.
 The port budgets are referenced to the register clock pin nearest the tree's mean arrival,
 and sign-off picks that pin again on the final wires. The ECO stage therefore reads the
 functional constraints again after each extraction, so that it repairs against the same
-budgets. With the flow's copy of the constraints, which names the pin picked after the tree, the
-stage of release 1.5's layout read +2.0 ps on the ``fill_data`` ports where sign-off's pick,
-9.3 ps later, gave -6.2 ps.
+budgets. The flow's written copy of the constraints names the pin picked after the tree, whose
+arrival can lie several ps from that of sign-off's pick.
 
 The ``fill_data`` ports are the tightest of the block on both sides. Their budget leaves about
 250 ps, and the fill registers' gated clock arrives before the reference pin at SS and after it
 at FF, so the repair at global route pads each port with four to seven hold buffers, which
-take 120 to 200 ps at SS. On release 1.5's routed layout these paths kept up to 32 ps of hold
+take 120 to 200 ps at SS, and on the routed layout some keep a buffer's worth of hold to spare
 at FF. Before its setup repair, the ECO stage takes hold buffers off each end under its setup
 margin, one at a time, while the end's hold, less the buffer's delay in its hold path, stays
 3 ps over the hold margin at both corners. It only takes a buffer that the hold repair put in
-and that drives the path alone. On release 1.5 it took 68, and setup went from +3.7 to +9.8 ps
-on the flow's extraction.
+and that drives the path alone.
 
 Speed grade of 1.6 GHz
 ----------------------

@@ -835,6 +835,15 @@ so an access that the core has seen always reaches its apply cycle, and a port r
 abandon a write before its apply only while the core has not seen it or while a tag clear
 holds it back.
 
+On release 1.5's RTL with the cases for the three mends (run 21, commit 8cce103, 2026-12-26),
+the bench catches 28 of 30 (93.3%) and 17 of 20 in control (85%), and reaches 99.5% of the lines
+(1,270 of 1,276) and 99.2% of the branches (358 of 361). Sign-off draws its mutants from the
+RTL, so the mends moved the numbers. The survivors are 7 and 29 of the 30 (the Booth digit and
+the reset hold's bit 21) and 91, 96 and 99 in control, which are the hit queue's last entry,
+the allocator's turn (97 in the table below) and the replay read's turn (100 below). The draw
+put no mutant into the port's held request or its record of the acknowledge; one (8) holds lane
+0's delayed credit pulse at 1 and is caught in ``workload``.
+
 On the RTL of release 1.1 (commit 9c9cd6e), the bench catches 28 of 30 (93.3%) and 15 of 20
 in control (75%), and its runs reach 99.5% of the lines and 99.2% of the branches (the same
 command, 2026-12-24). The lane turns of the ``starve`` run catch mutant 92, which inverts

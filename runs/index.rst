@@ -17,7 +17,8 @@ failed by 0.17 ps). Run 16 is the whole sign-off with ``--record`` of release 1.
 release command from a clean checkout. Run 18 is the whole sign-off with ``--record`` of release
 1.4's base layers (release 1.3's RTL with spare cells), run 19 that of its metal-only change,
 and run 20 the release command of both from a clean checkout (the row gives the change's
-figures).
+figures). Run 21 is the whole sign-off with ``--record`` of release 1.5, a new layout of release
+1.4's RTL with three mends at the ports, and run 22 its release command from a clean checkout.
 
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflow  DRC  area (um2)   record
@@ -42,6 +43,7 @@ run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflo
 18   b2c62ec     sign-off    114,983       +6.6        0          +9.6   \-        0    63.7% util.  `r18`_
 19   6d2d7b2     metal ECO   114,983       +4.5        0          +9.6   \-        0    63.7% util.  `r18`_
 20   bf4776e     release     114,983       +4.5        0          +9.6   \-        0    63.7% util.  `r18`_
+21   8cce103     sign-off    111,549       +7.3        0          +5.5   \-        0    62.9% util.  `r21`_
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 
 .. _r01: r01_first_synthesis.rst
@@ -60,3 +62,4 @@ run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflo
 .. _r14: r14_release_1_3_trials.rst
 .. _r16: r16_release_1_3.rst
 .. _r18: r18_release_1_4.rst
+.. _r21: r21_release_1_5.rst

@@ -8,15 +8,16 @@ primitive. Hits whose texels miss the cache are parked, their lines are requeste
 and they are replayed when the fills arrive. The block is one flat level on ASAP7 with 16 SRAM
 macros and about 94,000 synthesized cells, on a 303.48 x 151.74 um die. Release 1.3 is the
 1.6 GHz speed grade (625 ps at SS); the same layout serves the 1.45 GHz part of releases 1.0
-to 1.2. Release 1.4 adds spare cells to the base layers and makes the protocol error bit of
-register 129 write-one-to-clear by a change in metal only on them.
+to 1.2. Release 1.4 added spare cells to the base layers and made the protocol error bit of
+register 129 write-one-to-clear by a change in metal only on them. Release 1.5 is a new layout
+of release 1.4's function, with the clear in its RTL and three faults at the ports mended.
 
-![Layout of release 1.4](doc/layout.png)
+![Layout of release 1.5](doc/layout.png)
 
-**Status: release 1.4 is released: its base layers and its metal-only change passed the
-whole sign-off with `--record` (runs 18 and 19) and then its release command, `make signoff`
-at commit bf4776e from a clean checkout, SIGNOFF PASS with `--release` for both (run 20).
-Releases 1.0 to 1.3 stay released with their own commands.**
+**Status: release 1.5 is in work. Its layout passed the whole sign-off with `--record` (run
+21, SIGNOFF PASS, 30 passed: setup +7.3 ps at SS, hold +5.5 ps at FF at 625 ps); its release
+command from a clean checkout has not finished yet. Releases 1.0 to 1.4 stay released with
+their own commands.**
 
 - **Release 1.0** is the design of commit 79f9b1c: the frozen layout (run 8) and its ECO for
   the late kit update (run 9). Its release command is `make signoff` at commit e169d21, which
@@ -55,7 +56,7 @@ Releases 1.0 to 1.3 stay released with their own commands.**
   commit 0730707 (the records of run 16 and the figures in `runs/signoff.csv` are at
   525cc3b); later commits change only records, documents and the measurement scripts. To
   rebuild it, check out 525cc3b and run `make signoff`.
-- **Release 1.4** (in work) lays release 1.3's RTL out again with 2,376 spare cells in 99
+- **Release 1.4** lays release 1.3's RTL out again with 2,376 spare cells in 99
   islands (`flow/spares.tcl`), and makes the protocol error bit of register 129
   write-one-to-clear by a change in metal only on five of them (`make metal`,
   `flow/metal/status_clear.eco`). The plan and its independent review are in
@@ -69,9 +70,20 @@ Releases 1.0 to 1.3 stay released with their own commands.**
   passed in one piece in 177.8 minutes: SIGNOFF PASS with `--release` for the base (31
   passed) and the change (32 passed), the record's 28 figures within tolerance for each (run
   20; its DEFs and GDS are byte-identical to the build of runs 18 and 19). Release 1.4 is the
-  metal-only change's database of commit bf4776e on the base layers of commit b2c62ec; later
-  commits change only records and documents. To rebuild it, check out bf4776e and run `make
-  signoff`.
+  metal-only change's database of commit bf4776e on the base layers of commit b2c62ec. To
+  rebuild it, check out bf4776e and run `make signoff`. Release 1.5 no longer builds the
+  metal-only change: its files (`flow/metal.mk`, `flow/metal_patch.tcl`, `flow/metal/`,
+  `signoff/belfry_ahf_metal.toml`, `design_base.json`, `rtl/base/`) stay in the tree, outside
+  the build, CI and `make signoff`, and run at commit bf4776e.
+- **Release 1.5** lays out release 1.4's RTL, with the clearing write of register 129 in the
+  RTL, and mends three faults at the ports: a cache set kept only one line when two lines of
+  the set were used in turn, a hit sent in the cycle of a credit pulse was taken without a
+  credit, and an acknowledged register access whose requester held `reg_req` over `rst_n` was
+  applied and acknowledged again. The testbench has a case for each, which fails on release
+  1.4's RTL, and each mend undone is a fault that sign-off's bench must catch. CI and the flow
+  gate now judge the layout of record (the ECO stage's database) and scan-shift slack at SS and
+  FF, the ECO stage fails on router violations and negative slack, and the equivalence check
+  covers the layout of record and the routed base. The layout keeps release 1.0's footprint.
 
 ## Targets and results
 
@@ -79,37 +91,39 @@ Figures are sign-off's own unless marked, and each column names its run; see `ru
 figure that involves an SRAM macro rests on its typical-only Liberty with a 10% derate, so
 those are estimates.
 
-| target | specification | 1.0 frozen, run 8, installed kit | 1.0 ECO, run 9, updated kit | 1.1, run 11, updated kit | 1.2, run 12, updated kit | 1.3, run 16 at 625 ps, updated kit | 1.4 base layers, run 18 at 625 ps | 1.4 metal-only change, run 19 at 625 ps |
-|---|---|---|---|---|---|---|---|---|
-| throughput | 1,990 verdicts per 1,000 cycles or more | 2,000 (bench workload) | 2,000 | 2,000 | 2,000 | 2,000 (bench at 625 ps) | 2,000 | 2,000 |
-| hit latency without miss or conflict | 18 cycles or fewer | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles |
-| miss throughput, L1 latency 100 (goals of 1.1) | 1,818 / 1,000 / 320 per 1,000 cycles at 2% / 10% / 30% new lines | 1,818 / 390 / 147 | same RTL | 1,818 / 1,140 / 389; longest wait 148 / 3,653 / 4,333 cycles | 1,818 / 1,140 / 389; longest wait 148 / 3,653 / 4,333 cycles | 1,818 / 1,148 / 389; longest wait 148 / 3,660 / 4,185 cycles | 1,818 / 1,148 / 389; longest wait 148 / 3,660 / 4,185 cycles | 1,818 / 1,148 / 389; longest wait 148 / 3,660 / 4,185 cycles |
-| setup at 690 ps, SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | no negative slack | +28.1 ps; +117.8 TT, +155.9 FF | +23.0 ps; +113.2 TT, +151.7 FF | +27.6 ps; +109.8 TT, +151.2 FF | +30.0 ps; +106.4 TT, +147.3 FF | at 625 ps: +8.9 ps; +66.4 TT, +93.4 FF; at 690 ps +73.9 SS, +131.4 TT, +158.4 FF (project script, `make timing-at-period`) | at 625 ps: +6.6 ps; +70.1 TT, +97.5 FF | at 625 ps: +4.5 ps; +70.4 TT, +97.6 FF; the changed path +114.6 ps SS (project session on sign-off's extraction) |
-| hold, 8 ps uncertainty, both modes | no negative slack at any corner | +5.5 ps FF, +16.2 SS | +6.6 ps FF, +19.0 SS | +8.7 ps FF, +24.2 SS | +7.2 ps FF, +13.0 SS | +3.0 ps FF, +6.2 TT, +10.9 SS | +9.6 ps FF, +16.2 TT, +22.1 SS | +9.6 ps FF, +16.2 TT, +20.0 SS; the changed path +63.8 ps FF |
-| outline | 2:1 die at 62%; die 45,250 to 46,300 um2, aspect 1.995 to 2.005 | die 303.48 x 151.74 um (46,050 um2, 2.000), core 299.16 x 147.42 um, 61.8% | unchanged | unchanged (fixed), 62.1% | unchanged (fixed), 62.0% | unchanged (fixed), 62.4% | unchanged (fixed), 63.7% with the spares, 63.1% without | unchanged (fixed), 63.7% |
-| footprint of 1.0 | outline, macros, pins, pin order, supply pins | \- | frozen check | abstract and pin order equal to 1.0's (`rebuilt`), macros at 1.0's places (floorplan check) | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places | as the base (`rebuilt`); frozen against the base: 0 changes to base layers, pins, outline and wires from V7 up |
-| routing | signals on M1 to M7, clean | M2 to M7, 1,012,943 um, 0 router violations; drc 0 on the 100 of 496 windows that its deck ran, 129,225 stock markers not judged | 1,012,942 um, 0 violations | 1,140,071 um, 0 violations; drc 0 on 100 of 496 windows, 128,314 markers not judged | 1,031,176 um, 0 violations; drc 0 on 100 of 496 windows, 130,137 markers not judged | 1,075,473 um, 0 router violations; drc 0 on 100 of 496 windows, 132,332 markers not judged | 1,060,899 um, 0 router violations; drc 0 on 100 of 496 windows, 127,335 markers not judged | 1,061,040 um, 0 router violations; 15 nets routed again, 141 um of wire added; drc 0 on 100 of 496 windows, 127,335 markers not judged |
-| static IR drop at TT | 2% per rail | VDD 1.64%, VSS 1.91% | VDD 1.64%, VSS 1.91% | VDD 1.36%, VSS 1.45% (10.1 mV) | VDD 1.10%, VSS 1.12% | VDD 1.18%, VSS 1.19% | VDD 1.18%, VSS 1.20% | VDD 1.18%, VSS 1.20% |
-| clock-pin slew | 60 ps | 24.8 ps TT; 54.4 SS, 32.9 FF (project check) | 25.4 ps TT; 54.8 SS, 33.1 FF | 27.9 ps TT; 55.0 SS, 33.1 FF | 27.3 ps TT; 41.1 SS, 27.2 FF; every tree pin under 60 ps (57.4 SS) | 42.2 ps TT; every clock-net pin under 60 ps at SS, TT and FF in both modes (worst tree pin 58.6 ps SS, router's extraction) | 35.0 ps TT; every clock-net pin under 60 ps at SS, TT and FF in both modes (worst tree pin 50.8 ps SS, project check) | 35.0 ps TT; every clock-net pin under 60 ps at SS, TT and FF in both modes (worst tree pin 50.8 ps SS, project check) |
-| port-register skew of clk | 34.5 ps | 19.4 ps SS | 20.7 ps SS | 16.4 ps SS | 18.5 ps SS | 25.6 ps SS, against 31.25 ps at 625 ps | 22.0 ps SS | 22.0 ps SS |
-| SLVT share of cells | 32% or less | 3.0% | 3.0% | 9.4% (10,128 of 107,984) | 8.4% (project check) | 10.8% (11,832 of 109,851, project check) | 11.7% (13,503 of 114,983, project check) | 11.7% (project check) |
-| banned cells of the kit update | none | 0 (project census) | 0 | 0 | 0 | 0 | 0 | 0 |
-| scan | full scan, 16 chains | 16 chains of 1,790 to 1,791 flops, shift simulation passes | same | 16 chains of 1,793 to 1,794 flops, shift simulation passes | 16 chains of 1,793 to 1,794 flops, shift simulation passes | 16 chains of 1,793 to 1,794 flops, every chain starts and ends on clk, shift simulation passes | 16 chains of 1,793 to 1,794 flops, shift simulation passes; the 99 spare flops are in no chain | the base's chains unchanged, shift simulation passes |
-| size | about 82,000 cells | 89,818 synthesized, 106,729 placed | 4 cells resized | 91,164 synthesized, 107,984 placed (1,069 hold buffers of the ECO stage among them) | 91,129 synthesized, 107,985 placed (18 macro clock gates; 5 cells of the ECO stage) | 94,194 synthesized, 109,851 placed (324 clock gates; the ECO stage added 1 cell and resized 7) | 94,194 synthesized, 114,983 placed (2,376 spares, 99 island ties, 42 well taps; the ECO stage added and resized nothing) | 94,340 synthesized (release 1.4's RTL, the reference), 114,983 placed; 5 spares used, 0 cells added, removed, moved or resized |
-| power at TT, workload activity | no target (1.2: 160 mW goal) | 174.1 mW (108.4 in the macros, estimate) | 175.1 mW | 179.0 mW | 134.2 mW (64.8 in the macros, estimate; goal 160 mW); 138.9 mW at 10% new lines (project script) | 144.8 mW at 1.6 GHz (goal 160 mW); 134.3 mW at 1.45 GHz (project script) | 145.6 mW at 1.6 GHz; 134.8 mW at 1.45 GHz (project script) | 145.6 mW at 1.6 GHz; 134.8 mW at 1.45 GHz (project script) |
-| equivalence with the RTL | proved | proved, functional mode | proved | proved, functional mode | proved, functional mode | proved, functional mode | proved, functional mode (release 1.3's RTL) | proved against release 1.4's RTL resynthesized (`equiv`) and against the RTL (`rtl`), functional mode |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | same bench | 28 of 30, 16 of 20 (`--release` at ef9b2dd; 15 of 20 in run 11) | 28 of 30, 16 of 20 | 27 of 30, 16 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 (release 1.4's RTL) |
-| coverage | 90% of lines and branches | 99.5%, 99.1% | same bench | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% |
-| spare cells | none required before 1.4 (1.4: islands for metal-only changes) | \- | \- | \- | \- | \- | 2,376 in 99 islands (60 control, 39 datapath), 271.4 um2, 1.4% of cell area; reach 29.3 um at worst against 30 (project census) | 5 used (one island, 5.9 to 6.9 um from the changed cone), 2,371 left |
-| metal-only change | metal masks only, on the base layers | \- | \- | \- | \- | \- | \- | V1 to V6 and M2 to M7 changed; every base layer, M1, V7, M8, V8 and M9 held (project GDS comparison) |
-| sign-off | SIGNOFF PASS | PASS (`--record`, 28 passed); PASS with `--release` (29), also from a clean checkout (run 10) | PASS (`--record`, 29); PASS with `--release` (30), also from a clean checkout (run 10) | PASS (`--record` at b8d4be1, 30 passed); PASS with `--release` by `make signoff` at ef9b2dd (31) | PASS (`--record` at 02e61a5, 30 passed); PASS with `--release` by `make signoff` from a clean checkout at c25e541 (31, run 13) | PASS (`--record` at 0730707, 30 passed, run 16); PASS with `--release` by `make signoff` from a clean checkout at 525cc3b (31, run 17) | PASS (`--record` at b2c62ec, 30 passed, run 18); PASS with `--release` by `make signoff` from a clean checkout at bf4776e (31, run 20) | PASS (`--record` at 6d2d7b2 on the build of b2c62ec, 31 passed, run 19); PASS with `--release` by `make signoff` from a clean checkout at bf4776e (32, run 20) |
+| target | specification | 1.0 frozen, run 8, installed kit | 1.0 ECO, run 9, updated kit | 1.1, run 11, updated kit | 1.2, run 12, updated kit | 1.3, run 16 at 625 ps, updated kit | 1.4 base layers, run 18 at 625 ps | 1.4 metal-only change, run 19 at 625 ps | 1.5, run 21 at 625 ps |
+|---|---|---|---|---|---|---|---|---|---|
+| throughput | 1,990 verdicts per 1,000 cycles or more | 2,000 (bench workload) | 2,000 | 2,000 | 2,000 | 2,000 (bench at 625 ps) | 2,000 | 2,000 | 2,000 |
+| hit latency without miss or conflict | 18 cycles or fewer | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles |
+| miss throughput, L1 latency 100 (goals of 1.1) | 1,818 / 1,000 / 320 per 1,000 cycles at 2% / 10% / 30% new lines | 1,818 / 390 / 147 | same RTL | 1,818 / 1,140 / 389; longest wait 148 / 3,653 / 4,333 cycles | 1,818 / 1,140 / 389; longest wait 148 / 3,653 / 4,333 cycles | 1,818 / 1,148 / 389; longest wait 148 / 3,660 / 4,185 cycles | 1,818 / 1,148 / 389; longest wait 148 / 3,660 / 4,185 cycles | 1,818 / 1,148 / 389; longest wait 148 / 3,660 / 4,185 cycles | 1,818 / 1,148 / 389; longest wait 148 / 3,660 / 4,185 cycles |
+| setup at 690 ps, SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | no negative slack | +28.1 ps; +117.8 TT, +155.9 FF | +23.0 ps; +113.2 TT, +151.7 FF | +27.6 ps; +109.8 TT, +151.2 FF | +30.0 ps; +106.4 TT, +147.3 FF | at 625 ps: +8.9 ps; +66.4 TT, +93.4 FF; at 690 ps +73.9 SS, +131.4 TT, +158.4 FF (project script, `make timing-at-period`) | at 625 ps: +6.6 ps; +70.1 TT, +97.5 FF | at 625 ps: +4.5 ps; +70.4 TT, +97.6 FF; the changed path +114.6 ps SS (project session on sign-off's extraction) | at 625 ps: +7.3 ps; +68.0 TT, +96.3 FF |
+| hold, 8 ps uncertainty, both modes | no negative slack at any corner | +5.5 ps FF, +16.2 SS | +6.6 ps FF, +19.0 SS | +8.7 ps FF, +24.2 SS | +7.2 ps FF, +13.0 SS | +3.0 ps FF, +6.2 TT, +10.9 SS | +9.6 ps FF, +16.2 TT, +22.1 SS | +9.6 ps FF, +16.2 TT, +20.0 SS; the changed path +63.8 ps FF | +5.5 ps FF, +10.4 TT, +19.1 SS, both modes |
+| outline | 2:1 die at 62%; die 45,250 to 46,300 um2, aspect 1.995 to 2.005 | die 303.48 x 151.74 um (46,050 um2, 2.000), core 299.16 x 147.42 um, 61.8% | unchanged | unchanged (fixed), 62.1% | unchanged (fixed), 62.0% | unchanged (fixed), 62.4% | unchanged (fixed), 63.7% with the spares, 63.1% without | unchanged (fixed), 63.7% | unchanged (fixed), 62.9% with the spares, 62.3% without |
+| footprint of 1.0 | outline, macros, pins, pin order, supply pins | \- | frozen check | abstract and pin order equal to 1.0's (`rebuilt`), macros at 1.0's places (floorplan check) | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places | as the base (`rebuilt`); frozen against the base: 0 changes to base layers, pins, outline and wires from V7 up | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places |
+| routing | signals on M1 to M7, clean | M2 to M7, 1,012,943 um, 0 router violations; drc 0 on the 100 of 496 windows that its deck ran, 129,225 stock markers not judged | 1,012,942 um, 0 violations | 1,140,071 um, 0 violations; drc 0 on 100 of 496 windows, 128,314 markers not judged | 1,031,176 um, 0 violations; drc 0 on 100 of 496 windows, 130,137 markers not judged | 1,075,473 um, 0 router violations; drc 0 on 100 of 496 windows, 132,332 markers not judged | 1,060,899 um, 0 router violations; drc 0 on 100 of 496 windows, 127,335 markers not judged | 1,061,040 um, 0 router violations; 15 nets routed again, 141 um of wire added; drc 0 on 100 of 496 windows, 127,335 markers not judged | 964,067 um, 0 router violations; drc 0 on 100 of 496 windows, 126,743 markers not judged |
+| static IR drop at TT | 2% per rail | VDD 1.64%, VSS 1.91% | VDD 1.64%, VSS 1.91% | VDD 1.36%, VSS 1.45% (10.1 mV) | VDD 1.10%, VSS 1.12% | VDD 1.18%, VSS 1.19% | VDD 1.18%, VSS 1.20% | VDD 1.18%, VSS 1.20% | VDD 1.16%, VSS 1.19% |
+| clock-pin slew | 60 ps | 24.8 ps TT; 54.4 SS, 32.9 FF (project check) | 25.4 ps TT; 54.8 SS, 33.1 FF | 27.9 ps TT; 55.0 SS, 33.1 FF | 27.3 ps TT; 41.1 SS, 27.2 FF; every tree pin under 60 ps (57.4 SS) | 42.2 ps TT; every clock-net pin under 60 ps at SS, TT and FF in both modes (worst tree pin 58.6 ps SS, router's extraction) | 35.0 ps TT; every clock-net pin under 60 ps at SS, TT and FF in both modes (worst tree pin 50.8 ps SS, project check) | 35.0 ps TT; every clock-net pin under 60 ps at SS, TT and FF in both modes (worst tree pin 50.8 ps SS, project check) | 34.4 ps TT; every clock-net pin under 60 ps at SS, TT and FF in both modes (worst tree pin 57.8 ps SS, project check) |
+| port-register skew of clk | 34.5 ps | 19.4 ps SS | 20.7 ps SS | 16.4 ps SS | 18.5 ps SS | 25.6 ps SS, against 31.25 ps at 625 ps | 22.0 ps SS | 22.0 ps SS | 25.7 ps SS |
+| SLVT share of cells | 32% or less | 3.0% | 3.0% | 9.4% (10,128 of 107,984) | 8.4% (project check) | 10.8% (11,832 of 109,851, project check) | 11.7% (13,503 of 114,983, project check) | 11.7% (project check) | 11.6% (12,905 of 111,549, project check) |
+| banned cells of the kit update | none | 0 (project census) | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| scan | full scan, 16 chains | 16 chains of 1,790 to 1,791 flops, shift simulation passes | same | 16 chains of 1,793 to 1,794 flops, shift simulation passes | 16 chains of 1,793 to 1,794 flops, shift simulation passes | 16 chains of 1,793 to 1,794 flops, every chain starts and ends on clk, shift simulation passes | 16 chains of 1,793 to 1,794 flops, shift simulation passes; the 99 spare flops are in no chain | the base's chains unchanged, shift simulation passes | 16 chains of 1,794 to 1,795 flops, shift simulation passes; the 97 spare flops are in no chain |
+| size | about 82,000 cells | 89,818 synthesized, 106,729 placed | 4 cells resized | 91,164 synthesized, 107,984 placed (1,069 hold buffers of the ECO stage among them) | 91,129 synthesized, 107,985 placed (18 macro clock gates; 5 cells of the ECO stage) | 94,194 synthesized, 109,851 placed (324 clock gates; the ECO stage added 1 cell and resized 7) | 94,194 synthesized, 114,983 placed (2,376 spares, 99 island ties, 42 well taps; the ECO stage added and resized nothing) | 94,340 synthesized (release 1.4's RTL, the reference), 114,983 placed; 5 spares used, 0 cells added, removed, moved or resized | 93,940 synthesized, 111,549 placed (2,328 spares, 97 island ties, 35 well taps; the ECO stage took off 68 hold buffers, added 1 cell and resized 4) |
+| power at TT, workload activity | no target (1.2: 160 mW goal) | 174.1 mW (108.4 in the macros, estimate) | 175.1 mW | 179.0 mW | 134.2 mW (64.8 in the macros, estimate; goal 160 mW); 138.9 mW at 10% new lines (project script) | 144.8 mW at 1.6 GHz (goal 160 mW); 134.3 mW at 1.45 GHz (project script) | 145.6 mW at 1.6 GHz; 134.8 mW at 1.45 GHz (project script) | 145.6 mW at 1.6 GHz; 134.8 mW at 1.45 GHz (project script) | 140.7 mW at 1.6 GHz; 130.6 mW at 1.45 GHz (project script) |
+| equivalence with the RTL | proved | proved, functional mode | proved | proved, functional mode | proved, functional mode | proved, functional mode | proved, functional mode (release 1.3's RTL) | proved against release 1.4's RTL resynthesized (`equiv`) and against the RTL (`rtl`), functional mode | proved, functional mode (release 1.5's RTL); the project's check proves the layout of record and the routed base |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | same bench | 28 of 30, 16 of 20 (`--release` at ef9b2dd; 15 of 20 in run 11) | 28 of 30, 16 of 20 | 27 of 30, 16 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 (release 1.4's RTL) | 28 of 30, 17 of 20 |
+| coverage | 90% of lines and branches | 99.5%, 99.1% | same bench | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% |
+| spare cells | none required before 1.4 (1.4: islands for metal-only changes) | \- | \- | \- | \- | \- | 2,376 in 99 islands (60 control, 39 datapath), 271.4 um2, 1.4% of cell area; reach 29.3 um at worst against 30 (project census) | 5 used (one island, 5.9 to 6.9 um from the changed cone), 2,371 left | 2,328 in 97 islands (50 control, 47 datapath), 265.9 um2, 1.4% of cell area; reach 29.0 um at worst against 30 (project census) |
+| metal-only change | metal masks only, on the base layers | \- | \- | \- | \- | \- | \- | V1 to V6 and M2 to M7 changed; every base layer, M1, V7, M8, V8 and M9 held (project GDS comparison) | none: the clear is in the RTL |
+| sign-off | SIGNOFF PASS | PASS (`--record`, 28 passed); PASS with `--release` (29), also from a clean checkout (run 10) | PASS (`--record`, 29); PASS with `--release` (30), also from a clean checkout (run 10) | PASS (`--record` at b8d4be1, 30 passed); PASS with `--release` by `make signoff` at ef9b2dd (31) | PASS (`--record` at 02e61a5, 30 passed); PASS with `--release` by `make signoff` from a clean checkout at c25e541 (31, run 13) | PASS (`--record` at 0730707, 30 passed, run 16); PASS with `--release` by `make signoff` from a clean checkout at 525cc3b (31, run 17) | PASS (`--record` at b2c62ec, 30 passed, run 18); PASS with `--release` by `make signoff` from a clean checkout at bf4776e (31, run 20) | PASS (`--record` at 6d2d7b2 on the build of b2c62ec, 31 passed, run 19); PASS with `--release` by `make signoff` from a clean checkout at bf4776e (32, run 20) | PASS (`--record` at 8cce103, 30 passed, run 21) |
 
 Runs 14 and 15 were earlier layouts at 625 ps (run 14 failed crossings and port skew, run 15
 port skew by 0.17 ps); their records give the trials. Release 1.3's table against release 1.2
 (slack per corner and mode, failing ends at 625 ps before and after, power at both clocks by
 kind and unit, hold buffers by class and stage, wire by class, clock tree figures) is in
 `runs/r16_release_1_3.rst`. Release 1.4's record (the base against release 1.3, the spares,
-the change against its base, its masks and the trials) is in `runs/r18_release_1_4.rst`.
+the change against its base, its masks and the trials) is in `runs/r18_release_1_4.rst`, and
+release 1.5's (the layout trials, the sign-off against release 1.4's base) in
+`runs/r21_release_1_5.rst`.
 
 The clock insertion delays, port budgets, supply and IR share, resets and scan chains that an
 integrator needs, and what each release changes for the integrator, are in
@@ -117,8 +131,8 @@ integrator needs, and what each release changes for the integrator, are in
 
 ## Hand-off views
 
-`make views` builds them into `build/views/` from release 1.4's database, the metal-only
-change on the base's layout of record; they are built, not committed. The integration notes say how each is made.
+`make views` builds them into `build/views/` from the layout of record, the ECO stage's
+database; they are built, not committed. The integration notes say how each is made.
 
 | view | file |
 |---|---|---|---|
@@ -136,14 +150,14 @@ change on the base's layout of record; they are built, not committed. The integr
 
 | folder | content |
 |---|---|---|---|
-| `rtl/` | the RTL of release 1.4, one module per file, with the project's own SRAM models in `rtl/models/`; `rtl/base/` holds release 1.3's register port access unit, which the base layers keep |
+| `rtl/` | the RTL of release 1.5, one module per file, with the project's own SRAM models in `rtl/models/`; `rtl/base/` holds release 1.3's register port access unit, which release 1.4's base layers kept (outside the build) |
 | `tb/` | the self-checking testbench and the bit-exact reference model |
 | `model/` | Murphi models of the miss and replay protocol (`make model`) |
 | `formal/` | the proof that the Booth digit survivor of the mutants is equivalent |
 | `flow/` | constraints by mode (`flow/constraints/`), the layout flow's settings and hooks, the kit update, ECO and views stages |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
 | `scripts/` | the project's own checks and generators |
-| `signoff/` | the sign-off configurations of the base layers (`belfry_ahf.toml`, on `design_base.json`) and of release 1.4's metal-only change (`belfry_ahf_metal.toml`, on `design.json`), release 1.0's ECO configuration, their shared part, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration of the block (`belfry_ahf.toml`, on `design.json`), release 1.4's metal-only configuration (`belfry_ahf_metal.toml`, outside the build) and release 1.0's ECO configuration, their shared part, the locked limits and the pending list |
 | `doc/` | the interface specification, the plan, the review table, integration notes, verification plan |
 | `runs/` | the table of runs, a record of each run that decided something, and sign-off's `signoff.csv` |
 | `tests/` | test inputs of the project's own checks and the scan harnesses |
@@ -157,24 +171,21 @@ which is the project's sign-off. Only its verdict SIGNOFF PASS signs the design 
 
 | command | what it does |
 |---|---|---|---|
-| `bash .ci/run` | the test command: what CI runs (the kit update, sign-off's front checks with mutants and coverage on release 1.4's RTL and the bench on the base's, the flow through detailed routing, the ECO stage and the metal-only change, its equivalence, masks and the spare census, the flow gate, the equivalence check, the floorplan, SLVT, scan and reset checks, the early sign-off) |
+| `bash .ci/run` | the test command: what CI runs (the kit update, sign-off's front checks with mutants and coverage, the flow through detailed routing and the ECO stage, and on the layout of record the flow gate, the equivalence check, the floorplan, SLVT, scan-shift and spare checks, the reset simulations, the gate's cases and the early sign-off) |
 | `make bench`, `make mutants` | the testbench runs, and sign-off's mutant and coverage checks |
 | `make model`, `make proof-booth` | the Murphi models, and the Booth survivor proof (not in CI) |
 | `make synth place cts route final` | the layout flow, stage by stage, into `build/` |
-| `make equiv`, `make checks` | the equivalence check and the project's own checks on the routed layout (the flow gate judges the ECO stage's slack) |
+| `make equiv`, `make checks` | the equivalence of the layout of record and of the routed base layers with the RTL, and the project's own checks on the layout of record |
+| `make gate`, `make gate-cases` | the flow gate on the layout of record (stage logs, sessions in both modes at SS and FF, router violations, slack), and its hand-made failing cases |
 | `make kit` | the late kit update applied to the installed kit, into `build/kit/` |
-| `make eco`, `make checks-eco` | the ECO stage on a copy of the routed layout (banned-cell swap, timing repair, incremental route), and the project's checks on it; `make eco-swap-case` runs its swap on release 1.0's frozen layout with every banned class planted |
+| `make eco`, `make checks-eco` | the ECO stage on a copy of the routed layout (banned-cell swap, timing repair, incremental route), which fails on router violations and negative slack, and the project's checks on it, the layout of record; `make eco-verdict-case` shows its verdict failing on a router violation, and `make eco-swap-case` runs its swap on release 1.0's frozen layout with every banned class planted |
 | `make check-banned` | the census of banned cells in a DEF |
 | `make clock-slew`, `make clock-slew-cases` | the clock-path slew of every clock-net pin at SS, TT and FF in both modes, and its failing case |
 | `make power-workload power-misses` | the power at TT on the workload run and on the `misses` run's window at 10% new lines, on the layout of record and sign-off's extraction (after a sign-off run) |
 | `make wire-by-class` | routed signal wire by net class (clock, hold, scan, data), against sign-off's total |
 | `make spare-census`, `make spare-census-cases` | the spare cells of the layout of record by master and class, their area, utilization with and without them, their reach against 30 um and which are used; and its three failing cases |
-| `make metal`, `make synth-metal` | release 1.4's metal-only change on the base's layout of record (patch on spares, routing of the touched nets, finish and GDS), and the synthesis of release 1.4's RTL that it is checked against |
-| `make equiv-metal`, `make equiv-metal-case` | the equivalence of the change with release 1.4's RTL, and the same check on the unpatched base, which must fail |
-| `make metal-masks`, `make metal-masks-case` | the base's and the change's GDS compared layer by layer (only V1 to V6 and M2 to M7 may differ), and the same with M3 held, which must fail |
-| `make checks-metal`, `make picture-metal` | the project's own checks and the layout picture of the change |
-| `make views`, `make views-base` | the hand-off views of release 1.4 (the change's database) in `build/views`, and of the base's layout of record in `build/views_base` (`VIEWS_VARIANT=eco` or `base` picks another database) |
-| `make signoff` | the release command of release 1.4: all of the above from a clean build, then `signoff/belfry_ahf.toml` (the base) and `signoff/belfry_ahf_metal.toml` (the change) with `--release` at 4 jobs, printing their verdicts |
+| `make views` | the hand-off views of the layout of record in `build/views` (`VIEWS_VARIANT=base` builds them from the routed layout before the ECO stage) |
+| `make signoff` | the release command: the flow, the ECO stage, their checks, equivalence, Booth proof, spare census and views from a clean build, then `signoff/belfry_ahf.toml` with `--release` at 4 jobs, printing its verdict |
 
 `build/` may be a link to a folder elsewhere. Stages are redone when the content of their
 inputs changes.
@@ -227,15 +238,31 @@ Closed:
   integration notes, views, CI, and the release command from a clean checkout with
   `--release` for both configurations (run 20).
 
+- **Release 1.5 (three faults at the ports, CI on the layout of record).** The replacement,
+  the credit check and the held request mended in the RTL, with the rules in the interface
+  specification and the plan and the Murphi model's victim rule updated (six checks pass); a
+  testbench case for each that fails on release 1.4's RTL with both design files, and a fault
+  per mend that sign-off's bench catches; CI, the flow gate and the equivalence check on the
+  layout of record, with shift-mode slack at SS and FF and the ECO stage's verdict on router
+  violations and slack; the new layout (pins before the first placement, islands for every
+  cell beyond the spares' reach, the shift hold step's ends, port budgets and hold buffers in
+  the ECO stage); its whole sign-off with `--record` (run 21).
+- **Nine clarifications of the interface specification.** `reg_ack` under `cfg_rst_n`, the
+  bound on the first credit, the acknowledge bound of accesses that do not drain, the other
+  bits of register 129, when each clock may stop, which error events a status read shows,
+  fills withdrawn before they are taken, and the edges after `reg_ack` and after a reset from
+  which a request may rise; the integration notes refer to the specification for them.
+
 Open:
 
-- The review's W8: no register tells release 1.4 from silicon of its base layers, so a driver
-  learns the release from the part, not from the block (integration notes); a revision bit in
-  register 129 from a tie-high spare would be a later change (`doc/design_review.rst`).
+- The review's W8, for release 1.4 only: no register tells release 1.4 from silicon of its base
+  layers, so a driver learns the release from the part, not from the block (integration notes).
+  Every part of release 1.5 has the clear in its RTL, and no register gives the release
+  either (`doc/design_review.rst`).
 - Nothing stands in `signoff/pending`. No limit of the lock was found to misstate the
   requirements. `signoff/belfry_ahf_eco.toml` is release 1.0's ECO configuration; it judges
   the ECO stage against the routed layout with a frozen check and is not run for releases 1.1
-  to 1.4.
+  to 1.5.
 
 ## Known weaknesses
 
@@ -248,29 +275,49 @@ Open:
   case within its bounds, and its unbounded search of the three-slot configuration
   (`pipeline-full`) found none on the release 1.1 rule either (76.6 million states in 1,539 s,
   2026-12-25). The models leave out the pending hand-off, so that case is still open.
-- The metal-only change alters the masks V1 to V6 and M2 to M7, not only the lower ones: the
+- Release 1.4's metal-only change alters the masks V1 to V6 and M2 to M7, not only the lower ones: the
   router takes up a net whole when it gains a pin, and the write data bit that the clear needs
   runs to M7 in the base. A scratch session with the held nets made special would let the
   router add a branch only; it was not built. Sign-off's frozen check holds the wires from V7
   up, and M1 only as the GDS comparison shows it, since the change's own wires reach M1 inside
   the cells' pins.
-- The equivalence of the unpatched base against release 1.4's RTL (`make equiv-metal-case`)
-  fails by an undecided verdict (no relation between the registers within its budget), not by
+- The equivalence of release 1.4's unpatched base against its RTL (`make equiv-metal-case` at
+  bf4776e) fails by an undecided verdict (no relation between the registers within its budget), not by
   a counterexample.
 - The clear's priority over a same-cycle error event is held by an assertion in the RTL; no
   port shows it, and sign-off's mutants leave assertions out, so a mutant of that priority
   would survive there (verification plan, Status register).
-- Setup at SS on the base is +6.6 ps at 625 ps (run 18), on a layout that differs from release
-  1.3's by the spare islands; from one placement to the next the flow's final slack moved by
-  about 10 ps in the trials. Eleven `miss_line` registers behind `miss_ready` are still clocked
+- Setup at SS is +7.3 ps and hold at FF +5.5 ps at 625 ps (run 21). The worst setup ends are
+  the `fill_data` ports behind their hold buffers; from one placement to the next the flow's
+  final slack moved by 10 to 30 ps in the trials of releases 1.4 and 1.5. Eleven `miss_line` registers behind `miss_ready` are still clocked
   about 20 ps late on purpose (port skew 22.0 ps against 31.25 ps at SS).
 - The input ports keep most of the hold buffers because their minimum input delay is 0 ps; a
-  measured 20 ps would save about 1,600 (plan, Hold buffers).
+  measured 20 ps would save about 1,600 (plan, Hold buffers). The `fill_data` ports carry four
+  to seven each, and the ECO stage takes off those that their hold can spare on setup misses
+  (68 on release 1.5); it judges the hold left on the extracted wires before its reroute, and
+  its final verdict and the gate time the routed result.
+- The cache's replacement takes an empty way before it replaces a line, and with both ways
+  valid it replaces the lower way, not the older line. So with three or more lines of one set
+  in use the upper way's line stays while the others take turns in the lower way; the
+  specification leaves the choice free, and it affects only how often hits miss.
+- The credit-pulse case in `registers` checks that lane 1's four hits are held with no credit
+  left, which rests on this RTL seeing the drain's request within 60 `clk` cycles. In the
+  verdict checker, the record of when `rst_n` fell is kept by a block that Verilator did not
+  run while a forked process waited on the same level; the held-request case waits on edges
+  instead, and the older pending-write case, which waits on the level, was seen to record every
+  fall (669 of 669).
+- The flow gate and the ECO stage's verdict time the same layout with different readings of
+  the constraints (the gate as sign-off reads them, the stage with `scan_en` free), so one
+  functional miss may need two rows in `signoff/pending`. The shift hold steps after the tree
+  and in the ECO stage print what they leave, and the gate judges the result. `make
+  clock-report`, `clock-slew`, `check-floorplan`, `check-banned` and `scan-sim` alone still
+  default to the routed base; CI and `make checks-eco` point them at the layout of record.
 - The macro clock gates' power saving rests on the macros' typical-only Liberty, which
   charges every clock edge; it is an estimate, like every macro figure.
 - Mutants: two of 30 survive (the Booth digit mutant, proved equivalent by `make proof-booth`
-  but counted by sign-off, and the core reset hold's bit 21, which no port shows). Four of 20
-  control mutants survive (91, 96, 97, 100; reasons in the verification plan). Mutant 4
+  but counted by sign-off, and the core reset hold's bit 21, which no port shows). Three of 20
+  control mutants survive on release 1.5 (91, 96, 99: the hit queue's last entry and the two
+  lane turns; reasons in the verification plan). Mutant 4
   (`offered_join[5]` stuck at 0), which survived release 1.3 at 625 ps, is caught by the new
   case of the `sets` run at both periods, and the rule that the holder goes first when both
   lanes miss is checked in `starve`.
