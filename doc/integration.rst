@@ -54,8 +54,8 @@ metal only on new base layers that carry spare cells. For the integrator and the
   release, and the abstract and pin order are compared with release 1.0's in both sign-off
   runs.
 - Masks: the change alters V1 to V6 and M2 to M7, and holds every base layer, M1, V7, M8, V8
-  and M9 (``make metal-masks``, which compares the base's and the change's GDS layer by
-  layer). It uses five of the spares (three NAND2, a NOR2 and a NOR3 of one island beside the
+  and M9 (``make metal-masks`` at commit bf4776e, which compares the base's and the change's
+  GDS layer by layer). It uses five of the spares (three NAND2, a NOR2 and a NOR3 of one island beside the
   register port), adds no cell and moves none.
 - Spares left for later changes: 2,371. Every island keeps its flop, its clock gate, its
   buffers and most of its gates; the island beside the register port gave up five gates (plan,
@@ -63,7 +63,8 @@ metal only on new base layers that carry spare cells. For the integrator and the
   change that uses a spare flop must clock it from a leaf of its own clock branch and time that
   leaf's sinks again.
 - Timing, power and the port budgets are as the run record of release 1.4 gives them for the
-  base and for the change; the views (``make views``) are built from the change's database.
+  base and for the change; its views (``make views`` at commit bf4776e) are built from the
+  change's database.
 
 Release 1.3
 -----------
