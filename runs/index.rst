@@ -18,7 +18,9 @@ release command from a clean checkout. Run 18 is the whole sign-off with ``--rec
 1.4's base layers (release 1.3's RTL with spare cells), run 19 that of its metal-only change,
 and run 20 the release command of both from a clean checkout (the row gives the change's
 figures). Run 21 is the whole sign-off with ``--record`` of release 1.5, a new layout of release
-1.4's RTL with three mends at the ports, and run 22 its release command from a clean checkout.
+1.4's RTL with three mends at the ports, and runs 22 and 23 its release command from a clean
+checkout (run 22's clone stood apart from the specification's locked limits, so its lock check
+compared nothing; run 23's stood beside them).
 
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflow  DRC  area (um2)   record
@@ -44,6 +46,8 @@ run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflo
 19   6d2d7b2     metal ECO   114,983       +4.5        0          +9.6   \-        0    63.7% util.  `r18`_
 20   bf4776e     release     114,983       +4.5        0          +9.6   \-        0    63.7% util.  `r18`_
 21   8cce103     sign-off    111,549       +7.3        0          +5.5   \-        0    62.9% util.  `r21`_
+22   8bb768c     release     111,549       +7.3        0          +5.5   \-        0    62.9% util.  `r21`_
+23   8bb768c     release     111,549       +7.3        0          +5.5   \-        0    62.9% util.  `r21`_
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 
 .. _r01: r01_first_synthesis.rst

@@ -1,14 +1,15 @@
-Runs 21 and 22: release 1.5, three mends at the ports on a new layout
-=====================================================================
+Runs 21 to 23: release 1.5, three mends at the ports on a new layout
+====================================================================
 
 Release 1.5 lays out release 1.4's RTL, with the clearing write of register 129 in the RTL, and
 mends three faults at the ports: the cache's replacement (a set kept one line when two were
 used in turn), the credit check (a hit in the cycle of a credit pulse was taken without a
 credit) and the register port (an acknowledged access whose requester held ``reg_req`` over
 ``rst_n`` was applied again). The base layers of release 1.4 and its metal-only change are
-replaced by this one layout. Run 21 is its whole sign-off with ``--record``, and run 22 its
-release command from a clean checkout. Every layout below was built on this machine with
-8 threads (``make final eco``).
+replaced by this one layout. Run 21 is its whole sign-off with ``--record``, and runs 22 and 23
+its release command from a clean checkout. Every layout below was built with 8 threads
+(``make final eco``): the trials and run 21 on one machine of the project's kind, runs 22 and
+23 on another of the same kind.
 
 Layout trials
 -------------
@@ -143,3 +144,45 @@ Spares: 2,328 in 97 islands (50 control, 47 datapath) and 35 well taps, 265.9 um
 placed cell area of 19,244 um2. Reach at worst 29.0 um (control) and 28.4 um (datapath)
 against 30, p99 18.1 to 21.2 and 21.1 to 22.0 um. Utilization 62.9% with the spares, 62.3%
 without.
+
+Runs 22 and 23: the release command from a clean checkout
+----------------------------------------------------------
+
+``make signoff`` at commit 8bb768c (the design of 8cce103 and the records of run 21), each
+time in a new clone, with an empty home folder and no build folder, outside any login
+environment::
+
+    git clone /work/main CLONE
+    env -i PATH=/usr/local/bin:/usr/bin:/bin:/usr/sbin:/sbin HOME=EMPTY TERM=xterm \
+      bash -c 'cd CLONE && time make signoff'
+
+Run 22, from a clone in a cache folder::
+
+    signoff: signoff/belfry_ahf.toml --release, -j 4, started 2026-12-26T13:36:01Z
+    PASS  faults       11 of 11 items passed
+    PASS  record       28 of 28 items passed
+    SIGNOFF PASS belfry_ahf: 30 passed; not applicable: lock, frozen, antenna, levels
+    signoff: signoff/belfry_ahf.toml verdict, ended 2026-12-26T14:49:51Z
+    real    92m51.000s
+
+The build, from synthesis through the ECO stage, its checks, the equivalence checks of the
+layout of record and the routed base, the Booth proof (340 s), the spare census and the
+views, took 19 minutes, and the sign-off 73.8 minutes. The lock check found no copy of the
+specification's locked limits beside that clone and compared nothing, so it counts as not
+applicable there. Run 23 repeats the command from a clone that stands beside them.
+
+Run 23, from a clone beside the specification's locked limits::
+
+    signoff: signoff/belfry_ahf.toml --release, -j 4, started 2026-12-26T15:13:12Z
+    PASS  lock         2 of 2 items passed
+    PASS  faults       11 of 11 items passed
+    PASS  record       28 of 28 items passed
+    SIGNOFF PASS belfry_ahf: 31 passed; not applicable: frozen, antenna, levels
+    signoff: signoff/belfry_ahf.toml verdict, ended 2026-12-26T16:44:43Z
+    real    113m50.198s
+
+The build took 22 minutes (Booth proof 365 s) and the sign-off 91.5 minutes. The record's 28
+figures are within tolerance in both runs, and their figures lines are identical. The base's
+and the layout of record's DEF and GDS of runs 22 and 23 are byte-identical to each other.
+Run 21's build was not kept, so they were not compared with it; its figures in
+``runs/signoff.csv`` are the ones both release runs checked.

@@ -14,10 +14,11 @@ of release 1.4's function, with the clear in its RTL and three faults at the por
 
 ![Layout of release 1.5](doc/layout.png)
 
-**Status: release 1.5 is in work. Its layout passed the whole sign-off with `--record` (run
-21, SIGNOFF PASS, 30 passed: setup +7.3 ps at SS, hold +5.5 ps at FF at 625 ps); its release
-command from a clean checkout has not finished yet. Releases 1.0 to 1.4 stay released with
-their own commands.**
+**Status: release 1.5 is released. Its layout passed the whole sign-off with `--record` (run
+21, SIGNOFF PASS, 30 passed: setup +7.3 ps at SS, hold +5.5 ps at FF at 625 ps), and its
+release command, `make signoff` at commit 8bb768c from a clean checkout, passed with
+`--release` (run 23, SIGNOFF PASS, 31 passed). Releases 1.0 to 1.4 stay released with their
+own commands.**
 
 - **Release 1.0** is the design of commit 79f9b1c: the frozen layout (run 8) and its ECO for
   the late kit update (run 9). Its release command is `make signoff` at commit e169d21, which
@@ -84,6 +85,14 @@ their own commands.**
   gate now judge the layout of record (the ECO stage's database) and scan-shift slack at SS and
   FF, the ECO stage fails on router violations and negative slack, and the equivalence check
   covers the layout of record and the routed base. The layout keeps release 1.0's footprint.
+  Its whole sign-off with `--record` passed at commit 8cce103 (run 21): SIGNOFF PASS, 30
+  passed. Its release command, `make signoff` at commit 8bb768c from a clean checkout with an
+  empty home folder and an empty build folder, passed in one piece in 113.8 minutes: SIGNOFF
+  PASS with `--release`, 31 passed, the record's 28 figures within tolerance (run 23). An
+  earlier run of the same command (run 22) passed with 30, its lock check not applicable
+  because that clone stood apart from the specification's locked limits; the two runs' DEFs
+  and GDS are byte-identical. Release 1.5 is the design of commit 8cce103; later commits
+  change only records and documents. To rebuild it, check out 8bb768c and run `make signoff`.
 
 ## Targets and results
 
@@ -114,7 +123,7 @@ those are estimates.
 | coverage | 90% of lines and branches | 99.5%, 99.1% | same bench | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% |
 | spare cells | none required before 1.4 (1.4: islands for metal-only changes) | \- | \- | \- | \- | \- | 2,376 in 99 islands (60 control, 39 datapath), 271.4 um2, 1.4% of cell area; reach 29.3 um at worst against 30 (project census) | 5 used (one island, 5.9 to 6.9 um from the changed cone), 2,371 left | 2,328 in 97 islands (50 control, 47 datapath), 265.9 um2, 1.4% of cell area; reach 29.0 um at worst against 30 (project census) |
 | metal-only change | metal masks only, on the base layers | \- | \- | \- | \- | \- | \- | V1 to V6 and M2 to M7 changed; every base layer, M1, V7, M8, V8 and M9 held (project GDS comparison) | none: the clear is in the RTL |
-| sign-off | SIGNOFF PASS | PASS (`--record`, 28 passed); PASS with `--release` (29), also from a clean checkout (run 10) | PASS (`--record`, 29); PASS with `--release` (30), also from a clean checkout (run 10) | PASS (`--record` at b8d4be1, 30 passed); PASS with `--release` by `make signoff` at ef9b2dd (31) | PASS (`--record` at 02e61a5, 30 passed); PASS with `--release` by `make signoff` from a clean checkout at c25e541 (31, run 13) | PASS (`--record` at 0730707, 30 passed, run 16); PASS with `--release` by `make signoff` from a clean checkout at 525cc3b (31, run 17) | PASS (`--record` at b2c62ec, 30 passed, run 18); PASS with `--release` by `make signoff` from a clean checkout at bf4776e (31, run 20) | PASS (`--record` at 6d2d7b2 on the build of b2c62ec, 31 passed, run 19); PASS with `--release` by `make signoff` from a clean checkout at bf4776e (32, run 20) | PASS (`--record` at 8cce103, 30 passed, run 21) |
+| sign-off | SIGNOFF PASS | PASS (`--record`, 28 passed); PASS with `--release` (29), also from a clean checkout (run 10) | PASS (`--record`, 29); PASS with `--release` (30), also from a clean checkout (run 10) | PASS (`--record` at b8d4be1, 30 passed); PASS with `--release` by `make signoff` at ef9b2dd (31) | PASS (`--record` at 02e61a5, 30 passed); PASS with `--release` by `make signoff` from a clean checkout at c25e541 (31, run 13) | PASS (`--record` at 0730707, 30 passed, run 16); PASS with `--release` by `make signoff` from a clean checkout at 525cc3b (31, run 17) | PASS (`--record` at b2c62ec, 30 passed, run 18); PASS with `--release` by `make signoff` from a clean checkout at bf4776e (31, run 20) | PASS (`--record` at 6d2d7b2 on the build of b2c62ec, 31 passed, run 19); PASS with `--release` by `make signoff` from a clean checkout at bf4776e (32, run 20) | PASS (`--record` at 8cce103, 30 passed, run 21); PASS with `--release` by `make signoff` from a clean checkout at 8bb768c (31, run 23) |
 
 Runs 14 and 15 were earlier layouts at 625 ps (run 14 failed crossings and port skew, run 15
 port skew by 0.17 ps); their records give the trials. Release 1.3's table against release 1.2
@@ -246,7 +255,8 @@ Closed:
   layout of record, with shift-mode slack at SS and FF and the ECO stage's verdict on router
   violations and slack; the new layout (pins before the first placement, islands for every
   cell beyond the spares' reach, the shift hold step's ends, port budgets and hold buffers in
-  the ECO stage); its whole sign-off with `--record` (run 21).
+  the ECO stage); its whole sign-off with `--record` (run 21), and the release command from a
+  clean checkout with `--release` (runs 22 and 23).
 - **Nine clarifications of the interface specification.** `reg_ack` under `cfg_rst_n`, the
   bound on the first credit, the acknowledge bound of accesses that do not drain, the other
   bits of register 129, when each clock may stop, which error events a status read shows,
