@@ -8,6 +8,7 @@
     "rtl/belfry_cache.sv",
     "rtl/belfry_clock_gate.sv",
     "rtl/belfry_fill_intake.sv",
+    "rtl/belfry_last_fill.sv",
     "rtl/belfry_lane.sv",
     "rtl/belfry_lane_address.sv",
     "rtl/belfry_lane_admission.sv",

@@ -149,8 +149,9 @@ In a fill, the block word of bank ``b`` is ``fill_data[64b+63:64b]``.
 Any 2 x 2 footprint touches at most one block in each bank, and at most four lines. The
 cache holds 256 sets of two lines, and a line's set is bits 7:0 of its address, so lines
 whose addresses differ by a multiple of 256 compete for one set. A new line goes into an
-empty way of its set where one is free, so a set keeps any two lines. This affects only how
-often hits miss.
+empty way of its set where one is free, and otherwise replaces the line of the set that was
+filled first. So two lines of a set that are used in turn both stay, whatever lines the set
+held before. This affects only how often hits miss.
 
 Verdict computation
 -------------------

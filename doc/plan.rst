@@ -163,14 +163,21 @@ tag word           one 256 x 32 macro per bank, way 0 in bits 15:0 and way 1 in 
                    each half a valid bit (15 or 31) above 15 tag bits
 copies             all four tag macros hold the same words, so that each bank can look
                    up a different lane's line in the same cycle
+way filled last    one flop per set beside the banks, one copy for all four because
+                   every fill writes the same set and way into each bank; written at
+                   the edge at which a fill writes the tag words, and read for each
+                   bank one cycle after its lookup reads the tag macro, so that it
+                   matches the tag word that the lookup saw
 =================  ===================================================================
 
 Arbitration at A9 serves, in order, the tag clear, a fill phase and the lanes. Two lanes share
 the banks when every bank that both need is read at the same set for both, because one read
 returns the tag word and both ways, and each lane compares its own tag. The compare is on the
 8-bit set, not on the whole line, so two lanes on different lines of one set are both served.
-Beside the hit and its way, each bank returns at A12 whether the set's lower way is valid and
-its upper way empty, which the miss unit uses to pick a new line's way.
+Beside the hit and its way, each bank returns at A12 the way that a new line of the set should
+take when neither is reserved. This is the empty way where one is (the lower one if both are),
+and with both ways valid the way not filled last, which the miss unit uses to pick a new
+line's way.
 Otherwise the priority lane is granted and priority passes to the other lane. A lane is
 granted all the banks it needs or none. The losing request stays at the head of its request
 queue.
@@ -255,9 +262,10 @@ Each cycle the miss unit takes both lanes' A13 reports and applies these rules:
    - Otherwise a new entry is made with a victim way that no entry reserves, in which the
      lookup found no other line of this hit, and that this hit has not given to another of its
      new entries, and the hit waits on it. With no such way the attempt fails. If both ways
-     are free, the victim is the upper way when the lookup found the lower way valid and the
-     upper one empty, and the lower way otherwise, so a line never replaces a valid line while
-     the set's other way is empty and unreserved, and a set keeps two lines. A second new line
+     are free, the victim is the way that the bank returned: an empty way where there is
+     one, and with both ways valid the one not filled last. So a line never replaces a valid
+     line while the set's other way is empty and unreserved, and two lines of a set used in
+     turn both stay, whatever lines the set held before. A second new line
      of the same set takes the way that the first left. The lines that were found are looked
      at before any victim is chosen, whatever their banks.
 

@@ -30,6 +30,8 @@ messages-drain.source := messages
 messages-drain.set := LANE0_HITS=2 LANE1_HITS=1 ACCESS_LIMIT=1 REQUESTER_RESETS=0 $(ONE_SET)
 messages-drain.liveness := no
 messages-drain.bound := 0
+# The way filled last of a full set took the search from 19.6 to 48.8 million states
+messages-drain.limit := 900
 
 pipeline-pair.source := pipeline
 pipeline-pair.set := FRONT_STAGES=8 LANE0_SLOTS=1 LANE1_SLOTS=1 QUEUE_SIZE=1 $(ONE_SET)

@@ -103,6 +103,7 @@ var
   lane: array[Lane] of LaneState;
   hit: array[Hit] of HitState;
   tag: array[SetIndex] of array[Way] of TagField;
+  filled_last: array[SetIndex] of Way;
   entry: array[Entry] of TableEntry;
   holder_valid: boolean;
   holder: Hit;
@@ -323,6 +324,7 @@ begin
       undefine tag[s][w].line;
       undefine tag[s][w].generation;
     end;
+    undefine filled_last[s];
   end;
   for e: Entry do
     clear_entry(e);
@@ -523,7 +525,11 @@ ruleset l: Lane do
           else
             victim := 1;
           end;
-        elsif !reserved(s, 1) & tag[s][0].valid & !tag[s][1].valid then
+        elsif reserved(s, 1) | !tag[s][0].valid then
+          victim := 0;
+        elsif !tag[s][1].valid then
+          victim := 1;
+        elsif filled_last[s] = 0 then
           victim := 1;
         else
           victim := 0;
@@ -686,6 +692,9 @@ begin
   tag[line_set[entry[fill_id].line]][entry[fill_id].way].valid := true;
   tag[line_set[entry[fill_id].line]][entry[fill_id].way].line := entry[fill_id].line;
   tag[line_set[entry[fill_id].line]][entry[fill_id].way].generation := fill_generation;
+  if tag[line_set[entry[fill_id].line]][0].valid & tag[line_set[entry[fill_id].line]][1].valid then
+    filled_last[line_set[entry[fill_id].line]] := entry[fill_id].way;
+  end;
   entry[fill_id].filled := true;
   fill_valid := false;
   undefine fill_id;
@@ -836,6 +845,7 @@ begin
       undefine tag[s][w].line;
       undefine tag[s][w].generation;
     end;
+    undefine filled_last[s];
   end;
   drain := false;
   if core_fell then

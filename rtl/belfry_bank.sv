@@ -21,10 +21,12 @@ module belfry_bank
   input  logic fill_way,
   input  logic [TAG_BITS-1:0] fill_tag,
   input  logic [63:0] fill_word,
+  input  logic set_filled_last,
   output logic [1:0][63:0] ret_word,
   output logic [1:0] ret_hit,
   output logic [1:0] ret_way,
-  output logic ret_fill_way
+  output logic ret_fill_way,
+  output logic [SET_BITS-1:0] lookup_set
 );
 
   logic a9_lookup;
@@ -56,6 +58,7 @@ module belfry_bank
   logic [63:0] way1_rdata;
   logic [31:0] fill_tag_word;
   logic [1:0][1:0] match;
+  logic a11_filled_last;
 
   // Macro enables
   always_ff @(posedge clk) begin
@@ -155,6 +158,7 @@ module belfry_bank
 
   always_ff @(posedge a10_clk) begin
     a10_lane_tag <= a9_lane_tag;
+    lookup_set <= a9_set;
   end
 
   // A11 macro words
@@ -168,6 +172,7 @@ module belfry_bank
   always_ff @(posedge a11_tag_clk) begin
     a11_lane_tag <= a10_lane_tag;
     a11_tag_word <= tag_rdata;
+    a11_filled_last <= set_filled_last;
   end
 
   belfry_clock_gate u_gate_a11_way0 (
@@ -203,9 +208,9 @@ module belfry_bank
     end
   end
 
-  // Way for a new line of the set when neither is reserved: the upper one only while it is
-  // empty and the lower one holds a line
-  assign ret_fill_way = a11_tag_word[15] & ~a11_tag_word[31];
+  // Way for a new line of the set when neither is reserved: an empty way, the lower one if
+  // both are, and with both ways valid the one not filled last
+  assign ret_fill_way = a11_tag_word[15] & ~(a11_tag_word[31] & a11_filled_last);
 
   // A set never holds one line in both ways.
   for (genvar lane = 0; lane < 2; lane++) begin : g_check

@@ -36,6 +36,8 @@ module belfry_cache
   logic [BANKS-1:0][1:0] bank_hit;
   logic [BANKS-1:0][1:0] bank_way;
   logic [BANKS-1:0] bank_fill_way;
+  logic [BANKS-1:0][SET_BITS-1:0] bank_lookup_set;
+  logic [BANKS-1:0] bank_filled_last;
   logic [1:0][BANKS-1:0][SET_BITS-1:0] rq_set;
   logic [1:0][BANKS-1:0][TAG_BITS-1:0] rq_tag;
 
@@ -98,10 +100,12 @@ module belfry_cache
     .fill_way(fl_way),
     .fill_tag(fl_tag),
     .fill_word(fl_data[63:0]),
+    .set_filled_last(bank_filled_last[0]),
     .ret_word(bank_word[0]),
     .ret_hit(bank_hit[0]),
     .ret_way(bank_way[0]),
-    .ret_fill_way(bank_fill_way[0])
+    .ret_fill_way(bank_fill_way[0]),
+    .lookup_set(bank_lookup_set[0])
   );
 
   belfry_bank u_bank1 (
@@ -121,10 +125,12 @@ module belfry_cache
     .fill_way(fl_way),
     .fill_tag(fl_tag),
     .fill_word(fl_data[127:64]),
+    .set_filled_last(bank_filled_last[1]),
     .ret_word(bank_word[1]),
     .ret_hit(bank_hit[1]),
     .ret_way(bank_way[1]),
-    .ret_fill_way(bank_fill_way[1])
+    .ret_fill_way(bank_fill_way[1]),
+    .lookup_set(bank_lookup_set[1])
   );
 
   belfry_bank u_bank2 (
@@ -144,10 +150,12 @@ module belfry_cache
     .fill_way(fl_way),
     .fill_tag(fl_tag),
     .fill_word(fl_data[191:128]),
+    .set_filled_last(bank_filled_last[2]),
     .ret_word(bank_word[2]),
     .ret_hit(bank_hit[2]),
     .ret_way(bank_way[2]),
-    .ret_fill_way(bank_fill_way[2])
+    .ret_fill_way(bank_fill_way[2]),
+    .lookup_set(bank_lookup_set[2])
   );
 
   belfry_bank u_bank3 (
@@ -167,10 +175,24 @@ module belfry_cache
     .fill_way(fl_way),
     .fill_tag(fl_tag),
     .fill_word(fl_data[255:192]),
+    .set_filled_last(bank_filled_last[3]),
     .ret_word(bank_word[3]),
     .ret_hit(bank_hit[3]),
     .ret_way(bank_way[3]),
-    .ret_fill_way(bank_fill_way[3])
+    .ret_fill_way(bank_fill_way[3]),
+    .lookup_set(bank_lookup_set[3])
+  );
+
+  // Way filled last in each set
+  belfry_last_fill u_last_fill (
+    .clk(clk),
+    .core_rst(core_rst),
+    .scan_en(scan_en),
+    .fill_write(fill_write),
+    .fill_set(phase_set),
+    .fill_way(fl_way),
+    .lookup_set(bank_lookup_set),
+    .set_filled_last(bank_filled_last)
   );
 
   // Return to the lanes
