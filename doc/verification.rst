@@ -119,7 +119,8 @@ run            what it does and covers
                every entry, and again at the end, the 16 entries are counted.
                With every fill held, 16 hits on new lines of 16 sets must each
                have their line requested, and a 17th must wait for an entry.
-               Last, two lines of each of four empty sets are used in turn (see
+               Last, two lines of each of four sets are used in turn, first on
+               empty sets and then on sets that two other lines have filled (see
                Replacement, credit pulse and held request below).
 ``registers``  Descriptor and seed writes, descriptor and status reads, and
                invalidates under full traffic on both lanes, with checks of the
@@ -340,12 +341,15 @@ survive there; the six patches are [[fault]] entries of ``signoff/belfry_ahf.tom
 Replacement, credit pulse and held request
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three faults of the RTL of commit 7cf491e have a case each, in the run that covers their
-area, because sign-off takes at most twelve runs. A new line went into way 0 of its set
-whenever no parked hit held a line there, so two lines of one set used in turn missed every
-time. A hit sent in the cycle of a credit pulse was taken although the sender held no credit.
-An access acknowledged just before ``rst_n`` was served a second time after the tag clear
-when its requester kept ``reg_req`` high.
+Three faults of the RTL of commit 7cf491e and one of release 1.5's RTL (commit f71c0e1) have
+a case each, in the run that covers their area, because sign-off takes at most twelve runs.
+On the RTL of commit 7cf491e a new line went into way 0 of its set whenever no parked hit held
+a line there, so two lines of one set used in turn missed every time. A hit sent in the cycle
+of a credit pulse was taken although the sender held no credit. An access acknowledged just
+before ``rst_n`` was served a second time after the tag clear when its requester kept
+``reg_req`` high. On release 1.5's RTL a new line took an empty way where one was free, but
+once both ways of a set held lines it always replaced way 0. Two new lines used in turn then
+evicted each other, while way 1 kept a line that no hit used.
 
 =================  =========  ==================================================================
 case               run        what it does and checks
@@ -357,6 +361,19 @@ two lines in turn  sets       An invalidate empties the cache, and descriptor 0 
                               (8s + 1, 4) in turn with FX = FY = 10, 24 hits on each of sets
                               0 to 3. Each hit reads one line. Both lines of a set must stay
                               once filled, so each of the 8 lines must be requested once.
+full set in turn   sets       The same on full sets spread over the set range, each read in
+                              its own bank. After a second invalidate, set i of the sets 0x00,
+                              0x7F, 0x80 and 0xFF (i = 0 to 3) is read in bank i only, at
+                              texel (8s + 1 + 4 (i & 1), 4r + 2 (i >> 1)) of line (r, s).
+                              Lines X and Y (rows 2 and 3) are used as X, Y, X, Y, so they
+                              fill both ways, and each must be requested once. Then lines A
+                              and B (rows 0 and 1) take 24 turns. Whichever line each of them
+                              replaces, both must stay once filled, so each of the 8 lines A
+                              and B must be requested once. The bench stops if a hit's
+                              footprint reads another line or another bank. Sets 0x00 and
+                              0x80 differ only in the top bit, as do 0x7F and 0xFF. The low
+                              set of each pair stops after its first A while the high set
+                              takes its first six hits, and then all four go on in rotation.
 credit pulse       registers  ``rst_n`` first clears the error bit. A lane 0 hit parks on a
                               held fill, and a descriptor write drains behind it. Lane 1
                               spends its four credits on hits that wait behind the drain.
@@ -409,6 +426,45 @@ simulator gave the same outcomes at 690 ps, with the ``resets`` run from a rando
 (seed 1). Each of ``replacement_lower_way.patch``, ``credit_same_cycle.patch`` and
 ``request_after_reset.patch`` in ``tests/cases``, which undo the mends, fails the run of its
 own case and no other of the three (Verilator as sign-off builds the bench).
+
+The two lines in turn case passes on release 1.5's RTL, because its sets start empty and A
+and B then take the two free ways. The full set in turn case fails there, in ``sets`` with
+seed 2, at 690 ps and 625 ps in the simulator (commit f71c0e1 with the current testbench,
+2026-12-26). In each of the four sets, X and Y were requested once and A and B 12 times each,
+96 requests for 96 hits. The simulator's log at 625 ps shows this for set 0x00 and in the
+summary:
+
+.. code-block:: text
+
+   sets: line 010000 requested 12 times by 12 hits that took turns with another line of set 00 in bank 0, which lines 010200 and 010300 had filled, so the set did not keep both
+   sets: 96 hits on two lines of each of full sets 00, 7f, 80 and ff, read in banks 0, 1, 2 and 3, in turn made 96 requests for 8 lines, and the 16 hits that filled the sets 8
+
+With the way filled last kept for each set, the same case made 8 requests for the 8 lines A
+and B at both periods, and all twelve runs passed sign-off's bench check at 625 ps (``signoff
+run signoff/belfry_ahf.toml --only design,bench``, 2026-12-26, on the RTL of commit c4cc097),
+in 15.3 s of CPU time together.
+
+The order of the hits is chosen for faults in the set decode of the way filled last. If a
+fill also wrote the state of the other set of its pair, the high set's fills would overwrite
+the low set's state between its A and its B, so B would evict A. If a lookup read the state of
+the other set of its pair, the high set's B would read the low set's state, which stands still
+meanwhile, and would evict A. We ran three faulty copies of the mended RTL in the simulator at
+690 ps and 625 ps. Each of them fails the case, and the two lines in turn case passes on
+all three.
+
+=====================================================  =========================================
+copy of the mended RTL                                 full set in turn
+=====================================================  =========================================
+``replacement_full_set.patch`` of ``tests/cases``,     A and B of every set requested 12 times,
+which undoes the mend                                  96 requests
+the write of the state compares set bits 6 to 0 only   A of sets 0x00 and 0x7F requested twice,
+                                                       10 requests
+bank 3 reads the state with set bit 7 taken as 0       A of set 0xFF requested twice, 9 requests
+=====================================================  =========================================
+
+The second copy passed the case when the sets took their turns one after another, and also
+with the sets 0x00, 0x5A, 0xA5 and 0xFF in the case's order, since no two of those differ only
+in the top bit.
 
 Priority holder cases
 ~~~~~~~~~~~~~~~~~~~~~

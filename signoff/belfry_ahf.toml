@@ -96,6 +96,11 @@ fails = "bench"
 patch = "tests/cases/request_after_reset.patch"
 fails = "bench"
 
+# The replacement in a full set of release 1.6, undone and caught by the bench
+[[fault]]
+patch = "tests/cases/replacement_full_set.patch"
+fails = "bench"
+
 # Miss throughput of release 1.1, from the misses run (plan, section Miss throughput): with an L1
 # latency of 100 cycles, verdicts per 1,000 cycles with 2%, 10% and 30% of the hits on new lines
 [[goal]]

@@ -996,7 +996,7 @@ module belfry_tb;
     int requested;
     int requests;
 
-    // An invalidate empties the sets, since a full set may lose either line to the other
+    // An invalidate empties the sets first
     write_texture(0, make_descriptor(23'h010000, 11, 12, 1, 1));
     write_register(8'd130, 64'd0);
     u_l1.configure(100, 100, 4, 20, 0);
@@ -1024,6 +1024,91 @@ module belfry_tb;
       end
     end
     $display("sets: 96 hits on two lines of each of sets 0 to 3 in turn made %0d requests for 8 lines", requests);
+  endtask
+
+  function automatic int request_count(logic [22:0] line);
+    return requests_of.exists(line) ? requests_of[line] : 0;
+  endfunction
+
+  // As above, but on full sets spread over the set range, set i read in bank i (x = 8s + 1 +
+  // 4 (i & 1), y = 4r + 2 (i >> 1), FX = FY = 10). Lines X and Y (rows 2 and 3) fill each set
+  // from empty as X, Y, X, Y, so the first two hits miss and the next two hit. Then lines A
+  // and B (rows 0 and 1) take 24 turns. Once both are filled they must stay, whichever ways X
+  // and Y held, so each of the four lines is requested once.
+  task automatic full_set_in_turn();
+    logic [7:0] sets [4] = '{8'h00, 8'h7F, 8'h80, 8'hFF};
+    logic [22:0] line;
+    int counted [4][4];
+    int requested;
+    int filling;
+    int requests;
+
+    write_texture(0, make_descriptor(23'h010000, 11, 12, 1, 1));
+    write_register(8'd130, 64'd0);
+    u_l1.configure(100, 100, 4, 20, 0);
+    for (int bank = 0; bank < 4; bank++)
+      for (int row = 0; row < 4; row++)
+        counted[bank][row] = request_count(23'h010000 + 23'(256 * row + sets[bank]));
+
+    // Sets 00 and 80, and 7f and ff, differ only in the top bit. Sets 00 and 7f stop after
+    // their first A while 80 and ff fill up to their first B. A fill whose state also lands
+    // in the other set of the pair then evicts A of 00 or 7f, and a lookup that reads the
+    // other set's state evicts A of 80 or ff.
+    for (int step = 0; step < 5; step++)
+      for (int bank = 0; bank < 2; bank++)
+        full_set_hit(sets[bank], bank, step);
+    for (int step = 0; step < 6; step++)
+      for (int bank = 2; bank < 4; bank++)
+        full_set_hit(sets[bank], bank, step);
+    for (int bank = 0; bank < 2; bank++)
+      full_set_hit(sets[bank], bank, 5);
+
+    // The rest in rotation
+    for (int step = 6; step < 28; step++)
+      for (int bank = 0; bank < 4; bank++)
+        full_set_hit(sets[bank], bank, step);
+
+    filling = 0;
+    requests = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int row = 0; row < 4; row++) begin
+        line = 23'h010000 + 23'(256 * row + sets[bank]);
+        requested = request_count(line) - counted[bank][row];
+        if (row >= 2) begin
+          filling += requested;
+          if (requested != 1)
+            bench_error($sformatf("sets: line %h requested %0d times by 2 hits that took turns with another line of empty set %h in bank %0d, expected once",
+                   line, requested, sets[bank], bank));
+        end else begin
+          requests += requested;
+          if (requested != 1)
+            bench_error($sformatf("sets: line %h requested %0d times by 12 hits that took turns with another line of set %h in bank %0d, which lines %h and %h had filled, so the set did not keep both",
+                   line, requested, sets[bank], bank, 23'h010200 + 23'(sets[bank]), 23'h010300 + 23'(sets[bank])));
+        end
+      end
+    end
+    $display("sets: 96 hits on two lines of each of full sets 00, 7f, 80 and ff, read in banks 0, 1, 2 and 3, in turn made %0d requests for 8 lines, and the 16 hits that filled the sets %0d",
+             requests, filling);
+  endtask
+
+  // One hit of full_set_in_turn: step s of set i, read in bank i
+  task automatic full_set_hit(logic [7:0] set, int bank, int step);
+    hit_t hit;
+    footprint_t where;
+    logic [22:0] line;
+    int row;
+
+    row = step < 4 ? 2 + step % 2 : step % 2;
+    line = 23'h010000 + 23'(256 * row + set);
+    hit = hit_near(0, 256 * (8 * set + 1 + 4 * (bank & 1)) + 138, 256 * (4 * row + 2 * (bank >> 1)) + 138,
+                   0, 0, 0);
+    where = footprint(hit, texture[0]);
+    if (where.line != {4{line}})
+      $fatal(1, "bench: a hit meant for line %h reads lines %h", line, where.line);
+    if (where.bank_mask != 4'(1 << bank) || where.bank != {4{2'(bank)}})
+      $fatal(1, "bench: a hit meant for bank %0d reads banks %b", bank, where.bank_mask);
+    send(0, hit);
+    await_verdict(hit, 400, "a hit on one of two lines of a full set");
   endtask
 
   // Width 2048: lines four rows apart share a set
@@ -1088,6 +1173,7 @@ module belfry_tb;
 
     // Two lines of a set in turn
     two_lines_in_turn();
+    full_set_in_turn();
     check_credits();
     read_check(8'd129);
   endtask
