@@ -102,8 +102,9 @@ $(ECO_RESULTS)/eco_2b_shift.odb: $(ECO_RESULTS)/eco_2_repair.odb $(FLOW_ROOT)/fl
 
 # Detailed routing, fill and supplies: the flow's database before its final report
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_2b_shift.odb $(FLOW_ROOT)/flow/eco_route.tcl $(ECO_SCRIPTS)
-	$(call eco_step,eco_3_route,eco_route.tcl,$<,$@)
-	cp $(ECO_SDC) $(ECO_RESULTS)/6_1_fill.sdc
+	$(call eco_step,eco_3_route,eco_route.tcl,$<,$@,ECO_SPEF=$(ECO_RESULTS)/eco_3_route.spef \
+	  ECO_OUT_SDC=$(ECO_RESULTS)/eco_3_route.sdc)
+	cp $(ECO_RESULTS)/eco_3_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 # Final report with the updated kit's Liberty and extraction, DEF and GDS as for the frozen
 # layout. The report writes its database first, so a failed report must not leave it behind.

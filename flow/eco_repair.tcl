@@ -221,20 +221,63 @@ foreach corner {fast slow} {
     if {[lsearch -exact $hold_ends $pin] < 0} { lappend hold_ends $pin }
   }
 }
+# A buffer at the end's own pin also delays the end's setup paths. Where that takes the end
+# under the setup margin, the buffer goes in front of an earlier input pin of the hold path
+# instead, one that the setup path need not pass: on release 1.6's layout the hold and setup
+# paths from miss_ready to miss_id entered their AO332 by different pins. Each of the last
+# four input pins of the hold path is tried in turn from the end, and the first that keeps
+# the setup margin, or else the one that leaves the most setup, gets the buffer.
+proc hold_buffer_loads {pin} {
+  set path [lindex [find_timing_paths -path_delay min -to [get_pins $pin]] 0]
+  set loads {}
+  foreach point [lreverse [get_property $path points]] {
+    set name [get_full_name [get_property $point pin]]
+    if {[string first / $name] < 0} break
+    if {[get_property [get_pins $name] direction] ne "input"} continue
+    lappend loads $name
+    if {[llength $loads] == 4} break
+  }
+  return $loads
+}
+
+proc hold_buffer {load} {
+  return [get_full_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $load] \
+    -buffer_name hold -net_name hold_net]]
+}
+
 set hold_buffers 0
+set hold_moved 0
 if {[llength $hold_ends] == 0} {
   puts [format "ECO hold: every end meets the margin of %s ps, no repair" $hold_margin]
 } elseif {[llength $hold_ends] <= $::env(ECO_HOLD_ENDS)} {
   foreach pin $hold_ends {
     for {set round 0} {$round < 4} {incr round} {
-      set slack [get_property [get_pins $pin] slack_min]
-      if {$slack >= $hold_margin} break
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] \
-        -buffer_name hold -net_name hold_net
+      set hold [get_property [get_pins $pin] slack_min]
+      if {$hold >= $hold_margin} break
+      set chosen ""
+      set chosen_setup -1e9
+      foreach load [hold_buffer_loads $pin] {
+        set buffer [hold_buffer $load]
+        set setup_after [get_property [get_pins $pin] slack_max]
+        set hold_after [get_property [get_pins $pin] slack_min]
+        remove_buffers [get_cells $buffer]
+        if {$hold_after <= $hold} continue
+        if {$setup_after > $chosen_setup} {
+          set chosen $load
+          set chosen_setup $setup_after
+        }
+        if {$setup_after >= $setup_margin} break
+      }
+      if {$chosen eq ""} break
+      hold_buffer $chosen
       incr hold_buffers
+      if {$chosen ne $pin} {
+        incr hold_moved
+        puts [format "ECO hold: %s buffered at %s, setup %.2f ps after" $pin $chosen $chosen_setup]
+      }
     }
   }
-  puts "ECO hold: [llength $hold_ends] ends under $hold_margin ps, $hold_buffers buffers at their pins"
+  puts "ECO hold: [llength $hold_ends] ends under $hold_margin ps, $hold_buffers buffers, $hold_moved of them in front of an earlier pin"
 } else {
   puts "ECO hold: [llength $hold_ends] ends under $hold_margin ps, repaired over the design"
   repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning \
@@ -242,6 +285,7 @@ if {[llength $hold_ends] == 0} {
 }
 eco_key_value $keys hold_ends [llength $hold_ends]
 eco_key_value $keys hold_buffers_at_ends $hold_buffers
+eco_key_value $keys hold_buffers_moved $hold_moved
 
 
 eco_slacks repaired $keys
