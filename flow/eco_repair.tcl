@@ -138,6 +138,35 @@ for {set round 0} {$round < 4} {incr round} {
 puts "ECO clock slew: $clock_fixes drivers upsized or pins buffered"
 eco_key_value $keys clock_slew_fixes $clock_fixes
 
+# Input ports on logic
+# Sign-off wants a buffer or an inverter between every port and the logic. The repair after
+# the tree may rebuild a port's own inverter into the logic behind it, as it did with
+# miss_ready's on release 1.6's first layout, so such a port gets a buffer in front of its
+# loads here, and the repair below sizes it.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set port_buffers 0
+foreach bterm [$eco_block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [lsearch -exact $clock_ports [$bterm getName]] >= 0} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set loads {}
+  set on_logic 0
+  foreach iterm [$net getITerms] {
+    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set on_logic 1 }
+  }
+  if {!$on_logic} continue
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $loads] \
+    -buffer_name port_buffer -net_name port_buffer_net
+  puts "ECO ports: [$bterm getName] buffered in front of [llength $loads] loads"
+  incr port_buffers
+}
+puts "ECO ports: $port_buffers input ports buffered"
+eco_key_value $keys port_buffers $port_buffers
+
 # Hold buffers on setup misses
 # The repair at global route pads the input ports on the hold it foretells there, and the
 # routed fill_data ports kept four to seven buffers and up to 32 ps of hold at FF while their

@@ -303,7 +303,16 @@ set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
-  set previous [port_net "scan_in\[$chain\]"]
+  # A buffer at scan_in too: the chain's first flop would otherwise sit on the port's net,
+  # since the port's own buffer is removed with the old chain
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set in_buffer [odb::dbInst_create $block $port_buffer_master "scan_in_${pass}_buffer_$chain"]
+  [$in_buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+  set previous [odb::dbNet_create $block "scan_in_${pass}_net_$chain"]
+  [$in_buffer findITerm Y] connect $previous
+  set in_box [$in_port getBBox]
+  $in_buffer setLocation [$in_box xMin] [$in_box yMin]
+  $in_buffer setPlacementStatus PLACED
   set previous_domain [lindex $members 0 0]
   set previous_flop ""
   foreach member $members {
