@@ -120,8 +120,10 @@ run            what it does and covers
                With every fill held, 16 hits on new lines of 16 sets must each
                have their line requested, and a 17th must wait for an entry.
                Last, two lines of each of four sets are used in turn, first on
-               empty sets and then on sets that two other lines have filled (see
-               Replacement, credit pulse and held request below).
+               empty sets and then on sets that two other lines have filled. The
+               second pattern is then repeated on all 256 sets, with a hit on
+               every set in each step (see Replacement, credit pulse and held
+               request below).
 ``registers``  Descriptor and seed writes, descriptor and status reads, and
                invalidates under full traffic on both lanes, with checks of the
                hits on either side of each access. Then the writes to the status
@@ -374,6 +376,17 @@ full set in turn   sets       The same on full sets spread over the set range, e
                               0x80 differ only in the top bit, as do 0x7F and 0xFF. The low
                               set of each pair stops after its first A while the high set
                               takes its first six hits, and then all four go on in rotation.
+every set in turn  sets       The 28 steps of full set in turn on all 256 sets, after a third
+                              invalidate, with set s read in bank s mod 4. In each step lane
+                              0 sends one hit on every set back to back, and the next step
+                              starts once every verdict is back and every fill has landed.
+                              A set's last line is then filled before its next hit looks up
+                              the set. With its fill still pending, the hit would take the
+                              other way whatever state the set keeps, which would hide a
+                              wrong state. X and Y of every set must be requested once, and
+                              so must A and B. The run prints the requests for A and B over
+                              all sets and for X and Y. The first 16 failing lines are
+                              named, and then the number of the others.
 credit pulse       registers  ``rst_n`` first clears the error bit. A lane 0 hit parks on a
                               held fill, and a descriptor write drains behind it. Lane 1
                               spends its four credits on hits that wait behind the drain.
@@ -465,6 +478,51 @@ bank 3 reads the state with set bit 7 taken as 0       A of set 0xFF requested t
 The second copy passed the case when the sets took their turns one after another, and also
 with the sets 0x00, 0x5A, 0xA5 and 0xFF in the case's order, since no two of those differ only
 in the top bit.
+
+Sign-off's mutation check left mutant 21 alive on the bench with these two cases. It
+inverts the way that the flop of set 215 (0xD7) stores,
+``u_cache.u_last_fill.filled_last[215]``, so set 215 replaces the line filled last, and A and
+B of a full set 215 evict each other on every turn. No case used set 215, so the every set in
+turn case was added. We ran ``sets`` with seed 2 in the simulator at 690 ps and 625 ps
+(2026-12-26) on release 1.5's RTL (commit f71c0e1), on the RTL of commit c4cc097, and on three
+copies of the latter in which the flop of one set stores the inverted way. Both periods gave
+the same results:
+
+====================================  ============================  ===========================
+RTL                                   full set in turn              every set in turn
+====================================  ============================  ===========================
+release 1.5 (commit f71c0e1)          A and B of every set          A and B of every set
+                                      requested 12 times, 96        requested 12 times, 6,144
+                                      requests                      requests
+copy with set 0xD7's flop inverted    passes, 8 requests            A and B of set 0xD7
+                                                                    requested 12 times, 534
+                                                                    requests
+copy with set 0x03's flop inverted    passes, 8 requests            A and B of set 0x03
+                                                                    requested 12 times, 534
+                                                                    requests
+copy with set 0x80's flop inverted    A and B of set 0x80           A and B of set 0x80
+                                      requested 12 times, 30        requested 12 times, 534
+                                      requests                      requests
+commit c4cc097                        passes, 8 requests            passes, 512 requests for
+                                                                    512 lines A and B, and 512
+                                                                    for X and Y
+====================================  ============================  ===========================
+
+The log of the copy for set 215 at 625 ps shows:
+
+.. code-block:: text
+
+   sets: line 0100d7 requested 12 times by 12 hits that took turns with another line of set d7 in bank 3, which lines 0102d7 and 0103d7 had filled, so the set did not keep both
+   sets: line 0101d7 requested 12 times by 12 hits that took turns with another line of set d7 in bank 3, which lines 0102d7 and 0103d7 had filled, so the set did not keep both
+   sets: 6144 hits on two lines of each of the 256 full sets, set s read in bank s % 4, in turn made 534 requests for 512 lines, and the 1024 hits that filled the sets 512
+
+Built with Verilator as sign-off builds the bench, the same copy stops at the first of these
+errors at 625 ps. The case adds 14,684 ``clk`` cycles to ``sets`` at 625 ps (83,777 to
+98,461), and about 0.2 s of CPU time in that build (1.48 s to 1.69 s, the mean of three runs
+each). All twelve runs passed sign-off's bench check at 625 ps on the RTL of commit c4cc097
+(``signoff run signoff/belfry_ahf.toml --only design,bench``, 2026-12-26), in 17.6 s of CPU
+time together, 2.4 s of it in ``sets``, against 15.3 s for the bench before this case. The
+runs that did not change took 1.9 s more, so most of the difference is the machine's load.
 
 Priority holder cases
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1091,8 +1091,8 @@ module belfry_tb;
              requests, filling);
   endtask
 
-  // One hit of full_set_in_turn: step s of set i, read in bank i
-  task automatic full_set_hit(logic [7:0] set, int bank, int step);
+  // Step s of the full-set pattern on a set, read in the given bank
+  function automatic hit_t turn_hit(logic [7:0] set, int bank, int step);
     hit_t hit;
     footprint_t where;
     logic [22:0] line;
@@ -1107,8 +1107,72 @@ module belfry_tb;
       $fatal(1, "bench: a hit meant for line %h reads lines %h", line, where.line);
     if (where.bank_mask != 4'(1 << bank) || where.bank != {4{2'(bank)}})
       $fatal(1, "bench: a hit meant for bank %0d reads banks %b", bank, where.bank_mask);
+    return hit;
+  endfunction
+
+  // One hit of full_set_in_turn, after the previous verdict
+  task automatic full_set_hit(logic [7:0] set, int bank, int step);
+    hit_t hit;
+
+    hit = turn_hit(set, bank, step);
     send(0, hit);
     await_verdict(hit, 400, "a hit on one of two lines of a full set");
+  endtask
+
+  // The steps of full_set_in_turn on all 256 sets, set s read in bank s % 4. Each step sends
+  // one hit on every set back to back and then waits until the block is idle. The hits of a
+  // step are on different sets, and the wait makes sure that a set's last line is filled
+  // before its next hit is looked up, because a pending fill would leave only the other way
+  // to replace.
+  task automatic every_set_in_turn();
+    logic [22:0] line;
+    int counted [256][4];
+    int requested;
+    int filling;
+    int requests;
+    int failures;
+
+    write_texture(0, make_descriptor(23'h010000, 11, 12, 1, 1));
+    write_register(8'd130, 64'd0);
+    u_l1.configure(100, 100, 4, 20, 0);
+    for (int set = 0; set < 256; set++)
+      for (int row = 0; row < 4; row++)
+        counted[set][row] = request_count(23'h010000 + 23'(256 * row + set));
+
+    for (int step = 0; step < 28; step++) begin
+      for (int set = 0; set < 256; set++)
+        feed(0, turn_hit(8'(set), set % 4, step));
+      wait_idle(20000);
+    end
+
+    // Only the first 16 failing lines are named, then their total
+    filling = 0;
+    requests = 0;
+    failures = 0;
+    for (int set = 0; set < 256; set++) begin
+      for (int row = 0; row < 4; row++) begin
+        line = 23'h010000 + 23'(256 * row + set);
+        requested = request_count(line) - counted[set][row];
+        if (row >= 2)
+          filling += requested;
+        else
+          requests += requested;
+        if (requested != 1) begin
+          failures++;
+          if (failures <= 16 && row >= 2)
+            bench_error($sformatf("sets: line %h requested %0d times by 2 hits that took turns with another line of empty set %h in bank %0d, expected once",
+                   line, requested, 8'(set), set % 4));
+          else if (failures <= 16)
+            bench_error($sformatf("sets: line %h requested %0d times by 12 hits that took turns with another line of set %h in bank %0d, which lines %h and %h had filled, so the set did not keep both",
+                   line, requested, 8'(set), set % 4, 23'h010200 + 23'(set), 23'h010300 + 23'(set)));
+        end
+      end
+    end
+    if (failures > 16)
+      bench_error($sformatf("sets: %0d more lines of the 1024 used in turn on every set were not requested once",
+             failures - 16));
+    $display("sets: 6144 hits on two lines of each of the 256 full sets, set s read in bank s %% 4, in turn made %0d requests for 512 lines, and the 1024 hits that filled the sets %0d",
+             requests, filling);
   endtask
 
   // Width 2048: lines four rows apart share a set
@@ -1174,6 +1238,7 @@ module belfry_tb;
     // Two lines of a set in turn
     two_lines_in_turn();
     full_set_in_turn();
+    every_set_in_turn();
     check_credits();
     read_check(8'd129);
   endtask
