@@ -11,20 +11,20 @@ belfry_ahf,bench_miss2_verdicts_per_kcycle,1818
 belfry_ahf,bench_miss30_bound_per_kcycle,437
 belfry_ahf,bench_miss30_longest_wait_cycles,4185
 belfry_ahf,bench_miss30_verdicts_per_kcycle,389
-belfry_ahf,cell_area_um2,19237.5
+belfry_ahf,cell_area_um2,19543.9
 belfry_ahf,core_area_um2,44102.2
 belfry_ahf,die_area_um2,46050.1
 belfry_ahf,die_aspect,2
 belfry_ahf,excepted_endpoints,370
 belfry_ahf,exceptions,13
-belfry_ahf,hold_slack_ns,0.005479
+belfry_ahf,hold_slack_ns,0.004496
 belfry_ahf,max_delays_ns,22.5625
 belfry_ahf,period_ns,0.625
-belfry_ahf,power_mw,140.688
-belfry_ahf,setup_slack_ns,0.007299
-belfry_ahf,synth_cells,93940
-belfry_ahf,timed_endpoints,118076
-belfry_ahf,wire_length_um,964067
+belfry_ahf,power_mw,142.347
+belfry_ahf,setup_slack_ns,0.005017
+belfry_ahf,synth_cells,94768
+belfry_ahf,timed_endpoints,119288
+belfry_ahf,wire_length_um,1.00604e+06
 belfry_ahf_eco,bench_cycles,8169
 belfry_ahf_eco,bench_hits_per_kcycle,2000
 belfry_ahf_eco,bench_latency_cycles,16
