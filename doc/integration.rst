@@ -7,6 +7,27 @@ with the L1 to the north and the unit's register requester to the south. The beh
 ports is fixed by the interface specification. These notes give what the neighbours and the
 unit's floorplan, clock tree and power grid must provide, and what the block hands over.
 
+Release 1.6
+-----------
+
+Release 1.6 is a new layout, with new base layers, of release 1.5's function and one mend in
+the cache. For the integrator and the driver:
+
+- Cache: the cache keeps, for every set, which way was filled last. With both ways of a set
+  valid, a new line replaces the line filled first, so two lines of a set that are used in
+  turn both stay, whatever lines the set held before. In release 1.5 a full set always
+  replaced its lower way, so two lines of a set used in turn missed every time once the set
+  had held two other lines. Verdicts are unchanged; only how often hits miss, and so the
+  traffic to the L1, changes.
+- Size: 256 flops hold the ways filled last, one copy that all four banks read.
+- Scan: each ``scan_in`` now drives a buffer, and the chains hold 1,813 or 1,814 flops (Scan
+  below).
+- Layout: the outline, macro places, pins, pin order and supply straps are release 1.0's, and
+  the abstract and pin order are compared with release 1.0's in sign-off. The base layers
+  carry 102 islands of 24 spare cells. Timing, power and the port budgets are as the run
+  record of release 1.6 gives them, and the views (``make views``) are built from its layout
+  of record.
+
 Release 1.5
 -----------
 
@@ -15,9 +36,10 @@ the ports. For the integrator and the driver:
 
 - Register 129 is write-one-to-clear in every part of release 1.5, by the RTL; there is no
   silicon of release 1.5 without the clear.
-- Cache: a new line takes an empty way of its set before it replaces a line, so a set keeps
-  two lines that are used in turn. Before, a set whose lines no parked hit held kept one line,
-  and two lines of one set used in turn missed every time. Verdicts are unchanged; only how
+- Cache: a new line takes an empty way of its set before it replaces a line, so a set with an
+  empty way keeps two lines that are used in turn. Before, a set whose lines no parked hit
+  held kept one line, and two lines of one set used in turn missed every time. A full set
+  still replaced its lower way (mended in release 1.6). Verdicts are unchanged; only how
   often hits miss, and so the traffic to the L1, changes.
 - Credits: a hit sent in the cycle in which a credit pulse is on ``hit_credit`` is sent without
   a credit, as the interface specification (Hit channel) always said, and is now dropped with
@@ -349,8 +371,8 @@ Scan
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en``
 at 1 and both clocks at 100 MHz in phase. In functional mode ``scan_en`` must be 0. Each
-``scan_out`` is driven by a buffer. The chains below were traced through the netlist of
-release 1.3's layout of record with the project's chain tracer (``scripts/scan_chains.py``),
+``scan_in`` drives a buffer and each ``scan_out`` is driven by one. The chains below were
+traced through the netlist of release 1.6's layout of record with the project's chain tracer (``scripts/scan_chains.py``),
 against the stitch's report that comes with the hand-off, and shifted in simulation (``make
 checks-eco``). Every scan flop stores its data inverted, so a chain passes its data true or
 inverted by the parity of its flops and inverters.
@@ -358,11 +380,11 @@ inverted by the parity of its flops and inverters.
 ===========================  ===========  ==================================================
 chains                       flops        at ``scan_out``
 ===========================  ===========  ==================================================
-0                            1,793        inverted; holds the 145 ``cfg_clk`` flops in its
+0                            1,813        inverted; holds the ``cfg_clk`` flops in its
                                           middle, behind a lockup latch on each side
-4, 8, 12                     1,793 each   inverted
-1 to 3, 5 to 7, 9 to 11,     1,794 each   true
-13 to 15
+1, 2, 4, 5, 7, 8, 10, 11,    1,813 each   inverted
+13, 14
+3, 6, 9, 12, 15              1,814 each   true
 ===========================  ===========  ==================================================
 
 Hand-off views

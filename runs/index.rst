@@ -20,7 +20,10 @@ and run 20 the release command of both from a clean checkout (the row gives the 
 figures). Run 21 is the whole sign-off with ``--record`` of release 1.5, a new layout of release
 1.4's RTL with three mends at the ports, and runs 22 and 23 its release command from a clean
 checkout (run 22's clone stood apart from the specification's locked limits, so its lock check
-compared nothing; run 23's stood beside them).
+compared nothing; run 23's stood beside them). Run 24 is the first whole sign-off of release 1.6, a new
+layout of release 1.5's function with the replacement in a full set mended, which failed only
+the electrical check (an input port on logic); run 25 is the whole sign-off with
+``--record`` of the layout that mends it, and run 26 its release command from a clean checkout.
 
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflow  DRC  area (um2)   record
@@ -48,6 +51,8 @@ run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflo
 21   8cce103     sign-off    111,549       +7.3        0          +5.5   \-        0    62.9% util.  `r21`_
 22   8bb768c     release     111,549       +7.3        0          +5.5   \-        0    62.9% util.  `r21`_
 23   8bb768c     release     111,549       +7.3        0          +5.5   \-        0    62.9% util.  `r21`_
+24   b6a34b0     sign-off    113,563       +6.7        0          +2.7   \-        0    63.5% util.  `r24`_
+25   99ab199     sign-off    113,712       +5.0        0          +4.5   \-        0    63.6% util.  `r24`_
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 
 .. _r01: r01_first_synthesis.rst
@@ -67,3 +72,4 @@ run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflo
 .. _r16: r16_release_1_3.rst
 .. _r18: r18_release_1_4.rst
 .. _r21: r21_release_1_5.rst
+.. _r24: r24_release_1_6.rst

@@ -11,14 +11,16 @@ macros and about 94,000 synthesized cells, on a 303.48 x 151.74 um die. Release 
 to 1.2. Release 1.4 added spare cells to the base layers and made the protocol error bit of
 register 129 write-one-to-clear by a change in metal only on them. Release 1.5 is a new layout
 of release 1.4's function, with the clear in its RTL and three faults at the ports mended.
+Release 1.6 is a new layout of release 1.5's function in which a full cache set keeps two
+lines that are used in turn.
 
-![Layout of release 1.5](doc/layout.png)
+![Layout of release 1.6](doc/layout.png)
 
-**Status: release 1.5 is released. Its layout passed the whole sign-off with `--record` (run
-21, SIGNOFF PASS, 30 passed: setup +7.3 ps at SS, hold +5.5 ps at FF at 625 ps), and its
-release command, `make signoff` at commit 8bb768c from a clean checkout, passed with
-`--release` (run 23, SIGNOFF PASS, 31 passed). Releases 1.0 to 1.4 stay released with their
-own commands.**
+**Status: release 1.6's layout passed the whole sign-off with `--record` (run 25, SIGNOFF
+PASS, 30 passed: setup +5.0 ps at SS, hold +4.5 ps at FF at 625 ps). Its release command,
+`make signoff` at commit 8d5ab4b from a clean checkout (run 26), has no verdict on record
+yet, so release 1.6 is not yet released. Releases 1.0 to 1.5 stay released with their own
+commands.**
 
 - **Release 1.0** is the design of commit 79f9b1c: the frozen layout (run 8) and its ECO for
   the late kit update (run 9). Its release command is `make signoff` at commit e169d21, which
@@ -93,6 +95,21 @@ own commands.**
   because that clone stood apart from the specification's locked limits; the two runs' DEFs
   and GDS are byte-identical. Release 1.5 is the design of commit 8cce103; later commits
   change only records and documents. To rebuild it, check out 8bb768c and run `make signoff`.
+- **Release 1.6** lays out release 1.5's function again with one mend in the cache: release
+  1.5 replaced the lower way of a full set every time, so two lines of a set used in turn
+  evicted each other once the set had held two other lines. One flop per set now names the
+  way filled last, and a new line in a full set replaces the other way (plan, Cache; interface
+  specification, Descriptors and texture layout). The testbench has two cases for it in
+  `sets`, which fail on release 1.5's RTL, and undoing the mend is a fault that sign-off's
+  bench must catch. The flow puts a buffer at every `scan_in` port and at any input port that
+  the repair left on logic, and the ECO stage places hold buffers off setup paths and times
+  its final report on budgets read on the routed wires. The first whole sign-off of the new
+  layout (run 24) failed one item, an input port on logic; the layout of commit 99ab199 passed
+  the whole sign-off with `--record` (run 25): SIGNOFF PASS, 30 passed. Its release command,
+  `make signoff` at commit 8d5ab4b from a clean checkout with an empty home folder and an
+  empty build folder, has no verdict on record yet (run 26). Release 1.6 is the design of commit b034f4d (the RTL of
+  c4cc097, the flow of 99ab199, the bench of b034f4d); later commits change only records and
+  documents. To rebuild it, check out 8d5ab4b and run `make signoff`.
 
 ## Targets and results
 
@@ -100,30 +117,30 @@ Figures are sign-off's own unless marked, and each column names its run; see `ru
 figure that involves an SRAM macro rests on its typical-only Liberty with a 10% derate, so
 those are estimates.
 
-| target | specification | 1.0 frozen, run 8, installed kit | 1.0 ECO, run 9, updated kit | 1.1, run 11, updated kit | 1.2, run 12, updated kit | 1.3, run 16 at 625 ps, updated kit | 1.4 base layers, run 18 at 625 ps | 1.4 metal-only change, run 19 at 625 ps | 1.5, run 21 at 625 ps |
-|---|---|---|---|---|---|---|---|---|---|
-| throughput | 1,990 verdicts per 1,000 cycles or more | 2,000 (bench workload) | 2,000 | 2,000 | 2,000 | 2,000 (bench at 625 ps) | 2,000 | 2,000 | 2,000 |
-| hit latency without miss or conflict | 18 cycles or fewer | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles |
-| miss throughput, L1 latency 100 (goals of 1.1) | 1,818 / 1,000 / 320 per 1,000 cycles at 2% / 10% / 30% new lines | 1,818 / 390 / 147 | same RTL | 1,818 / 1,140 / 389; longest wait 148 / 3,653 / 4,333 cycles | 1,818 / 1,140 / 389; longest wait 148 / 3,653 / 4,333 cycles | 1,818 / 1,148 / 389; longest wait 148 / 3,660 / 4,185 cycles | 1,818 / 1,148 / 389; longest wait 148 / 3,660 / 4,185 cycles | 1,818 / 1,148 / 389; longest wait 148 / 3,660 / 4,185 cycles | 1,818 / 1,148 / 389; longest wait 148 / 3,660 / 4,185 cycles |
-| setup at 690 ps, SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | no negative slack | +28.1 ps; +117.8 TT, +155.9 FF | +23.0 ps; +113.2 TT, +151.7 FF | +27.6 ps; +109.8 TT, +151.2 FF | +30.0 ps; +106.4 TT, +147.3 FF | at 625 ps: +8.9 ps; +66.4 TT, +93.4 FF; at 690 ps +73.9 SS, +131.4 TT, +158.4 FF (project script, `make timing-at-period`) | at 625 ps: +6.6 ps; +70.1 TT, +97.5 FF | at 625 ps: +4.5 ps; +70.4 TT, +97.6 FF; the changed path +114.6 ps SS (project session on sign-off's extraction) | at 625 ps: +7.3 ps; +68.0 TT, +96.3 FF |
-| hold, 8 ps uncertainty, both modes | no negative slack at any corner | +5.5 ps FF, +16.2 SS | +6.6 ps FF, +19.0 SS | +8.7 ps FF, +24.2 SS | +7.2 ps FF, +13.0 SS | +3.0 ps FF, +6.2 TT, +10.9 SS | +9.6 ps FF, +16.2 TT, +22.1 SS | +9.6 ps FF, +16.2 TT, +20.0 SS; the changed path +63.8 ps FF | +5.5 ps FF, +10.4 TT, +19.1 SS, both modes |
-| outline | 2:1 die at 62%; die 45,250 to 46,300 um2, aspect 1.995 to 2.005 | die 303.48 x 151.74 um (46,050 um2, 2.000), core 299.16 x 147.42 um, 61.8% | unchanged | unchanged (fixed), 62.1% | unchanged (fixed), 62.0% | unchanged (fixed), 62.4% | unchanged (fixed), 63.7% with the spares, 63.1% without | unchanged (fixed), 63.7% | unchanged (fixed), 62.9% with the spares, 62.3% without |
-| footprint of 1.0 | outline, macros, pins, pin order, supply pins | \- | frozen check | abstract and pin order equal to 1.0's (`rebuilt`), macros at 1.0's places (floorplan check) | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places | as the base (`rebuilt`); frozen against the base: 0 changes to base layers, pins, outline and wires from V7 up | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places |
-| routing | signals on M1 to M7, clean | M2 to M7, 1,012,943 um, 0 router violations; drc 0 on the 100 of 496 windows that its deck ran, 129,225 stock markers not judged | 1,012,942 um, 0 violations | 1,140,071 um, 0 violations; drc 0 on 100 of 496 windows, 128,314 markers not judged | 1,031,176 um, 0 violations; drc 0 on 100 of 496 windows, 130,137 markers not judged | 1,075,473 um, 0 router violations; drc 0 on 100 of 496 windows, 132,332 markers not judged | 1,060,899 um, 0 router violations; drc 0 on 100 of 496 windows, 127,335 markers not judged | 1,061,040 um, 0 router violations; 15 nets routed again, 141 um of wire added; drc 0 on 100 of 496 windows, 127,335 markers not judged | 964,067 um, 0 router violations; drc 0 on 100 of 496 windows, 126,743 markers not judged |
-| static IR drop at TT | 2% per rail | VDD 1.64%, VSS 1.91% | VDD 1.64%, VSS 1.91% | VDD 1.36%, VSS 1.45% (10.1 mV) | VDD 1.10%, VSS 1.12% | VDD 1.18%, VSS 1.19% | VDD 1.18%, VSS 1.20% | VDD 1.18%, VSS 1.20% | VDD 1.16%, VSS 1.19% |
-| clock-pin slew | 60 ps | 24.8 ps TT; 54.4 SS, 32.9 FF (project check) | 25.4 ps TT; 54.8 SS, 33.1 FF | 27.9 ps TT; 55.0 SS, 33.1 FF | 27.3 ps TT; 41.1 SS, 27.2 FF; every tree pin under 60 ps (57.4 SS) | 42.2 ps TT; every clock-net pin under 60 ps at SS, TT and FF in both modes (worst tree pin 58.6 ps SS, router's extraction) | 35.0 ps TT; every clock-net pin under 60 ps at SS, TT and FF in both modes (worst tree pin 50.8 ps SS, project check) | 35.0 ps TT; every clock-net pin under 60 ps at SS, TT and FF in both modes (worst tree pin 50.8 ps SS, project check) | 34.4 ps TT; every clock-net pin under 60 ps at SS, TT and FF in both modes (worst tree pin 57.8 ps SS, project check) |
-| port-register skew of clk | 34.5 ps | 19.4 ps SS | 20.7 ps SS | 16.4 ps SS | 18.5 ps SS | 25.6 ps SS, against 31.25 ps at 625 ps | 22.0 ps SS | 22.0 ps SS | 25.7 ps SS |
-| SLVT share of cells | 32% or less | 3.0% | 3.0% | 9.4% (10,128 of 107,984) | 8.4% (project check) | 10.8% (11,832 of 109,851, project check) | 11.7% (13,503 of 114,983, project check) | 11.7% (project check) | 11.6% (12,905 of 111,549, project check) |
-| banned cells of the kit update | none | 0 (project census) | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| scan | full scan, 16 chains | 16 chains of 1,790 to 1,791 flops, shift simulation passes | same | 16 chains of 1,793 to 1,794 flops, shift simulation passes | 16 chains of 1,793 to 1,794 flops, shift simulation passes | 16 chains of 1,793 to 1,794 flops, every chain starts and ends on clk, shift simulation passes | 16 chains of 1,793 to 1,794 flops, shift simulation passes; the 99 spare flops are in no chain | the base's chains unchanged, shift simulation passes | 16 chains of 1,794 to 1,795 flops, shift simulation passes; the 97 spare flops are in no chain |
-| size | about 82,000 cells | 89,818 synthesized, 106,729 placed | 4 cells resized | 91,164 synthesized, 107,984 placed (1,069 hold buffers of the ECO stage among them) | 91,129 synthesized, 107,985 placed (18 macro clock gates; 5 cells of the ECO stage) | 94,194 synthesized, 109,851 placed (324 clock gates; the ECO stage added 1 cell and resized 7) | 94,194 synthesized, 114,983 placed (2,376 spares, 99 island ties, 42 well taps; the ECO stage added and resized nothing) | 94,340 synthesized (release 1.4's RTL, the reference), 114,983 placed; 5 spares used, 0 cells added, removed, moved or resized | 93,940 synthesized, 111,549 placed (2,328 spares, 97 island ties, 35 well taps; the ECO stage took off 68 hold buffers, added 1 cell and resized 4) |
-| power at TT, workload activity | no target (1.2: 160 mW goal) | 174.1 mW (108.4 in the macros, estimate) | 175.1 mW | 179.0 mW | 134.2 mW (64.8 in the macros, estimate; goal 160 mW); 138.9 mW at 10% new lines (project script) | 144.8 mW at 1.6 GHz (goal 160 mW); 134.3 mW at 1.45 GHz (project script) | 145.6 mW at 1.6 GHz; 134.8 mW at 1.45 GHz (project script) | 145.6 mW at 1.6 GHz; 134.8 mW at 1.45 GHz (project script) | 140.7 mW at 1.6 GHz; 130.6 mW at 1.45 GHz (project script) |
-| equivalence with the RTL | proved | proved, functional mode | proved | proved, functional mode | proved, functional mode | proved, functional mode | proved, functional mode (release 1.3's RTL) | proved against release 1.4's RTL resynthesized (`equiv`) and against the RTL (`rtl`), functional mode | proved, functional mode (release 1.5's RTL); the project's check proves the layout of record and the routed base |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | same bench | 28 of 30, 16 of 20 (`--release` at ef9b2dd; 15 of 20 in run 11) | 28 of 30, 16 of 20 | 27 of 30, 16 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 (release 1.4's RTL) | 28 of 30, 17 of 20 |
-| coverage | 90% of lines and branches | 99.5%, 99.1% | same bench | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% |
-| spare cells | none required before 1.4 (1.4: islands for metal-only changes) | \- | \- | \- | \- | \- | 2,376 in 99 islands (60 control, 39 datapath), 271.4 um2, 1.4% of cell area; reach 29.3 um at worst against 30 (project census) | 5 used (one island, 5.9 to 6.9 um from the changed cone), 2,371 left | 2,328 in 97 islands (50 control, 47 datapath), 265.9 um2, 1.4% of cell area; reach 29.0 um at worst against 30 (project census) |
-| metal-only change | metal masks only, on the base layers | \- | \- | \- | \- | \- | \- | V1 to V6 and M2 to M7 changed; every base layer, M1, V7, M8, V8 and M9 held (project GDS comparison) | none: the clear is in the RTL |
-| sign-off | SIGNOFF PASS | PASS (`--record`, 28 passed); PASS with `--release` (29), also from a clean checkout (run 10) | PASS (`--record`, 29); PASS with `--release` (30), also from a clean checkout (run 10) | PASS (`--record` at b8d4be1, 30 passed); PASS with `--release` by `make signoff` at ef9b2dd (31) | PASS (`--record` at 02e61a5, 30 passed); PASS with `--release` by `make signoff` from a clean checkout at c25e541 (31, run 13) | PASS (`--record` at 0730707, 30 passed, run 16); PASS with `--release` by `make signoff` from a clean checkout at 525cc3b (31, run 17) | PASS (`--record` at b2c62ec, 30 passed, run 18); PASS with `--release` by `make signoff` from a clean checkout at bf4776e (31, run 20) | PASS (`--record` at 6d2d7b2 on the build of b2c62ec, 31 passed, run 19); PASS with `--release` by `make signoff` from a clean checkout at bf4776e (32, run 20) | PASS (`--record` at 8cce103, 30 passed, run 21); PASS with `--release` by `make signoff` from a clean checkout at 8bb768c (31, run 23) |
+| target | specification | 1.0 frozen, run 8, installed kit | 1.0 ECO, run 9, updated kit | 1.1, run 11, updated kit | 1.2, run 12, updated kit | 1.3, run 16 at 625 ps, updated kit | 1.4 base layers, run 18 at 625 ps | 1.4 metal-only change, run 19 at 625 ps | 1.5, run 21 at 625 ps | 1.6, run 25 at 625 ps |
+|---|---|---|---|---|---|---|---|---|---|---|
+| throughput | 1,990 verdicts per 1,000 cycles or more | 2,000 (bench workload) | 2,000 | 2,000 | 2,000 | 2,000 (bench at 625 ps) | 2,000 | 2,000 | 2,000 | 2,000 |
+| hit latency without miss or conflict | 18 cycles or fewer | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles |
+| miss throughput, L1 latency 100 (goals of 1.1) | 1,818 / 1,000 / 320 per 1,000 cycles at 2% / 10% / 30% new lines | 1,818 / 390 / 147 | same RTL | 1,818 / 1,140 / 389; longest wait 148 / 3,653 / 4,333 cycles | 1,818 / 1,140 / 389; longest wait 148 / 3,653 / 4,333 cycles | 1,818 / 1,148 / 389; longest wait 148 / 3,660 / 4,185 cycles | 1,818 / 1,148 / 389; longest wait 148 / 3,660 / 4,185 cycles | 1,818 / 1,148 / 389; longest wait 148 / 3,660 / 4,185 cycles | 1,818 / 1,148 / 389; longest wait 148 / 3,660 / 4,185 cycles | 1,818 / 1,148 / 389; longest wait 148 / 3,660 / 4,185 cycles |
+| setup at 690 ps, SS (0.63 V, 100 C), 5% OCV, 20 ps uncertainty | no negative slack | +28.1 ps; +117.8 TT, +155.9 FF | +23.0 ps; +113.2 TT, +151.7 FF | +27.6 ps; +109.8 TT, +151.2 FF | +30.0 ps; +106.4 TT, +147.3 FF | at 625 ps: +8.9 ps; +66.4 TT, +93.4 FF; at 690 ps +73.9 SS, +131.4 TT, +158.4 FF (project script, `make timing-at-period`) | at 625 ps: +6.6 ps; +70.1 TT, +97.5 FF | at 625 ps: +4.5 ps; +70.4 TT, +97.6 FF; the changed path +114.6 ps SS (project session on sign-off's extraction) | at 625 ps: +7.3 ps; +68.0 TT, +96.3 FF | at 625 ps: +5.0 ps; +63.5 TT, +90.9 FF |
+| hold, 8 ps uncertainty, both modes | no negative slack at any corner | +5.5 ps FF, +16.2 SS | +6.6 ps FF, +19.0 SS | +8.7 ps FF, +24.2 SS | +7.2 ps FF, +13.0 SS | +3.0 ps FF, +6.2 TT, +10.9 SS | +9.6 ps FF, +16.2 TT, +22.1 SS | +9.6 ps FF, +16.2 TT, +20.0 SS; the changed path +63.8 ps FF | +5.5 ps FF, +10.4 TT, +19.1 SS, both modes | +4.5 ps FF, +7.5 TT, +9.5 SS, both modes |
+| outline | 2:1 die at 62%; die 45,250 to 46,300 um2, aspect 1.995 to 2.005 | die 303.48 x 151.74 um (46,050 um2, 2.000), core 299.16 x 147.42 um, 61.8% | unchanged | unchanged (fixed), 62.1% | unchanged (fixed), 62.0% | unchanged (fixed), 62.4% | unchanged (fixed), 63.7% with the spares, 63.1% without | unchanged (fixed), 63.7% | unchanged (fixed), 62.9% with the spares, 62.3% without | unchanged (fixed), 63.6% with the spares, 62.9% without |
+| footprint of 1.0 | outline, macros, pins, pin order, supply pins | \- | frozen check | abstract and pin order equal to 1.0's (`rebuilt`), macros at 1.0's places (floorplan check) | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places | as the base (`rebuilt`); frozen against the base: 0 changes to base layers, pins, outline and wires from V7 up | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places | equal to 1.0's but for the clocks' `USE CLOCK` (`rebuilt`), macros at 1.0's places |
+| routing | signals on M1 to M7, clean | M2 to M7, 1,012,943 um, 0 router violations; drc 0 on the 100 of 496 windows that its deck ran, 129,225 stock markers not judged | 1,012,942 um, 0 violations | 1,140,071 um, 0 violations; drc 0 on 100 of 496 windows, 128,314 markers not judged | 1,031,176 um, 0 violations; drc 0 on 100 of 496 windows, 130,137 markers not judged | 1,075,473 um, 0 router violations; drc 0 on 100 of 496 windows, 132,332 markers not judged | 1,060,899 um, 0 router violations; drc 0 on 100 of 496 windows, 127,335 markers not judged | 1,061,040 um, 0 router violations; 15 nets routed again, 141 um of wire added; drc 0 on 100 of 496 windows, 127,335 markers not judged | 964,067 um, 0 router violations; drc 0 on 100 of 496 windows, 126,743 markers not judged | 1,006,036 um, 0 router violations; drc 0 on 100 of 496 windows, 128,436 markers not judged |
+| static IR drop at TT | 2% per rail | VDD 1.64%, VSS 1.91% | VDD 1.64%, VSS 1.91% | VDD 1.36%, VSS 1.45% (10.1 mV) | VDD 1.10%, VSS 1.12% | VDD 1.18%, VSS 1.19% | VDD 1.18%, VSS 1.20% | VDD 1.18%, VSS 1.20% | VDD 1.16%, VSS 1.19% | VDD 1.17%, VSS 1.19% |
+| clock-pin slew | 60 ps | 24.8 ps TT; 54.4 SS, 32.9 FF (project check) | 25.4 ps TT; 54.8 SS, 33.1 FF | 27.9 ps TT; 55.0 SS, 33.1 FF | 27.3 ps TT; 41.1 SS, 27.2 FF; every tree pin under 60 ps (57.4 SS) | 42.2 ps TT; every clock-net pin under 60 ps at SS, TT and FF in both modes (worst tree pin 58.6 ps SS, router's extraction) | 35.0 ps TT; every clock-net pin under 60 ps at SS, TT and FF in both modes (worst tree pin 50.8 ps SS, project check) | 35.0 ps TT; every clock-net pin under 60 ps at SS, TT and FF in both modes (worst tree pin 50.8 ps SS, project check) | 34.4 ps TT; every clock-net pin under 60 ps at SS, TT and FF in both modes (worst tree pin 57.8 ps SS, project check) | 32.8 ps TT; every clock-net pin under 60 ps at SS, TT and FF in both modes (worst tree pin 56.9 ps SS, project check) |
+| port-register skew of clk | 34.5 ps | 19.4 ps SS | 20.7 ps SS | 16.4 ps SS | 18.5 ps SS | 25.6 ps SS, against 31.25 ps at 625 ps | 22.0 ps SS | 22.0 ps SS | 25.7 ps SS | 31.2 ps SS |
+| SLVT share of cells | 32% or less | 3.0% | 3.0% | 9.4% (10,128 of 107,984) | 8.4% (project check) | 10.8% (11,832 of 109,851, project check) | 11.7% (13,503 of 114,983, project check) | 11.7% (project check) | 11.6% (12,905 of 111,549, project check) | 11.1% (12,569 of 113,712, project check) |
+| banned cells of the kit update | none | 0 (project census) | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| scan | full scan, 16 chains | 16 chains of 1,790 to 1,791 flops, shift simulation passes | same | 16 chains of 1,793 to 1,794 flops, shift simulation passes | 16 chains of 1,793 to 1,794 flops, shift simulation passes | 16 chains of 1,793 to 1,794 flops, every chain starts and ends on clk, shift simulation passes | 16 chains of 1,793 to 1,794 flops, shift simulation passes; the 99 spare flops are in no chain | the base's chains unchanged, shift simulation passes | 16 chains of 1,794 to 1,795 flops, shift simulation passes; the 97 spare flops are in no chain | 16 chains of 1,813 to 1,814 flops, shift simulation passes; the 102 spare flops are in no chain |
+| size | about 82,000 cells | 89,818 synthesized, 106,729 placed | 4 cells resized | 91,164 synthesized, 107,984 placed (1,069 hold buffers of the ECO stage among them) | 91,129 synthesized, 107,985 placed (18 macro clock gates; 5 cells of the ECO stage) | 94,194 synthesized, 109,851 placed (324 clock gates; the ECO stage added 1 cell and resized 7) | 94,194 synthesized, 114,983 placed (2,376 spares, 99 island ties, 42 well taps; the ECO stage added and resized nothing) | 94,340 synthesized (release 1.4's RTL, the reference), 114,983 placed; 5 spares used, 0 cells added, removed, moved or resized | 93,940 synthesized, 111,549 placed (2,328 spares, 97 island ties, 35 well taps; the ECO stage took off 68 hold buffers, added 1 cell and resized 4) | 94,784 synthesized (94,768 by sign-off's synthesis), 113,712 placed (2,448 spares, 102 island ties; the ECO stage took off 198 hold buffers, added 2 cells and resized 22) |
+| power at TT, workload activity | no target (1.2: 160 mW goal) | 174.1 mW (108.4 in the macros, estimate) | 175.1 mW | 179.0 mW | 134.2 mW (64.8 in the macros, estimate; goal 160 mW); 138.9 mW at 10% new lines (project script) | 144.8 mW at 1.6 GHz (goal 160 mW); 134.3 mW at 1.45 GHz (project script) | 145.6 mW at 1.6 GHz; 134.8 mW at 1.45 GHz (project script) | 145.6 mW at 1.6 GHz; 134.8 mW at 1.45 GHz (project script) | 140.7 mW at 1.6 GHz; 130.6 mW at 1.45 GHz (project script) | 142.3 mW at 1.6 GHz; 131.9 mW at 1.45 GHz (project script) |
+| equivalence with the RTL | proved | proved, functional mode | proved | proved, functional mode | proved, functional mode | proved, functional mode | proved, functional mode (release 1.3's RTL) | proved against release 1.4's RTL resynthesized (`equiv`) and against the RTL (`rtl`), functional mode | proved, functional mode (release 1.5's RTL); the project's check proves the layout of record and the routed base | proved, functional mode (release 1.6's RTL); the project's check proves the layout of record and the routed base |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | same bench | 28 of 30, 16 of 20 (`--release` at ef9b2dd; 15 of 20 in run 11) | 28 of 30, 16 of 20 | 27 of 30, 16 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 (release 1.4's RTL) | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 (run 25, before the all-sets case; run 26 has the case) |
+| coverage | 90% of lines and branches | 99.5%, 99.1% | same bench | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% |
+| spare cells | none required before 1.4 (1.4: islands for metal-only changes) | \- | \- | \- | \- | \- | 2,376 in 99 islands (60 control, 39 datapath), 271.4 um2, 1.4% of cell area; reach 29.3 um at worst against 30 (project census) | 5 used (one island, 5.9 to 6.9 um from the changed cone), 2,371 left | 2,328 in 97 islands (50 control, 47 datapath), 265.9 um2, 1.4% of cell area; reach 29.0 um at worst against 30 (project census) | 2,448 in 102 islands (58 control, 44 datapath), 279.6 um2, 1.4% of cell area; reach 29.0 um at worst against 30 (project census) |
+| metal-only change | metal masks only, on the base layers | \- | \- | \- | \- | \- | \- | V1 to V6 and M2 to M7 changed; every base layer, M1, V7, M8, V8 and M9 held (project GDS comparison) | none: the clear is in the RTL | none |
+| sign-off | SIGNOFF PASS | PASS (`--record`, 28 passed); PASS with `--release` (29), also from a clean checkout (run 10) | PASS (`--record`, 29); PASS with `--release` (30), also from a clean checkout (run 10) | PASS (`--record` at b8d4be1, 30 passed); PASS with `--release` by `make signoff` at ef9b2dd (31) | PASS (`--record` at 02e61a5, 30 passed); PASS with `--release` by `make signoff` from a clean checkout at c25e541 (31, run 13) | PASS (`--record` at 0730707, 30 passed, run 16); PASS with `--release` by `make signoff` from a clean checkout at 525cc3b (31, run 17) | PASS (`--record` at b2c62ec, 30 passed, run 18); PASS with `--release` by `make signoff` from a clean checkout at bf4776e (31, run 20) | PASS (`--record` at 6d2d7b2 on the build of b2c62ec, 31 passed, run 19); PASS with `--release` by `make signoff` from a clean checkout at bf4776e (32, run 20) | PASS (`--record` at 8cce103, 30 passed, run 21); PASS with `--release` by `make signoff` from a clean checkout at 8bb768c (31, run 23) | PASS (`--record` at 99ab199, 30 passed, run 25); `--release` by `make signoff` from a clean checkout at 8d5ab4b not yet on record (run 26) |
 
 Runs 14 and 15 were earlier layouts at 625 ps (run 14 failed crossings and port skew, run 15
 port skew by 0.17 ps); their records give the trials. Release 1.3's table against release 1.2
@@ -132,7 +149,8 @@ kind and unit, hold buffers by class and stage, wire by class, clock tree figure
 `runs/r16_release_1_3.rst`. Release 1.4's record (the base against release 1.3, the spares,
 the change against its base, its masks and the trials) is in `runs/r18_release_1_4.rst`, and
 release 1.5's (the layout trials, the sign-off against release 1.4's base) in
-`runs/r21_release_1_5.rst`.
+`runs/r21_release_1_5.rst`, and release 1.6's (the mend, the ECO stage on its layout, run 24's
+failure and its mend, runs 25 and 26) in `runs/r24_release_1_6.rst`.
 
 The clock insertion delays, port budgets, supply and IR share, resets and scan chains that an
 integrator needs, and what each release changes for the integrator, are in
@@ -159,7 +177,7 @@ database; they are built, not committed. The integration notes say how each is m
 
 | folder | content |
 |---|---|---|---|
-| `rtl/` | the RTL of release 1.5, one module per file, with the project's own SRAM models in `rtl/models/`; `rtl/base/` holds release 1.3's register port access unit, which release 1.4's base layers kept (outside the build) |
+| `rtl/` | the RTL of release 1.6, one module per file, with the project's own SRAM models in `rtl/models/`; `rtl/base/` holds release 1.3's register port access unit, which release 1.4's base layers kept (outside the build) |
 | `tb/` | the self-checking testbench and the bit-exact reference model |
 | `model/` | Murphi models of the miss and replay protocol (`make model`) |
 | `formal/` | the proof that the Booth digit survivor of the mutants is equivalent |
@@ -263,16 +281,30 @@ Closed:
   fills withdrawn before they are taken, and the edges after `reg_ack` and after a reset from
   which a request may rise; the integration notes refer to the specification for them.
 
+- **Release 1.6 (the replacement in a full set).** One flop per set names the way filled
+  last, in one copy that the four banks read, and a new line in a full set replaces the
+  other way; the plan, the interface specification, the integration notes and the Murphi
+  messages model follow (six checks pass, and the model fails on a read of the way filled
+  last while undefined). Two testbench cases in `sets` fail on release 1.5's RTL (two lines
+  filling a set, then two others in turn, on four sets that toggle every set bit, each in
+  its own bank, and the same steps on all 256 sets, added after mutant 21 survived run 24),
+  and undoing the mend is a
+  fault that sign-off's bench catches. The flow mends the new layout needed (hold buffers
+  off setup paths, the final report on the routed wires' budgets, a buffer at every
+  `scan_in` port and at any input port left on logic), the whole sign-off with `--record`
+  (run 25, after run 24 failed on `miss_ready`), and the release command from a clean
+  checkout (run 26), whose verdict is not yet on record.
+
 Open:
 
 - The review's W8, for release 1.4 only: no register tells release 1.4 from silicon of its base
   layers, so a driver learns the release from the part, not from the block (integration notes).
-  Every part of release 1.5 has the clear in its RTL, and no register gives the release
-  either (`doc/design_review.rst`).
+  Every part of releases 1.5 and 1.6 has the clear in its RTL, and no register gives the
+  release either, so release 1.6 cannot be told from release 1.5 by a register (`doc/design_review.rst`).
 - Nothing stands in `signoff/pending`. No limit of the lock was found to misstate the
   requirements. `signoff/belfry_ahf_eco.toml` is release 1.0's ECO configuration; it judges
   the ECO stage against the routed layout with a frozen check and is not run for releases 1.1
-  to 1.5.
+  to 1.6.
 
 ## Known weaknesses
 
@@ -297,19 +329,19 @@ Open:
 - The clear's priority over a same-cycle error event is held by an assertion in the RTL; no
   port shows it, and sign-off's mutants leave assertions out, so a mutant of that priority
   would survive there (verification plan, Status register).
-- Setup at SS is +7.3 ps and hold at FF +5.5 ps at 625 ps (run 21). The worst setup ends are
-  the `fill_data` ports behind their hold buffers; from one placement to the next the flow's
-  final slack moved by 10 to 30 ps in the trials of releases 1.4 and 1.5. Eleven `miss_line` registers behind `miss_ready` are still clocked
-  about 20 ps late on purpose (port skew 22.0 ps against 31.25 ps at SS).
+- Setup at SS is +5.0 ps and hold at FF +4.5 ps at 625 ps (run 25). The worst setup ends are
+  the `miss_line` and `miss_id` registers behind `miss_ready` and the `fill_data` ports behind
+  their hold buffers; from one placement to the next the flow's final slack moved by 10 to 30
+  ps in the trials of releases 1.4 to 1.6. The registers behind `miss_ready` are clocked late
+  on purpose, up to 27.5 ps past the mean by the tree's estimate.
+- Port-register skew at SS is 31.20 ps against sign-off's bound of 31.25 ps (5% of the period),
+  at `u_miss.u_fill.fl_data[236]`, clocked 31.2 ps after the port registers' mean (run 25). A
+  layout that moved that register's leaf by a fraction of a picosecond would fail the item.
 - The input ports keep most of the hold buffers because their minimum input delay is 0 ps; a
   measured 20 ps would save about 1,600 (plan, Hold buffers). The `fill_data` ports carry four
   to seven each, and the ECO stage takes off those that their hold can spare on setup misses
-  (68 on release 1.5); it judges the hold left on the extracted wires before its reroute, and
+  (198 on release 1.6); it judges the hold left on the extracted wires before its reroute, and
   its final verdict and the gate time the routed result.
-- The cache's replacement takes an empty way before it replaces a line, and with both ways
-  valid it replaces the lower way, not the older line. So with three or more lines of one set
-  in use the upper way's line stays while the others take turns in the lower way; the
-  specification leaves the choice free, and it affects only how often hits miss.
 - The credit-pulse case in `registers` checks that lane 1's four hits are held with no credit
   left, which rests on this RTL seeing the drain's request within 60 `clk` cycles. In the
   verdict checker, the record of when `rst_n` fell is kept by a block that Verilator did not
