@@ -699,3 +699,75 @@ W1 to W18 are that review's, each with its fix.
      - low
      - The figures of record are taken on the base of record.
      - the run record of release 1.4
+
+Review of the way filled last, release 1.6
+------------------------------------------
+
+Release 1.6 keeps one flop per set that names the way filled last, and a new line in a full
+set replaces the other way (plan, Texel cache and Decision in cycle 13). The RTL had been
+written and laid out before this review. A reviewer who had no part in the change got the
+requirements, the plan and the interface specification, and worked these cases through them:
+a lookup in the free cycle between F1 and F2 of the same set, a lookup right after F2, and
+two fills of one set back to back around a lookup; two lanes on one set, and a footprint
+whose lines fall in two sets over four banks; two missing lines of one full set in one hit,
+and a found and a missing line of one set; a fill whose entry was made on a half-empty set,
+and fills that complete in the opposite order to their allocation; lookups after the tag
+clear, which reads flops that no fill has written since; reset from an unknown state and
+scan; the area and the read path at 625 ps at SS. None of the findings can change a verdict,
+because the flop only chooses between two ways that the reservations and the hit's own
+compare already allow. V1 to V6 are that review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - V1
+     - The plan says that the base layers are made once and later fixes are made in metal
+       only, but the mend needs 302 flops and four 256-to-1 multiplexers, against one spare
+       flop and two multiplexer cells per island.
+     - serious
+     - The plan (Spare cells and metal-only changes) and the integration notes state that
+       release 1.6 is a new layout with new base layers, as release 1.5 was.
+     - the run record of release 1.6 (a full flow from synthesis)
+   * - V2
+     - The interface specification said that a new line in a full set replaces the line filled
+       first and that two lines used in turn both stay whatever the set held. A line that the
+       same hit finds, or that a waiting hit holds, is never replaced, and a set holding X
+       (filled first) and B, used as X, Y, X, loses X to Y once before X and Y stay.
+     - medium
+     - The specification and plan rule 4 state the rule as applied: a way that no waiting hit
+       or outstanding request holds and whose line the same hit does not read, an empty one
+       first, else the one filled earlier; two lines used in turn, with no other line of the
+       set held, each miss at most once more and then both stay.
+     - ``sets`` cases full set in turn and every set in turn, for the full-set pattern; the
+       sequence X, Y, X on a set that holds X and B is worked here only, not in the bench
+   * - V3
+     - The plan did not say in which cycle the flop is read or from which copy of the set; read
+       in A12 it could show a fill that the tag word did not.
+     - low
+     - The bank table gives the set copy registered at the end of A10, the read in A11 and the
+       A11 register beside the tag word.
+     - RTL (``belfry_bank``, ``belfry_last_fill``); ``sets`` cases
+   * - V4
+     - The new paragraph on the A12 return stood between the shared-grant rule and its
+       "otherwise", which then no longer read as its condition.
+     - low
+     - The paragraph follows the arbitration rules.
+     - the plan
+   * - V5
+     - The worked example of a miss gave M "way 0, the lower free way", which holds under the
+       new rule only if the example says why.
+     - low
+     - The example says that M takes way 0 because H itself found P in way 1.
+     - the plan
+   * - V6
+     - The plan gave no size, scan or timing figures for the new logic.
+     - low
+     - The plan gives the 302 flops and 828 cells (188 um2, 0.7 points of utilization), the
+       read path of about nine levels at 625 ps and about 19 more flops per scan chain.
+     - run 25: utilization 63.6%, setup +5.0 ps at SS, 16 chains of 1,813 to 1,814 flops

@@ -11,11 +11,14 @@ Release 1.6
 -----------
 
 Release 1.6 is a new layout, with new base layers, of release 1.5's function and one mend in
-the cache. For the integrator and the driver:
+the cache. The mend needs 302 flops and four 256-to-1 multiplexers, far more than the base's
+spare cells hold, so it could not be a metal-only change. For the integrator and the driver:
 
 - Cache: the cache keeps, for every set, which way was filled last. With both ways of a set
-  valid, a new line replaces the line filled first, so two lines of a set that are used in
-  turn both stay, whatever lines the set held before. In release 1.5 a full set always
+  valid and neither held, a new line replaces the line filled first, so while only two lines
+  of a set are used and no waiting hit holds another line of it, each misses at most once
+  more and then both stay (interface specification, Descriptors and texture layout). In
+  release 1.5 a full set always
   replaced its lower way, so two lines of a set used in turn missed every time once the set
   had held two other lines. Verdicts are unchanged; only how often hits miss, and so the
   traffic to the L1, changes.

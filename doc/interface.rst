@@ -148,10 +148,12 @@ In a fill, the block word of bank ``b`` is ``fill_data[64b+63:64b]``.
 
 Any 2 x 2 footprint touches at most one block in each bank, and at most four lines. The
 cache holds 256 sets of two lines, and a line's set is bits 7:0 of its address, so lines
-whose addresses differ by a multiple of 256 compete for one set. A new line goes into an
-empty way of its set where one is free, and otherwise replaces the line of the set that was
-filled first. So two lines of a set that are used in turn both stay, whatever lines the set
-held before. This affects only how often hits miss.
+whose addresses differ by a multiple of 256 compete for one set. A new line goes into a way of
+its set that no waiting hit or outstanding request holds and whose line the same hit does not
+read. Of two such ways it takes an empty one, the lower first, or else the one filled
+earlier. So while only two lines of a set are used and no waiting hit holds another line of
+it, each of them misses at most once more and then both stay. This affects only how often
+hits miss.
 
 Verdict computation
 -------------------

@@ -165,8 +165,9 @@ copies             all four tag macros hold the same words, so that each bank ca
                    up a different lane's line in the same cycle
 way filled last    one flop per set beside the banks, one copy for all four because
                    every fill writes the same set and way into each bank; written at
-                   the edge at which a fill writes the tag words, and read for each
-                   bank one cycle after its lookup reads the tag macro, so that it
+                   the edge at which F2 writes the tag words. Each bank registers its
+                   set again at the end of A10, its flop is read in A11 from that copy
+                   and captured in an A11 register beside the tag word, so that it
                    matches the tag word that the lookup saw
 =================  ===================================================================
 
@@ -174,13 +175,18 @@ Arbitration at A9 serves, in order, the tag clear, a fill phase and the lanes. T
 the banks when every bank that both need is read at the same set for both, because one read
 returns the tag word and both ways, and each lane compares its own tag. The compare is on the
 8-bit set, not on the whole line, so two lanes on different lines of one set are both served.
-Beside the hit and its way, each bank returns at A12 the way that a new line of the set should
-take when neither is reserved. This is the empty way where one is (the lower one if both are),
-and with both ways valid the way not filled last, which the miss unit uses to pick a new
-line's way.
 Otherwise the priority lane is granted and priority passes to the other lane. A lane is
 granted all the banks it needs or none. The losing request stays at the head of its request
 queue.
+
+Beside the hit and its way, each bank returns at A12 the way that a new line of the set should
+take when neither is reserved. This is the empty way where one is (the lower one if both are),
+and with both ways valid the way not filled last, which the miss unit uses to pick a new
+line's way. The flops add 302 registers and 828 cells in all (256 flops, the fill's set and
+way, and a set copy and an A11 flop per bank), 188 um2 at synthesis, or 0.7 points of
+utilization on the fixed core. Each bank's read is a 256-to-1 multiplexer of about nine cell
+levels between two registers, well inside the 625 ps period at SS, and the flops join the
+scan chains like any other (about 19 more per chain).
 
 The request queue writes every input at its tail, taken or not, and keeps the head's bank mask
 and sets in a register of their own. The grant, which comes late in cycle 9, then only moves
@@ -264,8 +270,9 @@ Each cycle the miss unit takes both lanes' A13 reports and applies these rules:
      new entries, and the hit waits on it. With no such way the attempt fails. If both ways
      are free, the victim is the way that the bank returned: an empty way where there is
      one, and with both ways valid the one not filled last. So a line never replaces a valid
-     line while the set's other way is empty and unreserved, and two lines of a set used in
-     turn both stay, whatever lines the set held before. A second new line
+     line while the set's other way is empty and unreserved, and while only two lines of a
+     set are used and no waiting hit holds another line of it, each misses at most once more
+     and then both stay. A second new line
      of the same set takes the way that the first left. The lines that were found are looked
      at before any victim is chosen, whatever their banks.
 
@@ -479,7 +486,7 @@ cycle  event
 12     The tag compare finds P in way 1 and M in neither way. H's lines are matched
        against the empty table.
 13     The decision makes entry 0 for P (way 1, filled, requested) and entry 1 for M
-       (way 0, the lower free way, neither filled nor requested). H holds both and waits
+       (way 0, since H itself found P in way 1, neither filled nor requested). H holds both and waits
        on entry 1 and enters lane 0's park queue. The decision is registered, and the
        table shows both entries from cycle 14 on. Entry 0 keeps way 1 from being chosen
        as a victim while H is parked.
@@ -1307,6 +1314,11 @@ cells that the base already holds, so release 1.4's base carries islands of spar
 (``flow/spares.tcl``, run right after global placement). A spare is an ordinary library
 cell with every input tied low by its island's own ``TIELOx1`` and its output left open.
 Sign-off needs no entry for them.
+
+A change that needs more than the islands hold takes new base layers and a layout of its own.
+Release 1.5 was laid out again for its three mends, and release 1.6 for the way filled last
+of every set, whose 302 flops and four 256-to-1 multiplexers are far beyond the one spare flop
+and two multiplexer cells of each island.
 
 Mix
 ~~~

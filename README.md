@@ -98,14 +98,17 @@ commands.**
 - **Release 1.6** lays out release 1.5's function again with one mend in the cache: release
   1.5 replaced the lower way of a full set every time, so two lines of a set used in turn
   evicted each other once the set had held two other lines. One flop per set now names the
-  way filled last, and a new line in a full set replaces the other way (plan, Cache; interface
+  way filled last, and a new line in a full set replaces the other way (plan, Texel cache; interface
   specification, Descriptors and texture layout). The testbench has two cases for it in
   `sets`, which fail on release 1.5's RTL, and undoing the mend is a fault that sign-off's
   bench must catch. The flow puts a buffer at every `scan_in` port and at any input port that
   the repair left on logic, and the ECO stage places hold buffers off setup paths and times
   its final report on budgets read on the routed wires. The first whole sign-off of the new
   layout (run 24) failed one item, an input port on logic; the layout of commit 99ab199 passed
-  the whole sign-off with `--record` (run 25): SIGNOFF PASS, 30 passed. Its release command,
+  the whole sign-off with `--record` (run 25): SIGNOFF PASS, 30 passed. An independent
+  review of the change found six faults of the documents (V1 to V6 in
+  `doc/design_review.rst`), none of which can change a verdict; each is fixed in the plan and
+  the interface specification. Its release command,
   `make signoff` at commit 8d5ab4b from a clean checkout with an empty home folder and an
   empty build folder, has no verdict on record yet (run 26). Release 1.6 is the design of commit b034f4d (the RTL of
   c4cc097, the flow of 99ab199, the bench of b034f4d); later commits change only records and
