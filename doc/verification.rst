@@ -122,8 +122,9 @@ run            what it does and covers
                Last, two lines of each of four sets are used in turn, first on
                empty sets and then on sets that two other lines have filled. The
                second pattern is then repeated on all 256 sets, with a hit on
-               every set in each step (see Replacement, credit pulse and held
-               request below).
+               every set in each step, and last every set takes a third line
+               after exactly 255 fills of other sets since its second (see
+               Replacement, credit pulse and held request below).
 ``registers``  Descriptor and seed writes, descriptor and status reads, and
                invalidates under full traffic on both lanes, with checks of the
                hits on either side of each access. Then the writes to the status
@@ -387,6 +388,18 @@ every set in turn  sets       The 28 steps of full set in turn on all 256 sets, 
                               so must A and B. The run prints the requests for A and B over
                               all sets and for X and Y. The first 16 failing lines are
                               named, and then the number of the others.
+foreign fills      sets       After a fourth invalidate, set s read in bank s mod 4 as above.
+                              Lane 0 sends X (row 2) on all 256 sets back to back and waits
+                              until the block is idle. Then one hit at a time, each after the
+                              previous verdict and with no fill outstanding, Y (row 3) on sets
+                              0 to 255 in order, which fills each set's second way, and then
+                              A (row 0) on sets 0 to 255 in order. Between Y's fill of set s
+                              and A's lookup there are exactly 255 fills of other sets,
+                              (255 - s) of Y and s of A, an odd number for every set. A must
+                              replace X. Last, Y is sent again on every set back to back.
+                              X, Y and A of every set must each be requested once. The run
+                              prints the requests for the 768 lines. The first 16 failing
+                              lines are named, and then the number of the others.
 credit pulse       registers  ``rst_n`` first clears the error bit. A lane 0 hit parks on a
                               held fill, and a descriptor write drains behind it. Lane 1
                               spends its four credits on hits that wait behind the drain.
@@ -523,6 +536,44 @@ each). All twelve runs passed sign-off's bench check at 625 ps on the RTL of com
 (``signoff run signoff/belfry_ahf.toml --only design,bench``, 2026-12-26), in 17.6 s of CPU
 time together, 2.4 s of it in ``sets``, against 15.3 s for the bench before this case. The
 runs that did not change took 1.9 s more, so most of the difference is the machine's load.
+
+Sign-off's mutation check still left mutant 21 alive in runs 25 and 26 with the every set in
+turn case (2026-12-26). As sign-off's mutated netlist shows, the mutant inverts the hold
+branch of the flop of set 215, not the way it stores: the flop's next state is the fill's way
+on a fill of set 215 and its own inverse otherwise. The flops are clocked only by fills, so
+the flop of set 215 toggles on every fill of another set. In the every set in turn case the
+number of such fills between the set's last fill and its next lookup was even, so the flop
+read right. The foreign fills case was added for it, with an odd number of fills of
+other sets, 255, between every set's second fill and its next miss, so a set whose flop
+toggles evicts Y, whichever set it is. We ran ``sets`` with seed 2 in the simulator at 690 ps
+and 625 ps (2026-12-26) on the RTL of commit c4cc097 and on three copies in which the flop of
+one set toggles on every fill of another set. The new case gave the same at both periods:
+
+====================================  ===================================================
+RTL                                   foreign fills
+====================================  ===================================================
+copy with set 0xD7's flop toggling    Y of set 0xD7 (line 0x103D7) requested twice, 769
+                                      requests
+copy with set 0x00's flop toggling    Y of set 0x00 (line 0x10300) requested twice, 769
+                                      requests
+copy with set 0x80's flop toggling    Y of set 0x80 (line 0x10380) requested twice, 769
+                                      requests
+commit c4cc097                        passes, 768 requests for 768 lines
+====================================  ===================================================
+
+The earlier cases fail on the copies for sets 0x00 and 0x80 at both periods and on the copy
+for set 0xD7 at 625 ps only, where the full set in turn case then catches it; at 690 ps only
+the new case fails on that copy. Its log at 690 ps shows:
+
+.. code-block:: text
+
+   sets: line 0103d7 of set d7 in bank 3 requested 2 times, expected once, with 255 fills of other sets between the set's second fill (line 0103d7) and its next miss
+   sets: 1024 hits on three lines of each of the 256 sets, 255 fills of other sets between a set's second fill and its third line, made 769 requests for 768 lines
+
+The case adds 29,559 ``clk`` cycles to ``sets`` in the simulator at 625 ps (96,186 to
+125,745), and 29,642 in sign-off's build (98,461 to 128,103). All twelve runs passed
+sign-off's bench check on the RTL of commit c4cc097 (``signoff run signoff/belfry_ahf.toml
+--only design,bench``, 2026-12-26), in 16.6 s of CPU time together, 2.8 s of it in ``sets``.
 
 Priority holder cases
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1175,6 +1175,73 @@ module belfry_tb;
              requests, filling);
   endtask
 
+  // Set s read in bank s % 4. X (row 2) fills every set's first way, then one hit at a time
+  // Y (row 3) fills the second way of sets 0 to 255 in order, and A (row 0) misses on them in
+  // the same order. Between Y's fill of set s and A's lookup there are exactly 255 fills of
+  // other sets, (255 - s) of Y and s of A. A set whose flop toggles on every fill of another
+  // set then names X's way as filled last, whatever s is, so A evicts Y and the last hits on Y
+  // request it again.
+  task automatic foreign_fills_between();
+    logic [22:0] line;
+    int counted [256][3];
+    int requested;
+    int requests;
+    int failures;
+
+    write_texture(0, make_descriptor(23'h010000, 11, 12, 1, 1));
+    write_register(8'd130, 64'd0);
+    u_l1.configure(100, 100, 4, 20, 0);
+    for (int set = 0; set < 256; set++)
+      for (int row = 0; row < 3; row++)
+        counted[set][row] = request_count(23'h010000 + 23'(256 * (row == 0 ? 0 : row + 1) + set));
+
+    for (int set = 0; set < 256; set++)
+      feed(0, turn_hit(8'(set), set % 4, 0));
+    wait_idle(20000);
+    for (int set = 0; set < 256; set++)
+      foreign_fill_hit(8'(set), 1);
+    for (int set = 0; set < 256; set++)
+      foreign_fill_hit(8'(set), 4);
+    for (int set = 0; set < 256; set++)
+      feed(0, turn_hit(8'(set), set % 4, 1));
+    wait_idle(20000);
+
+    // Only the first 16 failing lines are named, then their total
+    requests = 0;
+    failures = 0;
+    for (int set = 0; set < 256; set++) begin
+      for (int row = 0; row < 3; row++) begin
+        line = 23'h010000 + 23'(256 * (row == 0 ? 0 : row + 1) + set);
+        requested = request_count(line) - counted[set][row];
+        requests += requested;
+        if (requested != 1) begin
+          failures++;
+          if (failures <= 16)
+            bench_error($sformatf("sets: line %h of set %h in bank %0d requested %0d times, expected once, with 255 fills of other sets between the set's second fill (line %h) and its next miss",
+                   line, 8'(set), set % 4, requested, 23'h010300 + 23'(set)));
+        end
+      end
+    end
+    if (failures > 16)
+      bench_error($sformatf("sets: %0d more lines of the 768 used with 255 fills of other sets between were not requested once",
+             failures - 16));
+    $display("sets: 1024 hits on three lines of each of the 256 sets, 255 fills of other sets between a set's second fill and its third line, made %0d requests for 768 lines",
+             requests);
+  endtask
+
+  // One hit of foreign_fills_between, after the previous verdict and with no fill outstanding
+  task automatic foreign_fill_hit(logic [7:0] set, int step);
+    full_set_hit(set, set % 4, step);
+    for (int cycle = 0; u_l1.outstanding > 0; cycle++) begin
+      if (cycle == 400) begin
+        bench_error($sformatf("sets: %0d fills outstanding 400 cycles after the verdict of a hit on set %h",
+               u_l1.outstanding, set));
+        $finish;
+      end
+      @(posedge clk);
+    end
+  endtask
+
   // Width 2048: lines four rows apart share a set
   task automatic run_sets();
     longint first;
@@ -1239,6 +1306,7 @@ module belfry_tb;
     two_lines_in_turn();
     full_set_in_turn();
     every_set_in_turn();
+    foreign_fills_between();
     check_credits();
     read_check(8'd129);
   endtask
