@@ -53,6 +53,7 @@ run  commit      stage       cells         WNS (ps)    TNS (ns)   hold   overflo
 23   8bb768c     release     111,549       +7.3        0          +5.5   \-        0    62.9% util.  `r21`_
 24   b6a34b0     sign-off    113,563       +6.7        0          +2.7   \-        0    63.5% util.  `r24`_
 25   99ab199     sign-off    113,712       +5.0        0          +4.5   \-        0    63.6% util.  `r24`_
+26   8d5ab4b     release     113,712       +5.0        0          +4.5   \-        0    63.6% util.  `r24`_
 ===  ==========  ==========  ============  ==========  =========  =====  ========  ===  ===========  ===========
 
 .. _r01: r01_first_synthesis.rst

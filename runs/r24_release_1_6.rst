@@ -113,8 +113,7 @@ gate checks equiv picture picture-eco spare-census views``, 8 threads)::
     SIGNOFF PASS belfry_ahf: 30 passed; not applicable: frozen, antenna, levels, record
 
 It started at 19:22 UTC and took 83 minutes. The bench of that commit did not yet have the
-all-sets case, so survivor 21 stands in this run; the case was added at b034f4d and the
-release command (run 26) judges it. A clean clone of b034f4d built by ``.ci/run`` with an
+all-sets case (b034f4d), nor the case that catches survivor 21 (09c7ce7, see After run 26). A clean clone of b034f4d built by ``.ci/run`` with an
 empty home folder (15 passed, 0 failed) gave an ECO DEF and GDS byte-identical to this build's.
 
 =====================================  ===================  ===================
@@ -155,5 +154,42 @@ area; reach at worst 25.8 um (control) and 29.0 um (datapath) against 30.
 Run 26: the release command from a clean checkout
 -------------------------------------------------
 
-``make signoff`` at commit 8d5ab4b was started at 20:50 UTC from a clean clone with an empty
-home folder and no build folder; its verdict is not yet on record.
+``make signoff`` at commit 8d5ab4b (the design of 99ab199, the bench of b034f4d and the
+records of run 25), in a new clone beside the specification's locked limits, with an empty
+home folder and no build folder, outside any login environment::
+
+    git clone /work/main CLONE
+    env -i PATH=/usr/local/bin:/usr/bin:/bin:/usr/sbin:/sbin HOME=EMPTY TERM=xterm \
+      bash -c 'cd CLONE && time make signoff'
+
+    signoff: signoff/belfry_ahf.toml --release, -j 4, started 2026-12-26T21:10:25Z
+    PASS  lock         2 of 2 items passed
+    PASS  faults       12 of 12 items passed
+    PASS  record       28 of 28 items passed
+    SIGNOFF PASS belfry_ahf: 31 passed; not applicable: frozen, antenna, levels
+    signoff: signoff/belfry_ahf.toml verdict, ended 2026-12-26T22:26:19Z
+    real    96m40.367s
+
+The build, from synthesis through the ECO stage, its checks, equivalence, the Booth proof
+(340 s), the spare census and the views, took 20 minutes, and the sign-off 75.9 minutes,
+with another session's runs sharing the machine. The base's and the layout of record's DEF
+and GDS are byte-identical to run 25's build. Its mutation check left survivor 21 as run 25
+did, since the all-sets case of b034f4d reads set 215's flop after an even count of other
+fills.
+
+After run 26
+------------
+
+A third case (commit 09c7ce7) fills X on every set, then Y and A one set at a time in set
+order, so that exactly 255 fills of other sets fall between each set's second fill and its
+third line; Y must still hit after A. It fails on copies of the RTL whose flop of set 215, 0
+or 128 toggles on other fills. Sign-off's design, bench and mutant checks on that commit
+(``signoff run signoff/belfry_ahf.toml -j 6 --only design,bench,mutants``, 2026-12-26)::
+
+    PASS  mutants      2 of 2 items passed, 327 s
+            note: survivor 7 (all): rtl/belfry_lane_front.sv:206: u_lane0.u_front.u_a2.q[96] stuck at 0
+            note: survivor 91 (control): rtl/belfry_lane_queue.sv:40: ...at_free stuck at 1
+            note: survivor 96 (control): rtl/belfry_miss_alloc.sv:265: u_miss.u_alloc.turn inverted
+            note: survivor 99 (control): rtl/belfry_replay_control.sv:262: ...read_turn inverted
+
+so 29 of 30 and 17 of 20 are caught. The release command was not run again with this bench.

@@ -16,11 +16,11 @@ lines that are used in turn.
 
 ![Layout of release 1.6](doc/layout.png)
 
-**Status: release 1.6's layout passed the whole sign-off with `--record` (run 25, SIGNOFF
-PASS, 30 passed: setup +5.0 ps at SS, hold +4.5 ps at FF at 625 ps). Its release command,
-`make signoff` at commit 8d5ab4b from a clean checkout (run 26), has no verdict on record
-yet, so release 1.6 is not yet released. Releases 1.0 to 1.5 stay released with their own
-commands.**
+**Status: release 1.6 is released. Its layout passed the whole sign-off with `--record` (run
+25, SIGNOFF PASS, 30 passed: setup +5.0 ps at SS, hold +4.5 ps at FF at 625 ps), and its
+release command, `make signoff` at commit 8d5ab4b from a clean checkout, passed with
+`--release` (run 26, SIGNOFF PASS, 31 passed). Releases 1.0 to 1.5 stay released with their
+own commands.**
 
 - **Release 1.0** is the design of commit 79f9b1c: the frozen layout (run 8) and its ECO for
   the late kit update (run 9). Its release command is `make signoff` at commit e169d21, which
@@ -110,7 +110,12 @@ commands.**
   `doc/design_review.rst`), none of which can change a verdict; each is fixed in the plan and
   the interface specification. Its release command,
   `make signoff` at commit 8d5ab4b from a clean checkout with an empty home folder and an
-  empty build folder, has no verdict on record yet (run 26). Release 1.6 is the design of commit b034f4d (the RTL of
+  empty build folder, passed in one piece in 96.7 minutes: SIGNOFF PASS with `--release`, 31
+  passed, the record's 28 figures within tolerance (run 26; its DEFs and GDS are
+  byte-identical to run 25's build). A testbench case added after it (commit 09c7ce7)
+  catches the one mutant of the new logic that runs 25 and 26 left alive (21); sign-off's
+  design, bench and mutant checks on that commit give 29 of 30 and 17 of 20, and the release
+  command was not run again with it. Release 1.6 is the design of commit b034f4d (the RTL of
   c4cc097, the flow of 99ab199, the bench of b034f4d); later commits change only records and
   documents. To rebuild it, check out 8d5ab4b and run `make signoff`.
 
@@ -139,11 +144,11 @@ those are estimates.
 | size | about 82,000 cells | 89,818 synthesized, 106,729 placed | 4 cells resized | 91,164 synthesized, 107,984 placed (1,069 hold buffers of the ECO stage among them) | 91,129 synthesized, 107,985 placed (18 macro clock gates; 5 cells of the ECO stage) | 94,194 synthesized, 109,851 placed (324 clock gates; the ECO stage added 1 cell and resized 7) | 94,194 synthesized, 114,983 placed (2,376 spares, 99 island ties, 42 well taps; the ECO stage added and resized nothing) | 94,340 synthesized (release 1.4's RTL, the reference), 114,983 placed; 5 spares used, 0 cells added, removed, moved or resized | 93,940 synthesized, 111,549 placed (2,328 spares, 97 island ties, 35 well taps; the ECO stage took off 68 hold buffers, added 1 cell and resized 4) | 94,784 synthesized (94,768 by sign-off's synthesis), 113,712 placed (2,448 spares, 102 island ties; the ECO stage took off 198 hold buffers, added 2 cells and resized 22) |
 | power at TT, workload activity | no target (1.2: 160 mW goal) | 174.1 mW (108.4 in the macros, estimate) | 175.1 mW | 179.0 mW | 134.2 mW (64.8 in the macros, estimate; goal 160 mW); 138.9 mW at 10% new lines (project script) | 144.8 mW at 1.6 GHz (goal 160 mW); 134.3 mW at 1.45 GHz (project script) | 145.6 mW at 1.6 GHz; 134.8 mW at 1.45 GHz (project script) | 145.6 mW at 1.6 GHz; 134.8 mW at 1.45 GHz (project script) | 140.7 mW at 1.6 GHz; 130.6 mW at 1.45 GHz (project script) | 142.3 mW at 1.6 GHz; 131.9 mW at 1.45 GHz (project script) |
 | equivalence with the RTL | proved | proved, functional mode | proved | proved, functional mode | proved, functional mode | proved, functional mode | proved, functional mode (release 1.3's RTL) | proved against release 1.4's RTL resynthesized (`equiv`) and against the RTL (`rtl`), functional mode | proved, functional mode (release 1.5's RTL); the project's check proves the layout of record and the routed base | proved, functional mode (release 1.6's RTL); the project's check proves the layout of record and the routed base |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | same bench | 28 of 30, 16 of 20 (`--release` at ef9b2dd; 15 of 20 in run 11) | 28 of 30, 16 of 20 | 27 of 30, 16 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 (release 1.4's RTL) | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 (run 25, before the all-sets case; run 26 has the case) |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | same bench | 28 of 30, 16 of 20 (`--release` at ef9b2dd; 15 of 20 in run 11) | 28 of 30, 16 of 20 | 27 of 30, 16 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 (release 1.4's RTL) | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 (runs 25 and 26); 29 of 30, 17 of 20 with the bench of 09c7ce7 (design, bench and mutant checks only) |
 | coverage | 90% of lines and branches | 99.5%, 99.1% | same bench | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% |
 | spare cells | none required before 1.4 (1.4: islands for metal-only changes) | \- | \- | \- | \- | \- | 2,376 in 99 islands (60 control, 39 datapath), 271.4 um2, 1.4% of cell area; reach 29.3 um at worst against 30 (project census) | 5 used (one island, 5.9 to 6.9 um from the changed cone), 2,371 left | 2,328 in 97 islands (50 control, 47 datapath), 265.9 um2, 1.4% of cell area; reach 29.0 um at worst against 30 (project census) | 2,448 in 102 islands (58 control, 44 datapath), 279.6 um2, 1.4% of cell area; reach 29.0 um at worst against 30 (project census) |
 | metal-only change | metal masks only, on the base layers | \- | \- | \- | \- | \- | \- | V1 to V6 and M2 to M7 changed; every base layer, M1, V7, M8, V8 and M9 held (project GDS comparison) | none: the clear is in the RTL | none |
-| sign-off | SIGNOFF PASS | PASS (`--record`, 28 passed); PASS with `--release` (29), also from a clean checkout (run 10) | PASS (`--record`, 29); PASS with `--release` (30), also from a clean checkout (run 10) | PASS (`--record` at b8d4be1, 30 passed); PASS with `--release` by `make signoff` at ef9b2dd (31) | PASS (`--record` at 02e61a5, 30 passed); PASS with `--release` by `make signoff` from a clean checkout at c25e541 (31, run 13) | PASS (`--record` at 0730707, 30 passed, run 16); PASS with `--release` by `make signoff` from a clean checkout at 525cc3b (31, run 17) | PASS (`--record` at b2c62ec, 30 passed, run 18); PASS with `--release` by `make signoff` from a clean checkout at bf4776e (31, run 20) | PASS (`--record` at 6d2d7b2 on the build of b2c62ec, 31 passed, run 19); PASS with `--release` by `make signoff` from a clean checkout at bf4776e (32, run 20) | PASS (`--record` at 8cce103, 30 passed, run 21); PASS with `--release` by `make signoff` from a clean checkout at 8bb768c (31, run 23) | PASS (`--record` at 99ab199, 30 passed, run 25); `--release` by `make signoff` from a clean checkout at 8d5ab4b not yet on record (run 26) |
+| sign-off | SIGNOFF PASS | PASS (`--record`, 28 passed); PASS with `--release` (29), also from a clean checkout (run 10) | PASS (`--record`, 29); PASS with `--release` (30), also from a clean checkout (run 10) | PASS (`--record` at b8d4be1, 30 passed); PASS with `--release` by `make signoff` at ef9b2dd (31) | PASS (`--record` at 02e61a5, 30 passed); PASS with `--release` by `make signoff` from a clean checkout at c25e541 (31, run 13) | PASS (`--record` at 0730707, 30 passed, run 16); PASS with `--release` by `make signoff` from a clean checkout at 525cc3b (31, run 17) | PASS (`--record` at b2c62ec, 30 passed, run 18); PASS with `--release` by `make signoff` from a clean checkout at bf4776e (31, run 20) | PASS (`--record` at 6d2d7b2 on the build of b2c62ec, 31 passed, run 19); PASS with `--release` by `make signoff` from a clean checkout at bf4776e (32, run 20) | PASS (`--record` at 8cce103, 30 passed, run 21); PASS with `--release` by `make signoff` from a clean checkout at 8bb768c (31, run 23) | PASS (`--record` at 99ab199, 30 passed, run 25); PASS with `--release` by `make signoff` from a clean checkout at 8d5ab4b (31, run 26) |
 
 Runs 14 and 15 were earlier layouts at 625 ps (run 14 failed crossings and port skew, run 15
 port skew by 0.17 ps); their records give the trials. Release 1.3's table against release 1.2
@@ -296,7 +301,7 @@ Closed:
   off setup paths, the final report on the routed wires' budgets, a buffer at every
   `scan_in` port and at any input port left on logic), the whole sign-off with `--record`
   (run 25, after run 24 failed on `miss_ready`), and the release command from a clean
-  checkout (run 26), whose verdict is not yet on record.
+  checkout (run 26); a third case, added after run 26, catches mutant 21 (commit 09c7ce7).
 
 Open:
 
@@ -359,10 +364,12 @@ Open:
   default to the routed base; CI and `make checks-eco` point them at the layout of record.
 - The macro clock gates' power saving rests on the macros' typical-only Liberty, which
   charges every clock edge; it is an estimate, like every macro figure.
-- Mutants: two of 30 survive (the Booth digit mutant, proved equivalent by `make proof-booth`
-  but counted by sign-off, and the core reset hold's bit 21, which no port shows). Three of 20
-  control mutants survive on release 1.5 (91, 96, 99: the hit queue's last entry and the two
-  lane turns; reasons in the verification plan). Mutant 4
+- Mutants: on release 1.6's RTL the draw of 30 left 7 (the Booth digit mutant, proved
+  equivalent by `make proof-booth` but counted by sign-off) and 21 (the way filled last of set
+  215 toggling on every other fill) in runs 25 and 26; the case added at 09c7ce7 catches 21,
+  which the release command's bench did not have. Three of 20 control mutants survive (91,
+  96, 99: the hit queue's last entry and the two lane turns; reasons in the verification
+  plan). Mutant 4
   (`offered_join[5]` stuck at 0), which survived release 1.3 at 625 ps, is caught by the new
   case of the `sets` run at both periods, and the rule that the holder goes first when both
   lanes miss is checked in `starve`.
