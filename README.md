@@ -116,8 +116,8 @@ own commands.**
   catches the one mutant of the new logic that runs 25 and 26 left alive (21); sign-off's
   design, bench and mutant checks on that commit give 29 of 30 and 17 of 20, and the release
   command was not run again with it. Release 1.6 is the design of commit b034f4d (the RTL of
-  c4cc097, the flow of 99ab199, the bench of b034f4d); later commits change only records and
-  documents. To rebuild it, check out 8d5ab4b and run `make signoff`.
+  c4cc097, the flow of 99ab199, the bench of b034f4d); later commits change only records,
+  documents and the testbench (the case of 09c7ce7). To rebuild it, check out 8d5ab4b and run `make signoff`.
 
 ## Targets and results
 
